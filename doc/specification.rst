@@ -1,0 +1,845 @@
+=========================
+Gifhorn-PDB specification
+=========================
+
+Gifhorn-PDB is the preamble detector bank of the 2.4 GHz gateway
+concentrator. It takes 16 channels of 1,625 kHz samples from the
+channelizer, searches every channel for chirp preambles at spreading factors
+(SF) 5 to 9, and sends a 64-bit report for each preamble found to the
+demodulator allocator. The block is built in IHP SG13G2 at 126.75 MHz, which
+is 78 clock cycles per sample of a channel. It consists of four identical
+hardened partitions (``gifhorn_partition``) under one top (``gifhorn``), about
+126,000 cells and 26 SRAMs. Ports, registers and report formats are given in
+the interface specification. This document covers the function, the
+arithmetic, the clocks and resets, the floorplan and the budgets behind them.
+
+Function
+========
+
+Samples arrive on ``s_axis`` as 8-bit I and Q with a channel number. For every
+channel and every enabled SF we cut the sample stream into windows of
+N = 2^SF samples and take a DFT of each window after multiplying it by that
+SF's reference downchirp. An upchirp of the preamble then shows up as one
+strong bin. The tracker compares the peak of each window with a running noise
+mean and reports a preamble when four consecutive windows qualify with their
+peaks within one bin of each other. One preamble gives one report, however
+many upchirps it has.
+
+Windows of every SF are aligned to the channel's own sample count, so at
+every 512-sample boundary all five SFs complete a window together. The block
+holds each channel's last 1,024 samples, which is two SF9 windows.
+
+Configuration arrives in-band on the same stream (beats with
+``s_axis_tuser`` high). It sets which SFs are searched, the detection
+threshold and an exercise bit used for power sign-off. Every setting has a
+reset value that detects on all SFs, so the block works without
+configuration.
+
+Units
+=====
+
+The partition parameter ``LANES`` is the sizing parameter. Each lane serves
+two channels, so a partition serves ``2*LANES`` channels and holds
+``3*LANES`` memories. Only ``LANES = 2`` gives 16 channels and 26 SRAMs, and
+that is the design we implement. The RTL also elaborates at 1 and 3 for cell
+counts. At 3 the macros alone take 4.2 mm2, so that size cannot meet the
+7 mm2 limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 8 48
+
+   * - Module
+     - Instance
+     - Copies
+     - Job
+   * - ``gifhorn_steering``
+     - ``u_steering``
+     - 1
+     - Skid buffer behind ``s_axis``, sends sample beats to partition
+       ``tid / (2*LANES)`` as local channel ``tid % (2*LANES)`` and
+       configuration beats to the decoder
+   * - ``gifhorn_config_decoder``
+     - ``u_config_decoder``
+     - 1
+     - Turns configuration packets into register writes and broadcasts them
+       to the partitions
+   * - ``gifhorn_report_merger``
+     - ``u_report_merger``
+     - 1
+     - Two-entry buffer per partition, status report source, round robin,
+       writes the partition number into each report
+   * - ``gifhorn_report_queue``
+     - ``u_report_queue``
+     - 1
+     - 256-entry queue in two single-port macros, output register in front
+       of ``m_axis``
+   * - ``gifhorn_mbist_controller``
+     - ``u_mbist_controller``
+     - 1
+     - March C- on all 26 memories at the functional clock
+   * - ``gifhorn_tap``, ``gifhorn_tap_crossing``
+     - ``u_tap``, ``u_tap_crossing``
+     - 1
+     - IEEE 1149.1 TAP and the command crossing from ``tck`` to ``clk``
+   * - ``gifhorn_partition``
+     - ``u_partition0`` to ``u_partition3``
+     - 4
+     - Four channels each (partition p serves channels 4p to 4p+3)
+   * - ``gifhorn_ring_writer``
+     - in each partition
+     - 1
+     - Input FIFO, packs samples into the rings, marks completed windows
+   * - ``gifhorn_sequencer``
+     - per lane
+     - 2
+     - Picks the next transform job and drives the lane's addresses
+   * - ``gifhorn_lane``
+     - per lane
+     - 2
+     - Complex multiplier and radix-2 butterfly
+   * - ``gifhorn_reference``, ``gifhorn_sine_table``
+     - per lane
+     - 2
+     - Chirp and twiddle phases, quarter-wave sine table
+   * - ``gifhorn_crossbar``
+     - in each partition
+     - 1
+     - Connects the two lanes with the four spectrum banks
+   * - ``gifhorn_tracker``
+     - per lane
+     - 2
+     - Magnitude, peak and mean of each spectrum, the detection contexts
+       and the lane's pending report
+
+For example, channel 13 goes to ``u_partition3`` as local channel 1. Local
+channels 0 and 1 belong to lane 0 and ring 0, and 2 and 3 to lane 1 and
+ring 1, so channel 13 is the second channel of lane 0 in partition 3.
+Beats for a channel beyond the 4 x ``2*LANES`` served ones are accepted,
+dropped and counted. At ``LANES = 2`` every channel number is served.
+
+Data flow
+=========
+
+Ring writer
+-----------
+
+The ring writer takes samples from an 8-entry FIFO and keeps a 17-bit sample
+count and a pack register of three samples for each local channel. On the
+fourth sample it writes the 64-bit word ``{s3, s2, s1, s0}`` (``s0`` in bits
+15:0) to its lane's ring at word address ``{channel in lane, count[9:2]}``.
+Each ring therefore holds 1,024 samples of each of its two channels.
+
+With every sample the writer checks which enabled SFs complete a window,
+that is where ``(count + 1) mod N = 0``, and increments that channel's and
+SF's pending count (two bits). The head sample waits, so that the FIFO fills
+and ``sample_ready`` falls, when it would take a pending count past 3 or
+overwrite a pending window. The second case is any SF with pending count
+p > 0 and ``(count mod N) + p*N > 1023``. A pending count falls when the
+job's dechirp pass has read the whole window, or when the job is dropped
+because its SF was disabled.
+
+Jobs
+----
+
+Each lane has a sequencer. It picks the next job from its two channels'
+pending windows, lowest SF first and alternating between the channels within
+an SF. It takes a snapshot of ``THRESHOLD`` and ``SF_ENABLE`` when the job
+starts. A job has three parts:
+
+#. The dechirp pass reads the window from the ring (one word every four
+   cycles), multiplies each sample by the reference downchirp and writes it
+   to the lane's bank pair at its bit-reversed address. One sample a cycle.
+#. SF stages of N/2 butterflies each. The first five stages are the
+   32-point sub-transforms over the stride-N/32 decimated samples, and the
+   later ones are the twiddle-rotation and combining stages. One butterfly a
+   cycle.
+#. The read-out pass reads the spectrum in bin order to the tracker, one bin
+   a cycle.
+
+The reference downchirp comes from a quadratic phase accumulator and the
+quarter-wave sine table, so no chirp is stored.
+
+Banks and crossbar
+------------------
+
+A word of the spectrum banks is one complex value of 16-bit I and Q. A lane's 512-word work area spans its bank pair (lane 0 has banks
+0 and 1, lane 1 banks 2 and 3). Word address ``a`` lives in the bank given by
+the parity of ``a[8:0]`` at in-bank address ``a[8:1]``. The two operands of a
+radix-2 butterfly differ in exactly one address bit, so they always sit in
+different banks and can be read in the same cycle. Port A of every bank only
+reads and port B only writes, which gives four reads and four writes a cycle
+across the crossbar.
+
+Nine-cycle loop
+---------------
+
+A butterfly's operands travel from a bank read through the multiplier and
+back to a bank write in at most nine cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Register
+   * - 1
+     - Address register
+   * - 2
+     - Bank read
+   * - 3
+     - Read register at the bank pins
+   * - 4
+     - Crossbar register
+   * - 5 to 7
+     - Three multiplier stages (four real 16 x 16 products)
+   * - 8
+     - Butterfly register (add, subtract, round, halve)
+   * - 9
+     - Write register
+
+The transform is in place, so a stage may read a word only after the
+previous stage's write to it has landed. Our sequencer waits out the loop at
+the end of the dechirp pass and at the end of every butterfly stage before it
+issues the next read. It may instead interleave two independent blocks of
+one window where that is simpler. An assertion in the crossbar checks that no
+read is ever issued to an address with a write in flight.
+
+Tracker and reports
+-------------------
+
+While a spectrum streams past, the tracker computes each bin's magnitude and
+keeps the peak, its bin and the sum. At the end of the window it updates the
+context of that channel and SF (last bin 9 bits, count 2, hold-off 1, noise
+mean 16, so 28 bits for each of the 10 contexts of a lane). The tracker never
+stalls a lane. Each lane holds one pending report until the partition has
+sent it, and a report that finds the lane's register still full is dropped
+and counted. The partition sends its lanes' reports round robin. The top's
+merger buffers up to two reports per partition and writes them into the
+report queue round robin.
+
+Detector arithmetic
+===================
+
+The reference model and the RTL compute exactly the following. We write s
+for the SF (5 to 9) and N = 2^s. A channel's samples are numbered from 0 at
+reset and again from 0 after each memory BIST hand-back. Window k of SF s
+holds samples kN to kN+N-1, and n = 0 to N-1 is the index within the window.
+
+Sine table
+----------
+
+The table has 257 entries::
+
+   T[i] = round(32767 * sin(2*pi*i/1024)),   i = 0 .. 256
+
+Rounding is half away from zero, and T[256] = 32767. A 10-bit phase p (unit
+2*pi/1024) is split into ``q = p[9:8]`` and ``r = p[7:0]``::
+
+   sin(p) = T[r]          if q = 0
+            T[256 - r]    if q = 1
+           -T[r]          if q = 2
+           -T[256 - r]    if q = 3
+   cos(p) = sin((p + 256) mod 1024)
+
+The rotation for phase p is ``w(p) = (cos(p), sin(p))``, both 16-bit signed,
+which stands for exp(j*2*pi*p/1024).
+
+Complex rotation
+----------------
+
+For b = (br, bi) and w = (wr, wi), all 16-bit signed::
+
+   pr = br*wr - bi*wi
+   pi = br*wi + bi*wr
+   rot(b, w) = ((pr + 2^14) >>> 15, (pi + 2^14) >>> 15)
+
+The products are exact and ``>>>`` is an arithmetic shift (floor). The
+result fits 16 bits signed for every operand that occurs, because values in
+the datapath stay below about 23,200 in magnitude (a full-scale sample is
+16,384 times the square root of two). There is no saturation. The RTL
+spreads this over its three multiplier stages.
+
+Dechirp
+-------
+
+A sample (I, Q) of two 8-bit signed values becomes b = (128*I, 128*Q). The
+reference phase is the negated upchirp phase::
+
+   p_ref(n) = (512*n - n*n * 2^(9-s)) mod 1024
+   x[n]     = rot(b, w(p_ref(n)))
+
+``x[n]`` is written to word ``bitrev_s(n)`` of the lane's work area, where
+``bitrev_s`` reverses the low s bits.
+
+Transform
+---------
+
+The transform is a decimation-in-time radix-2 FFT, in place, halved at every
+stage::
+
+   for m = 1 .. s:
+     half = 2^(m-1)
+     for every i with (i mod 2^m) < half:
+       j = i mod half
+       k = i + half
+       p = (-(j << (10-m))) mod 1024
+       t = rot(x[k], w(p))
+       x[i] = (x[i] + t + 1) >>> 1      (each component)
+       x[k] = (x_old[i] - t + 1) >>> 1  (each component)
+
+``x_old[i]`` is the value before this butterfly. The order of butterflies
+within a stage does not change the result. At the end, ``X[b] = x[b]`` for
+bins b = 0 to N-1 in natural order, which is DFT(x)/N with rounding.
+
+Magnitude and window statistics
+-------------------------------
+
+::
+
+   ar    = |Xr|,  ai = |Xi|                   (17 bits, |-32768| = 32768)
+   mag   = max(ar, ai) + (min(ar, ai) >> 2)   (16 bits, at most 40,960)
+   peak  = maximum of mag over the N bins
+   bin   = lowest bin whose mag equals peak
+   sum   = sum of mag over the N bins          (25 bits)
+   wmean = sum >> s                            (16 bits)
+
+Tracker rule
+------------
+
+Each context holds ``last`` (9 bits), ``count`` (2 bits), ``holdoff``
+(1 bit) and ``noise`` (16 bits). Every field is zero after reset and after a
+BIST hand-back. ``count`` and ``holdoff`` of every context of an SF are also
+cleared when that SF is disabled. ``thr`` is the job's ``THRESHOLD``
+snapshot, unsigned Q4.4. At the end of every window::
+
+   qualify = (noise != 0) and ({peak, 4'b0} > noise * thr)
+             (20-bit against 24-bit, unsigned)
+   agree   = ((bin - last) mod N) is 0, 1 or N-1
+
+   if not qualify:                    count = 0, holdoff = 0
+   else if count = 0 or not agree:    count = 1, holdoff = 0
+   else if count < 3:                 count = count + 1
+   else:                              (count = 3 and agree)
+       if not holdoff:                send a report, holdoff = 1
+
+   if qualify:                        last = bin
+
+   if noise = 0:                      noise = wmean
+   else:                              noise = noise + ((wmean - noise) >>> 3)
+                                      (signed difference, floor)
+
+The report carries ``peak``, ``bin``, the window number k and the value of
+``noise`` before this window's update. ``count`` stays at 3 during a long
+preamble.
+
+For example, a tone at bin 100 that fills SF7 windows 10 to 13 of a channel
+gives count 1, 2, 3 in windows 10, 11 and 12, and one report with window 13.
+If the tone goes on for 12 windows, windows 14 to 21 find ``holdoff`` set and
+send nothing. A window that fails to qualify, or qualifies at a bin that does
+not agree, clears the hold-off.
+
+Memories
+========
+
+Sizes are the kit's datasheet figures, and read times come from the kit's
+slow Liberty (1.08 V, 125 C) over its load range.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 32 20 12 10 10
+
+   * - Use
+     - Macro
+     - Size (um)
+     - Area (mm2)
+     - Clock to output, slow (ns)
+     - Count
+   * - Ring
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - 0.150
+     - 6.42 to 6.56
+     - 2 per partition
+   * - Spectrum bank
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.83 x 136.97
+     - 0.096
+     - 5.25 to 5.43
+     - 4 per partition
+   * - Report queue
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 416.64 x 118.78
+     - 0.049
+     - 5.13 to 5.26
+     - 2 at the top
+
+The macros add up to 0.685 mm2 per partition and 0.099 mm2 at the top, which
+is 2.84 mm2 for the block. The two-port bank is 0.096 mm2 and not the 0.07
+first estimated, so the partitions hold 0.42 mm2 more macro area than first
+planned.
+
+Every macro sits behind a wrapper in its own file. The wrapper registers read
+data directly at the macro's pins, muxes BIST operations into the functional
+port, ties every ``*_BIST_*`` pin low and ``*_DLY`` high, and compares read
+data during BIST. The report queue keeps report bits 31:0 in one macro and
+63:32 in the other.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 35 30
+
+   * - Clock
+     - Period
+     - Source
+     - Modes
+   * - ``clk``
+     - 7.889 ns (126.75 MHz)
+     - ``clk`` pin
+     - ``func``, ``scan_capture``, ``mbist``
+   * - ``clk``
+     - 40 ns (25 MHz)
+     - ``clk`` pin, driven by the tester
+     - ``scan_shift``
+   * - ``tck``
+     - 50 ns (20 MHz)
+     - ``tck`` pin, asynchronous to ``clk``
+     - every mode
+
+Uncertainty is 0.23 ns for setup and 0.05 ns for hold on every clock. Scan
+capture runs at the functional period. Clock gates are ``sg13g2_slgcp_1``
+behind the ``gifhorn_clock_gate`` wrapper, with ``scan_en`` on the test
+enable. They gate whole register groups that idle, such as a lane's datapath
+or a tracker's contexts.
+
+The only clock crossing is between the TAP and ``clk``. A command crosses from ``tck`` to
+``clk`` as a four-phase request and acknowledge, with the command data held
+in the ``tck`` domain until the acknowledge. Status goes back through
+two-flop synchronizers (running, done), and the pass bits are held data
+qualified by the synchronized done. Every crossing path is constrained with
+a maximum delay of at most one ``clk`` period.
+
+Resets
+======
+
+``rst_n`` resets the ``clk`` domain. It is asserted asynchronously and
+released through a two-flop synchronizer on ``clk``, one at the top and one
+in each partition. ``trst_n`` resets the TAP. It is also brought into
+``clk`` through its own synchronizer, where it resets the ``clk`` side of the
+command crossing. With ``test_mode`` high every reset synchronizer passes
+its input straight through, so that the tester controls reset from the pin.
+Power-up asserts both resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 55
+
+   * - Reset
+     - Minimum length
+     - Reason
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - A TAP request that changed just before assertion can take up to four
+       ``clk`` edges to pass the two synchronizer flops and reach the
+       last-seen register, where it is acknowledged and discarded within the
+       reset.
+   * - ``trst_n``
+     - 4 ``clk`` cycles, and one ``tck`` period while ``tck`` runs
+     - The ``clk`` side of the crossing must see it for the same four
+       edges, and a running TAP must see it over a whole ``tck`` cycle.
+
+A reset of one domain alone does the following:
+
+* ``rst_n`` alone resets every ``clk`` register of the top and the
+  partitions, including the configuration registers (to their reset values)
+  and the BIST controller. The rings and the queue are empty afterwards and
+  every tracker context is zero. A running memory BIST stops and the memories
+  return to functional use. The TAP keeps its state and instruction. A TAP
+  command that is in flight, or that arrives while ``rst_n`` is asserted, is
+  acknowledged and discarded, and it never runs after the release.
+* ``trst_n`` alone puts the TAP in Test-Logic-Reset with IDCODE selected and
+  cancels a pending command. While it is asserted the ``clk`` side takes no
+  command. A BIST that is already running goes on, and samples and reports
+  are not affected.
+
+Neither reset can make a request edge in the crossing. The ``clk`` side's
+last-seen register follows its synchronizer output while ``rst_n`` is
+asserted, and it is reset only by the synchronized ``trst_n``.
+
+No port accepts a transfer while the logic behind it is in reset.
+``s_axis_tready`` is low during ``rst_n`` and stays low until every partition
+raises ``sample_ready``, and ``m_axis_tvalid`` is low during ``rst_n``. Inside
+the block, ``sample_ready``, ``report_ready`` and ``bist_ready`` are low in
+reset. A configuration write cannot reach a partition in reset, because it
+starts with a beat that ``s_axis`` only takes after every partition is out of
+reset. The values at each port are listed in the interface specification.
+
+The BIST hand-back reset is internal. When BIST hands the memories back, the
+``clk`` domain's functional state is cleared because the test has overwritten
+every memory. In the partitions that is the rings (counts, pack registers,
+pending counts), the sample FIFO, the sequencers, the tracker contexts, the
+pending reports and the drop counter. At the top it is the report queue, the
+merger buffers and the steering buffer. The configuration registers, the
+configuration decoder's packet state, the status counters and the ``m_axis``
+output register are kept, so a half-accepted configuration packet and a
+report waiting on ``m_axis`` both survive the test.
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 12 12 46
+
+   * - Mode
+     - ``clk``
+     - ``test_mode``
+     - ``scan_en``
+     - Operation
+   * - ``func``
+     - 7.889 ns
+     - 0
+     - 0
+     - Detection
+   * - ``scan_shift``
+     - 40 ns
+     - 1
+     - 1
+     - Shifting all 36 scan chains
+   * - ``scan_capture``
+     - 7.889 ns
+     - 1
+     - 0
+     - One capture at the functional period
+   * - ``mbist``
+     - 7.889 ns
+     - 0
+     - 0
+     - March C- driven by the BIST controller
+
+Memory BIST starts only on a TAP command (an Update-DR of the
+``BIST_CONTROL`` register with 1), never on the instruction alone. The
+controller first stops the input (``s_axis_tready`` low) and waits for the
+steering buffer to empty. It then takes the queue memories, raises
+``bist_enable`` to the partitions and waits until each has drained its
+lanes' loops and raised ``bist_ready``. After the March it latches the pass
+bits and drops ``bist_enable``. Each partition then runs its
+hand-back reset and raises ``sample_ready`` again, and only then can
+``s_axis_tready`` rise. The March C- sequence is::
+
+   up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
+
+It runs over addresses 0 to 511 on all 26 memories at once. The 256-word
+memories take part for addresses below 256. That is 5,120 operations at one
+a cycle.
+
+The exercise bit (``CONTROL[0]``) exists for the power virus. With it set,
+every memory port cycle that the schedule leaves idle becomes a read whose
+data is discarded or, on a write port, a write with every mask bit low. The
+multiplier and butterfly get full-scale operands that change every cycle
+(for example alternating ``0x7FFF`` and ``0x8000``) in every cycle without a real
+operation, with their writes masked, and every clock gate is held open. The
+virus (bench run ``+test=virus``) sets the bit and drives full-scale
+alternating samples on all 16 channels at saturation with every SF enabled.
+
+Floorplan and clocking
+======================
+
+The die is a 1.25:1 rectangle, first drawn at 2950 x 2360 um (6.96 mm2). The
+partitions stand 2 x 2 either side of a vertical spine that holds the top's
+logic. Each partition is first drawn at 1300 x 1150 um and sits 10 um in from
+the die edge, with a 40 um channel between the two partitions of a column and
+a spine of 330 um (10 + 1300 + 330 + 1300 + 10 = 2950 um across and
+10 + 1150 + 40 + 1150 + 10 = 2360 um up). The first synthesis sets the final
+outline from the measured cell counts, and the runs records give those counts
+and the margin that was chosen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 20 30
+
+   * - Copy
+     - Place
+     - Orientation
+     - Bank side in die corner
+   * - ``u_partition0``
+     - north-west
+     - R0
+     - north-west
+   * - ``u_partition1``
+     - south-west
+     - MX
+     - south-west
+   * - ``u_partition2``
+     - north-east
+     - MY
+     - north-east
+   * - ``u_partition3``
+     - south-east
+     - R180
+     - south-east
+
+Partition
+---------
+
+As drawn for ``u_partition0``, the six macros form a column on the
+partition's west edge with their long sides horizontal and their Metal2 pins
+on a long side. They stand as facing pairs, one macro of each pair mirrored
+so that the pin edges face each other across a pin channel of about 65 um.
+The channel holds the wrappers' read and write registers and BIST muxes. The
+two bank pairs take the north half and the ring pair the south half. The
+column is 2 x 191.34 + 4 x 136.97 + 3 x 65 = 1126 um tall, so the backs of
+neighbouring pairs nearly touch within the 1,150 um. It is 784 um wide, which
+leaves 516 um east of it for the logic.
+
+The lanes and crossbar sit east of the banks, the ring writer and sequencers
+east of the rings, and the trackers between them. Every partition pin is on
+the east edge, which faces the spine in all four orientations. With the
+orientations above, every partition's bank side, where the peak current is
+drawn, lies in a die corner beside a corner supply tap.
+
+Top
+---
+
+Steering and configuration decoding sit near mid-height on the west side of
+the spine, and the merger and the two report queue macros near mid-height on
+the east side with their pins facing inward. The BIST controller and the TAP
+go at the south end beside the test pins. Samples and ``clk`` enter at the
+height of the west channel and run through it to the spine. Reports leave
+through the east channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Edge
+     - Pins
+     - Placement
+   * - Die west
+     - 26
+     - ``clk``, ``rst_n`` and ``s_axis_*`` in the mouth of the west channel.
+       Two horizontal layers at twice the track pitch give 94 places in
+       40 um.
+   * - Die east
+     - 66
+     - ``m_axis_*`` in the mouth of the east channel, again 94 places in
+       40 um.
+   * - Die south
+     - 79
+     - JTAG, ``test_mode``, ``scan_en`` and the 72 scan pins at the south end
+       of the spine, about 4 um apart across 330 um.
+   * - Partition east
+     - 147
+     - Every partition pin, with ``clk`` at the middle of the edge, about
+       8 um apart across 1,150 um.
+
+Clock tree
+----------
+
+The clock root is at the centre of the spine. A balanced trunk runs from it
+to each partition's ``clk`` pin. By symmetry all four trunk branches are the
+same length (about 760 um, and about 2.2 mm from the ``clk`` pin). The top's
+registers on paths to and from the partitions are clocked from a branch
+balanced to the partitions' internal insertion. A register clocked at the
+trunk would launch about 1.2 ns early at the fast corner and break hold at
+every partition input. The partitions' input budgets take a minimum delay of
+0, so that each partition pads its own inputs, and flat timing at the fast
+corner shows what is left.
+
+Power grid
+----------
+
+Partitions route signals on Metal1 to Metal5. Their grid is Metal1 rails,
+Metal5 straps (over the macros too, crossing their Metal4 supply bars) and
+TopMetal1 straps, which are the partition's supply pins. The top routes
+signals up to TopMetal1. Its grid is TopMetal1 straps in the spine and
+channels, and TopMetal2 straps over the whole die that land on the
+partitions' TopMetal1 pins. TopMetal2 carries only power. Supply enters
+through five TopMetal2 taps per rail, one near each die corner and one at the
+centre. Each tap is a landing of about 50 um, given to sign-off as the strap
+points under it. Hot spots are cleared with straps, vias and spread clock
+buffers, never by slowing the design.
+
+Budgets
+=======
+
+Throughput and lane duty
+------------------------
+
+A lane's work for each sample of one of its channels is summed over the five
+SFs. We count nine cycles for every loop that the sequencer waits out, which
+is one after the dechirp pass and one after each of the s stages, so s + 1
+per job.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Work
+     - Cycles per sample
+     - Derivation
+   * - Dechirp
+     - 5
+     - One cycle per sample for each SF
+   * - Butterflies
+     - 17.5
+     - (5 + 6 + 7 + 8 + 9) / 2
+   * - Read-out
+     - 5
+     - One cycle per bin for each SF
+   * - Stage-end waits
+     - 3.7
+     - 9 x (s + 1) / N summed over the SFs (1.69 at SF5, 0.18 at SF9)
+   * - Total
+     - 31.2
+     -
+
+A lane serves two channels, so it is busy for 62.5 of every 78 cycles, an
+80% duty. At saturation a lane can take samples 1.25 times faster than the
+channelizer sends them, which is 256 samples per 1,000 cycles for the block
+against the 205.1 (16 x 1000 / 78) that the specification requires. Job
+lengths range from 198 cycles at SF5 to 3,418 at SF9. The ``+test=workload``
+bench run measures the throughput (``FIGURE samples_per_kcycle``) and each
+lane's busy share. These figures are derived from the schedule and have not
+been run yet.
+
+Memory read paths
+-----------------
+
+Read data is registered at the macro pins with no logic in between, because
+a ring read leaves little of the period. The figures are estimates from the
+Liberty tables and a scan flop's setup (``sg13g2_sdfrbpq_1``, slow corner).
+They leave out clock skew between the macro and its register. The placed
+timing of the trial netlist will replace them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Item (ns)
+     - Ring
+     - Bank
+     - Queue
+   * - Period
+     - 7.889
+     - 7.889
+     - 7.889
+   * - Setup uncertainty
+     - 0.23
+     - 0.23
+     - 0.23
+   * - Clock to output with 5% OCV
+     - 6.74 to 6.89
+     - 5.51 to 5.70
+     - 5.39 to 5.52
+   * - Scan flop setup
+     - 0.32 to 0.34
+     - 0.32 to 0.34
+     - 0.32 to 0.34
+   * - Slack
+     - 0.43 to 0.60
+     - 1.62 to 1.83
+     - 1.80 to 1.95
+
+Clock insertion
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Segment
+     - Budget
+   * - ``clk`` pin to any flop or SRAM clock pin of the block
+     - 5.1 ns (specification)
+   * - Partition ``clk`` pin to any sink inside it
+     - 2.7 ns (specification)
+   * - Top trunk, ``clk`` pin to partition ``clk`` pin
+     - 2.4 ns (5.1 - 2.7)
+
+The top's registers on partition paths sit on a branch balanced to the trunk
+plus the partitions' insertion, so they also stay within 5.1 ns.
+
+IR drop
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Static drop per rail
+   * - Specification, at 1.25 x virus power
+     - 2% (24 mV)
+   * - At virus power (drop scales with current)
+     - 1.6% (19.2 mV)
+   * - Each level, since the partition's and the top's drops add
+     - 0.8% (9.6 mV)
+
+Both levels take their power from the ``+test=virus`` run. The top's run
+loads each partition's supply pins with that partition's own virus power, so
+the top's figure covers the current of the whole block.
+
+Area and utilization
+--------------------
+
+Utilization counts placed standard cells over the core area less the macros
+and their halos. It is 63% in a partition and 60% for the top's logic. From
+the planned cell counts, the cell area of the block in mm2 is 0.2 times the
+average placed cell area in um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 20 35
+
+   * - Level
+     - Cells (planned)
+     - Utilization
+     - Core area per um2 of average cell
+   * - Partition
+     - 27,000
+     - 63%
+     - 0.043 mm2, four times
+   * - Top
+     - 18,000
+     - 60%
+     - 0.030 mm2
+   * - Block
+     - 126,000
+     -
+     - 0.201 mm2
+
+The drawn outline adds 2.84 mm2 of macros and about 0.5 mm2 of halos,
+channels and edge margin to that, so the die is about
+3.3 mm2 + 0.2 mm2 x (average cell area in um2). The 7 mm2 limit allows an
+average of 18.4 um2. A scan flop is 64 um2, and if the other cells average
+about 12 um2 (an estimate until synthesis), every point of flop share moves
+the die by about 0.1 mm2. Flops must therefore stay near 11 to 12% of the
+cells, which is why the tracker keeps only the state named above and
+pipeline registers stand only where timing needs them.
+
+Inside a partition the drawn 1.495 mm2 less its 0.685 mm2 of macros leaves
+room at 63% for 27,000 cells of up to 18.9 um2 average, before halos. These
+are estimates from the planned counts. The first synthesis gives the measured
+counts and sets the outline. If the counted design does not fit 7 mm2 at
+these utilizations, area is recovered in the design first (flop count,
+pipeline depth, macro packing). Lowering ``LANES`` is no fix, since it halves
+the channels served. What still does not fit goes to the pending list with
+the measured die and utilization, and the die stays within 7 mm2.
+
+Test
+====
+
+Scan flops replace plain ones after the floorplan. Each partition has eight
+chains and the top four, 36 in all, stitched by location after global
+placement and balanced to within one flop. Partition p owns chains 8p to
+8p+7 and the top owns 32 to 35. The TAP is not on a scan chain, and neither
+is any other flop clocked by ``tck``. A project script shifts a pattern
+through every chain of the final netlist.
+
+The memory BIST runs March C- on all 26 memories at the functional clock and
+is started and read through the TAP (see the interface specification). The
+``+test=mbist`` bench run does that on the final netlist too.
