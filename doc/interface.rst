@@ -1,0 +1,589 @@
+===================================
+Gifhorn-PDB interface specification
+===================================
+
+The block is seen through two AXI4-Stream ports on ``clk``, an IEEE 1149.1
+TAP on ``tck`` and the scan pins. Samples and configuration come in on
+``s_axis`` and reports go out on ``m_axis``. Inside, the top talks to each of
+the four partitions over a registered port set, which is specified here too
+because each partition is signed off on its own. The function, clocks and
+minimum reset lengths are in the Gifhorn-PDB specification.
+
+Block ports
+===========
+
+Every output of ``gifhorn`` comes from a register. ``tdo`` comes from a
+register on the falling edge of ``tck``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 10 52
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Reset of the ``clk`` domain, low active
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - Beat offered
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ``clk``
+     - Beat taken when high together with ``s_axis_tvalid``
+   * - ``s_axis_tdata``
+     - in
+     - 16
+     - ``clk``
+     - Sample (I in 15:8, Q in 7:0, two's complement) or configuration word
+   * - ``s_axis_tid``
+     - in
+     - 4
+     - ``clk``
+     - Channel 0 to 15, ignored on configuration beats
+   * - ``s_axis_tuser``
+     - in
+     - 1
+     - ``clk``
+     - High on a configuration beat
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - ``clk``
+     - Ends a configuration packet, ignored on sample beats
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - Report offered
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``clk``
+     - Report taken when high together with ``m_axis_tvalid``
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - ``clk``
+     - Report
+   * - ``tck``
+     - in
+     - 1
+     -
+     - Test clock, asynchronous to ``clk``
+   * - ``tms``, ``tdi``
+     - in
+     - 1 each
+     - ``tck``
+     - TAP mode select and data in
+   * - ``tdo``
+     - out
+     - 1
+     - ``tck``
+     - TAP data out, changes on the falling edge of ``tck``
+   * - ``trst_n``
+     - in
+     - 1
+     - async
+     - TAP reset, low active
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - High in both scan modes, passes the resets straight from the pins
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - Scan enable and the clock gates' test enable
+   * - ``scan_in``
+     - in
+     - 36
+     - ``clk``
+     - Chains 8p to 8p+7 belong to partition p, 32 to 35 to the top
+   * - ``scan_out``
+     - out
+     - 36
+     - ``clk``
+     - As ``scan_in``
+
+Sample stream
+=============
+
+A beat with ``s_axis_tuser`` low is a sample of channel ``s_axis_tid``. A beat
+is transferred in every cycle in which ``s_axis_tvalid`` and
+``s_axis_tready`` are both high, and the block takes at most one beat a
+cycle. The block keeps up with 16 channels at one sample each every 78
+cycles, as the throughput budget of the Gifhorn-PDB specification shows.
+
+Channel c goes to partition ``c / (2*LANES)`` as local channel
+``c % (2*LANES)``. Beats are taken in order, so a sample for a partition that
+cannot take it holds the beats behind it. A beat for a channel that no
+partition serves is accepted, dropped and counted in the next status report,
+and it never holds the stream. At ``LANES = 2`` all 16 channel numbers are
+served.
+
+``s_axis_tready`` is low:
+
+* during ``rst_n`` and until every partition is ready for samples,
+* from a memory BIST command until every partition has finished its
+  hand-back reset,
+* while the two-entry steering buffer is full, which happens when a
+  partition has stopped taking samples because a lane has fallen behind.
+
+Configuration
+=============
+
+Beats with ``s_axis_tuser`` high form configuration packets. A packet is a
+sequence of register writes of two beats each. The address beat carries the
+register address in ``tdata[7:0]`` with ``tdata[15:8]`` zero, and the data
+beat carries the value. ``s_axis_tlast`` is set on the last data beat of the
+packet. Configuration beats may be interleaved with sample beats, and the
+decoder keeps its place in a packet across them. For example, the packet
+``0x0001, 0x0050 (tlast)`` sets the threshold to 5.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 10 10 50
+
+   * - Address
+     - Register
+     - Bits
+     - Reset
+     - Meaning
+   * - 0x00
+     - ``SF_ENABLE``
+     - 4:0
+     - 0x1F
+     - Bit i enables SF 5+i
+   * - 0x01
+     - ``THRESHOLD``
+     - 7:0
+     - 0x40
+     - Detection threshold, unsigned Q4.4 (0x40 is 4.0)
+   * - 0x02
+     - ``CONTROL``
+     - 0
+     - 0
+     - Exercise: every idle memory port cycle becomes a discarded read or a
+       fully masked write, the multiplier and butterfly run on full-scale
+       operands in every idle cycle, and every clock gate is held open
+   * - 0x03
+     - ``STATUS_REQUEST``
+     -
+     -
+     - A write of any value queues one status report
+
+Bits of the data beat beyond those listed are ignored. The registers are
+write-only. They are reset by ``rst_n`` only, and a memory BIST leaves them
+as they were. The decoder counts the following errors in the status report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Error
+     - Effect
+   * - Address beat with ``tdata[15:8]`` not zero
+     - The next configuration beat is taken as its data and discarded
+   * - Address beat with ``s_axis_tlast`` high
+     - No write, the packet ends and the next beat is an address beat
+   * - Write to an address above 0x03
+     - Ignored
+
+A write reaches the partitions before any sample beat that was accepted
+after its data beat. Settings then take effect as follows:
+
+* ``SF_ENABLE`` is read when a window completes, and a window of a disabled
+  SF is not queued. It is read again when the window's job starts, and a job
+  whose SF has been disabled by then is dropped without a report.
+* ``THRESHOLD`` is sampled once at the start of each job and used for that
+  window.
+* Disabling an SF (its bit going from 1 to 0) clears the count and hold-off
+  of that SF in every channel and drops its queued windows. The noise mean
+  and last bin are kept.
+* Windows that completed before a write may be processed with either the old
+  or the new setting.
+
+Reports
+=======
+
+A report is one 64-bit beat on ``m_axis``. Once ``m_axis_tvalid`` is high it
+stays high, and ``m_axis_tdata`` holds, until the cycle in which
+``m_axis_tready`` is high. Bits 63:62 give the kind.
+
+Preamble report (kind 0):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 63:62
+     - 0
+   * - 61:60
+     - Partition
+   * - 59:57
+     - Local channel (the channel is partition x ``2*LANES`` + local
+       channel)
+   * - 56:54
+     - SF - 5
+   * - 53:45
+     - Bin of the peak, 0 to N-1
+   * - 44:29
+     - Peak magnitude, unsigned
+   * - 28:13
+     - Noise mean that the window was compared against (before this window's
+       update)
+   * - 12:5
+     - Window number modulo 256 (the channel's window count at that SF,
+       from 0)
+   * - 4:0
+     - Drop count, saturating at 31
+
+Status report (kind 1), one for every write to ``STATUS_REQUEST``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 63:62
+     - 1
+   * - 61:48
+     - 0
+   * - 47:32
+     - Beats for unserved channels dropped since the last status report,
+       saturating at 65,535
+   * - 31:16
+     - Configuration errors since the last status report, saturating at
+       65,535
+   * - 15:0
+     - 0
+
+Both status counts are taken and cleared when the status report enters the
+queue.
+
+Reports of one channel and SF leave in window order. The order between
+reports of different channels or SFs is free, and so is the place of a status
+report among preamble reports.
+
+The report queue holds 256 reports, and one more can wait in the output
+register. While the queue is full the partitions hold their reports, and
+further reports are dropped. The drop count of a preamble report is the
+number of reports that its partition dropped since its previous sent report.
+Every dropped report is counted in exactly one later report of its
+partition, unless the count has saturated or a reset or BIST hand-back clears
+it first. Reports still in the queue when a
+memory BIST starts are discarded without a count. A report already in the
+output register stays there until it is taken.
+
+Partition ports
+===============
+
+Every port of ``gifhorn_partition`` is registered inside the partition,
+except ``clk``, ``rst_n``, ``test_mode``, ``scan_en`` and the scan ports. The
+partition carries no strap, so all four copies are one netlist, and the top
+fills in the partition number of each report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Use
+   * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - As at the top. ``rst_n`` has its own synchronizer in the partition.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - The partition's eight chains
+   * - ``sample_valid``
+     - in
+     - 1
+     - One sample this cycle
+   * - ``sample_channel``
+     - in
+     - 3
+     - Local channel 0 to ``2*LANES - 1``
+   * - ``sample_data``
+     - in
+     - 16
+     - As ``s_axis_tdata``
+   * - ``sample_ready``
+     - out
+     - 1
+     - Credit for samples (below)
+   * - ``cfg_valid``
+     - in
+     - 1
+     - One register write this cycle
+   * - ``cfg_address``
+     - in
+     - 8
+     - 0x00 to 0x02
+   * - ``cfg_data``
+     - in
+     - 16
+     - Value
+   * - ``report_valid``
+     - out
+     - 1
+     - One-cycle pulse per report
+   * - ``report_data``
+     - out
+     - 64
+     - Report with bits 61:60 zero
+   * - ``report_ready``
+     - in
+     - 1
+     - Room at the top (below)
+   * - ``bist_enable``
+     - in
+     - 1
+     - BIST owns the memories while high
+   * - ``bist_read``, ``bist_write``
+     - in
+     - 1 each
+     - One March operation this cycle, never both
+   * - ``bist_address``
+     - in
+     - 9
+     - Address of the operation on every memory of the partition
+   * - ``bist_invert``
+     - in
+     - 1
+     - Data background, 0 for all zeros and 1 for all ones
+   * - ``bist_ready``
+     - out
+     - 1
+     - Loops drained and memories held
+   * - ``bist_pass``
+     - out
+     - 1
+     - No read mismatch since ``bist_enable`` rose
+
+Sample credit
+-------------
+
+The top may send a sample only in a cycle in which its registered copy of
+``sample_ready`` is high, and at most one a cycle. The partition has an
+8-entry input FIFO and drives ``sample_ready`` high only while at least 5
+entries are free. That covers the four-cycle loop from the top's register
+through the partition's input register, the FIFO count and the partition's
+output register back to the top's register. ``sample_ready`` is low while the
+partition is in reset, while ``bist_enable`` is high and during the hand-back
+reset.
+
+Configuration writes
+--------------------
+
+The top broadcasts every write to ``SF_ENABLE``, ``THRESHOLD`` and
+``CONTROL`` to all partitions as a one-cycle ``cfg_valid`` with address and
+data. There is no handshake, and the partition takes every write. The path
+has the same latency as the sample path, so a write and the samples after it
+keep their order.
+
+Report handshake
+----------------
+
+``report_valid`` is a one-cycle pulse, and ``report_data`` is valid in that
+cycle. The partition may start a report only when its registered copy of
+``report_ready`` is high and it sent no report in the previous 7 cycles. The
+top has a two-entry buffer for each partition and drives ``report_ready``
+high only while that buffer is empty, and it accepts every pulse. The
+7-cycle gap covers the loop from a report through the top's buffer and
+``report_ready`` back to the partition, so a report is only started against a
+``report_ready`` that already reflects the previous one.
+
+Each lane holds one finished report until the partition sends it, and the
+partition serves its lanes round robin. A report that finishes while its
+lane still holds one is dropped and counted in a 5-bit saturating counter.
+The count goes out in the partition's next report and is then cleared.
+
+Memory BIST
+-----------
+
+When ``bist_enable`` rises, the partition stops issuing memory operations,
+lets the nine-cycle loops drain and then raises ``bist_ready``. The top
+issues operations only while every partition's ``bist_ready`` is high. A
+``bist_write`` writes the background given by ``bist_invert`` at
+``bist_address`` in every memory of the partition. A ``bist_read`` reads
+there and compares with that background. The 256-word memories ignore
+operations with ``bist_address[8]`` high. An operation reaches the macros two
+cycles after the top drives it, and the wrapper compares the data two cycles
+after the read reaches the macro. ``bist_pass`` is set to 1 when
+``bist_enable`` rises and falls on the first mismatch. The top samples it
+while ``bist_enable`` is still high and at least 8 cycles after the last
+operation. When ``bist_enable`` falls, the partition runs its hand-back
+reset, drops ``bist_ready`` and then raises ``sample_ready``.
+
+Test access port
+================
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
+loads 0001, and Test-Logic-Reset selects IDCODE.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 12 56
+
+   * - IR
+     - Instruction
+     - DR bits
+     - Use
+   * - 0001
+     - ``IDCODE``
+     - 32
+     - Captures 0x16DB0001 (version 1, part 0x6DB0, manufacturer field 0,
+       bit 0 set)
+   * - 0010
+     - ``BIST_CONTROL``
+     - 1
+     - Update-DR with 1 starts a memory BIST, with 0 it does nothing. The
+       captured value is not specified.
+   * - 0011
+     - ``BIST_STATUS``
+     - 9
+     - Captures the BIST status (below)
+   * - any other
+     - ``BYPASS``
+     - 1
+     - Bypass
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bit
+     - ``BIST_STATUS`` field
+   * - 0
+     - Running
+   * - 1
+     - Done
+   * - 2
+     - Pass, every memory
+   * - 6:3
+     - Pass of partition 0 to 3
+   * - 8:7
+     - Pass of report queue macro 0 and 1
+
+To test the memories, load ``BIST_CONTROL``, shift in 1 and pass through
+Update-DR. Then load ``BIST_STATUS`` and capture it until running is 0 and
+done is 1. The pass bits are valid while done is 1. A test takes a little
+over 41 us (the March's 5,120 operations at 126.75 MHz, plus the drain and
+the hand-back). Selecting an instruction never starts a test on its own.
+
+Reset behaviour at the ports
+============================
+
+No port takes a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - Port
+     - In reset
+     - After release
+   * - ``s_axis_tready``
+     - 0 (``rst_n``)
+     - Rises once every partition has raised ``sample_ready``. A beat
+       offered in the first cycle of ``s_axis_tready`` high is taken like any
+       other.
+   * - ``m_axis_tvalid``
+     - 0 (``rst_n``)
+     - Rises with the first report. ``m_axis_tdata`` is not specified while
+       ``m_axis_tvalid`` is low.
+   * - ``tdo``
+     - (``trst_n``)
+     - Meaningful only in Shift-IR and Shift-DR
+   * - ``sample_ready``
+     - 0 (``rst_n``)
+     - Rises when the partition's synchronized reset ends.
+   * - ``report_valid``, ``bist_ready``
+     - 0 (``rst_n``)
+     -
+   * - ``report_ready``
+     - 0 (``rst_n``)
+     - High while that partition's buffer at the top is empty
+   * - ``sample_valid``, ``cfg_valid``, ``bist_enable``, ``bist_read``,
+       ``bist_write``
+     - 0 (``rst_n``)
+     -
+
+``rst_n`` alone leaves the TAP in its state. A TAP command that is in flight,
+or that arrives while ``rst_n`` is asserted, is acknowledged and discarded.
+``trst_n`` alone leaves the streams running and a running BIST going on, and
+it cancels a command that the ``clk`` side has not yet taken.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Ring write and ring read in one cycle
+     - The write wins and the read waits one cycle.
+   * - Report queue write and read in one cycle
+     - The write wins and the read waits one cycle. The output register
+       keeps ``m_axis`` supplied meanwhile.
+   * - Bank read of a word with a write in flight
+     - Never issued. The sequencer waits out the nine-cycle loop at every
+       stage end, and an assertion in the crossbar checks it.
+   * - Configuration write against a window that uses the setting
+     - Settings are sampled at each job's start. Windows completed before
+       the write may use either setting. Disabling an SF clears its count and
+       hold-off.
+   * - Two partitions report in one cycle
+     - Both are buffered at the top. The merger takes them round robin, and
+       their order is free.
+   * - Two lanes of one partition finish in one cycle
+     - Each lane holds its own report, and both are sent in either order.
+   * - ``report_ready`` low when a report finishes
+     - The lane holds it. A further report from that lane is dropped and
+       counted in the drop count of the partition's next report.
+   * - Beat for an unserved channel
+     - Accepted, dropped and counted in the status report. It never stalls
+       the stream.
+   * - Sample beat for a partition with ``sample_ready`` low, with beats
+       behind it
+     - The beat waits, and every beat behind it waits too, configuration
+       beats included.
+   * - Status request while the queue is full
+     - The status report waits at the merger, and its counts go on counting
+       until it enters the queue.
+   * - Memory BIST command in mid-traffic
+     - ``s_axis_tready`` falls, samples already accepted and reports still in
+       the queue are lost, and the hand-back reset restarts every channel's
+       sample and window count at 0. A half-accepted configuration packet
+       continues after the test, and a report in the output register keeps
+       ``m_axis_tvalid`` high until it is taken.
+   * - TAP command against ``trst_n``
+     - ``trst_n`` cancels a pending command.
+   * - TAP command against ``rst_n``
+     - A command in flight is acknowledged and discarded.
+   * - Reset on the very edge at which the ``clk`` side takes a command
+     - The order is free. Either the command completes or there is none.
