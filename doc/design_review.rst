@@ -1,0 +1,187 @@
+=========================
+Gifhorn-PDB design review
+=========================
+
+The plan was reviewed before any design work by reviewers who had only the
+block implementation specification and the plan. They worked concrete cases
+through it, recomputed its budgets and reported only faults that they could
+show with a failing case. Rows R1 to R11 are that review. Rows R12 to R15
+were found in a later reading of the plan. Every fix below is in the
+Gifhorn-PDB specification and the interface specification. The status of a
+row stays planned until its test or run has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 30 18 8
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - serious
+     - A tone filling exactly windows k to k+3 was not reported until k+4,
+       because window k had no earlier window to agree with. A 12-upchirp
+       preamble gave two reports.
+     - A preamble is four consecutive qualifying windows, each within one bin
+       of the one before. The report goes out with the fourth, and a
+       hold-off bit (28 bits per context) blocks further reports until the
+       run breaks.
+     - ``+test=preamble``: tones of exactly four windows and of 12 upchirps
+       at SF5 and SF9, one report each
+     - planned
+   * - R2
+     - serious
+     - At full lane duty a bank port still idled in about a fifth of the
+       cycles (dechirp cycles only write, read-out cycles only read), and the
+       rings far more often. IR would have been signed off against a lighter
+       load than the specification's virus on the hottest edge.
+     - The exercise bit turns every idle memory port cycle into a discarded
+       read or a fully masked write and holds every clock gate open. The
+       virus sets it.
+     - ``+test=virus``. The virus record shows from the activity that every
+       memory is enabled in every cycle of the power window, with the power
+       with and without the bit.
+     - planned
+   * - R3
+     - serious
+     - At ``LANES = 1`` steering still sent local channels 2 and 3 to a
+       one-lane partition, and the first such beat held ``s_axis_tready`` low
+       for all 16 channels. At 3 the macro column (about 1,720 um) does not
+       fit a 1,150 um partition.
+     - Steering, memories, contexts and BIST scale with ``LANES``. Beats for
+       unserved channels are accepted, dropped and counted. Only 2 meets 16
+       channels and 26 SRAMs, and 3 cannot fit 7 mm2.
+     - Synthesis at ``LANES`` 1, 2 and 3 in the runs records. A simulation of
+       our own at ``LANES = 1`` checks that unserved channels never stall the
+       stream.
+     - planned
+   * - R4
+     - serious
+     - ``trst_n`` during the cycles that a command spent in the synchronizer
+       cleared its data under the capturing edge. ``rst_n`` alone made a
+       false request edge that ran the last command again. Power-up with only
+       ``rst_n`` could leave the block in BIST with ``s_axis_tready`` low.
+     - Request and acknowledge with the data held until the acknowledge. The
+       synchronized ``trst_n`` cancels a pending request, and the ``clk``
+       side takes its last-seen request after reset. BIST starts only on an
+       update of its control register, and power-up asserts both resets.
+     - ``+test=reset``: each reset alone and both together at minimum length,
+       from a random start state, in each cycle of a command's crossing, and
+       an access in the first cycle after release
+     - planned
+   * - R5
+     - moderate
+     - The duty figure counted only dechirps and butterflies (45 of 78
+       cycles), so saturation was put at 1.7 times the channelizer's rate.
+     - Figures restated with read-out and stage-end waits. The specification
+       now counts a wait at every stage end, which gives 62.5 of 78 cycles
+       (80%) and 1.25 times.
+     - ``+test=workload`` prints ``FIGURE samples_per_kcycle`` and each
+       lane's busy share
+     - planned
+   * - R6
+     - moderate
+     - Entering BIST lost results still in the nine-cycle loop or wrote them
+       over the March patterns. Leaving it, the lanes transformed BIST data,
+       which pulled the noise means toward zero so that noise passed the
+       threshold.
+     - BIST takes the memories after the loops drain. Handing them back
+       resets the functional state (rings empty, contexts cleared).
+     - ``+test=mbist`` starts BIST in mid-traffic and checks that the first
+       report after it comes from fresh samples only
+     - planned
+   * - R7
+     - moderate
+     - With ``m_axis_tready`` held low long enough to fill the 256-entry
+       queue, the tracker held its report, the lanes stalled and
+       ``s_axis_tready`` fell for every channel and for configuration.
+     - The tracker never stalls a lane. A report that cannot be sent is
+       dropped and counted, and the count goes out in the next report.
+     - ``+test=backpressure`` holds ``m_axis_tready`` low past a full queue
+       and checks the drop counts and that samples keep flowing
+     - planned
+   * - R8
+     - moderate
+     - A top register clocked at the trunk launches about 1.2 ns before a
+       partition's input register at the fast corner, so hold failed on every
+       registered partition input. A partition signed off with a large
+       minimum input delay passes alone and fails only flat.
+     - The top's registers on partition paths take a branch balanced to the
+       partitions' insertion, and the partitions' input budgets take a
+       minimum delay of 0.
+     - Flat timing across the hierarchy at the fast corner, from the first
+       full pass
+     - planned
+   * - R9
+     - moderate
+     - The top's own cells draw under a tenth of the current that the taps
+       carry, so a top run at its own power alone would read a drop about ten
+       times too small.
+     - The top's run loads each partition's supply pins with that
+       partition's virus power.
+     - The top's IR record states the partition power it included
+     - planned
+   * - R10
+     - moderate
+     - Every point of flop share moves the die by about 0.1 mm2 (11% gives
+       6.9 mm2 and 13% gives 7.1), and the plan's fallback raised utilization
+       before recovering any area.
+     - The first synthesis sizes the outline with a stated margin. Area is
+       recovered in the design first, lowering ``LANES`` is rejected, and
+       what still misses is listed with its figures while the die stays
+       within 7 mm2.
+     - The first synthesis record: cell count, flop share and implied die
+     - planned
+   * - R11
+     - moderate
+     - The ring read was said to leave 0.7 ns. With the 6.45 ns read, 5% OCV,
+       the uncertainty and a scan flop's setup, it leaves about 0.4 to
+       0.6 ns.
+     - Figure restated, and the read register stands at the macro pins.
+     - Placed timing of the ring read path at the slow corner in the trial
+       netlist's record
+     - planned
+   * - R12
+     - serious
+     - Two reports finishing in one cycle (two partitions, or two lanes of one
+       partition) lost one preamble for good, because the dropped report's
+       context then held off the rest of that preamble.
+     - One pending report per lane until it is sent, and a two-entry buffer
+       per partition in the merger, with ``report_ready`` meaning room.
+       Reports are dropped only when those are full.
+     - ``+test=collide``
+     - planned
+   * - R13
+     - serious
+     - The virus left the multiplier and butterfly idle in about two fifths
+       of a lane's busy cycles (butterflies fill 35 of about 60), while a real SF9 burst runs them back to back on every lane at once.
+       IR was signed off against too little lane power.
+     - The exercise bit also feeds full-scale changing operands through the
+       multiplier and butterfly in every idle cycle, with the writes masked.
+     - ``+test=virus`` and the activity check of the virus record
+     - planned
+   * - R14
+     - serious
+     - The BIST hand-back reset broke both streams. ``m_axis_tvalid`` fell
+       without a transfer, and the configuration decoder lost its place in a
+       half-accepted packet and could write the wrong register.
+     - The hand-back reset leaves the decoder's packet state, the
+       configuration registers and the ``m_axis`` output register alone.
+       ``s_axis_tready`` stays low from the BIST command until the hand-back
+       ends.
+     - ``+test=mbist`` with a half-accepted packet and a report waiting on
+       ``m_axis``
+     - planned
+   * - R15
+     - moderate
+     - A configuration write in mid-stream had no defined effect on queued
+       windows, and a disabled SF kept its counts, so enabling it again could
+       report a preamble from windows that were not consecutive.
+     - Settings are sampled at each job's start, windows already complete may
+       use either setting, and disabling an SF clears its count and
+       hold-off.
+     - ``+test=config``
+     - planned
