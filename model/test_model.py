@@ -11,6 +11,9 @@ import unittest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gifhorn_model as model  # noqa: E402
 
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests", "cases")
+
+
 def upchirp(sf, peak_bin, amplitude):
     size = 1 << sf
     samples = []
@@ -254,6 +257,29 @@ class Block(unittest.TestCase):
         self.assertEqual(model.encode_beat(beat), 0x3DBEEF)
         self.assertEqual(model.decode_beat(0x3DBEEF), beat)
         self.assertEqual(model.encode_beat(model.sample_beat(2, -1, 5)), 0x02FF05)
+
+
+class GeneratedCases(unittest.TestCase):
+    """Every committed case must still match the model."""
+
+    def test_expected_files_match_the_model(self):
+        if not os.path.isdir(CASES):
+            self.fail(f"no case folder at {CASES}")
+        names = sorted(name for name in os.listdir(CASES) if os.path.isdir(os.path.join(CASES, name)))
+        if not names:
+            self.fail("no generated cases")
+        for name in names:
+            with self.subTest(case=name):
+                folder = os.path.join(CASES, name)
+                lanes = 1 if name == "lanes1" else 2
+                detector = model.Detector(lanes=lanes)
+                if name == "mbist":
+                    detector.run(model.read_stimulus(os.path.join(folder, "before_bist.hex")))
+                    detector.hand_back()
+                    detector.reports.clear()
+                detector.run(model.read_stimulus(os.path.join(folder, "stimulus.hex")))
+                expected = model.read_hex(os.path.join(folder, "expected.hex"))
+                self.assertEqual(detector.report_words(), expected)
 
 
 if __name__ == "__main__":
