@@ -1,0 +1,16 @@
+# Tool commands; every other make file names only these variables
+
+THREADS ?= 4
+
+# Synthesis: the script reads SYNTH_TOP, SYNTH_OUT, SYNTH_LANES, SYNTH_FILES,
+# SYNTH_SDC, SYNTH_MACROS and SYNTH_BLACKBOX from the environment
+SYNTH = gatesyn tools/synth.tcl
+
+# Placement and routing: OpenROAD's command line and Tcl
+PNR = laypnr -no_init -no_splash -exit -threads $(THREADS)
+
+# Simulation: file list, then the bench's plusargs
+SIM = poppy sim
+
+# Equivalence: one job file
+EQUIV = eqcheck --config
