@@ -31,8 +31,8 @@ holds each channel's last 1,024 samples, which is two SF9 windows.
 
 Configuration arrives in-band on the same stream (beats with
 ``s_axis_tuser`` high). It sets which SFs are searched, the detection
-threshold and an exercise bit used for power sign-off. Every setting has a
-reset value that detects on all SFs, so the block works without
+threshold and an exercise bit used for power sign-off. The reset values
+enable every SF with a threshold of 4.0, so the block works without
 configuration.
 
 Units
@@ -163,8 +163,9 @@ quarter-wave sine table, so no chirp is stored.
 Banks and crossbar
 ------------------
 
-A word of the spectrum banks is one complex value of 16-bit I and Q. A lane's 512-word work area spans its bank pair (lane 0 has banks
-0 and 1, lane 1 banks 2 and 3). Word address ``a`` lives in the bank given by
+A word of the spectrum banks is one complex value of 16-bit I and Q. A
+lane's 512-word work area spans its bank pair (lane 0 has banks 0 and 1,
+lane 1 banks 2 and 3). Word address ``a`` lives in the bank given by
 the parity of ``a[8:0]`` at in-bank address ``a[8:1]``. The two operands of a
 radix-2 butterfly differ in exactly one address bit, so they always sit in
 different banks and can be read in the same cycle. Port A of every bank only
@@ -325,19 +326,19 @@ snapshot, unsigned Q4.4. At the end of every window::
 
    if qualify:                        last = bin
 
-   if noise = 0:                      noise = wmean
-   else:                              noise = noise + ((wmean - noise) >>> 3)
-                                      (signed difference, floor)
+   if noise = 0:   noise = wmean
+   else:           noise = noise + ((wmean - noise) >>> 3)
+                   (signed difference, floor)
 
 The report carries ``peak``, ``bin``, the window number k and the value of
 ``noise`` before this window's update. ``count`` stays at 3 during a long
 preamble.
 
-For example, a tone at bin 100 that fills SF7 windows 10 to 13 of a channel
-gives count 1, 2, 3 in windows 10, 11 and 12, and one report with window 13.
-If the tone goes on for 12 windows, windows 14 to 21 find ``holdoff`` set and
-send nothing. A window that fails to qualify, or qualifies at a bin that does
-not agree, clears the hold-off.
+For example, a tone at bin 100 that fills SF7 windows 10 to 13 of a channel,
+after windows of noise alone, gives count 1, 2, 3 in windows 10, 11 and 12,
+and one report with window 13. If the tone goes on for 12 windows, windows 14
+to 21 find ``holdoff`` set and send nothing. A window that fails to qualify,
+or qualifies at a bin that does not agree, clears the hold-off.
 
 Memories
 ========
@@ -415,12 +416,12 @@ behind the ``gifhorn_clock_gate`` wrapper, with ``scan_en`` on the test
 enable. They gate whole register groups that idle, such as a lane's datapath
 or a tracker's contexts.
 
-The only clock crossing is between the TAP and ``clk``. A command crosses from ``tck`` to
-``clk`` as a four-phase request and acknowledge, with the command data held
-in the ``tck`` domain until the acknowledge. Status goes back through
-two-flop synchronizers (running, done), and the pass bits are held data
-qualified by the synchronized done. Every crossing path is constrained with
-a maximum delay of at most one ``clk`` period.
+The only clock crossing is between the TAP and ``clk``. A command crosses
+from ``tck`` to ``clk`` as a four-phase request and acknowledge, with the
+command data held in the ``tck`` domain until the acknowledge. Status goes
+back through two-flop synchronizers (running, done), and the pass bits are
+held data qualified by the synchronized done. Every crossing path is
+constrained with a maximum delay of at most one ``clk`` period.
 
 Resets
 ======
@@ -526,8 +527,8 @@ controller first stops the input (``s_axis_tready`` low) and waits for the
 steering buffer to empty. It then takes the queue memories, raises
 ``bist_enable`` to the partitions and waits until each has drained its
 lanes' loops and raised ``bist_ready``. After the March it latches the pass
-bits and drops ``bist_enable``. Each partition then runs its
-hand-back reset and raises ``sample_ready`` again, and only then can
+bits and drops ``bist_enable``. Each partition then runs its hand-back reset
+and raises ``sample_ready`` again, and only then can
 ``s_axis_tready`` rise. The March C- sequence is::
 
    up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
@@ -540,8 +541,8 @@ The exercise bit (``CONTROL[0]``) exists for the power virus. With it set,
 every memory port cycle that the schedule leaves idle becomes a read whose
 data is discarded or, on a write port, a write with every mask bit low. The
 multiplier and butterfly get full-scale operands that change every cycle
-(for example alternating ``0x7FFF`` and ``0x8000``) in every cycle without a real
-operation, with their writes masked, and every clock gate is held open. The
+(for example alternating ``0x7FFF`` and ``0x8000``) in every cycle without a
+real operation, with their writes masked, and every clock gate is held open. The
 virus (bench run ``+test=virus``) sets the bit and drives full-scale
 alternating samples on all 16 channels at saturation with every SF enabled.
 
@@ -754,9 +755,9 @@ Clock insertion
    * - Segment
      - Budget
    * - ``clk`` pin to any flop or SRAM clock pin of the block
-     - 5.1 ns (specification)
+     - 5.1 ns (specification's limit)
    * - Partition ``clk`` pin to any sink inside it
-     - 2.7 ns (specification)
+     - 2.7 ns (specification's limit)
    * - Top trunk, ``clk`` pin to partition ``clk`` pin
      - 2.4 ns (5.1 - 2.7)
 
@@ -772,7 +773,7 @@ IR drop
 
    * - Item
      - Static drop per rail
-   * - Specification, at 1.25 x virus power
+   * - Specification's limit, at 1.25 x virus power
      - 2% (24 mV)
    * - At virus power (drop scales with current)
      - 1.6% (19.2 mV)
