@@ -157,8 +157,9 @@ row stays planned until its test or run has passed.
    * - R13
      - serious
      - The virus left the multiplier and butterfly idle in about two fifths
-       of a lane's busy cycles (butterflies fill 35 of about 60), while a real SF9 burst runs them back to back on every lane at once.
-       IR was signed off against too little lane power.
+       of a lane's busy cycles (butterflies fill 35 of about 60), while a
+       real SF9 burst runs them back to back on every lane at once. IR was
+       signed off against too little lane power.
      - The exercise bit also feeds full-scale changing operands through the
        multiplier and butterfly in every idle cycle, with the writes masked.
      - ``+test=virus`` and the activity check of the virus record
