@@ -103,10 +103,12 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 
 # Resets
-# rst_n and trst_n are asserted asynchronously and released through reset synchronizers
-# (rst_n into clk at the top and in each partition, trst_n into clk), so they take no input
-# delay. The bound keeps their wires, and under test_mode the bypassed reset trees, within
-# one functional period. Removal is not timed because release is synchronous in functional
-# modes and the tester holds the pins still around capture (the +test=resets run covers release).
+# rst_n and trst_n are asserted asynchronously, so they take no input delay. rst_n is
+# released through the reset synchronizers at the top and in each partition. trst_n clears
+# the TAP directly, as IEEE 1149.1 allows with TMS high at release, and reaches clk through
+# the crossing's own synchronizer. The bound keeps their wires, and under test_mode the
+# bypassed reset trees, within one functional period. Removal is not timed because release
+# is synchronous or held by TMS in functional modes and the tester holds the pins still
+# around capture (the +test=resets run covers release of each reset alone and together).
 set_max_delay 7.889 -ignore_clock_latency -from [get_ports {rst_n trst_n}]
 set_false_path -hold -from [get_ports {rst_n trst_n}]
