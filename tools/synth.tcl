@@ -62,15 +62,28 @@ report_estimate -path_count 4 > $out/estimate.rpt
 report_checks -path_count 30 > $out/timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/checks.rpt
 
-# Figures for the run records: logic cells leave out buffers, ties and macros
+# Memory read paths, the tightest of the design
+set memories [get_cells -filter "is_memory == 1" *]
+if {[llength $memories]} {
+  report_checks -from $memories -path_count 12 > $out/memory_paths.rpt
+}
+
+# Figures for the run records: logic cells leave out buffers, ties and macros, and the
+# hardened partition at the top
 set cells 0
 set buffers 0
 set ties 0
 set macros 0
+set flops 0
 set cell_area 0.0
 set macro_area 0.0
+set blocks 0
 foreach cell [get_cells *] {
   set area [get_property $cell area]
+  if {$area eq ""} {
+    incr blocks
+    continue
+  }
   if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
     incr macros
     set macro_area [expr {$macro_area + $area}]
@@ -83,9 +96,10 @@ foreach cell [get_cells *] {
     incr buffers
   } elseif {$master in {sg13g2_tiehi sg13g2_tielo}} {
     incr ties
+  } elseif {[string match sg13g2_*df* $master]} {
+    incr flops
   }
 }
-set flops [llength [all_registers -cells -edge_triggered]]
 set logic [expr {$cells - $buffers - $ties}]
 set summary [open $out/figures.txt w]
 puts $summary "top $top"
@@ -99,6 +113,7 @@ puts $summary [format "flop_share_pct %.1f" [expr {100.0 * $flops / max($logic, 
 puts $summary [format "cell_area_um2 %.0f" $cell_area]
 puts $summary "macros $macros"
 puts $summary [format "macro_area_um2 %.0f" $macro_area]
+puts $summary "hardened_blocks $blocks"
 puts $summary [format "worst_setup_slack_ns %.3f" [worst_slack -max]]
 puts $summary [format "total_negative_slack_ns %.3f" [total_negative_slack -max]]
 close $summary
