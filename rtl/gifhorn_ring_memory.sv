@@ -1,0 +1,132 @@
+// Ring memory: 512x64 single-port macro with pin registers, BIST access and read compare
+
+module gifhorn_ring_memory (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        exercise,
+  input  logic        write_enable,
+  input  logic [8:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic        read_enable,
+  input  logic [8:0]  read_address,
+  output logic [63:0] read_data,
+  input  logic        bist_select,
+  input  logic        bist_start,
+  input  logic        bist_read,
+  input  logic        bist_write,
+  input  logic [8:0]  bist_address,
+  input  logic        bist_invert,
+  output logic        bist_fail
+);
+
+  logic        enable_q;
+  logic        write_q;
+  logic        read_q;
+  logic [8:0]  address_q;
+  logic [63:0] data_q;
+  logic [63:0] macro_data;
+  logic [63:0] read_data_q;
+  logic        functional_read_q;
+  logic        functional_read_delayed_q;
+  logic        bist_read_q;
+  logic        bist_read_delayed_q;
+  logic        bist_check_q;
+  logic        invert_q;
+  logic        invert_delayed_q;
+  logic        expected_q;
+  logic        fail_q;
+
+  // Pin registers. A write wins over a read in the same cycle; the sequencer never asks for both.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      enable_q <= 1'b0;
+      write_q <= 1'b0;
+      read_q <= 1'b0;
+    end else if (bist_select) begin
+      enable_q <= bist_read | bist_write;
+      write_q <= bist_write;
+      read_q <= bist_read;
+    end else begin
+      enable_q <= write_enable | read_enable | exercise;
+      write_q <= write_enable;
+      read_q <= ~write_enable & (read_enable | exercise);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bist_select) begin
+      address_q <= bist_address;
+      data_q <= {64{bist_invert}};
+    end else begin
+      address_q <= write_enable ? write_address : read_address;
+      data_q <= write_data;
+    end
+  end
+
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable_q),
+    .A_WEN       (write_q),
+    .A_REN       (read_q),
+    .A_ADDR      (address_q),
+    .A_DIN       (data_q),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_data),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (9'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+  // read tracking
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      functional_read_q <= 1'b0;
+      functional_read_delayed_q <= 1'b0;
+      bist_read_q <= 1'b0;
+      bist_read_delayed_q <= 1'b0;
+      bist_check_q <= 1'b0;
+    end else begin
+      functional_read_q <= ~bist_select & ~write_enable & read_enable;
+      functional_read_delayed_q <= functional_read_q;
+      bist_read_q <= bist_select & bist_read;
+      bist_read_delayed_q <= bist_read_q;
+      bist_check_q <= bist_read_delayed_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    invert_q <= bist_invert;
+    invert_delayed_q <= invert_q;
+    expected_q <= invert_delayed_q;
+  end
+
+  // Read register at the macro pins. Discarded reads of the exercise setting leave it alone,
+  // because the dechirp pass takes four samples from one word over four cycles.
+  always_ff @(posedge clk) begin
+    if (functional_read_delayed_q | bist_read_delayed_q) begin
+      read_data_q <= macro_data;
+    end
+  end
+
+  assign read_data = read_data_q;
+
+  // BIST compare
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      fail_q <= 1'b0;
+    end else if (bist_start) begin
+      fail_q <= 1'b0;
+    end else if (bist_check_q && read_data_q != {64{expected_q}}) begin
+      fail_q <= 1'b1;
+    end
+  end
+
+  assign bist_fail = fail_q;
+
+endmodule
