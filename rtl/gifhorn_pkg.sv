@@ -32,4 +32,14 @@ package gifhorn_pkg;
 
   localparam logic [31:0] IDCODE = 32'h16db0001;
 
+  // lane operations
+  localparam logic [1:0] OP_DECHIRP = 2'd0;
+  localparam logic [1:0] OP_BUTTERFLY = 2'd1;
+  localparam logic [1:0] OP_READOUT = 2'd2;
+
+  // cycles from a write's issue until a read of its address may issue
+  localparam int LOOP_CYCLES = 9;
+
+  localparam int SAMPLE_FIFO_DEPTH = 8;
+
 endpackage
