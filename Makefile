@@ -1,0 +1,89 @@
+# Gifhorn-PDB build: synthesis, layout stages, sign-off
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+LANES ?= 2
+
+PARTITION := gifhorn_partition
+TOP := gifhorn
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+PARTITION_RTL := $(call design_files,designs/$(PARTITION).json)
+TOP_RTL := $(call design_files,design.json)
+
+PARTITION_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+TOP_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist
+
+.PHONY: all synth synth-partition synth-top synth-lanes clean-synth \
+	check check-partition check-top early early-partition early-top \
+	signoff signoff-partition signoff-top ci
+
+all: synth
+
+# Synthesis: design, lanes, RTL files, memories, black boxes
+synth_run = mkdir -p $(@D) && \
+	SYNTH_TOP=$(1) SYNTH_OUT=$(@D) SYNTH_LANES=$(2) SYNTH_FILES="$(3)" \
+	SYNTH_SDC="flow/sdc/$(1).sdc flow/sdc/$(1)_scan.sdc" SYNTH_MACROS="$(4)" SYNTH_BLACKBOX="$(5)" \
+	$(SYNTH) > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
+
+partition_inputs := $(PARTITION_RTL) designs/$(PARTITION).json flow/sdc/$(PARTITION).sdc \
+	flow/sdc/$(PARTITION)_scan.sdc tools/synth.tcl tools/tools.mk
+top_inputs := $(TOP_RTL) design.json flow/sdc/$(TOP).sdc flow/sdc/$(TOP)_scan.sdc \
+	tools/synth.tcl tools/tools.mk
+
+synth: synth-partition synth-top
+synth-partition: build/$(PARTITION)/synth/$(PARTITION).v
+synth-top: build/$(TOP)/synth/$(TOP).v
+
+build/$(PARTITION)/synth/$(PARTITION).v: $(partition_inputs)
+	$(call synth_run,$(PARTITION),$(LANES),$(PARTITION_RTL),$(PARTITION_MACROS),)
+
+# The top takes the partition as a black box, since the partition is hardened on its own
+build/$(TOP)/synth/$(TOP).v: $(top_inputs)
+	$(call synth_run,$(TOP),$(LANES),$(TOP_RTL),$(TOP_MACROS),$(PARTITION))
+
+# Both levels at one, two and three lanes, for the outline
+SIZING_LANES := 1 2 3
+synth-lanes: $(foreach lanes,$(SIZING_LANES),build/$(PARTITION)/synth_lanes$(lanes)/$(PARTITION).v \
+	build/$(TOP)/synth_lanes$(lanes)/$(TOP).v)
+
+build/$(PARTITION)/synth_lanes%/$(PARTITION).v: $(partition_inputs)
+	$(call synth_run,$(PARTITION),$*,$(PARTITION_RTL),$(PARTITION_MACROS),)
+
+build/$(TOP)/synth_lanes%/$(TOP).v: $(top_inputs)
+	$(call synth_run,$(TOP),$*,$(TOP_RTL),$(TOP_MACROS),$(PARTITION))
+
+clean-synth:
+	rm -rf build/$(PARTITION)/synth build/$(PARTITION)/synth_lanes* build/$(TOP)/synth build/$(TOP)/synth_lanes*
+
+# Layout stages, from the floorplan to the final views
+-include flow/physical.mk
+
+# Sign-off on the sources alone
+check: check-partition check-top
+check-partition:
+	signoff run signoff/$(PARTITION).toml --only lock,design,bench --out build/signoff/$(PARTITION).check
+check-top:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/$(TOP).check
+
+# Constraints before routing, on the placed layout where there is one, else on the netlist
+early_input = $(firstword $(wildcard build/$(1)/place/$(1).def) build/$(1)/synth/$(1).v)
+early: early-partition early-top
+early-partition: synth-partition
+	signoff run signoff/$(PARTITION).toml --early $(call early_input,$(PARTITION))
+early-top: synth-top
+	signoff run signoff/$(TOP).toml --early $(call early_input,$(TOP))
+
+# The partition signs off first, since the top reads its views and its verdict
+signoff: signoff-partition signoff-top
+signoff-partition: final-partition
+	signoff run signoff/$(PARTITION).toml -j $(THREADS)
+signoff-top: final-top
+	signoff run signoff/$(TOP).toml -j $(THREADS)
+
+# Continuous integration at full size; the layout include names the stages that run
+CI_FLOW_TARGETS ?=
+ci: check synth $(CI_FLOW_TARGETS) early
