@@ -1,0 +1,1242 @@
+// Self-checking testbench of the Gifhorn-PDB top
+
+`timescale 1ns/1ps
+
+module gifhorn_tb;
+
+  import gifhorn_pkg::*;
+
+  localparam int CHANNELS = 16;
+  localparam int CPP = CHANNELS_PER_PARTITION;
+  localparam int STIMULUS_DEPTH = 1 << 20;
+  localparam int EXPECTED_DEPTH = 1 << 16;
+  localparam int STATUS_KEY = 256;
+  localparam int ERROR_LIMIT = 20;
+
+  // A lane owes at most three pending windows of SF5 to SF8 and two of SF9
+  // on each of its two channels, about 25,000 cycles of jobs, before the
+  // head sample can move again. Any longer stall is a fault.
+  localparam int STALL_LIMIT = 32768;
+
+  // Update-DR to s_axis_tready low: half a TCK period to the update edge,
+  // two synchronizer flops and the controller's own register, with margin.
+  localparam int CROSSING_CYCLES = 16;
+
+  // The longest four-phase command handshake that the reset sweeps cover.
+  localparam int SWEEP_CYCLES = 48;
+
+  localparam int MARCH_CYCLES = 5120;
+  localparam int QUEUE_DEPTH = 256;
+  localparam real REQUIRED_RATE = 205.1;
+  localparam real CHANNEL_RATE = 1000.0 / 78.0;
+
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_BIST_CONTROL = 4'b0010;
+  localparam logic [3:0] IR_BIST_STATUS = 4'b0011;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam logic [8:0] STATUS_ALL_PASSED = 9'b1_1111_1110;
+
+  // run options
+  string test_name = "workload";
+  string cases_folder = "tests/cases";
+  int seed = 0;
+  real period_ns = 7.889;
+
+  // clocks
+  logic clk = 1'b0;
+  logic tck = 1'b0;
+  bit tck_run = 1'b1;
+  int period_ps = 7889;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns))
+      period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    forever begin
+      #((period_ps / 2) / 1000.0) clk = 1'b1;
+      #((period_ps - period_ps / 2) / 1000.0) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #1.3;
+    forever #25 tck = tck_run ? !tck : 1'b0;
+  end
+
+  // design
+  logic rst_n = 1'b0;
+  logic trst_n = 1'b0;
+  logic s_axis_tvalid = 1'b0;
+  logic s_axis_tready;
+  logic [15:0] s_axis_tdata = '0;
+  logic [3:0] s_axis_tid = '0;
+  logic s_axis_tuser = 1'b0;
+  logic s_axis_tlast = 1'b0;
+  logic m_axis_tvalid;
+  logic m_axis_tready = 1'b0;
+  logic [63:0] m_axis_tdata;
+  logic tms;
+  logic tdi;
+  logic tdo;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [35:0] scan_in = '0;
+  logic [35:0] scan_out;
+
+  gifhorn dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tid    (s_axis_tid),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tlast  (s_axis_tlast),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .tck           (tck),
+    .tms           (tms),
+    .tdi           (tdi),
+    .tdo           (tdo),
+    .trst_n        (trst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  int tap_updates;
+  int tap_captures;
+
+  gifhorn_tap_driver tap (
+    .tck           (tck),
+    .tms           (tms),
+    .tdi           (tdi),
+    .tdo           (tdo),
+    .update_count  (tap_updates),
+    .capture_count (tap_captures)
+  );
+
+  // verdict
+  longint cycle = 0;
+  longint cycle_limit = 500_000;
+  int error_count = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  function automatic void end_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(input string message);
+    error_count++;
+    if (error_count <= ERROR_LIMIT)
+      $display("ERROR at cycle %0d (%0t): %s", cycle, $realtime, message);
+    if (error_count == ERROR_LIMIT) begin
+      $display("stopping after %0d errors", ERROR_LIMIT);
+      end_run();
+    end
+  endfunction
+
+  always @(posedge clk)
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle_limit));
+      end_run();
+    end
+
+  // own random numbers, so that a run repeats on every simulator
+  function automatic int unsigned scramble(inout int unsigned state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+  // beats: {tuser, tlast, tid, tdata}
+  function automatic logic [21:0] sample_beat(input int channel, input logic [7:0] i, input logic [7:0] q);
+    return {1'b0, 1'b0, 4'(channel), i, q};
+  endfunction
+
+  function automatic logic [21:0] config_beat(input logic last, input logic [15:0] data);
+    return {1'b1, last, 4'd0, data};
+  endfunction
+
+  // report fields
+  function automatic int pair_key(input logic [63:0] word);
+    if (word[63:62] == REPORT_STATUS)
+      return STATUS_KEY;
+    if (word[63:62] == REPORT_PREAMBLE)
+      return int'(word[61:54]);
+    return -1;
+  endfunction
+
+  function automatic string describe(input logic [63:0] word);
+    if (word[63:62] == REPORT_STATUS)
+      return $sformatf("%016h (status: unserved %0d, errors %0d)", word, word[47:32], word[31:16]);
+    if (word[63:62] == REPORT_PREAMBLE)
+      return $sformatf("%016h (channel %0d, partition %0d, SF%0d, bin %0d, peak %0d, noise %0d, window %0d, drops %0d)",
+                       word, int'(word[61:60]) * CPP + int'(word[59:57]), word[61:60], int'(word[56:54]) + SF_MIN,
+                       word[53:45], word[44:29], word[28:13], word[12:5], word[4:0]);
+    return $sformatf("%016h (kind %0d)", word, word[63:62]);
+  endfunction
+
+  function automatic void check_fields(input logic [63:0] word);
+    if (word[63:62] == REPORT_PREAMBLE) begin
+      if (int'(word[59:57]) >= CPP)
+        fail({"report for a local channel that the partition does not serve: ", describe(word)});
+      else if (word[56:54] > 3'(SF_MAX - SF_MIN))
+        fail({"report with an SF field beyond SF9: ", describe(word)});
+      else if (int'(word[53:45]) >= (1 << (int'(word[56:54]) + SF_MIN)))
+        fail({"report with a bin beyond N: ", describe(word)});
+    end else if (word[63:62] == REPORT_STATUS) begin
+      if (word[61:48] != '0 || word[15:0] != '0)
+        fail({"status report with reserved bits set: ", describe(word)});
+    end else begin
+      fail({"report of unknown kind: ", describe(word)});
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // s_axis source
+
+  logic [21:0] source_queue[$];
+  bit source_offering = 1'b0;
+  logic [21:0] source_beat = '0;
+  int source_gap = 0;
+  int source_gap_random = 0;
+  int source_gap_left = 0;
+  int unsigned source_random = 32'h2545_f491;
+
+  // samples after a case's own
+  int case_channel_samples [CHANNELS];
+  bit generator_on = 1'b0;
+  bit generator_alternating = 1'b0;
+  int generator_channel = 0;
+  int generator_index [CHANNELS];
+  int unsigned generator_state = 32'h9e37_79b9;
+
+  // The alternating pattern carries on the virus case's: (127, 127) and
+  // (-128, -128) by turns, with neighbouring channels in opposite phase.
+  function automatic logic [21:0] generated_beat();
+    int unsigned bits = scramble(generator_state);
+    logic [7:0] level = (generator_index[generator_channel] + generator_channel) % 2 == 0 ? 8'h7f : 8'h80;
+    logic [21:0] beat = generator_alternating ? sample_beat(generator_channel, level, level)
+                                              : sample_beat(generator_channel, bits[15:8], bits[7:0]);
+    generator_index[generator_channel]++;
+    generator_channel = (generator_channel + 1) % CHANNELS;
+    return beat;
+  endfunction
+
+  function automatic void continue_case(input bit alternating);
+    generator_alternating = alternating;
+    generator_channel = 0;
+    generator_index = case_channel_samples;
+    generator_on = 1'b1;
+  endfunction
+
+  function automatic bit source_idle();
+    return !source_offering && source_queue.size() == 0 && !generator_on;
+  endfunction
+
+  // Drops the beat on offer. Only legal while rst_n is low, where AXI lets
+  // the master withdraw it.
+  function automatic void source_restart();
+    source_offering = 1'b0;
+    source_queue.delete();
+    source_gap_left = 0;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // s_axis accounting
+
+  longint beats_accepted = 0;
+  longint samples_accepted = 0;
+  longint unserved_accepted = 0;
+  longint config_accepted = 0;
+  longint channel_samples [CHANNELS];
+  longint last_accept_cycle = 0;
+
+  // measured span of the throughput figure
+  longint span_from_samples = -1;
+  longint span_to_samples = -1;
+  bit span_open = 1'b0;
+  bit span_closed = 1'b0;
+  longint span_start_cycle = 0;
+  longint span_end_cycle = 0;
+  longint span_start_samples = 0;
+  longint span_end_samples = 0;
+  longint span_start_channel [CHANNELS];
+  longint span_end_channel [CHANNELS];
+
+  // a mark set by a sequence, and the first transfer after it
+  longint mark_cycle = -1;
+  longint first_transfer_after_mark = -1;
+
+  function automatic void note_accepted(input logic [21:0] beat);
+    beats_accepted++;
+    last_accept_cycle = cycle;
+    if (mark_cycle >= 0 && first_transfer_after_mark < 0)
+      first_transfer_after_mark = cycle;
+    if (beat[21]) begin
+      config_accepted++;
+    end else if (int'(beat[19:16]) >= SERVED_CHANNELS) begin
+      unserved_accepted++;
+    end else begin
+      samples_accepted++;
+      channel_samples[beat[19:16]]++;
+      if (samples_accepted == span_from_samples) begin
+        span_open = 1'b1;
+        span_start_cycle = cycle;
+        span_start_samples = samples_accepted;
+        span_start_channel = channel_samples;
+      end
+      if (samples_accepted == span_to_samples) begin
+        span_closed = 1'b1;
+        span_end_cycle = cycle;
+        span_end_samples = samples_accepted;
+        span_end_channel = channel_samples;
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (source_offering && s_axis_tready) begin
+      note_accepted(source_beat);
+      source_offering = 1'b0;
+      source_gap_left = source_gap;
+      if (source_gap_random > 0)
+        source_gap_left += scramble(source_random) % (source_gap_random + 1);
+    end
+    if (!source_offering) begin
+      if (source_gap_left > 0) begin
+        source_gap_left--;
+      end else if (source_queue.size() > 0) begin
+        source_beat = source_queue.pop_front();
+        source_offering = 1'b1;
+      end else if (generator_on) begin
+        source_beat = generated_beat();
+        source_offering = 1'b1;
+      end
+    end
+    s_axis_tvalid <= source_offering;
+    {s_axis_tuser, s_axis_tlast, s_axis_tid, s_axis_tdata} <= source_beat;
+  end
+
+  // ---------------------------------------------------------------------
+  // input and reset checks
+
+  int stall_cycles = 0;
+  int longest_stall = 0;
+  int ready_low_cycles = 0;
+  int release_edges = 3;
+  bit reset_seen = 1'b0;
+
+  always @(negedge rst_n) reset_seen = 1'b1;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      release_edges = 0;
+      if (s_axis_tready !== 1'b0)
+        fail("s_axis_tready is not low while rst_n is low");
+      if (m_axis_tvalid !== 1'b0)
+        fail("m_axis_tvalid is not low while rst_n is low");
+    end else if (release_edges < 3) begin
+      // the top's two synchronizer flops and the register behind them
+      release_edges++;
+      if (s_axis_tready !== 1'b0)
+        fail($sformatf("s_axis_tready is high %0d edges after rst_n rose, before the reset synchronizer let go", release_edges));
+    end else begin
+      if ($isunknown(s_axis_tready) || $isunknown(m_axis_tvalid))
+        fail("s_axis_tready or m_axis_tvalid is unknown after reset");
+      if (m_axis_tvalid === 1'b1 && $isunknown(m_axis_tdata))
+        fail("m_axis_tdata is unknown while m_axis_tvalid is high");
+    end
+
+    if (rst_n && s_axis_tvalid && !s_axis_tready) begin
+      stall_cycles++;
+      if (stall_cycles > longest_stall)
+        longest_stall = stall_cycles;
+      if (stall_cycles == STALL_LIMIT + 1)
+        fail($sformatf("s_axis_tready has been low for more than %0d cycles with a beat on offer", STALL_LIMIT));
+    end else begin
+      stall_cycles = 0;
+    end
+
+    ready_low_cycles = s_axis_tready ? 0 : ready_low_cycles + 1;
+  end
+
+  // ---------------------------------------------------------------------
+  // m_axis sink and AXI4-Stream checks
+
+  typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM} ready_mode_t;
+  ready_mode_t ready_mode = READY_HIGH;
+  int unsigned sink_random = 32'h6a09_e667;
+  bit report_held = 1'b0;
+  logic [63:0] held_word = '0;
+  longint received_reports = 0;
+  longint last_report_cycle = 0;
+
+  always @(posedge clk) begin
+    if (reset_seen || !rst_n) begin
+      report_held = 1'b0;
+      if (rst_n)
+        reset_seen = 1'b0;
+    end else begin
+      if (report_held) begin
+        if (m_axis_tvalid !== 1'b1)
+          fail($sformatf("m_axis_tvalid fell before report %016h was taken", held_word));
+        else if (m_axis_tdata !== held_word)
+          fail($sformatf("m_axis_tdata changed from %016h to %016h before the transfer", held_word, m_axis_tdata));
+      end
+      if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
+        report_held = 1'b0;
+        receive_report(m_axis_tdata);
+      end else begin
+        report_held = m_axis_tvalid === 1'b1;
+        held_word = m_axis_tdata;
+      end
+    end
+
+    case (ready_mode)
+      READY_HIGH: m_axis_tready <= 1'b1;
+      READY_LOW: m_axis_tready <= 1'b0;
+      READY_RANDOM: m_axis_tready <= scramble(sink_random) % 8 >= 3;
+    endcase
+  end
+
+  // ---------------------------------------------------------------------
+  // scoreboard
+
+  typedef enum int {SCORE_EXACT, SCORE_SUBSET, SCORE_FIELDS} score_mode_t;
+  score_mode_t score_mode = SCORE_EXACT;
+  bit first_word_due = 1'b0;
+  logic [63:0] first_word = '0;
+  bit past_case_unscored = 1'b0;
+
+  // Reports still due, in the case's order. Verilator loses push_back on an
+  // element of an array of queues, so we keep one queue and search it by
+  // pair instead.
+  logic [63:0] expected_queue[$];
+
+  // dropped-report accounting per partition
+  int drop_sum [4];
+  int drop_floor [4];
+  bit drop_saturated [4];
+  int partition_received [4];
+
+  function automatic int outstanding();
+    return expected_queue.size();
+  endfunction
+
+  function automatic void clear_expected();
+    expected_queue.delete();
+    first_word_due = 1'b0;
+  endfunction
+
+  function automatic void expect_report(input logic [63:0] word);
+    if (pair_key(word) < 0)
+      fail({"expected.hex holds a word that is not a report: ", describe(word)});
+    else
+      expected_queue.push_back(word);
+  endfunction
+
+  function automatic void receive_report(input logic [63:0] word);
+    int key;
+    int head;
+    int match;
+    int skipped;
+    received_reports++;
+    last_report_cycle = cycle;
+    check_fields(word);
+    if (first_word_due) begin
+      first_word_due = 1'b0;
+      if (word !== first_word)
+        fail({"first report after BIST is ", describe(word), ", not the one held before it, ", describe(first_word)});
+      return;
+    end
+    key = pair_key(word);
+    if (key < 0 || score_mode == SCORE_FIELDS)
+      return;
+
+    // A window that ends after the case's last sample of its channel mixes
+    // in the bench's own samples, for which no report is expected or known.
+    if (past_case_unscored && word[63:62] == REPORT_PREAMBLE &&
+        (int'(word[12:5]) + 1) << (int'(word[56:54]) + SF_MIN) > case_channel_samples[int'(word[61:60]) * CPP + int'(word[59:57])])
+      return;
+
+    head = -1;
+    match = -1;
+    skipped = 0;
+    foreach (expected_queue[i])
+      if (match < 0 && pair_key(expected_queue[i]) == key) begin
+        if (head < 0)
+          head = i;
+        if ((expected_queue[i] | 64'h1f) == (word | 64'h1f))
+          match = i;
+        else
+          skipped++;
+      end
+
+    if (score_mode == SCORE_EXACT) begin
+      if (head < 0) begin
+        fail({"unexpected report ", describe(word)});
+      end else begin
+        if (word !== expected_queue[head])
+          fail({"report ", describe(word), " where ", describe(expected_queue[head]), " was due"});
+        expected_queue.delete(head);
+      end
+      return;
+    end
+
+    // received reports must be a subsequence of their pair, drop field aside
+    if (match < 0) begin
+      fail({"report ", describe(word), " is not among the reports still due for its channel and SF"});
+      return;
+    end
+    if (word[63:62] == REPORT_PREAMBLE) begin
+      drop_floor[word[61:60]] += skipped;
+      drop_sum[word[61:60]] += int'(word[4:0]);
+      if (word[4:0] == 5'h1f)
+        drop_saturated[word[61:60]] = 1'b1;
+      partition_received[word[61:60]]++;
+    end
+    for (int i = match; i >= head; i--)
+      if (pair_key(expected_queue[i]) == key)
+        expected_queue.delete(i);
+  endfunction
+
+  function automatic void list_outstanding();
+    foreach (expected_queue[i])
+      if (i < 8)
+        $display("  missing %s", describe(expected_queue[i]));
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // cases
+
+  logic [23:0] stimulus_words [STIMULUS_DEPTH];
+  logic [63:0] expected_words [EXPECTED_DEPTH];
+  int stimulus_length = 0;
+  int expected_length = 0;
+  int case_samples = 0;
+  int case_config_beats = 0;
+
+  task automatic load_stimulus(input string path);
+    foreach (stimulus_words[i])
+      stimulus_words[i] = '1;
+    $readmemh(path, stimulus_words);
+    stimulus_length = 0;
+    while (stimulus_length < STIMULUS_DEPTH && stimulus_words[stimulus_length][23:22] == 2'b00)
+      stimulus_length++;
+    case_samples = 0;
+    case_config_beats = 0;
+    foreach (case_channel_samples[channel])
+      case_channel_samples[channel] = 0;
+    for (int i = 0; i < stimulus_length; i++)
+      if (stimulus_words[i][21]) begin
+        case_config_beats++;
+      end else begin
+        case_channel_samples[stimulus_words[i][19:16]]++;
+        if (int'(stimulus_words[i][19:16]) < SERVED_CHANNELS)
+          case_samples++;
+      end
+    if (stimulus_length == 0)
+      fail({"no beats read from ", path});
+  endtask
+
+  // A case with no report says so with an expected.hex of its header alone.
+  task automatic load_case(input string name, input bit reports_due = 1'b1);
+    string folder = {cases_folder, "/", name};
+    load_stimulus({folder, "/stimulus.hex"});
+    foreach (expected_words[i])
+      expected_words[i] = '1;
+    $readmemh({folder, "/expected.hex"}, expected_words);
+    expected_length = 0;
+    while (expected_length < EXPECTED_DEPTH && expected_words[expected_length][63:62] != 2'b11)
+      expected_length++;
+    if (reports_due && expected_length == 0)
+      fail({"no reports read from ", folder, "/expected.hex"});
+    $display("case %s: %0d beats (%0d samples of served channels, %0d configuration), %0d reports expected",
+             name, stimulus_length, case_samples, case_config_beats, expected_length);
+  endtask
+
+  task automatic queue_stimulus(input int first, input int count);
+    for (int i = first; i < first + count && i < stimulus_length; i++)
+      source_queue.push_back(stimulus_words[i][21:0]);
+  endtask
+
+  task automatic expect_case_reports();
+    for (int i = 0; i < expected_length; i++)
+      expect_report(expected_words[i]);
+  endtask
+
+  task automatic queue_write(input logic [7:0] address, input logic [15:0] value, input logic last);
+    source_queue.push_back(config_beat(1'b0, {8'h00, address}));
+    source_queue.push_back(config_beat(last, value));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // sequencing helpers
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_source_idle();
+    while (!source_idle())
+      @(negedge clk);
+  endtask
+
+  task automatic power_up(input int length, input bit stop_tck);
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    tck_run = !stop_tck;
+    wait_cycles(length);
+    rst_n = 1'b1;
+    trst_n = 1'b1;
+    tck_run = 1'b1;
+  endtask
+
+  // Waits for every beat to be taken and every expected report to arrive,
+  // and then until the lanes must have finished every window, so that an
+  // extra report would show.
+  task automatic finish_case();
+    wait_source_idle();
+    while (cycle - last_accept_cycle < STALL_LIMIT)
+      @(negedge clk);
+    if (score_mode == SCORE_EXACT && outstanding() > 0) begin
+      fail($sformatf("%0d expected reports did not arrive", outstanding()));
+      list_outstanding();
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // TAP sequences
+
+  logic [63:0] tap_out;
+  logic [3:0] ir_out;
+
+  task automatic load_instruction(input logic [3:0] instruction);
+    tap.scan_ir(instruction, ir_out);
+    if (ir_out !== 4'b0001)
+      fail($sformatf("Capture-IR shifted out %b, not 0001", ir_out));
+  endtask
+
+  task automatic check_idcode(input string when);
+    tap.scan_dr('0, 32, tap_out);
+    if (tap_out[31:0] !== IDCODE)
+      fail($sformatf("IDCODE %08h %s, not %08h", tap_out[31:0], when, IDCODE));
+  endtask
+
+  task automatic check_bypass(input logic [3:0] instruction);
+    logic [63:0] pattern = 64'h0000_0000_0000_b5a3;
+    load_instruction(instruction);
+    tap.scan_dr(pattern, 17, tap_out);
+    if (tap_out[16:0] !== {pattern[15:0], 1'b0})
+      fail($sformatf("instruction %b shifted %05h out of %04h, not a one-bit bypass", instruction, tap_out[16:0], pattern[15:0]));
+  endtask
+
+  task automatic check_identity();
+    tap.go_idle();
+    check_idcode("after Test-Logic-Reset");
+    load_instruction(IR_IDCODE);
+    check_idcode("with IDCODE loaded");
+    check_bypass(IR_BYPASS);
+    check_bypass(4'b0000);
+    check_bypass(4'b1010);
+  endtask
+
+  task automatic read_bist_status(output logic [8:0] status);
+    tap.scan_dr('0, 9, tap_out);
+    status = tap_out[8:0];
+  endtask
+
+  // ---------------------------------------------------------------------
+  // runs
+
+  task automatic run_case(input string name);
+    power_up(8, 1'b0);
+    if (seed != 0) begin
+      // random backpressure and gaps, with the exercise bit on, which must not change any report
+      ready_mode = READY_RANDOM;
+      source_gap_random = 3;
+      queue_write(REG_CONTROL, 16'h0001, 1'b1);
+    end
+    load_case(name);
+    queue_stimulus(0, stimulus_length);
+    expect_case_reports();
+    finish_case();
+  endtask
+
+  // The case's 640 samples a channel fit in the rings, so we carry on with
+  // random samples and measure one 512-sample period of every channel after
+  // three periods have filled the rings. The rate then repeats from period
+  // to period.
+  task automatic run_workload();
+    localparam int MEASURED_FROM = 3 * 512 * CHANNELS;
+    localparam int MEASURED_TO = 4 * 512 * CHANNELS;
+    real rate;
+    power_up(8, 1'b0);
+    load_case("workload");
+    queue_stimulus(0, stimulus_length);
+    expect_case_reports();
+    past_case_unscored = 1'b1;
+    wait_source_idle();
+    span_from_samples = MEASURED_FROM;
+    span_to_samples = MEASURED_TO;
+    continue_case(1'b0);
+    while (!span_closed && cycle - last_accept_cycle < STALL_LIMIT)
+      @(negedge clk);
+    generator_on = 1'b0;
+    finish_case();
+
+    if (!span_closed) begin
+      fail("the input stopped before the measured span ended");
+      return;
+    end
+    rate = 1000.0 * (span_end_samples - span_start_samples) / (span_end_cycle - span_start_cycle);
+    $display("measured over cycles %0d to %0d: %0d samples, longest input stall %0d cycles",
+             span_start_cycle, span_end_cycle, span_end_samples - span_start_samples, longest_stall);
+    $display("FIGURE samples_per_kcycle %.1f", rate);
+
+    // Busy share of a lane: the share of its cycles that it needs to keep
+    // up with the channelizer, which is the channelizer's rate for two
+    // channels over the rate that the lane took at saturation. The stream
+    // moves all channels in step, so a lane that is not the slowest reads
+    // as busier than it is.
+    for (int partition = 0; partition < 4; partition++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        int first = partition * CPP + 2 * lane;
+        real lane_rate = 1000.0 * (span_end_channel[first] + span_end_channel[first + 1]
+                                   - span_start_channel[first] - span_start_channel[first + 1])
+                         / (span_end_cycle - span_start_cycle);
+        $display("lane %0d of partition %0d: %.2f samples per 1,000 cycles, busy at most %.1f%% at the channelizer's rate",
+                 lane, partition, lane_rate, lane_rate > 0 ? 100.0 * 2.0 * CHANNEL_RATE / lane_rate : 100.0);
+      end
+    if (rate < REQUIRED_RATE)
+      fail($sformatf("throughput %.1f samples per 1,000 cycles is below the specification's %.1f", rate, REQUIRED_RATE));
+  endtask
+
+  // The case sets the exercise bit and every SF, and the bench carries its
+  // pattern on, so that the lanes run at full duty through a fixed window.
+  task automatic run_virus();
+    longint start_samples;
+    longint start_cycle;
+    real rate;
+    power_up(8, 1'b0);
+    load_case("virus", 1'b0);
+    queue_stimulus(0, stimulus_length);
+    expect_case_reports();
+    past_case_unscored = 1'b1;
+
+    wait_cycles(2048);
+    start_samples = samples_accepted;
+    start_cycle = cycle;
+    $display("FIGURE virus_start_ns %.1f", $realtime);
+    while (cycle < start_cycle + 24576) begin
+      if (source_queue.size() == 0 && !generator_on)
+        continue_case(1'b1);
+      @(negedge clk);
+    end
+    $display("FIGURE virus_end_ns %.1f", $realtime);
+    rate = 1000.0 * (samples_accepted - start_samples) / (cycle - start_cycle);
+    $display("virus window: %.1f samples per 1,000 cycles, longest input stall %0d cycles, %0d reports",
+             rate, longest_stall, received_reports);
+    if (rate < REQUIRED_RATE)
+      fail($sformatf("the input took %.1f samples per 1,000 cycles under the virus, below the specification's %.1f",
+                     rate, REQUIRED_RATE));
+  endtask
+
+  // Reports are held until the queue overflows. A report is dropped only
+  // while its lane still holds an earlier one, and that one is sent after
+  // the release, so every drop shows up in the counts.
+  task automatic run_backpressure();
+    longint low_start_samples;
+    longint low_start_cycle;
+    real rate;
+    power_up(8, 1'b0);
+    load_case("backpressure");
+    if (expected_length <= QUEUE_DEPTH + 16)
+      fail($sformatf("the case holds %0d reports, too few to fill the %0d-entry queue", expected_length, QUEUE_DEPTH));
+
+    score_mode = SCORE_SUBSET;
+    ready_mode = READY_LOW;
+    queue_stimulus(0, stimulus_length);
+    expect_case_reports();
+    low_start_samples = samples_accepted;
+    low_start_cycle = cycle;
+    wait_source_idle();
+    rate = 1000.0 * (samples_accepted - low_start_samples) / (cycle - low_start_cycle);
+    $display("with m_axis_tready low: %.1f samples per 1,000 cycles, longest input stall %0d cycles", rate, longest_stall);
+    if (rate < REQUIRED_RATE)
+      fail($sformatf("the input slowed to %.1f samples per 1,000 cycles while reports were held", rate));
+
+    // the lanes finish their last jobs, then the queue drains
+    wait_cycles(8192);
+    if (received_reports != 0)
+      fail("reports were taken while m_axis_tready was low");
+    ready_mode = READY_HIGH;
+    wait_cycles(QUEUE_DEPTH * 2);
+    while (cycle - last_report_cycle < 4096)
+      @(negedge clk);
+
+    $display("received %0d of %0d reports", received_reports, expected_length);
+    if (received_reports <= QUEUE_DEPTH)
+      fail($sformatf("only %0d reports arrived, no more than the queue holds", received_reports));
+    if (received_reports >= expected_length)
+      fail("no report was dropped, so the queue never filled");
+    for (int partition = 0; partition < 4; partition++) begin
+      int missing = drop_floor[partition];
+      foreach (expected_queue[i])
+        if (expected_queue[i][63:62] == REPORT_PREAMBLE && expected_queue[i][61:60] == partition[1:0])
+          missing++;
+      $display("partition %0d: %0d reports received, %0d missing, drop counts add up to %0d%s",
+               partition, partition_received[partition], missing, drop_sum[partition],
+               drop_saturated[partition] ? " (saturated)" : "");
+      if (drop_saturated[partition] ? drop_sum[partition] > missing : drop_sum[partition] != missing)
+        fail($sformatf("partition %0d: drop counts add up to %0d for %0d missing reports", partition, drop_sum[partition], missing));
+    end
+  endtask
+
+  // Memory BIST in mid-traffic. A status report waits on m_axis with a
+  // second one behind it in the queue, and a configuration packet is half
+  // taken when the command arrives. The packet repeats the case's own
+  // settings, so the model's reports for the samples after BIST still hold.
+  task automatic run_mbist();
+    localparam logic [63:0] STATUS_CLEAN = {REPORT_STATUS, 62'd0};
+    localparam logic [15:0] CASE_SF_ENABLE = 16'h0003;
+    localparam logic [15:0] CASE_THRESHOLD = 16'h0030;
+    logic [8:0] status;
+    longint update_cycle;
+    longint last_running_capture;
+    int polls;
+    bit seen_running;
+
+    power_up(8, 1'b0);
+    check_identity();
+    load_instruction(IR_BIST_STATUS);
+    read_bist_status(status);
+    if (status[1:0] !== 2'b00)
+      fail($sformatf("BIST_STATUS %b after power-up shows a test running or done", status));
+
+    // traffic before the test, with two status reports held back
+    load_stimulus({cases_folder, "/mbist/before_bist.hex"});
+    if (stimulus_length < 300 || case_config_beats != 4)
+      fail("before_bist.hex must hold its configuration packet and then samples only");
+    ready_mode = READY_LOW;
+    queue_stimulus(0, 200);
+    queue_write(REG_STATUS_REQUEST, 16'h0000, 1'b1);
+    queue_write(8'h09, 16'h0000, 1'b1);
+    queue_write(REG_STATUS_REQUEST, 16'h0000, 1'b1);
+    queue_stimulus(200, stimulus_length - 264);
+    queue_write(REG_THRESHOLD, CASE_THRESHOLD, 1'b0);
+    source_queue.push_back(config_beat(1'b0, {8'h00, REG_SF_ENABLE}));
+    queue_stimulus(stimulus_length - 64, 64);
+    load_instruction(IR_BIST_CONTROL);
+    wait_source_idle();
+    if (m_axis_tvalid !== 1'b1 || m_axis_tdata !== STATUS_CLEAN)
+      fail($sformatf("m_axis holds %016h (valid %b) before BIST, not the status report %016h",
+                     m_axis_tdata, m_axis_tvalid, STATUS_CLEAN));
+
+    // the command, while the lanes still work on the last windows
+    mark_cycle = -1;
+    fork
+      tap.scan_dr(64'h1, 1, tap_out);
+      begin
+        int updates = tap_updates;
+        wait (tap_updates != updates);
+        update_cycle = cycle;
+      end
+    join
+    while (cycle < update_cycle + CROSSING_CYCLES)
+      @(negedge clk);
+    if (s_axis_tready !== 1'b0)
+      fail($sformatf("s_axis_tready is still high %0d cycles after the BIST command", CROSSING_CYCLES));
+    mark_cycle = cycle;
+    first_transfer_after_mark = -1;
+
+    // the rest of the packet waits on s_axis through the test
+    source_queue.push_back(config_beat(1'b0, CASE_SF_ENABLE));
+    queue_write(REG_STATUS_REQUEST, 16'h0000, 1'b1);
+    load_case("mbist");
+    queue_stimulus(0, stimulus_length);
+
+    load_instruction(IR_BIST_STATUS);
+    seen_running = 1'b0;
+    last_running_capture = -1;
+    polls = 0;
+    do begin
+      int captures = tap_captures;
+      longint capture_cycle;
+      fork
+        read_bist_status(status);
+        begin
+          wait (tap_captures != captures);
+          capture_cycle = cycle;
+        end
+      join
+      polls++;
+      if (status[0] === 1'b1 && status[1] !== 1'b1) begin
+        seen_running = 1'b1;
+        last_running_capture = capture_cycle;
+      end
+    end while (status[1] !== 1'b1 && polls < 400);
+    @(negedge clk);
+    if (status[1] !== 1'b1)
+      fail($sformatf("BIST_STATUS still %b after %0d polls", status, polls));
+    else if (status !== STATUS_ALL_PASSED)
+      fail($sformatf("BIST_STATUS %b after the test, not %b (every memory passed)", status, STATUS_ALL_PASSED));
+    if (!seen_running)
+      fail("no poll of BIST_STATUS saw the test running");
+
+    // The input reopens only after the March and the hand-back.
+    while (first_transfer_after_mark < 0 && cycle - mark_cycle < STALL_LIMIT)
+      @(negedge clk);
+    $display("BIST: command at cycle %0d, input open again at cycle %0d, last poll with the test running at cycle %0d",
+             update_cycle, first_transfer_after_mark, last_running_capture);
+    if (first_transfer_after_mark < 0)
+      fail("s_axis never took a beat after the test");
+    else if (first_transfer_after_mark - update_cycle < MARCH_CYCLES)
+      fail($sformatf("s_axis took a beat %0d cycles after the BIST command, before a March could end",
+                     first_transfer_after_mark - update_cycle));
+    else if (first_transfer_after_mark < last_running_capture)
+      fail("s_axis took a beat while BIST_STATUS showed the test running");
+
+    // Held report first. The one behind it went with the queue, and the
+    // status request after the test finds clean counts.
+    clear_expected();
+    first_word = STATUS_CLEAN;
+    first_word_due = 1'b1;
+    expect_report(STATUS_CLEAN);
+    expect_case_reports();
+    wait_cycles(512);
+    if (m_axis_tvalid !== 1'b1 || m_axis_tdata !== STATUS_CLEAN)
+      fail("the report held before BIST is no longer on m_axis");
+    ready_mode = READY_HIGH;
+    finish_case();
+    if (first_word_due)
+      fail("the report held before BIST never left");
+
+    check_identity();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // resets
+
+  task automatic pulse_rst(input int length);
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(length);
+    rst_n = 1'b1;
+  endtask
+
+  // With TCK stopped four clk cycles are enough; with TCK running the
+  // pulse must also cover one TCK period.
+  task automatic pulse_trst(input bit stop_tck);
+    @(negedge clk);
+    if (stop_tck) begin
+      wait (tck == 1'b0);
+      tck_run = 1'b0;
+    end
+    trst_n = 1'b0;
+    wait_cycles(stop_tck ? 4 : 7);
+    trst_n = 1'b1;
+    tck_run = 1'b1;
+  endtask
+
+  task automatic restart_case();
+    clear_expected();
+    source_restart();
+    queue_stimulus(0, stimulus_length);
+    expect_case_reports();
+  endtask
+
+  // Both resets at the minimum length with TCK still. Whatever the source
+  // offers from the first cycle after release must wait for the block.
+  task automatic pulse_both(input bit restart);
+    @(negedge clk);
+    wait (tck == 1'b0);
+    tck_run = 1'b0;
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    if (restart)
+      restart_case();
+    wait_cycles(4);
+    rst_n = 1'b1;
+    trst_n = 1'b1;
+    tck_run = 1'b1;
+  endtask
+
+  task automatic push_front_write(input logic [7:0] address, input logic [15:0] value);
+    source_queue.push_front(config_beat(1'b1, value));
+    source_queue.push_front(config_beat(1'b0, {8'h00, address}));
+  endtask
+
+  // One point of a sweep: the reset lands in clk cycle `offset` after the
+  // Update-DR of a BIST command. We watch s_axis_tready under paced
+  // traffic, which never fills the skid buffer, so a low stretch of four
+  // cycles or more means that BIST holds the input.
+  function automatic string reset_name(input bit use_trst);
+    if (use_trst)
+      return "trst_n";
+    return "rst_n";
+  endfunction
+
+  int sweep_started [2];
+  int sweep_running [2];
+  string sweep_running_at [2];
+
+  task automatic sweep_point(input bit use_trst, input int offset);
+    bit started_before;
+    bit running_after;
+    if (use_trst)
+      load_instruction(IR_BIST_CONTROL);
+    started_before = 1'b0;
+    fork
+      tap.scan_dr(64'h1, 1, tap_out);
+      begin
+        int updates = tap_updates;
+        wait (tap_updates != updates);
+        repeat (offset) @(posedge clk);
+        @(negedge clk);
+        started_before = ready_low_cycles >= 4;
+        if (use_trst) begin
+          trst_n = 1'b0;
+          wait_cycles(7);
+          trst_n = 1'b1;
+        end else begin
+          rst_n = 1'b0;
+          wait_cycles(4);
+          rst_n = 1'b1;
+        end
+      end
+    join
+    if (use_trst) begin
+      tap.go_idle();
+      check_idcode("in the first TCK cycles after trst_n");
+    end
+    wait_cycles(256);
+    running_after = ready_low_cycles >= 128;
+    sweep_started[use_trst] += started_before;
+    sweep_running[use_trst] += running_after;
+    if (running_after && !started_before)
+      sweep_running_at[use_trst] = {sweep_running_at[use_trst], $sformatf(" %0d", offset)};
+
+    if (offset >= CROSSING_CYCLES && !started_before)
+      fail($sformatf("%s sweep, cycle %0d: the BIST command had not stopped the input %0d cycles after Update-DR",
+                     reset_name(use_trst), offset, offset));
+    if (!use_trst && started_before && running_after)
+      fail($sformatf("rst_n sweep, cycle %0d: BIST ran again after rst_n", offset));
+    if (use_trst && started_before && !running_after)
+      fail($sformatf("trst_n sweep, cycle %0d: trst_n stopped a running BIST", offset));
+    if (!running_after && cycle - last_accept_cycle > 64)
+      fail($sformatf("%s sweep, cycle %0d: the input neither runs nor waits for BIST", reset_name(use_trst), offset));
+
+    // a test still running is stopped by rst_n, which must leave it stopped
+    if (running_after) begin
+      pulse_rst(4);
+      wait_cycles(256);
+      if (ready_low_cycles >= 128)
+        fail($sformatf("%s sweep, cycle %0d: BIST did not stop on rst_n", reset_name(use_trst), offset));
+    end
+  endtask
+
+  task automatic run_resets();
+    logic [8:0] status;
+    logic [63:0] pattern;
+    longint base;
+    int quarter;
+
+    // power-up with both resets together at the minimum length, TCK still,
+    // and a beat on offer from the first cycle after release
+    load_case("preamble_sf5");
+    quarter = stimulus_length / 4;
+    queue_stimulus(0, stimulus_length);
+    expect_case_reports();
+    power_up(4, 1'b1);
+    tap.go_idle();
+    check_idcode("right after power-up");
+
+    // trst_n alone leaves the reports alone and starts nothing
+    load_instruction(IR_BIST_CONTROL);
+    while (beats_accepted < quarter)
+      @(negedge clk);
+    pulse_trst(1'b1);
+    check_idcode("in the first TCK cycles after trst_n with TCK stopped");
+    while (beats_accepted < 2 * quarter)
+      @(negedge clk);
+    load_instruction(IR_BIST_CONTROL);
+    fork
+      tap.scan_dr(64'h1, 40, tap_out);
+      begin
+        wait_cycles(60);
+        pulse_trst(1'b0);
+      end
+    join
+    tap.go_idle();
+    check_idcode("in the first TCK cycles after trst_n with TCK running");
+    finish_case();
+    load_instruction(IR_BIST_STATUS);
+    read_bist_status(status);
+    if (status[1:0] !== 2'b00)
+      fail($sformatf("BIST_STATUS %b: trst_n with BIST_CONTROL selected started a test", status));
+
+    // rst_n alone in mid-traffic, with a status report held on m_axis and
+    // a bypass scan running through it
+    restart_case();
+    base = beats_accepted;
+    while (beats_accepted < base + quarter)
+      @(negedge clk);
+    ready_mode = READY_LOW;
+    push_front_write(REG_STATUS_REQUEST, 16'h0000);
+    while (m_axis_tvalid !== 1'b1 && cycle - last_accept_cycle < 1024)
+      @(negedge clk);
+    if (m_axis_tvalid !== 1'b1)
+      fail("no status report came for the rst_n test");
+    load_instruction(IR_BYPASS);
+    pattern = 64'h9d3c_51e7_a0b6_24f8;
+    fork
+      tap.scan_dr(pattern, 64, tap_out);
+      begin
+        wait_cycles(200);
+        @(negedge clk);
+        rst_n = 1'b0;
+        restart_case();
+        ready_mode = READY_HIGH;
+        wait_cycles(4);
+        rst_n = 1'b1;
+      end
+    join
+    if (tap_out !== {pattern[62:0], 1'b0})
+      fail("the bypass scan across rst_n lost its instruction or its data");
+    finish_case();
+    load_instruction(IR_BIST_STATUS);
+    read_bist_status(status);
+    if (status[1:0] !== 2'b00)
+      fail($sformatf("BIST_STATUS %b: rst_n started a test", status));
+
+    // both together in mid-traffic, then paced random samples for the sweeps
+    restart_case();
+    base = beats_accepted;
+    while (beats_accepted < base + quarter)
+      @(negedge clk);
+    @(negedge clk);
+    wait (tck == 1'b0);
+    tck_run = 1'b0;
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    clear_expected();
+    source_restart();
+    score_mode = SCORE_FIELDS;
+    source_gap = 4;
+    generator_on = 1'b1;
+    wait_cycles(4);
+    rst_n = 1'b1;
+    trst_n = 1'b1;
+    tck_run = 1'b1;
+    tap.go_idle();
+    check_idcode("in the first TCK cycles after both resets");
+
+    // sweeps over the command's crossing
+    load_instruction(IR_BIST_CONTROL);
+    for (int offset = 0; offset < SWEEP_CYCLES; offset++)
+      sweep_point(1'b0, offset);
+    for (int offset = 0; offset < SWEEP_CYCLES; offset++)
+      sweep_point(1'b1, offset);
+    foreach (sweep_started[use_trst])
+      $display("%s sweep: BIST had stopped the input before the reset at %0d of %0d points, ran after it at %0d, first after it at cycles%s",
+               reset_name(use_trst), sweep_started[use_trst], SWEEP_CYCLES, sweep_running[use_trst],
+               sweep_running_at[use_trst]);
+
+    // the crossing still carries a whole test
+    load_instruction(IR_BIST_CONTROL);
+    tap.scan_dr(64'h1, 1, tap_out);
+    load_instruction(IR_BIST_STATUS);
+    for (int polls = 0; polls < 400; polls++) begin
+      read_bist_status(status);
+      if (status[1] === 1'b1)
+        break;
+    end
+    if (status !== STATUS_ALL_PASSED)
+      fail($sformatf("BIST_STATUS %b after the sweeps, not %b", status, STATUS_ALL_PASSED));
+
+    // functional again after both resets
+    generator_on = 1'b0;
+    wait_source_idle();
+    source_gap = 0;
+    score_mode = SCORE_EXACT;
+    pulse_both(1'b1);
+    tap.go_idle();
+    check_idcode("after the last resets");
+    finish_case();
+  endtask
+
+  // LANES = 1: beats for channels beyond the served ones are taken at full
+  // rate and counted in the status report
+  task automatic run_lanes1();
+    longint start_cycle;
+    int burst = 512;
+    run_case("lanes1");
+    if (SERVED_CHANNELS >= CHANNELS) begin
+      fail("the lanes1 run needs a build with fewer served channels than 16");
+      return;
+    end
+    for (int i = 0; i < burst; i++)
+      source_queue.push_back(sample_beat(SERVED_CHANNELS + i % (CHANNELS - SERVED_CHANNELS), 8'(i), 8'(-i)));
+    queue_write(REG_STATUS_REQUEST, 16'h0000, 1'b1);
+    expect_report({REPORT_STATUS, 14'd0, 16'(burst), 16'd0, 16'd0});
+    @(negedge clk);
+    start_cycle = cycle;
+    wait_source_idle();
+    if (cycle - start_cycle > burst + 16)
+      fail($sformatf("%0d beats for unserved channels took %0d cycles", burst, cycle - start_cycle));
+    finish_case();
+  endtask
+
+  // ---------------------------------------------------------------------
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", cases_folder));
+    void'($value$plusargs("seed=%d", seed));
+    source_random ^= seed;
+    sink_random ^= seed * 7919;
+    sweep_started = '{0, 0};
+    sweep_running = '{0, 0};
+    sweep_running_at = '{"", ""};
+    foreach (drop_sum[partition]) begin
+      drop_sum[partition] = 0;
+      drop_floor[partition] = 0;
+      drop_saturated[partition] = 1'b0;
+      partition_received[partition] = 0;
+    end
+    foreach (channel_samples[channel]) begin
+      channel_samples[channel] = 0;
+      span_start_channel[channel] = 0;
+      span_end_channel[channel] = 0;
+      generator_index[channel] = 0;
+      case_channel_samples[channel] = 0;
+    end
+    $display("test %s, clk period %0d ps, LANES %0d", test_name, period_ps, LANES);
+
+    case (test_name)
+      "workload": run_workload();
+      "virus": run_virus();
+      "mbist": run_mbist();
+      "resets": run_resets();
+      "backpressure": run_backpressure();
+      "lanes1": run_lanes1();
+      "config", "preamble_sf5", "preamble_sf9", "preamble_all", "collide": run_case(test_name);
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    $display("FIGURE cycles %0d", cycle);
+    end_run();
+  end
+
+endmodule
