@@ -58,7 +58,7 @@ module gifhorn_sequencer (
   logic [2:0]  sf_q;
   logic [7:0]  threshold_q;
   logic [7:0]  window_q;
-  logic [7:0]  base_q;
+  logic [7:3]  base_q;
   logic        last_channel_q;
 
   logic [1:0][4:0] waiting;
@@ -70,7 +70,7 @@ module gifhorn_sequencer (
   logic [16:0]     pick_count;
   logic [1:0]      pick_pending;
   logic [7:0]      window_number;
-  logic [7:0]      window_base;
+  logic [7:3]      window_base;
   logic            start_job;
   logic            drop_job;
 
@@ -116,7 +116,8 @@ module gifhorn_sequencer (
   assign pick_count = sample_count[pick_channel];
   assign pick_pending = pending[pick_channel][pick_sf];
   assign window_number = 8'(pick_count >> (SF_MIN + 32'(pick_sf))) - {6'd0, pick_pending};
-  assign window_base = {window_number[4:0], 3'd0} << pick_sf;
+  // windows start on a multiple of 32 samples, so the first word has its low three bits zero
+  assign window_base = window_number[4:0] << pick_sf;
 
   // issue
   assign window_last = 9'((10'd32 << sf_q) - 10'd1);
@@ -180,7 +181,7 @@ module gifhorn_sequencer (
   assign issue_last = index_q == window_last;
 
   assign ring_read_enable = issue_valid && state_q == DECHIRP && ring_needed;
-  assign ring_read_address = {channel_q, base_q + 8'(index_q[8:2])};
+  assign ring_read_address = {channel_q, {base_q, 3'd0} + 8'(index_q[8:2])};
 
   // pending windows are released when the dechirp pass has read the last sample, or at once
   // when the window's SF is off at job start

@@ -145,10 +145,21 @@ module gifhorn_tracker #(
 
   // context rule
   assign context_index = 4'(SF_COUNT * 32'(channel_q)) + {1'b0, sf_q};
-  assign last_bin = last_bin_q[context_index];
-  assign run_count = run_count_q[context_index];
-  assign holdoff = holdoff_q[context_index];
-  assign noise = noise_q[context_index];
+
+  always_comb begin
+    last_bin = 9'd0;
+    run_count = 2'd0;
+    holdoff = 1'b0;
+    noise = 16'd0;
+    for (int index = 0; index < CONTEXTS; index++) begin
+      if (32'(context_index) == index) begin
+        last_bin = last_bin_q[index];
+        run_count = run_count_q[index];
+        holdoff = holdoff_q[index];
+        noise = noise_q[index];
+      end
+    end
+  end
 
   assign noise_threshold = noise * threshold_q;
   assign qualify = noise != 16'd0 && {4'd0, peak_q, 4'd0} > noise_threshold;
