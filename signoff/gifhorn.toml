@@ -2,6 +2,12 @@
 include = "signoff/gifhorn.limits.toml"
 design = "design.json"
 
+# Timing views of the hardened partition, one for each corner role
+[vars]
+partition_slow_lib = "build/gifhorn_partition/abstract/gifhorn_partition_slow.lib"
+partition_typical_lib = "build/gifhorn_partition/abstract/gifhorn_partition_typical.lib"
+partition_fast_lib = "build/gifhorn_partition/abstract/gifhorn_partition_fast.lib"
+
 [files]
 synth = "build/gifhorn/synth/gifhorn.v"
 def = "build/gifhorn/final/gifhorn.def"
@@ -22,7 +28,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name = "gifhorn_partition"
 lef = "build/gifhorn_partition/abstract/gifhorn_partition.lef"
 gds = "build/gifhorn_partition/final/gifhorn_partition.gds"
-lib = { slow = "build/gifhorn_partition/abstract/gifhorn_partition_slow.lib", typical = "build/gifhorn_partition/abstract/gifhorn_partition_typical.lib", fast = "build/gifhorn_partition/abstract/gifhorn_partition_fast.lib" }
+lib = { slow = "$partition_slow_lib", typical = "$partition_typical_lib", fast = "$partition_fast_lib" }
 
 [[mode]]
 name = "func"
