@@ -62,9 +62,11 @@ module gifhorn_tb;
     forever #25 tck = tck_run ? !tck : 1'b0;
   end
 
-  // design
-  logic rst_n = 1'b0;
-  logic trst_n = 1'b0;
+  // Both resets start high and fall at time 0, because a reset that is
+  // low from the start makes no edge and an asynchronous clear would then
+  // wait for the first clock.
+  logic rst_n = 1'b1;
+  logic trst_n = 1'b1;
   logic s_axis_tvalid = 1'b0;
   logic s_axis_tready;
   logic [15:0] s_axis_tdata = '0;
