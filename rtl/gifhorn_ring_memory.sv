@@ -23,11 +23,10 @@ module gifhorn_ring_memory (
   logic        write_q;
   logic        read_q;
   logic [8:0]  address_q;
+  logic [8:0]  last_read_address_q;
   logic [63:0] data_q;
   logic [63:0] macro_data;
   logic [63:0] read_data_q;
-  logic        functional_read_q;
-  logic        functional_read_delayed_q;
   logic        bist_read_q;
   logic        bist_read_delayed_q;
   logic        bist_check_q;
@@ -53,13 +52,24 @@ module gifhorn_ring_memory (
     end
   end
 
+  // A discarded read of the exercise setting reads the word of the last real read again, so the
+  // macro output and the read register keep the word that the dechirp pass takes over four cycles.
   always_ff @(posedge clk) begin
     if (bist_select) begin
       address_q <= bist_address;
       data_q <= {64{bist_invert}};
     end else begin
-      address_q <= write_enable ? write_address : read_address;
+      if (write_enable) begin
+        address_q <= write_address;
+      end else if (read_enable) begin
+        address_q <= read_address;
+      end else begin
+        address_q <= last_read_address_q;
+      end
       data_q <= write_data;
+    end
+    if (!bist_select && !write_enable && read_enable) begin
+      last_read_address_q <= read_address;
     end
   end
 
@@ -83,17 +93,13 @@ module gifhorn_ring_memory (
     .A_BIST_BM   (64'd0)
   );
 
-  // read tracking
+  // BIST read tracking
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      functional_read_q <= 1'b0;
-      functional_read_delayed_q <= 1'b0;
       bist_read_q <= 1'b0;
       bist_read_delayed_q <= 1'b0;
       bist_check_q <= 1'b0;
     end else begin
-      functional_read_q <= ~bist_select & ~write_enable & read_enable;
-      functional_read_delayed_q <= functional_read_q;
       bist_read_q <= bist_select & bist_read;
       bist_read_delayed_q <= bist_read_q;
       bist_check_q <= bist_read_delayed_q;
@@ -106,12 +112,10 @@ module gifhorn_ring_memory (
     expected_q <= invert_delayed_q;
   end
 
-  // Read register at the macro pins. Discarded reads of the exercise setting leave it alone,
-  // because the dechirp pass takes four samples from one word over four cycles.
+  // Read register at the macro pins, with no logic in front because the ring's clock-to-output
+  // leaves well under a nanosecond. The macro holds its output through write and idle cycles.
   always_ff @(posedge clk) begin
-    if (functional_read_delayed_q | bist_read_delayed_q) begin
-      read_data_q <= macro_data;
-    end
+    read_data_q <= macro_data;
   end
 
   assign read_data = read_data_q;
