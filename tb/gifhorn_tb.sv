@@ -951,7 +951,10 @@ module gifhorn_tb;
     tck_run = 1'b1;
   endtask
 
+  longint case_base = 0;
+
   task automatic restart_case();
+    case_base = beats_accepted;
     clear_expected();
     source_restart();
     queue_stimulus(0, stimulus_length);
@@ -1048,10 +1051,13 @@ module gifhorn_tb;
     end
   endtask
 
+  function automatic void note_reset(input string what);
+    $display("%s at cycle %0d, after %0d of %0d beats of the case", what, cycle, beats_accepted - case_base, stimulus_length);
+  endfunction
+
   task automatic run_resets();
     logic [8:0] status;
     logic [63:0] pattern;
-    longint base;
     int quarter;
 
     // power-up with both resets together at the minimum length, TCK still,
@@ -1068,6 +1074,7 @@ module gifhorn_tb;
     load_instruction(IR_BIST_CONTROL);
     while (beats_accepted < quarter)
       @(negedge clk);
+    note_reset("trst_n alone with TCK stopped");
     pulse_trst(1'b1);
     check_idcode("in the first TCK cycles after trst_n with TCK stopped");
     while (beats_accepted < 2 * quarter)
@@ -1077,6 +1084,7 @@ module gifhorn_tb;
       tap.scan_dr(64'h1, 40, tap_out);
       begin
         wait_cycles(60);
+        note_reset("trst_n alone in a scan");
         pulse_trst(1'b0);
       end
     join
@@ -1091,8 +1099,7 @@ module gifhorn_tb;
     // rst_n alone in mid-traffic, with a status report held on m_axis and
     // a bypass scan running through it
     restart_case();
-    base = beats_accepted;
-    while (beats_accepted < base + quarter)
+    while (beats_accepted < case_base + quarter)
       @(negedge clk);
     ready_mode = READY_LOW;
     push_front_write(REG_STATUS_REQUEST, 16'h0000);
@@ -1107,6 +1114,7 @@ module gifhorn_tb;
       begin
         wait_cycles(200);
         @(negedge clk);
+        note_reset("rst_n alone in a scan, with a report held");
         rst_n = 1'b0;
         restart_case();
         ready_mode = READY_HIGH;
@@ -1124,11 +1132,11 @@ module gifhorn_tb;
 
     // both together in mid-traffic, then paced random samples for the sweeps
     restart_case();
-    base = beats_accepted;
-    while (beats_accepted < base + quarter)
+    while (beats_accepted < case_base + quarter)
       @(negedge clk);
     @(negedge clk);
     wait (tck == 1'b0);
+    note_reset("both resets");
     tck_run = 1'b0;
     rst_n = 1'b0;
     trst_n = 1'b0;
