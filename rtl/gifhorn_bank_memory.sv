@@ -1,4 +1,4 @@
-// Spectrum bank: 256x32 two-port macro, port A reads and port B writes, with BIST access
+// Spectrum bank, a 256x32 two-port macro whose port A reads and port B writes, with BIST access
 
 module gifhorn_bank_memory (
   input  logic        clk,

@@ -1,4 +1,4 @@
-// Memory BIST hand-over: stop and drain on bist_enable rising, hand-back reset on falling
+// Memory BIST hand-over and hand-back
 
 module gifhorn_bist_control #(
   parameter int MEMORIES = 6

@@ -1,4 +1,4 @@
-// Complex rotation t = round(b w / 2^15) in three stages: products, sums, rounding
+// Complex rotation t = round(b w / 2^15) in three stages (products, sums, rounding)
 
 module gifhorn_complex_multiplier (
   input  logic        clk,

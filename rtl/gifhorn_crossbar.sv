@@ -3,9 +3,9 @@
 // Word w of a lane's work area lives in bank parity(w) of its pair, at address w[8:1], so the
 // two operands of every butterfly sit in different banks. We route each lane's two issue
 // addresses to its banks, keep them in a delay line until the write register, and route read
-// data to operands a and b and butterfly results back by the same parity. The delay line is
-// also what the in-flight check reads: no read may reach a bank address whose write is still
-// in the loop.
+// data to operands a and b and butterfly results back by the same parity. The in-flight check
+// reads the same delay line, because no read may reach a bank address whose write is still in
+// the loop.
 
 module gifhorn_crossbar #(
   parameter int LANES = 2
@@ -33,7 +33,7 @@ module gifhorn_crossbar #(
 
   import gifhorn_pkg::*;
 
-  // stage k holds the operation issued k cycles ago, so stage LOOP_CYCLES - 1 feeds the write register
+  // stage k holds the operation issued k cycles ago, and the last stage feeds the write register
   localparam int LAST_STAGE = LOOP_CYCLES - 1;
   localparam int READ_DATA_STAGE = 3;
 

@@ -1,4 +1,4 @@
-// Gifhorn-PDB partition: LANES dechirp-and-butterfly lanes with their rings, banks and trackers
+// Gifhorn-PDB partition with LANES dechirp-and-butterfly lanes
 
 module gifhorn_partition #(
   parameter int LANES = gifhorn_pkg::LANES
@@ -331,7 +331,7 @@ module gifhorn_partition #(
     .bank_write_data    (bank_write_data)
   );
 
-  // memories: ring l belongs to lane l, banks 2l and 2l+1 too
+  // ring l and banks 2l and 2l+1 belong to lane l
   for (genvar ring = 0; ring < LANES; ring++) begin : g_ring
     gifhorn_ring_memory u_ring (
       .clk           (clk),

@@ -1,4 +1,4 @@
-// Reference generator: dechirp and twiddle phases, then the rotation from the sine ROM
+// Reference generator for the dechirp and twiddle rotations
 //
 // The phase of each operation is computed directly from its index (a square for the downchirp,
 // a shift for the twiddle), so stalls in the lane need no state here. The phase then travels
@@ -42,7 +42,7 @@ module gifhorn_reference (
   assign chirp_term = square << (3'd4 - issue_sf);
   assign chirp_phase = {issue_index[0], 9'd0} - chirp_term;
 
-  // twiddle phase -(j << (10-m)); the bits of the index above j fall off the top
+  // twiddle phase -(j << (10-m)), where the index bits above j fall off the top
   assign twiddle_term = issue_index << (4'd10 - issue_stage);
   assign twiddle_phase = 10'd0 - {1'b0, twiddle_term};
 

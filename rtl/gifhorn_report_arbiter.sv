@@ -1,4 +1,4 @@
-// Report arbiter: lanes in turn, one report per eight cycles, drop count in the next report
+// Report arbiter, serving the lanes in turn with at most one report per eight cycles
 
 module gifhorn_report_arbiter #(
   parameter int LANES = 2

@@ -1,4 +1,4 @@
-// Ring memory: 512x64 single-port macro with pin registers, BIST access and read compare
+// Ring memory, a 512x64 single-port macro with pin registers, BIST access and read compare
 
 module gifhorn_ring_memory (
   input  logic        clk,
@@ -35,7 +35,7 @@ module gifhorn_ring_memory (
   logic        expected_q;
   logic        fail_q;
 
-  // Pin registers. A write wins over a read in the same cycle; the sequencer never asks for both.
+  // Pin registers. A write wins over a read in the same cycle, though the sequencer never asks for both.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       enable_q <= 1'b0;

@@ -112,7 +112,7 @@ module gifhorn_sequencer (
   assign start_job = state_q == IDLE && pick_found && pick_enabled && !halt;
   assign drop_job = state_q == IDLE && pick_found && !pick_enabled && !halt;
 
-  // oldest waiting window of the picked channel: index (count >> s) - p, and its first ring word
+  // index (count >> s) - p of the oldest waiting window, and its first ring word
   assign pick_count = sample_count[pick_channel];
   assign pick_pending = pending[pick_channel][pick_sf];
   assign window_number = 8'(pick_count >> (SF_MIN + 32'(pick_sf))) - {6'd0, pick_pending};
