@@ -52,6 +52,12 @@ vars = { SDC_MODE = "mbist" }
 
 # Resets
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_partition*"]
+reason = "each partition releases rst_n through its own reset synchronizer, which the partition's sign-off checks"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "mbist"]
