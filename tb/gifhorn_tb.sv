@@ -758,6 +758,7 @@ module gifhorn_tb;
   // while its lane still holds an earlier one, and that one is sent after
   // the release, so every drop shows up in the counts.
   task automatic run_backpressure();
+    int preamble_received;
     longint low_start_samples;
     longint low_start_cycle;
     real rate;
@@ -782,24 +783,42 @@ module gifhorn_tb;
     wait_cycles(8192);
     if (received_reports != 0)
       fail("reports were taken while m_axis_tready was low");
+
+    // A status request against the full queue waits at the merger and
+    // keeps counting until it gets in, so the error after it is included.
+    queue_write(REG_STATUS_REQUEST, 16'h0000, 1'b1);
+    queue_write(8'h09, 16'h0000, 1'b1);
+    expect_report({REPORT_STATUS, 14'd0, 16'd0, 16'd1, 16'd0});
+    low_start_cycle = cycle;
+    wait_source_idle();
+    if (cycle - low_start_cycle > 64)
+      fail($sformatf("four configuration beats took %0d cycles while a status report waited", cycle - low_start_cycle));
+
     ready_mode = READY_HIGH;
     wait_cycles(QUEUE_DEPTH * 2);
     while (cycle - last_report_cycle < 4096)
       @(negedge clk);
 
-    $display("received %0d of %0d reports", received_reports, expected_length);
-    if (received_reports <= QUEUE_DEPTH)
-      fail($sformatf("only %0d reports arrived, no more than the queue holds", received_reports));
-    if (received_reports >= expected_length)
+    preamble_received = 0;
+    foreach (partition_received[partition])
+      preamble_received += partition_received[partition];
+    $display("received %0d of %0d preamble reports", preamble_received, expected_length);
+    if (preamble_received <= QUEUE_DEPTH)
+      fail($sformatf("only %0d reports arrived, no more than the queue holds", preamble_received));
+    if (preamble_received >= expected_length)
       fail("no report was dropped, so the queue never filled");
+    foreach (expected_queue[i])
+      if (expected_queue[i][63:62] == REPORT_STATUS)
+        fail({"the status report requested against the full queue never arrived: ", describe(expected_queue[i])});
     for (int partition = 0; partition < 4; partition++) begin
       int missing = drop_floor[partition];
       foreach (expected_queue[i])
         if (expected_queue[i][63:62] == REPORT_PREAMBLE && expected_queue[i][61:60] == partition[1:0])
           missing++;
-      $display("partition %0d: %0d reports received, %0d missing, drop counts add up to %0d%s",
-               partition, partition_received[partition], missing, drop_sum[partition],
-               drop_saturated[partition] ? " (saturated)" : "");
+      $display("partition %0d: %0d reports received, %0d missing, drop counts add up to %0d",
+               partition, partition_received[partition], missing, drop_sum[partition]);
+      if (drop_saturated[partition])
+        $display("partition %0d: a drop count saturated at 31", partition);
       if (drop_saturated[partition] ? drop_sum[partition] > missing : drop_sum[partition] != missing)
         fail($sformatf("partition %0d: drop counts add up to %0d for %0d missing reports", partition, drop_sum[partition], missing));
     end
