@@ -1205,11 +1205,25 @@ module gifhorn_tb;
     finish_case();
   endtask
 
+  // After the case, more configuration errors than the status count holds
+  // (address beats with tlast), which must saturate it at 65,535.
+  task automatic run_config();
+    run_case("config");
+    for (int i = 0; i < 65536 + 16; i++)
+      source_queue.push_back(config_beat(1'b1, 16'(i % 4)));
+    queue_write(REG_STATUS_REQUEST, 16'h0000, 1'b1);
+    queue_write(REG_STATUS_REQUEST, 16'h0000, 1'b1);
+    expect_report({REPORT_STATUS, 14'd0, 16'd0, 16'hffff, 16'd0});
+    expect_report({REPORT_STATUS, 62'd0});
+    finish_case();
+  endtask
+
   // LANES = 1: beats for channels beyond the served ones are taken at full
   // rate and counted in the status report
   task automatic run_lanes1();
     longint start_cycle;
     int burst = 512;
+    int flood = 65536 + 16;
     run_case("lanes1");
     if (SERVED_CHANNELS >= CHANNELS) begin
       fail("the lanes1 run needs a build with fewer served channels than 16");
@@ -1224,6 +1238,12 @@ module gifhorn_tb;
     wait_source_idle();
     if (cycle - start_cycle > burst + 16)
       fail($sformatf("%0d beats for unserved channels took %0d cycles", burst, cycle - start_cycle));
+
+    // more than the count holds, which saturates at 65,535
+    for (int i = 0; i < flood; i++)
+      source_queue.push_back(sample_beat(CHANNELS - 1, 8'(i), 8'(i >> 8)));
+    queue_write(REG_STATUS_REQUEST, 16'h0000, 1'b1);
+    expect_report({REPORT_STATUS, 14'd0, 16'hffff, 16'd0, 16'd0});
     finish_case();
   endtask
 
@@ -1260,7 +1280,8 @@ module gifhorn_tb;
       "resets": run_resets();
       "backpressure": run_backpressure();
       "lanes1": run_lanes1();
-      "config", "preamble_sf5", "preamble_sf9", "preamble_all", "collide": run_case(test_name);
+      "config": run_config();
+      "preamble_sf5", "preamble_sf9", "preamble_all", "collide": run_case(test_name);
       default: fail({"unknown test ", test_name});
     endcase
 
