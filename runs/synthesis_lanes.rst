@@ -179,6 +179,42 @@ when a read has landed, and the kit has no flip-flop with an enable. A
 clock gate on that register, or a register that loads every cycle with the
 hold moved behind it, would give back about 0.36 ns.
 
+Ring read after the fix
+-----------------------
+
+The ring wrapper now loads ``read_data_q`` straight from the macro output
+(commit ``d7a36e9``). The partition was synthesized again at LANES = 2 from
+commit ``bc163d9`` by ``make synth-partition``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (partition, LANES = 2)
+     - 9da4468
+     - bc163d9
+   * - Ring read slack, ideal clock (ns)
+     - +0.33
+     - +0.69
+   * - Logic cells
+     - 26,178
+     - 25,885
+   * - Flops (share)
+     - 3,605 (13.8%)
+     - 3,613 (14.0%)
+   * - Cell area (um2)
+     - 391,656
+     - 388,245
+   * - Estimated slack (ns)
+     - +0.15
+     - +0.14
+   * - Ideal-clock slack before repair, WNS and TNS (ns)
+     - -0.84, -77.9
+     - -0.72, -120.8
+
+The ring read now has the margin that the design review derived, before
+the scan flop's longer setup and the clock tree's skew. The die figures
+above move by less than 0.01 mm2.
+
 Not checked
 -----------
 
