@@ -1,0 +1,157 @@
+# Floorplan: outline, tracks, macros with their halos, and pins
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_verilog $::env(FLOW_NETLIST)
+link_design $design
+read_sdc $::env(FLOW_SDC)
+
+# Outline and rows
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y \
+    [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
+
+# Tracks on the cells' grid, which the kit's layer pitches miss
+foreach layer $track_layers {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# Macros, the n-th instance of each master in name order
+proc instances_of {master} {
+  set names {}
+  foreach cell [get_cells -hierarchical -filter "ref_name == $master"] {
+    lappend names [get_full_name $cell]
+  }
+  return [lsort -dictionary $names]
+}
+
+set block [ord::get_db_block]
+foreach place $macro_places {
+  lassign $place master index orient x y
+  set name [lindex [instances_of $master] $index]
+  if {$name eq ""} {
+    error "no instance $index of $master in the netlist"
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  [$block findInst $name] setPlacementStatus FIRM
+  puts [format "macro %-50s %-4s %8.2f %8.2f" $name $orient $x $y]
+}
+
+# Pin channels: each facing pair (MX below R0) keeps its wrappers' registers
+# and BIST logic in the channel between the two macros' pins, so that the
+# read registers sit at the pins. Synthesis keeps the wrappers' names on
+# registers only, so the logic from the read data pins to the registers is
+# found by tracing.
+proc read_logic {macro depth} {
+  set cells {}
+  set frontier {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend frontier $iterm
+    }
+  }
+  for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
+    set next {}
+    foreach output $frontier {
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        set master [$inst getMaster]
+        if {[$load isOutputSignal] || [$master isBlock] || [$master isSequential] || $inst in $cells} {
+          continue
+        }
+        lappend cells $inst
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal]} {
+            lappend next $iterm
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $cells
+}
+
+set pair_index 0
+foreach lower $macro_places upper [lrange $macro_places 1 end] {
+  if {[lindex $lower 2] ne "MX" || [lindex $upper 2] ne "R0"} {
+    continue
+  }
+  set lower_inst [$block findInst [lindex [instances_of [lindex $lower 0]] [lindex $lower 1]]]
+  set upper_inst [$block findInst [lindex [instances_of [lindex $upper 0]] [lindex $upper 1]]]
+  set lower_box [$lower_inst getBBox]
+  set upper_box [$upper_inst getBBox]
+  set region [odb::dbRegion_create $block "pin_channel_$pair_index"]
+  $region setRegionType INCLUSIVE
+  set halo [ord::microns_to_dbu $macro_halo]
+  odb::dbBox_create $region \
+    [expr {min([$lower_box xMin], [$upper_box xMin])}] [expr {[$lower_box yMax] + $halo}] \
+    [expr {max([$lower_box xMax], [$upper_box xMax]) + $halo}] [expr {[$upper_box yMin] - $halo}]
+  set group [odb::dbGroup_create $region "pin_channel_$pair_index"]
+  set members 0
+  foreach macro [list $lower_inst $upper_inst] {
+    regsub {[./][^./]+$} [$macro getName] {} wrapper
+    foreach inst [$block getInsts] {
+      if {$inst ne $macro && [string first "$wrapper." [$inst getName]] == 0} {
+        $group addInst $inst
+        incr members
+      }
+    }
+    foreach inst [read_logic $macro 3] {
+      if {[$inst getGroup] eq "NULL"} {
+        $group addInst $inst
+        incr members
+      }
+    }
+  }
+  puts "pin channel $pair_index: $members cells of [$lower_inst getName] and [$upper_inst getName]"
+  incr pair_index
+}
+
+# Halos: no rows within them, so no cell is placed there
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+foreach box $extra_keepouts {
+  create_blockage -region $box
+}
+
+# Pins
+foreach pin $fixed_pins {
+  lassign $pin name edge position
+  switch $edge {
+    left   { set location [list 0 $position] }
+    right  { set location [list $die_width $position] }
+    bottom { set location [list $position 0] }
+    top    { set location [list $position $die_height] }
+  }
+  set layer [expr {$edge in {left right} ? $pin_layer_horizontal : $pin_layer_vertical}]
+  place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+}
+
+set fixed_names [lmap pin $fixed_pins {lindex $pin 0}]
+foreach edge_ports $pin_edges {
+  lassign $edge_ports edge range patterns
+  set names {}
+  foreach port [get_ports $patterns] {
+    set port_name [get_full_name $port]
+    if {$port_name ni $fixed_names} {
+      lappend names $port_name
+    }
+  }
+  set_io_pin_constraint -pin_names $names -region $edge:$range
+}
+set excludes {}
+foreach edge $pin_free_edges {
+  lappend excludes -exclude $edge
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+  -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks {*}$excludes
+
+save_stage floorplan

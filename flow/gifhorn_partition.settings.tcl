@@ -1,0 +1,76 @@
+# Partition settings, by stage of the flow
+
+set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set hard_blocks {}
+
+# Outline
+set die_width 1300.0
+set die_height 1150.0
+set core_margin_x 3.84
+set core_margin_y 3.78
+set row_height 3.78
+
+# Routing
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# Macro column
+set ring_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set ring_size {784.48 191.34}
+set bank_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set bank_size {702.83 136.97}
+set pin_channel 64.26
+set back_gap 2.0
+set macro_halo 4.0
+set extra_keepouts {}
+
+# The macros' Metal2 pins lie on their south edge in R0, so the lower macro
+# of each pair is MX and the upper one R0. Pairs run from south to north:
+# the rings, then lane 1's banks, then lane 0's banks.
+set column_order [list \
+  [list $ring_master 1 MX] [list $ring_master 0 R0] \
+  [list $bank_master 2 MX] [list $bank_master 3 R0] \
+  [list $bank_master 0 MX] [list $bank_master 1 R0]]
+
+set column_height [expr {2 * [lindex $ring_size 1] + 4 * [lindex $bank_size 1] \
+  + 3 * $pin_channel + 2 * $back_gap}]
+set column_x $core_margin_x
+set column_y [expr {($die_height - $column_height) / 2.0}]
+
+set macro_places {}
+set y $column_y
+foreach entry $column_order {
+  lassign $entry master index orient
+  set height [lindex [expr {$master eq $ring_master ? $ring_size : $bank_size}] 1]
+  lappend macro_places [list $master $index $orient $column_x $y]
+  set y [expr {$y + $height + ($orient eq "MX" ? $pin_channel : $back_gap)}]
+}
+unset y
+
+# Pins face the spine on the east edge, clk at its middle
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pin_edges {{right * *}}
+set pin_free_edges {left:* top:* bottom:*}
+set fixed_pins [list [list clk right [expr {$die_height / 2.0}]]]
+
+# Power grid: strap width, pitch of a VDD and VSS pair, offset
+set rail_width 0.44
+set metal5_strap {2.0 20.0 5.0}
+set topmetal1_strap {5.0 50.0 10.0}
+set grid_pin_layers {TopMetal1}
+
+# Scan
+set scan_chain_count 8
+set scan_chain_first 0
+set scan_clock_ports {clk}
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set synchronizer_first_stage {*synchronizer*stage1_q*}
+
+# Placement
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set place_density 0.70
+set utilization_target 63.0

@@ -1,0 +1,73 @@
+# Physical stages from the floorplan to placement, for the partition and the top
+
+PLACE_CPUS ?= 0-3
+PARTITION_PICTURE_PIXELS ?= 900
+TOP_PICTURE_PIXELS ?= 1000
+
+stage_env = FLOW_DESIGN=$(1) FLOW_BUILD=build/$(1) FLOW_NETLIST=build/$(1)/synth/$(1).v \
+	FLOW_SDC=flow/sdc/$(1).sdc FLOW_SCAN_SDC=flow/sdc/$(1)_scan.sdc FLOW_THREADS=$(THREADS)
+
+# The placer runs on fixed cores so that its threads, and results, repeat
+stage_run = mkdir -p $(@D) && TIMEFORMAT='wall %R s' && \
+	{ time $(call stage_env,$(1)) SDC_MODE=$(3) taskset -c $(PLACE_CPUS) $(PNR) flow/$(2).tcl \
+	> $(@D)/$(2).log 2>&1 ; } 2> $(@D)/$(2).time || { tail -n 30 $(@D)/$(2).log; exit 1; }
+
+flow_common = flow/setup.tcl flow/$(PARTITION).settings.tcl
+
+# Stage rules: design, stage folder, script, input database or netlist, mode of the constraints
+define stage_rule
+build/$(1)/$(2)/$(1).odb: $(4) flow/$(3).tcl $(flow_common) flow/$(1).settings.tcl flow/sdc/$(1).sdc flow/sdc/$(1)_scan.sdc
+	$$(call stage_run,$(1),$(3),$(5))
+endef
+
+$(foreach design,$(PARTITION) $(TOP), \
+  $(eval $(call stage_rule,$(design),floorplan,floorplan,build/$(design)/synth/$(design).v,layout)) \
+  $(eval $(call stage_rule,$(design),scan,scan_swap,build/$(design)/floorplan/$(design).odb,layout)) \
+  $(eval $(call stage_rule,$(design),power,power_grid,build/$(design)/scan/$(design).odb,layout)) \
+  $(eval $(call stage_rule,$(design),global,place,build/$(design)/power/$(design).odb,layout)) \
+  $(eval $(call stage_rule,$(design),place,scan_stitch,build/$(design)/global/$(design).odb,layout)))
+
+# The top reads the placed partition as a hardened block
+build/$(TOP)/floorplan/$(TOP).odb: build/$(PARTITION)/abstract/$(PARTITION).lef
+
+# Placed reports in the functional mode, and pictures
+define report_rule
+build/$(1)/place/figures.txt: build/$(1)/place/$(1).odb flow/report_placed.tcl
+	$$(call stage_run,$(1),report_placed,func)
+
+build/$(1)/place/placed.png: build/$(1)/place/$(1).odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/$(1)/place/$(1).def PICTURE_PNG=$$(CURDIR)/$$@ \
+	PICTURE_PIXELS=$(2) PICTURE_LAYERS="" PICTURE_BLOCK_LEFS="$(3)" \
+	openroad -no_init -no_splash -exit flow/picture.tcl > build/$(1)/place/picture.log 2>&1
+endef
+
+$(eval $(call report_rule,$(PARTITION),$(PARTITION_PICTURE_PIXELS),))
+$(eval $(call report_rule,$(TOP),$(TOP_PICTURE_PIXELS),build/$(PARTITION)/abstract/$(PARTITION).lef))
+
+# Abstract and slow timing view of the placed partition. The view is written from
+# a copy of the constraints without the port driver, which would count into every arc.
+build/$(PARTITION)/abstract/$(PARTITION).lef: build/$(PARTITION)/place/$(PARTITION).odb flow/abstract.tcl
+	mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' flow/sdc/$(PARTITION).sdc > $(@D)/$(PARTITION)_view.sdc
+	$(call stage_run,$(PARTITION),abstract,func)
+
+# Placed-design check, against the floorplan and scan targets
+check_placed_run = FLOW_DESIGN=$(1) CHECK_DEF=$(2) \
+	CHECK_BLOCK_LEFS="$(if $(filter $(TOP),$(1)),build/$(PARTITION)/abstract/$(PARTITION).lef)" \
+	openroad -no_init -no_splash -exit flow/check_placed.tcl
+
+.PHONY: floorplan-partition place-partition floorplan-top place-top \
+	picture-partition picture-top check-placed-partition check-placed-top check-placed
+
+floorplan-partition: build/$(PARTITION)/power/$(PARTITION).odb
+place-partition: build/$(PARTITION)/place/figures.txt build/$(PARTITION)/abstract/$(PARTITION).lef
+floorplan-top: build/$(TOP)/power/$(TOP).odb
+place-top: build/$(TOP)/place/figures.txt
+picture-partition: build/$(PARTITION)/place/placed.png
+picture-top: build/$(TOP)/place/placed.png
+
+check-placed: check-placed-partition check-placed-top
+check-placed-partition: build/$(PARTITION)/place/$(PARTITION).odb
+	$(call check_placed_run,$(PARTITION),build/$(PARTITION)/place/$(PARTITION).def)
+check-placed-top: build/$(TOP)/place/$(TOP).odb
+	$(call check_placed_run,$(TOP),build/$(TOP)/place/$(TOP).def)

@@ -1,0 +1,158 @@
+# Scan chains stitched by location, then repair and detailed placement
+
+source [file join [file dirname [info script]] setup.tcl]
+load_stage global
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+
+# Swapped flops, not yet on a chain
+set flops {}
+foreach inst [$block getInsts] {
+  set scan_data [$inst findITerm SCD]
+  if {$scan_data eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  if {[$scan_data getNet] ne "NULL"} {
+    error "[$inst getName] is already on a chain"
+  }
+  set box [$inst getBBox]
+  lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] \
+    [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set flop_count [llength $flops]
+if {$flop_count < $scan_chain_count} {
+  error "only $flop_count scan flops for $scan_chain_count chains"
+}
+
+# Serpentine over horizontal bands about one flop pitch high, so that
+# neighbours on a chain are neighbours on the die
+set core [$block getCoreArea]
+set core_y0 [$core yMin]
+set core_height [$core dy]
+set flop_pitch [expr {sqrt(double([$core dx]) * $core_height / $flop_count)}]
+set band_count [expr {max(1, int(round($core_height / $flop_pitch)))}]
+set bands [lrepeat $band_count {}]
+foreach flop $flops {
+  set band [expr {min($band_count - 1, ([lindex $flop 2] - $core_y0) * $band_count / $core_height)}]
+  lset bands $band [concat [lindex $bands $band] [list $flop]]
+}
+set order {}
+for {set band 0} {$band < $band_count} {incr band} {
+  set direction [expr {$band % 2 ? "-decreasing" : "-increasing"}]
+  foreach flop [lsort -integer -index 1 $direction [lindex $bands $band]] {
+    lappend order [lindex $flop 0]
+  }
+}
+
+# Balanced cut into chains
+set chains {}
+set start 0
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set length [expr {$flop_count / $scan_chain_count + ($chain < $flop_count % $scan_chain_count)}]
+  lappend chains [lrange $order $start [expr {$start + $length - 1}]]
+  incr start $length
+}
+
+# A chain must not end on a synchronizer's first stage, which would then
+# drive a port. Move the nearest other flop of the chain to its end.
+proc is_first_stage {inst} {
+  foreach pattern $::synchronizer_first_stage {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set members [lindex $chains $chain]
+  set last [expr {[llength $members] - 1}]
+  for {set index $last} {$index >= 0 && [is_first_stage [lindex $members $index]]} {incr index -1} {}
+  if {$index < 0} {
+    error "chain $chain holds only synchronizer first stages"
+  }
+  if {$index != $last} {
+    set moved [lindex $members $index]
+    set members [linsert [lreplace $members $index $index] end $moved]
+    lset chains $chain $members
+    puts "scan chain $chain: [$moved getName] moved to the end"
+  }
+}
+
+# Output pin of a flop and its net, made if the pin drives nothing yet
+proc output_net {inst} {
+  set output [$inst findITerm Q]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block "scan_[$inst getName]_Q"]
+    $output connect $net
+  }
+  return $net
+}
+
+proc port_net {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  return $bterm
+}
+
+# Stitch. The scan outputs are tied low in the netlist: each port leaves
+# its tie net for the last flop's output, and ties left driving nothing go.
+file mkdir $build_dir/place
+set order_file [open $build_dir/place/scan_chains.tsv w]
+puts $order_file "chain\tposition\tinstance\tscan_in\tscan_out"
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set port_index [expr {$scan_chain_first + $chain}]
+  set scan_in_name "$scan_in_port\[$port_index\]"
+  set scan_out_name "$scan_out_port\[$port_index\]"
+  set net [[port_net $scan_in_name] getNet]
+  set position 0
+  foreach inst [lindex $chains $chain] {
+    [$inst findITerm SCD] connect $net
+    set net [output_net $inst]
+    puts $order_file "$chain\t$position\t[$inst getName]\t$scan_in_name\t$scan_out_name"
+    incr position
+  }
+  set out_bterm [port_net $scan_out_name]
+  set tie_net [$out_bterm getNet]
+  $out_bterm disconnect
+  $out_bterm connect $net
+  if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
+    set loads 0
+    set drivers {}
+    foreach iterm [$tie_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      odb::dbNet_destroy $tie_net
+      foreach tie $drivers {
+        odb::dbInst_destroy $tie
+      }
+    }
+  }
+  puts "scan chain $chain: $scan_in_name -> $position flops -> $scan_out_name"
+}
+close $order_file
+
+# Repair and legalize
+read_sdc $::env(FLOW_SCAN_SDC)
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+save_stage place
