@@ -44,6 +44,7 @@ module gifhorn_mbist_controller
 
   state_t                 state_q;
   logic                   bist_enable_q;
+  logic                   clear_q;
   logic                   done_q;
   logic [5:0]             pass_q;
   logic [PARTITIONS-1:0]  bist_ready_q;
@@ -82,6 +83,7 @@ module gifhorn_mbist_controller
     if (!rst_n) begin
       state_q <= IDLE;
       bist_enable_q <= 1'b0;
+      clear_q <= 1'b0;
       done_q <= 1'b0;
       pass_q <= 6'd0;
     end else begin
@@ -96,6 +98,7 @@ module gifhorn_mbist_controller
           if (input_empty) begin
             state_q <= TAKE;
             bist_enable_q <= 1'b1;
+            clear_q <= 1'b1;
           end
         end
         TAKE: begin
@@ -118,6 +121,7 @@ module gifhorn_mbist_controller
         HAND_BACK: begin
           if (bist_ready_q == '0 && &partition_sample_ready) begin
             state_q <= IDLE;
+            clear_q <= 1'b0;
             done_q <= 1'b1;
           end
         end
@@ -184,10 +188,7 @@ module gifhorn_mbist_controller
   end
 
   assign stop_input = state_q != IDLE;
-  assign functional_clear = state_q == TAKE
-                         || state_q == MARCH
-                         || state_q == SETTLE
-                         || state_q == HAND_BACK;
+  assign functional_clear = clear_q;
   assign bist_enable = bist_enable_q;
   assign bist_read = read_q;
   assign bist_write = write_q;

@@ -32,46 +32,56 @@ module gifhorn_report_merger
   logic [PARTITIONS-1:0][1:0]  count_next;
   logic [PARTITIONS-1:0][59:0] head_q;
   logic [PARTITIONS-1:0][59:0] second_q;
+  logic [PARTITIONS-1:0]       waiting_q;
   logic [PARTITIONS-1:0]       waiting;
+  logic [PARTITIONS-1:0]       masked;
+  logic [PARTITIONS-1:0]       first_masked;
+  logic [PARTITIONS-1:0]       first_waiting;
+  logic [PARTITIONS-1:0]       select;
   logic [PARTITIONS-1:0]       grant;
+  logic [PARTITIONS-1:0]       mask_q;
   logic [PARTITIONS-1:0]       report_ready_q;
-  logic [1:0]                  last_q;
-  logic [1:0]                  granted;
-  logic [1:0]                  candidate;
+  logic [1:0]                  selected_partition;
+  logic [59:0]                 selected_report;
+  logic                        status_waiting;
   logic                        take_report;
   logic [7:0]                  status_pending_q;
+  logic                        status_waiting_q;
   logic                        push_valid_q;
   logic [63:0]                 push_data_q;
 
   // arbitration
-  for (genvar partition = 0; partition < PARTITIONS; partition++) begin : gen_waiting
-    assign waiting[partition] = count_q[partition] != 2'd0;
-  end
+  assign status_waiting = status_waiting_q;
+  assign waiting = waiting_q;
+  assign status_taken = queue_room && !clear && status_waiting;
 
-  assign status_taken = queue_room && !clear && status_pending_q != 8'd0;
-
-  always_comb begin
-    grant = '0;
-    granted = last_q;
-    for (int offset = 1; offset <= PARTITIONS; offset++) begin
-      candidate = last_q + 2'(offset);
-      if (grant == '0 && waiting[candidate]) begin
-        grant[candidate] = 1'b1;
-        granted = candidate;
-      end
-    end
-    if (!queue_room || clear || status_pending_q != 8'd0) begin
-      grant = '0;
-    end
-  end
-
-  assign take_report = grant != '0;
+  // Round robin: mask_q holds the partitions after the one served last, and
+  // the lowest waiting partition wins, first among the masked ones.
+  assign masked = waiting & mask_q;
+  assign first_masked = masked & (~masked + 1'b1);
+  assign first_waiting = waiting & (~waiting + 1'b1);
+  assign select = (masked != '0) ? first_masked : first_waiting;
+  assign take_report = queue_room && !clear && !status_waiting && waiting != '0;
+  assign grant = take_report ? select : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_q <= 2'd0;
+      mask_q <= '1;
     end else if (take_report) begin
-      last_q <= granted;
+      mask_q <= ~((select << 1) - 1'b1);
+    end
+  end
+
+  // The selected report is an AND-OR of one-hot terms, which keeps the
+  // arbitration out of the path to every data bit.
+  always_comb begin
+    selected_partition = 2'd0;
+    selected_report = '0;
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      if (select[partition]) begin
+        selected_partition = selected_partition | 2'(partition);
+      end
+      selected_report = selected_report | (head_q[partition] & {60{select[partition]}});
     end
   end
 
@@ -80,12 +90,15 @@ module gifhorn_report_merger
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_pending_q <= 8'd0;
+      status_waiting_q <= 1'b0;
     end else if (status_request && !status_taken) begin
       if (status_pending_q != 8'hff) begin
         status_pending_q <= status_pending_q + 8'd1;
       end
+      status_waiting_q <= 1'b1;
     end else if (!status_request && status_taken) begin
       status_pending_q <= status_pending_q - 8'd1;
+      status_waiting_q <= status_pending_q != 8'd1;
     end
   end
 
@@ -98,30 +111,33 @@ module gifhorn_report_merger
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         count_q[partition] <= 2'd0;
+        waiting_q[partition] <= 1'b0;
         report_ready_q[partition] <= 1'b0;
       end else if (clear) begin
         count_q[partition] <= 2'd0;
+        waiting_q[partition] <= 1'b0;
         report_ready_q[partition] <= 1'b0;
       end else begin
         count_q[partition] <= count_next[partition];
+        waiting_q[partition] <= count_next[partition] != 2'd0;
         report_ready_q[partition] <= count_next[partition] == 2'd0 && queue_room;
       end
     end
 
-    // As in the steering buffer, the head reloads when empty or taken and the
-    // second slot takes every pulse.
+    // The head reloads when empty or taken. The second slot follows the port
+    // until it holds a report, so report_valid stays off the wide data enables.
     always_ff @(posedge clk) begin
       if (count_q[partition] == 2'd0 || grant[partition]) begin
         head_q[partition] <= (count_q[partition] == 2'd2) ? second_q[partition] : report_data[partition][59:0];
       end
-      if (report_valid[partition]) begin
+      if (count_q[partition] != 2'd2) begin
         second_q[partition] <= report_data[partition][59:0];
       end
     end
 
-    // A full buffer must never see a pulse, or a report is lost.
-    assert property (@(posedge clk)
-      !(count_q[partition] == 2'd2 && report_valid[partition] && !grant[partition] && !clear))
+    // The 7-cycle report gap means a pulse never meets a full buffer.
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(count_q[partition] == 2'd2 && report_valid[partition] && !clear))
       else $error("report buffer %0d overflow", partition);
   end
 
@@ -134,11 +150,13 @@ module gifhorn_report_merger
     end
   end
 
+  // The data register loads in every cycle, since only push_valid_q says
+  // whether the queue takes it.
   always_ff @(posedge clk) begin
-    if (status_taken) begin
+    if (status_waiting) begin
       push_data_q <= {REPORT_STATUS, 14'd0, unserved_count, error_count, 16'd0};
-    end else if (take_report) begin
-      push_data_q <= {REPORT_PREAMBLE, granted, head_q[granted]};
+    end else begin
+      push_data_q <= {REPORT_PREAMBLE, selected_partition, selected_report};
     end
   end
 

@@ -28,28 +28,50 @@ module gifhorn_report_queue (
 );
 
   logic [8:0]  count_q;
+  logic [8:0]  count_next;
+  logic        full_q;
+  logic        almost_full_q;
+  logic        empty_q;
   logic [7:0]  write_pointer_q;
   logic [7:0]  read_pointer_q;
   logic        read;
   logic        read_stage1_q;
   logic        read_stage2_q;
+  logic        read_blocked_q;
   logic [7:0]  address;
   logic [63:0] read_data;
   logic        out_valid_q;
   logic [63:0] out_data_q;
 
-  assign room = !(count_q[8] || (count_q == 9'd255 && push_valid));
+  assign room = !(full_q || (almost_full_q && push_valid));
 
-  assign read = count_q != 9'd0
+  assign read = !empty_q
              && !push_valid
-             && !out_valid_q
-             && !read_stage1_q
-             && !read_stage2_q
+             && !read_blocked_q
              && !clear;
 
   assign address = push_valid ? write_pointer_q : read_pointer_q;
 
   // pointers and count
+  assign count_next = count_q + {8'd0, push_valid} - {8'd0, read};
+
+  // Flags of the next count, so that room and read start from registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      full_q <= 1'b0;
+      almost_full_q <= 1'b0;
+      empty_q <= 1'b1;
+    end else if (clear) begin
+      full_q <= 1'b0;
+      almost_full_q <= 1'b0;
+      empty_q <= 1'b1;
+    end else begin
+      full_q <= count_next == 9'd256;
+      almost_full_q <= count_next == 9'd255;
+      empty_q <= count_next == 9'd0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count_q <= 9'd0;
@@ -64,7 +86,7 @@ module gifhorn_report_queue (
       read_stage1_q <= 1'b0;
       read_stage2_q <= 1'b0;
     end else begin
-      count_q <= count_q + {8'd0, push_valid} - {8'd0, read};
+      count_q <= count_next;
       if (push_valid) begin
         write_pointer_q <= write_pointer_q + 8'd1;
       end
@@ -111,6 +133,20 @@ module gifhorn_report_queue (
     .bist_pass    (bist_pass[1])
   );
 
+  // A read waits while the output register or the read path holds a report.
+  // This flag is the OR of their next states, kept apart from the wide
+  // data enable.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_blocked_q <= 1'b0;
+    end else begin
+      read_blocked_q <= (read && !clear)
+                     || (read_stage1_q && !clear)
+                     || read_stage2_q
+                     || (out_valid_q && !m_axis_tready);
+    end
+  end
+
   // m_axis output register, kept through BIST
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -129,7 +165,7 @@ module gifhorn_report_queue (
   end
 
   // output register never overwritten
-  assert property (@(posedge clk) !(read_stage2_q && out_valid_q))
+  assert property (@(posedge clk) disable iff (!rst_n) !(read_stage2_q && out_valid_q))
     else $error("report queue read landed on a full output register");
 
   assign m_axis_tvalid = out_valid_q;
