@@ -33,7 +33,6 @@ module gifhorn_report_merger
   logic [PARTITIONS-1:0][59:0] head_q;
   logic [PARTITIONS-1:0][59:0] second_q;
   logic [PARTITIONS-1:0]       waiting_q;
-  logic [PARTITIONS-1:0]       waiting;
   logic [PARTITIONS-1:0]       masked;
   logic [PARTITIONS-1:0]       first_masked;
   logic [PARTITIONS-1:0]       first_waiting;
@@ -43,7 +42,6 @@ module gifhorn_report_merger
   logic [PARTITIONS-1:0]       report_ready_q;
   logic [1:0]                  selected_partition;
   logic [59:0]                 selected_report;
-  logic                        status_waiting;
   logic                        take_report;
   logic [7:0]                  status_pending_q;
   logic                        status_waiting_q;
@@ -51,17 +49,15 @@ module gifhorn_report_merger
   logic [63:0]                 push_data_q;
 
   // arbitration
-  assign status_waiting = status_waiting_q;
-  assign waiting = waiting_q;
-  assign status_taken = queue_room && !clear && status_waiting;
+  assign status_taken = queue_room && !clear && status_waiting_q;
 
   // Round robin: mask_q holds the partitions after the one served last, and
   // the lowest waiting partition wins, first among the masked ones.
-  assign masked = waiting & mask_q;
+  assign masked = waiting_q & mask_q;
   assign first_masked = masked & (~masked + 1'b1);
-  assign first_waiting = waiting & (~waiting + 1'b1);
+  assign first_waiting = waiting_q & (~waiting_q + 1'b1);
   assign select = (masked != '0) ? first_masked : first_waiting;
-  assign take_report = queue_room && !clear && !status_waiting && waiting != '0;
+  assign take_report = queue_room && !clear && !status_waiting_q && waiting_q != '0;
   assign grant = take_report ? select : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -153,7 +149,7 @@ module gifhorn_report_merger
   // The data register loads in every cycle, since only push_valid_q says
   // whether the queue takes it.
   always_ff @(posedge clk) begin
-    if (status_waiting) begin
+    if (status_waiting_q) begin
       push_data_q <= {REPORT_STATUS, 14'd0, unserved_count, error_count, 16'd0};
     end else begin
       push_data_q <= {REPORT_PREAMBLE, selected_partition, selected_report};
