@@ -29,8 +29,8 @@ row stays planned until its test or run has passed.
        of the one before. The report goes out with the fourth, and a
        hold-off bit (28 bits per context) blocks further reports until the
        run breaks.
-     - ``+test=preamble``: tones of exactly four windows and of 12 upchirps
-       at SF5 and SF9, one report each
+     - ``+test=preamble_sf5`` and ``+test=preamble_sf9``: tones of exactly
+       four windows and of 12 upchirps at SF5 and SF9, one report each
      - planned
    * - R2
      - serious
@@ -68,7 +68,7 @@ row stays planned until its test or run has passed.
        synchronized ``trst_n`` cancels a pending request, and the ``clk``
        side takes its last-seen request after reset. BIST starts only on an
        update of its control register, and power-up asserts both resets.
-     - ``+test=reset``: each reset alone and both together at minimum length,
+     - ``+test=resets``: each reset alone and both together at minimum length,
        from a random start state, in each cycle of a command's crossing, and
        an access in the first cycle after release
      - planned

@@ -531,8 +531,11 @@ No port takes a transfer while the logic behind it is in reset.
      - 0 (``rst_n``)
      -
 
-``rst_n`` alone leaves the TAP in its state. A TAP command that is in flight,
-or that arrives while ``rst_n`` is asserted, is acknowledged and discarded.
+``rst_n`` alone leaves the TAP in its state. A TAP command whose request
+reaches the output of the ``clk`` side's request synchronizer while ``rst_n``
+is asserted is acknowledged and discarded. A command whose request is seen
+there after the release runs, so a command updated in the TAP up to two
+``clk`` cycles before the release can still run.
 ``trst_n`` alone leaves the streams running and a running BIST going on, and
 it cancels a command that the ``clk`` side has not yet taken.
 
