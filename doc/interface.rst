@@ -223,7 +223,9 @@ Reports
 
 A report is one 64-bit beat on ``m_axis``. Once ``m_axis_tvalid`` is high it
 stays high, and ``m_axis_tdata`` holds, until the cycle in which
-``m_axis_tready`` is high. Bits 63:62 give the kind.
+``m_axis_tready`` is high. The queue reads one report at a time into the
+output register, so ``m_axis`` carries at most one report every four cycles.
+Bits 63:62 give the kind.
 
 Preamble report (kind 0):
 
@@ -532,10 +534,11 @@ No port takes a transfer while the logic behind it is in reset.
      -
 
 ``rst_n`` alone leaves the TAP in its state. A TAP command whose request
-reaches the output of the ``clk`` side's request synchronizer while ``rst_n``
-is asserted is acknowledged and discarded. A command whose request is seen
-there after the release runs, so a command updated in the TAP up to two
-``clk`` cycles before the release can still run.
+reaches the output of the ``clk`` side's request synchronizer while the
+``clk`` domain is in reset is acknowledged and discarded. The ``clk`` domain
+is in reset while ``rst_n`` is asserted and for the two ``clk`` edges of its
+reset synchronizer after the release. A command whose request is seen there
+later runs.
 ``trst_n`` alone leaves the streams running and a running BIST going on, and
 it cancels a command that the ``clk`` side has not yet taken.
 
