@@ -33,11 +33,11 @@ set target [dict get $targets $design]
 set utilization_tolerance 3.0
 
 # Layout
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+source $flow_dir/views.tcl
+read_lef $tech_lef
+read_lef $cell_lef
 foreach master $sram_masters {
-  read_lef $kit/sg13g2_sram/lef/$master.lef
+  read_lef [macro_view $master lef]
 }
 foreach lef $::env(CHECK_BLOCK_LEFS) {
   read_lef $lef

@@ -1,8 +1,8 @@
 # Physical stages from the floorplan to placement, for the partition and the top
 
 PLACE_CPUS ?= 0-3
-PARTITION_PICTURE_PIXELS ?= 900
-TOP_PICTURE_PIXELS ?= 1000
+PARTITION_PICTURE_PIXELS ?= 600
+TOP_PICTURE_PIXELS ?= 800
 
 stage_env = FLOW_DESIGN=$(1) FLOW_BUILD=build/$(1) FLOW_NETLIST=build/$(1)/synth/$(1).v \
 	FLOW_SDC=flow/sdc/$(1).sdc FLOW_SCAN_SDC=flow/sdc/$(1)_scan.sdc FLOW_THREADS=$(THREADS)
@@ -12,7 +12,7 @@ stage_run = mkdir -p $(@D) && TIMEFORMAT='wall %R s' && \
 	{ time $(call stage_env,$(1)) SDC_MODE=$(3) taskset -c $(PLACE_CPUS) $(PNR) flow/$(2).tcl \
 	> $(@D)/$(2).log 2>&1 ; } 2> $(@D)/$(2).time || { tail -n 30 $(@D)/$(2).log; exit 1; }
 
-flow_common = flow/setup.tcl flow/$(PARTITION).settings.tcl
+flow_common = flow/setup.tcl flow/views.tcl flow/$(PARTITION).settings.tcl
 
 # Stage rules: design, stage folder, script, input database or netlist, mode of the constraints
 define stage_rule
@@ -37,12 +37,12 @@ build/$(1)/place/figures.txt: build/$(1)/place/$(1).odb flow/report_placed.tcl
 
 build/$(1)/place/placed.png: build/$(1)/place/$(1).odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/$(1)/place/$(1).def PICTURE_PNG=$$(CURDIR)/$$@ \
-	PICTURE_PIXELS=$(2) PICTURE_LAYERS="" PICTURE_BLOCK_LEFS="$(3)" \
+	PICTURE_PIXELS=$(2) PICTURE_LAYERS="" PICTURE_BLOCK_LEFS="$(3)" PICTURE_MASTERS="$(4)" \
 	openroad -no_init -no_splash -exit flow/picture.tcl > build/$(1)/place/picture.log 2>&1
 endef
 
-$(eval $(call report_rule,$(PARTITION),$(PARTITION_PICTURE_PIXELS),))
-$(eval $(call report_rule,$(TOP),$(TOP_PICTURE_PIXELS),build/$(PARTITION)/abstract/$(PARTITION).lef))
+$(eval $(call report_rule,$(PARTITION),$(PARTITION_PICTURE_PIXELS),,$(PARTITION_MACROS)))
+$(eval $(call report_rule,$(TOP),$(TOP_PICTURE_PIXELS),build/$(PARTITION)/abstract/$(PARTITION).lef,$(TOP_MACROS)))
 
 # Abstract and slow timing view of the placed partition. The view is written from
 # a copy of the constraints without the port driver, which would count into every arc.

@@ -1,9 +1,12 @@
 # Layout picture of a stage's DEF
 
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach lef [concat [glob $kit/sg13g2_sram/lef/RM_IHPSG13_*_c2_bm_bist.lef] $::env(PICTURE_BLOCK_LEFS)] {
+source [file join [file dirname [info script]] views.tcl]
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $::env(PICTURE_MASTERS) {
+  read_lef [macro_view $master lef]
+}
+foreach lef $::env(PICTURE_BLOCK_LEFS) {
   read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
@@ -14,6 +17,8 @@ set view {
   gui::set_display_controls "Layers/*" visible false
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/StdCells/*" visible false
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Misc/Instances/Names" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true

@@ -7,14 +7,14 @@ source $flow_dir/$design.settings.tcl
 
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 
-# Technology, cells and memories
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# Technology, cells and memories at the slow corner
+source $flow_dir/views.tcl
+read_lef $tech_lef
+read_lef $cell_lef
+read_liberty [cell_liberty slow_1p08V_125C]
 foreach master $sram_masters {
-  read_lef $kit/sg13g2_sram/lef/$master.lef
-  read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+  read_lef [macro_view $master lef]
+  read_liberty [macro_view $master lib slow_1p08V_125C]
 }
 
 # Hardened blocks, from their own placed build

@@ -1,0 +1,22 @@
+# Kit views as sign-off reads them
+
+# Sign-off takes the technology, the cells and some memories from the flow
+# platform's copy of the kit, whose via rules and TopMetal1 pitch differ from
+# the kit's own LEF. The layout is built from the same views, so that sign-off
+# can read its DEF.
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+
+proc cell_liberty {corner} {
+  return $::platform_dir/lib/sg13g2_stdcell_$corner.lib
+}
+
+proc macro_view {master kind {corner ""}} {
+  set name [expr {$kind eq "lef" ? "$master.lef" : "${master}_$corner.lib"}]
+  if {[file exists $::platform_dir/$kind/$name]} {
+    return $::platform_dir/$kind/$name
+  }
+  return $::sram_dir/$kind/$name
+}
