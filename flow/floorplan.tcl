@@ -117,7 +117,7 @@ foreach lower $macro_places upper [lrange $macro_places 1 end] {
 }
 
 # Halos: no rows within them, so no cell is placed there
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 foreach box $extra_keepouts {
   create_blockage -region $box
 }
@@ -131,7 +131,7 @@ foreach pin $fixed_pins {
     bottom { set location [list $position 0] }
     top    { set location [list $position $die_height] }
   }
-  set layer [expr {$edge in {left right} ? $pin_layer_horizontal : $pin_layer_vertical}]
+  set layer [lindex [expr {$edge in {left right} ? $pin_layer_horizontal : $pin_layer_vertical}] 0]
   place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
 }
 

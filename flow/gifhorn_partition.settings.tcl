@@ -23,6 +23,7 @@ set bank_size {702.83 136.97}
 set pin_channel 64.26
 set back_gap 2.0
 set macro_halo 4.0
+set row_min_width 20.0
 set extra_keepouts {}
 
 # The macros' Metal2 pins lie on their south edge in R0, so the lower macro

@@ -12,41 +12,44 @@ global_placement -timing_driven -routability_driven -density $place_density \
 # Read registers to their pins. A read register's other nets (enable, output,
 # clock) pull it towards the lanes, up to 260 um from its pin along the
 # channel, which the read path's half nanosecond cannot pay for. Each register
-# and the cells between it and its pin move to the pin, a row into the
-# channel, and detailed placement settles them.
+# and the cells between it and its pin move just outside the memory's edge at
+# the pin, and detailed placement settles them.
 set block [ord::get_db_block]
 set row_dbu [ord::microns_to_dbu $row_height]
 set halo_dbu [ord::microns_to_dbu $macro_halo]
 set moved 0
 foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} {
+  if {[[$macro getMaster] getName] ni $sram_masters} {
     continue
   }
   set box [$macro getBBox]
-  set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
   foreach output [$macro getITerms] {
     if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
       continue
     }
     lassign [$output getAvgXY] found pin_x pin_y
-    if {$pin_y > $centre_y} {
-      set target_y [expr {[$box yMax] + $halo_dbu}]
-    } else {
-      set target_y [expr {[$box yMin] - $halo_dbu - $row_dbu}]
-    }
+    set edge [lindex [lsort -integer -stride 2 -index 1 [list \
+      bottom [expr {$pin_y - [$box yMin]}] top [expr {[$box yMax] - $pin_y}] \
+      left [expr {$pin_x - [$box xMin]}] right [expr {[$box xMax] - $pin_x}]]] 0]
     set frontier [list $output]
     for {set depth 0} {$depth < 3 && [llength $frontier]} {incr depth} {
       set next {}
       foreach driver $frontier {
         foreach load [[$driver getNet] getITerms] {
           set inst [$load getInst]
-          if {[$load isOutputSignal] || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+          set master [$inst getMaster]
+          if {[$load isOutputSignal] || [$master isBlock] || [$inst isFixed]} {
             continue
           }
-          set width [[$inst getMaster] getWidth]
-          $inst setLocation [expr {$pin_x - $width / 2}] $target_y
+          set width [$master getWidth]
+          switch $edge {
+            top    { $inst setLocation [expr {$pin_x - $width / 2}] [expr {[$box yMax] + $halo_dbu}] }
+            bottom { $inst setLocation [expr {$pin_x - $width / 2}] [expr {[$box yMin] - $halo_dbu - $row_dbu}] }
+            left   { $inst setLocation [expr {[$box xMin] - $halo_dbu - $width}] $pin_y }
+            right  { $inst setLocation [expr {[$box xMax] + $halo_dbu}] $pin_y }
+          }
           incr moved
-          if {![[$inst getMaster] isSequential]} {
+          if {![$master isSequential]} {
             foreach iterm [$inst getITerms] {
               if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
                 lappend next $iterm

@@ -13,24 +13,79 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid. Metal5 runs along the rails, so over the cells it would join
-# nothing, and it stays off them to leave its tracks to the crossbar.
-define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layers
+# nothing, and it stays off them to leave its tracks to the signals.
+define_pdn_grid -name core -voltage_domains CORE {*}[expr {[llength $grid_pin_layers] ? [list -pins $grid_pin_layers] : {}}]
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 lassign $topmetal1_strap width pitch offset
 add_pdn_stripe -grid core -layer TopMetal1 -width $width -pitch $pitch -offset $offset \
   -spacing [expr {$pitch / 2.0 - $width}] -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+if {[info exists topmetal2_strap]} {
+  lassign $topmetal2_strap width pitch offset
+  add_pdn_stripe -grid core -layer TopMetal2 -width $width -pitch $pitch -offset $offset \
+    -spacing [expr {$pitch / 2.0 - $width}] -extend_to_boundary
+  add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+}
 
-# Memories: the straps cross their Metal4 supply bars
-define_pdn_grid -name memories -macro -cells {RM_IHPSG13_.*} -grid_over_boundary -halo 0
+# Memories: Metal5 straps cross their Metal4 supply bars
+define_pdn_grid -name memories -macro -cells [join $sram_masters |] -grid_over_boundary -halo 0
 lassign $metal5_strap width pitch offset
 add_pdn_stripe -grid memories -layer Metal5 -width $width -pitch $pitch -offset $offset \
   -spacing [expr {$pitch / 2.0 - $width}]
 add_pdn_connect -grid memories -layers {Metal4 Metal5}
 add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
 
+# Hardened blocks: the TopMetal2 straps land on their TopMetal1 supply pins
+foreach hard_block $hard_blocks {
+  define_pdn_grid -name $hard_block -macro -cells $hard_block -grid_over_boundary -halo 0
+  add_pdn_connect -grid $hard_block -layers {TopMetal1 TopMetal2}
+}
+
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# Supply taps: the TopMetal2 strap points under each landing, for sign-off's sources
+if {[info exists tap_centres]} {
+  set block [ord::get_db_block]
+  set half [ord::microns_to_dbu [expr {$tap_size / 2.0}]]
+  set points [dict create VDD {} VSS {}]
+  foreach tap $tap_centres {
+    lassign $tap net_name x y
+    set x0 [expr {[ord::microns_to_dbu $x] - $half}]
+    set x1 [expr {[ord::microns_to_dbu $x] + $half}]
+    set y0 [expr {[ord::microns_to_dbu $y] - $half}]
+    set y1 [expr {[ord::microns_to_dbu $y] + $half}]
+    set found 0
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach strap [$swire getWires] {
+        if {[$strap isVia] || [[$strap getTechLayer] getName] ne "TopMetal2"} {
+          continue
+        }
+        set strap_y [expr {([$strap yMin] + [$strap yMax]) / 2}]
+        set left [expr {max($x0, [$strap xMin])}]
+        set right [expr {min($x1, [$strap xMax])}]
+        if {$strap_y < $y0 || $strap_y > $y1 || $left >= $right} {
+          continue
+        }
+        foreach point_x [list $left [expr {($left + $right) / 2}] $right] {
+          dict lappend points $net_name [format {["TopMetal2", %.2f, %.2f]} \
+            [ord::dbu_to_microns $point_x] [ord::dbu_to_microns $strap_y]]
+          incr found
+        }
+      }
+    }
+    if {$found == 0} {
+      error "no $net_name strap under the tap at $x $y"
+    }
+  }
+  set handle [open $build_dir/power/supply_taps.toml w]
+  puts $handle "# Supply taps of the top: TopMetal2 strap points under each landing, written by flow/power_grid.tcl"
+  puts $handle "\[power\]"
+  dict for {net_name net_points} $points {
+    puts $handle "sources.$net_name = \[\n  [join $net_points ",\n  "],\n\]"
+  }
+  close $handle
+}
 
 save_stage power

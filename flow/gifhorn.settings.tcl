@@ -1,0 +1,103 @@
+# Top settings, by stage of the flow
+
+set sram_masters {RM_IHPSG13_1P_256x32_c2_bm_bist}
+set hard_blocks {gifhorn_partition}
+
+# The partition's own settings, read apart so that its names stay its own
+set partition [interp create]
+$partition eval [list source [file join [file dirname [info script]] gifhorn_partition.settings.tcl]]
+
+# Outline: four partitions either side of the spine, 10 um in from the die
+# edge, with a channel between the two partitions of a column
+set partition_edge_gap 10.0
+set partition_channel 40.0
+set spine_width 330.0
+set partition_width [$partition eval {set die_width}]
+set partition_height [$partition eval {set die_height}]
+set die_width [expr {2 * ($partition_edge_gap + $partition_width) + $spine_width}]
+set die_height [expr {2 * ($partition_edge_gap + $partition_height) + $partition_channel}]
+set core_margin_x 3.84
+set core_margin_y 3.78
+set row_height 3.78
+
+set spine_x0 [expr {$partition_edge_gap + $partition_width}]
+set spine_x1 [expr {$spine_x0 + $spine_width}]
+set channel_y0 [expr {$partition_edge_gap + $partition_height}]
+set channel_y1 [expr {$channel_y0 + $partition_channel}]
+
+# Routing
+set min_routing_layer Metal2
+set max_routing_layer TopMetal1
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# Partitions in the corners, each with its bank side in a die corner
+set west_x $partition_edge_gap
+set east_x $spine_x1
+set south_y $partition_edge_gap
+set north_y $channel_y1
+set macro_places [list \
+  [list gifhorn_partition 0 R0 $west_x $north_y] \
+  [list gifhorn_partition 1 MX $west_x $south_y] \
+  [list gifhorn_partition 2 MY $east_x $north_y] \
+  [list gifhorn_partition 3 R180 $east_x $south_y]]
+
+# Report queue memories on the spine's east side at mid-height, turned so
+# that their pins face the spine's logic (R270 puts them on the west side)
+set queue_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set queue_size {416.64 118.78}
+set macro_halo 4.0
+set row_min_width 20.0
+set queue_gap 10.0
+set queue_x [expr {$spine_x1 - $queue_gap - [lindex $queue_size 1]}]
+set middle_y [expr {($channel_y0 + $channel_y1) / 2.0}]
+lappend macro_places \
+  [list $queue_master 0 R270 $queue_x [expr {$middle_y - $queue_gap / 2 - [lindex $queue_size 0]}]] \
+  [list $queue_master 1 R270 $queue_x [expr {$middle_y + $queue_gap / 2}]]
+set extra_keepouts {}
+
+# Pins: samples and clock on the west edge at the channel, reports on the
+# east edge at the channel, test pins on the south edge under the spine
+set pin_layer_horizontal {Metal3 Metal5}
+set pin_layer_vertical Metal2
+set pin_edges [list \
+  [list left "$channel_y0-$channel_y1" {clk rst_n s_axis_*}] \
+  [list right "$channel_y0-$channel_y1" {m_axis_*}] \
+  [list bottom "$spine_x0-$spine_x1" {tck tms tdi tdo trst_n test_mode scan_en scan_in* scan_out*}]]
+set pin_free_edges {top:*}
+set fixed_pins [list [list clk left $middle_y]]
+
+# Power grid: strap width, pitch of a VDD and VSS pair, offset
+set rail_width 0.44
+set metal5_strap {2.0 20.0 5.0}
+set topmetal1_strap {5.0 50.0 10.0}
+set topmetal2_strap {10.0 40.0 6.0}
+set grid_pin_layers {TopMetal2}
+
+# Supply taps: a 50 um landing for each rail near every die corner and at
+# the centre, the VSS landing 60 um towards the die's middle from the VDD one
+set tap_size 50.0
+set tap_inset 40.0
+set tap_centres {}
+foreach {x y dx} [list \
+  $tap_inset $tap_inset 60 \
+  [expr {$die_width - $tap_inset}] $tap_inset -60 \
+  $tap_inset [expr {$die_height - $tap_inset}] 60 \
+  [expr {$die_width - $tap_inset}] [expr {$die_height - $tap_inset}] -60 \
+  [expr {$die_width / 2.0 - 30}] [expr {$die_height / 2.0}] 60] {
+  lappend tap_centres [list VDD $x $y] [list VSS [expr {$x + $dx}] $y]
+}
+
+# Scan
+set scan_chain_count 4
+set scan_chain_first 32
+set scan_clock_ports {clk}
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set synchronizer_first_stage {*synchronizer*stage1_q*}
+
+# Placement
+set dont_use_cells [$partition eval {set dont_use_cells}]
+interp delete $partition
+set place_density 0.60
+set utilization_target 60.0
