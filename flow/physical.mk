@@ -9,8 +9,8 @@ stage_env = FLOW_DESIGN=$(1) FLOW_BUILD=build/$(1) FLOW_NETLIST=build/$(1)/synth
 
 # The placer runs on fixed cores so that its threads, and results, repeat
 stage_run = mkdir -p $(@D) && TIMEFORMAT='wall %R s' && \
-	{ time $(call stage_env,$(1)) SDC_MODE=$(3) taskset -c $(PLACE_CPUS) $(PNR) flow/$(2).tcl \
-	> $(@D)/$(2).log 2>&1 ; } 2> $(@D)/$(2).time || { tail -n 30 $(@D)/$(2).log; exit 1; }
+	{ time $(call stage_env,$(1)) SDC_MODE=$(3) $(5) taskset -c $(PLACE_CPUS) $(PNR) flow/$(2).tcl \
+	> $(@D)/$(2)$(4).log 2>&1 ; } 2> $(@D)/$(2)$(4).time || { tail -n 30 $(@D)/$(2)$(4).log; exit 1; }
 
 flow_common = flow/setup.tcl flow/views.tcl flow/$(PARTITION).settings.tcl
 
@@ -44,12 +44,14 @@ endef
 $(eval $(call report_rule,$(PARTITION),$(PARTITION_PICTURE_PIXELS),,$(PARTITION_MACROS)))
 $(eval $(call report_rule,$(TOP),$(TOP_PICTURE_PIXELS),build/$(PARTITION)/abstract/$(PARTITION).lef,$(TOP_MACROS)))
 
-# Abstract and slow timing view of the placed partition. The view is written from
-# a copy of the constraints without the port driver, which would count into every arc.
+# Abstract and timing views of the placed partition, each corner in a session of
+# its own, so that no view takes another corner's delays. The views are written
+# from a copy of the constraints without the port driver, which would count into
+# every arc.
 build/$(PARTITION)/abstract/$(PARTITION).lef: build/$(PARTITION)/place/$(PARTITION).odb flow/abstract.tcl
 	mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' flow/sdc/$(PARTITION).sdc > $(@D)/$(PARTITION)_view.sdc
-	$(call stage_run,$(PARTITION),abstract,func)
+	$(foreach corner,fast typical slow,$(call stage_run,$(PARTITION),abstract,func,_$(corner),FLOW_CORNER=$(corner)) && ) true
 
 # Placed-design check, against the floorplan and scan targets
 check_placed_run = FLOW_DESIGN=$(1) CHECK_DEF=$(2) \

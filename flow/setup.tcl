@@ -7,20 +7,21 @@ source $flow_dir/$design.settings.tcl
 
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 
-# Technology, cells and memories at the slow corner
+# Technology, cells and memories, at the slow corner unless a stage asks for another
 source $flow_dir/views.tcl
+set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "slow"}]
 read_lef $tech_lef
 read_lef $cell_lef
-read_liberty [cell_liberty slow_1p08V_125C]
+read_liberty [cell_liberty [dict get $cell_corners $corner]]
 foreach master $sram_masters {
   read_lef [macro_view $master lef]
-  read_liberty [macro_view $master lib slow_1p08V_125C]
+  read_liberty [macro_view $master lib [dict get $sram_corners $corner]]
 }
 
 # Hardened blocks, from their own placed build
 foreach block $hard_blocks {
   read_lef build/$block/abstract/$block.lef
-  read_liberty build/$block/abstract/${block}_slow.lib
+  read_liberty build/$block/abstract/${block}_$corner.lib
 }
 
 # Stages from the stitched chains on also constrain the scan ports

@@ -20,3 +20,7 @@ proc macro_view {master kind {corner ""}} {
   }
   return $::sram_dir/$kind/$name
 }
+
+# Corner roles and the file names of their views
+set cell_corners {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C}
+set sram_corners {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m55C}
