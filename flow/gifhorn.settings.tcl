@@ -94,6 +94,7 @@ set scan_clock_ports {clk}
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_enable_port scan_en
+set tree_buffer sg13g2_buf_4
 set synchronizer_first_stage {*synchronizer*stage1_q*}
 
 # Placement

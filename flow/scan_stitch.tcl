@@ -6,6 +6,34 @@ set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
 
+# Serpentine order over horizontal bands about one item pitch high, so that
+# neighbours in the order are neighbours on the die. Items are {object x y}.
+proc serpentine {items} {
+  set core [$::block getCoreArea]
+  set core_y0 [$core yMin]
+  set core_height [$core dy]
+  set pitch [expr {sqrt(double([$core dx]) * $core_height / max(1, [llength $items]))}]
+  set band_count [expr {max(1, int(round($core_height / $pitch)))}]
+  set bands [lrepeat $band_count {}]
+  foreach item $items {
+    set band [expr {max(0, min($band_count - 1, ([lindex $item 2] - $core_y0) * $band_count / $core_height))}]
+    lset bands $band [concat [lindex $bands $band] [list $item]]
+  }
+  set order {}
+  for {set band 0} {$band < $band_count} {incr band} {
+    set direction [expr {$band % 2 ? "-decreasing" : "-increasing"}]
+    foreach item [lsort -integer -index 1 $direction [lindex $bands $band]] {
+      lappend order [lindex $item 0]
+    }
+  }
+  return $order
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # Swapped flops, not yet on a chain
 set flops {}
 foreach inst [$block getInsts] {
@@ -16,34 +44,13 @@ foreach inst [$block getInsts] {
   if {[$scan_data getNet] ne "NULL"} {
     error "[$inst getName] is already on a chain"
   }
-  set box [$inst getBBox]
-  lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] \
-    [expr {([$box yMin] + [$box yMax]) / 2}]]
+  lappend flops [concat [list $inst] [centre $inst]]
 }
 set flop_count [llength $flops]
 if {$flop_count < $scan_chain_count} {
   error "only $flop_count scan flops for $scan_chain_count chains"
 }
-
-# Serpentine over horizontal bands about one flop pitch high, so that
-# neighbours on a chain are neighbours on the die
-set core [$block getCoreArea]
-set core_y0 [$core yMin]
-set core_height [$core dy]
-set flop_pitch [expr {sqrt(double([$core dx]) * $core_height / $flop_count)}]
-set band_count [expr {max(1, int(round($core_height / $flop_pitch)))}]
-set bands [lrepeat $band_count {}]
-foreach flop $flops {
-  set band [expr {min($band_count - 1, ([lindex $flop 2] - $core_y0) * $band_count / $core_height)}]
-  lset bands $band [concat [lindex $bands $band] [list $flop]]
-}
-set order {}
-for {set band 0} {$band < $band_count} {incr band} {
-  set direction [expr {$band % 2 ? "-decreasing" : "-increasing"}]
-  foreach flop [lsort -integer -index 1 $direction [lindex $bands $band]] {
-    lappend order [lindex $flop 0]
-  }
-}
+set order [serpentine $flops]
 
 # Balanced cut into chains
 set chains {}
@@ -139,6 +146,69 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   puts "scan chain $chain: $scan_in_name -> $position flops -> $scan_out_name"
 }
 close $order_file
+
+# Buffer trees for the scan enable and the widest reset net. Repair alone
+# strings their thousands of loads into chains of up to 40 buffers along one
+# long route, so each gets a tree of clusters of at most eight, by location.
+proc fanout_tree {net buffer_master fanout} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set master [[ord::get_db] findMaster $buffer_master]
+  set level 0
+  set added 0
+  while {[llength $loads] > $fanout} {
+    set items [lmap iterm $loads {concat [list $iterm] [centre [$iterm getInst]]}]
+    set order [serpentine $items]
+    set next {}
+    for {set start 0} {$start < [llength $order]} {incr start $fanout} {
+      set group [lrange $order $start [expr {$start + $fanout - 1}]]
+      set name "[$net getName]_tree_${level}_[expr {$start / $fanout}]"
+      set buffer [odb::dbInst_create $::block $master $name]
+      set branch [odb::dbNet_create $::block $name]
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $group {
+        lassign [centre [$iterm getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm X] connect $branch
+      [$buffer findITerm A] connect $net
+      lappend next [$buffer findITerm A]
+      incr added
+    }
+    set loads $next
+    incr level
+  }
+  puts "fanout tree: [$net getName] gets $added buffers in $level levels"
+}
+
+fanout_tree [[$block findBTerm $scan_enable_port] getNet] $tree_buffer 8
+set reset_net ""
+set reset_loads 0
+foreach net [$block getNets] {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+      incr loads
+    }
+  }
+  if {$loads > $reset_loads} {
+    set reset_net $net
+    set reset_loads $loads
+  }
+}
+if {$reset_net ne ""} {
+  fanout_tree $reset_net $tree_buffer 8
+}
 
 # Repair and legalize
 read_sdc $::env(FLOW_SCAN_SDC)

@@ -1,9 +1,10 @@
 # Kit views as sign-off reads them
 
-# Sign-off takes the technology, the cells and some memories from the flow
-# platform's copy of the kit, whose via rules and TopMetal1 pitch differ from
-# the kit's own LEF. The layout is built from the same views, so that sign-off
-# can read its DEF.
+# Sign-off takes the technology and the cells from the flow platform's copy
+# of the kit, whose via rules and TopMetal1 pitch differ from the kit's own
+# LEF. The layout is built from the same views, so that sign-off can read its
+# DEF. The memories' Liberty comes from the kit, because the platform's copy
+# of the ring's gives its outputs a capacitance limit of 6.4e-14 pF.
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
@@ -14,11 +15,13 @@ proc cell_liberty {corner} {
 }
 
 proc macro_view {master kind {corner ""}} {
-  set name [expr {$kind eq "lef" ? "$master.lef" : "${master}_$corner.lib"}]
-  if {[file exists $::platform_dir/$kind/$name]} {
-    return $::platform_dir/$kind/$name
+  if {$kind eq "lef"} {
+    if {[file exists $::platform_dir/lef/$master.lef]} {
+      return $::platform_dir/lef/$master.lef
+    }
+    return $::sram_dir/lef/$master.lef
   }
-  return $::sram_dir/$kind/$name
+  return $::sram_dir/lib/${master}_$corner.lib
 }
 
 # Corner roles and the file names of their views
