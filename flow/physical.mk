@@ -1,8 +1,8 @@
 # Physical stages from the floorplan to placement, for the partition and the top
 
 PLACE_CPUS ?= 0-3
-PARTITION_PICTURE_PIXELS ?= 600
-TOP_PICTURE_PIXELS ?= 800
+PARTITION_PICTURE_PIXELS ?= 520
+TOP_PICTURE_PIXELS ?= 600
 
 stage_env = FLOW_DESIGN=$(1) FLOW_BUILD=build/$(1) FLOW_NETLIST=build/$(1)/synth/$(1).v \
 	FLOW_SDC=flow/sdc/$(1).sdc FLOW_SCAN_SDC=flow/sdc/$(1)_scan.sdc FLOW_THREADS=$(THREADS)

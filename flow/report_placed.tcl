@@ -41,6 +41,14 @@ puts [exec cat $report_dir/figures.txt]
 # Worst paths, and the ring read path
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -fields {slew cap fanout} -digits 3 > $report_dir/worst_paths.rpt
+set flops [get_cells -hierarchical -filter "ref_name =~ sg13g2_*df*"]
+report_checks -path_delay max -from $flops -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 3 > $report_dir/register_paths.rpt
+foreach hard_block $hard_blocks {
+  set blocks [get_cells -hierarchical -filter "ref_name == $hard_block"]
+  report_checks -path_delay max -through [get_pins -of_objects $blocks] -group_path_count 10 \
+    -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 3 > $report_dir/block_paths.rpt
+}
 if {[info exists ring_master]} {
   set rings [get_cells -hierarchical -filter "ref_name == $ring_master"]
   report_checks -path_delay max -from $rings -group_path_count 4 -endpoint_path_count 1 \

@@ -25,3 +25,30 @@ file. Slack is in ns at the slow corner, area in mm2.
      - n/a
      - n/a
      - partition 1.077 (cells 0.392, memories 0.685), top 0.178
+   * - ``place_partition.rst``: read registers moved to their memory pins, fences dropped, scan enable and reset trees
+     - 32d3f27
+     - placement (partition)
+     - +0.549 ideal
+     - 0
+     - not timed
+     - not routed
+     - n/a
+     - partition 1.495, cells 0.466 (62.9% of the rows)
+   * - ``place_top.rst``: top floorplan and placement; utilization 13% against 60%
+     - 32d3f27
+     - placement (top)
+     - +1.724 ideal
+     - 0
+     - not timed
+     - not routed
+     - n/a
+     - die 6.962, top cells 0.096 (13.3% of the rows)
+   * - ``check_placed.rst``: the placed-design check on three bad layouts
+     - 32d3f27
+     - placement (partition)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
