@@ -27,13 +27,18 @@ if {[info exists topmetal2_strap]} {
   add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 }
 
-# Memories: Metal5 straps cross their Metal4 supply bars
-define_pdn_grid -name memories -macro -cells [join $sram_masters |] -grid_over_boundary -halo 0
+# Memories: Metal5 straps cross their Metal4 supply bars. A turned memory's
+# bars run along Metal5, so TopMetal1 lands on them directly.
+define_pdn_grid -name memories -macro -cells [join $sram_masters |] -grid_over_boundary -halo 0 \
+  -orient {R0 R180 MX MY}
 lassign $metal5_strap width pitch offset
 add_pdn_stripe -grid memories -layer Metal5 -width $width -pitch $pitch -offset $offset \
   -spacing [expr {$pitch / 2.0 - $width}]
 add_pdn_connect -grid memories -layers {Metal4 Metal5}
 add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
+define_pdn_grid -name turned_memories -macro -cells [join $sram_masters |] -grid_over_boundary \
+  -halo 0 -orient {R90 R270 MXR90 MYR90}
+add_pdn_connect -grid turned_memories -layers {Metal4 TopMetal1}
 
 # Hardened blocks: the TopMetal2 straps land on their TopMetal1 supply pins
 foreach hard_block $hard_blocks {
