@@ -79,4 +79,38 @@ foreach edge $pin_free_edges {
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
   -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks {*}$excludes
 
+# Spread pins evenly over their stretch of edge, in the order that pin
+# placement chose, so that they do not bunch near their logic
+foreach spread $pin_spreads {
+  lassign $spread edge range patterns
+  lassign [split $range -] begin end
+  set pins {}
+  foreach port [get_ports $patterns] {
+    set name [get_full_name $port]
+    if {$name in $fixed_names} {
+      continue
+    }
+    set bpin [lindex [[$block findBTerm $name] getBPins] 0]
+    set box [lindex [$bpin getBoxes] 0]
+    set along [expr {$edge in {left right} ? [$box yMin] + [$box yMax] : [$box xMin] + [$box xMax]}]
+    lappend pins [list $name $along [[$box getTechLayer] getName]]
+  }
+  set pins [lsort -integer -index 1 $pins]
+  set step [expr {($end - $begin) / double([llength $pins])}]
+  set index 0
+  foreach pin $pins {
+    lassign $pin name along layer
+    set position [expr {$begin + ($index + 0.5) * $step}]
+    switch $edge {
+      left   { set location [list 0 $position] }
+      right  { set location [list $die_width $position] }
+      bottom { set location [list $position 0] }
+      top    { set location [list $position $die_height] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    incr index
+  }
+  puts "pins: [llength $pins] spread [format %.2f $step] um apart on the $edge edge"
+}
+
 save_stage floorplan

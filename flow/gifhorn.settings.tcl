@@ -65,6 +65,8 @@ set pin_edges [list \
   [list bottom "$spine_x0-$spine_x1" {tck tms tdi tdo trst_n test_mode scan_en scan_in* scan_out*}]]
 set pin_free_edges {top:*}
 set fixed_pins [list [list clk left $middle_y]]
+set pin_spreads [list [list bottom "[expr {$spine_x0 + 5}]-[expr {$spine_x1 - 5}]" \
+  {tck tms tdi tdo trst_n test_mode scan_en scan_in* scan_out*}]]
 
 # Power grid: strap width, pitch of a VDD and VSS pair, offset
 set rail_width 0.44

@@ -55,6 +55,7 @@ set pin_layer_vertical Metal2
 set pin_edges {{right * *}}
 set pin_free_edges {left:* top:* bottom:*}
 set fixed_pins [list [list clk right [expr {$die_height / 2.0}]]]
+set pin_spreads [list [list right "20-[expr {$die_height - 20}]" *]]
 
 # Power grid: strap width, pitch of a VDD and VSS pair, offset
 set rail_width 0.44
