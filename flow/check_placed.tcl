@@ -130,16 +130,9 @@ foreach inst [$block getInsts] {
       lappend intruders "[$inst getName] at [$macro getName]"
     }
   }
-  foreach keepout $extra_keepouts {
-    lassign $keepout x0 y0 x1 y1
-    if {[$box xMax] > $x0 * $dbu && [$box xMin] < $x1 * $dbu &&
-        [$box yMax] > $y0 * $dbu && [$box yMin] < $y1 * $dbu} {
-      lappend intruders "[$inst getName] in keep-out $keepout"
-    }
-  }
 }
 result keepouts [expr {[llength $intruders] == 0}] \
-  "[llength $intruders] cells in halos or keep-outs [lrange $intruders 0 4]"
+  "[llength $intruders] cells in halos [lrange $intruders 0 4]"
 
 # Pin sides
 proc pin_edge {bterm} {

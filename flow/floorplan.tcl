@@ -43,9 +43,6 @@ foreach place $macro_places {
 
 # Halos: no rows within them, so no cell is placed there
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
-foreach box $extra_keepouts {
-  create_blockage -region $box
-}
 
 # Pins
 foreach pin $fixed_pins {

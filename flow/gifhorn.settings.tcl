@@ -53,7 +53,6 @@ set middle_y [expr {($channel_y0 + $channel_y1) / 2.0}]
 lappend macro_places \
   [list $queue_master 0 R270 $queue_x [expr {$middle_y - $queue_gap / 2 - [lindex $queue_size 0]}]] \
   [list $queue_master 1 R270 $queue_x [expr {$middle_y + $queue_gap / 2}]]
-set extra_keepouts {}
 
 # Pins: samples and clock on the west edge at the channel, reports on the
 # east edge at the channel, test pins on the south edge under the spine

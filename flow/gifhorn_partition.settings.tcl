@@ -24,7 +24,6 @@ set pin_channel 64.26
 set back_gap 2.0
 set macro_halo 4.0
 set row_min_width 20.0
-set extra_keepouts {}
 
 # The macros' Metal2 pins lie on their south edge in R0, so the lower macro
 # of each pair is MX and the upper one R0. Pairs run from south to north:
