@@ -97,7 +97,7 @@ proc output_net {inst} {
   return $net
 }
 
-proc port_net {name} {
+proc scan_port {name} {
   set bterm [$::block findBTerm $name]
   if {$bterm eq "NULL"} {
     error "no port $name"
@@ -114,7 +114,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set port_index [expr {$scan_chain_first + $chain}]
   set scan_in_name "$scan_in_port\[$port_index\]"
   set scan_out_name "$scan_out_port\[$port_index\]"
-  set net [[port_net $scan_in_name] getNet]
+  set net [[scan_port $scan_in_name] getNet]
   set position 0
   foreach inst [lindex $chains $chain] {
     [$inst findITerm SCD] connect $net
@@ -122,7 +122,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     puts $order_file "$chain\t$position\t[$inst getName]\t$scan_in_name\t$scan_out_name"
     incr position
   }
-  set out_bterm [port_net $scan_out_name]
+  set out_bterm [scan_port $scan_out_name]
   set tie_net [$out_bterm getNet]
   $out_bterm disconnect
   $out_bterm connect $net
