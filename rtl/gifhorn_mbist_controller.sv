@@ -46,6 +46,7 @@ module gifhorn_mbist_controller
   logic                   bist_enable_q;
   logic                   clear_q;
   logic                   done_q;
+  logic                   running_q;
   logic [5:0]             pass_q;
   logic [PARTITIONS-1:0]  bist_ready_q;
   logic [PARTITIONS-1:0]  bist_pass_q;
@@ -85,6 +86,7 @@ module gifhorn_mbist_controller
       bist_enable_q <= 1'b0;
       clear_q <= 1'b0;
       done_q <= 1'b0;
+      running_q <= 1'b0;
       pass_q <= 6'd0;
     end else begin
       case (state_q)
@@ -92,6 +94,7 @@ module gifhorn_mbist_controller
           if (start) begin
             state_q <= DRAIN;
             done_q <= 1'b0;
+            running_q <= 1'b1;
           end
         end
         DRAIN: begin
@@ -123,10 +126,12 @@ module gifhorn_mbist_controller
             state_q <= IDLE;
             clear_q <= 1'b0;
             done_q <= 1'b1;
+            running_q <= 1'b0;
           end
         end
         default: begin
           state_q <= IDLE;
+          running_q <= 1'b0;
         end
       endcase
     end
@@ -194,7 +199,9 @@ module gifhorn_mbist_controller
   assign bist_write = write_q;
   assign bist_address = address_out_q;
   assign bist_invert = invert_q;
-  assign running = state_q != IDLE;
+  // The flag crosses into tck, so it comes from a register of its own and never
+  // glitches while the state changes.
+  assign running = running_q;
   assign done = done_q;
   assign pass = pass_q;
 

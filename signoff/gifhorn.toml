@@ -101,7 +101,7 @@ reason = "acknowledge of the four-phase handshake back into tck"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mbist_controller.state_q", "u_mbist_controller.done_q"]
+from = ["u_mbist_controller.running_q", "u_mbist_controller.done_q"]
 reason = "BIST running and done flags into tck"
 
 [[crossing]]
