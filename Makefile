@@ -19,7 +19,7 @@ TOP_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist
 
 .PHONY: all synth synth-partition synth-top synth-lanes clean-synth \
 	check check-partition check-top early early-partition early-top \
-	signoff signoff-partition signoff-top ci
+	signoff signoff-partition signoff-top mutants mutants-partition mutants-top ci
 
 all: synth
 
@@ -84,6 +84,17 @@ signoff-partition: final-partition
 signoff-top: final-top
 	signoff run signoff/$(TOP).toml -j $(THREADS)
 
-# Continuous integration at full size; the layout include names the stages that run
-CI_FLOW_TARGETS ?=
-ci: check synth $(CI_FLOW_TARGETS) early
+# Mutants of the RTL against the testbench, drawn by sign-off
+mutants: mutants-partition mutants-top
+mutants-partition:
+	signoff run signoff/$(PARTITION).toml --only mutants -j 4 --out build/signoff/$(PARTITION).mutants
+mutants-top:
+	signoff run signoff/$(TOP).toml --only mutants -j 4 --out build/signoff/$(TOP).mutants
+
+# Continuous integration at full size: every step in tests/ci.sh, with a closing count
+CI_FLOW_TARGETS ?= place-partition place-top check-placed
+ci:
+	bash tests/ci.sh
+
+print-%:
+	@echo $($*)
