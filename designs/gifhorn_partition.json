@@ -63,7 +63,8 @@
       "+test=preamble_sf5",
       "+test=preamble_sf9",
       "+test=preamble_all",
-      "+test=collide"
+      "+test=collide",
+      "+test=contexts"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1281,7 +1281,7 @@ module gifhorn_tb;
       "backpressure": run_backpressure();
       "lanes1": run_lanes1();
       "config": run_config();
-      "preamble_sf5", "preamble_sf9", "preamble_all", "collide": run_case(test_name);
+      "preamble_sf5", "preamble_sf9", "preamble_all", "collide", "contexts": run_case(test_name);
       default: fail({"unknown test ", test_name});
     endcase
 

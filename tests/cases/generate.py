@@ -583,8 +583,59 @@ def lanes1():
     return case
 
 
+def contexts():
+    case = Case("contexts", 13, sf_enable=0x10)
+    case.summary = [
+        "One preamble in every tracker context: each of the 16 channels at each of SF9, SF8, SF7,",
+        "SF6 and SF5, THRESHOLD 4.0. The SFs are enabled one at a time from SF9 down. In each",
+        "phase the even channels go first with CONTROL.exercise set, then the odd channels with it",
+        "clear, so only one channel of a lane is active at a time and every lane reports in both",
+        "settings. A channel's preamble is one noise window and four tone windows, reported with",
+        "the fourth tone window, and on odd channels the tone drifts by one bin from window to",
+        "window. Before each enable every channel sends 256 samples of zeros, which leave a fresh",
+        "context as it is whether or not their windows are processed.",
+    ]
+    case.start([(model.REG_SF_ENABLE, 0x10), (model.REG_THRESHOLD, 0x40), (model.REG_CONTROL, 0x01)])
+    sources = {channel: case.source(channel) for channel in range(16)}
+    bin_steps = {9: (67, 261), 8: (45, 19), 7: (23, 5), 6: (13, 3), 5: (7, 1)}
+    masks = {9: 0x10, 8: 0x18, 7: 0x1C, 6: 0x1E, 5: 0x1F}
+    guard = 256
+    sent = 0
+    notes = {channel: [] for channel in range(16)}
+
+    for sf in (9, 8, 7, 6, 5):
+        size = 1 << sf
+        if sf != 9:
+            case.stream.interleave({channel: [(0, 0)] * guard for channel in range(16)})
+            sent += guard
+            case.stream.configure([(model.REG_SF_ENABLE, masks[sf]), (model.REG_CONTROL, 0x01)],
+                                  f"SF_ENABLE = 0x{masks[sf]:02x} and CONTROL = 0x01")
+
+        first = sent // size
+        for parity in (0, 1):
+            if parity:
+                case.stream.configure([(model.REG_CONTROL, 0x00)], "CONTROL = 0x00")
+            samples = {}
+            for channel in range(parity, 16, 2):
+                step, offset = bin_steps[sf]
+                peak_bin = (step * channel + offset) % size
+                if parity:
+                    bins = [peak_bin, (peak_bin + 1) % size, peak_bin, (peak_bin - 1) % size]
+                else:
+                    bins = [peak_bin] * 4
+                samples[channel] = sources[channel].windows(sf, [None] + bins)
+                case.expect(channel, sf, first + 4, bins[-1])
+                notes[channel].append(f"SF{sf} " + ", ".join(str(value) for value in bins))
+            case.stream.interleave(samples)
+        sent += 5 * size
+
+    for channel in range(16):
+        case.channel(channel, "; ".join(notes[channel]))
+    return case
+
+
 CASES = (preamble_sf5, preamble_sf9, preamble_all, collide, config, workload, virus, backpressure,
-         mbist, lanes1)
+         mbist, lanes1, contexts)
 
 
 # Output
