@@ -75,7 +75,8 @@
       "+test=preamble_sf9",
       "+test=preamble_all",
       "+test=collide",
-      "+test=contexts"
+      "+test=contexts",
+      "+test=toggles"
     ]
   },
   "spec": "doc/specification.rst",

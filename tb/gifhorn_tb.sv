@@ -1205,6 +1205,15 @@ module gifhorn_tb;
     finish_case();
   endtask
 
+  // The case places its SF_ENABLE packets for a stream of one beat every four cycles.
+  task automatic run_toggles();
+    source_gap = 3;
+    power_up(8, 1'b0);
+    load_case("toggles", 1'b0);
+    queue_stimulus(0, stimulus_length);
+    finish_case();
+  endtask
+
   // After the case, more configuration errors than the status count holds
   // (address beats with tlast), which must saturate it at 65,535.
   task automatic run_config();
@@ -1281,6 +1290,7 @@ module gifhorn_tb;
       "backpressure": run_backpressure();
       "lanes1": run_lanes1();
       "config": run_config();
+      "toggles": run_toggles();
       "preamble_sf5", "preamble_sf9", "preamble_all", "collide", "contexts": run_case(test_name);
       default: fail({"unknown test ", test_name});
     endcase

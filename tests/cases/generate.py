@@ -137,12 +137,13 @@ def _replay(detector, records, clears, moved=None):
     return results
 
 
-def check_settings_freedom(detector, beats, initial_enable, initial_threshold):
+def check_settings_freedom(detector, beats, initial_enable, initial_threshold, settle=SETTLE_BEATS):
     """Fail if a window that completed shortly before a write could change its pair's reports.
 
     Such a window may be processed with either setting. For each write and each channel and SF,
-    every split of its open windows into processed-before and processed-after is replayed; for an
-    SF disable also the job already running whose tracker update lands after the clear.
+    every split of its open windows (those completed within settle beats before the write) into
+    processed-before and processed-after is replayed; for an SF disable also the job already
+    running whose tracker update lands after the clear.
     """
     first_sample = next((position for position, beat in enumerate(beats) if not beat.tuser), len(beats))
     pairs = {}
@@ -195,7 +196,7 @@ def check_settings_freedom(detector, beats, initial_enable, initial_threshold):
                 raise AssertionError(f"replay of channel {channel} SF{sf} disagrees with the model")
 
             open_windows = [index for index, record in enumerate(records)
-                            if start - SETTLE_BEATS < record.position < start]
+                            if start - settle < record.position < start]
             after_event = next((index for index, record in enumerate(records) if record.position > start), None)
             processed_after = bool(enable_after & bit) and not disabled
             for split, first in enumerate(open_windows):
@@ -224,12 +225,13 @@ def check_settings_freedom(detector, beats, initial_enable, initial_threshold):
 class Case:
 
     def __init__(self, name, seed, lanes=2, sf_enable=model.SF_ENABLE_RESET,
-                 threshold=model.THRESHOLD_RESET):
+                 threshold=model.THRESHOLD_RESET, settle=SETTLE_BEATS):
         self.name = name
         self.seed = seed
         self.lanes = lanes
         self.sf_enable = sf_enable
         self.threshold = threshold
+        self.settle = settle
         self.stream = Stream()
         self.intended = []
         self.intended_status = []
@@ -634,8 +636,44 @@ def contexts():
     return case
 
 
+def toggles():
+    # The bench paces this case at one beat every four cycles. A lane then finishes both of its
+    # channels' SF5 windows within about 450 cycles, so a window that completed 256 beats
+    # (1,024 cycles) before a write has been processed.
+    case = Case("toggles", 14, sf_enable=0x01, settle=256)
+    windows = 40
+    offsets = [7 * step for step in range(19)] * 2
+    case.summary = [
+        "SF5 turned off and on again in one packet once every window, so no context can ever",
+        "count four windows and the model expects no report. Every channel carries one noise",
+        f"window and then a steady SF5 tone for {windows - 1} windows. The packet follows the round",
+        "that completes a window after a delay that steps by 7 beats from 0 to 126 and then repeats,",
+        "so it lands in every part of each lane's jobs, also in the dechirp pass of each channel.",
+        "The bench sends this case with three idle cycles after every beat, and the settings",
+        "freedom check counts a window as open for 256 beats after it completes.",
+    ]
+    case.start([(model.REG_SF_ENABLE, 0x01), (model.REG_THRESHOLD, 0x40)])
+    samples = {}
+    for channel in range(16):
+        peak_bin = (5 * channel + 3) % 32
+        samples[channel] = case.source(channel).windows(5, [None] + [peak_bin] * (windows - 1))
+        case.channel(channel, f"noise in window 0, tone at bin {peak_bin} in windows 1-{windows - 1}")
+
+    # index of the sample beat that each packet follows
+    toggle_after = {16 * 32 * (window + 1) - 1 + offset for window, offset in enumerate(offsets, start=1)}
+    stream = case.stream
+    for round_index in range(32 * windows):
+        for channel in range(16):
+            stream.beats.append(model.sample_beat(channel, *samples[channel][round_index]))
+            if 16 * round_index + channel in toggle_after:
+                stream.beats += model.write_beats([(model.REG_SF_ENABLE, 0x00), (model.REG_SF_ENABLE, 0x01)])
+    stream.events.append(f"{len(offsets)} packets SF_ENABLE = 0x00, SF_ENABLE = 0x01, one after each of "
+                         f"windows 1-{len(offsets)}")
+    return case
+
+
 CASES = (preamble_sf5, preamble_sf9, preamble_all, collide, config, workload, virus, backpressure,
-         mbist, lanes1, contexts)
+         mbist, lanes1, contexts, toggles)
 
 
 # Output
@@ -662,7 +700,7 @@ def evaluate(case):
         raise AssertionError(f"{case.name}: the model gives {sorted(found)} and status {status}, "
                              f"the case means {sorted(case.intended)} and status {case.intended_status}")
 
-    checked = check_settings_freedom(detector, case.stream.beats, case.sf_enable, case.threshold)
+    checked = check_settings_freedom(detector, case.stream.beats, case.sf_enable, case.threshold, case.settle)
     return detector, checked
 
 
