@@ -96,5 +96,9 @@ CI_FLOW_TARGETS ?= place-partition place-top check-placed
 ci:
 	bash tests/ci.sh
 
+# The README's picture, a reduced copy of the placed top's
+readme-picture: runs/placed_top.png
+	/usr/bin/convert runs/placed_top.png -resize 420x -colors 64 runs/placed_top_small.png
+
 print-%:
 	@echo $($*)
