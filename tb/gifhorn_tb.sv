@@ -643,6 +643,29 @@ module gifhorn_tb;
       fail($sformatf("instruction %b shifted %05h out of %04h, not a one-bit bypass", instruction, tap_out[16:0], pattern[15:0]));
   endtask
 
+  task automatic read_bist_status(output logic [8:0] status, input int pause_after = 0);
+    tap.scan_dr('0, 9, tap_out, pause_after);
+    status = tap_out[8:0];
+  endtask
+
+  // Scans through the pause states, and an update of BIST_CONTROL with no
+  // bit shifted, which writes the captured 0 and must start nothing.
+  task automatic check_pauses();
+    logic [8:0] status;
+    tap.scan_ir(IR_IDCODE, ir_out, 2);
+    if (ir_out !== 4'b0001)
+      fail($sformatf("Capture-IR shifted out %b through a pause, not 0001", ir_out));
+    tap.scan_dr('0, 32, tap_out, 13);
+    if (tap_out[31:0] !== IDCODE)
+      fail($sformatf("IDCODE %08h with a pause in the scan, not %08h", tap_out[31:0], IDCODE));
+    tap.scan_ir(IR_BIST_CONTROL, ir_out, 4);
+    tap.capture_update_dr();
+    load_instruction(IR_BIST_STATUS);
+    read_bist_status(status, 9);
+    if (status[0] !== 1'b0)
+      fail($sformatf("BIST_STATUS %b after an update of BIST_CONTROL with 0", status));
+  endtask
+
   task automatic check_identity();
     tap.go_idle();
     check_idcode("after Test-Logic-Reset");
@@ -651,11 +674,7 @@ module gifhorn_tb;
     check_bypass(IR_BYPASS);
     check_bypass(4'b0000);
     check_bypass(4'b1010);
-  endtask
-
-  task automatic read_bist_status(output logic [8:0] status);
-    tap.scan_dr('0, 9, tap_out);
-    status = tap_out[8:0];
+    check_pauses();
   endtask
 
   // ---------------------------------------------------------------------
