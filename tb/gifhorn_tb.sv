@@ -1093,10 +1093,21 @@ module gifhorn_tb;
     $display("%s at cycle %0d, after %0d of %0d beats of the case", what, cycle, beats_accepted - case_base, stimulus_length);
   endfunction
 
+  task automatic release_latency(output int cycles);
+    pulse_rst(4);
+    cycles = 0;
+    while (s_axis_tready !== 1'b1 && cycles < 64) begin
+      @(negedge clk);
+      cycles++;
+    end
+  endtask
+
   task automatic run_resets();
     logic [8:0] status;
     logic [63:0] pattern;
     int quarter;
+    int functional_latency;
+    int test_latency;
 
     // power-up with both resets together at the minimum length, TCK still,
     // and a beat on offer from the first cycle after release
@@ -1213,9 +1224,20 @@ module gifhorn_tb;
     if (status !== STATUS_ALL_PASSED)
       fail($sformatf("BIST_STATUS %b after the sweeps, not %b", status, STATUS_ALL_PASSED));
 
-    // functional again after both resets
+    // test_mode passes rst_n straight from the pin, so the block leaves
+    // reset sooner than through the synchronizers
     generator_on = 1'b0;
     wait_source_idle();
+    release_latency(functional_latency);
+    test_mode = 1'b1;
+    release_latency(test_latency);
+    test_mode = 1'b0;
+    $display("s_axis_tready rose %0d cycles after rst_n with test_mode low, %0d with it high",
+             functional_latency, test_latency);
+    if (test_latency >= functional_latency)
+      fail("test_mode high did not take rst_n past the reset synchronizers");
+
+    // functional again after both resets
     source_gap = 0;
     score_mode = SCORE_EXACT;
     pulse_both(1'b1);
