@@ -426,6 +426,7 @@ module gifhorn_tb;
   logic [63:0] expected_queue[$];
 
   // dropped-report accounting per partition
+  int largest_drop_count [4];
   int drop_sum [4];
   int drop_floor [4];
   bit drop_saturated [4];
@@ -455,6 +456,8 @@ module gifhorn_tb;
     received_reports++;
     last_report_cycle = cycle;
     check_fields(word);
+    if (word[63:62] == REPORT_PREAMBLE && int'(word[4:0]) > largest_drop_count[word[61:60]])
+      largest_drop_count[word[61:60]] = int'(word[4:0]);
     if (first_word_due) begin
       first_word_due = 1'b0;
       if (word !== first_word)
@@ -841,6 +844,26 @@ module gifhorn_tb;
       if (drop_saturated[partition] ? drop_sum[partition] > missing : drop_sum[partition] != missing)
         fail($sformatf("partition %0d: drop counts add up to %0d for %0d missing reports", partition, drop_sum[partition], missing));
     end
+
+    // The case once more and then its first 1,056 rounds, all against a
+    // queue that fills early on, so that every partition drops far more than
+    // 31 reports before it sends one again.
+    clear_expected();
+    score_mode = SCORE_FIELDS;
+    largest_drop_count = '{0, 0, 0, 0};
+    ready_mode = READY_LOW;
+    queue_stimulus(0, stimulus_length);
+    queue_stimulus(case_config_beats, 1056 * CHANNELS);
+    wait_source_idle();
+    wait_cycles(8192);
+    ready_mode = READY_HIGH;
+    wait_cycles(QUEUE_DEPTH * 2);
+    while (cycle - last_report_cycle < 4096)
+      @(negedge clk);
+    foreach (largest_drop_count[partition])
+      if (largest_drop_count[partition] != 31)
+        fail($sformatf("partition %0d: the largest drop count after the overload is %0d, not the saturated 31",
+                       partition, largest_drop_count[partition]));
   endtask
 
   // Memory BIST in mid-traffic. A status report waits on m_axis with a
@@ -1309,6 +1332,7 @@ module gifhorn_tb;
     sweep_running = '{0, 0};
     sweep_running_at = '{"", ""};
     foreach (drop_sum[partition]) begin
+      largest_drop_count[partition] = 0;
       drop_sum[partition] = 0;
       drop_floor[partition] = 0;
       drop_saturated[partition] = 1'b0;
