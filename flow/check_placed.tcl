@@ -79,11 +79,32 @@ proc microns {value} {
   return [format %.2f [expr {double($value) / $::dbu}]]
 }
 
-# Utilization: cells over the rows, which leave out the macros and their halos
+# Utilization: cells over the rows, which leave out the macros and their
+# halos. A level with logic areas counts only their rows and the cells in
+# them, and leaves the repeater lanes out.
+set areas [dict create]
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    dict lappend areas [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc overlap {box x0 y0 x1 y1} {
+  lassign $box bx0 by0 bx1 by1
+  set width [expr {min($bx1, $x1) - max($bx0, $x0)}]
+  set height [expr {min($by1, $y1) - max($by0, $y0)}]
+  return [expr {$width > 0 && $height > 0 ? double($width) * $height : 0.0}]
+}
+set counted_boxes [expr {[info exists logic_units] ? [concat {*}[dict values $areas]] : {}}]
 set row_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+  set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {![info exists logic_units]} {
+    set row_area [expr {$row_area + [overlap $corners {*}$corners]}]
+  }
+  foreach area $counted_boxes {
+    set row_area [expr {$row_area + [overlap $corners {*}$area]}]
+  }
 }
 set cell_area 0.0
 set unplaced 0
@@ -92,9 +113,18 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     continue
   }
-  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
   if {![$inst isPlaced]} {
     incr unplaced
+  }
+  set box [$inst getBBox]
+  set inside [expr {![info exists logic_units]}]
+  foreach area $counted_boxes {
+    if {[overlap $area [$box xMin] [$box yMin] [$box xMax] [$box yMax]] > 0} {
+      set inside 1
+    }
+  }
+  if {$inside} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
   }
 }
 result placement [expr {$unplaced == 0}] "$unplaced cells unplaced"
@@ -105,7 +135,36 @@ if {$row_area > 0} {
 }
 set goal [dict get $target utilization]
 result utilization [expr {abs($utilization - $goal) <= $utilization_tolerance}] \
-  [format "%.1f%% of the rows, target %.1f%% within %.1f points" $utilization $goal $utilization_tolerance]
+  [format "%.1f%% of the %s, target %.1f%% within %.1f points" $utilization \
+    [expr {[info exists logic_units] ? "logic areas' rows" : "rows"}] $goal $utilization_tolerance]
+if {[info exists logic_units]} {
+  # Every register of a unit, which keeps its instance name, lies in its own area
+  set strays {}
+  dict for {area units} $logic_units {
+    if {![dict exists $areas $area]} {
+      lappend strays "no area $area in the layout"
+      continue
+    }
+    foreach inst [$block getInsts] {
+      if {[lindex [split [$inst getName] .] 0] ni $units || [$inst findITerm CLK] eq "NULL"} {
+        continue
+      }
+      set box [$inst getBBox]
+      set inside 0
+      foreach area_box [dict get $areas $area] {
+        lassign $area_box x0 y0 x1 y1
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        lappend strays "[$inst getName] outside $area"
+      }
+    }
+  }
+  result logic_areas [expr {[llength $strays] == 0}] \
+    "[dict size $areas] areas, [llength $strays] strays [lrange $strays 0 4]"
+}
 result utilization_setting [expr {$utilization_target == $goal}] \
   "settings aim at $utilization_target%, target $goal%"
 

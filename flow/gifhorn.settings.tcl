@@ -54,6 +54,49 @@ lappend macro_places \
   [list $queue_master 0 R270 $queue_x [expr {$middle_y - $queue_gap / 2 - [lindex $queue_size 0]}]] \
   [list $queue_master 1 R270 $queue_x [expr {$middle_y + $queue_gap / 2}]]
 
+# Logic areas. Only these and the repeater lanes get rows, so the top's few
+# thousand cells stay by their data instead of spreading over the spine. The
+# report area stands beside the queue memories, the input area west of it at
+# the height of the west channel, and the test area at the south end by the
+# test pins. Each unit's registers hold their instance names, and the
+# floorplan gives the other cells to the unit that they connect to.
+set logic_units {
+  report {u_report_merger u_report_queue}
+  input {u_steering u_config_decoder u_reset_synchronizer}
+  test {u_mbist_controller u_tap u_tap_crossing}
+}
+
+# Repair and the buffer trees grow the logic after the scan swap by this
+# factor, as measured on the last placement (89,205 um2 swapped, 96,593 placed)
+set logic_growth 1.08
+
+# Boxes {x0 y0 x1 y1} for the row area that each logic area needs, in um
+proc logic_area_boxes {row_areas} {
+  global queue_x queue_size queue_gap middle_y macro_halo spine_x0 spine_x1 core_margin_y
+  set queue_y0 [expr {$middle_y - $queue_gap / 2 - [lindex $queue_size 0] - $macro_halo}]
+  set queue_y1 [expr {$middle_y + $queue_gap / 2 + [lindex $queue_size 0] + $macro_halo}]
+  set report_x1 [expr {$queue_x - $macro_halo}]
+  set report_x0 [expr {$report_x1 - [dict get $row_areas report] / ($queue_y1 - $queue_y0)}]
+  set input_x0 [expr {$spine_x0 + $macro_halo}]
+  set input_height [expr {[dict get $row_areas input] / ($report_x0 - $input_x0)}]
+  set test_x0 [expr {$spine_x0 + $macro_halo}]
+  set test_x1 [expr {$spine_x1 - $macro_halo}]
+  set test_height [expr {[dict get $row_areas test] / ($test_x1 - $test_x0)}]
+  return [dict create \
+    report [list $report_x0 $queue_y0 $report_x1 $queue_y1] \
+    input [list $input_x0 [expr {$middle_y - $input_height / 2}] $report_x0 [expr {$middle_y + $input_height / 2}]] \
+    test [list $test_x0 $core_margin_y $test_x1 [expr {$core_margin_y + $test_height}]]]
+}
+
+# Repeater lanes: rows for the buffers of long wires, along both channels and
+# along both edges of the spine, where the partitions' pins are
+set lane_width 30.0
+set repeater_lanes [list \
+  [list 0 $channel_y0 $spine_x0 $channel_y1] \
+  [list $spine_x1 $channel_y0 $die_width $channel_y1] \
+  [list $spine_x0 0 [expr {$spine_x0 + $macro_halo + $lane_width}] $die_height] \
+  [list [expr {$spine_x1 - $macro_halo - $lane_width}] 0 $spine_x1 $die_height]]
+
 # Pins: samples and clock on the west edge at the channel, reports on the
 # east edge at the channel, test pins on the south edge under the spine
 set pin_layer_horizontal {Metal3 Metal5}

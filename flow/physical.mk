@@ -27,8 +27,8 @@ $(foreach design,$(PARTITION) $(TOP), \
   $(eval $(call stage_rule,$(design),global,place,build/$(design)/power/$(design).odb,layout)) \
   $(eval $(call stage_rule,$(design),place,scan_stitch,build/$(design)/global/$(design).odb,layout)))
 
-# The top reads the placed partition as a hardened block
-build/$(TOP)/floorplan/$(TOP).odb: build/$(PARTITION)/abstract/$(PARTITION).lef
+# The top reads the placed partition as a hardened block, and sizes its logic areas
+build/$(TOP)/floorplan/$(TOP).odb: build/$(PARTITION)/abstract/$(PARTITION).lef flow/logic_areas.tcl
 
 # Placed reports in the functional mode, and pictures
 define report_rule

@@ -214,9 +214,11 @@ if {$reset_net ne ""} {
 read_sdc $::env(FLOW_SCAN_SDC)
 estimate_parasitics -placement
 repair_design
+join_logic_areas
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
+join_logic_areas
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -6,67 +6,9 @@ load_stage floorplan
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# Scan twins from the cell library: a flop with SCD and SCE whose name less
-# the leading s names a plain flop with the same other pins
-set twins [dict create]
-foreach library [$db getLibs] {
-  foreach master [$library getMasters] {
-    set name [$master getName]
-    if {[$master findMTerm SCD] eq "NULL" || [$master findMTerm SCE] eq "NULL"} {
-      continue
-    }
-    if {![regexp {^(sg13g2_)s(d\w+)$} $name -> prefix base]} {
-      continue
-    }
-    set plain [$db findMaster $prefix$base]
-    if {$plain eq "NULL"} {
-      continue
-    }
-    set pins_match 1
-    foreach mterm [$plain getMTerms] {
-      if {[$master findMTerm [$mterm getName]] eq "NULL"} {
-        set pins_match 0
-      }
-    }
-    if {$pins_match} {
-      dict set twins $prefix$base $name
-      puts "scan twin: $prefix$base -> $name"
-    }
-  }
-}
-if {[dict size $twins] == 0} {
-  error "no scan twins found in the cell library"
-}
-
-# Port that clocks a pin, through buffers, inverters and clock gates
-proc clock_port {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set next [$inst findITerm CLK]
-    if {$next eq "NULL"} {
-      set next [$inst findITerm A]
-    }
-    if {$next eq "NULL"} {
-      return ""
-    }
-    set net [$next getNet]
-  }
-  return ""
+set twins [scan_twins]
+dict for {plain scan} $twins {
+  puts "scan twin: $plain -> $scan"
 }
 
 set enable_bterm [$block findBTerm $scan_enable_port]

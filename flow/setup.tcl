@@ -56,3 +56,99 @@ proc set_parasitics_model {} {
   set_wire_rc -signal -layers {Metal2 Metal3}
   set_wire_rc -clock -layers {Metal4 Metal5}
 }
+
+# Cells added by repair and the tree join the logic area that they stand in,
+# so that legalization keeps them there. Without logic areas this does nothing.
+proc join_logic_areas {} {
+  set block [ord::get_db_block]
+  set regions [$block getRegions]
+  if {[llength $regions] == 0} {
+    return
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach region $regions {
+      foreach box [$region getBoundaries] {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          [lindex [$region getGroups] 0] addInst $inst
+          incr joined
+          break
+        }
+      }
+      if {[$inst getGroup] ne "NULL"} {
+        break
+      }
+    }
+  }
+  puts "logic areas: $joined new cells joined"
+}
+
+# Scan twins from the cell library: a flop with SCD and SCE whose name less
+# the leading s names a plain flop with the same other pins
+proc scan_twins {} {
+  set db [ord::get_db]
+  set twins [dict create]
+  foreach library [$db getLibs] {
+    foreach master [$library getMasters] {
+      set name [$master getName]
+      if {[$master findMTerm SCD] eq "NULL" || [$master findMTerm SCE] eq "NULL"} {
+        continue
+      }
+      if {![regexp {^(sg13g2_)s(d\w+)$} $name -> prefix base]} {
+        continue
+      }
+      set plain [$db findMaster $prefix$base]
+      if {$plain eq "NULL"} {
+        continue
+      }
+      set pins_match 1
+      foreach mterm [$plain getMTerms] {
+        if {[$master findMTerm [$mterm getName]] eq "NULL"} {
+          set pins_match 0
+        }
+      }
+      if {$pins_match} {
+        dict set twins $prefix$base $name
+      }
+    }
+  }
+  if {[dict size $twins] == 0} {
+    error "no scan twins found in the cell library"
+  }
+  return $twins
+}
+
+# Port that clocks a pin, through buffers, inverters and clock gates
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set next [$inst findITerm CLK]
+    if {$next eq "NULL"} {
+      set next [$inst findITerm A]
+    }
+    if {$next eq "NULL"} {
+      return ""
+    }
+    set net [$next getNet]
+  }
+  return ""
+}

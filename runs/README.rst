@@ -43,6 +43,15 @@ file. Slack is in ns at the slow corner, area in mm2.
      - not routed
      - n/a
      - die 6.962, top cells 0.096 (13.3% of the rows)
+   * - ``place_top.rst``: logic areas for the report, input and test units, repeater lanes
+     - 813c2d1
+     - placement (top)
+     - +1.661 ideal
+     - 0
+     - not timed
+     - not routed
+     - n/a
+     - die 6.962, top cells 0.096 (59.2% of the logic areas' rows)
    * - ``check_placed.rst``: the placed-design check on three bad layouts
      - 32d3f27
      - placement (partition)

@@ -25,10 +25,29 @@ DEF passes all ten items.
        chain lengths differ by 452; 452 of 3613 scan flops on no chain"
      - 1
 
-Each run ended with ``9 passed, 1 failed``. On a real layout the check
-caught the top's queue memories turned to R90 before we did
-(``u_report_queue.u_memory_high.u_macro pins face right``), which the top's
-placement record describes.
+Each run ended with ``9 passed, 1 failed``.
+
+Once the top had logic areas, two edited copies of its placed DEF tried the
+items that read them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in the copy
+     - Items that failed
+     - Exit
+   * - ``u_mbist_controller.address_out_q[0]`` moved into the report area
+     - ``logic_areas``: "1 strays {u_mbist_controller.address_out_q\[0\]$_DFFE_PP0P_
+       outside test}"
+     - 1
+   * - Regions removed from the DEF
+     - ``utilization``: "0.0% of the logic areas' rows"; ``logic_areas``:
+       "no area report in the layout" and the same for input and test
+     - 1
+
+On a real layout the check caught the top's queue memories turned to R90
+before we did (``u_report_queue.u_memory_high.u_macro pins face right``),
+which the top's placement record describes.
 
 The check reads no routing yet, so signal wires above the top layer are not
 looked at, only the settings and the pins' layers.
