@@ -133,6 +133,40 @@ sdc 42, constrained 33 and exceptions 3 passed.
 
 Not checked here: hold (the clocks are ideal, and repair added five hold
 buffers at memory inputs that the tree will change), routability, IR drop,
-and timing at the fast corner. The grid puts Metal5 straps over the memories
-only. Over the cells they would run along the rails and join nothing, so they
-are left off to keep Metal5 for signals.
+and timing at the fast corner.
+
+Metal5 over the cells
+---------------------
+
+The grid puts Metal5 straps over the memories only, where they cross the
+memories' upright Metal4 supply bars and carry them up to TopMetal1. In
+IHP's stack Metal5 runs horizontally, like the Metal1 rails, so over the cells
+a Metal5 strap is parallel to the rails and crosses none of them. The rails
+already take their supply from the upright TopMetal1 straps through a via
+stack at every crossing (1,998 stacks on VDD and 2,026 on VSS in this
+partition), so straps along them add no path that the grid lacks, and they
+take horizontal tracks where the pin channels' mouths are already the
+busiest.
+
+We tried it on the scanned database of this run, with the memory grid's
+Metal5 straps (2 um on a 20 um pitch) repeated in the core grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core grid
+     - pdngen
+   * - Metal1 rails, TopMetal1 straps (as built)
+     - grid built, all shapes of VDD and VSS connected
+   * - Metal5 straps as well, joined to Metal1 and TopMetal1
+     - stops with PDN-0179 "Unable to repair all channels", after 22
+       PDN-0178 warnings of Metal1 channels between the straps
+   * - Metal5 straps as well, joined to TopMetal1 only
+     - stops with PDN-0179 the same way
+
+pdngen joins two layers only where their shapes cross, so a strap along the
+rails reaches a rail only where it lies right on top of it, and the tool
+then finds rows between the straps that the Metal5 layer leaves unjoined.
+The straps therefore stay over the memories, and the specification's Power
+grid section, which puts them "over the macros too", should say that they
+stand over the macros only.
