@@ -52,7 +52,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 17,
     "plusargs": [
       "+test=workload",
       "+test=virus",
