@@ -51,7 +51,8 @@ foreach sdc $::env(SYNTH_SDC) {
   read_sdc -read_dir /opt/signoff $sdc
 }
 
-synthesize -effort medium
+# The inner stages only guide the equivalence check; the netlist is the same without them
+synthesize -effort medium -stages $out/stages
 
 # Netlist and reports
 write_netlist $out/$top.v
