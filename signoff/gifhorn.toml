@@ -30,6 +30,12 @@ lef = "build/gifhorn_partition/abstract/gifhorn_partition.lef"
 gds = "build/gifhorn_partition/final/gifhorn_partition.gds"
 lib = { slow = "$partition_slow_lib", typical = "$partition_typical_lib", fast = "$partition_fast_lib" }
 
+# Power window of the virus run: it opens once every channel has passed three
+# 512-sample boundaries, so that every lane runs SF9 jobs inside it
+[power]
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/gifhorn.sdc", "flow/sdc/gifhorn_scan.sdc"]

@@ -18,6 +18,12 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# Power window of the virus run: it opens once every channel has passed three
+# 512-sample boundaries, so that every lane runs SF9 jobs inside it
+[power]
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/gifhorn_partition.sdc", "flow/sdc/gifhorn_partition_scan.sdc"]

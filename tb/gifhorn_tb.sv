@@ -222,12 +222,14 @@ module gifhorn_tb;
   int generator_index [CHANNELS];
   int unsigned generator_state = 32'h9e37_79b9;
 
-  // The alternating pattern carries on the virus case's: (127, 127) and
-  // (-128, -128) by turns, with neighbouring channels in opposite phase.
+  // The full-scale pattern carries on the virus case's: (127, 127), (-128, -128)
+  // and (-128, 127) in turn, with neighbouring channels one step apart.
   function automatic logic [21:0] generated_beat();
     int unsigned bits = scramble(generator_state);
-    logic [7:0] level = (generator_index[generator_channel] + generator_channel) % 2 == 0 ? 8'h7f : 8'h80;
-    logic [21:0] beat = generator_alternating ? sample_beat(generator_channel, level, level)
+    int step = (generator_index[generator_channel] + generator_channel) % 3;
+    logic [7:0] level_i = step == 0 ? 8'h7f : 8'h80;
+    logic [7:0] level_q = step == 1 ? 8'h80 : 8'h7f;
+    logic [21:0] beat = generator_alternating ? sample_beat(generator_channel, level_i, level_q)
                                               : sample_beat(generator_channel, bits[15:8], bits[7:0]);
     generator_index[generator_channel]++;
     generator_channel = (generator_channel + 1) % CHANNELS;
@@ -758,11 +760,18 @@ module gifhorn_tb;
     expect_case_reports();
     past_case_unscored = 1'b1;
 
-    wait_cycles(2048);
+    // The window opens once every channel has passed three 512-sample
+    // boundaries, so that the rings are full and SF9 jobs run in it, and it
+    // lasts longer than one such period at saturation (about 31,600 cycles).
+    while (samples_accepted < CHANNELS * 1600) begin
+      if (source_queue.size() == 0 && !generator_on)
+        continue_case(1'b1);
+      @(negedge clk);
+    end
     start_samples = samples_accepted;
     start_cycle = cycle;
     $display("FIGURE virus_start_ns %.1f", $realtime);
-    while (cycle < start_cycle + 24576) begin
+    while (cycle < start_cycle + 40960) begin
       if (source_queue.size() == 0 && !generator_on)
         continue_case(1'b1);
       @(negedge clk);

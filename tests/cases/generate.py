@@ -66,8 +66,14 @@ class Source:
         return samples
 
 
+# A period of three keeps the dechirped samples away from zero: with a period of two
+# the pattern cancels against the reference's 512n term, and a quarter of the
+# first-stage butterflies would take a zero operand.
+FULL_SCALE_CYCLE = ((127, 127), (-128, -128), (-128, 127))
+
+
 def alternating(channel, count):
-    return [(127, 127) if (index + channel) % 2 == 0 else (-128, -128) for index in range(count)]
+    return [FULL_SCALE_CYCLE[(index + channel) % 3] for index in range(count)]
 
 
 # Streams
@@ -465,11 +471,11 @@ def virus():
     case = Case("virus", 1)
     case.summary = [
         "Power virus: all 16 channels at 640 samples each, round robin, every SF enabled, with",
-        "CONTROL.exercise set by the configuration packet at the start. Each channel alternates",
-        "(I, Q) = (127, 127) and (-128, -128) from sample to sample, and neighbouring channels",
-        "start with opposite values, so the input bus toggles on almost every beat. After the",
-        "dechirp this is a constant-envelope chirp with a nearly flat spectrum, so no window qualifies",
-        "and the model expects no report (expected.hex holds only its header).",
+        "CONTROL.exercise set by the configuration packet at the start. Each channel steps through",
+        "(I, Q) = (127, 127), (-128, -128) and (-128, 127) from sample to sample, and neighbouring",
+        "channels are one step apart, so the input bus toggles on every beat. After the dechirp this",
+        "is a constant-envelope signal with a spread spectrum and no zero operands in the transform.",
+        "expected.hex holds the reports that the model gives for it.",
     ]
     case.start([(model.REG_CONTROL, 0x01), (model.REG_SF_ENABLE, 0x1F), (model.REG_THRESHOLD, 0x40)])
     for channel in range(16):
