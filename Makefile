@@ -19,7 +19,7 @@ TOP_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist
 
 .PHONY: all synth synth-partition synth-top synth-lanes clean-synth \
 	check check-partition check-top early early-partition early-top \
-	signoff signoff-partition signoff-top mutants mutants-partition mutants-top ci
+	signoff signoff-partition signoff-top mutants mutants-partition mutants-top coverage coverage-partition coverage-top ci
 
 all: synth
 
@@ -90,6 +90,13 @@ mutants-partition:
 	signoff run signoff/$(PARTITION).toml --only mutants -j 4 --out build/signoff/$(PARTITION).mutants
 mutants-top:
 	signoff run signoff/$(TOP).toml --only mutants -j 4 --out build/signoff/$(TOP).mutants
+
+# Line and branch coverage of the RTL by the testbench
+coverage: coverage-partition coverage-top
+coverage-partition:
+	signoff run signoff/$(PARTITION).toml --only coverage -j 4 --out build/signoff/$(PARTITION).coverage
+coverage-top:
+	signoff run signoff/$(TOP).toml --only coverage -j 4 --out build/signoff/$(TOP).coverage
 
 # Continuous integration at full size: every step in tests/ci.sh, with a closing count
 CI_FLOW_TARGETS ?= place-partition place-top check-placed

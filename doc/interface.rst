@@ -257,7 +257,8 @@ Preamble report (kind 0):
    * - 4:0
      - Drop count, saturating at 31
 
-Status report (kind 1), one for every write to ``STATUS_REQUEST``:
+Status report (kind 1), one for every write to ``STATUS_REQUEST``, up to 255
+requests waiting at once (see the requests that meet below):
 
 .. list-table::
    :header-rows: 1
@@ -580,7 +581,9 @@ Requests that meet
        beats included.
    * - Status request while the queue is full
      - The status report waits at the merger, and its counts go on counting
-       until it enters the queue.
+       until it enters the queue. At most 255 requests wait. A request that
+       arrives while 255 wait is lost, so those requests give 255 status
+       reports in all.
    * - Memory BIST command in mid-traffic
      - ``s_axis_tready`` falls, samples already accepted and reports still in
        the queue are lost, and the hand-back reset restarts every channel's

@@ -71,3 +71,32 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan ports stand in the RTL with scan_out tied low, and the eight chains are stitched after global placement"
+
+# Coverage: what no input can reach
+
+[[coverage.exclude]]
+module = "gifhorn_sine_table"
+text = ["9'd3: value", "9'd5: value", "9'd11: value", "9'd13: value", "9'd19: value",
+        "9'd21: value", "9'd27: value", "9'd29: value", "9'd35: value", "9'd37: value",
+        "9'd43: value", "9'd45: value", "9'd51: value", "9'd53: value", "9'd59: value",
+        "9'd61: value", "9'd67: value", "9'd69: value", "9'd75: value", "9'd77: value",
+        "9'd83: value", "9'd85: value", "9'd91: value", "9'd93: value", "9'd99: value",
+        "9'd101: value", "9'd107: value", "9'd109: value", "9'd115: value", "9'd117: value",
+        "9'd123: value", "9'd125: value", "9'd131: value", "9'd133: value", "9'd139: value",
+        "9'd141: value", "9'd147: value", "9'd149: value", "9'd155: value", "9'd157: value",
+        "9'd163: value", "9'd165: value", "9'd171: value", "9'd173: value", "9'd179: value",
+        "9'd181: value", "9'd187: value", "9'd189: value", "9'd195: value", "9'd197: value",
+        "9'd203: value", "9'd205: value", "9'd211: value", "9'd213: value", "9'd219: value",
+        "9'd221: value", "9'd227: value", "9'd229: value", "9'd235: value", "9'd237: value",
+        "9'd243: value", "9'd245: value", "9'd251: value", "9'd253: value"]
+reason = "no phase reaches a table index that is 3 or 5 mod 8: a dechirp phase 512n - n*n*2^(9-s) is 0, 4 or 7 mod 8 at SF9 (squares are 0, 1 or 4 mod 8) and even below it, a twiddle phase is even, and the mirrored index 256 - r keeps that set"
+
+[[coverage.exclude]]
+module = "gifhorn_bank_memory"
+text = ["end else if (bist_check_q && read_data_q != {32{expected_q}}) begin"]
+reason = "the BIST compare fails only on a faulty macro, and the macro model returns every word as written"
+
+[[coverage.exclude]]
+module = "gifhorn_ring_memory"
+text = ["end else if (bist_check_q && read_data_q != {64{expected_q}}) begin"]
+reason = "the BIST compare fails only on a faulty macro, and the macro model returns every word as written"

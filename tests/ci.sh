@@ -43,6 +43,8 @@ step bench_partition make check-partition
 step bench_top make check-top
 step mutants_partition make mutants-partition
 step mutants_top make mutants-top
+step coverage_partition make coverage-partition
+step coverage_top make coverage-top
 
 # own simulations on the RTL
 step lanes1 tests/lanes1/run.sh build/ci/lanes1
