@@ -8,7 +8,8 @@ through it, recomputed its budgets and reported only faults that they could
 show with a failing case. Rows R1 to R11 are that review. Rows R12 to R15
 were found in a later reading of the plan. Every fix below is in the
 Gifhorn-PDB specification and the interface specification. The status of a
-row stays planned until its test or run has passed.
+row stays planned until its test or run has passed. The statuses below come
+from the testbench runs and the records in the runs folder at the trial netlist.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +32,7 @@ row stays planned until its test or run has passed.
        run breaks.
      - ``+test=preamble_sf5`` and ``+test=preamble_sf9``: tones of exactly
        four windows and of 12 upchirps at SF5 and SF9, one report each
-     - planned
+     - passes on the RTL
    * - R2
      - serious
      - At full lane duty a bank port still idled in about a fifth of the
@@ -44,7 +45,7 @@ row stays planned until its test or run has passed.
      - ``+test=virus``. The virus record shows from the activity that every
        memory is enabled in every cycle of the power window, with the power
        with and without the bit.
-     - planned
+     - passes on the RTL: activity in every cycle (virus activity record); power with and without the bit not yet computed
    * - R3
      - serious
      - At ``LANES = 1`` steering still sent local channels 2 and 3 to a
@@ -57,7 +58,7 @@ row stays planned until its test or run has passed.
      - Synthesis at ``LANES`` 1, 2 and 3 in the runs records. A simulation of
        our own at ``LANES = 1`` checks that unserved channels never stall the
        stream.
-     - planned
+     - passes: LANES = 1 simulation, and synthesis at 1, 2 and 3 lanes
    * - R4
      - serious
      - ``trst_n`` during the cycles that a command spent in the synchronizer
@@ -71,7 +72,7 @@ row stays planned until its test or run has passed.
      - ``+test=resets``: each reset alone and both together at minimum length,
        from a random start state, in each cycle of a command's crossing, and
        an access in the first cycle after release
-     - planned
+     - passes on the RTL
    * - R5
      - moderate
      - The duty figure counted only dechirps and butterflies (45 of 78
@@ -81,7 +82,7 @@ row stays planned until its test or run has passed.
        (80%) and 1.25 times.
      - ``+test=workload`` prints ``FIGURE samples_per_kcycle`` and each
        lane's busy share
-     - planned
+     - passes on the RTL: 259.1 samples per 1,000 cycles
    * - R6
      - moderate
      - Entering BIST lost results still in the nine-cycle loop or wrote them
@@ -92,7 +93,7 @@ row stays planned until its test or run has passed.
        resets the functional state (rings empty, contexts cleared).
      - ``+test=mbist`` starts BIST in mid-traffic and checks that the first
        report after it comes from fresh samples only
-     - planned
+     - passes on the RTL
    * - R7
      - moderate
      - With ``m_axis_tready`` held low long enough to fill the 256-entry
@@ -102,7 +103,7 @@ row stays planned until its test or run has passed.
        dropped and counted, and the count goes out in the next report.
      - ``+test=backpressure`` holds ``m_axis_tready`` low past a full queue
        and checks the drop counts and that samples keep flowing
-     - planned
+     - passes on the RTL
    * - R8
      - moderate
      - A top register clocked at the trunk launches about 1.2 ns before a
@@ -114,7 +115,7 @@ row stays planned until its test or run has passed.
        minimum delay of 0.
      - Flat timing across the hierarchy at the fast corner, from the first
        full pass
-     - planned
+     - open: flat timing not run yet
    * - R9
      - moderate
      - The top's own cells draw under a tenth of the current that the taps
@@ -123,7 +124,7 @@ row stays planned until its test or run has passed.
      - The top's run loads each partition's supply pins with that
        partition's virus power.
      - The top's IR record states the partition power it included
-     - planned
+     - open: IR drop not run yet
    * - R10
      - moderate
      - Every point of flop share moves the die by about 0.1 mm2 (11% gives
@@ -134,7 +135,7 @@ row stays planned until its test or run has passed.
        what still misses is listed with its figures while the die stays
        within 7 mm2.
      - The first synthesis record: cell count, flop share and implied die
-     - planned
+     - done: 26,178 logic cells per partition, 13.8% flops, implied die 6.65 mm2
    * - R11
      - moderate
      - The ring read was said to leave 0.7 ns. With the 6.45 ns read, 5% OCV,
@@ -143,7 +144,7 @@ row stays planned until its test or run has passed.
      - Figure restated, and the read register stands at the macro pins.
      - Placed timing of the ring read path at the slow corner in the trial
        netlist's record
-     - planned
+     - done: +0.549 ns placed (partition placement record)
    * - R12
      - serious
      - Two reports finishing in one cycle (two partitions, or two lanes of one
@@ -153,7 +154,7 @@ row stays planned until its test or run has passed.
        per partition in the merger, with ``report_ready`` meaning room.
        Reports are dropped only when those are full.
      - ``+test=collide``
-     - planned
+     - passes on the RTL
    * - R13
      - serious
      - The virus left the multiplier and butterfly idle in about two fifths
@@ -163,7 +164,7 @@ row stays planned until its test or run has passed.
      - The exercise bit also feeds full-scale changing operands through the
        multiplier and butterfly in every idle cycle, with the writes masked.
      - ``+test=virus`` and the activity check of the virus record
-     - planned
+     - passes on the RTL (virus activity record)
    * - R14
      - serious
      - The BIST hand-back reset broke both streams. ``m_axis_tvalid`` fell
@@ -175,7 +176,7 @@ row stays planned until its test or run has passed.
        ends.
      - ``+test=mbist`` with a half-accepted packet and a report waiting on
        ``m_axis``
-     - planned
+     - passes on the RTL
    * - R15
      - moderate
      - A configuration write in mid-stream had no defined effect on queued
@@ -184,5 +185,23 @@ row stays planned until its test or run has passed.
      - Settings are sampled at each job's start, windows already complete may
        use either setting, and disabling an SF clears its count and
        hold-off.
-     - ``+test=config``
-     - planned
+     - ``+test=config``, ``+test=contexts``, ``+test=toggles``
+     - passes on the RTL, with the contexts and toggles runs
+
+Weaknesses found since
+======================
+
+These were found while testing the trial netlist. None of them loses a
+preamble, and each is listed until it is fixed or accepted.
+
+- The report merger's second buffer slot for each partition never fills.
+  A partition starts a report only when its registered ``report_ready`` shows
+  an empty buffer and seven cycles after its previous report, so one slot is
+  enough, and the second (60 bits for each partition) holds logic with no
+  function. Coverage sets its branches aside with that reason.
+- At most 255 status requests can wait for a full report queue. A further
+  request is lost, as the interface specification now states.
+- Some mutants cannot be seen at the block's ports: the decoding of
+  configuration address bits that the top never drives, the second flop of a
+  partition's reset synchronizer, and extra bank reads whose data nobody
+  uses. The mutation check passes with them as survivors.
