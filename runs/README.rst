@@ -61,3 +61,39 @@ file. Slack is in ns at the slow corner, area in mm2.
      - n/a
      - n/a
      - n/a
+   * - ``virus_activity.rst``: virus pattern of period three and a window with SF9 jobs; every memory, lane and gate busy in every cycle
+     - f3669e7
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``mutants_coverage.rst``: contexts and toggles runs; mutants 27/30 (partition) and 29/30 (top), coverage passes
+     - 813c2d1
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``scan_shift.rst``: patterns through all 8 and 36 chains of the placed netlists, and a broken chain
+     - 65988d0
+     - placement (both)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``reset_x.rst``: no control output unknown after reset, from X and three random states
+     - 65988d0
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
