@@ -143,6 +143,17 @@ set synchronizer_first_stage {*synchronizer*stage1_q*}
 
 # Placement
 set dont_use_cells [$partition eval {set dont_use_cells}]
-interp delete $partition
 set place_density 0.60
 set utilization_target 60.0
+
+# Clock tree: the same cells and clusters as in the partition
+foreach name {clock_root_buffer clock_buffers clock_cluster_size clock_cluster_diameter
+    clock_buffer_distance hold_margin} {
+  set $name [$partition eval [list set $name]]
+}
+
+# Routing, up to TopMetal1
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_cell [$partition eval {set antenna_cell}]
+set fill_cells [$partition eval {set fill_cells}]
+interp delete $partition

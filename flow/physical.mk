@@ -1,4 +1,4 @@
-# Physical stages from the floorplan to placement, for the partition and the top
+# Physical stages from the floorplan to the final layout, for the partition and the top
 
 PLACE_CPUS ?= 0-3
 PARTITION_PICTURE_PIXELS ?= 520
@@ -73,3 +73,53 @@ check-placed-partition: build/$(PARTITION)/place/$(PARTITION).odb
 	$(call check_placed_run,$(PARTITION),build/$(PARTITION)/place/$(PARTITION).def)
 check-placed-top: build/$(TOP)/place/$(TOP).odb
 	$(call check_placed_run,$(TOP),build/$(TOP)/place/$(TOP).def)
+
+# Clock tree, routing and the final layout. These stages time the slow and
+# fast corners together, so that hold is repaired at the fast one.
+tree_env = FLOW_CORNERS="slow fast" FLOW_BLOCK_VIEWS=$(1)
+
+define tree_stage_rule
+build/$(1)/$(2)/$(1).odb: $(4) flow/$(3).tcl $(flow_common) flow/$(1).settings.tcl flow/sdc/$(1).sdc flow/sdc/$(1)_scan.sdc
+	$$(call stage_run,$(1),$(3),layout,,$(call tree_env,$(5)))
+endef
+
+$(foreach design,$(PARTITION) $(TOP), \
+  $(eval $(call tree_stage_rule,$(design),cts,clock_tree,build/$(design)/place/$(design).odb,$(if $(filter $(TOP),$(design)),final,abstract))) \
+  $(eval $(call tree_stage_rule,$(design),groute,global_route,build/$(design)/cts/$(design).odb,$(if $(filter $(TOP),$(design)),final,abstract))) \
+  $(eval $(call tree_stage_rule,$(design),route,detail_route,build/$(design)/groute/$(design).odb,$(if $(filter $(TOP),$(design)),final,abstract))) \
+  $(eval $(call tree_stage_rule,$(design),final,finish,build/$(design)/route/$(design).odb,$(if $(filter $(TOP),$(design)),final,abstract))))
+
+# The top's tree and routes time the routed partition
+build/$(TOP)/cts/$(TOP).odb: build/$(PARTITION)/final/$(PARTITION).lef
+
+# GDS from the routed DEF, with the cells', memories' and blocks' own layouts
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+macro_file = $(firstword $(wildcard $(PLATFORM_DIR)/$(2)/$(1).$(2)) $(SRAM_DIR)/$(2)/$(1).$(2))
+
+define gds_rule
+build/$(1)/final/$(1).gds: build/$(1)/final/$(1).odb flow/merge_gds.py $(3)
+	GDS_DESIGN=$(1) GDS_DEF=build/$(1)/final/$(1).def GDS_OUT=$$@ GDS_TECH=$(PLATFORM_DIR)/sg13g2.lyt \
+	GDS_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach master,$(2),$(call macro_file,$(master),lef)) $(4)" \
+	GDS_CELLS="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach master,$(2),$(call macro_file,$(master),gds)) $(3)" \
+	$(KLAYOUT_PYTHON) flow/merge_gds.py > build/$(1)/final/merge_gds.log 2>&1 || { tail -n 20 build/$(1)/final/merge_gds.log; exit 1; }
+endef
+
+$(eval $(call gds_rule,$(PARTITION),$(PARTITION_MACROS),,))
+$(eval $(call gds_rule,$(TOP),$(TOP_MACROS),build/$(PARTITION)/final/$(PARTITION).gds,build/$(PARTITION)/final/$(PARTITION).lef))
+
+# The routed partition's views for the top: abstract, each corner's timing in
+# a session of its own, and the netlist, which the final stage writes
+build/$(PARTITION)/final/$(PARTITION).lef: build/$(PARTITION)/final/$(PARTITION).odb flow/abstract.tcl
+	grep -v '^ *set_driving_cell' flow/sdc/$(PARTITION).sdc > $(@D)/$(PARTITION)_view.sdc
+	$(foreach corner,fast typical slow,$(call stage_run,$(PARTITION),abstract,func,_$(corner),FLOW_CORNER=$(corner) FLOW_VIEW_STAGE=final) && ) true
+
+.PHONY: cts-partition route-partition final-partition cts-top route-top final-top
+
+cts-partition: build/$(PARTITION)/cts/$(PARTITION).odb
+route-partition: build/$(PARTITION)/route/$(PARTITION).odb
+final-partition: build/$(PARTITION)/final/$(PARTITION).gds build/$(PARTITION)/final/$(PARTITION).lef
+cts-top: build/$(TOP)/cts/$(TOP).odb
+route-top: build/$(TOP)/route/$(TOP).odb
+final-top: build/$(TOP)/final/$(TOP).gds

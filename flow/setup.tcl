@@ -7,29 +7,55 @@ source $flow_dir/$design.settings.tcl
 
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 
-# Technology, cells and memories, at the slow corner unless a stage asks for another
+# Technology, cells and memories, at the slow corner unless a stage asks for
+# another. Stages from the clock tree on time the slow and fast corners together.
 source $flow_dir/views.tcl
 set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "slow"}]
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : $corner}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+proc read_corner_liberty {corner file} {
+  if {[llength $::corners] > 1} {
+    read_liberty -corner $corner $file
+  } else {
+    read_liberty $file
+  }
+}
+
 read_lef $tech_lef
 read_lef $cell_lef
-read_liberty [cell_liberty [dict get $cell_corners $corner]]
 foreach master $sram_masters {
   read_lef [macro_view $master lef]
-  read_liberty [macro_view $master lib [dict get $sram_corners $corner]]
 }
-
-# Hardened blocks, from their own placed build
+set block_views [expr {[info exists ::env(FLOW_BLOCK_VIEWS)] ? $::env(FLOW_BLOCK_VIEWS) : "abstract"}]
 foreach block $hard_blocks {
-  read_lef build/$block/abstract/$block.lef
-  read_liberty build/$block/abstract/${block}_$corner.lib
+  read_lef build/$block/$block_views/$block.lef
+}
+foreach timing_corner $corners {
+  read_corner_liberty $timing_corner [cell_liberty [dict get $cell_corners $timing_corner]]
+  foreach master $sram_masters {
+    read_corner_liberty $timing_corner [macro_view $master lib [dict get $sram_corners $timing_corner]]
+  }
+
+  # Hardened blocks, placed or final, from their own build
+  foreach block $hard_blocks {
+    read_corner_liberty $timing_corner build/$block/$block_views/${block}_$timing_corner.lib
+  }
 }
 
-# Stages from the stitched chains on also constrain the scan ports
+# Stages from the stitched chains on also constrain the scan ports. Once the
+# tree is built the port budgets count from its mean arrival, so the flag is
+# set before the constraints are read.
 proc load_stage {stage} {
   read_db $::build_dir/$stage/$::design.odb
+  set ::clock_tree_built [expr {$stage ni {floorplan scan power global place}}]
   read_sdc $::env(FLOW_SDC)
   if {$stage ni {floorplan scan power global}} {
     read_sdc $::env(FLOW_SCAN_SDC)
+  }
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
   }
   set_parasitics_model
 }

@@ -1,0 +1,40 @@
+# Clock tree, then repair of setup and hold against the built tree
+
+source [file join [file dirname [info script]] setup.tcl]
+load_stage place
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+
+# Tree. Liberty's fanout limit of 8 binds clock nets too, so no cluster of
+# sinks is larger than that.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -distance_between_buffers $clock_buffer_distance
+
+# Port budgets follow the tree, so the constraints are read again
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+read_sdc $::env(FLOW_SCAN_SDC)
+set_propagated_clock [all_clocks]
+join_logic_areas
+detailed_placement
+
+# Repair
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+join_logic_areas
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+file mkdir $build_dir/cts
+report_clock_latency -scenes slow > $build_dir/cts/clock_latency.rpt
+report_clock_skew > $build_dir/cts/clock_skew.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+save_stage cts
