@@ -1,0 +1,131 @@
+Equivalence of the placed netlists with the RTL
+===============================================
+
+Both levels prove equal to their RTL at the end of placement, in about 20 s
+for the whole run. Each level is proven in two steps. The first proves the
+RTL against the synthesized netlist, with the inner stages of synthesis as a
+guide, and registers may be matched freely. The second proves the
+synthesized netlist against the placed netlist register by register. Together
+they show that the placed netlist behaves as the RTL. The rules are
+``make equiv-partition`` and ``make equiv-top`` (both under ``make equiv``),
+and ``make equiv-fault`` runs the failing case below. They ran at commit
+``18dd7c1`` on the placed DEFs and synthesized netlists then in the build
+folder. The checker's own lines are kept in ``tools/logs/equivalence.txt``.
+
+Set-up
+------
+
+The RTL ties the scan outputs low and the layout stitches the chains to them,
+so ``scan_out`` is taken off the reference and off a copy of each netlist.
+``scan_en`` and ``test_mode`` are held at 0, which covers the functional and
+memory BIST modes. The memories, and at the top the four partitions, are
+compared at their pins. The partition lists ``clk`` as its clock and the top
+lists ``clk`` and ``tck``.
+
+The check for glitches on clocks and resets stays on for the partition's
+first step only. The top has two clocks, and in the second step every
+stitched flop gets the next flop's scan input as an added reader, which the
+check counts even with ``scan_en`` at 0. Each proof has 600 s of wall time,
+and a proof that is undecided, refused or crashes fails its target.
+
+The placed netlist is written from the placed DEF by the equivalence rules,
+because the layout stages hand over only a database and a DEF.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Step
+     - Result
+     - Wall time
+   * - partition
+     - RTL to synthesized netlist
+     - equivalent
+     - 14.6 s
+   * - partition
+     - synthesized to placed netlist
+     - equivalent
+     - 1.4 s
+   * - top
+     - RTL to synthesized netlist
+     - equivalent
+     - 0.9 s
+   * - top
+     - synthesized to placed netlist
+     - equivalent
+     - 0.3 s
+
+``make equiv`` took 20.5 s from the synthesized netlists and placed DEFs,
+with the reference, the two placed netlists and the copies included, on four
+cores.
+
+Why two steps
+-------------
+
+We first proved the RTL against the placed partition netlist in one step.
+Register by register, the proof stopped at once on ``bist_pass``, whose
+register has no partner. Synthesis keeps every register that resets to 1 as
+its complement in a flop with a clear, because the kit's only flop with a set
+is a scan cell that synthesis may not use. The partition has nine such
+registers (``sf_enable_q``, ``threshold_q[6]``, both sequencers'
+``stage_q[0]`` and the BIST ``pass_q``) and the top nine more. The checker
+takes a complemented register only where every clear comes straight from a
+port or a synchronizer, and ours pass through the ``test_mode`` bypass of the
+reset synchronizers, so that setting was refused. With registers matched
+freely, the one-step proof was still undecided after 15 minutes, with or
+without the stages as a guide. Against the netlist that synthesis wrote, the
+stages settle the same proof in 15 s, so we split the proof there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition proof
+     - Result
+     - Wall time
+   * - RTL to placed, register by register
+     - stopped, registers do not pair
+     - 17 s
+   * - RTL to placed, complemented registers allowed
+     - refused, clears not plain
+     - under 1 s
+   * - RTL to placed, registers free
+     - undecided, 353 points open
+     - 900 s
+   * - RTL to placed, registers free, stages as guide
+     - undecided, 393 points open
+     - 900 s
+   * - RTL to synthesized, registers free, no stages
+     - undecided, 353 points open
+     - 900 s
+   * - RTL to synthesized with stages, then synthesized to placed
+     - equivalent
+     - 16 s
+
+Failing case
+------------
+
+``make equiv-fault`` copies each placed netlist and turns its first
+``sg13g2_nand2_1`` into an ``sg13g2_nor2_1`` (``_23340_`` in the partition,
+``_3286_`` at the top). It passes only when the second step reports a
+difference. In the partition 1,115 compare points differed and the changed
+cell was the first suspect named. At the top one point differed (address bit
+1 of the low report queue memory) and the changed cell was again named. Both
+proofs ended as not equivalent within 4 s. The same change made to the
+synthesized partition netlist was found by the first step in 64 s.
+
+What is not checked
+-------------------
+
+* Scan shift and capture (``test_mode`` or ``scan_en`` at 1) and the scan
+  outputs, including the top's wiring of the partitions' chains. The scan
+  shift simulation covers these.
+* Glitches on clocks and resets, and the crossing between ``tck`` and
+  ``clk``. The crossing check of sign-off covers these.
+* The inside of the partitions at the top, which the partition's own proof
+  covers.
+* A netlist after the clock tree or routing. When these stages join the
+  flow, the proof must read the last stage's DEF, whose filler, decap and
+  antenna cells it has not yet seen.
