@@ -1,7 +1,8 @@
 # Equivalence of each level's last netlist with its RTL
 
-# The layout stage whose DEF gives the last netlist, and the proof's budget
-EQUIV_STAGE ?= place
+# The last layout stage, and the proof's budget. The final stage writes its
+# own netlist, and from an earlier stage's DEF the netlist is written here.
+EQUIV_STAGE ?= final
 EQUIV_CPUS ?= 0-3
 EQUIV_BUDGET_S ?= 600
 
@@ -9,6 +10,8 @@ EQUIV_BUDGET_S ?= 600
 EQUIV_FAULT ?= sg13g2_nand2_1 sg13g2_nor2_1
 
 equiv_synth_dir = build/$(1)/synth
+equiv_layout_netlist = $(if $(filter final,$(EQUIV_STAGE)),build/$(1)/final/$(1).v,build/equiv/$(1)/$(1).v)
+equiv_layout_input = $(if $(filter final,$(EQUIV_STAGE)),build/$(1)/final/$(1).odb,build/equiv/$(1)/$(1).v)
 equiv_kit := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 equiv_liberty = $(equiv_kit)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach master,$(1),$(equiv_kit)/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
@@ -41,16 +44,15 @@ build/equiv/$(1)/in/stages/hints.lec: $(call equiv_synth_dir,$(1))/$(1).v
 	mkdir -p $$(dir $$(@D))
 	cp -r $(call equiv_synth_dir,$(1))/stages $$(@D)
 
-# The layout stages hand over a database and a DEF, so the netlist is written here
 build/equiv/$(1)/$(1).v: build/$(1)/$(EQUIV_STAGE)/$(1).odb tools/equiv/layout_netlist.tcl
 	mkdir -p $$(@D)
 	EQUIV_DESIGN=$(1) EQUIV_DEF=build/$(1)/$(EQUIV_STAGE)/$(1).def EQUIV_NETLIST=$$@ \
 		openroad -no_init -no_splash -exit tools/equiv/layout_netlist.tcl > $$(@D)/layout_netlist.log 2>&1 \
 		|| { tail -n 20 $$(@D)/layout_netlist.log; exit 1; }
 
-build/equiv/$(1)/in/layout.v: build/equiv/$(1)/$(1).v tools/equiv/remove_outputs.py
+build/equiv/$(1)/in/layout.v: $(call equiv_layout_input,$(1)) tools/equiv/remove_outputs.py
 	mkdir -p $$(@D)
-	python3 tools/equiv/remove_outputs.py $$< $$@ scan_out
+	python3 tools/equiv/remove_outputs.py $(call equiv_layout_netlist,$(1)) $$@ scan_out
 
 build/equiv/$(1)/synthesis.yaml build/equiv/$(1)/layout.yaml: build/equiv/$(1)/%.yaml: tools/equiv/%.yaml tools/equiv.mk
 	mkdir -p $$(@D)
