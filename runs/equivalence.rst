@@ -1,16 +1,19 @@
-Equivalence of the placed netlists with the RTL
-===============================================
+Equivalence of the laid-out netlists with the RTL
+=================================================
 
-Both levels prove equal to their RTL at the end of placement, in about 20 s
-for the whole run. Each level is proven in two steps. The first proves the
+Both levels prove equal to their RTL, first at the end of placement and then
+on the final netlists after routing, in about 20 s for the whole run each
+time. Each level is proven in two steps. The first proves the
 RTL against the synthesized netlist, with the inner stages of synthesis as a
 guide, and registers may be matched freely. The second proves the
-synthesized netlist against the placed netlist register by register. Together
-they show that the placed netlist behaves as the RTL. The rules are
-``make equiv-partition`` and ``make equiv-top`` (both under ``make equiv``),
-and ``make equiv-fault`` runs the failing case below. They ran at commit
-``18dd7c1`` on the placed DEFs and synthesized netlists then in the build
-folder. The checker's own lines are kept in ``tools/logs/equivalence.txt``.
+synthesized netlist against the laid-out netlist register by register.
+Together they show that the laid-out netlist behaves as the RTL. The rules
+are ``make equiv-partition`` and ``make equiv-top`` (both under
+``make equiv``), and ``make equiv-fault`` runs the failing case below. The
+placed netlists were proven at commit ``18dd7c1`` and the final ones at
+``acf5d8c``, each time on the layouts and synthesized netlists then in the
+build folder. The checker's own lines are kept in
+``tools/logs/equivalence.txt``.
 
 Set-up
 ------
@@ -28,8 +31,12 @@ stitched flop gets the next flop's scan input as an added reader, which the
 check counts even with ``scan_en`` at 0. Each proof has 600 s of wall time,
 and a proof that is undecided, refused or crashes fails its target.
 
-The placed netlist is written from the placed DEF by the equivalence rules,
-because the layout stages hand over only a database and a DEF.
+By default the proof reads the netlist that the final stage writes. For an
+earlier stage (``EQUIV_STAGE=place``) the rules write the netlist from that
+stage's DEF, because the other stages hand over only a database and a DEF.
+In the final netlists the fill cells (29,068 in the partition and 19,924 at
+the top) have no pins and are dropped, and the antenna diodes (327 and 418)
+only load their nets and are let off.
 
 Results
 -------
@@ -39,28 +46,28 @@ Results
 
    * - Level
      - Step
-     - Result
-     - Wall time
+     - Placed netlist
+     - Final netlist
    * - partition
      - RTL to synthesized netlist
-     - equivalent
-     - 14.6 s
+     - equivalent, 14.6 s
+     - equivalent, 15.7 s
    * - partition
-     - synthesized to placed netlist
-     - equivalent
-     - 1.4 s
+     - synthesized to laid-out netlist
+     - equivalent, 1.4 s
+     - equivalent, 1.9 s
    * - top
      - RTL to synthesized netlist
-     - equivalent
-     - 0.9 s
+     - equivalent, 0.9 s
+     - equivalent, 1.0 s
    * - top
-     - synthesized to placed netlist
-     - equivalent
-     - 0.3 s
+     - synthesized to laid-out netlist
+     - equivalent, 0.3 s
+     - equivalent, 0.3 s
 
-``make equiv`` took 20.5 s from the synthesized netlists and placed DEFs,
-with the reference, the two placed netlists and the copies included, on four
-cores.
+``make equiv`` took 20.5 s on the placed DEFs and 20.2 s on the final
+netlists, with the reference and the copies included, on four cores. Times
+are wall times of each proof.
 
 Why two steps
 -------------
@@ -107,13 +114,14 @@ stages settle the same proof in 15 s, so we split the proof there.
 Failing case
 ------------
 
-``make equiv-fault`` copies each placed netlist and turns its first
+``make equiv-fault`` copies each laid-out netlist and turns its first
 ``sg13g2_nand2_1`` into an ``sg13g2_nor2_1`` (``_23340_`` in the partition,
 ``_3286_`` at the top). It passes only when the second step reports a
 difference. In the partition 1,115 compare points differed and the changed
 cell was the first suspect named. At the top one point differed (address bit
 1 of the low report queue memory) and the changed cell was again named. Both
-proofs ended as not equivalent within 4 s. The same change made to the
+proofs ended as not equivalent within 5 s, with the same cells and points
+on the placed and on the final netlists. The same change made to the
 synthesized partition netlist was found by the first step in 64 s.
 
 What is not checked
@@ -126,6 +134,5 @@ What is not checked
   ``clk``. The crossing check of sign-off covers these.
 * The inside of the partitions at the top, which the partition's own proof
   covers.
-* A netlist after the clock tree or routing. When these stages join the
-  flow, the proof must read the last stage's DEF, whose filler, decap and
-  antenna cells it has not yet seen.
+* That the netlist matches the routed layout. The final stage writes both
+  from one database, and layout versus schematic in sign-off compares them.
