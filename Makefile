@@ -62,6 +62,9 @@ clean-synth:
 # Layout stages, from the floorplan to the final views
 -include flow/physical.mk
 
+# Equivalence of the laid-out netlists with the RTL
+include tools/equiv.mk
+
 # Sign-off on the sources alone
 check: check-partition check-top
 check-partition:
@@ -100,6 +103,7 @@ coverage-top:
 
 # Continuous integration at full size: every step in tests/ci.sh, with a closing count
 CI_FLOW_TARGETS ?= place-partition place-top check-placed
+CI_EQUIV_STAGE ?= place
 ci:
 	bash tests/ci.sh
 

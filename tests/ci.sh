@@ -58,7 +58,7 @@ step early_partition make early-partition
 step early_top make early-top
 step scan_partition tests/scan/run.sh gifhorn_partition build/ci/scan_partition
 step scan_top tests/scan/run.sh gifhorn build/ci/scan_top
-step equivalence make equiv
+step equivalence make equiv EQUIV_STAGE=$(make -s print-CI_EQUIV_STAGE)
 
 echo
 echo "ci: $passed passed, $failed failed"
