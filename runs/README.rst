@@ -97,3 +97,12 @@ file. Slack is in ns at the slow corner, area in mm2.
      - n/a
      - n/a
      - n/a
+   * - ``equivalence.rst``: RTL to synthesized to laid-out netlist at both levels, in two steps; a changed gate fails it
+     - 2867263
+     - placement and final (both)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
