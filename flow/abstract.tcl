@@ -16,7 +16,7 @@ set_parasitics_model
 if {$stage eq "place"} {
   estimate_parasitics -placement
 } else {
-  read_spef $view_dir/$design.spef
+  read_corner_spef $view_dir/$design.spef
 }
 
 if {$corner eq "slow"} {

@@ -13,7 +13,7 @@ write_verilog $build_dir/final/$design.v
 # Timing on extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final/$design.spef
-read_spef $build_dir/final/$design.spef
+read_corner_spef $build_dir/final/$design.spef
 set figures [open $build_dir/final/figures.txt w]
 foreach timing_corner $corners {
   puts $figures [format "setup_wns_%s_ns %.3f" $timing_corner [sta::worst_slack -max -scene $timing_corner]]

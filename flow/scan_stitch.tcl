@@ -210,8 +210,10 @@ if {$reset_net ne ""} {
   fanout_tree $reset_net $tree_buffer 8
 }
 
-# Repair and legalize
+# A buffer at every port that switches, so that the port's load and drive are
+# the buffer's own. Then repair and legalize.
 read_sdc $::env(FLOW_SCAN_SDC)
+buffer_ports
 estimate_parasitics -placement
 repair_design
 join_logic_areas

@@ -66,21 +66,56 @@ proc save_stage {stage} {
   write_def $::build_dir/$stage/$::design.def
 }
 
-# Wire parasitics before extraction. The layer values are those of the
-# kit's own place-and-route set-up; Metal1 capacitance is fitted there as zero.
+# Wire parasitics before extraction, for each corner. The layer values are
+# those of the kit's own place-and-route set-up; Metal1 capacitance is fitted
+# there as zero.
 proc set_parasitics_model {} {
-  set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
-  set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
-  set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
-  set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
-  set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
-  set_layer_rc -layer TopMetal1 -resistance 1.280488E-05 -capacitance 1.108496E-04
-  foreach via {Via1 Via2 Via3 Via4} {
-    set_layer_rc -via $via -resistance 2.0E-3
+  set layers {
+    Metal1 8.54576E-03 1e-10
+    Metal2 2.53519E-03 1.69121E-04
+    Metal3 1.54329E-03 1.82832E-04
+    Metal4 6.31424E-04 1.66454E-04
+    Metal5 6.84051E-04 8.57431E-05
+    TopMetal1 1.280488E-05 1.108496E-04
   }
-  set_layer_rc -via TopVia1 -resistance 0.4E-3
-  set_wire_rc -signal -layers {Metal2 Metal3}
-  set_wire_rc -clock -layers {Metal4 Metal5}
+  foreach timing_corner $::corners {
+    set scale [dict get $::capacitance_scale $timing_corner]
+    set which [expr {[llength $::corners] > 1 ? [list -corner $timing_corner] : {}}]
+    foreach {layer resistance capacitance} $layers {
+      set_layer_rc {*}$which -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+    foreach via {Via1 Via2 Via3 Via4} {
+      set_layer_rc {*}$which -via $via -resistance 2.0E-3
+    }
+    set_layer_rc {*}$which -via TopVia1 -resistance 0.4E-3
+    set_wire_rc {*}$which -signal -layers {Metal2 Metal3}
+    set_wire_rc {*}$which -clock -layers {Metal4 Metal5}
+  }
+}
+
+# Extracted parasitics of a stage, read for each corner with its own
+# capacitance scale
+proc read_corner_spef {spef} {
+  foreach timing_corner $::corners {
+    set scale [dict get $::capacitance_scale $timing_corner]
+    set scaled [file rootname $spef]_$timing_corner.spef
+    set source [open $spef]
+    set target [open $scaled w]
+    while {[gets $source line] >= 0} {
+      if {[string match {\*C_UNIT *} $line]} {
+        lassign $line keyword value unit
+        set line "*C_UNIT [expr {$value * $scale}] $unit"
+      }
+      puts $target $line
+    }
+    close $source
+    close $target
+    if {[llength $::corners] > 1} {
+      read_spef -corner $timing_corner $scaled
+    } else {
+      read_spef $scaled
+    }
+  }
 }
 
 # Cells added by repair and the tree join the logic area that they stand in,

@@ -27,3 +27,7 @@ proc macro_view {master kind {corner ""}} {
 # Corner roles and the file names of their views
 set cell_corners {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C}
 set sram_corners {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m55C}
+
+# Wire capacitance of each corner against the extraction rules' nominal, as
+# sign-off reads it: the slow corner with 12% more, the fast one with 12% less
+set capacitance_scale {slow 1.12 typical 1.0 fast 0.88}
