@@ -106,3 +106,30 @@ file. Slack is in ns at the slow corner, area in mm2.
      - n/a
      - n/a
      - n/a
+   * - ``route_partition.rst``: first routed partition, capacitance at nominal; sign-off finds -0.078 ns and two slew misses
+     - 18dd7c1
+     - GDS (partition)
+     - +0.528 flow, -0.078 sign-off
+     - -0.078 sign-off
+     - +0.060 flow, +0.062 sign-off
+     - 5,061 tracks over the derated capacity, 19 edges over free tracks
+     - 0
+     - partition 1.495, cells 0.467
+   * - ``route_partition.rst``: capacitance per corner as sign-off reads it, port buffers; slack, electrical and clocks pass
+     - 407e3af
+     - GDS (partition)
+     - +0.438 flow, +0.401 sign-off
+     - 0
+     - +0.054 flow, +0.087 sign-off
+     - 5,823 tracks over the derated capacity, 26 edges over free tracks
+     - 0
+     - partition 1.495, cells 0.468 placed (63.2% of the rows)
+   * - ``route_top.rst``: top routed on the routed partition's views; registers balanced to the partitions' tree
+     - 407e3af
+     - GDS (top)
+     - +1.998 flow, +1.991 sign-off
+     - 0
+     - +0.077 flow, +0.076 sign-off
+     - 86 tracks over the derated capacity, none over free tracks
+     - 0
+     - die 6.962, top cells 0.096 placed (59.5% of the logic areas' rows)

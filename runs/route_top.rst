@@ -1,0 +1,85 @@
+Top clock tree, routing and GDS
+===============================
+
+The top went from its placement through ``make final-top`` to a routed,
+filled layout and its GDS, from the same clean copy of commit 407e3af as the
+partition's routing record, reading the routed partition's abstract and each
+corner's timing view. The GDS holds the partition's own GDS four times and
+the two queue memories. Slack is at the slow corner for setup and the fast
+corner for hold, on extracted wires scaled per corner, with each partition
+timed through its view.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Placed cells
+     - 4,758 in the logic areas (59.5% of their rows), 357 in the lanes
+   * - Clock tree (``clk``)
+     - 209 buffers, 7 to 19 levels; ``tck`` 9 buffers
+   * - Trunk, ``clk`` pin to the partitions' ``clk`` pins
+     - 1.24 to 1.26 ns (the budget is 2.4 ns)
+   * - Insertion to the top's flops
+     - 3.19 to 3.40 ns
+   * - Insertion to the queue memories
+     - 2.82 to 2.97 ns
+   * - Global route
+     - 69 gcell edges 86 tracks over the derated capacity, all with free
+       tracks left
+   * - Router violations after detailed route
+     - 0 (from 473 in the first pass)
+   * - Antennas
+     - 424 edge diodes, 69 jumpers from the router, 0 violations left
+   * - Wire
+     - 0.82 m, 48,459 vias, 12 mm of it on TopMetal1
+   * - WNS / TNS, setup at slow
+     - +1.998 / 0 ns (the queue read, ``u_memory_low`` to ``read_data_q[7]``)
+   * - Hold at fast
+     - +0.077 ns (``u_report_merger.push_data_q[61]`` into the queue memory)
+   * - Run time, tree to GDS
+     - 3 s tree, 22 s global route, 5 s detailed route, 1 s fill, 8 s GDS
+
+Latencies are at the slow corner with the late derate.
+
+Registers on partition paths
+----------------------------
+
+A top register clocked at the trunk would launch about 1.2 ns before the
+partitions' input registers at the fast corner. The partition's timing view
+carries its own tree as a clock tree path (1.91 to 2.40 ns at the slow
+corner, by the slew at its pin), and the tree builder balances the top's
+sinks against it. So the partitions' ``clk`` pins get the clock at about
+1.25 ns and the top's registers at 3.2 to 3.4 ns, which is where the
+partitions' own flops get it (1.25 ns plus 1.9 to 2.1 ns). Every register of
+the top therefore sits on such a balanced branch, not only those on partition
+paths, and the block's largest insertion, 3.40 ns, stays within the 5.1 ns
+limit. Flat timing across the hierarchy, which would show what is left at the
+partition inputs, was not run.
+
+Sign-off
+--------
+
+Sign-off's slack, electrical and clocks groups pass on this layout (90, 37 and
+32 items, setup +1.991 ns, hold +0.076 ns) when the partition's timing views
+are the routed ones, given on the command line (``-D partition_slow_lib=
+build/gifhorn_partition/final/gifhorn_partition_slow.lib`` and the same for
+the typical and fast views). With the configuration as it stands, which names
+the placed partition's views, the same layout fails: the placed view has no
+tree inside, so its ``clk`` pin carries the whole ideal clock net (5.92 pF
+against 0.040 pF in the routed view), which gives 4.9 ns of slew at the four
+``clk`` pins, leaf buffers driving 5.9 pF, and hold misses of up to 0.98 ns
+from ``u_steering.sample_data_q`` into the partitions.
+
+The east channel's busiest spot is the 10 um gap between the two queue
+memories at (1,600, 1,180) um, which the report wires cross on their way to
+the east edge. It routes clean.
+
+Not checked here
+----------------
+
+DRC, LVS, IR drop, power, flat timing across the partitions and the other
+sign-off groups were not run on the top.
