@@ -115,7 +115,17 @@ build/$(PARTITION)/final/$(PARTITION).lef: build/$(PARTITION)/final/$(PARTITION)
 	grep -v '^ *set_driving_cell' flow/sdc/$(PARTITION).sdc > $(@D)/$(PARTITION)_view.sdc
 	$(foreach corner,fast typical slow,$(call stage_run,$(PARTITION),abstract,func,_$(corner),FLOW_CORNER=$(corner) FLOW_VIEW_STAGE=final) && ) true
 
-.PHONY: cts-partition route-partition final-partition cts-top route-top final-top
+# Pictures of the final layouts
+define layout_picture_rule
+build/$(1)/final/layout.png: build/$(1)/final/$(1).gds flow/gds_picture.py
+	PICTURE_GDS=$$< PICTURE_LYP=$(PLATFORM_DIR)/sg13g2.lyp PICTURE_PIXELS=640 PICTURE_PNG=$$(CURDIR)/$$@ \
+	$(KLAYOUT_PYTHON) flow/gds_picture.py
+endef
+
+$(foreach design,$(PARTITION) $(TOP),$(eval $(call layout_picture_rule,$(design))))
+
+.PHONY: cts-partition route-partition final-partition cts-top route-top final-top \
+	picture-final-partition picture-final-top
 
 cts-partition: build/$(PARTITION)/cts/$(PARTITION).odb
 route-partition: build/$(PARTITION)/route/$(PARTITION).odb
@@ -123,3 +133,5 @@ final-partition: build/$(PARTITION)/final/$(PARTITION).gds build/$(PARTITION)/fi
 cts-top: build/$(TOP)/cts/$(TOP).odb
 route-top: build/$(TOP)/route/$(TOP).odb
 final-top: build/$(TOP)/final/$(TOP).gds
+picture-final-partition: build/$(PARTITION)/final/layout.png
+picture-final-top: build/$(TOP)/final/layout.png

@@ -63,6 +63,12 @@ Result
    * - Whole flow from a clean checkout, synthesis to GDS
      - about 3.5 min
 
+.. image:: layout_partition.png
+
+The picture is the final GDS drawn by ``make picture-final-partition``: the
+memory column on the west edge with its three pin channels, and the logic
+east of it, where the partition's pins are.
+
 The same copy, run through sign-off's slack, electrical and clocks groups
 (``signoff run signoff/gifhorn_partition.toml --only slack,electrical,clocks``),
 passes all three: 78, 37 and 20 items, setup +0.401 ns and hold +0.087 ns,

@@ -45,6 +45,13 @@ Result
 
 Latencies are at the slow corner with the late derate.
 
+.. image:: layout_top.png
+
+The picture is the final GDS drawn by ``make picture-final-top``: the four
+partitions with their bank sides in the die corners, the spine with the
+queue memories at mid-height, and the TopMetal1 and TopMetal2 straps over
+all of it.
+
 Registers on partition paths
 ----------------------------
 
