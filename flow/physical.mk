@@ -109,11 +109,17 @@ endef
 $(eval $(call gds_rule,$(PARTITION),$(PARTITION_MACROS),,))
 $(eval $(call gds_rule,$(TOP),$(TOP_MACROS),build/$(PARTITION)/final/$(PARTITION).gds,build/$(PARTITION)/final/$(PARTITION).lef))
 
-# The routed partition's views for the top: abstract, each corner's timing in
-# a session of its own, and the netlist, which the final stage writes
-build/$(PARTITION)/final/$(PARTITION).lef: build/$(PARTITION)/final/$(PARTITION).odb flow/abstract.tcl
-	grep -v '^ *set_driving_cell' flow/sdc/$(PARTITION).sdc > $(@D)/$(PARTITION)_view.sdc
-	$(foreach corner,fast typical slow,$(call stage_run,$(PARTITION),abstract,func,_$(corner),FLOW_CORNER=$(corner) FLOW_VIEW_STAGE=final) && ) true
+# Views of each routed level: abstract, each corner's timing in a session of
+# its own, and the netlist, which the final stage writes. The partition's are
+# read by the top, the top's are the block's hand-off views.
+define final_views_rule
+build/$(1)/final/$(1).lef: build/$(1)/final/$(1).odb flow/abstract.tcl
+	grep -v '^ *set_driving_cell' flow/sdc/$(1).sdc > $$(@D)/$(1)_view.sdc
+	$(foreach corner,fast typical slow,$$(call stage_run,$(1),abstract,func,_$(corner),FLOW_CORNER=$(corner) FLOW_VIEW_STAGE=final $(2)) && ) true
+endef
+
+$(eval $(call final_views_rule,$(PARTITION),))
+$(eval $(call final_views_rule,$(TOP),FLOW_BLOCK_VIEWS=final))
 
 # Pictures of the final layouts
 define layout_picture_rule
@@ -132,6 +138,6 @@ route-partition: build/$(PARTITION)/route/$(PARTITION).odb
 final-partition: build/$(PARTITION)/final/$(PARTITION).gds build/$(PARTITION)/final/$(PARTITION).lef
 cts-top: build/$(TOP)/cts/$(TOP).odb
 route-top: build/$(TOP)/route/$(TOP).odb
-final-top: build/$(TOP)/final/$(TOP).gds
+final-top: build/$(TOP)/final/$(TOP).gds build/$(TOP)/final/$(TOP).lef
 picture-final-partition: build/$(PARTITION)/final/layout.png
 picture-final-top: build/$(TOP)/final/layout.png
