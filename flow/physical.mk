@@ -121,6 +121,12 @@ endef
 $(eval $(call final_views_rule,$(PARTITION),))
 $(eval $(call final_views_rule,$(TOP),FLOW_BLOCK_VIEWS=final))
 
+# Flat timing of both routed levels, with each partition's own netlist and parasitics
+build/$(TOP)/flat/figures.txt: build/$(TOP)/final/$(TOP).lef build/$(PARTITION)/final/$(PARTITION).lef \
+		flow/flat_timing.tcl
+	mkdir -p $(@D) && FLOW_SDC=flow/sdc/$(TOP).sdc FLOW_SCAN_SDC=flow/sdc/$(TOP)_scan.sdc SDC_MODE=func \
+	taskset -c $(PLACE_CPUS) $(PNR) flow/flat_timing.tcl > $(@D)/flat_timing.log 2>&1 || { tail -n 30 $(@D)/flat_timing.log; exit 1; }
+
 # Pictures of the final layouts
 define layout_picture_rule
 build/$(1)/final/layout.png: build/$(1)/final/$(1).gds flow/gds_picture.py
@@ -131,7 +137,7 @@ endef
 $(foreach design,$(PARTITION) $(TOP),$(eval $(call layout_picture_rule,$(design))))
 
 .PHONY: cts-partition route-partition final-partition cts-top route-top final-top \
-	picture-final-partition picture-final-top
+	picture-final-partition picture-final-top flat-timing
 
 cts-partition: build/$(PARTITION)/cts/$(PARTITION).odb
 route-partition: build/$(PARTITION)/route/$(PARTITION).odb
@@ -141,3 +147,4 @@ route-top: build/$(TOP)/route/$(TOP).odb
 final-top: build/$(TOP)/final/$(TOP).gds build/$(TOP)/final/$(TOP).lef
 picture-final-partition: build/$(PARTITION)/final/layout.png
 picture-final-top: build/$(TOP)/final/layout.png
+flat-timing: build/$(TOP)/flat/figures.txt
