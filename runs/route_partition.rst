@@ -72,8 +72,11 @@ east of it, where the partition's pins are.
 The same copy, run through sign-off's slack, electrical and clocks groups
 (``signoff run signoff/gifhorn_partition.toml --only slack,electrical,clocks``),
 passes all three: 78, 37 and 20 items, setup +0.401 ns and hold +0.087 ns,
-clock latency 1.69 ns at the mean, clock slew 57 ps. An earlier run of the
-routing and antenna groups passed too (6 and 1 items).
+clock latency 1.69 ns at the mean, clock slew 57 ps. A second run on the same
+copy passed placement, grid, macros, LVS and DRC (3, 7, 11, 11 and 3 items;
+LVS in 13 min and DRC in 23 min on three cores, the memories as the kit's
+black boxes and density not checked). An earlier run of the routing and
+antenna groups, on the first routed partition, passed too (6 and 1 items).
 
 What decided the flow
 ---------------------
@@ -162,6 +165,6 @@ halved the overflow but left the same edges over their tracks.
 Not checked here
 ----------------
 
-DRC and LVS of the GDS, IR drop, power and the other sign-off groups were
-not run. The GDS merge checks that every cell of the DEF found its layout
-and nothing more. The overflow above is still open.
+IR drop, power, density and the other sign-off groups were not run, and the
+routing and antenna groups were not run again on this copy. The overflow
+above is still open.

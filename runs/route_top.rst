@@ -64,8 +64,35 @@ sinks against it. So the partitions' ``clk`` pins get the clock at about
 partitions' own flops get it (1.25 ns plus 1.9 to 2.1 ns). Every register of
 the top therefore sits on such a balanced branch, not only those on partition
 paths, and the block's largest insertion, 3.40 ns, stays within the 5.1 ns
-limit. Flat timing across the hierarchy, which would show what is left at the
-partition inputs, was not run.
+limit.
+
+``make flat-timing`` then times both levels flat, each partition copy with
+its own netlist and parasitics, in 12 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Worst slack
+   * - Setup at slow, all
+     - +0.438 ns (inside each partition, as in its own record)
+   * - Hold at fast, register to register across a partition's edge
+     - +0.246 ns (``u_partition0/u_report_arbiter.report_data_q[8]`` to
+       ``u_report_merger.second_q[8]``)
+   * - Hold at fast, a port into a partition
+     - +0.189 ns (``scan_in[10]``)
+   * - Hold at fast, all
+     - -0.055 ns (``scan_in[33]`` to ``u_report_merger.head_q[190]``), and
+       0.000 ns from ``s_axis_tvalid``
+
+So the partition inputs keep their hold at the fast corner. The one miss is
+at the top's own inputs. The top's tree is balanced to the partitions' at the
+slow corner, but at the fast corner the top's registers get the clock at
+1.32 ns and the partitions' at about 1.07 ns, and flat, the port budgets count
+from the mean arrival over all registers, most of which are the partitions'.
+The top timed alone counts from its own registers and passes. This is still
+open: the top's input paths need about 0.1 ns more hold margin, or the top's
+tree has to meet the partitions' at the fast corner too.
 
 Sign-off
 --------
@@ -88,5 +115,5 @@ the east edge. It routes clean.
 Not checked here
 ----------------
 
-DRC, LVS, IR drop, power, flat timing across the partitions and the other
-sign-off groups were not run on the top.
+DRC, LVS, IR drop, power and the other sign-off groups were not run on the
+top.
