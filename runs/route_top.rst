@@ -90,9 +90,12 @@ at the top's own inputs. The top's tree is balanced to the partitions' at the
 slow corner, but at the fast corner the top's registers get the clock at
 1.32 ns and the partitions' at about 1.07 ns, and flat, the port budgets count
 from the mean arrival over all registers, most of which are the partitions'.
-The top timed alone counts from its own registers and passes. This is still
-open: the top's input paths need about 0.1 ns more hold margin, or the top's
-tree has to meet the partitions' at the fast corner too.
+The top timed alone counts from its own registers and passes. A hold margin of
+0.2 ns at the top, in place of the partition's 0.1 ns, took 609 hold buffers
+in place of 88 and left -0.025 ns on ``s_axis_tvalid``, so it was not kept.
+This is still open: the top's tree has to meet the partitions' at the fast
+corner too, or the top's inputs need their hold repaired against the block's
+own mean arrival.
 
 Sign-off
 --------
