@@ -654,8 +654,11 @@ Power grid
 ----------
 
 Partitions route signals on Metal1 to Metal5. Their grid is Metal1 rails,
-Metal5 straps (over the macros too, crossing their Metal4 supply bars) and
-TopMetal1 straps, which are the partition's supply pins. The top routes
+Metal5 straps over the macros, crossing their Metal4 supply bars, and
+TopMetal1 straps, which are the partition's supply pins. Metal5 runs the same
+way as the Metal1 rails, so over the cells a Metal5 strap would cross none of
+them. There the TopMetal1 straps feed every rail through a via stack at each
+crossing. The top routes
 signals up to TopMetal1. Its grid is TopMetal1 straps in the spine and
 channels, and TopMetal2 straps over the whole die that land on the
 partitions' TopMetal1 pins. TopMetal2 carries only power. Supply enters
@@ -788,7 +791,15 @@ Area and utilization
 --------------------
 
 Utilization counts placed standard cells over the core area less the macros
-and their halos. It is 63% in a partition and 60% for the top's logic. From
+and their halos. It is 63% in a partition and 60% for the top's logic. The
+top's logic is far smaller than the spine that the partitions leave, so it
+gets three areas of its own, placed after its data flow: the input area
+(steering, configuration decoding) on the spine's west side at the height of
+the west channel, the report area (merger and queue) beside the queue
+memories, and the test area (BIST controller and TAP) at the south end by the
+test pins. Only these areas and repeater lanes along the channels and the
+spine's edges get rows, and the top's utilization counts the cells in the
+three areas over their rows. From
 the planned cell counts, the cell area of the block in mm2 is 0.2 times the
 average placed cell area in um2.
 
