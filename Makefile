@@ -19,7 +19,7 @@ TOP_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist
 
 .PHONY: all synth synth-partition synth-top synth-lanes clean-synth \
 	check check-partition check-top early early-partition early-top \
-	signoff signoff-partition signoff-top mutants mutants-partition mutants-top coverage coverage-partition coverage-top ci
+	signoff signoff-partition signoff-top mutants mutants-partition mutants-top coverage coverage-partition coverage-top routed routed-partition routed-top ci
 
 all: synth
 
@@ -94,6 +94,14 @@ mutants-partition:
 mutants-top:
 	signoff run signoff/$(TOP).toml --only mutants -j 4 --out build/signoff/$(TOP).mutants
 
+# Sign-off's layout and timing groups on the routed database of each level
+ROUTED_CHECKS := placement,macros,grid,routing,antenna,slack,clocks,electrical,sdc,constrained,exceptions
+routed: routed-partition routed-top
+routed-partition: final-partition
+	signoff run signoff/$(PARTITION).toml --only $(ROUTED_CHECKS) -j 4 --out build/signoff/$(PARTITION).routed
+routed-top: final-top
+	signoff run signoff/$(TOP).toml --only $(ROUTED_CHECKS) -j 4 --out build/signoff/$(TOP).routed
+
 # Line and branch coverage of the RTL by the testbench
 coverage: coverage-partition coverage-top
 coverage-partition:
@@ -102,8 +110,8 @@ coverage-top:
 	signoff run signoff/$(TOP).toml --only coverage -j 4 --out build/signoff/$(TOP).coverage
 
 # Continuous integration at full size: every step in tests/ci.sh, with a closing count
-CI_FLOW_TARGETS ?= place-partition place-top check-placed
-CI_EQUIV_STAGE ?= place
+CI_FLOW_TARGETS ?= final-partition final-top check-placed flat-timing
+CI_EQUIV_STAGE ?= final
 ci:
 	bash tests/ci.sh
 

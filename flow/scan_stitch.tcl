@@ -213,7 +213,7 @@ if {$reset_net ne ""} {
 # A buffer at every port that switches, so that the port's load and drive are
 # the buffer's own. Then repair and legalize.
 read_sdc $::env(FLOW_SCAN_SDC)
-buffer_ports
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 join_logic_areas

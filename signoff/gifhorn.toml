@@ -4,9 +4,9 @@ design = "design.json"
 
 # Timing views of the hardened partition, one for each corner role
 [vars]
-partition_slow_lib = "build/gifhorn_partition/abstract/gifhorn_partition_slow.lib"
-partition_typical_lib = "build/gifhorn_partition/abstract/gifhorn_partition_typical.lib"
-partition_fast_lib = "build/gifhorn_partition/abstract/gifhorn_partition_fast.lib"
+partition_slow_lib = "build/gifhorn_partition/final/gifhorn_partition_slow.lib"
+partition_typical_lib = "build/gifhorn_partition/final/gifhorn_partition_typical.lib"
+partition_fast_lib = "build/gifhorn_partition/final/gifhorn_partition_fast.lib"
 
 [files]
 synth = "build/gifhorn/synth/gifhorn.v"
