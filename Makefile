@@ -115,9 +115,9 @@ CI_EQUIV_STAGE ?= final
 ci:
 	bash tests/ci.sh
 
-# The README's picture, a reduced copy of the placed top's
-readme-picture: runs/placed_top.png
-	/usr/bin/convert runs/placed_top.png -resize 420x -colors 64 runs/placed_top_small.png
+# The README's picture, a reduced copy of the routed top's
+readme-picture: runs/layout_top.png
+	/usr/bin/convert runs/layout_top.png -resize 420x -colors 64 runs/layout_top_small.png
 
 print-%:
 	@echo $($*)
