@@ -113,7 +113,11 @@ Chains 8p to 8p+7 belong to partition p and 32 to 35 to the top, all
 balanced to within one flop. In both scan modes ``test_mode`` is high.
 ``scan_en`` is high to shift at 25 MHz and low for a capture at the
 functional period. The TAP is not on a scan chain, and neither is any other
-flop clocked by ``tck``.
+flop clocked by ``tck``. ``trst_n`` must be held high while scanning: with
+``test_mode`` high the TAP crossing's reset synchronizer passes ``trst_n``
+straight to its three ``clk`` flops, and those stand on chain 32. The chains
+hold 451 or 452 flops in each partition and 240 at the top (the scan shift
+record).
 
 The TAP follows IEEE 1149.1 with IDCODE 0x16DB0001 and BYPASS. It starts the
 memory BIST, which tests all 26 memories at the functional clock, and reads
