@@ -167,8 +167,10 @@ proc fanout_tree {net buffer_master fanout} {
     for {set start 0} {$start < [llength $order]} {incr start $fanout} {
       set group [lrange $order $start [expr {$start + $fanout - 1}]]
       set name "[$net getName]_tree_${level}_[expr {$start / $fanout}]"
+      # The net must not share the buffer's name, since a Verilog netlist
+      # keeps cells and nets in one name space.
       set buffer [odb::dbInst_create $::block $master $name]
-      set branch [odb::dbNet_create $::block $name]
+      set branch [odb::dbNet_create $::block ${name}_out]
       set sum_x 0
       set sum_y 0
       foreach iterm $group {
