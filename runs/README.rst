@@ -133,3 +133,12 @@ file. Slack is in ns at the slow corner, area in mm2.
      - 86 tracks over the derated capacity, none over free tracks
      - 0
      - die 6.962, top cells 0.096 placed (59.5% of the logic areas' rows)
+   * - ``signoff_partition_first.rst``: first whole sign-off of the partition, stopped at gate-level simulation by a name clash in the scan enable tree
+     - 541d959
+     - routed (partition)
+     - +0.401
+     - 0
+     - +0.087
+     - cleared by detailed route
+     - 0
+     - partition 1.495

@@ -1,0 +1,34 @@
+First whole sign-off run of the partition
+=========================================
+
+``signoff run signoff/gifhorn_partition.toml -j 4`` on the routed partition of
+commit 541d959. We stopped it after about ten minutes, once its first failure
+was clear and its DRC had started, because the fix changes the layout that
+the run reads. The run is to be repeated.
+
+What it showed
+--------------
+
+Gate-level simulation could not read the final netlist::
+
+   error run: yosys exited with 1: .../layout/final.v:31598: ERROR: Cannot add
+   cell `\_23333__tree_0_0' because a signal with the same name was already
+   created at .../layout/final.v:22516.7-22516.23!
+
+The placement stage builds buffer trees for ``scan_en`` and the widest reset
+net by script, and it gave each tree buffer and its output net the same
+name. A DEF allows that, but a Verilog netlist keeps cells and nets in one
+name space. The branch nets now take the buffer's name with ``_out``
+(commit 41f01b6).
+
+Before it stopped, the grid (7 items) and routing (6 items) groups had passed.
+
+After the fix
+-------------
+
+Both levels were rebuilt to GDS from a clean copy of the fix. Sign-off's
+placement, macros, grid, routing, antenna, slack, clocks, electrical, sdc,
+constrained and exceptions groups pass at both levels (setup +0.401 ns and
+hold +0.087 ns in the partition, as before), and so do the equivalence proofs
+and both scan shifts. The gate-level simulation itself has not been run again
+yet.
