@@ -30,5 +30,18 @@ Both levels were rebuilt to GDS from a clean copy of the fix. Sign-off's
 placement, macros, grid, routing, antenna, slack, clocks, electrical, sdc,
 constrained and exceptions groups pass at both levels (setup +0.401 ns and
 hold +0.087 ns in the partition, as before), and so do the equivalence proofs
-and both scan shifts. The gate-level simulation itself has not been run again
-yet.
+and both scan shifts.
+
+Gate-level simulation alone (``--only gatesim``) then read both netlists,
+but 24 runs from random start states failed, each on one of two checks of
+the testbench in the first cycle::
+
+   ERROR at cycle 0 (3944): s_axis_tready is not low while rst_n is low
+   ERROR at cycle 0 (3944): m_axis_tvalid is not low while rst_n is low
+
+The bench pulls both resets low at time 0, and from a random start state the
+netlist has not seen that edge when the bench first looks, in cycle 0. The
+specification asks only that no port accepts a transfer while in reset, and
+sign-off asks that no output be judged before reset has acted, so the bench
+should start these two checks one cycle into the reset. That change is open.
+No other check failed in the gate-level runs.
