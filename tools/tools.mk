@@ -8,6 +8,8 @@ SYNTH = gatesyn tools/synth.tcl
 
 # Placement and routing: OpenROAD's command line and Tcl
 PNR = laypnr -no_init -no_splash -exit -threads $(THREADS)
+# Two threads, for the short sessions that run eight side by side
+PNR_SIDE = laypnr -no_init -no_splash -exit -threads 2
 
 # Simulation: file list, then the bench's plusargs
 SIM = poppy sim
