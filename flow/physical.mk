@@ -121,11 +121,22 @@ endef
 $(eval $(call final_views_rule,$(PARTITION),))
 $(eval $(call final_views_rule,$(TOP),FLOW_BLOCK_VIEWS=final))
 
-# Flat timing of both routed levels, with each partition's own netlist and parasitics
-build/$(TOP)/flat/figures.txt: build/$(TOP)/final/$(TOP).lef build/$(PARTITION)/final/$(PARTITION).lef \
-		flow/flat_timing.tcl
-	mkdir -p $(@D) && FLOW_SDC=flow/sdc/$(TOP).sdc FLOW_SCAN_SDC=flow/sdc/$(TOP)_scan.sdc SDC_MODE=func \
-	taskset -c $(PLACE_CPUS) $(PNR) flow/flat_timing.tcl > $(@D)/flat_timing.log 2>&1 || { tail -n 30 $(@D)/flat_timing.log; exit 1; }
+# Flat timing of both routed levels, with each partition's own netlist and
+# parasitics: each mode at each corner in a session of its own, then a summary
+# that checks slack and the clock insertion delays
+FLAT_MODES := func scan_shift scan_capture mbist
+FLAT_CORNERS := slow fast
+FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)-$(corner)))
+
+build/$(TOP)/flat/%/figures.txt: build/$(TOP)/final/$(TOP).lef build/$(PARTITION)/final/$(PARTITION).lef \
+		flow/flat_timing.tcl flow/sdc/$(TOP).sdc flow/sdc/$(TOP)_scan.sdc
+	mkdir -p $(@D) && FLOW_SDC=flow/sdc/$(TOP).sdc FLOW_SCAN_SDC=flow/sdc/$(TOP)_scan.sdc \
+	SDC_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) FLAT_OUT=$(@D) \
+	$(PNR_SIDE) flow/flat_timing.tcl > $(@D)/flat_timing.log 2>&1 \
+	|| { tail -n 30 $(@D)/flat_timing.log; exit 1; }
+
+build/$(TOP)/flat/figures.txt: $(foreach run,$(FLAT_RUNS),build/$(TOP)/flat/$(run)/figures.txt) flow/flat_summary.py
+	python3 flow/flat_summary.py --out $@ $(foreach run,$(FLAT_RUNS),build/$(TOP)/flat/$(run))
 
 # Pictures of the final layouts
 define layout_picture_rule

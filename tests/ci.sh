@@ -56,7 +56,8 @@ step synthesis make synth
 step layout make $(make -s print-CI_FLOW_TARGETS)
 step routed_partition make routed-partition
 step routed_top make routed-top
-step flat_timing bash -c 'awk '"'"'/_ns / && $2 < 0 { print "negative:", $0; bad = 1 } END { if (NR == 0) { print "no figures"; exit 1 } exit bad }'"'"' build/gifhorn/flat/figures.txt'
+step flat_timing python3 flow/flat_summary.py --check build/gifhorn/flat/figures.txt
+step supply_taps python3 tests/supply_taps.py signoff/gifhorn.toml build/gifhorn/power/supply_taps.toml
 step early_partition make early-partition
 step early_top make early-top
 step scan_partition tests/scan/run.sh gifhorn_partition build/ci/scan_partition
