@@ -342,15 +342,25 @@ module gifhorn_tb;
 
   always @(negedge rst_n) reset_seen = 1'b1;
 
+  // The ports are judged from the second clk edge of each reset on: at the
+  // edge where rst_n falls (time 0 in power_up), a netlist started from a
+  // random state has not yet seen the reset act, and the specification
+  // asks only that no port accepts a transfer while its logic is in reset.
+  int reset_low_edges = 0;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       release_edges = 0;
-      if (s_axis_tready !== 1'b0)
-        fail("s_axis_tready is not low while rst_n is low");
-      if (m_axis_tvalid !== 1'b0)
-        fail("m_axis_tvalid is not low while rst_n is low");
+      if (reset_low_edges > 0) begin
+        if (s_axis_tready !== 1'b0)
+          fail("s_axis_tready is not low while rst_n is low");
+        if (m_axis_tvalid !== 1'b0)
+          fail("m_axis_tvalid is not low while rst_n is low");
+      end
+      reset_low_edges++;
     end else if (release_edges < 3) begin
       // the top's two synchronizer flops and the register behind them
+      reset_low_edges = 0;
       release_edges++;
       if (s_axis_tready !== 1'b0)
         fail($sformatf("s_axis_tready is high %0d edges after rst_n rose, before the reset synchronizer let go", release_edges));
