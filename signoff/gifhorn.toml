@@ -35,6 +35,44 @@ lib = { slow = "$partition_slow_lib", typical = "$partition_typical_lib", fast =
 [power]
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
+# Supply taps: five TopMetal2 landings a rail, one near each die corner and one
+# at the centre, each given as the strap points under it. Generated: written by
+# flow/power_grid.tcl into build/gifhorn/power/supply_taps.toml and copied
+# here; tests/supply_taps.py checks that the two agree.
+sources.VDD = [
+  ["TopMetal2", 15.00, 29.78],
+  ["TopMetal2", 40.00, 29.78],
+  ["TopMetal2", 65.00, 29.78],
+  ["TopMetal2", 2885.00, 29.78],
+  ["TopMetal2", 2910.00, 29.78],
+  ["TopMetal2", 2935.00, 29.78],
+  ["TopMetal2", 15.00, 2309.78],
+  ["TopMetal2", 40.00, 2309.78],
+  ["TopMetal2", 65.00, 2309.78],
+  ["TopMetal2", 2885.00, 2309.78],
+  ["TopMetal2", 2910.00, 2309.78],
+  ["TopMetal2", 2935.00, 2309.78],
+  ["TopMetal2", 1420.00, 1189.78],
+  ["TopMetal2", 1445.00, 1189.78],
+  ["TopMetal2", 1470.00, 1189.78],
+]
+sources.VSS = [
+  ["TopMetal2", 75.00, 49.78],
+  ["TopMetal2", 100.00, 49.78],
+  ["TopMetal2", 125.00, 49.78],
+  ["TopMetal2", 2825.00, 49.78],
+  ["TopMetal2", 2850.00, 49.78],
+  ["TopMetal2", 2875.00, 49.78],
+  ["TopMetal2", 75.00, 2329.78],
+  ["TopMetal2", 100.00, 2329.78],
+  ["TopMetal2", 125.00, 2329.78],
+  ["TopMetal2", 2825.00, 2329.78],
+  ["TopMetal2", 2850.00, 2329.78],
+  ["TopMetal2", 2875.00, 2329.78],
+  ["TopMetal2", 1480.00, 1169.78],
+  ["TopMetal2", 1505.00, 1169.78],
+  ["TopMetal2", 1530.00, 1169.78],
+]
 
 [[mode]]
 name = "func"

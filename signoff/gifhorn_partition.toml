@@ -66,6 +66,11 @@ from = ["rst_n"]
 modes = ["scan_shift", "scan_capture"]
 reason = "test_mode passes the pin straight to the reset tree, so the tester drives every register's reset and holds it still around shift and capture"
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[8]", "cfg_data[9]", "cfg_data[10]", "cfg_data[11]", "cfg_data[12]", "cfg_data[13]", "cfg_data[14]", "cfg_data[15]"]
+reason = "the configuration bus carries a register write's 16-bit value as the interface specification gives it, and the partition's three registers (SF enable, threshold, exercise) take its low byte only"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
