@@ -19,7 +19,7 @@ TOP_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist
 
 .PHONY: all synth synth-partition synth-top synth-lanes clean-synth \
 	check check-partition check-top early early-partition early-top \
-	signoff signoff-partition signoff-top mutants mutants-partition mutants-top coverage coverage-partition coverage-top routed routed-partition routed-top ci
+	signoff signoff-partition signoff-top power-exercise-off mutants mutants-partition mutants-top coverage coverage-partition coverage-top routed routed-partition routed-top ci
 
 all: synth
 
@@ -102,6 +102,18 @@ routed-partition: final-partition
 routed-top: final-top
 	signoff run signoff/$(TOP).toml --only $(ROUTED_CHECKS) -j 4 --out build/signoff/$(TOP).routed
 
+# Partition power under the virus with the exercise bit cleared, beside the
+# whole run's power with it set (design review R2): the same check on a copy
+# of the design description whose bench clears the bit before the window
+EXERCISE_OFF_DESIGN := build/variants/$(PARTITION)_exercise_off.json
+$(EXERCISE_OFF_DESIGN): designs/$(PARTITION).json
+	mkdir -p $(@D) && python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	d["bench"]["defines"] = ["GIFHORN_VIRUS_EXERCISE_OFF"]; d["bench"]["plusargs"] = ["+test=virus"]; \
+	json.dump(d, open(sys.argv[2], "w"), indent=2)' $< $@
+power-exercise-off: $(EXERCISE_OFF_DESIGN) final-partition
+	signoff run signoff/$(PARTITION).toml -D partition_design=$(EXERCISE_OFF_DESIGN) --only power,ir -j 4 \
+	--out build/signoff/$(PARTITION).exercise_off
+
 # Line and branch coverage of the RTL by the testbench
 coverage: coverage-partition coverage-top
 coverage-partition:
@@ -110,7 +122,7 @@ coverage-top:
 	signoff run signoff/$(TOP).toml --only coverage -j 4 --out build/signoff/$(TOP).coverage
 
 # Continuous integration at full size: every step in tests/ci.sh, with a closing count
-CI_FLOW_TARGETS ?= final-partition final-top check-placed flat-timing
+CI_FLOW_TARGETS ?= final-partition final-top check-placed flat-timing outline
 CI_EQUIV_STAGE ?= final
 ci:
 	bash tests/ci.sh

@@ -32,7 +32,7 @@ build/$(TOP)/floorplan/$(TOP).odb: build/$(PARTITION)/abstract/$(PARTITION).lef 
 
 # Placed reports in the functional mode, and pictures
 define report_rule
-build/$(1)/place/figures.txt: build/$(1)/place/$(1).odb flow/report_placed.tcl
+build/$(1)/place/figures.txt: build/$(1)/place/$(1).odb flow/report_placed.tcl flow/utilization.tcl
 	$$(call stage_run,$(1),report_placed,func)
 
 build/$(1)/place/placed.png: build/$(1)/place/$(1).odb flow/picture.tcl
@@ -138,6 +138,17 @@ build/$(TOP)/flat/%/figures.txt: build/$(TOP)/final/$(TOP).lef build/$(PARTITION
 build/$(TOP)/flat/figures.txt: $(foreach run,$(FLAT_RUNS),build/$(TOP)/flat/$(run)/figures.txt) flow/flat_summary.py
 	python3 flow/flat_summary.py --out $@ $(foreach run,$(FLAT_RUNS),build/$(TOP)/flat/$(run))
 
+# Utilization of each final layout, and the outline that the targets imply
+define outline_rule
+build/$(1)/final/outline.txt: build/$(1)/final/$(1).odb flow/outline.tcl flow/utilization.tcl flow/$(1).settings.tcl
+	$$(call stage_run,$(1),outline,func)
+endef
+$(foreach design,$(PARTITION) $(TOP),$(eval $(call outline_rule,$(design))))
+
+build/$(TOP)/outline.txt: build/$(PARTITION)/final/outline.txt build/$(TOP)/final/outline.txt \
+		build/$(PARTITION)/place/figures.txt build/$(TOP)/place/figures.txt flow/outline.py
+	python3 flow/outline.py build > $@
+
 # Pictures of the final layouts
 define layout_picture_rule
 build/$(1)/final/layout.png: build/$(1)/final/$(1).gds flow/gds_picture.py
@@ -148,7 +159,7 @@ endef
 $(foreach design,$(PARTITION) $(TOP),$(eval $(call layout_picture_rule,$(design))))
 
 .PHONY: cts-partition route-partition final-partition cts-top route-top final-top \
-	picture-final-partition picture-final-top flat-timing
+	picture-final-partition picture-final-top flat-timing outline
 
 cts-partition: build/$(PARTITION)/cts/$(PARTITION).odb
 route-partition: build/$(PARTITION)/route/$(PARTITION).odb
@@ -159,3 +170,4 @@ final-top: build/$(TOP)/final/$(TOP).gds build/$(TOP)/final/$(TOP).lef
 picture-final-partition: build/$(PARTITION)/final/layout.png
 picture-final-top: build/$(TOP)/final/layout.png
 flat-timing: build/$(TOP)/flat/figures.txt
+outline: build/$(TOP)/outline.txt
