@@ -1,6 +1,11 @@
 # Partition sign-off: what follows the implementation
 include = "signoff/gifhorn_partition.limits.toml"
-design = "designs/gifhorn_partition.json"
+design = "$partition_design"
+
+# The design description; make power-exercise-off names a copy whose bench
+# clears the exercise bit before the power window (design review R2)
+[vars]
+partition_design = "designs/gifhorn_partition.json"
 
 [files]
 synth = "build/gifhorn_partition/synth/gifhorn_partition.v"
@@ -70,6 +75,11 @@ reason = "test_mode passes the pin straight to the reset tree, so the tester dri
 what = "unread_input"
 names = ["cfg_data[8]", "cfg_data[9]", "cfg_data[10]", "cfg_data[11]", "cfg_data[12]", "cfg_data[13]", "cfg_data[14]", "cfg_data[15]"]
 reason = "the configuration bus carries a register write's 16-bit value as the interface specification gives it, and the partition's three registers (SF enable, threshold, exercise) take its low byte only"
+
+[[retimed]]
+registers = ["g_lane*.u_tracker.last_bin_q*", "g_lane*.u_tracker.noise_q*", "g_lane*.u_tracker.run_count_q*",
+             "g_lane*.u_sequencer.pending*", "g_lane*.u_sequencer.sample_count*"]
+reason = "unpacked arrays of words: the RTL reader names each bit by its place in the flattened array (noise_q[35]) and synthesis by word and bit (noise_q[2][3]), so 648 registers have no partner by name; the equivalence proof of the routed netlist against the RTL (make equiv) pairs them and passes"
 
 [[inserted]]
 hold = { scan_en = 0 }

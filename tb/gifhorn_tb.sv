@@ -767,6 +767,12 @@ module gifhorn_tb;
     power_up(8, 1'b0);
     load_case("virus", 1'b0);
     queue_stimulus(0, stimulus_length);
+`ifdef GIFHORN_VIRUS_EXERCISE_OFF
+    // Power variant without the exercise bit, for the comparison that the
+    // design review (R2) asks for: CONTROL is cleared after the case's
+    // stimulus, long before the window opens. The bit changes no report.
+    queue_write(REG_CONTROL, 16'h0000, 1'b1);
+`endif
     expect_case_reports();
     past_case_unscored = 1'b1;
 
