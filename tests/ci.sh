@@ -57,6 +57,7 @@ step layout make $(make -s print-CI_FLOW_TARGETS)
 step routed_partition make routed-partition
 step routed_top make routed-top
 step flat_timing python3 flow/flat_summary.py --check build/gifhorn/flat/figures.txt
+step antenna_top tests/antenna/run.sh build/gifhorn/final/gifhorn.gds gifhorn build/ci/antenna_top
 step supply_taps python3 tests/supply_taps.py signoff/gifhorn.toml build/gifhorn/power/supply_taps.toml
 step early_partition make early-partition
 step early_top make early-top
