@@ -45,7 +45,9 @@ from the testbench runs and the records in the runs folder at the trial netlist.
      - ``+test=virus``. The virus record shows from the activity that every
        memory is enabled in every cycle of the power window, with the power
        with and without the bit.
-     - passes on the RTL: activity in every cycle (virus activity record); power with and without the bit not yet computed
+     - passes: activity in every cycle (record "Virus activity"); partition
+       power 89.21 mW with the bit and 47.62 mW without it (record "Power
+       and IR drop under the virus")
    * - R3
      - serious
      - At ``LANES = 1`` steering still sent local channels 2 and 3 to a
@@ -127,7 +129,9 @@ from the testbench runs and the records in the runs folder at the trial netlist.
      - The top's run loads each partition's supply pins with that
        partition's virus power.
      - The top's IR record states the partition power it included
-     - open: IR drop not run yet
+     - passes: the top's 371.4 mW include 4 x 89.21 mW of the partitions'
+       own runs; drop 0.579% (VDD) and 0.788% (VSS) at the top (record
+       "Power and IR drop under the virus")
    * - R10
      - moderate
      - Every point of flop share moves the die by about 0.1 mm2 (11% gives
@@ -204,7 +208,39 @@ preamble, and each is listed until it is fixed or accepted.
   function. Coverage sets its branches aside with that reason.
 - At most 255 status requests can wait for a full report queue. A further
   request is lost, as the interface specification now states.
-- Some mutants cannot be seen at the block's ports: the decoding of
-  configuration address bits that the top never drives, the second flop of a
-  partition's reset synchronizer, and extra bank reads whose data nobody
-  uses. The mutation check passes with them as survivors.
+- Lane 1's bank channel in the partition has no routing margin. A netlist
+  with the tracker's and ring writer's arrays packed (logically the same)
+  placed so that 387 nets had to leave the channel over 251 tracks, and
+  global routing failed; the routed design keeps the unpacked arrays. A
+  taller pin channel or the read registers kept inside it would give
+  margin.
+- The top's VSS drop under the virus is 0.788% against its share of 0.8%.
+- Sign-off's rtl check cannot pair 648 registers of five unpacked arrays by
+  name and takes them, under ``[[retimed]]``, from random cycles; the
+  equivalence proof of the routed netlist pairs them.
+- Utilization after the clock tree, repair and antenna diodes is 66.1% in
+  the partition and 63.4% in the top's logic areas; at 63% and 60% of those
+  final cells the outline would be a 7.115 mm2 die (record "Outline at the
+  utilization targets"). The targets hold for the placed cells.
+- Mutants that survived the whole sign-off runs of commit 6d4f03c (both
+  within the bars: 27 of 30 and 16 of 20 in the partition, 29 of 30 and 15
+  of 20 at the top). None has a better test yet; each is listed with what
+  we believe keeps it from the block's ports, which no proof has settled.
+
+  - Partition: the CONTROL address compare with bit 4 stuck (the top's
+    decoder never passes such an address); the second flop of the reset
+    synchronizer, the ring writer's ``buffer_valid_q`` and a lane's
+    ``operand_valid_q`` never reset (each is written before it is read
+    after a reset); the ring writer's pending count with ``!decrement``
+    stuck at 1; the sequencer's ``read_b`` with the BUTTERFLY case always
+    matching (extra bank reads whose data nobody uses); lane 0's ``clear``
+    stuck at 0 in lane 1's tracker.
+  - Top: a BIST drain count bit, the BIST controller's settle count bit 0,
+    the report queue's ``clear`` constant and a sequencer's DECHIRP case
+    constant; the CONTROL write condition stuck at 0 in one partition (the
+    exercise bit changes no report by design, only power); lane 0's
+    ``clear`` stuck at 0 in a tracker's hold-off bit.
+
+  The last of each list (a tracker's ``clear``) and the pending count are the
+  most likely to yield to a longer bench case that disables and re-enables an
+  SF while a context is held off.

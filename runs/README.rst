@@ -139,7 +139,7 @@ file. Slack is in ns at the slow corner, area in mm2.
      - +0.401
      - 0
      - +0.087
-     - cleared by detailed route
+     - 5,823 tracks over the derated capacity; cleared by detailed route
      - 0
      - partition 1.495
    * - ``flat_timing.rst``: flat timing in every mode at both corners, insertion and skew; the top's inputs padded for the flat port budget
@@ -151,3 +151,39 @@ file. Slack is in ns at the slow corner, area in mm2.
      - n/a
      - n/a
      - die 6.962
+   * - ``signoff_partition.rst``: whole sign-off of the partition, SIGNOFF PASS, after the unread configuration bits and the array registers were listed
+     - 6d4f03c
+     - GDS, sign-off (partition)
+     - +0.401
+     - 0
+     - +0.087
+     - 5,823 tracks over the derated capacity; cleared by detailed route
+     - 0
+     - partition 1.495, cells 0.4905
+   * - ``signoff_top.rst``: whole sign-off of the top on the signed-off partition, SIGNOFF PASS
+     - 6d4f03c
+     - GDS, sign-off (top)
+     - +1.263 (partition views)
+     - 0
+     - +0.079
+     - 67 tracks over the derated capacity, 4 edges short; cleared by detailed route
+     - 0
+     - die 6.962, top cells 0.1074
+   * - ``power_ir.rst``: virus power and IR drop at both levels, with and without the exercise bit
+     - 6d4f03c
+     - sign-off (both)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``outline.rst``: the outline that 63% and 60% imply, on the placed and on the final cells
+     - 6843a53
+     - GDS (both)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - die 6.970 implied (placed cells), 7.115 (final cells)
