@@ -114,7 +114,7 @@ set pin_spreads [list [list bottom "[expr {$spine_x0 + 5}]-[expr {$spine_x1 - 5}
 set rail_width 0.44
 set metal5_strap {2.0 20.0 5.0}
 set topmetal1_strap {5.0 50.0 10.0}
-set topmetal2_strap {10.0 40.0 6.0}
+set topmetal2_strap {14.0 40.0 4.0}
 set grid_pin_layers {TopMetal2}
 
 # Supply taps: a 50 um landing for each rail near every die corner and at

@@ -40,38 +40,38 @@ to_ns = "virus_end_ns"
 # flow/power_grid.tcl into build/gifhorn/power/supply_taps.toml and copied
 # here; tests/supply_taps.py checks that the two agree.
 sources.VDD = [
-  ["TopMetal2", 15.00, 29.78],
-  ["TopMetal2", 40.00, 29.78],
-  ["TopMetal2", 65.00, 29.78],
-  ["TopMetal2", 2885.00, 29.78],
-  ["TopMetal2", 2910.00, 29.78],
-  ["TopMetal2", 2935.00, 29.78],
-  ["TopMetal2", 15.00, 2309.78],
-  ["TopMetal2", 40.00, 2309.78],
-  ["TopMetal2", 65.00, 2309.78],
-  ["TopMetal2", 2885.00, 2309.78],
-  ["TopMetal2", 2910.00, 2309.78],
-  ["TopMetal2", 2935.00, 2309.78],
-  ["TopMetal2", 1420.00, 1189.78],
-  ["TopMetal2", 1445.00, 1189.78],
-  ["TopMetal2", 1470.00, 1189.78],
+  ["TopMetal2", 15.00, 27.78],
+  ["TopMetal2", 40.00, 27.78],
+  ["TopMetal2", 65.00, 27.78],
+  ["TopMetal2", 2885.00, 27.78],
+  ["TopMetal2", 2910.00, 27.78],
+  ["TopMetal2", 2935.00, 27.78],
+  ["TopMetal2", 15.00, 2307.78],
+  ["TopMetal2", 40.00, 2307.78],
+  ["TopMetal2", 65.00, 2307.78],
+  ["TopMetal2", 2885.00, 2307.78],
+  ["TopMetal2", 2910.00, 2307.78],
+  ["TopMetal2", 2935.00, 2307.78],
+  ["TopMetal2", 1420.00, 1187.78],
+  ["TopMetal2", 1445.00, 1187.78],
+  ["TopMetal2", 1470.00, 1187.78],
 ]
 sources.VSS = [
-  ["TopMetal2", 75.00, 49.78],
-  ["TopMetal2", 100.00, 49.78],
-  ["TopMetal2", 125.00, 49.78],
-  ["TopMetal2", 2825.00, 49.78],
-  ["TopMetal2", 2850.00, 49.78],
-  ["TopMetal2", 2875.00, 49.78],
-  ["TopMetal2", 75.00, 2329.78],
-  ["TopMetal2", 100.00, 2329.78],
-  ["TopMetal2", 125.00, 2329.78],
-  ["TopMetal2", 2825.00, 2329.78],
-  ["TopMetal2", 2850.00, 2329.78],
-  ["TopMetal2", 2875.00, 2329.78],
-  ["TopMetal2", 1480.00, 1169.78],
-  ["TopMetal2", 1505.00, 1169.78],
-  ["TopMetal2", 1530.00, 1169.78],
+  ["TopMetal2", 75.00, 47.78],
+  ["TopMetal2", 100.00, 47.78],
+  ["TopMetal2", 125.00, 47.78],
+  ["TopMetal2", 2825.00, 47.78],
+  ["TopMetal2", 2850.00, 47.78],
+  ["TopMetal2", 2875.00, 47.78],
+  ["TopMetal2", 75.00, 2327.78],
+  ["TopMetal2", 100.00, 2327.78],
+  ["TopMetal2", 125.00, 2327.78],
+  ["TopMetal2", 2825.00, 2327.78],
+  ["TopMetal2", 2850.00, 2327.78],
+  ["TopMetal2", 2875.00, 2327.78],
+  ["TopMetal2", 1480.00, 1167.78],
+  ["TopMetal2", 1505.00, 1167.78],
+  ["TopMetal2", 1530.00, 1167.78],
 ]
 
 [[mode]]
