@@ -61,8 +61,8 @@ step antenna_top tests/antenna/run.sh build/gifhorn/final/gifhorn.gds gifhorn bu
 step supply_taps python3 tests/supply_taps.py signoff/gifhorn.toml build/gifhorn/power/supply_taps.toml
 step early_partition make early-partition
 step early_top make early-top
-step scan_partition tests/scan/run.sh gifhorn_partition build/ci/scan_partition
-step scan_top tests/scan/run.sh gifhorn build/ci/scan_top
+step scan_partition env SCAN_STAGE=final tests/scan/run.sh gifhorn_partition build/ci/scan_partition
+step scan_top env SCAN_STAGE=final tests/scan/run.sh gifhorn build/ci/scan_top
 step equivalence make equiv EQUIV_STAGE=$(make -s print-CI_EQUIV_STAGE)
 
 echo
