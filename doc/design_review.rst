@@ -117,8 +117,8 @@ from the testbench runs and the records in the runs folder at the trial netlist.
        minimum delay of 0.
      - Flat timing across the hierarchy at the fast corner, from the first
        full pass
-     - passes: flat timing in every mode at both corners, hold +0.080 ns at
-       the fast corner and +0.199 ns across the partitions' edges, after the
+     - passes: flat timing in every mode at both corners, hold +0.075 ns at
+       the fast corner and +0.166 ns across the partitions' edges, after the
        top's inputs were padded for the flat port budget (record "Flat timing
        across both levels")
    * - R9

@@ -152,7 +152,10 @@ foreach name {clock_root_buffer clock_buffers clock_cluster_size clock_cluster_d
   set $name [$partition eval [list set $name]]
 }
 
-# Routing, up to TopMetal1
+# Routing, up to TopMetal1. Repair at global route keeps 10% of slew and
+# capacitance in hand, because the routed wire to a report queue memory's
+# address pin came out 0.011 ns over the Liberty limit without it.
+set routed_slew_margin 10
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_cell [$partition eval {set antenna_cell}]
 set fill_cells [$partition eval {set fill_cells}]

@@ -86,6 +86,7 @@ set clock_buffer_distance 400
 set hold_margin 0.1
 
 # Routing
+set routed_slew_margin 0
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

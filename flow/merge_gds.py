@@ -55,5 +55,8 @@ for cell in list(layout.top_cells()):
     if cell.name != design:
         cell.prune_cell()
 
-layout.write(out_file)
+# No timestamps, so that the same layout always gives the same file
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out_file, save)
 print(f"gds: {out_file}, {len(needed)} cells merged from {len(cell_layouts)} files")

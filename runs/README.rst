@@ -143,11 +143,11 @@ file. Slack is in ns at the slow corner, area in mm2.
      - 0
      - partition 1.495
    * - ``flat_timing.rst``: flat timing in every mode at both corners, insertion and skew; the top's inputs padded for the flat port budget
-     - b81a3a9
+     - 1860ee7
      - GDS (both), flat
      - +0.438 (func, slow)
      - 0
-     - +0.080 (fast)
+     - +0.075 (fast)
      - n/a
      - n/a
      - die 6.962
