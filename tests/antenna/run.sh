@@ -21,13 +21,13 @@ if [ $# -ne 3 ]; then
 fi
 gds=$(realpath "$1")
 top=$2
-out=$3
+# The deck takes a relative report path from the GDS's folder
+out=$(mkdir -p "$3" && cd "$3" && pwd)
 deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 threads=${ANTENNA_THREADS:-4}
 
 [ -f "$gds" ] || { echo "antenna: no GDS at $gds" >&2; exit 1; }
 [ -f "$deck_dir/antenna.drc" ] || { echo "antenna: no kit deck in $deck_dir" >&2; exit 1; }
-mkdir -p "$out"
 rm -f "$out/antenna.lyrdb"
 
 # The stricter copy: a diode counts only where the lower metal joins it, and
