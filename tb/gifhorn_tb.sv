@@ -709,6 +709,65 @@ module gifhorn_tb;
     finish_case();
   endtask
 
+  // Channel 0 of the SF9 case alone, once for each gap of a short sweep,
+  // each time from reset. After its noise window the tone windows go in
+  // pairs. The first window of a pair ends with the lane idle, so its job
+  // starts at once, and the second ends one gap after its other samples (-1
+  // is none), in the cycles in which the dechirp pass of the first finishes
+  // reading. Gap 0 makes it complete in the very cycle in which the pass
+  // releases the first, and the pending count must then stay as it was, or
+  // the lane runs the first window twice and the channel reports a window
+  // early. A pause lets the jobs finish after the noise window and each pair.
+  localparam int RELEASE_GAP_FIRST = -1;
+  localparam int RELEASE_GAPS = 3;
+  localparam int RELEASE_PAUSE = 8192;
+
+  task automatic run_preamble_sf9();
+    logic [21:0] settings[$];
+    logic [21:0] samples[$];
+    logic [63:0] reports[$];
+    int window_length = 1 << SF_MAX;
+    run_case("preamble_sf9");
+
+    for (int i = 0; i < stimulus_length; i++)
+      if (stimulus_words[i][21])
+        settings.push_back(stimulus_words[i][21:0]);
+      else if (stimulus_words[i][19:16] == 4'd0)
+        samples.push_back(stimulus_words[i][21:0]);
+    for (int i = 0; i < expected_length; i++)
+      if (expected_words[i][63:62] == REPORT_PREAMBLE && expected_words[i][61:57] == 5'd0)
+        reports.push_back(expected_words[i]);
+    if (reports.size() == 0 || samples.size() < 4 * window_length)
+      fail("the SF9 case has no preamble on channel 0 for the release sweep");
+
+    for (int gap = RELEASE_GAP_FIRST; gap < RELEASE_GAP_FIRST + RELEASE_GAPS; gap++) begin
+      pulse_rst(4);
+      clear_expected();
+      foreach (reports[i])
+        expect_report(reports[i]);
+      foreach (settings[i])
+        source_queue.push_back(settings[i]);
+      for (int window = 0; (window + 1) * window_length <= samples.size(); window++) begin
+        int first = window * window_length;
+        for (int i = first; i < first + window_length - 1; i++)
+          source_queue.push_back(samples[i]);
+        if (window % 2 == 0 && window > 0 && gap >= 0) begin
+          wait_source_idle();
+          wait_cycles(gap);
+        end
+        source_queue.push_back(samples[first + window_length - 1]);
+        if (window % 2 == 0) begin
+          wait_source_idle();
+          wait_cycles(RELEASE_PAUSE);
+        end
+      end
+      if (outstanding() > 0) begin
+        fail($sformatf("release sweep, gap %0d: %0d expected reports did not arrive", gap, outstanding()));
+        list_outstanding();
+      end
+    end
+  endtask
+
   // The case's 640 samples a channel fit in the rings, so we carry on with
   // random samples and measure one 512-sample period of every channel after
   // three periods have filled the rings. The rate then repeats from period
@@ -1011,6 +1070,68 @@ module gifhorn_tb;
       fail("the report held before BIST never left");
 
     check_identity();
+    idle_bist();
+  endtask
+
+  // A second test, on an idle block, with a full queue and two status
+  // requests waiting at the merger. The report on m_axis is taken during the
+  // March, the queue's reports go with BIST, and the two that waited enter the
+  // emptied queue as soon as the hand-back ends. On an idle block every step
+  // of the test has a fixed length in clk cycles, so we hold the input's
+  // closed stretch and the first report's delay to the design's figures.
+  localparam int IDLE_BIST_CLOSED = 5160;
+  localparam int IDLE_BIST_REPORT = 5;
+
+  task automatic idle_bist();
+    localparam logic [63:0] STATUS_CLEAN = {REPORT_STATUS, 62'd0};
+    logic [8:0] status;
+    longint closed_cycle;
+    longint open_cycle;
+    longint report_cycle;
+
+    ready_mode = READY_LOW;
+    for (int i = 0; i < QUEUE_DEPTH + 3; i++)
+      queue_write(REG_STATUS_REQUEST, 16'h0000, 1'b1);
+    wait_source_idle();
+    wait_cycles(64);
+    clear_expected();
+    repeat (3)
+      expect_report(STATUS_CLEAN);
+
+    load_instruction(IR_BIST_CONTROL);
+    fork
+      tap.scan_dr(64'h1, 1, tap_out);
+      begin
+        while (s_axis_tready === 1'b1)
+          @(negedge clk);
+        closed_cycle = cycle;
+        wait_cycles(256);
+        ready_mode = READY_HIGH;
+        while (s_axis_tready !== 1'b1 && cycle - closed_cycle < STALL_LIMIT)
+          @(negedge clk);
+        open_cycle = cycle;
+        while (m_axis_tvalid !== 1'b1 && cycle - open_cycle < 1024)
+          @(negedge clk);
+        report_cycle = cycle;
+      end
+    join
+    $display("idle BIST: input closed for %0d cycles, first report %0d cycles after it opened",
+             open_cycle - closed_cycle, report_cycle - open_cycle);
+    if (open_cycle - closed_cycle != IDLE_BIST_CLOSED)
+      fail($sformatf("an idle BIST closed the input for %0d cycles, not %0d", open_cycle - closed_cycle, IDLE_BIST_CLOSED));
+    if (report_cycle - open_cycle != IDLE_BIST_REPORT)
+      fail($sformatf("the status report that waited through BIST reached m_axis %0d cycles after the input opened, not %0d",
+                     report_cycle - open_cycle, IDLE_BIST_REPORT));
+
+    wait_cycles(256);
+    if (outstanding() > 0) begin
+      fail($sformatf("%0d status reports missing after the idle BIST", outstanding()));
+      list_outstanding();
+    end
+    load_instruction(IR_BIST_STATUS);
+    read_bist_status(status);
+    if (status !== STATUS_ALL_PASSED)
+      fail($sformatf("BIST_STATUS %b after the idle BIST, not %b", status, STATUS_ALL_PASSED));
   endtask
 
   // ---------------------------------------------------------------------
@@ -1381,7 +1502,8 @@ module gifhorn_tb;
       "lanes1": run_lanes1();
       "config": run_config();
       "toggles": run_toggles();
-      "preamble_sf5", "preamble_sf9", "preamble_all", "collide", "contexts": run_case(test_name);
+      "preamble_sf9": run_preamble_sf9();
+      "preamble_sf5", "preamble_all", "collide", "contexts": run_case(test_name);
       default: fail({"unknown test ", test_name});
     endcase
 
