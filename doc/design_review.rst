@@ -118,7 +118,7 @@ from the testbench runs and the records in the runs folder at the trial netlist.
      - Flat timing across the hierarchy at the fast corner, from the first
        full pass
      - passes: flat timing in every mode at both corners, hold +0.075 ns at
-       the fast corner and +0.166 ns across the partitions' edges, after the
+       the fast corner and +0.155 ns across the partitions' edges, after the
        top's inputs were padded for the flat port budget (record "Flat timing
        across both levels")
    * - R9
@@ -222,25 +222,29 @@ preamble, and each is listed until it is fixed or accepted.
   the partition and 63.4% in the top's logic areas; at 63% and 60% of those
   final cells the outline would be a 7.115 mm2 die (record "Outline at the
   utilization targets"). The targets hold for the placed cells.
-- Mutants that survived the whole sign-off runs of commit 6d4f03c (both
-  within the bars: 27 of 30 and 16 of 20 in the partition, 29 of 30 and 15
-  of 20 at the top). None has a better test yet; each is listed with what
-  we believe keeps it from the block's ports, which no proof has settled.
+- Mutants that survived the whole sign-off runs of commit 6d4f03c. The
+  bench then gained a release sweep in ``+test=preamble_sf9`` (a window
+  that completes in the very cycle in which the dechirp pass releases its
+  predecessor) and an idle BIST of fixed length in ``+test=mbist``, which
+  catch the ring writer's pending count with ``!decrement`` stuck at 1, the
+  BIST controller's settle count and the report queue's ``clear`` constant.
+  The others remain, each with what we believe keeps it from the block's
+  ports, which no proof has settled.
 
-  - Partition: the CONTROL address compare with bit 4 stuck (the top's
-    decoder never passes such an address); the second flop of the reset
-    synchronizer, the ring writer's ``buffer_valid_q`` and a lane's
-    ``operand_valid_q`` never reset (each is written before it is read
-    after a reset); the ring writer's pending count with ``!decrement``
-    stuck at 1; the sequencer's ``read_b`` with the BUTTERFLY case always
-    matching (extra bank reads whose data nobody uses); lane 0's ``clear``
-    stuck at 0 in lane 1's tracker.
-  - Top: a BIST drain count bit, the BIST controller's settle count bit 0,
-    the report queue's ``clear`` constant and a sequencer's DECHIRP case
-    constant; the CONTROL write condition stuck at 0 in one partition (the
-    exercise bit changes no report by design, only power); lane 0's
-    ``clear`` stuck at 0 in a tracker's hold-off bit.
-
-  The last of each list (a tracker's ``clear``) and the pending count are the
-  most likely to yield to a longer bench case that disables and re-enables an
-  SF while a context is held off.
+  - The CONTROL address compare with bit 4 stuck: the top's decoder drives
+    the partition's ``cfg_address`` with only two live bits.
+  - The second flop of the reset synchronizer, the ring writer's
+    ``buffer_valid_q`` and a lane's ``operand_valid_q`` without their
+    reset: each follows an input that is itself held in reset, so it
+    clears at the first edge of a reset, which lasts at least 4 cycles.
+  - Lane 0's ``clear`` stuck at 0 in lane 1's tracker: it needs a spectrum
+    arriving at the hand-back, and BIST drains the lanes first.
+  - A tracker's hold-off bit kept through ``clear``: the bit is read only
+    at a run count of 3, and every way there passes a count of 1, which
+    clears it.
+  - A BIST drain count bit in one partition: the drain gets shorter, and the
+    March waits for every partition anyway.
+  - The sequencer's case items that add bank reads during read-out or
+    dechirp: their data is never used.
+  - The CONTROL write condition stuck at 0 in one partition: the exercise
+    bit changes no report by design, only power.

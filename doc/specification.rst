@@ -537,6 +537,13 @@ It runs over addresses 0 to 511 on all 26 memories at once. The 256-word
 memories take part for addresses below 256. That is 5,120 operations at one
 a cycle.
 
+On an idle block every step has a fixed length, and ``s_axis_tready`` stays
+low for 5,160 cycles: the March, the drain and settle steps and the hand-back.
+A status request that waited behind a full queue through BIST enters the
+emptied queue when the hand-back ends, and its report is on ``m_axis`` 5
+cycles after ``s_axis_tready`` rises. The ``+test=mbist`` run checks both
+figures, which were measured on the RTL.
+
 The exercise bit (``CONTROL[0]``) exists for the power virus. With it set,
 every memory port cycle that the schedule leaves idle becomes a read whose
 data is discarded or, on a write port, a write with every mask bit low. The
