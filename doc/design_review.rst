@@ -129,8 +129,8 @@ from the testbench runs and the records in the runs folder at the trial netlist.
      - The top's run loads each partition's supply pins with that
        partition's virus power.
      - The top's IR record states the partition power it included
-     - passes: the top's 371.4 mW include 4 x 89.21 mW of the partitions'
-       own runs; drop 0.579% (VDD) and 0.788% (VSS) at the top (record
+     - passes: the top's 371.3 mW include 4 x 89.21 mW of the partitions'
+       own runs; drop 0.461% (VDD) and 0.658% (VSS) at the top (record
        "Power and IR drop under the virus")
    * - R10
      - moderate
@@ -214,7 +214,8 @@ preamble, and each is listed until it is fixed or accepted.
   global routing failed; the routed design keeps the unpacked arrays. A
   taller pin channel or the read registers kept inside it would give
   margin.
-- The top's VSS drop under the virus is 0.788% against its share of 0.8%.
+- The top's VSS drop under the virus is 0.658% against its share of 0.8%,
+  after the TopMetal2 straps were widened from 10 to 14 um (it was 0.788%).
 - Sign-off's rtl check cannot pair 648 registers of five unpacked arrays by
   name and takes them, under ``[[retimed]]``, from random cycles; the
   equivalence proof of the routed netlist pairs them.

@@ -143,7 +143,7 @@ file. Slack is in ns at the slow corner, area in mm2.
      - 0
      - partition 1.495
    * - ``flat_timing.rst``: flat timing in every mode at both corners, insertion and skew; the top's inputs padded for the flat port budget
-     - 1860ee7
+     - 8a4caa0
      - GDS (both), flat
      - +0.438 (func, slow)
      - 0
@@ -152,7 +152,7 @@ file. Slack is in ns at the slow corner, area in mm2.
      - n/a
      - die 6.962
    * - ``signoff_partition.rst``: whole sign-off of the partition, SIGNOFF PASS, after the unread configuration bits and the array registers were listed
-     - 6d4f03c
+     - a9c1861
      - GDS, sign-off (partition)
      - +0.401
      - 0
@@ -160,17 +160,17 @@ file. Slack is in ns at the slow corner, area in mm2.
      - 5,823 tracks over the derated capacity; cleared by detailed route
      - 0
      - partition 1.495, cells 0.4905
-   * - ``signoff_top.rst``: whole sign-off of the top on the signed-off partition, SIGNOFF PASS
-     - 6d4f03c
+   * - ``signoff_top.rst``: whole sign-off of the top on the signed-off partition, SIGNOFF PASS; TopMetal2 straps widened and a slew margin after the first runs
+     - a9c1861
      - GDS, sign-off (top)
-     - +1.263 (partition views)
+     - +1.235 (partition views)
      - 0
-     - +0.079
-     - 67 tracks over the derated capacity, 4 edges short; cleared by detailed route
+     - +0.078
+     - 60 tracks over the derated capacity, 4 edges short; cleared by detailed route
      - 0
-     - die 6.962, top cells 0.1074
+     - die 6.962, top cells 0.1097
    * - ``power_ir.rst``: virus power and IR drop at both levels, with and without the exercise bit
-     - 6d4f03c
+     - 6d4f03c, 8a4caa0
      - sign-off (both)
      - n/a
      - n/a

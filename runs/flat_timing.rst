@@ -1,8 +1,8 @@
 Flat timing across both levels
 ==============================
 
-``make flat-timing`` at commit ``1860ee7`` (the top's grid with 14 um
-TopMetal2 straps), on the routed top with the
+``make flat-timing`` at commit ``8a4caa0`` (the top's grid with 14 um
+TopMetal2 straps and its repair with a slew margin), on the routed top with the
 routed partition's netlist and parasitics in each of its four copies
 (``flow/flat_timing.tcl``). Each mode runs at each corner in a session of its
 own, with only that corner's Liberty loaded, and ``flow/flat_summary.py``
@@ -43,13 +43,13 @@ four copies. 15,455 clock pins, none without a clock, in every run.
      - +0.438
      - +0.222
      - 0, 0
-     - 1.856 to 3.695
-     - 1.839
+     - 1.856 to 3.708
+     - 1.852
      - 0.766 to 2.183
      - 1.414
    * - func
      - fast
-     - +2.786
+     - +2.762
      - +0.075
      - 0, 0
      - 0.749 to 1.478
@@ -58,7 +58,7 @@ four copies. 15,455 clock pins, none without a clock, in every run.
      - 0.641
    * - scan_shift
      - slow
-     - +2.367
+     - +2.534
      - +0.222
      - 0, 0
      - as func
@@ -67,7 +67,7 @@ four copies. 15,455 clock pins, none without a clock, in every run.
      - as func
    * - scan_shift
      - fast
-     - +5.747
+     - +5.801
      - +0.075
      - 0, 0
      - as func
@@ -76,7 +76,7 @@ four copies. 15,455 clock pins, none without a clock, in every run.
      - as func
    * - scan_capture
      - slow, fast
-     - +0.438, +2.786
+     - +0.438, +2.762
      - +0.222, +0.075
      - 0, 0
      - as func
@@ -85,7 +85,7 @@ four copies. 15,455 clock pins, none without a clock, in every run.
      - as func
    * - mbist
      - slow, fast
-     - +0.438, +2.786
+     - +0.438, +2.762
      - +0.222, +0.075
      - 0, 0
      - as func
@@ -99,9 +99,9 @@ pins, which the tree clocks about 1.4 ns before the partitions' flops at the
 slow corner; the late end is the top's report and test registers, which sit
 on the branch balanced to the partitions' insertion (design review R8).
 
-Paths across the partitions' edges: hold +0.166 ns (fast) and +0.525 ns
+Paths across the partitions' edges: hold +0.155 ns (fast) and +0.530 ns
 (slow), the worst from a partition's report register to the merger's buffer;
-setup +4.674 ns (slow).
+setup +4.841 ns (slow).
 
 The hold miss that this check first found
 ------------------------------------------
@@ -117,5 +117,6 @@ the budget (``flow/sdc/gifhorn_scan.sdc``, layout mode only), so repair pads
 them; sign-off's modes keep the budget's minimum of 0. The top's routed
 setup slack went from +1.998 to +1.174 ns with the padding (its own timing,
 slow corner), and flat hold became +0.080 ns at commit ``b81a3a9``. The wider
-TopMetal2 straps of ``1860ee7`` moved the top's placement and tree a little:
-flat hold +0.075 ns, and 0.28 ns more insertion to the top's last sinks.
+TopMetal2 straps of ``1860ee7`` and the slew margin of ``8a4caa0`` moved the
+top's placement and tree a little: flat hold +0.075 ns, and 0.29 ns more
+insertion to the top's last sinks.

@@ -5,7 +5,8 @@ Sign-off's power and static IR checks at both levels, with the virus run of
 the bench (``+test=virus``) on the final netlists at 7.889 ns, typical
 corner, extracted parasitics; activity over the window that the run prints
 (``virus_start_ns`` 684,663 to ``virus_end_ns`` 1,007,796, 40,960 cycles).
-From the whole sign-off runs of commit ``6d4f03c`` and, for the power
+From the whole sign-off runs of commits ``6d4f03c`` (partition) and
+``8a4caa0`` (top, with 14 um TopMetal2 straps) and, for the power
 without the exercise bit, ``make power-exercise-off`` (the partition's power
 and IR checks on a copy of the design description whose bench clears
 ``CONTROL[0]`` after the case's stimulus, before the window opens).
@@ -53,7 +54,7 @@ supplies; the top carries the rest.
 Top, with the partitions' power (design review R9)
 --------------------------------------------------
 
-The top's power is 371.4 mW: each of the four partitions counts with the
+The top's power is 371.3 mW: each of the four partitions counts with the
 89.21 mW of its own virus run (sign-off's default for a hardened block, so
 356.8 mW in all), and the top's own cells and the report queue's memories
 add 14.5 mW. The supply enters at the 15 strap points under each rail's five
@@ -67,17 +68,18 @@ against the layout by ``tests/supply_taps.py``).
      - Drop
      - Worst place
    * - VDD
-     - 0.579% (6.95 mV)
-     - a clock buffer by the south edge, 1327.7, 53.4 um
+     - 0.461% (5.53 mV)
+     - a clock leaf buffer, 1609.4, 1776.2 um
    * - VSS
-     - 0.788% (9.45 mV)
+     - 0.658% (7.89 mV)
      - ``u_partition1``'s pins, 648.8, 585.0 um
 
 Both are within the top's share of 0.8%, and with the partition's own
-0.097% the block's drop is 0.885% at the virus's power, against the 1.6%
-that the specification's 2% at 1.25 times that power allows. The VSS margin
-at the top is 0.012%: any change to the grid or the taps must be judged by a
-new run.
+0.097% the block's drop is 0.755% at the virus's power, against the 1.6%
+that the specification's 2% at 1.25 times that power allows. With the first
+grid's 10 um TopMetal2 straps the top read 0.579% (VDD) and 0.788% (VSS),
+too close to its share, so the straps were widened to 14 um, which leaves
+6 um between them at the 40 um pair pitch (TM2.bR asks for 5 um).
 
 Not run: dynamic drop, current density (sign-off writes
 ``ir/NET.current.csv`` but judges no limit), and the top's drop with the

@@ -2,8 +2,12 @@ Whole sign-off of the partition
 ===============================
 
 ``signoff run signoff/gifhorn_partition.toml -j 8 --record`` on the routed
-partition built from commit ``6d4f03c`` (RTL as of ``3b052be``), 26 minutes
-on 8 cores. Verdict::
+partition built from commit ``8a4caa0`` (RTL as of ``3b052be``) with the
+bench of ``a9c1861``, 25 minutes on 8 cores. The layout is the one first
+signed off at ``6d4f03c``. The run was repeated twice: once because the GDS
+merge no longer writes timestamps, so the file changed while every shape
+stayed, and once for the bench's new checks, which catch one more control
+mutant here. The layout figures did not move. Verdict::
 
    SIGNOFF PASS gifhorn_partition: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
 
@@ -75,7 +79,7 @@ Figures
    * - Coverage
      - 100% of lines and branches after the listed exclusions
    * - Mutants
-     - 27 of 30 caught (90%), control 16 of 20 (80%)
+     - 27 of 30 caught (90%), control 17 of 20 (85%)
    * - Wire length
      - 1.624 m, on Metal2 to Metal5 only
 
@@ -102,5 +106,5 @@ What this run does not show
 - The kit's density rules were not run (sign-off's default).
 - The ``rtl`` check proves 2,290 of 2,941 registers; the rest, behind the
   listed arrays and the multipliers' products, rest on random cycles.
-- Mutant survivors (7, within the bars) are listed in the design review's
+- Mutant survivors (6, within the bars) are listed in the design review's
   weaknesses.
