@@ -74,7 +74,8 @@ load_ff = 20
 figure = "bench_samples_per_kcycle"
 min = 205.1
 
-# Block outline, macros included
+# Block outline, macros included: the die that 63% in the partitions and 60% for
+# the top's logic imply on the placed cells (2953.5 x 2360 um), within the 7 mm2 limit
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 6970000

@@ -32,3 +32,9 @@ name = "clk"
 modes = ["scan_shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.23]
+
+# Partition outline: the core that 63% utilization implies on the placed cells,
+# with the macro column's height (1301.8 x 1150 um)
+[[goal]]
+figure = "die_area_um2"
+max = 1497100
