@@ -61,6 +61,7 @@ clean-synth:
 
 # Layout stages, from the floorplan to the final views
 -include flow/physical.mk
+-include flow/pictures.mk
 
 # Equivalence of the laid-out netlists with the RTL
 include tools/equiv.mk

@@ -2,18 +2,284 @@ Power and IR drop under the virus
 =================================
 
 Sign-off's power and static IR checks at both levels, with the virus run of
-the bench (``+test=virus``) on the final netlists at 7.889 ns, typical
-corner, extracted parasitics; activity over the window that the run prints
+the bench (``+test=virus``) on the final netlists at 7.889 ns, extracted
+parasitics, and activity over the window that the run prints
 (``virus_start_ns`` 684,663 to ``virus_end_ns`` 1,007,796, 40,960 cycles).
-From the whole sign-off runs of commits ``6d4f03c`` (partition) and
-``8a4caa0`` (top, with 14 um TopMetal2 straps) and, for the power
-without the exercise bit, ``make power-exercise-off`` (the partition's power
-and IR checks on a copy of the design description whose bench clears
-``CONTROL[0]`` after the case's stimulus, before the window opens).
+Every figure below comes from one of these runs unless its row says
+otherwise:
+
+* the whole sign-off run of the partition in ``build/signoff/gifhorn_partition``,
+  on the routed partition built at commit ``8a4caa0`` (the layout first
+  signed off at ``6d4f03c``, every shape unchanged) with the bench of
+  ``a9c1861``;
+* the whole sign-off run of the top in ``build/signoff/gifhorn``, on the
+  routed top of commit ``8a4caa0`` (14 um TopMetal2 straps) with the same
+  bench;
+* for the power without the exercise bit, ``make power-exercise-off`` in
+  ``build/signoff/gifhorn_partition.exercise_off``, the partition's power and
+  IR checks on the same DEF with a copy of the design description whose
+  bench clears ``CONTROL[0]`` after the case's stimulus, before the window
+  opens.
 
 That every memory is enabled and every lane and clock gate busy in every
 cycle of this window is shown by the RTL simulation in the record "Virus
-activity"; the netlists run the same bench.
+activity". The netlists run the same bench.
+
+Corner of the power
+-------------------
+
+Neither configuration names a corner under ``[power]``, so sign-off takes its
+default, the typical corner (``typ_1p20V_25C``, nominal RC), for the power and
+for the IR solve. Its report says so on each level's total (``89.21 mW on the
+run test=virus, mode func, corner typ_1p20V_25C``). We keep that default on
+purpose. The specification asks for the drop at 1.25 times the virus's
+power, and it gives that factor as the chip budget's allowance for process
+and temperature spread, so the power is taken at the typical corner and the
+spread is covered by the factor, not by a second corner. The 2% limit is
+also counted against the typical supply of 1.2 V, which gives the 24 mV.
+For scale, the fast corner's supply of 1.32 V would raise dynamic power by
+about (1.32 / 1.2)^2 = 1.21 times, inside the factor. Leakage, the part that
+grows fastest with temperature, is 0.008 mW of the partition's 89.21 mW.
+Power at the slow and fast corners was not run.
+
+Maps
+----
+
+``make ir-pictures`` runs ``flow/ir_picture.py`` on the ``ir`` folders of the
+two whole runs. Sign-off writes there, for each rail, ``NET.voltage.csv``
+(the voltage at every instance's supply pin), ``NET.current.csv`` (the
+current in every grid segment and via), the solver's log and its script. The
+maps are drawn from the voltage files. Each pixel takes the worst drop of
+the pins in it, and a pixel with no pin takes its neighbours' worst within
+4 um, which bridges the 3.78 um rows. Grey is area with no supply pin in that
+level's run: the memories, at the top also the partitions, since the top's
+run sees each partition as one load. The small square in each partition at
+the top is the node at which that load hangs, in the colour of its drop.
+Blue marks the supplies. At the top these are the 15 strap points of each
+rail under its five TopMetal2 landings (``[power]`` sources of the top's
+configuration). In the partition the whole of every TopMetal1 supply pin is
+an ideal source, so its 26 straps of each rail are marked by ticks above and
+below the map. The numbered circles are the three worst spots (fill cells
+left out, no two closer than 8% of the die's width). Both rails of a level
+share one scale of eight equal bins, 0 to 1.6 mV in the partition and 0 to
+8 mV at the top.
+
+The script writes full-size pictures into ``build/pictures/``, reduced ones
+into ``build/pictures/small/``, and the three tables of the next sections
+into ``build/pictures/ir_figures.rst``. ``make ir-pictures-runs`` copies the
+reduced pictures beside this file. After a new sign-off run both targets
+redraw everything, and the tables can be pasted over the ones below. The
+last lines of that file say whether the DEF that each run read is still the
+one in the build.
+
+.. list-table::
+   :widths: 50 50
+
+   * - .. image:: ir_partition_VDD.png
+          :alt: partition VDD drop: 1.16 mV at one spot east of ring 0, under 0.5 mV elsewhere
+     - .. image:: ir_partition_VSS.png
+          :alt: partition VSS drop: at most 0.50 mV, highest in the pin channel of lane 0's banks
+   * - .. image:: ir_top_VDD.png
+          :alt: top VDD drop: about 2 mV at the centre tap, 5 to 5.5 mV at the spine's ends
+     - .. image:: ir_top_VSS.png
+          :alt: top VSS drop: about 4 mV in the north half, 7 to 8 mV in the south half
+
+Figures per level and rail
+--------------------------
+
+.. list-table:: Static drop at virus power, each level's share 0.8% (9.6 mV)
+   :header-rows: 1
+
+   * - Level
+     - Rail
+     - Worst, sign-off
+     - At (um)
+     - Average
+     - Power
+   * - gifhorn_partition
+     - VDD
+     - 0.097% (1.16 mV), pass
+     - ``_43354_`` (800, 438)
+     - 0.13 mV
+     - 89.2 mW
+   * - gifhorn_partition
+     - VSS
+     - 0.041% (0.496 mV), pass
+     - ``_29895_`` (690, 956)
+     - 0.12 mV
+     - 89.2 mW
+   * - gifhorn
+     - VDD
+     - 0.461% (5.53 mV), pass
+     - ``clkbuf_leaf_3_clk`` (1609, 1776)
+     - 4.53 mV
+     - 371.3 mW
+   * - gifhorn
+     - VSS
+     - 0.658% (7.89 mV), pass
+     - ``u_partition1`` (649, 585)
+     - 4.95 mV
+     - 371.3 mW
+
+.. list-table:: Worst spots marked on the maps (no two closer than 8% of the die's width)
+   :header-rows: 1
+
+   * - Level
+     - Rail
+     - Spot
+     - Instance
+     - x, y (um)
+     - Drop
+   * - gifhorn_partition
+     - VDD
+     - 1
+     - ``_43354_``
+     - 800, 438
+     - 1.16 mV
+   * - gifhorn_partition
+     - VDD
+     - 2
+     - ``_23333__tree_0_15``
+     - 794, 106
+     - 0.48 mV
+   * - gifhorn_partition
+     - VDD
+     - 3
+     - ``_46083_``
+     - 575, 960
+     - 0.40 mV
+   * - gifhorn_partition
+     - VSS
+     - 1
+     - ``_29895_``
+     - 690, 956
+     - 0.50 mV
+   * - gifhorn_partition
+     - VSS
+     - 2
+     - ``_29816_``
+     - 545, 964
+     - 0.43 mV
+   * - gifhorn_partition
+     - VSS
+     - 3
+     - ``_46111_``
+     - 439, 972
+     - 0.41 mV
+   * - gifhorn
+     - VDD
+     - 1
+     - ``clkbuf_leaf_3_clk``
+     - 1609, 1776
+     - 5.53 mV
+   * - gifhorn
+     - VDD
+     - 2
+     - ``u_partition2``
+     - 2276, 1775
+     - 5.53 mV
+   * - gifhorn
+     - VDD
+     - 3
+     - ``clkbuf_13_0_0_clk``
+     - 1324, 53
+     - 5.49 mV
+   * - gifhorn
+     - VSS
+     - 1
+     - ``u_partition1``
+     - 649, 585
+     - 7.89 mV
+   * - gifhorn
+     - VSS
+     - 2
+     - ``u_partition3``
+     - 2301, 585
+     - 7.83 mV
+   * - gifhorn
+     - VSS
+     - 3
+     - ``u_report_merger.second_q[234]$_DFFE_PP_``
+     - 1495, 790
+     - 7.36 mV
+
+The partition's VDD peak stands alone. A short piece of rail east of ring
+0's north-east corner, at y = 438.5 um between x = 793 and 807 um, reads
+1.16 mV at every pin on it. It holds a third-level clock buffer
+(``clkbuf_3_3_0_clk``, ``sg13g2_buf_16``) beside the two gates that sign-off
+names. The same rail east of 828 um reads 0.28 mV, and no other spot in the
+partition passes 0.5 mV. On VSS the worst pins lie in the pin channel of
+lane 0's bank pair, where the read and write registers of both banks stand.
+
+At the top, VDD reads about 2 mV by the centre tap, 5 to 5.5 mV at both ends
+of the spine and 5.1 to 5.5 mV at the four partitions' nodes, so the drop
+there comes from the length of TopMetal2 between the taps and the loads and
+from no single cluster. VSS is
+uneven between north and south. The north partitions' nodes read 3.8 mV and
+the south ones 7.8 to 7.9 mV, and the south end of the spine reads up to
+8 mV against about 4 mV at its north end, although taps and partitions are
+placed symmetrically. We have not traced the cause. The remaining margin
+of the top's VSS share is therefore in the south half, and any change to the
+grid or the taps should be judged there first.
+
+The block's drop
+----------------
+
+The specification's limit applies to the whole block. The supply reaches a
+cell in a partition through the top's grid, from a tap over TopMetal2 to
+the partition's TopMetal1 pins, and then through the partition's own grid
+to the cell. The top's run gives the drop along the first part (each
+partition is a load at its pins), and the partition's run gives the drop
+along the second (its pins held ideal). The drop at the cell is the sum of
+the two along that one path. For each rail we therefore add the top's worst
+drop at any partition's node to the partition's own worst drop, and compare
+that with the top's own cells, which see the top's drop alone. The larger of
+the two is the block's drop. We do not add the top's worst anywhere to the
+partition's worst, because on VSS the top's worst is at a partition but on
+VDD it is at a top cell (``clkbuf_leaf_3_clk``), which no current of a
+partition passes through. All four partitions are the same layout and get
+the same virus power, so the partition's worst holds for each copy.
+
+Static drop is linear in the current. At a fixed supply the current is
+proportional to the power, so the drop at 1.25 times the virus's power is
+1.25 times the drop at the virus's power, on every node.
+
+.. list-table:: The block's drop in mV, the top's and the partition's added along the path
+   :header-rows: 1
+
+   * - Rail
+     - Top at the partitions' nodes (u_partition0, u_partition1, u_partition2, u_partition3)
+     - Partition's own worst
+     - Worst path into a partition
+     - Top's own cells
+     - Block at virus power
+     - Block at 1.25 x virus power
+     - Limit
+   * - VDD
+     - 5.48, 5.09, 5.53, 5.19
+     - 1.16
+     - 6.69
+     - 5.53
+     - 6.69 (0.558%)
+     - 8.37 (0.697%)
+     - 24.0 (2%), met
+   * - VSS
+     - 3.76, 7.89, 3.75, 7.83
+     - 0.50
+     - 8.39
+     - 7.36
+     - 8.39 (0.699%)
+     - 10.48 (0.874%)
+     - 24.0 (2%), met
+
+The block meets the limit with more than half of it left on either rail
+(1.13% of the 2% on VSS). One thing is not covered by this sum. The top's
+run gives one voltage for each partition, at the node where sign-off hangs
+its load, while its TopMetal2 straps meet the partition's 26 TopMetal1
+straps of each rail at many places, and the partition's run holds all of
+those at one voltage. A part of a partition far from that node may see more
+of the top's drop than the node shows. How much was not measured, because
+that takes a flat IR run of both levels together.
 
 Partition, with and without the exercise bit (design review R2)
 ----------------------------------------------------------------
@@ -49,38 +315,108 @@ Partition, with and without the exercise bit (design review R2)
 The bit adds 41.6 mW, 35.4 mW of it in the six memories, whose idle port
 cycles it turns into reads and masked writes. The partition's own drop is
 small because its 78 TopMetal1 pin shapes of each rail are taken as ideal
-supplies; the top carries the rest.
+supplies. The top carries the rest.
 
 Top, with the partitions' power (design review R9)
 --------------------------------------------------
 
-The top's power is 371.3 mW: each of the four partitions counts with the
+The top's power is 371.3 mW. Each of the four partitions counts with the
 89.21 mW of its own virus run (sign-off's default for a hardened block, so
 356.8 mW in all), and the top's own cells and the report queue's memories
 add 14.5 mW. The supply enters at the 15 strap points under each rail's five
 TopMetal2 landings (``[power]`` sources of the top's configuration, checked
-against the layout by ``tests/supply_taps.py``).
+against the layout by ``tests/supply_taps.py``). Sign-off's lines::
+
+   power total    371.3 mW on the run test=virus, mode func, corner typ_1p20V_25C
+   power note     each gifhorn_partition counts with the 89.21 mW of its own run
+   ir drop/VDD    0.46092 % (at most 0.8), 5.53 mV at clkbuf_leaf_3_clk (1609.4, 1776.15)
+   ir drop/VSS    0.65767 % (at most 0.8), 7.89 mV at u_partition1 (648.84, 585)
+
+What the grid changes cleared and what they cost
+------------------------------------------------
+
+Only one change was made for IR drop after the first whole run, the wider
+TopMetal2 straps. The first whole run of the top, on the layout of
+``6d4f03c``, passed with 10 um straps, but its VSS drop of 0.788% left
+0.012% of the top's 0.8% share. TopMetal2 carries only power, so the straps
+were widened to 14 um at the same 40 um pair pitch, which leaves 6 um
+between them (TM2.bR asks for 5 um), and the taps moved 2 um with the straps
+(``1860ee7``). The wider straps moved the top's placement and clock tree a
+little. The next whole run then failed electrical on one pin, a report
+queue memory's ``A_ADDR[5]`` at 0.606 ns against its limit of 0.595 ns, so
+the top's repair at global route now keeps a 10% margin of slew and
+capacitance (``8a4caa0``). The table gives the cost of both together. The
+partition was not changed.
 
 .. list-table::
    :header-rows: 1
 
-   * - Rail
-     - Drop
-     - Worst place
-   * - VDD
+   * - Figure
+     - 10 um straps (layout of ``6d4f03c``)
+     - 14 um straps and slew margin (layout of ``8a4caa0``)
+   * - Top's drop, VDD
+     - 0.579% (6.95 mV)
      - 0.461% (5.53 mV)
-     - a clock leaf buffer, 1609.4, 1776.2 um
-   * - VSS
-     - 0.658% (7.89 mV)
-     - ``u_partition1``'s pins, 648.8, 585.0 um
+   * - Top's drop, VSS
+     - 0.788% (9.45 mV), at ``u_partition1``
+     - 0.658% (7.89 mV), at ``u_partition1``
+   * - Top's setup WNS, own timing, slow corner
+     - +1.263 ns
+     - +1.235 ns
+   * - Top's hold WNS, fast corner
+     - +0.079 ns
+     - +0.078 ns
+   * - Mean clock arrival at the top's own registers, slow corner
+     - 3.116 ns
+     - 3.375 ns
+   * - Flat insertion to the block's last sink, slow corner (limit 5.1 ns)
+     - 3.415 ns
+     - 3.708 ns
+   * - Flat insertion inside a partition, slow corner (limit 2.7 ns)
+     - 2.154 ns
+     - 2.183 ns
+   * - Flat setup and hold WNS
+     - +0.438 ns, +0.080 ns
+     - +0.438 ns, +0.075 ns
+   * - Worst slew at a report queue memory's address pin (limit 0.595 ns)
+     - within the limit
+     - 0.606 ns with the straps alone, 0.5245 ns with the margin
 
-Both are within the top's share of 0.8%, and with the partition's own
-0.097% the block's drop is 0.755% at the virus's power, against the 1.6%
-that the specification's 2% at 1.25 times that power allows. With the first
-grid's 10 um TopMetal2 straps the top read 0.579% (VDD) and 0.788% (VSS),
-too close to its share, so the straps were widened to 14 um, which leaves
-6 um between them at the 40 um pair pitch (TM2.bR asks for 5 um).
+The top's figures in the first column come from that first whole run (record
+"Whole sign-off of the top") and the flat ones from the flat timing run at
+``b81a3a9`` on the same top layout. The second column is the runs above and
+the record "Flat timing across both levels". No timing was lost. The
+insertion rose by 0.29 ns at the top's last sinks, which still leaves
+1.39 ns under the 5.1 ns cap.
 
-Not run: dynamic drop, current density (sign-off writes
-``ir/NET.current.csv`` but judges no limit), and the top's drop with the
-exercise bit cleared.
+The other grid work was done before there was an IR run to judge it, so it
+has no before-and-after figure:
+
+* Vias. Turned to R270, the report queue memories' Metal4 supply bars run
+  along Metal5, so the Metal5 straps met them only where they overlapped, in
+  15 VDD and 8 VSS vias on each memory. A grid for turned memories now lands
+  TopMetal1 on the bars directly, 144 VDD and 216 VSS via stacks across the
+  two (``eb7cee7``). The south queue memory (``u_memory_high``) and the
+  report registers beside it read 7.36 mV today, the worst of the top's own
+  cells on VSS.
+* Straps that were not built. Metal5 straps over the partition's cells were
+  tried on the scanned partition and refused by the grid generator
+  (PDN-0179), because Metal5 runs along the Metal1 rails and crosses none of
+  them (record "Partition placement"). The TopMetal1 straps feed every rail
+  through a via stack at each crossing instead.
+* Clock buffers were not spread at either level. The partition's peak is one
+  ``sg13g2_buf_16`` on a short rail at 1.16 mV, an eighth of its share, and
+  the top's VDD peak at ``clkbuf_leaf_3_clk`` sits at the north end of a
+  spine whose ends both read 5 to 5.5 mV, so moving buffers would not lower
+  it.
+
+Not run or not checked
+----------------------
+
+* Dynamic drop.
+* Current density. Sign-off writes ``ir/NET.current.csv`` but judges no
+  limit, and the maps do not use it.
+* Power and drop at the slow and fast corners.
+* The top's drop with the exercise bit cleared.
+* The cause of the north and south difference in the top's VSS drop.
+* A flat IR run of both levels together, which would replace the sum above.
