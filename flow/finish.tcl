@@ -1,7 +1,7 @@
 # Fill, final figures at both corners from extracted wires, and the netlist
 
 source [file join [file dirname [info script]] setup.tcl]
-load_stage route
+load_stage eco
 
 # Fill cells only: decap cells placed next to routed wires break rule M1.b
 filler_placement $fill_cells

@@ -74,8 +74,9 @@ check-placed-partition: build/$(PARTITION)/place/$(PARTITION).odb
 check-placed-top: build/$(TOP)/place/$(TOP).odb
 	$(call check_placed_run,$(TOP),build/$(TOP)/place/$(TOP).def)
 
-# Clock tree, routing and the final layout. These stages time the slow and
-# fast corners together, so that hold is repaired at the fast one.
+# Clock tree, routing, the post-route ECO and the final layout. These stages
+# time the slow and fast corners together, so that hold is repaired at the
+# fast one.
 tree_env = FLOW_CORNERS="slow fast" FLOW_BLOCK_VIEWS=$(1)
 
 define tree_stage_rule
@@ -87,7 +88,8 @@ $(foreach design,$(PARTITION) $(TOP), \
   $(eval $(call tree_stage_rule,$(design),cts,clock_tree,build/$(design)/place/$(design).odb,$(if $(filter $(TOP),$(design)),final,abstract))) \
   $(eval $(call tree_stage_rule,$(design),groute,global_route,build/$(design)/cts/$(design).odb,$(if $(filter $(TOP),$(design)),final,abstract))) \
   $(eval $(call tree_stage_rule,$(design),route,detail_route,build/$(design)/groute/$(design).odb,$(if $(filter $(TOP),$(design)),final,abstract))) \
-  $(eval $(call tree_stage_rule,$(design),final,finish,build/$(design)/route/$(design).odb,$(if $(filter $(TOP),$(design)),final,abstract))))
+  $(eval $(call tree_stage_rule,$(design),eco,eco,build/$(design)/route/$(design).odb,$(if $(filter $(TOP),$(design)),final,abstract))) \
+  $(eval $(call tree_stage_rule,$(design),final,finish,build/$(design)/eco/$(design).odb,$(if $(filter $(TOP),$(design)),final,abstract))))
 
 # The top's tree and routes time the routed partition
 build/$(TOP)/cts/$(TOP).odb: build/$(PARTITION)/final/$(PARTITION).lef
@@ -158,14 +160,16 @@ endef
 
 $(foreach design,$(PARTITION) $(TOP),$(eval $(call layout_picture_rule,$(design))))
 
-.PHONY: cts-partition route-partition final-partition cts-top route-top final-top \
+.PHONY: cts-partition route-partition eco-partition final-partition cts-top route-top eco-top final-top \
 	picture-final-partition picture-final-top flat-timing outline
 
 cts-partition: build/$(PARTITION)/cts/$(PARTITION).odb
 route-partition: build/$(PARTITION)/route/$(PARTITION).odb
+eco-partition: build/$(PARTITION)/eco/$(PARTITION).odb
 final-partition: build/$(PARTITION)/final/$(PARTITION).gds build/$(PARTITION)/final/$(PARTITION).lef
 cts-top: build/$(TOP)/cts/$(TOP).odb
 route-top: build/$(TOP)/route/$(TOP).odb
+eco-top: build/$(TOP)/eco/$(TOP).odb
 final-top: build/$(TOP)/final/$(TOP).gds build/$(TOP)/final/$(TOP).lef
 picture-final-partition: build/$(PARTITION)/final/layout.png
 picture-final-top: build/$(TOP)/final/layout.png
