@@ -2,23 +2,31 @@ Scan shift
 ==========
 
 Sign-off does not trace the scan chains, so ``tests/scan/run.sh`` shifts a
-pattern through every chain of a level's placed netlist. The partition has
-eight chains (``scan_in[i]`` to ``scan_out[i]``). The top has 36: chains 0 to
-31 pass through the four partitions (``scan_in[8p+i]`` of the top is chain i
-of ``u_partition<p>``) and chains 32 to 35 are the top's own. With
+pattern through every chain of a level's netlist. The partition has eight
+chains (``scan_in[i]`` to ``scan_out[i]``). The top has 36: chains 0 to 31
+pass through the four partitions (``scan_in[8p+i]`` of the top is chain i of
+``u_partition<p>``) and chains 32 to 35 are the top's own. With
 ``test_mode`` and ``scan_en`` high, every chain's output must equal its
-input delayed by exactly the chain's length. Both levels pass on the current
-placed databases.
+input delayed by exactly the chain's length. Both levels pass on the final
+netlists, the ones that the hand-off carries, and CI runs the same two
+commands.
 
 Run
 ---
 
-``tests/scan/run.sh gifhorn_partition build/dft/scan_partition`` and
-``tests/scan/run.sh gifhorn build/dft/scan_top`` from commit ``3c11874``, on
-the placed DEFs in ``build/`` (partition 29,725 components, top 4,830 with
-the four partitions as blocks, so 123,726 instances in the linked top). The
-script takes a copy of its inputs first, because the layout may be rebuilt
-while it runs. Then it:
+::
+
+   SCAN_STAGE=final taskset -c 14 tests/scan/run.sh gifhorn_partition build/docs_scan/partition
+   SCAN_STAGE=final taskset -c 14 tests/scan/run.sh gifhorn build/docs_scan/top
+
+These ran with ``tests/scan`` as the commit of this record leaves it (on
+``6f96478``), on the final DEFs in ``build/``, which are
+the routed layouts of ``8a4caa0`` that both whole sign-off runs read. The
+partition's DEF holds 31,574 components besides fill cells, and the top's
+6,128, among them the four partitions and the two queue memories. The
+netlists therefore carry the clock trees, the hold buffers and the port
+buffers. The script takes a copy of its inputs first, because the layout may
+be rebuilt while it runs. Then it:
 
 * reads each chain's length from the stitch's ``scan_chains.tsv`` of both
   levels, and fails on any line that does not follow the format that
@@ -39,6 +47,12 @@ pseudo-random stream. After the longest chain has filled it compares 512
 more bits at every output, and for a failing chain it also looks for the
 delay at which the output does match.
 
+The cell models update their flops with nonblocking assignments and the
+clock buffers are continuous assignments without delay, so every flop
+samples its scan input before any flop's output moves, however deep it sits
+in the clock tree. A zero-delay pass therefore shows the connections of the
+chains and not their timing, which sign-off's scan modes check.
+
 Results
 -------
 
@@ -54,52 +68,68 @@ Results
      - 8
      - chains 0 to 4: 452, chains 5 to 7: 451 (3,613 in all)
      - pass
-     - 4 s
+     - 6 to 16 s
    * - ``gifhorn``
      - 36
-     - chains 0 to 31 as in the partition, chains 32 to 35: 240 each
-       (15,412 in all)
+     - chains 0 to 31 as in the partition (452 or 451), chain 32: 241,
+       chains 33 to 35: 240 (15,413 in all)
      - pass
-     - 8 s
+     - 13 to 33 s
 
-Excerpt of the top's run::
+Wall times varied with the load of the shared machine. Chain 32 has one flop more than in the placed run before this one, which
+found 240 on each of the top's chains: the top now has 961 flops on chains
+(1,014 registers less the 53 of the ``tck`` domain), and the stitch balances
+them to within one flop. Excerpt of the top's run::
 
    chain 31: length 451, 513 bits compared, all match
-   chain 32: length 240, 724 bits compared, all match
+   chain 32: length 241, 723 bits compared, all match
+   chain 33: length 240, 724 bits compared, all match
    SCAN PASS: 36 chains
-   scan shift gifhorn: PASS in 8 s
+   scan shift gifhorn: PASS in 13 s
 
 Failing cases
 -------------
 
-Each failing case is a copy of a netlist, made in ``build/dft/broken/`` and
-given to the script through ``SCAN_NETLIST``. Both runs exit with status 1.
+``SCAN_BREAK=PORT:POSITION`` runs the same script on a copy of the level's
+own netlist (``tests/scan/break_chain.py``), in which the flop at POSITION
+of the chain on ``scan_in[PORT]`` takes the scan input of the flop before
+it. That flop drops out of the chain, which becomes one flop shorter, so the
+bench must find the output at one cycle less than the chain's length. Both
+runs below exit with status 1.
+
+::
+
+   SCAN_BREAK=3:200 SCAN_STAGE=final tests/scan/run.sh gifhorn_partition build/docs_scan/partition_broken
+   SCAN_BREAK=33:100 SCAN_STAGE=final tests/scan/run.sh gifhorn build/docs_scan/top_broken
 
 .. list-table::
    :header-rows: 1
 
-   * - Change
+   * - Change in the final netlist
      - Bench line
-   * - Partition: the scan input of chain 3's flop 200
-       (``u_ring_writer.count_q[0][15]``) reconnected from flop 199's
-       output to flop 198's
+   * - Partition: ``SCD`` of chain 3's flop 200
+       (``g_lane[1].u_tracker.sum_q[3]``) moved from flop 199's output to
+       flop 198's
      - ``chain 3: length 452, 512 bits compared, 248 wrong, 0 unknown,
        output matches the input delayed by 451``
-   * - Top: ``scan_in[4]`` of ``u_partition2`` (top chain 20) reconnected to
-       the net of chain 21
-     - ``chain 20: length 452, 512 bits compared, 255 wrong, 0 unknown,
-       output matches the input at no delay``
+   * - Top: ``SCD`` of chain 33's flop 100 (``u_steering.unserved_q[8]``)
+       moved from flop 99's output to flop 98's
+     - ``chain 33: length 240, 724 bits compared, 362 wrong, 0 unknown,
+       output matches the input delayed by 239``
 
-The first top run also failed, but on a fault of the bench. It held
-``trst_n`` low throughout, and chain 32 came out with 344 wrong bits and no
-matching delay. In test mode the TAP crossing's reset synchronizer passes
-``trst_n`` straight to its three ``clk`` flops (the request synchronizer's
-two stages and the last-seen register), which sit on chain 32. The bench now
-releases ``trst_n`` with ``rst_n``, so a tester must also hold ``trst_n``
-high while it shifts.
+Every other chain matched in both runs, and each ended with
+``SCAN FAIL: 1 of 8 chains`` and ``1 of 36 chains``. The mode itself fails,
+and runs no simulation, on a position 0 or past the chain's end, on a port
+that is not one of the level's own chains and on a value that is not
+``PORT:POSITION``.
 
 The order file's checks were seen to fail on a missing file, a file cut off
 after chain 0, an unreadable line and a position gap, each with status 1.
+That was on the placed stage, where the first top run also failed on a
+fault of the bench: it held ``trst_n`` low throughout, and in test mode the
+TAP crossing's reset synchronizer passes ``trst_n`` straight to its three
+``clk`` flops on chain 32. The bench releases ``trst_n`` with ``rst_n``, so
+a tester must also hold ``trst_n`` high while it shifts.
 
 Not checked
 -----------
@@ -108,10 +138,7 @@ Not checked
   swap and lie on no chain.
 * Capture is not simulated, and the run has no delays. Shift timing is left
   to sign-off's scan modes.
-* The netlist is the placed one, before the clock tree. The hand-off needs
-  the run on the final netlist (``SCAN_STAGE`` names that stage once the
-  flow writes it). The cell models from the Liberty update their flops with
-  nonblocking assignments, so a clock tree in zero-delay simulation cannot
-  make a flop take its neighbour's new value. The kit's own cell models also
-  passed the partition at this stage, when only clock gates sat in the clock
-  paths.
+* The chains through the partitions are broken only in the partition's own
+  netlist, which all four copies share. A break in the top's wiring between
+  a partition's ``scan_out`` and the top's pin is not among the failing
+  cases of this run.

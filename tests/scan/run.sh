@@ -3,6 +3,8 @@
 # Usage: tests/scan/run.sh gifhorn_partition|gifhorn BUILD_FOLDER
 # SCAN_STAGE names another layout stage than place. SCAN_NETLIST, and for the
 # top SCAN_PARTITION_NETLIST, take a netlist in place of the one written from the DEF.
+# SCAN_BREAK=PORT:POSITION runs a copy of the level's own netlist in which that
+# flop of the chain on scan_in[PORT] skips the flop before it; the run must fail.
 set -euo pipefail
 
 usage="usage: tests/scan/run.sh gifhorn_partition|gifhorn BUILD_FOLDER"
@@ -87,6 +89,17 @@ if [ "$level" = gifhorn ]; then
   fi
   [ -s "$top_netlist" ] || fail "missing $top_netlist"
   netlists="$netlists $top_netlist"
+fi
+
+# Broken chain, in a copy of the level's own netlist
+if [ -n "${SCAN_BREAK:-}" ]; then
+  [[ $SCAN_BREAK =~ ^([0-9]+):([0-9]+)$ ]] || fail "SCAN_BREAK must be PORT:POSITION, not $SCAN_BREAK"
+  own_netlist=$partition_netlist
+  [ "$level" = gifhorn ] && own_netlist=$top_netlist
+  broken=$build/netlists/broken_$level.v
+  python3 tests/scan/break_chain.py "$own_netlist" "$build/inputs/${level}_chains.tsv" \
+    "${BASH_REMATCH[1]}" "${BASH_REMATCH[2]}" "$broken" || fail "chain not broken"
+  netlists=${netlists/"$own_netlist"/"$broken"}
 fi
 
 # Cell models from the Liberty. Their flops update on nonblocking assignments,
