@@ -2,126 +2,525 @@
 Gifhorn-PDB integration notes
 =============================
 
-Gifhorn-PDB goes into the concentrator as one hard block, ``gifhorn``, with
-its four partitions already placed inside. Samples come in on the west edge
-from the abutting channelizer, reports leave on the east edge for the
-allocator, and the test pins are on the south edge. These notes cover what
-the chip team needs to place, clock, power and test the block. Ports and
-protocols are in the interface specification.
+Gifhorn-PDB goes into the concentrator as one hard block, ``gifhorn``,
+2950 x 2360 um, with its four partitions and 26 memories inside. Samples come
+in on the west edge from the abutting channelizer, reports leave on the east
+edge for the allocator, and the test pins are on the south edge. The block
+is obstructed on every layer from Metal1 to TopMetal2 over its whole outline,
+so no chip wire crosses it. Its supply arrives at five TopMetal2 landings per
+rail. The ports and their protocols are specified in the interface
+specification, and the function, clocks and reset lengths in the
+specification.
 
-Hand-off views
-==============
+Pins
+====
 
-The Makefile builds every view from a clean checkout. The partition's own
-views are used only inside the block.
+Signal pins are 0.72 um by 0.2 um shapes at the die edge, on a horizontal
+layer on the west and east edges and on Metal2 on the south edge. The north
+edge has no pin. Coordinates are in um from the block's lower left corner,
+as in the final DEF of the layout of commit ``8a4caa0``
+(``build/gifhorn/final/gifhorn.def``). The west and east pins all stand in
+the 40 um mouth of the channel between the partitions, and the test pins
+under the spine.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 22 24 8 14 32
+
+   * - Interface
+     - Pins
+     - Edge
+     - Layer
+     - Span along the edge (um)
+   * - Clock and reset
+     - ``clk``
+     - west
+     - Metal3
+     - y = 1180.20, the middle of the die
+   * -
+     - ``rst_n``
+     - west
+     - Metal5
+     - y = 1163.82
+   * - Samples from the channelizer
+     - ``s_axis_tdata[15:0]``
+     - west
+     - Metal3 (10), Metal5 (6)
+     - y = 1160.46 to 1199.10
+   * -
+     - ``s_axis_tid[3:0]``
+     - west
+     - Metal3 (2), Metal5 (2)
+     - y = 1161.30 to 1199.94
+   * -
+     - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tlast``
+     - west
+     - Metal3
+     - y = 1162.98, 1162.14, 1168.02
+   * -
+     - ``s_axis_tuser``
+     - west
+     - Metal5
+     - y = 1162.14
+   * - Reports to the allocator
+     - ``m_axis_tdata[63:0]``
+     - east
+     - Metal3 (34), Metal5 (30)
+     - y = 1160.46 to 1199.94
+   * -
+     - ``m_axis_tvalid``, ``m_axis_tready``
+     - east
+     - Metal5
+     - y = 1172.22, 1170.54
+   * - Test access port
+     - ``trst_n``, ``tms``, ``tdo``, ``tdi``, ``tck``
+     - south
+     - Metal2
+     - x = 1478.88, 1483.20, 1487.04, 1491.36, 1495.20
+   * - Test control
+     - ``test_mode``, ``scan_en``
+     - south
+     - Metal2
+     - x = 1499.52, 1503.36
+   * - Scan, chains of partitions 0 and 1
+     - ``scan_in[15:0]``, then ``scan_out[15:0]``
+     - south
+     - Metal2
+     - x = 1317.12 to 1377.60, then 1381.92 to 1442.40
+   * - Scan, the top's chains
+     - ``scan_out[35:32]``, then ``scan_in[35:32]``
+     - south
+     - Metal2
+     - x = 1446.72 to 1458.72, then 1463.04 to 1475.04
+   * - Scan, chains of partitions 2 and 3
+     - ``scan_out[31:16]``, then ``scan_in[31:16]``
+     - south
+     - Metal2
+     - x = 1507.20 to 1568.16, then 1572.00 to 1632.96
+   * - Supply
+     - ``VDD``, ``VSS``
+     - whole die
+     - TopMetal2
+     - 59 straps of each rail across the full width (see Power)
+
+Every output of the block comes from a register. The block's inputs expect
+a driver like ``sg13g2_buf_4`` and its outputs drive up to 20 fF, which are
+the conditions of the sign-off.
+
+Views
+=====
+
+``make views`` writes the hand-off views of the top into
+``build/views/gifhorn/`` together with a manifest that names every file with
+its corner or mode. Take the file names from the manifest. The partitions' own views are used only inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 46
 
    * - View
      - Contents
+     - How to use it
    * - GDS
-     - Layout of the block, partitions and macros merged
+     - The block's layout with the partitions and the memories merged in
+     - Place as a cell. It holds filler cells but no metal fill.
    * - LEF
-     - Abstract of the block
-   * - Liberty
-     - Timing at the block's pins
+     - Abstract, ``CLASS BLOCK``, pins as above, obstructions on Metal1 to
+       TopMetal2 over the outline
+     - Read after the kit's technology LEF
+   * - Liberty, slow, typical, fast
+     - Timing at the pins for ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+       ``fast_1p32V_m40C``, with the clock tree inside the arcs
+     - Time the chip against the block's pins. Setup with slow, hold with
+       fast, power with typical.
    * - Netlist
-     - Verilog of the block and of the partition
-   * - SPEF
-     - Extracted parasitics of the block and of the partition
-   * - SDC
-     - Constraints for each mode (``func``, ``scan_shift``,
-       ``scan_capture``, ``mbist``)
+     - Verilog of the top with the partitions as blocks
+     - Chip-level netlist and equivalence
+   * - Netlist with supplies
+     - The same netlist with ``VDD`` and ``VSS`` connections
+     - LVS of the chip and power-aware simulation
+   * - SPEF, one per corner
+     - Extracted parasitics of the top's nets
+     - Timing of the block in the chip's own run, with the netlist
+   * - SDC, one per mode
+     - The block's own constraints for ``func``, ``scan_shift``,
+       ``scan_capture`` and ``mbist``
+     - Shows the budgets below as the block was signed off against them
 
-Clocks
-======
+A flat timing run through the block, like the one in the record "Flat
+timing across both levels", also needs the partition's netlist and
+parasitics for each of the four copies.
 
-``clk`` enters on the west edge at the height of the west channel, and the
-clock root sits at the centre of the spine. From the ``clk`` pin to any flop
-or SRAM clock pin the insertion delay is at most 5.1 ns, which matches the
-channelizer and the allocator. The port budgets below rest on that match.
-In ``scan_shift`` the tester drives ``clk`` at 25 MHz, and in every other
-mode it runs at 126.75 MHz. ``tck`` runs at up to 20 MHz and is asynchronous
-to ``clk``.
+Clock
+=====
+
+``clk`` enters at the middle of the west edge and runs through the west
+channel to the clock root at the centre of the spine. A balanced trunk goes
+from there to each partition's ``clk`` pin. The top's registers on paths to
+and from the partitions are clocked from a branch balanced to the
+partitions' own insertion. In ``scan_shift`` the tester drives ``clk`` at
+25 MHz. In every other mode it runs at 126.75 MHz (7.889 ns) with 0.23 ns
+of setup and 0.05 ns of hold uncertainty. ``tck`` runs at up to 20 MHz and
+is asynchronous to ``clk``.
+
+The insertion below is measured from the ``clk`` pin in the record "Flat
+timing across both levels" (commit ``8a4caa0``). The early end of the
+block's range is the memories' clock pins, and the late end the top's report
+and test registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Insertion from ``clk`` (ns)
+     - Slow
+     - Fast
+     - Limit
+   * - To any flop, clock gate or memory clock pin of the block
+     - 1.856 to 3.708
+     - 0.749 to 1.478
+     - 5.1
+   * - From a partition's ``clk`` pin to its sinks
+     - 0.766 to 2.183
+     - 0.320 to 0.962
+     - 2.7
+   * - Mean arrival at the top's own registers (top sign-off)
+     - 3.375
+     -
+     -
+
+The Liberty views give ``clk`` a minimum and maximum clock tree path of
+1.82 and 3.39 ns at slow, 1.12 and 2.07 ns at typical and 0.75 and 1.37 ns
+at fast, for the smallest input slew of their tables.
+
+The block was signed off with each port budget counted from the mean clock
+arrival at its registers. The chip must therefore clock the channelizer's
+and the allocator's registers that face the block at about that arrival,
+(3.375 ns at the slow corner), which the 5.1 ns insertion cap was set for. The neighbours must then meet
+these budgets at the pins (``[[timing.port]]`` entries of the top's locked
+limits, as written in the block's SDC):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 28 28
+
+   * - Pins
+     - Edge
+     - Outside the block, max
+     - Outside the block, min
+   * - ``s_axis_tvalid``, ``s_axis_tdata``, ``s_axis_tid``,
+       ``s_axis_tuser``, ``s_axis_tlast`` (in)
+     - west
+     - 3.1 ns from the channelizer's clock to the pin
+     - 0 ns, so a change may come no earlier than the clock edge
+   * - ``s_axis_tready`` (out)
+     - west
+     - 3.1 ns from the pin to the channelizer's register, setup included
+     - 0 ns
+   * - ``m_axis_tready`` (in)
+     - east
+     - 3.85 ns
+     - 0 ns
+   * - ``m_axis_tvalid``, ``m_axis_tdata`` (out)
+     - east
+     - 3.85 ns
+     - 0 ns
+   * - ``tms``, ``tdi`` (in), ``tdo`` (out)
+     - south
+     - 10 ns against ``tck``. ``tdo`` changes on the falling edge.
+     - 0 ns
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - a quarter of the ``clk`` period (1.97 ns, 10 ns in shift)
+     - 0 ns
+   * - ``rst_n``, ``trst_n``
+     - west, south
+     - asserted asynchronously, no budget. The block times their wires to
+       7.889 ns.
+     -
+
+At the slow corner the tightest port path has 1.235 ns of setup slack
+(``m_axis_tready`` to the report queue, top sign-off), and flat timing
+across both levels leaves +0.438 ns of setup and +0.075 ns of hold inside
+the block.
 
 Power
 =====
 
-Supply enters through five TopMetal2 taps per rail, one near each die corner
-and one at the centre, each a landing of about 50 um. The chip grid must
-connect to all ten. The block's TopMetal2 straps cover the whole die and
-carry only power, and the block's own signals stay at TopMetal1 and below,
-so chip signals cannot cross the block. The block is signed off for a static
-drop of at most 2% (24 mV) per rail at 1.25 times its virus power, counted
-from the taps. The chip grid's drop up to the taps is outside that figure.
-The corner taps sit beside the partitions' bank sides, where the block draws
-its peak current.
-
-Port budgets
-============
-
-The block is signed off against these budgets outside its pins. Every
-minimum input delay is 0.
+Supply enters through five TopMetal2 landings of 50 by 50 um per rail, one
+near each die corner and one at the centre. The IR sign-off fed each rail
+only at the three points of each landing that lie on a TopMetal2 strap
+(``[power]`` sources of the top's sign-off configuration, written by the
+power grid stage into ``build/gifhorn/power/supply_taps.toml``, and checked
+to agree by ``tests/supply_taps.py``). The chip's supply must arrive at all
+ten landings.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 15 55
+   :widths: 12 22 22 44
 
-   * - Ports
-     - Edge
-     - Budget outside the block
-   * - ``s_axis_*``
-     - west
-     - 3.1 ns, input and output (abutting channelizer)
-   * - ``m_axis_*``
-     - east
-     - 3.85 ns, input and output (allocator across the die)
-   * - ``tms``, ``tdi``, ``tdo``
-     - south
-     - 10 ns against ``tck``
-   * - every other port, in every mode
-     - west, south
-     - a quarter of its clock's period
-   * - every port
-     -
-     - driven by ``sg13g2_buf_4``, loaded with 20 fF
+   * - Rail
+     - Landing
+     - Centre (um)
+     - Sign-off's feed points on TopMetal2 (x; y)
+   * - VDD
+     - south-west
+     - 40, 40
+     - 15, 40, 65; 27.78
+   * - VDD
+     - south-east
+     - 2910, 40
+     - 2885, 2910, 2935; 27.78
+   * - VDD
+     - north-west
+     - 40, 2320
+     - 15, 40, 65; 2307.78
+   * - VDD
+     - north-east
+     - 2910, 2320
+     - 2885, 2910, 2935; 2307.78
+   * - VDD
+     - centre
+     - 1445, 1180
+     - 1420, 1445, 1470; 1187.78
+   * - VSS
+     - south-west
+     - 100, 40
+     - 75, 100, 125; 47.78
+   * - VSS
+     - south-east
+     - 2850, 40
+     - 2825, 2850, 2875; 47.78
+   * - VSS
+     - north-west
+     - 100, 2320
+     - 75, 100, 125; 2327.78
+   * - VSS
+     - north-east
+     - 2850, 2320
+     - 2825, 2850, 2875; 2327.78
+   * - VSS
+     - centre
+     - 1505, 1180
+     - 1480, 1505, 1530; 1167.78
 
-Reset sequence
-==============
+The landings sit on the block's TopMetal2 grid (``flow/power_grid.tcl``,
+TopMetal2 settings of the top). Its straps are 14 um wide and run east to
+west across the whole die, VSS centred at y = 7.78 + 40k um and VDD at
+y = 27.78 + 40k um (k = 0 to 58), which leaves 6 um between neighbours.
+They land on the partitions' TopMetal1 supply pins and on the top's
+TopMetal1 straps (5 um wide, 50 um pair pitch) in the spine and channels.
+Every strap is a pin of the LEF, and each also reaches the west and east
+edges. TopMetal2 is the kit's top metal and the block covers it, so the
+centre landings can only be reached from above, through an opening in the
+passivation (a pad or a bump). A feed from the straps' ends at the die edge
+alone was not signed off.
 
-#. At power-up both ``rst_n`` and ``trst_n`` must be asserted. ``rst_n``
-   alone could leave the TAP in an unknown state.
-#. Hold each reset for at least 4 ``clk`` cycles with ``clk`` running, and
-   hold ``trst_n`` for at least one ``tck`` period as well when ``tck``
-   runs.
-#. After ``rst_n`` is released, ``s_axis_tready`` rises once the partitions
-   are ready. The registers start at values that detect on every SF, so
-   configuration is optional.
-#. ``trst_n`` can be asserted on its own at any time without disturbing the
-   streams. ``rst_n`` on its own leaves the TAP as it was.
+The block was signed off at a static drop of at most 2% (24 mV) per rail at
+1.25 times its virus power, counted from the landings. The drop at the
+landings themselves belongs to the chip's grid and is not in that figure.
+At the virus's power the block's worst is 6.69 mV on VDD and 8.39 mV on VSS,
+so 8.37 and 10.48 mV at 1.25 times (record "Power and IR drop under the
+virus", typical corner, 371.3 mW for the block). The corner landings sit
+beside the partitions' bank sides, where the block draws its peak current.
 
-Keep ``test_mode`` low in functional use. With ``test_mode`` high the reset
-synchronizers are bypassed and the resets act straight from the pins.
+Left to the chip
+================
 
-Test access
-===========
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
 
-The block has 36 scan chains: eight in each partition and four at the top.
-Chains 8p to 8p+7 belong to partition p and 32 to 35 to the top, all
-balanced to within one flop. In both scan modes ``test_mode`` is high.
-``scan_en`` is high to shift at 25 MHz and low for a capture at the
-functional period. The TAP is not on a scan chain, and neither is any other
-flop clocked by ``tck``. ``trst_n`` must be held high while scanning: with
-``test_mode`` high the TAP crossing's reset synchronizer passes ``trst_n``
-straight to its three ``clk`` flops, and those stand on chain 32. The chains
-hold 451 or 452 flops in each partition and 240 at the top (the scan shift
-record).
+   * - Item
+     - State in the block
+   * - Metal fill and density
+     - The GDS has no metal fill, and sign-off ran the kit's DRC without
+       its density rules. The chip fills the block's area and checks
+       density over it.
+   * - Seal ring
+     - None. The chip's own seal ring surrounds the die.
+   * - Pads and ESD
+     - None. Every pin is a core-level pin, registered inside and signed off
+       with an ``sg13g2_buf_4`` driver and 20 fF. The chip's IO cells and
+       their ESD protection sit outside the block.
+   * - Supply pads or bumps
+     - On or connected to the ten landings above.
+   * - Clock source
+     - The chip delivers ``clk`` balanced to the neighbours as described
+       under Clock.
+   * - Decoupling
+     - The rows hold filler cells only, since decap cells beside routed
+       wires broke rule M1.b. No dynamic drop was run.
 
-The TAP follows IEEE 1149.1 with IDCODE 0x16DB0001 and BYPASS. It starts the
-memory BIST, which tests all 26 memories at the functional clock, and reads
-back its pass bits. The sequence is given with the TAP registers in the
-interface specification. A BIST stops the sample input for a little over
-41 us and clears every channel's detection state, so it belongs in test or
-idle time.
+Reset and power-up
+==================
+
+``rst_n`` resets the ``clk`` domain and ``trst_n`` the TAP. Both are
+asserted asynchronously, and ``rst_n`` is released through two-flop
+synchronizers at the top and in each partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Step
+     - Action
+   * - 1
+     - Hold ``test_mode`` and ``scan_en`` low. Assert ``rst_n`` and
+       ``trst_n`` together while the supply comes up. ``rst_n`` alone can
+       leave the TAP in an unknown state.
+   * - 2
+     - Start ``clk``, and ``tck`` if it is used. Hold both resets for at
+       least 4 ``clk`` cycles, and ``trst_n`` also for at least one ``tck``
+       period while ``tck`` runs.
+   * - 3
+     - Release ``trst_n`` with ``tms`` high, so that the TAP stays in
+       Test-Logic-Reset with IDCODE selected. Release ``rst_n``.
+   * - 4
+     - ``s_axis_tready`` rises once every partition is out of reset. The
+       first beat offered with it high is taken. ``m_axis_tvalid`` stays low
+       until the first report.
+   * - 5
+     - Configuration is optional. The reset values search every SF with a
+       threshold of 4.0.
+
+Either reset can be asserted alone later. ``rst_n`` alone clears the
+configuration, the rings, the queue and every detection context, stops a
+running BIST, and leaves the TAP as it was. ``trst_n`` alone resets the TAP
+and cancels a command that has not reached ``clk`` yet, and the streams and a
+running BIST go on. No port takes a transfer while the logic behind it is in
+reset. Keep ``test_mode`` low in functional use, because with it high the
+reset synchronizers are bypassed and the resets act straight from the pins.
+
+Test
+====
+
+Scan
+----
+
+The block has 36 chains. Chains 8p to 8p+7 run through partition p and 32
+to 35 are the top's. The lengths come from the final netlists' scan runs
+(record "Scan shift").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Chains
+     - Flops each
+     - Owner
+   * - 8p to 8p+4 (p = 0 to 3)
+     - 452
+     - partition p
+   * - 8p+5 to 8p+7
+     - 451
+     - partition p
+   * - 32
+     - 241
+     - top
+   * - 33 to 35
+     - 240
+     - top
+
+That is 15,413 scan flops in all. The 53 flops clocked by ``tck``, the TAP's
+among them, are on no chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Step
+     - Pins
+   * - 1
+     - Set ``test_mode`` high for the whole test. It bypasses the reset
+       synchronizers, so ``rst_n`` and ``trst_n`` act from the pins.
+   * - 2
+     - Hold ``rst_n`` and ``trst_n`` high, ``tms`` high and ``tck`` still.
+       In test mode ``trst_n`` reaches three ``clk`` flops of the TAP
+       crossing on chain 32, so a low ``trst_n`` corrupts that chain.
+   * - 3
+     - Set ``scan_en`` high and shift 452 cycles of ``clk`` at up to 25 MHz
+       (18.1 us at 40 ns), loading ``scan_in[35:0]``.
+   * - 4
+     - Set ``scan_en`` low and give one capture pulse at the functional
+       period, 7.889 ns. ``scan_en`` also opens every clock gate while it is
+       high.
+   * - 5
+     - Set ``scan_en`` high and shift again, unloading ``scan_out[35:0]``
+       while the next pattern loads.
+
+Memory BIST
+-----------
+
+The BIST runs March C- on all 26 memories at once at the functional clock.
+It is started and read through the TAP (IEEE 1149.1, 4-bit instruction
+register, IDCODE 0x16DB0001). Selecting an instruction never starts a test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Step
+     - Action at the TAP
+   * - 1
+     - Run ``clk`` at 7.889 ns with ``rst_n``, ``trst_n`` high and
+       ``test_mode``, ``scan_en`` low.
+   * - 2
+     - Load instruction 0010 (``BIST_CONTROL``), shift a 1 into its one-bit
+       register and pass Update-DR. This starts the test.
+   * - 3
+     - Wait. On an idle block ``s_axis_tready`` stays low for 5,160
+       ``clk`` cycles (40.7 us): the 5,120 March operations, the drain and
+       settle steps and the hand-back. In mid-traffic the drain takes longer.
+   * - 4
+     - Load instruction 0011 (``BIST_STATUS``) and capture its 9 bits until
+       running is 0 and done is 1.
+   * - 5
+     - Read the pass bits, which are valid while done is 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bit
+     - ``BIST_STATUS``
+   * - 0
+     - Running
+   * - 1
+     - Done
+   * - 2
+     - Pass, every memory
+   * - 6:3
+     - Pass of partition 0 to 3
+   * - 8:7
+     - Pass of report queue memory 0 and 1
+
+A BIST overwrites every memory, so the hand-back clears the rings, the
+queue and every channel's detection state. The configuration, a
+half-accepted configuration packet and a report waiting on ``m_axis`` are
+kept. A test belongs in test or idle time.
+
+Weaknesses
+==========
+
+These remain open, from the design review and the run records.
+
+* The top's VSS drop at virus power is 0.658% of its 0.8% share, and it is
+  uneven, about 3.8 mV at the north partitions and up to 7.9 mV in the
+  south half, for a cause not yet traced. Dynamic drop and current density
+  were not checked.
+* Hold margin is small: +0.075 ns inside the block at the fast corner in
+  flat timing, and +0.078 ns in the top's own sign-off.
+* Lane 1's bank channel in the partition has no routing margin. A logically
+  equal netlist placed differently failed global routing there.
+* Utilization after the clock tree, repair and antenna diodes is 66.1% in
+  the partitions and 63.4% in the top's logic areas, above the 63% and 60%
+  targets. The die stays 6.962 mm2.
+* The report merger's second buffer slot of each partition never fills,
+  which leaves 60 bits a partition of logic without function.
+* At most 255 status requests can wait for a full report queue. A further
+  one is lost, as the interface specification states.
+* A few mutants of the RTL survive the bench, each with a stated reason why
+  it cannot reach the ports, which no proof has settled (design review).
+* The scan runs are zero-delay shift only. Capture was not simulated, and
+  shift and capture timing rest on sign-off's scan modes.
