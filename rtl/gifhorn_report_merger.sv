@@ -1,4 +1,4 @@
-// Report merger. Each partition's reports land in a two-entry buffer, and
+// Report merger. Each partition's report lands in a one-report buffer, and
 // report_ready tells the partition that its buffer is empty and the queue
 // has room. One report a cycle moves from the buffers into the push register
 // in front of the report queue, with the partition number written in. A
@@ -28,11 +28,9 @@ module gifhorn_report_merger
   output logic [63:0]                 push_data
 );
 
-  logic [PARTITIONS-1:0][1:0]  count_q;
-  logic [PARTITIONS-1:0][1:0]  count_next;
   logic [PARTITIONS-1:0][59:0] head_q;
-  logic [PARTITIONS-1:0][59:0] second_q;
   logic [PARTITIONS-1:0]       waiting_q;
+  logic [PARTITIONS-1:0]       waiting_next;
   logic [PARTITIONS-1:0]       masked;
   logic [PARTITIONS-1:0]       first_masked;
   logic [PARTITIONS-1:0]       first_waiting;
@@ -100,40 +98,34 @@ module gifhorn_report_merger
 
   // partition buffers
   for (genvar partition = 0; partition < PARTITIONS; partition++) begin : gen_buffer
-    assign count_next[partition] = count_q[partition]
-                                 + {1'b0, report_valid[partition]}
-                                 - {1'b0, grant[partition]};
+    assign waiting_next[partition] = (waiting_q[partition] && !grant[partition]) || report_valid[partition];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        count_q[partition] <= 2'd0;
         waiting_q[partition] <= 1'b0;
         report_ready_q[partition] <= 1'b0;
       end else if (clear) begin
-        count_q[partition] <= 2'd0;
         waiting_q[partition] <= 1'b0;
         report_ready_q[partition] <= 1'b0;
       end else begin
-        count_q[partition] <= count_next[partition];
-        waiting_q[partition] <= count_next[partition] != 2'd0;
-        report_ready_q[partition] <= count_next[partition] == 2'd0 && queue_room;
+        waiting_q[partition] <= waiting_next[partition];
+        report_ready_q[partition] <= !waiting_next[partition] && queue_room;
       end
     end
 
-    // The head reloads when empty or taken. The second slot follows the port
-    // until it holds a report, so report_valid stays off the wide data enables.
+    // The buffer follows the port until it holds a report, so report_valid
+    // stays off the wide data enables.
     always_ff @(posedge clk) begin
-      if (count_q[partition] == 2'd0 || grant[partition]) begin
-        head_q[partition] <= (count_q[partition] == 2'd2) ? second_q[partition] : report_data[partition][59:0];
-      end
-      if (count_q[partition] != 2'd2) begin
-        second_q[partition] <= report_data[partition][59:0];
+      if (!waiting_q[partition] || grant[partition]) begin
+        head_q[partition] <= report_data[partition][59:0];
       end
     end
 
-    // The 7-cycle report gap means a pulse never meets a full buffer.
+    // A partition starts a report only when its registered report_ready
+    // shows an empty buffer, and 7 cycles after its previous one, so a
+    // report never meets a full buffer.
     assert property (@(posedge clk) disable iff (!rst_n)
-      !(count_q[partition] == 2'd2 && report_valid[partition] && !clear))
+      !(waiting_q[partition] && !grant[partition] && report_valid[partition] && !clear))
       else $error("report buffer %0d overflow", partition);
   end
 

@@ -197,8 +197,3 @@ reason = "the BIST compare fails only on a faulty macro, and the macro model ret
 module = "gifhorn_mbist_controller"
 text = ["default: begin"]
 reason = "the state register only ever holds the six coded states, so the arm for the two unused codes is never entered"
-
-[[coverage.exclude]]
-module = "gifhorn_report_merger"
-text = ["head_q[partition] <= (count_q[partition] == 2'd2)", "if (count_q[partition] != 2'd2) begin"]
-reason = "a partition starts a report only when its registered report_ready shows an empty buffer and 7 cycles after its previous one, so no buffer ever holds two reports"
