@@ -122,8 +122,11 @@ coverage-partition:
 coverage-top:
 	signoff run signoff/$(TOP).toml --only coverage -j 4 --out build/signoff/$(TOP).coverage
 
-# Continuous integration at full size: every step in tests/ci.sh, with a closing count
-CI_FLOW_TARGETS ?= final-partition final-top check-placed flat-timing outline
+# Continuous integration at full size: every step in tests/ci.sh, with a closing count.
+# CI builds the layout targets in one make before any step that reads them
+# starts, then the rest of the flow targets beside those steps.
+CI_LAYOUT_TARGETS ?= final-partition final-top
+CI_FLOW_TARGETS ?= $(CI_LAYOUT_TARGETS) check-placed flat-timing outline
 CI_EQUIV_STAGE ?= final
 ci:
 	bash tests/ci.sh

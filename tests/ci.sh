@@ -1,5 +1,5 @@
 #!/bin/bash
-# Runs every CI step, each with its own log, and prints one line a step and a closing count.
+# Runs every CI step, each with its own log, independent steps side by side, and prints one line a step and a closing count.
 # A failing step whose key stands in signoff/pending is shown as open; any other failure fails the run.
 set -uo pipefail
 
@@ -7,65 +7,149 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 logs=build/ci
 mkdir -p "$logs"
+results=$logs/results.txt
+: > "$results"
 
-passed=0
-failed=0
-open=0
+# Set when the inputs of the steps that follow failed, so that those fail unrun
+blocked=
 
 listed() {
   grep -q "^$1[[:space:]]" signoff/pending 2>/dev/null
 }
 
+# A step's line and log tail go out in one write, so that lines of steps side by side do not mix
 step() {
   local name=$1
   shift
-  local start=$SECONDS
-  if "$@" > "$logs/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    printf 'PASS  %-28s %5d s\n' "$name" $((SECONDS - start))
+  local start=$SECONDS verdict text
+  if [ -n "$blocked" ]; then
+    echo "not run: $blocked" > "$logs/$name.log"
+    verdict=FAIL
+    text=$(printf 'FAIL  %-28s %5d s  not run: %s' "$name" 0 "$blocked")
+  elif "$@" > "$logs/$name.log" 2>&1; then
+    verdict=PASS
+    text=$(printf 'PASS  %-28s %5d s' "$name" $((SECONDS - start)))
   elif listed "$name"; then
-    open=$((open + 1))
-    printf 'OPEN  %-28s %5d s  (listed in signoff/pending)\n' "$name" $((SECONDS - start))
+    verdict=OPEN
+    text=$(printf 'OPEN  %-28s %5d s  (listed in signoff/pending)' "$name" $((SECONDS - start)))
   else
-    failed=$((failed + 1))
-    printf 'FAIL  %-28s %5d s  see %s\n' "$name" $((SECONDS - start)) "$logs/$name.log"
-    tail -n 15 "$logs/$name.log" | sed 's/^/      /'
+    verdict=FAIL
+    text=$(printf 'FAIL  %-28s %5d s  see %s\n' "$name" $((SECONDS - start)) "$logs/$name.log"
+      tail -n 15 "$logs/$name.log" | sed 's/^/      /')
+  fi
+  echo "$verdict $name" >> "$results"
+  printf '%s\n' "$text"
+  [ "$verdict" = PASS ]
+}
+
+# A lane runs its steps one after another in the background, on its own cores
+lane() {
+  local cores=$1
+  shift
+  (
+    taskset -p -c "$cores" $BASHPID > /dev/null || { echo "ci: cores $cores cannot be taken"; exit 1; }
+    "$@"
+    exit 0
+  ) &
+}
+
+# A lane that ends early, killed or without its cores, fails the run
+finish() {
+  local pid=$1 name=$2 status=0
+  wait "$pid" || status=$?
+  if [ "$status" -ne 0 ]; then
+    echo "FAIL lane_$name" >> "$results"
+    printf 'FAIL  %-28s        ended with status %d, its later steps did not run\n' "lane_$name" "$status"
   fi
 }
 
-# reference model and documents
-step model python3 model/test_model.py
-step cases_regenerate bash -c 'rm -rf build/ci/cases && python3 tests/cases/generate.py --output build/ci/cases && diff -r -q -x __pycache__ -x generate.py build/ci/cases tests/cases'
-step documents bash -c 'for f in doc/*.rst runs/*.rst tools/README.rst; do /usr/bin/python3 -m docutils --halt=warning "$f" /dev/null || exit 1; done'
+# Cores. The layout stages keep PLACE_CPUS (0-3) at THREADS=4, because their
+# results depend on the thread count, and side work stays off those cores. A
+# sign-off run at -j 4 gets four cores and the own simulations get two. The
+# antenna deck, the longest step, kept one core busy at four threads, so it
+# runs on one thread with a core of its own.
+layout_cores=0-3
+top_cores=4-7
+partition_cores=8-11
+side_cores=12-13
+antenna_cores=14
 
-# sources: lock, design rules and the testbench at both levels
-step bench_partition make check-partition
-step bench_top make check-top
-step mutants_partition make mutants-partition
-step mutants_top make mutants-top
-step coverage_partition make coverage-partition
-step coverage_top make coverage-top
+# Sources: bench, mutants and coverage of one level through sign-off
+sources() {
+  local level=$1
+  step bench_$level make check-$level
+  step mutants_$level make mutants-$level
+  step coverage_$level make coverage-$level
+}
 
-# own simulations on the RTL
-step lanes1 tests/lanes1/run.sh build/ci/lanes1
-step reset_x tests/reset_x/run.sh build/ci/reset_x
-step virus_activity tests/virus/run.sh build/ci/virus
+# Reference model, documents and own simulations on the RTL
+own_checks() {
+  step model python3 model/test_model.py
+  step cases_regenerate bash -c 'rm -rf build/ci/cases && python3 tests/cases/generate.py --output build/ci/cases && diff -r -q -x __pycache__ -x generate.py build/ci/cases tests/cases'
+  step documents bash -c 'for f in doc/*.rst runs/*.rst tools/README.rst; do /usr/bin/python3 -m docutils --halt=warning "$f" /dev/null || exit 1; done'
+  step lanes1 tests/lanes1/run.sh build/ci/lanes1
+  step reset_x tests/reset_x/run.sh build/ci/reset_x
+  step virus_activity tests/virus/run.sh build/ci/virus
+}
 
-# synthesis and layout at full size
-step synthesis make synth
-step layout make $(make -s print-CI_FLOW_TARGETS)
-step routed_partition make routed-partition
-step routed_top make routed-top
-step flat_timing python3 flow/flat_summary.py --check build/gifhorn/flat/figures.txt
-step antenna_top tests/antenna/run.sh build/gifhorn/final/gifhorn.gds gifhorn build/ci/antenna_top
-step supply_taps python3 tests/supply_taps.py signoff/gifhorn.toml build/gifhorn/power/supply_taps.toml
-step early_partition make early-partition
-step early_top make early-top
-step scan_partition env SCAN_STAGE=final tests/scan/run.sh gifhorn_partition build/ci/scan_partition
-step scan_top env SCAN_STAGE=final tests/scan/run.sh gifhorn build/ci/scan_top
-step equivalence make equiv EQUIV_STAGE=$(make -s print-CI_EQUIV_STAGE)
+# Short checks of the routed levels
+short_checks() {
+  step supply_taps python3 tests/supply_taps.py signoff/gifhorn.toml build/gifhorn/power/supply_taps.toml
+  step early_partition make early-partition
+  step early_top make early-top
+  step scan_partition env SCAN_STAGE=final tests/scan/run.sh gifhorn_partition build/ci/scan_partition
+  step scan_top env SCAN_STAGE=final tests/scan/run.sh gifhorn build/ci/scan_top
+}
 
+# Synthesis and both layouts in one make, then every check that reads them
+layout_and_checks() {
+  step synthesis make synth || blocked="synthesis failed"
+  local layout_targets
+  layout_targets=$(make -s print-CI_LAYOUT_TARGETS)
+  [ -n "$layout_targets" ] || blocked=${blocked:-"CI_LAYOUT_TARGETS names no target"}
+  step layout make $layout_targets || blocked=${blocked:-"the layout failed"}
+
+  # The steps below start make side by side, so none of them may find a layout target to remake
+  if [ -z "$blocked" ] && ! make -q $layout_targets; then
+    blocked="the layout targets are not up to date after the layout step"
+  fi
+
+  lane $antenna_cores step antenna_top env ANTENNA_THREADS=1 \
+    tests/antenna/run.sh build/gifhorn/final/gifhorn.gds gifhorn build/ci/antenna_top
+  local antenna=$!
+  lane $side_cores short_checks
+  local short=$!
+
+  # Placed check, flat timing runs and outline: two sessions of two threads at a time
+  step flow_checks make -j 2 $(make -s print-CI_FLOW_TARGETS)
+  step flat_timing python3 flow/flat_summary.py --check build/gifhorn/flat/figures.txt
+  step routed_partition make routed-partition
+  step routed_top make routed-top
+  step equivalence make equiv EQUIV_STAGE=$(make -s print-CI_EQUIV_STAGE)
+
+  finish $antenna antenna
+  finish $short short_checks
+}
+
+lane $layout_cores layout_and_checks
+layout=$!
+lane $top_cores sources top
+top=$!
+lane $partition_cores sources partition
+partition=$!
+lane $side_cores own_checks
+own=$!
+
+finish $layout layout
+finish $top sources_top
+finish $partition sources_partition
+finish $own own_checks
+
+passed=$(grep -c '^PASS ' "$results")
+failed=$(grep -c '^FAIL ' "$results")
+open=$(grep -c '^OPEN ' "$results")
 echo
 echo "ci: $passed passed, $failed failed"
 [ "$open" -eq 0 ] || echo "ci: $open open, listed in signoff/pending"
+echo "ci: $SECONDS s in all"
 [ "$failed" -eq 0 ]
