@@ -63,9 +63,7 @@ foreach net [$block getNets] {
 # Repair, with the same layer capacities as global routing. Each repair runs
 # only where something misses, because hold repair would otherwise pad ends
 # that meet it narrowly, and a clean database is to keep its routing.
-foreach {layer adjustment} $routing_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+set_routing_adjustments
 global_route -start_incremental
 if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] > 0} {
   repair_design

@@ -44,6 +44,11 @@ foreach place $macro_places {
 # Halos: no rows within them, so no cell is placed there
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
+# Pin channels that hold only their memories' wrappers, where the level has them
+if {[info exists channel_units]} {
+  source $flow_dir/channel_fences.tcl
+}
+
 # Logic areas, where the level has them
 if {[info exists logic_units]} {
   source $flow_dir/logic_areas.tcl

@@ -20,7 +20,9 @@ set ring_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set ring_size {784.48 191.34}
 set bank_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set bank_size {702.83 136.97}
-set pin_channel 64.26
+# Pin channels from south to north: the rings' channel takes the column's
+# spare height, since every ring pin but the ties crosses its mouth
+set pin_channels {78.4 64.26 64.26}
 set back_gap 2.0
 set macro_halo 4.0
 set row_min_width 20.0
@@ -33,20 +35,40 @@ set column_order [list \
   [list $bank_master 2 MX] [list $bank_master 3 R0] \
   [list $bank_master 0 MX] [list $bank_master 1 R0]]
 
+# Each pin channel holds only the cells of its two memories' wrappers. Lane
+# logic placed there wired the ring channel to the bank channels round the
+# west end of the column, where no vertical layer crosses the memories, and
+# over 400 nets then had to leave lane 1's bank channel through its mouth.
+set channel_units {
+  rings {g_ring[0].u_ring g_ring[1].u_ring}
+  lane1_banks {g_bank[2].u_bank g_bank[3].u_bank}
+  lane0_banks {g_bank[0].u_bank g_bank[1].u_bank}
+}
+
 set column_height [expr {2 * [lindex $ring_size 1] + 4 * [lindex $bank_size 1] \
-  + 3 * $pin_channel + 2 * $back_gap}]
-set column_x $core_margin_x
-set column_y [expr {($die_height - $column_height) / 2.0}]
+  + [tcl::mathop::+ {*}$pin_channels] + 2 * $back_gap}]
+# Wires that leave the rings' channel at its west end run down the core's
+# west margin, the only place where a vertical layer passes the column, so
+# the column stands 4.8 um further in.
+set column_x [expr {$core_margin_x + 4.8}]
+set core_height [expr {floor(($die_height - 2 * $core_margin_y) / $row_height) * $row_height}]
+set column_y [expr {$core_margin_y + ($core_height - $column_height) / 2.0}]
 
 set macro_places {}
 set y $column_y
+set channel 0
 foreach entry $column_order {
   lassign $entry master index orient
   set height [lindex [expr {$master eq $ring_master ? $ring_size : $bank_size}] 1]
   lappend macro_places [list $master $index $orient $column_x $y]
-  set y [expr {$y + $height + ($orient eq "MX" ? $pin_channel : $back_gap)}]
+  if {$orient eq "MX"} {
+    set y [expr {$y + $height + [lindex $pin_channels $channel]}]
+    incr channel
+  } else {
+    set y [expr {$y + $height + $back_gap}]
+  }
 }
-unset y
+unset y channel
 
 # Pins face the spine on the east edge, clk at its middle
 set pin_layer_horizontal Metal3

@@ -51,11 +51,7 @@ global_connect
 join_logic_areas
 detailed_placement
 
-# Capacity held back on the crowded lower layers, so that detailed routing
-# converges in far less time
-foreach {layer adjustment} $routing_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+set_routing_adjustments
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 global_route -guide_file $build_dir/groute/$design.guide \
   -congestion_report_file $build_dir/groute/congestion.rpt -verbose

@@ -21,40 +21,8 @@ foreach inst [$block getInsts] {
 }
 
 # Cells without a unit's name go to the area that reaches them first through
-# the netlist, by most votes among the cells of that step. Wide nets (clock,
-# resets, selects) and the blocks' pins are not followed.
-set widest_net 16
-for {set step 0} {[llength $frontier]} {incr step} {
-  set votes [dict create]
-  foreach inst $frontier {
-    set area [dict get $members $inst]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > $widest_net} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set neighbour [$other getInst]
-        if {[dict exists $members $neighbour] || [[$neighbour getMaster] isBlock]} {
-          continue
-        }
-        dict incr votes "$neighbour $area"
-      }
-    }
-  }
-  set best [dict create]
-  dict for {key count} $votes {
-    lassign $key neighbour area
-    if {![dict exists $best $neighbour] || $count > [lindex [dict get $best $neighbour] 1]} {
-      dict set best $neighbour [list $area $count]
-    }
-  }
-  set frontier {}
-  dict for {neighbour choice} $best {
-    dict set members $neighbour [lindex $choice 0]
-    lappend frontier $neighbour
-  }
-}
+# the netlist
+set members [spread_through_netlist $members $frontier]
 
 # Row area of each logic area: cells with their scan twins, grown by repair
 # and the trees, at the utilization target

@@ -64,6 +64,23 @@ foreach macro [$block getInsts] {
 }
 puts "read registers: $moved cells moved to their memory pins"
 
+# The channel fences have placed the wrappers. The ties, the clock tree and
+# repair add cells where their nets need them, which a fence would push out
+# of the channel, so the fences go once the cells are placed.
+if {[info exists channel_units]} {
+  foreach region [$block getRegions] {
+    if {[dict exists $channel_units [$region getName]]} {
+      foreach group [$region getGroups] {
+        foreach inst [$group getInsts] {
+          $group removeInst $inst
+        }
+        odb::dbGroup_destroy $group
+      }
+      odb::dbRegion_destroy $region
+    }
+  }
+}
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

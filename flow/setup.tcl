@@ -148,6 +148,83 @@ proc join_logic_areas {} {
   puts "logic areas: $joined new cells joined"
 }
 
+# Cells without a name of their own join the group that reaches them first
+# through the netlist, by most votes among the cells of that step. Wide nets
+# (clock, resets, selects) and the blocks' pins are not followed. members
+# maps each named cell to its group, frontier lists them.
+proc spread_through_netlist {members frontier} {
+  set widest_net 16
+  while {[llength $frontier]} {
+    set votes [dict create]
+    foreach inst $frontier {
+      set group [dict get $members $inst]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > $widest_net} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {[dict exists $members $neighbour] || [[$neighbour getMaster] isBlock]} {
+            continue
+          }
+          dict incr votes "$neighbour $group"
+        }
+      }
+    }
+    set best [dict create]
+    dict for {key count} $votes {
+      lassign $key neighbour group
+      if {![dict exists $best $neighbour] || $count > [lindex [dict get $best $neighbour] 1]} {
+        dict set best $neighbour [list $group $count]
+      }
+    }
+    set frontier {}
+    dict for {neighbour choice} $best {
+      dict set members $neighbour [lindex $choice 0]
+      lappend frontier $neighbour
+    }
+  }
+  return $members
+}
+
+# Pin channels of the macro column, one {name x0 y0 x1 y1} in database
+# units for each pair of memories that face each other, inside their halos and
+# from the core's west edge to the end of the shorter memory
+proc channel_boxes {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set halo [ord::microns_to_dbu $::macro_halo]
+  set boxes {}
+  set index 0
+  foreach channel [dict keys $::channel_units] {
+    set pair {}
+    foreach place [lrange $::macro_places [expr {2 * $index}] [expr {2 * $index + 1}]] {
+      lassign $place master number
+      set names {}
+      foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+          lappend names [$inst getName]
+        }
+      }
+      lappend pair [[$block findInst [lindex [lsort -dictionary $names] $number]] getBBox]
+    }
+    lassign $pair lower upper
+    lappend boxes [list $channel [$core xMin] [expr {[$lower yMax] + $halo}] \
+      [expr {min([$lower xMax], [$upper xMax]) + $halo}] [expr {[$upper yMin] - $halo}]]
+    incr index
+  }
+  return $boxes
+}
+
+# Capacity held back on the crowded lower layers, so that detailed routing
+# converges in far less time
+proc set_routing_adjustments {} {
+  foreach {layer adjustment} $::routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
 # Scan twins from the cell library: a flop with SCD and SCE whose name less
 # the leading s names a plain flop with the same other pins
 proc scan_twins {} {
