@@ -57,9 +57,9 @@ module gifhorn_ring_writer #(
   logic                      overwrite;
   logic                      word_end;
 
-  logic [16:0]               count_q [CHANNELS];
+  logic [CHANNELS-1:0][16:0] count_q;
   logic [15:0]               pack_q [CHANNELS][3];
-  logic [1:0]                pending_q [CHANNELS][SF_COUNT];
+  logic [CHANNELS-1:0][SF_COUNT-1:0][1:0] pending_q;
 
   logic [LANES-1:0]          buffer_valid_q;
   logic [LANES-1:0]          buffer_channel_q;

@@ -74,10 +74,12 @@ module gifhorn_tracker #(
   logic        context_gate_enable;
   logic        context_clk;
 
-  logic [8:0]  last_bin_q [CONTEXTS];
-  logic [1:0]  run_count_q [CONTEXTS];
-  logic        holdoff_q [CONTEXTS];
-  logic [15:0] noise_q [CONTEXTS];
+  // Packed, so that every register bit keeps one name from the RTL to the
+  // netlist.
+  logic [CONTEXTS-1:0][8:0]  last_bin_q;
+  logic [CONTEXTS-1:0][1:0]  run_count_q;
+  logic                      holdoff_q [CONTEXTS];
+  logic [CONTEXTS-1:0][15:0] noise_q;
 
   logic        report_valid_q;
   logic        report_channel_q;

@@ -76,11 +76,6 @@ what = "unread_input"
 names = ["cfg_data[8]", "cfg_data[9]", "cfg_data[10]", "cfg_data[11]", "cfg_data[12]", "cfg_data[13]", "cfg_data[14]", "cfg_data[15]"]
 reason = "the configuration bus carries a register write's 16-bit value as the interface specification gives it, and the partition's three registers (SF enable, threshold, exercise) take its low byte only"
 
-[[retimed]]
-registers = ["g_lane*.u_tracker.last_bin_q*", "g_lane*.u_tracker.noise_q*", "g_lane*.u_tracker.run_count_q*",
-             "g_lane*.u_sequencer.pending*", "g_lane*.u_sequencer.sample_count*"]
-reason = "unpacked arrays of words: the RTL reader names each bit by its place in the flattened array (noise_q[35]) and synthesis by word and bit (noise_q[2][3]), so 648 registers have no partner by name; the equivalence proof of the routed netlist against the RTL (make equiv) pairs them and passes"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
