@@ -63,6 +63,9 @@ clean-synth:
 -include flow/physical.mk
 -include flow/pictures.mk
 
+# Hand-off views of both routed levels, and their read-back
+-include flow/views.mk
+
 # Equivalence of the laid-out netlists with the RTL
 include tools/equiv.mk
 

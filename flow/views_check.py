@@ -1,0 +1,171 @@
+#!/usr/bin/env python3
+"""Read-back of a level's hand-off views against its final stage and routed figures.
+
+  views_check.py --design NAME --runs DIR [--flat DIR] --out FILE
+
+DIR holds one folder a session: views-MODE (the hand-off files and each mode's
+standalone constraints) and final-MODE (the final stage's files and the
+committed constraints, layout mode included), each with figures.txt and
+session.log. The check fails on a missing file or figure, on any warning while
+the constraints are read or from check_setup, and on a difference beyond the
+tolerances below.
+"""
+
+import argparse
+import pathlib
+import re
+import sys
+
+MODES = ("func", "scan_shift", "scan_capture", "mbist")
+CORNERS = ("slow", "fast")
+# The views against the final stage, in the same timer: equal as printed
+SAME_NS = 0.001
+# The final stage in the open timer against the routed run's own figures,
+# which the router's timer wrote (2-digit latency reports round to 0.005)
+ROUTED_NS = 0.010
+SLACKS = [f"{kind}_{corner}_ns" for corner in CORNERS
+          for kind in ("setup_wns", "setup_tns", "hold_wns", "hold_tns")]
+# What check_setup is expected to list, and why. The asynchronous resets take
+# no input delay, since the constraints bound them with set_max_delay instead.
+# A partition's timing view has no check on its rst_n pin, since the partition
+# times that reset inside, so the pin is an unconstrained endpoint of the block.
+KNOWN_SETUP = (
+    ("missing set_input_delay", re.compile(r"^(rst_n|trst_n)$")),
+    ("unconstrained endpoint", re.compile(r"^u_partition\d+/rst_n$")),
+)
+LATENCIES = [f"latency_{end}_{corner}_ns" for corner in CORNERS for end in ("min", "max")]
+
+
+def read_figures(path):
+    figures = {}
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        figures[fields[0]] = (float(fields[1]), fields[2] if len(fields) > 2 else "")
+    return figures
+
+
+def read_run(folder):
+    figures = read_figures(folder / "figures.txt")
+    missing = [name for name in SLACKS + LATENCIES if name not in figures]
+    if missing:
+        raise ValueError(f"{folder}/figures.txt: missing {', '.join(missing)}")
+    log = (folder / "session.log").read_text()
+    match = re.search(r"views-check: constraints begin\n(.*?)views-check: constraints end", log, re.S)
+    if not match:
+        raise ValueError(f"{folder}/session.log: no marks around the constraints")
+    warnings = [line for line in match.group(1).splitlines() if re.search(r"warning|error", line, re.I)]
+    setup_issues = []
+    setup_known = []
+    warning = None
+    for line in (folder / "check_setup.rpt").read_text().splitlines():
+        if line.startswith(("Warning", "Error")):
+            warning = line
+            if not any(kind in line for kind, _ in KNOWN_SETUP):
+                setup_issues.append(line)
+        elif warning and line.startswith(" "):
+            item = line.strip()
+            known = any(kind in warning and pattern.match(item) for kind, pattern in KNOWN_SETUP)
+            (setup_known if known else setup_issues).append(f"{warning} {item}")
+    annotation = (folder / "annotation.rpt").read_text()
+    unannotated = re.search(r"Found (\d+) unannotated drivers", annotation)
+    partial = re.search(r"Found (\d+) partially unannotated drivers", annotation)
+    if not unannotated or not partial:
+        raise ValueError(f"{folder}/annotation.rpt: no annotation counts")
+    return {"figures": figures, "warnings": warnings, "check_setup": setup_issues, "known": setup_known,
+            "unannotated": int(unannotated.group(1)) + int(partial.group(1))}
+
+
+def routed_latency(path):
+    """Earliest and latest rise latency of clk from the final stage's slow report."""
+    text = path.read_text()
+    match = re.search(r"Clock clk\nrise -> rise\n.*?-+\n\s*(\S+)\s+(\S+) latency", text, re.S)
+    if not match:
+        raise ValueError(f"{path}: no rise latency of clk")
+    return float(match.group(1)), float(match.group(2))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--design", required=True)
+    parser.add_argument("--runs", required=True)
+    parser.add_argument("--flat")
+    parser.add_argument("--out", required=True)
+    options = parser.parse_args()
+    runs_dir = pathlib.Path(options.runs)
+    final_dir = pathlib.Path("build") / options.design / "final"
+    rows = []
+    failures = []
+
+    def compare(what, value, reference, tolerance):
+        difference = value - reference
+        verdict = "ok" if abs(difference) <= tolerance + 1e-9 else "FAIL"
+        rows.append(f"{what:<44} {value:9.3f} {reference:9.3f} {difference:+7.3f} {verdict}")
+        if verdict == "FAIL":
+            failures.append(f"{what}: {value:.3f} against {reference:.3f} (tolerance {tolerance:.3f} ns)")
+
+    try:
+        runs = {}
+        for source in ("views", "final"):
+            for mode in MODES + (("layout",) if source == "final" else ()):
+                runs[source, mode] = read_run(runs_dir / f"{source}-{mode}")
+
+        rows.append("# warnings while the constraints are read, check_setup items unexplained and "
+                    "known, unannotated drivers")
+        for (source, mode), run in runs.items():
+            rows.append(f"{source}-{mode:<38} {len(run['warnings']):3d} {len(run['check_setup']):3d} "
+                        f"{len(run['known']):3d} {run['unannotated']:5d}")
+            if source == "views":
+                for line in run["warnings"] + run["check_setup"]:
+                    failures.append(f"views-{mode}: {line.strip()}")
+            if run["unannotated"] != runs["final", "layout"]["unannotated"]:
+                failures.append(f"{source}-{mode}: {run['unannotated']} unannotated drivers, not "
+                                f"{runs['final', 'layout']['unannotated']} as the final stage")
+
+        rows.append("# views against the final stage with the committed constraints: value, reference, difference")
+        for mode in MODES:
+            views = runs["views", mode]["figures"]
+            final = runs["final", mode]["figures"]
+            for name in SLACKS + LATENCIES:
+                compare(f"{mode} {name}", views[name][0], final[name][0], SAME_NS)
+
+        rows.append("# final stage in layout mode against the routed run (final/figures.txt)")
+        routed = read_figures(final_dir / "figures.txt")
+        layout = runs["final", "layout"]["figures"]
+        for corner in CORNERS:
+            for kind in ("setup_wns", "setup_tns", "hold_wns"):
+                compare(f"layout {kind}_{corner}_ns", layout[f"{kind}_{corner}_ns"][0],
+                        routed[f"{kind}_{corner}_ns"][0], ROUTED_NS)
+
+        rows.append("# views' clock latency against the routed run (final/clock_latency.rpt, slow)")
+        earliest, latest = routed_latency(final_dir / "clock_latency.rpt")
+        views = runs["views", "func"]["figures"]
+        compare("func latency_min_slow_ns", views["latency_min_slow_ns"][0], earliest, ROUTED_NS)
+        compare("func latency_max_slow_ns", views["latency_max_slow_ns"][0], latest, ROUTED_NS)
+
+        if options.flat:
+            # Latest sink of the block's own logic, which the partitions' Liberty
+            # views leave in sight; sinks inside a partition are the partition's
+            # own read-back
+            rows.append("# views' latest clk sink against flat timing's latest top-level sink "
+                        "(flat/MODE-CORNER/clock_pins.tsv)")
+            flat_dir = pathlib.Path(options.flat)
+            for mode in MODES:
+                views = runs["views", mode]["figures"]
+                for corner in CORNERS:
+                    latest = max(float(row.split("\t")[2]) for row in
+                                 (flat_dir / f"{mode}-{corner}" / "clock_pins.tsv").read_text().splitlines()[1:]
+                                 if row.split("\t")[1] == "top")
+                    compare(f"{mode} latency_max_{corner}_ns", views[f"latency_max_{corner}_ns"][0],
+                            latest, ROUTED_NS)
+    except (OSError, ValueError, KeyError, IndexError) as error:
+        failures.append(f"cannot check: {error}")
+
+    text = "\n".join(rows + [f"FAIL {line}" for line in failures]
+                     + [f"views-check {options.design}: {'FAIL' if failures else 'PASS'}"]) + "\n"
+    pathlib.Path(options.out).write_text(text)
+    sys.stdout.write(text)
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
