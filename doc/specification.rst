@@ -806,39 +806,78 @@ the west channel, the report area (merger and queue) beside the queue
 memories, and the test area (BIST controller and TAP) at the south end by the
 test pins. Only these areas and repeater lanes along the channels and the
 spine's edges get rows, and the top's utilization counts the cells in the
-three areas over their rows. From
-the planned cell counts, the cell area of the block in mm2 is 0.2 times the
-average placed cell area in um2.
+three areas over their rows.
+
+The plan first gave the top 18,000 cells. Synthesis gives about 3,100, so
+the table now plans the top by its units at their synthesized counts
+(``make unit-counts``, which gives each cell to the unit whose registers it
+reaches first in the netlist). Nothing is added to reach a count.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 20 20 35
+   :widths: 40 20 20 20
 
-   * - Level
+   * - Level or unit
      - Cells (planned)
+     - Synthesized
      - Utilization
-     - Core area per um2 of average cell
    * - Partition
      - 27,000
+     - 26,691
      - 63%
-     - 0.043 mm2, four times
-   * - Top
-     - 18,000
-     - 60%
-     - 0.030 mm2
-   * - Block
-     - 126,000
+   * - Top: steering
      -
-     - 0.201 mm2
+     - 322
+     -
+   * - Top: configuration decoder
+     -
+     - 178
+     -
+   * - Top: report merger
+     -
+     - 1,337
+     -
+   * - Top: report queue and its memories' wrappers
+     -
+     - 755
+     -
+   * - Top: BIST controller
+     -
+     - 248
+     -
+   * - Top: TAP
+     -
+     - 206
+     -
+   * - Top: TAP crossing
+     -
+     - 22
+     -
+   * - Top: reset synchronizer and port buffers
+     -
+     - 9
+     -
+   * - Top
+     - 3,100
+     - 3,077
+     - 60%
+   * - Block (four partitions and the top)
+     - 111,100
+     - 109,841
+     -
 
-The drawn outline adds 2.84 mm2 of macros and about 0.5 mm2 of halos,
+The block is about 13% below the 126,000 cells that the requirements
+estimate, all of it in the top. At the utilizations above, the cell area of
+the block in mm2 is 0.18 times the average placed cell area in um2
+(4 x 27,000 / 0.63 + 3,100 / 0.6 = 176,600 um2 of rows per um2 of average
+cell). The drawn outline adds 2.84 mm2 of macros and about 0.5 mm2 of halos,
 channels and edge margin to that, so the die is about
-3.3 mm2 + 0.2 mm2 x (average cell area in um2). The 7 mm2 limit allows an
-average of 18.4 um2. A scan flop is 64 um2, and if the other cells average
-about 12 um2 (an estimate until synthesis), every point of flop share moves
-the die by about 0.1 mm2. Flops must therefore stay near 11 to 12% of the
-cells, which is why the tracker keeps only the state named above and
-pipeline registers stand only where timing needs them.
+3.3 mm2 + 0.18 mm2 x (average cell area in um2). The 7 mm2 limit allows an
+average of 21 um2. A scan flop is 64 um2, and if the other cells average
+about 12 um2, every point of flop share moves the die by about 0.09 mm2, so
+the limit is reached at a flop share of about 17%. The tracker keeps only
+the state named above, and pipeline registers stand only where timing needs
+them. The outline record gives the die that the measured cells imply.
 
 Inside a partition the drawn 1.495 mm2 less its 0.685 mm2 of macros leaves
 room at 63% for 27,000 cells of up to 18.9 um2 average, before halos. These

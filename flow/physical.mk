@@ -175,3 +175,12 @@ picture-final-partition: build/$(PARTITION)/final/layout.png
 picture-final-top: build/$(TOP)/final/layout.png
 flat-timing: build/$(TOP)/flat/figures.txt
 outline: build/$(TOP)/outline.txt
+
+# Cells of each of the top's units in its synthesized netlist, for the
+# specification's area table
+build/$(TOP)/synth/units.txt: build/$(TOP)/synth/$(TOP).v build/$(PARTITION)/abstract/$(PARTITION).lef flow/unit_counts.tcl
+	FLOW_DESIGN=$(TOP) FLOW_BUILD=build/$(TOP) FLOW_NETLIST=$< UNIT_COUNTS=$@ \
+	$(PNR_SIDE) flow/unit_counts.tcl > build/$(TOP)/synth/unit_counts.log 2>&1 || { tail -n 20 build/$(TOP)/synth/unit_counts.log; exit 1; }
+
+.PHONY: unit-counts
+unit-counts: build/$(TOP)/synth/units.txt
