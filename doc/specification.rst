@@ -657,6 +657,71 @@ every partition input. The partitions' input budgets take a minimum delay of
 0, so that each partition pads its own inputs, and flat timing at the fast
 corner shows what is left.
 
+The memories' clock pins lead the registers at their pins by design. The
+tree builder gives each memory a short branch of its own, so that the
+memory is clocked about 0.83 ns before its read and write registers at the
+slow corner (0.33 ns at the fast one) in the partitions and about 0.54 ns
+before them at the top. A ring's clock to output takes 6.74 to 6.89 ns of
+the 7.889 ns period at the slow corner, so without the lead its read path
+would keep about 0.3 ns. The lead moves slack from the write side, which
+starts at registers beside the pins and has over 5 ns to spare, to the read
+side. It also widens the write paths' hold window, while the read paths'
+hold, behind the memory's long clock to output, loses a third of a
+nanosecond of well over 1 ns. The BIST drives the memories through the same
+wrapper registers, so the mbist mode gives the same figures. The figures
+below are the worst of each kind in the flat timing record, in the func
+mode (ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Path
+     - Ring, slow
+     - Ring, fast
+     - Bank, slow
+     - Bank, fast
+     - Queue, slow
+     - Queue, fast
+   * - Clock lead over the pin registers
+     - 0.82 to 0.84
+     - 0.33 to 0.34
+     - 0.83 to 0.85
+     - 0.33
+     - 0.53 to 0.55
+     - 0.21 to 0.22
+   * - Read, setup
+     - +1.138
+     - +5.276
+     - +2.441
+     - +5.766
+     - +2.081
+     - +5.627
+   * - Read, hold
+     - +5.281
+     - +1.883
+     - +4.213
+     - +1.477
+     - +4.445
+     - +1.597
+   * - Write, setup
+     - +5.360
+     - +6.735
+     - +5.409
+     - +6.768
+     - +1.836
+     - +5.520
+   * - Write, hold
+     - +0.260
+     - +0.085
+     - +0.167
+     - +0.063
+     - +0.387
+     - +0.106
+
+Every memory clock pin stays within the insertion caps, since the lead only
+makes its branch shorter.
+
 Power grid
 ----------
 
@@ -723,8 +788,9 @@ Memory read paths
 Read data is registered at the macro pins with no logic in between, because
 a ring read leaves little of the period. The figures are estimates from the
 Liberty tables and a scan flop's setup (``sg13g2_sdfrbpq_1``, slow corner).
-They leave out clock skew between the macro and its register. The placed
-timing of the trial netlist will replace them.
+They leave out the memories' clock lead over their registers (section
+"Clock tree"), which adds about 0.8 ns to each read path at the slow corner
+in the routed design.
 
 .. list-table::
    :header-rows: 1

@@ -6,7 +6,9 @@ set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
 # Tree. Liberty's fanout limit of 8 binds clock nets too, so no cluster of
-# sinks is larger than that.
+# sinks is larger than that. The memories get short branches of their own,
+# which clock them ahead of their pin registers. That lead is kept, since
+# the rings' read paths need it (specification, "Clock tree").
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance

@@ -25,6 +25,9 @@ FIGURES = (
      "clock_pins_unclocked", "insertion_block_max_ns", "insertion_block_min_ns", "skew_block_ns"]
     + [f"{kind}_{name}_{end}" for name in PARTITIONS
        for kind, end in (("insertion", "max_ns"), ("insertion", "min_ns"), ("skew", "ns"))]
+    + [f"memory_{memory}_{figure}" for memory in ("ring", "bank", "queue")
+       for figure in ("read_setup_ns", "read_hold_ns", "write_setup_ns", "write_hold_ns",
+                      "clock_lead_min_ns", "clock_lead_max_ns")]
 )
 BLOCK_INSERTION_NS = 5.1
 PARTITION_INSERTION_NS = 2.7
@@ -82,7 +85,8 @@ def check(path):
         value = float(text)
         seen.add((mode, corner, figure))
         where = f"{mode} {corner} {figure} {value:.3f}"
-        if figure in ("setup_wns_ns", "hold_wns_ns") and value < 0:
+        if (figure in ("setup_wns_ns", "hold_wns_ns") or figure.endswith(("_setup_ns", "_hold_ns"))) \
+                and value < 0:
             misses.append(f"{where}: negative slack")
         elif figure == "clock_pins_unclocked" and value != 0:
             misses.append(f"{where}: clock pins without a clock")

@@ -151,6 +151,106 @@ foreach copy $copies {
   puts $figures [format "insertion_%s_min_ns %.3f" $name $part_min($name)]
   puts $figures [format "skew_%s_ns %.3f" $name [expr {$part_max($name) - $part_min($name)}]]
 }
+
+# Memories: the worst read paths (from their outputs) and write paths (to
+# their inputs), and how far their clock pins lead the registers on those
+# paths, for the rings, the banks and the report queue
+proc worst_slack {args} {
+  set worst ""
+  foreach end [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
+    set slack [sta::time_sta_ui [$end slack]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    error "no timed path [join $args]"
+  }
+  return $worst
+}
+
+set memory_classes [dict create \
+  ring [lindex $partition_masters 0] bank [lindex $partition_masters 1] queue [lindex $sram_masters 0]]
+dict for {class master} $memory_classes {
+  set macros [get_cells -hierarchical -filter "ref_name == $master" *]
+  if {[llength $macros] == 0} {
+    error "no $master in the design"
+  }
+  set outputs {}
+  set inputs {}
+  set leads {}
+  foreach macro $macros {
+    set macro_outputs [get_pins -of_objects $macro -filter "direction == output"]
+    set macro_inputs {}
+    set clock_pins {}
+    foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+      if {[string match *CLK [lindex [split [get_full_name $pin] /] end]]} {
+        lappend clock_pins $pin
+      } else {
+        lappend macro_inputs $pin
+      }
+    }
+    lappend outputs {*}$macro_outputs
+    lappend inputs {*}$macro_inputs
+    set macro_arrivals {}
+    foreach pin $clock_pins {
+      set arrival [clock_arrival $pin max]
+      if {$arrival ne ""} {
+        lappend macro_arrivals $arrival
+      }
+    }
+    set macro_arrival [tcl::mathfunc::min {*}$macro_arrivals]
+    set register_arrivals {}
+    set neighbours [dict create]
+    set frontier [concat $macro_outputs $macro_inputs]
+    for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+      set next {}
+      foreach pin $frontier {
+        foreach net [get_nets -of_objects $pin] {
+          foreach other [get_pins -of_objects $net -filter "is_hierarchical == 0"] {
+            set cell [get_cells -of_objects $other]
+            set name [get_full_name $cell]
+            if {[dict exists $neighbours $name] || [get_property $cell ref_name] eq $master} {
+              continue
+            }
+            dict set neighbours $name $cell
+            # Buffers and delay cells between a memory and its registers
+            if {[regexp {^sg13g2_(buf|dlygate|inv)} [get_property $cell ref_name]]} {
+              foreach through [get_pins -of_objects $cell] {
+                if {$through ne $other} {
+                  lappend next $through
+                }
+              }
+            }
+          }
+        }
+      }
+      set frontier $next
+    }
+    dict for {name cell} $neighbours {
+      foreach clock_pin [get_pins -of_objects $cell] {
+        if {[lindex [split [get_full_name $clock_pin] /] end] ne "CLK"} {
+          continue
+        }
+        set arrival [clock_arrival $clock_pin max]
+        if {$arrival ne ""} {
+          lappend register_arrivals $arrival
+        }
+      }
+    }
+    if {[llength $register_arrivals] == 0} {
+      error "no clocked register on the pins of [get_full_name $macro]"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+    lappend leads [expr {$mean - $macro_arrival}]
+  }
+  puts $figures [format "memory_%s_read_setup_ns %.3f" $class [worst_slack -path_delay max -through $outputs]]
+  puts $figures [format "memory_%s_read_hold_ns %.3f" $class [worst_slack -path_delay min -through $outputs]]
+  puts $figures [format "memory_%s_write_setup_ns %.3f" $class [worst_slack -path_delay max -to $inputs]]
+  puts $figures [format "memory_%s_write_hold_ns %.3f" $class [worst_slack -path_delay min -to $inputs]]
+  puts $figures [format "memory_%s_clock_lead_min_ns %.3f" $class [tcl::mathfunc::min {*}$leads]]
+  puts $figures [format "memory_%s_clock_lead_max_ns %.3f" $class [tcl::mathfunc::max {*}$leads]]
+}
 close $figures
 
 # Paths across the partitions' edges, and the worst paths overall
