@@ -36,6 +36,14 @@ module gifhorn_tb;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
   localparam logic [8:0] STATUS_ALL_PASSED = 9'b1_1111_1110;
 
+  // Status that the mbist run expects after each test. A run that makes a
+  // memory faulty sets it before the test starts, and counts the commands.
+  logic [8:0] bist_status_due = STATUS_ALL_PASSED;
+  int bist_commands = 0;
+
+  // set through the virus's power window
+  bit power_window = 1'b0;
+
   // run options
   string test_name = "workload";
   string cases_folder = "tests/cases";
@@ -846,11 +854,13 @@ module gifhorn_tb;
     start_samples = samples_accepted;
     start_cycle = cycle;
     $display("FIGURE virus_start_ns %.1f", $realtime);
+    power_window = 1'b1;
     while (cycle < start_cycle + 40960) begin
       if (source_queue.size() == 0 && !generator_on)
         continue_case(1'b1);
       @(negedge clk);
     end
+    power_window = 1'b0;
     $display("FIGURE virus_end_ns %.1f", $realtime);
     rate = 1000.0 * (samples_accepted - start_samples) / (cycle - start_cycle);
     $display("virus window: %.1f samples per 1,000 cycles, longest input stall %0d cycles, %0d reports",
@@ -992,6 +1002,7 @@ module gifhorn_tb;
 
     // the command, while the lanes still work on the last windows
     mark_cycle = -1;
+    bist_commands++;
     fork
       tap.scan_dr(64'h1, 1, tap_out);
       begin
@@ -1034,10 +1045,11 @@ module gifhorn_tb;
       end
     end while (status[1] !== 1'b1 && polls < 400);
     @(negedge clk);
+    $display("BIST_STATUS %b after %0d polls", status, polls);
     if (status[1] !== 1'b1)
       fail($sformatf("BIST_STATUS still %b after %0d polls", status, polls));
-    else if (status !== STATUS_ALL_PASSED)
-      fail($sformatf("BIST_STATUS %b after the test, not %b (every memory passed)", status, STATUS_ALL_PASSED));
+    else if (status !== bist_status_due)
+      fail($sformatf("BIST_STATUS %b after the test, not %b", status, bist_status_due));
     if (!seen_running)
       fail("no poll of BIST_STATUS saw the test running");
 
@@ -1099,6 +1111,7 @@ module gifhorn_tb;
       expect_report(STATUS_CLEAN);
 
     load_instruction(IR_BIST_CONTROL);
+    bist_commands++;
     fork
       tap.scan_dr(64'h1, 1, tap_out);
       begin
@@ -1130,8 +1143,9 @@ module gifhorn_tb;
     end
     load_instruction(IR_BIST_STATUS);
     read_bist_status(status);
-    if (status !== STATUS_ALL_PASSED)
-      fail($sformatf("BIST_STATUS %b after the idle BIST, not %b", status, STATUS_ALL_PASSED));
+    $display("BIST_STATUS %b after the idle BIST", status);
+    if (status !== bist_status_due)
+      fail($sformatf("BIST_STATUS %b after the idle BIST, not %b", status, bist_status_due));
   endtask
 
   // ---------------------------------------------------------------------
