@@ -159,6 +159,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan ports stand in the RTL with the top's four scan_out bits tied low, and the top's chains are stitched after global placement"
 
+# Runs that reach inside the design, which the main bench may not: a stuck
+# data bit in one ring, one bank and one queue macro through memory BIST, and
+# every memory port busy and every clock gate open through the virus's power
+# window, and the ring and bank accesses of the workload, which runs without
+# the exercise bit
+[[extra_bench]]
+top = "gifhorn_tb"
+files = ["tb/gifhorn_tap_driver.sv", "tb/gifhorn_tb.sv", "tb/gifhorn_internal_checks.sv"]
+plusargs = ["+test=mbist +fault=ring", "+test=mbist +fault=bank", "+test=mbist +fault=queue", "+test=virus +check=busy",
+            "+test=workload +check=accesses"]
+
 # Coverage: what no input can reach
 
 [[coverage.exclude]]
@@ -177,21 +188,6 @@ text = ["9'd3: value", "9'd5: value", "9'd11: value", "9'd13: value", "9'd19: va
         "9'd221: value", "9'd227: value", "9'd229: value", "9'd235: value", "9'd237: value",
         "9'd243: value", "9'd245: value", "9'd251: value", "9'd253: value"]
 reason = "no phase reaches a table index that is 3 or 5 mod 8: a dechirp phase 512n - n*n*2^(9-s) is 0, 4 or 7 mod 8 at SF9 (squares are 0, 1 or 4 mod 8) and even below it, a twiddle phase is even, and the mirrored index 256 - r keeps that set"
-
-[[coverage.exclude]]
-module = "gifhorn_bank_memory"
-text = ["end else if (bist_check_q && read_data_q != {32{expected_q}}) begin"]
-reason = "the BIST compare fails only on a faulty macro, and the macro model returns every word as written"
-
-[[coverage.exclude]]
-module = "gifhorn_ring_memory"
-text = ["end else if (bist_check_q && read_data_q != {64{expected_q}}) begin"]
-reason = "the BIST compare fails only on a faulty macro, and the macro model returns every word as written"
-
-[[coverage.exclude]]
-module = "gifhorn_queue_memory"
-text = ["end else if (check_q && read_data_q != {32{expect_q}}) begin"]
-reason = "the BIST compare fails only on a faulty macro, and the macro model returns every word as written"
 
 [[coverage.exclude]]
 module = "gifhorn_mbist_controller"
