@@ -78,7 +78,7 @@ module gifhorn_tracker #(
   // netlist.
   logic [CONTEXTS-1:0][8:0]  last_bin_q;
   logic [CONTEXTS-1:0][1:0]  run_count_q;
-  logic                      holdoff_q [CONTEXTS];
+  logic [CONTEXTS-1:0]       holdoff_q;
   logic [CONTEXTS-1:0][15:0] noise_q;
 
   logic        report_valid_q;
