@@ -99,6 +99,7 @@ short_checks() {
   step early_top make early-top
   step scan_partition env SCAN_STAGE=final tests/scan/run.sh gifhorn_partition build/ci/scan_partition
   step scan_top env SCAN_STAGE=final tests/scan/run.sh gifhorn build/ci/scan_top
+  step mbist_gate tests/mbist_gate/run.sh build/ci/mbist_gate
 }
 
 # Synthesis and both layouts in one make, then every check that reads them
@@ -126,6 +127,7 @@ layout_and_checks() {
   step routed_partition make routed-partition
   step routed_top make routed-top
   step equivalence make equiv EQUIV_STAGE=$(make -s print-CI_EQUIV_STAGE)
+  step views make views views-check VIEWS_CPUS=$layout_cores
 
   finish $antenna antenna
   finish $short short_checks
