@@ -488,13 +488,14 @@ loads 0001, and Test-Logic-Reset selects IDCODE.
    * - 6:3
      - Pass of partition 0 to 3
    * - 8:7
-     - Pass of report queue macro 0 and 1
+     - Pass of report queue macro 0 (report bits 31:0) and 1 (report bits
+       63:32)
 
 To test the memories, load ``BIST_CONTROL``, shift in 1 and pass through
 Update-DR. Then load ``BIST_STATUS`` and capture it until running is 0 and
-done is 1. The pass bits are valid while done is 1. A test takes a little
-over 41 us (the March's 5,120 operations at 126.75 MHz, plus the drain and
-the hand-back). Selecting an instruction never starts a test on its own.
+done is 1. The pass bits are valid while done is 1. A test of an idle
+block holds ``s_axis_tready`` low for 5,160 cycles, 40.7 us at 126.75 MHz
+(the March's 5,120 operations, plus the drain and the hand-back). Selecting an instruction never starts a test on its own.
 
 Reset behaviour at the ports
 ============================
