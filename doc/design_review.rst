@@ -6,7 +6,10 @@ The plan was reviewed before any design work by reviewers who had only the
 block implementation specification and the plan. They worked concrete cases
 through it, recomputed its budgets and reported only faults that they could
 show with a failing case. Rows R1 to R11 are that review. Rows R12 to R15
-were found in a later reading of the plan. Every fix below is in the
+were found in a later reading of the plan. Rows R16 to R24 come from a
+review of the first signed-off layouts (``8a4caa0``), which read the
+records, constraints, floorplan scripts, layout pictures and this table
+without running a flow. Every fix below is in the
 Gifhorn-PDB specification and the interface specification. The status of a
 row stays planned until its test or run has passed. The statuses below come
 from the testbench runs and the records in the runs folder at the trial netlist.
@@ -194,6 +197,106 @@ from the testbench runs and the records in the runs folder at the trial netlist.
        hold-off.
      - ``+test=config``, ``+test=contexts``, ``+test=toggles``
      - passes on the RTL, with the contexts and toggles runs
+   * - R16
+     - moderate
+     - The locked limits now hold the outline that the utilization record
+       gives, as goals on ``die_area_um2``: 6,970,000 um2 for the block and
+       1,497,100 um2 for the partition.
+     - Both limits files copied unchanged into ``signoff/``. The outline is
+       unchanged (2950 x 2360 um, 6,962,000 um2, and 1300 x 1150 um,
+       1,495,000 um2).
+     - sign-off's lock and goals checks at both levels
+     - passes
+   * - R17
+     - serious
+     - Global routing of the partition left 26 gcell edges over their free
+       tracks in the memory pin channels and in the core margin west of the
+       column, and a logically equal netlist with packed arrays failed
+       global routing. A block that routes with one netlist only has no
+       room for an ECO.
+     - Each pin channel is fenced for its two memories' wrappers during
+       global placement, the rings' channel takes the column's spare height
+       (78.4 um), and the column stands 4.8 um in from the core's west edge.
+       The tracker's and ring writer's arrays are packed in the RTL, so
+       sign-off's rtl check pairs every register by name and
+       ``[[retimed]]`` is gone.
+     - global route of both netlists (record "Routing margin in the
+       partition's pin channels"), sign-off's rtl check
+     - passes: no edge over its free tracks with either netlist
+   * - R18
+     - minor
+     - The report merger's second buffer slot per partition (60 bits and its
+       control) never filled, and coverage set its branches aside.
+     - One buffer per partition. The exclusion is gone.
+     - ``+test=collide`` and the collision cases of the interface
+       specification
+     - passes
+   * - R19
+     - moderate
+     - Memory BIST was never seen to find a fault. The compare branches of
+       the ring, bank and queue wrappers were excluded from coverage,
+       because the macro models never fail.
+     - An extra bench sticks one data bit of a ring in partition 1, of a
+       bank in partition 0 and of a queue macro, each in its own BIST, and
+       checks BIST_STATUS through the TAP (pass-all 0, only the faulty
+       unit's pass bit 0) and the reports after the hand-back. The
+       exclusions are gone.
+     - ``+test=mbist +fault=ring``, ``+fault=bank`` and ``+fault=queue`` on
+       the RTL (coverage and mutants), and ``tests/mbist_gate`` on the final
+       netlists, since sign-off's gate-level simulation runs only the main
+       bench
+     - passes
+   * - R20
+     - moderate
+     - The CONTROL write condition and the sequencer's idle-read case items
+       survived as mutants, because no run checked what the exercise bit
+       does.
+     - With the exercise bit set, every memory port must be busy and every
+       clock gate open in each cycle of the virus's power window, and with
+       it clear the ring and bank accesses must equal what the jobs need.
+       Probes bound into the macros and the clock gate cell judge both, so
+       they hold on the RTL, in the mutants and on netlists.
+     - ``+test=virus +check=busy`` and ``+test=workload +check=accesses``
+     - passes, and both survivors are now caught
+   * - R21
+     - minor
+     - The specification and README planned 18,000 cells at the top, where
+       synthesis gives about 4,000.
+     - The area table plans the top by its units at their synthesized
+       counts (3,077 cells after R18) and gives the block's 109,841 against
+       the 126,000 estimate. Nothing was added to reach a count.
+     - ``make unit-counts``
+     - done
+   * - R22
+     - moderate
+     - Flat timing showed the memories' clock pins about 1.4 ns ahead of the
+       partitions' flops at the slow corner, and no document said whether
+       that was meant.
+     - The lead is kept as designed skew, because the rings' read paths
+       need it. The specification's clock tree section gives what it gives
+       and costs on each kind of memory path, and flat timing measures the
+       lead and each kind's worst read and write slack.
+     - flat timing record, in every mode at both corners
+     - passes
+   * - R23
+     - moderate
+     - The flow had no ECO stage, so late violations could only be fixed by
+       rerunning the flow with new settings.
+     - ``flow/eco.tcl`` repairs setup, hold, slew and capacitance on the
+       routed database of each level with incremental routing, and the final
+       stage reads its result. It changes nothing where nothing fails.
+     - the routed databases of both levels, and a damaged copy of the
+       partition's (setup -0.888 ns and 23 slew or capacitance misses,
+       repaired to +0.069 ns and none)
+     - in the flow at both levels
+   * - R24
+     - minor
+     - CI took 61 minutes, running every step one after another on 15 cores.
+     - Independent steps run side by side on pinned cores: the sources'
+       checks of each level beside synthesis and layout, the top's layout
+       after the partition's views, and the routed checks side by side.
+     - a clean-checkout CI run, whose time the README gives
+     - done
 
 Weaknesses found since
 ======================
@@ -201,51 +304,29 @@ Weaknesses found since
 These were found while testing the trial netlist. None of them loses a
 preamble, and each is listed until it is fixed or accepted.
 
-- The report merger's second buffer slot for each partition never fills.
-  A partition starts a report only when its registered ``report_ready`` shows
-  an empty buffer and seven cycles after its previous report, so one slot is
-  enough, and the second (60 bits for each partition) holds logic with no
-  function. Coverage sets its branches aside with that reason.
 - At most 255 status requests can wait for a full report queue. A further
   request is lost, as the interface specification now states.
-- Lane 1's bank channel in the partition has no routing margin. A netlist
-  with the tracker's and ring writer's arrays packed (logically the same)
-  placed so that 387 nets had to leave the channel over 251 tracks, and
-  global routing failed; the routed design keeps the unpacked arrays. A
-  taller pin channel or the read registers kept inside it would give
-  margin.
 - The top's VSS drop under the virus is 0.658% against its share of 0.8%,
   after the TopMetal2 straps were widened from 10 to 14 um (it was 0.788%).
-- Sign-off's rtl check cannot pair 648 registers of five unpacked arrays by
-  name and takes them, under ``[[retimed]]``, from random cycles; the
-  equivalence proof of the routed netlist pairs them.
 - Utilization after the clock tree, repair and antenna diodes is 66.1% in
   the partition and 63.4% in the top's logic areas; at 63% and 60% of those
   final cells the outline would be a 7.115 mm2 die (record "Outline at the
   utilization targets"). The targets hold for the placed cells.
-- Mutants that survived the whole sign-off runs of commit 6d4f03c. The
-  bench then gained a release sweep in ``+test=preamble_sf9`` (a window
-  that completes in the very cycle in which the dechirp pass releases its
-  predecessor) and an idle BIST of fixed length in ``+test=mbist``, which
-  catch the ring writer's pending count with ``!decrement`` stuck at 1, the
-  BIST controller's settle count and the report queue's ``clear`` constant.
-  The others remain, each with what we believe keeps it from the block's
-  ports, which no proof has settled.
+- Mutants that survive. The bench's extra runs catch the CONTROL write
+  condition, the sequencer's idle-read case items and, from some random
+  starts, the reset synchronizer's second flop without its reset. The
+  others remain, each with what we believe keeps it from the block's ports,
+  which no proof has settled.
 
-  - The CONTROL address compare with bit 4 stuck: the top's decoder drives
-    the partition's ``cfg_address`` with only two live bits.
-  - The second flop of the reset synchronizer, the ring writer's
-    ``buffer_valid_q`` and a lane's ``operand_valid_q`` without their
-    reset: each follows an input that is itself held in reset, so it
-    clears at the first edge of a reset, which lasts at least 4 cycles.
-  - Lane 0's ``clear`` stuck at 0 in lane 1's tracker: it needs a spectrum
-    arriving at the hand-back, and BIST drains the lanes first.
-  - A tracker's hold-off bit kept through ``clear``: the bit is read only
-    at a run count of 3, and every way there passes a count of 1, which
-    clears it.
+  - The CONTROL address compare with bit 4 stuck at 0: the top ignores
+    writes above address 0x03, so that bit is never 1 at the partition.
+  - The ring writer's ``buffer_valid_q`` and a lane's ``operand_valid_q``
+    without their reset: each follows a register that is itself held in
+    reset, so it clears at the first edge of a reset, which lasts at least
+    4 cycles.
+  - A tracker's ``clear`` stuck at 0: it needs a spectrum arriving at the
+    hand-back, BIST drains the lanes first, and the hold-off bit is read
+    only at a run count of 3, which always passes a count of 1 that clears
+    it.
   - A BIST drain count bit in one partition: the drain gets shorter, and the
     March waits for every partition anyway.
-  - The sequencer's case items that add bank reads during read-out or
-    dechirp: their data is never used.
-  - The CONTROL write condition stuck at 0 in one partition: the exercise
-    bit changes no report by design, only power.
