@@ -593,15 +593,21 @@ and the margin that was chosen.
 Partition
 ---------
 
-As drawn for ``u_partition0``, the six macros form a column on the
+As drawn for ``u_partition0``, the six macros form a column at the
 partition's west edge with their long sides horizontal and their Metal2 pins
 on a long side. They stand as facing pairs, one macro of each pair mirrored
-so that the pin edges face each other across a pin channel of about 65 um.
-The channel holds the wrappers' read and write registers and BIST muxes. The
-two bank pairs take the north half and the ring pair the south half. The
-column is 2 x 191.34 + 4 x 136.97 + 3 x 65 = 1126 um tall, so the backs of
-neighbouring pairs nearly touch within the 1,150 um. It is 784 um wide, which
-leaves 516 um east of it for the logic.
+so that the pin edges face each other across a pin channel. The channel
+holds only the wrappers' read and write registers and BIST logic. The two
+bank pairs take the north half and the ring pair the south half. The
+memories block every vertical routing layer, so every net with a pin in a
+channel leaves it through its east mouth, or round the west end of the
+column. The rings' channel is 78.4 um tall, because about 350 nets cross its
+mouth, and the banks' channels are 64.26 um. The column is
+2 x 191.34 + 4 x 136.97 + 78.4 + 2 x 64.26 + 2 x 2 = 1141.5 um tall, which
+fills the core's 1141.56 um, so the backs of neighbouring pairs stand 2 um
+apart. It stands 4.8 um in from the core's west edge (8.64 um from the die
+edge), which leaves room for vertical wires west of it, and it is 784 um
+wide, which leaves about 500 um east of it for the logic.
 
 The lanes and crossbar sit east of the banks, the ring writer and sequencers
 east of the rings, and the trackers between them. Every partition pin is on

@@ -264,12 +264,15 @@ proc signal_edge {inst} {
 }
 
 if {$design eq "gifhorn_partition"} {
-  # Facing pairs in one column on the west edge, backs of neighbouring pairs close
+  # Facing pairs in one column at the west edge, within a routing margin of
+  # the core's edge, backs of neighbouring pairs close
   set column [lsort -integer -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $macros]
   set faults {}
   set core [$block getCoreArea]
+  set column_x [[[lindex $column 0] getBBox] xMin]
   foreach macro $column {
-    if {[[$macro getBBox] xMin] != [$core xMin]} {
+    set x [[$macro getBBox] xMin]
+    if {$x != $column_x || $x < [$core xMin] || $x - [$core xMin] > round(10 * $dbu)} {
       lappend faults "[$macro getName] is off the west edge"
     }
   }
@@ -283,7 +286,7 @@ if {$design eq "gifhorn_partition"} {
       lappend faults "[$lower getName] pins [signal_edge $lower], [$upper getName] pins [signal_edge $upper]"
     }
     set channel [microns [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]
-    if {$channel < 55 || $channel > 75} {
+    if {$channel < 55 || $channel > 80} {
       lappend faults "pin channel of [$lower getName] is $channel um"
     }
     set next [lindex $column [expr {$index + 2}]]
