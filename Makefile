@@ -84,12 +84,15 @@ early-partition: synth-partition
 early-top: synth-top
 	signoff run signoff/$(TOP).toml --early $(call early_input,$(TOP))
 
-# The partition signs off first, since the top reads its views and its verdict
+# The partition signs off first, since the top reads its views and its
+# verdict. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that
+# moves the main figures.
+SIGNOFF_FLAGS ?=
 signoff: signoff-partition signoff-top
 signoff-partition: final-partition
-	signoff run signoff/$(PARTITION).toml -j $(THREADS)
+	signoff run signoff/$(PARTITION).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 signoff-top: final-top
-	signoff run signoff/$(TOP).toml -j $(THREADS)
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Mutants of the RTL against the testbench, drawn by sign-off
 mutants: mutants-partition mutants-top

@@ -1,6 +1,4 @@
-# Pin channels of the macro column, sourced by the floorplan. Each channel
-# holds the cells of the two memory wrappers whose pins face it and no
-# others, so that the nets through its mouth are the memories' own.
+# Fences over the macro column's pin channels, sourced by the floorplan
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,8 +1,4 @@
-# Congestion picture of a global route: each gcell edge that the router's
-# congestion report lists, coloured by its usage over its adjusted capacity,
-# over the outline and the macros of the DEF.
-#
-# python3 flow/congestion_picture.py DEF CONGESTION_REPORT OUT.png [PIXELS]
+# Congestion picture of a global route: python3 flow/congestion_picture.py DEF CONGESTION_REPORT OUT.png [PIXELS]
 
 import re
 import subprocess
@@ -53,7 +49,8 @@ def read_report(path):
     return edges
 
 def colour(ratio):
-    # yellow at the adjusted capacity, red at twice it and above
+    # each listed gcell edge by its usage over its adjusted capacity: yellow
+    # at the capacity, red at twice it and above
     level = max(0.0, min(1.0, ratio - 1.0))
     return (255, int(230 * (1.0 - level)), 0)
 

@@ -1,11 +1,11 @@
-# Cells of each unit of a level in its synthesized netlist. Registers keep
-# their unit's instance name, and every other cell joins the unit that
-# reaches it first through the netlist.
+# Cells of each unit of a level in its synthesized netlist
 
 source [file join [file dirname [info script]] setup.tcl]
 read_verilog $::env(FLOW_NETLIST)
 link_design $design
 
+# Registers keep their unit's instance name, and every other cell joins the
+# unit that reaches it first through the netlist
 set block [ord::get_db_block]
 set members [dict create]
 set frontier {}
