@@ -63,7 +63,7 @@ finish() {
   fi
 }
 
-# Cores. The layout stages keep PLACE_CPUS (0-3) at THREADS=4, because their
+# Cores. The layout stages keep PLACE_CPUS (0-3) at four threads, because their
 # results depend on the thread count, and side work stays off those cores. A
 # sign-off run at -j 4 gets four cores and the own simulations get two. The
 # antenna deck, the longest step, kept one core busy at four threads, so it
