@@ -18,10 +18,9 @@ Pins
 Signal pins are 0.72 um by 0.2 um shapes at the die edge, on a horizontal
 layer on the west and east edges and on Metal2 on the south edge. The north
 edge has no pin. Coordinates are in um from the block's lower left corner,
-as in the final DEF of the layout of commit ``8a4caa0``
-(``build/gifhorn/final/gifhorn.def``). The west and east pins all stand in
-the 40 um mouth of the channel between the partitions, and the test pins
-under the spine.
+as in the final DEF of release 1.0 (``build/gifhorn/final/gifhorn.def``).
+The west and east pins all stand in the 40 um mouth of the channel between
+the partitions, and the test pins under the spine.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +30,7 @@ under the spine.
      - Pins
      - Edge
      - Layer
-     - Span along the edge (um)
+     - Place along the edge (um)
    * - Clock and reset
      - ``clk``
      - west
@@ -40,58 +39,55 @@ under the spine.
    * -
      - ``rst_n``
      - west
-     - Metal5
-     - y = 1163.82
+     - Metal3
+     - y = 1165.50
    * - Samples from the channelizer
      - ``s_axis_tdata[15:0]``
      - west
-     - Metal3 (10), Metal5 (6)
-     - y = 1160.46 to 1199.10
+     - Metal3 (11), Metal5 (5)
+     - y = 1160.46 to 1199.94
    * -
      - ``s_axis_tid[3:0]``
      - west
      - Metal3 (2), Metal5 (2)
-     - y = 1161.30 to 1199.94
+     - y = 1162.98 to 1178.94
    * -
-     - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tlast``
+     - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tlast``,
+       ``s_axis_tuser``
      - west
-     - Metal3
-     - y = 1162.98, 1162.14, 1168.02
-   * -
-     - ``s_axis_tuser``
-     - west
-     - Metal5
-     - y = 1162.14
+     - Metal5, Metal3, Metal3, Metal5
+     - y = 1164.66, 1163.82, 1199.94, 1163.82
    * - Reports to the allocator
      - ``m_axis_tdata[63:0]``
      - east
-     - Metal3 (34), Metal5 (30)
+     - Metal3 (33), Metal5 (31)
      - y = 1160.46 to 1199.94
    * -
      - ``m_axis_tvalid``, ``m_axis_tready``
      - east
-     - Metal5
-     - y = 1172.22, 1170.54
+     - Metal3
+     - y = 1184.82, 1182.30
    * - Test access port
-     - ``trst_n``, ``tms``, ``tdo``, ``tdi``, ``tck``
+     - ``tck``, ``trst_n``, ``tdi``, ``tdo``, ``tms``
      - south
      - Metal2
-     - x = 1478.88, 1483.20, 1487.04, 1491.36, 1495.20
+     - x = 1487.04, 1491.36, 1495.20, 1499.52, 1503.36
    * - Test control
-     - ``test_mode``, ``scan_en``
+     - ``scan_en``, ``test_mode``
      - south
      - Metal2
-     - x = 1499.52, 1503.36
+     - x = 1475.04, 1478.88
    * - Scan, chains of partitions 0 and 1
      - ``scan_in[15:0]``, then ``scan_out[15:0]``
      - south
      - Metal2
      - x = 1317.12 to 1377.60, then 1381.92 to 1442.40
    * - Scan, the top's chains
-     - ``scan_out[35:32]``, then ``scan_in[35:32]``
+     - ``scan_in[35:32]``, then ``scan_out[34]``, ``[32]``, ``[35]`` and,
+       past ``scan_en`` and ``test_mode``, ``scan_out[33]``
      - south
      - Metal2
-     - x = 1446.72 to 1458.72, then 1463.04 to 1475.04
+     - x = 1446.72 to 1458.72, then 1463.04, 1466.88, 1470.72 and 1483.20
    * - Scan, chains of partitions 2 and 3
      - ``scan_out[31:16]``, then ``scan_in[31:16]``
      - south
@@ -164,7 +160,7 @@ of setup and 0.05 ns of hold uncertainty. ``tck`` runs at up to 20 MHz and
 is asynchronous to ``clk``.
 
 The insertion below is measured from the ``clk`` pin in the record "Flat
-timing across both levels" (commit ``8a4caa0``). The early end of the
+timing across both levels" (release 1.0). The early end of the
 block's range is the memories' clock pins, and the late end the top's report
 and test registers.
 
@@ -177,12 +173,12 @@ and test registers.
      - Fast
      - Limit
    * - To any flop, clock gate or memory clock pin of the block
-     - 1.856 to 3.708
-     - 0.749 to 1.478
+     - 1.830 to 3.011
+     - 0.752 to 1.217
      - 5.1
    * - From a partition's ``clk`` pin to its sinks
-     - 0.766 to 2.183
-     - 0.320 to 0.962
+     - 0.740 to 1.832
+     - 0.310 to 0.751
      - 2.7
    * - Mean arrival at the top's own registers (top sign-off)
      - 3.375
@@ -190,7 +186,7 @@ and test registers.
      -
 
 The Liberty views give ``clk`` a minimum and maximum clock tree path of
-1.82 and 3.39 ns at slow, 1.12 and 2.07 ns at typical and 0.75 and 1.37 ns
+1.67 and 2.61 ns at slow, 1.06 and 1.62 ns at typical and 0.72 and 1.09 ns
 at fast, for the smallest input slew of their tables.
 
 The block was signed off with each port budget counted from the mean clock
