@@ -6,13 +6,13 @@ The block is seen through two AXI4-Stream ports on ``clk``, an IEEE 1149.1
 TAP on ``tck`` and the scan pins. Samples and configuration come in on
 ``s_axis`` and reports go out on ``m_axis``. Inside, the top talks to each of
 the four partitions over a registered port set, which is specified here too
-because each partition is signed off on its own. The function, clocks and
+because each partition is signed off separately. The function, clocks and
 minimum reset lengths are in the Gifhorn-PDB specification.
 
 Block ports
 ===========
 
-Every output of ``gifhorn`` comes from a register. ``tdo`` comes from a
+All outputs of ``gifhorn`` come from a register. ``tdo`` comes from a
 register on the falling edge of ``tck``.
 
 .. list-table::
@@ -124,22 +124,23 @@ Sample stream
 =============
 
 A beat with ``s_axis_tuser`` low is a sample of channel ``s_axis_tid``. A beat
-is transferred in every cycle in which ``s_axis_tvalid`` and
+is transferred in each cycle in which ``s_axis_tvalid`` and
 ``s_axis_tready`` are both high, and the block takes at most one beat a
 cycle. The block keeps up with 16 channels at one sample each every 78
-cycles, as the throughput budget of the Gifhorn-PDB specification shows.
+cycles, as the section "Throughput and lane duty" of the Gifhorn-PDB
+specification shows.
 
 Channel c goes to partition ``c / (2*LANES)`` as local channel
 ``c % (2*LANES)``. Beats are taken in order, so a sample for a partition that
 cannot take it holds the beats behind it. A beat for a channel that no
 partition serves is accepted, dropped and counted in the next status report,
-and it never holds the stream. At ``LANES = 2`` all 16 channel numbers are
+and it does not hold the stream. At ``LANES = 2`` all 16 channel numbers are
 served.
 
 ``s_axis_tready`` is low:
 
-* during ``rst_n`` and until every partition is ready for samples,
-* from a memory BIST command until every partition has finished its
+* during ``rst_n`` and until all partitions are ready for samples,
+* from a memory BIST command until all partitions have finished their
   hand-back reset,
 * while the two-entry steering buffer is full, which happens when a
   partition has stopped taking samples because a lane has fallen behind.
@@ -178,9 +179,9 @@ decoder keeps its place in a packet across them. For example, the packet
      - ``CONTROL``
      - 0
      - 0
-     - Exercise: every idle memory port cycle becomes a discarded read or a
-       fully masked write, the multiplier and butterfly run on full-scale
-       operands in every idle cycle, and every clock gate is held open
+     - Exercise bit. Each idle memory port cycle becomes a discarded read or
+       a fully masked write, the multiplier and butterfly run on full-scale
+       operands in each idle cycle, and all clock gates are held open.
    * - 0x03
      - ``STATUS_REQUEST``
      -
@@ -208,12 +209,12 @@ A write reaches the partitions before any sample beat that was accepted
 after its data beat. Settings then take effect as follows:
 
 * ``SF_ENABLE`` is read when a window completes, and a window of a disabled
-  SF is not queued. It is read again when the window's job starts, and a job
-  whose SF has been disabled by then is dropped without a report.
+  SF is not queued. It is read again when the job of the window starts, and
+  a job whose SF has been disabled by then is dropped without a report.
 * ``THRESHOLD`` is sampled once at the start of each job and used for that
   window.
 * Disabling an SF (its bit going from 1 to 0) clears the count and hold-off
-  of that SF in every channel and drops its queued windows. The noise mean
+  of that SF in all channels and drops its queued windows. The noise mean
   and last bin are kept.
 * Windows that completed before a write may be processed with either the old
   or the new setting.
@@ -249,16 +250,16 @@ Preamble report (kind 0):
    * - 44:29
      - Peak magnitude, unsigned
    * - 28:13
-     - Noise mean that the window was compared against (before this window's
-       update)
+     - Noise mean that the window was compared against (before the update
+       of this window)
    * - 12:5
-     - Window number modulo 256 (the channel's window count at that SF,
+     - Window number modulo 256 (the window count of the channel at that SF,
        from 0)
    * - 4:0
      - Drop count, saturating at 31
 
-Status report (kind 1), one for every write to ``STATUS_REQUEST``, up to 255
-requests waiting at once (see the requests that meet below):
+Status report (kind 1), one for each write to ``STATUS_REQUEST``, with up to
+255 requests waiting at once (see "Requests that meet" below):
 
 .. list-table::
    :header-rows: 1
@@ -290,16 +291,16 @@ The report queue holds 256 reports, and one more can wait in the output
 register. While the queue is full the partitions hold their reports, and
 further reports are dropped. The drop count of a preamble report is the
 number of reports that its partition dropped since its previous sent report.
-Every dropped report is counted in exactly one later report of its
-partition, unless the count has saturated or a reset or BIST hand-back clears
-it first. Reports still in the queue when a
-memory BIST starts are discarded without a count. A report already in the
+Each dropped report is counted once, in a later report of its partition,
+unless the count has saturated or a reset or BIST hand-back clears it first.
+Reports still in the queue when a memory BIST starts are discarded without a
+count. A report already in the
 output register stays there until it is taken.
 
 Partition ports
 ===============
 
-Every port of ``gifhorn_partition`` is registered inside the partition,
+All ports of ``gifhorn_partition`` are registered inside the partition,
 except ``clk``, ``rst_n``, ``test_mode``, ``scan_en`` and the scan ports. The
 partition carries no strap, so all four copies are one netlist, and the top
 fills in the partition number of each report.
@@ -315,11 +316,11 @@ fills in the partition number of each report.
    * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``
      - in
      - 1 each
-     - As at the top. ``rst_n`` has its own synchronizer in the partition.
+     - As at the top. The partition has a separate ``rst_n`` synchronizer.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8 each
-     - The partition's eight chains
+     - The eight chains of the partition
    * - ``sample_valid``
      - in
      - 1
@@ -367,11 +368,11 @@ fills in the partition number of each report.
    * - ``bist_read``, ``bist_write``
      - in
      - 1 each
-     - One March operation this cycle, never both
+     - One March operation this cycle, not both at once
    * - ``bist_address``
      - in
      - 9
-     - Address of the operation on every memory of the partition
+     - Address of the operation on all memories of the partition
    * - ``bist_invert``
      - in
      - 1
@@ -391,18 +392,18 @@ Sample credit
 The top may send a sample only in a cycle in which its registered copy of
 ``sample_ready`` is high, and at most one a cycle. The partition has an
 8-entry input FIFO and drives ``sample_ready`` high only while at least 5
-entries are free. That covers the four-cycle loop from the top's register
-through the partition's input register, the FIFO count and the partition's
-output register back to the top's register. ``sample_ready`` is low while the
-partition is in reset, while ``bist_enable`` is high and during the hand-back
-reset.
+entries are free. That covers the four-cycle loop from the register at the top
+through the input register of the partition, the FIFO count and the output
+register of the partition back to the register at the top. ``sample_ready`` is
+low while the partition is in reset, while ``bist_enable`` is high and during
+the hand-back reset.
 
 Configuration writes
 --------------------
 
-The top broadcasts every write to ``SF_ENABLE``, ``THRESHOLD`` and
+The top broadcasts each write to ``SF_ENABLE``, ``THRESHOLD`` and
 ``CONTROL`` to all partitions as a one-cycle ``cfg_valid`` with address and
-data. There is no handshake, and the partition takes every write. The path
+data. There is no handshake, and the partition takes all writes. The path
 has the same latency as the sample path, so a write and the samples after it
 keep their order.
 
@@ -413,24 +414,24 @@ Report handshake
 cycle. The partition may start a report only when its registered copy of
 ``report_ready`` is high and it sent no report in the previous 7 cycles. The
 top has a two-entry buffer for each partition and drives ``report_ready``
-high only while that buffer is empty, and it accepts every pulse. The
-7-cycle gap covers the loop from a report through the top's buffer and
-``report_ready`` back to the partition, so a report is only started against a
-``report_ready`` that already reflects the previous one.
+high only while that buffer is empty, and it accepts all pulses. The
+7-cycle gap covers the loop from a report through the buffer at the top and
+``report_ready`` back to the partition. A report is therefore only started
+against a ``report_ready`` that already reflects the previous one.
 
 Each lane holds one finished report until the partition sends it, and the
 partition serves its lanes round robin. A report that finishes while its
 lane still holds one is dropped and counted in a 5-bit saturating counter.
-The count goes out in the partition's next report and is then cleared.
+The count goes out in the next report of the partition and is then cleared.
 
 Memory BIST
 -----------
 
 When ``bist_enable`` rises, the partition stops issuing memory operations,
 lets the nine-cycle loops drain and then raises ``bist_ready``. The top
-issues operations only while every partition's ``bist_ready`` is high. A
+sends operations only while ``bist_ready`` is high in all partitions. A
 ``bist_write`` writes the background given by ``bist_invert`` at
-``bist_address`` in every memory of the partition. A ``bist_read`` reads
+``bist_address`` in all memories of the partition. A ``bist_read`` reads
 there and compares with that background. The 256-word memories ignore
 operations with ``bist_address[8]`` high. An operation reaches the macros two
 cycles after the top drives it, and the wrapper compares the data two cycles
@@ -484,7 +485,7 @@ loads 0001, and Test-Logic-Reset selects IDCODE.
    * - 1
      - Done
    * - 2
-     - Pass, every memory
+     - Pass, all memories
    * - 6:3
      - Pass of partition 0 to 3
    * - 8:7
@@ -495,7 +496,8 @@ To test the memories, load ``BIST_CONTROL``, shift in 1 and pass through
 Update-DR. Then load ``BIST_STATUS`` and capture it until running is 0 and
 done is 1. The pass bits are valid while done is 1. A test of an idle
 block holds ``s_axis_tready`` low for 5,160 cycles, 40.7 us at 126.75 MHz
-(the March's 5,120 operations, plus the drain and the hand-back). Selecting an instruction never starts a test on its own.
+(the 5,120 operations of the March, plus the drain and the hand-back).
+Selecting an instruction alone does not start a test.
 
 Reset behaviour at the ports
 ============================
@@ -511,7 +513,7 @@ No port takes a transfer while the logic behind it is in reset.
      - After release
    * - ``s_axis_tready``
      - 0 (``rst_n``)
-     - Rises once every partition has raised ``sample_ready``. A beat
+     - Rises once all partitions have raised ``sample_ready``. A beat
        offered in the first cycle of ``s_axis_tready`` high is taken like any
        other.
    * - ``m_axis_tvalid``
@@ -523,7 +525,7 @@ No port takes a transfer while the logic behind it is in reset.
      - Meaningful only in Shift-IR and Shift-DR
    * - ``sample_ready``
      - 0 (``rst_n``)
-     - Rises when the partition's synchronized reset ends.
+     - Rises when the synchronized reset of the partition ends.
    * - ``report_valid``, ``bist_ready``
      - 0 (``rst_n``)
      -
@@ -536,11 +538,12 @@ No port takes a transfer while the logic behind it is in reset.
      -
 
 ``rst_n`` alone leaves the TAP in its state. A TAP command whose request
-reaches the output of the ``clk`` side's request synchronizer while the
+reaches the output of the request synchronizer on the ``clk`` side while the
 ``clk`` domain is in reset is acknowledged and discarded. The ``clk`` domain
 is in reset while ``rst_n`` is asserted and for the two ``clk`` edges of its
 reset synchronizer after the release. A command whose request is seen there
 later runs.
+
 ``trst_n`` alone leaves the streams running and a running BIST going on, and
 it cancels a command that the ``clk`` side has not yet taken.
 
@@ -559,26 +562,26 @@ Requests that meet
      - The write wins and the read waits one cycle. The output register
        keeps ``m_axis`` supplied meanwhile.
    * - Bank read of a word with a write in flight
-     - Never issued. The sequencer waits out the nine-cycle loop at every
+     - Not issued. The sequencer waits out the nine-cycle loop at each
        stage end, and an assertion in the crossbar checks it.
    * - Configuration write against a window that uses the setting
-     - Settings are sampled at each job's start. Windows completed before
+     - Settings are sampled at the start of each job. Windows completed before
        the write may use either setting. Disabling an SF clears its count and
        hold-off.
    * - Two partitions report in one cycle
      - Both are buffered at the top. The merger takes them round robin, and
        their order is free.
    * - Two lanes of one partition finish in one cycle
-     - Each lane holds its own report, and both are sent in either order.
+     - Each lane holds its report, and both are sent in either order.
    * - ``report_ready`` low when a report finishes
      - The lane holds it. A further report from that lane is dropped and
-       counted in the drop count of the partition's next report.
+       counted in the drop count of the next report of the partition.
    * - Beat for an unserved channel
-     - Accepted, dropped and counted in the status report. It never stalls
+     - Accepted, dropped and counted in the status report. It does not stall
        the stream.
    * - Sample beat for a partition with ``sample_ready`` low, with beats
        behind it
-     - The beat waits, and every beat behind it waits too, configuration
+     - The beat waits, and all beats behind it wait too, configuration
        beats included.
    * - Status request while the queue is full
      - The status report waits at the merger, and its counts go on counting
@@ -587,10 +590,10 @@ Requests that meet
        reports in all.
    * - Memory BIST command in mid-traffic
      - ``s_axis_tready`` falls, samples already accepted and reports still in
-       the queue are lost, and the hand-back reset restarts every channel's
-       sample and window count at 0. A half-accepted configuration packet
-       continues after the test, and a report in the output register keeps
-       ``m_axis_tvalid`` high until it is taken.
+       the queue are lost, and the hand-back reset restarts the sample and
+       window counts of all channels at 0. A half-accepted configuration
+       packet continues after the test, and a report in the output register
+       keeps ``m_axis_tvalid`` high until it is taken.
    * - TAP command against ``trst_n``
      - ``trst_n`` cancels a pending command.
    * - TAP command against ``rst_n``

@@ -4,20 +4,19 @@ Gifhorn-PDB specification
 
 Gifhorn-PDB is the preamble detector bank of the 2.4 GHz gateway
 concentrator. It takes 16 channels of 1,625 kHz samples from the
-channelizer, searches every channel for chirp preambles at spreading factors
+channelizer, searches each channel for chirp preambles at spreading factors
 (SF) 5 to 9, and sends a 64-bit report for each preamble found to the
 demodulator allocator. The block is built in IHP SG13G2 at 126.75 MHz, which
 is 78 clock cycles per sample of a channel. It consists of four identical
 hardened partitions (``gifhorn_partition``) under one top (``gifhorn``), about
 126,000 cells and 26 SRAMs. Ports, registers and report formats are given in
-the interface specification. This document covers the function, the
-arithmetic, the clocks and resets, the floorplan and the budgets behind them.
+the interface specification.
 
 Function
 ========
 
-Samples arrive on ``s_axis`` as 8-bit I and Q with a channel number. For every
-channel and every enabled SF we cut the sample stream into windows of
+Samples arrive on ``s_axis`` as 8-bit I and Q with a channel number. For each
+channel and each enabled SF we cut the sample stream into windows of
 N = 2^SF samples and take a DFT of each window after multiplying it by that
 SF's reference downchirp. An upchirp of the preamble then shows up as one
 strong bin. The tracker compares the peak of each window with a running noise
@@ -25,14 +24,14 @@ mean and reports a preamble when four consecutive windows qualify with their
 peaks within one bin of each other. One preamble gives one report, however
 many upchirps it has.
 
-Windows of every SF are aligned to the channel's own sample count, so at
-every 512-sample boundary all five SFs complete a window together. The block
-holds each channel's last 1,024 samples, which is two SF9 windows.
+Windows of all SFs are aligned to the sample count of the channel, and at
+each 512-sample boundary all five SFs complete a window together. The block
+holds the last 1,024 samples of each channel, which is two SF9 windows.
 
 Configuration arrives in-band on the same stream (beats with
 ``s_axis_tuser`` high). It sets which SFs are searched, the detection
 threshold and an exercise bit used for power sign-off. The reset values
-enable every SF with a threshold of 4.0, so the block works without
+enable all SFs with a threshold of 4.0, and the block works without
 configuration.
 
 Units
@@ -42,7 +41,7 @@ The partition parameter ``LANES`` is the sizing parameter. Each lane serves
 two channels, so a partition serves ``2*LANES`` channels and holds
 ``3*LANES`` memories. Only ``LANES = 2`` gives 16 channels and 26 SRAMs, and
 that is the design we implement. The RTL also elaborates at 1 and 3 for cell
-counts. At 3 the macros alone take 4.2 mm2, so that size cannot meet the
+counts. At 3 the macros alone take 4.2 mm2, and that size cannot meet the
 7 mm2 limit.
 
 .. list-table::
@@ -116,7 +115,7 @@ For example, channel 13 goes to ``u_partition3`` as local channel 1. Local
 channels 0 and 1 belong to lane 0 and ring 0, and 2 and 3 to lane 1 and
 ring 1, so channel 13 is the second channel of lane 0 in partition 3.
 Beats for a channel beyond the 4 x ``2*LANES`` served ones are accepted,
-dropped and counted. At ``LANES = 2`` every channel number is served.
+dropped and counted. At ``LANES = 2`` all channel numbers are served.
 
 Data flow
 =========
@@ -130,53 +129,54 @@ fourth sample it writes the 64-bit word ``{s3, s2, s1, s0}`` (``s0`` in bits
 15:0) to its lane's ring at word address ``{channel in lane, count[9:2]}``.
 Each ring therefore holds 1,024 samples of each of its two channels.
 
-With every sample the writer checks which enabled SFs complete a window,
-that is where ``(count + 1) mod N = 0``, and increments that channel's and
-SF's pending count (two bits). The head sample waits, so that the FIFO fills
+With each sample the writer checks which enabled SFs complete a window, that
+is where ``(count + 1) mod N = 0``, and increments the pending count (two
+bits) of that channel and SF. The head sample waits, so that the FIFO fills
 and ``sample_ready`` falls, when it would take a pending count past 3 or
-overwrite a pending window. The second case is any SF with pending count
-p > 0 and ``(count mod N) + p*N > 1023``. A pending count falls when the
-job's dechirp pass has read the whole window, or when the job is dropped
-because its SF was disabled.
+overwrite a pending window. The second case is any SF with pending count p > 0
+and ``(count mod N) + p*N > 1023``. A pending count falls when the job's
+dechirp pass has read the whole window, or when the job is dropped because its
+SF was disabled.
 
 Jobs
 ----
 
-Each lane has a sequencer. It picks the next job from its two channels'
-pending windows, lowest SF first and alternating between the channels within
+Each lane has a sequencer. It picks the next job from the pending windows of
+its two channels, lowest SF first and alternating between the channels within
 an SF. It takes a snapshot of ``THRESHOLD`` and ``SF_ENABLE`` when the job
 starts. A job has three parts:
 
 #. The dechirp pass reads the window from the ring (one word every four
    cycles), multiplies each sample by the reference downchirp and writes it
-   to the lane's bank pair at its bit-reversed address. One sample a cycle.
-#. SF stages of N/2 butterflies each. The first five stages are the
-   32-point sub-transforms over the stride-N/32 decimated samples, and the
-   later ones are the twiddle-rotation and combining stages. One butterfly a
+   to the bank pair of the lane at its bit-reversed address, one sample a
    cycle.
+#. SF stages of N/2 butterflies each run at one butterfly a cycle. The first
+   five stages are the 32-point sub-transforms over the stride-N/32
+   decimated samples, and the later ones are the twiddle-rotation and
+   combining stages.
 #. The read-out pass reads the spectrum in bin order to the tracker, one bin
    a cycle.
 
 The reference downchirp comes from a quadratic phase accumulator and the
-quarter-wave sine table, so no chirp is stored.
+quarter-wave sine table, and no chirp is stored.
 
 Banks and crossbar
 ------------------
 
-A word of the spectrum banks is one complex value of 16-bit I and Q. A
-lane's 512-word work area spans its bank pair (lane 0 has banks 0 and 1,
+A word of the spectrum banks is one complex value of 16-bit I and Q. The
+512-word work area of a lane spans its bank pair (lane 0 has banks 0 and 1,
 lane 1 banks 2 and 3). Word address ``a`` lives in the bank given by
 the parity of ``a[8:0]`` at in-bank address ``a[8:1]``. The two operands of a
-radix-2 butterfly differ in exactly one address bit, so they always sit in
-different banks and can be read in the same cycle. Port A of every bank only
+radix-2 butterfly differ in a single address bit. They therefore always sit in
+different banks and can be read in the same cycle. Port A of each bank only
 reads and port B only writes, which gives four reads and four writes a cycle
 across the crossbar.
 
 Nine-cycle loop
 ---------------
 
-A butterfly's operands travel from a bank read through the multiplier and
-back to a bank write in at most nine cycles:
+The operands of a butterfly travel from a bank read through the multiplier and
+back to a bank write in at most nine cycles.
 
 .. list-table::
    :header-rows: 1
@@ -199,12 +199,12 @@ back to a bank write in at most nine cycles:
    * - 9
      - Write register
 
-The transform is in place, so a stage may read a word only after the
-previous stage's write to it has landed. Our sequencer waits out the loop at
-the end of the dechirp pass and at the end of every butterfly stage before it
-issues the next read. It may instead interleave two independent blocks of
+The transform is in place, and a stage may read a word only after the write
+of the previous stage to it has landed. Our sequencer waits out the loop at
+the end of the dechirp pass and at the end of each butterfly stage before it
+starts the next read. It may instead interleave two independent blocks of
 one window where that is simpler. An assertion in the crossbar checks that no
-read is ever issued to an address with a write in flight.
+read goes to an address with a write in flight.
 
 Tracker and reports
 -------------------
@@ -212,19 +212,19 @@ Tracker and reports
 While a spectrum streams past, the tracker computes each bin's magnitude and
 keeps the peak, its bin and the sum. At the end of the window it updates the
 context of that channel and SF (last bin 9 bits, count 2, hold-off 1, noise
-mean 16, so 28 bits for each of the 10 contexts of a lane). The tracker never
-stalls a lane. Each lane holds one pending report until the partition has
-sent it, and a report that finds the lane's register still full is dropped
-and counted. The partition sends its lanes' reports round robin. The top's
-merger buffers up to two reports per partition and writes them into the
-report queue round robin.
+mean 16, which is 28 bits for each of the 10 contexts of a lane). The
+tracker does not stall a lane. Each lane holds one pending report until the
+partition has sent it, and a report that finds the report register of the
+lane still full is dropped and counted. The partition sends the reports of
+its lanes round robin. The merger at the top buffers up to two reports per
+partition and writes them into the report queue round robin.
 
 Detector arithmetic
 ===================
 
-The reference model and the RTL compute exactly the following. We write s
-for the SF (5 to 9) and N = 2^s. A channel's samples are numbered from 0 at
-reset and again from 0 after each memory BIST hand-back. Window k of SF s
+The reference model and the RTL compute the following bit for bit. We write s
+for the SF (5 to 9) and N = 2^s. The samples of a channel are numbered from 0
+at reset and again from 0 after each memory BIST hand-back. Window k of SF s
 holds samples kN to kN+N-1, and n = 0 to N-1 is the index within the window.
 
 Sine table
@@ -256,7 +256,7 @@ For b = (br, bi) and w = (wr, wi), all 16-bit signed::
    rot(b, w) = ((pr + 2^14) >>> 15, (pi + 2^14) >>> 15)
 
 The products are exact and ``>>>`` is an arithmetic shift (floor). The
-result fits 16 bits signed for every operand that occurs, because values in
+result fits 16 bits signed for all operands that occur, because values in
 the datapath stay below about 23,200 in magnitude (a full-scale sample is
 16,384 times the square root of two). There is no saturation. The RTL
 spreads this over its three multiplier stages.
@@ -309,10 +309,10 @@ Tracker rule
 ------------
 
 Each context holds ``last`` (9 bits), ``count`` (2 bits), ``holdoff``
-(1 bit) and ``noise`` (16 bits). Every field is zero after reset and after a
-BIST hand-back. ``count`` and ``holdoff`` of every context of an SF are also
-cleared when that SF is disabled. ``thr`` is the job's ``THRESHOLD``
-snapshot, unsigned Q4.4. At the end of every window::
+(1 bit) and ``noise`` (16 bits). All fields are zero after reset and after a
+BIST hand-back. ``count`` and ``holdoff`` of all contexts of an SF are also
+cleared when that SF is disabled. ``thr`` is the ``THRESHOLD`` snapshot of
+the job, unsigned Q4.4. At the end of each window::
 
    qualify = (noise != 0) and ({peak, 4'b0} > noise * thr)
              (20-bit against 24-bit, unsigned)
@@ -331,8 +331,8 @@ snapshot, unsigned Q4.4. At the end of every window::
                    (signed difference, floor)
 
 The report carries ``peak``, ``bin``, the window number k and the value of
-``noise`` before this window's update. ``count`` stays at 3 during a long
-preamble.
+``noise`` before the update of this window. ``count`` stays at 3 during a
+long preamble.
 
 For example, a tone at bin 100 that fills SF7 windows 10 to 13 of a channel,
 after windows of noise alone, gives count 1, 2, 3 in windows 10, 11 and 12,
@@ -343,7 +343,7 @@ or qualifies at a bin that does not agree, clears the hold-off.
 Memories
 ========
 
-Sizes are the kit's datasheet figures, and read times come from the kit's
+Sizes are the datasheet figures of the PDK, and read times come from its
 slow Liberty (1.08 V, 125 C) over its load range.
 
 .. list-table::
@@ -377,14 +377,14 @@ slow Liberty (1.08 V, 125 C) over its load range.
 
 The macros add up to 0.685 mm2 per partition and 0.099 mm2 at the top, which
 is 2.84 mm2 for the block. The two-port bank is 0.096 mm2 and not the 0.07
-first estimated, so the partitions hold 0.42 mm2 more macro area than first
-planned.
+first estimated. The partitions therefore hold 0.42 mm2 more macro area than
+first planned.
 
-Every macro sits behind a wrapper in its own file. The wrapper registers read
-data directly at the macro's pins, muxes BIST operations into the functional
-port, ties every ``*_BIST_*`` pin low and ``*_DLY`` high, and compares read
-data during BIST. The report queue keeps report bits 31:0 in one macro and
-63:32 in the other.
+Each macro sits behind a wrapper, one file per macro type. The wrapper
+registers read data directly at the macro pins, muxes BIST operations into the
+functional port, ties all ``*_BIST_*`` pins low and ``*_DLY`` high, and
+compares read data during BIST. The report queue keeps report bits 31:0 in one
+macro and 63:32 in the other.
 
 Clocks
 ======
@@ -408,19 +408,19 @@ Clocks
    * - ``tck``
      - 50 ns (20 MHz)
      - ``tck`` pin, asynchronous to ``clk``
-     - every mode
+     - all modes
 
-Uncertainty is 0.23 ns for setup and 0.05 ns for hold on every clock. Scan
+Uncertainty is 0.23 ns for setup and 0.05 ns for hold on all clocks. Scan
 capture runs at the functional period. Clock gates are ``sg13g2_slgcp_1``
 behind the ``gifhorn_clock_gate`` wrapper, with ``scan_en`` on the test
-enable. They gate whole register groups that idle, such as a lane's datapath
-or a tracker's contexts.
+enable. They gate whole register groups that idle, such as the datapath of a
+lane or the contexts of a tracker.
 
 The only clock crossing is between the TAP and ``clk``. A command crosses
 from ``tck`` to ``clk`` as a four-phase request and acknowledge, with the
 command data held in the ``tck`` domain until the acknowledge. Status goes
 back through two-flop synchronizers (running, done), and the pass bits are
-held data qualified by the synchronized done. Every crossing path is
+held data qualified by the synchronized done. All crossing paths are
 constrained with a maximum delay of at most one ``clk`` period.
 
 Resets
@@ -429,8 +429,8 @@ Resets
 ``rst_n`` resets the ``clk`` domain. It is asserted asynchronously and
 released through a two-flop synchronizer on ``clk``, one at the top and one
 in each partition. ``trst_n`` resets the TAP. It is also brought into
-``clk`` through its own synchronizer, where it resets the ``clk`` side of the
-command crossing. With ``test_mode`` high every reset synchronizer passes
+``clk`` through a separate synchronizer, where it resets the ``clk`` side of
+the command crossing. With ``test_mode`` high each reset synchronizer passes
 its input straight through, so that the tester controls reset from the pin.
 Power-up asserts both resets.
 
@@ -454,39 +454,40 @@ Power-up asserts both resets.
 
 A reset of one domain alone does the following:
 
-* ``rst_n`` alone resets every ``clk`` register of the top and the
+* ``rst_n`` alone resets all ``clk`` registers of the top and the
   partitions, including the configuration registers (to their reset values)
   and the BIST controller. The rings and the queue are empty afterwards and
-  every tracker context is zero. A running memory BIST stops and the memories
+  all tracker contexts are zero. A running memory BIST stops and the memories
   return to functional use. The TAP keeps its state and instruction. A TAP
   command that is in flight, or that arrives while ``rst_n`` is asserted, is
-  acknowledged and discarded, and it never runs after the release.
+  acknowledged and discarded, and it does not run after the release.
 * ``trst_n`` alone puts the TAP in Test-Logic-Reset with IDCODE selected and
   cancels a pending command. While it is asserted the ``clk`` side takes no
   command. A BIST that is already running goes on, and samples and reports
   are not affected.
 
-Neither reset can make a request edge in the crossing. The ``clk`` side's
-last-seen register follows its synchronizer output while ``rst_n`` is
+Neither reset can make a request edge in the crossing. The last-seen register
+on the ``clk`` side follows its synchronizer output while ``rst_n`` is
 asserted, and it is reset only by the synchronized ``trst_n``.
 
 No port accepts a transfer while the logic behind it is in reset.
-``s_axis_tready`` is low during ``rst_n`` and stays low until every partition
-raises ``sample_ready``, and ``m_axis_tvalid`` is low during ``rst_n``. Inside
+``s_axis_tready`` is low during ``rst_n`` and stays low until all partitions
+raise ``sample_ready``, and ``m_axis_tvalid`` is low during ``rst_n``. Inside
 the block, ``sample_ready``, ``report_ready`` and ``bist_ready`` are low in
 reset. A configuration write cannot reach a partition in reset, because it
-starts with a beat that ``s_axis`` only takes after every partition is out of
+starts with a beat that ``s_axis`` only takes after all partitions are out of
 reset. The values at each port are listed in the interface specification.
 
 The BIST hand-back reset is internal. When BIST hands the memories back, the
-``clk`` domain's functional state is cleared because the test has overwritten
-every memory. In the partitions that is the rings (counts, pack registers,
-pending counts), the sample FIFO, the sequencers, the tracker contexts, the
-pending reports and the drop counter. At the top it is the report queue, the
-merger buffers and the steering buffer. The configuration registers, the
-configuration decoder's packet state, the status counters and the ``m_axis``
-output register are kept, so a half-accepted configuration packet and a
-report waiting on ``m_axis`` both survive the test.
+functional state of the ``clk`` domain is cleared because the test has
+overwritten all memories. In the partitions that is the rings (counts, pack
+registers, pending counts), the sample FIFO, the sequencers, the tracker
+contexts, the pending reports and the drop counter. At the top it is the
+report queue, the merger buffers and the steering buffer. The configuration
+registers, the packet state of the configuration decoder, the status
+counters and the ``m_axis`` output register are kept. A half-accepted
+configuration packet and a report waiting on ``m_axis`` therefore both
+survive the test.
 
 Modes
 =====
@@ -522,11 +523,11 @@ Modes
      - March C- driven by the BIST controller
 
 Memory BIST starts only on a TAP command (an Update-DR of the
-``BIST_CONTROL`` register with 1), never on the instruction alone. The
+``BIST_CONTROL`` register with 1), not on the instruction alone. The
 controller first stops the input (``s_axis_tready`` low) and waits for the
 steering buffer to empty. It then takes the queue memories, raises
-``bist_enable`` to the partitions and waits until each has drained its
-lanes' loops and raised ``bist_ready``. After the March it latches the pass
+``bist_enable`` to the partitions and waits until each has drained the loops
+of its lanes and raised ``bist_ready``. After the March it latches the pass
 bits and drops ``bist_enable``. Each partition then runs its hand-back reset
 and raises ``sample_ready`` again, and only then can
 ``s_axis_tready`` rise. The March C- sequence is::
@@ -537,21 +538,23 @@ It runs over addresses 0 to 511 on all 26 memories at once. The 256-word
 memories take part for addresses below 256. That is 5,120 operations at one
 a cycle.
 
-On an idle block every step has a fixed length, and ``s_axis_tready`` stays
-low for 5,160 cycles: the March, the drain and settle steps and the hand-back.
+On an idle block each step has a fixed length, and ``s_axis_tready`` stays
+low for 5,160 cycles, which cover the March, the drain and settle steps and
+the hand-back.
 A status request that waited behind a full queue through BIST enters the
 emptied queue when the hand-back ends, and its report is on ``m_axis`` 5
 cycles after ``s_axis_tready`` rises. The ``+test=mbist`` run checks both
 figures, which were measured on the RTL.
 
 The exercise bit (``CONTROL[0]``) exists for the power virus. With it set,
-every memory port cycle that the schedule leaves idle becomes a read whose
-data is discarded or, on a write port, a write with every mask bit low. The
-multiplier and butterfly get full-scale operands that change every cycle
-(for example alternating ``0x7FFF`` and ``0x8000``) in every cycle without a
-real operation, with their writes masked, and every clock gate is held open. The
-virus (bench run ``+test=virus``) sets the bit and drives full-scale
-alternating samples on all 16 channels at saturation with every SF enabled.
+each memory port cycle that the schedule leaves idle becomes a read whose
+data is discarded or, on a write port, a write with all mask bits low. In
+each cycle without a real operation the multiplier and butterfly get
+full-scale operands that change from cycle to cycle (for example alternating
+``0x7FFF`` and ``0x8000``), with their writes masked, and all clock gates are
+held open. The virus (testbench run ``+test=virus``) sets the bit and drives
+full-scale alternating samples on all 16 channels at saturation with all SFs
+enabled.
 
 Floorplan and clocking
 ======================
@@ -562,7 +565,7 @@ logic. Each partition is first drawn at 1300 x 1150 um and sits 10 um in from
 the die edge, with a 40 um channel between the two partitions of a column and
 a spine of 330 um (10 + 1300 + 330 + 1300 + 10 = 2950 um across and
 10 + 1150 + 40 + 1150 + 10 = 2360 um up). The first synthesis sets the final
-outline from the measured cell counts, and the runs records give those counts
+outline from the measured cell counts, and the run records give those counts
 and the margin that was chosen.
 
 .. list-table::
@@ -593,27 +596,27 @@ and the margin that was chosen.
 Partition
 ---------
 
-As drawn for ``u_partition0``, the six macros form a column at the
-partition's west edge with their long sides horizontal and their Metal2 pins
+As drawn for ``u_partition0``, the six macros form a column at the west edge
+of the partition with their long sides horizontal and their Metal2 pins
 on a long side. They stand as facing pairs, one macro of each pair mirrored
 so that the pin edges face each other across a pin channel. The channel
-holds only the wrappers' read and write registers and BIST logic. The two
-bank pairs take the north half and the ring pair the south half. The
-memories block every vertical routing layer, so every net with a pin in a
+holds only the read and write registers and BIST logic of the wrappers. The
+two bank pairs take the north half and the ring pair the south half. The
+memories block all vertical routing layers, and any net with a pin in a
 channel leaves it through its east mouth, or round the west end of the
-column. The rings' channel is 78.4 um tall, because about 350 nets cross its
-mouth, and the banks' channels are 64.26 um. The column is
+column. The ring channel is 78.4 um tall, because about 350 nets cross its
+mouth, and the bank channels are 64.26 um. The column is
 2 x 191.34 + 4 x 136.97 + 78.4 + 2 x 64.26 + 2 x 2 = 1141.5 um tall, which
-fills the core's 1141.56 um, so the backs of neighbouring pairs stand 2 um
-apart. It stands 4.8 um in from the core's west edge (8.64 um from the die
-edge), which leaves room for vertical wires west of it, and it is 784 um
-wide, which leaves about 500 um east of it for the logic.
+fills the 1141.56 um of the core, and the backs of neighbouring pairs stand
+2 um apart. It stands 4.8 um in from the west edge of the core (8.64 um from
+the die edge), which leaves room for vertical wires west of it, and it is
+784 um wide, which leaves about 500 um east of it for the logic.
 
 The lanes and crossbar sit east of the banks, the ring writer and sequencers
-east of the rings, and the trackers between them. Every partition pin is on
+east of the rings, and the trackers between them. All partition pins are on
 the east edge, which faces the spine in all four orientations. With the
-orientations above, every partition's bank side, where the peak current is
-drawn, lies in a die corner beside a corner supply tap.
+orientations above, the bank side of each partition, where the peak current
+is drawn, lies in a die corner beside a corner supply tap.
 
 Top
 ---
@@ -647,36 +650,36 @@ through the east channel.
        of the spine, about 4 um apart across 330 um.
    * - Partition east
      - 147
-     - Every partition pin, with ``clk`` at the middle of the edge, about
+     - All partition pins, with ``clk`` at the middle of the edge, about
        8 um apart across 1,150 um.
 
 Clock tree
 ----------
 
 The clock root is at the centre of the spine. A balanced trunk runs from it
-to each partition's ``clk`` pin. By symmetry all four trunk branches are the
-same length (about 760 um, and about 2.2 mm from the ``clk`` pin). The top's
-registers on paths to and from the partitions are clocked from a branch
-balanced to the partitions' internal insertion. A register clocked at the
-trunk would launch about 1.2 ns early at the fast corner and break hold at
-every partition input. The partitions' input budgets take a minimum delay of
-0, so that each partition pads its own inputs, and flat timing at the fast
-corner shows what is left.
+to the ``clk`` pin of each partition. By symmetry all four trunk branches
+are the same length (about 760 um, and about 2.2 mm from the ``clk`` pin).
+The registers of the top on paths to and from the partitions are clocked
+from a branch balanced to the internal insertion of the partitions. A
+register clocked at the trunk would launch about 1.2 ns early at the fast
+corner and break hold at all partition inputs. The input budgets of the
+partitions take a minimum delay of 0, so that each partition pads its
+inputs itself, and flat timing at the fast corner shows what is left.
 
-The memories' clock pins lead the registers at their pins by design. The
-tree builder gives each memory a short branch of its own, so that the
+The clock pins of the memories lead the registers at their pins by design.
+The tree builder gives each memory a separate short branch, so that the
 memory is clocked about 0.83 ns before its read and write registers at the
 slow corner (0.33 ns at the fast one) in the partitions and about 0.54 ns
 before them at the top. A ring's clock to output takes 6.74 to 6.89 ns of
-the 7.889 ns period at the slow corner, so without the lead its read path
+the 7.889 ns period at the slow corner, and without the lead its read path
 would keep about 0.3 ns. The lead moves slack from the write side, which
 starts at registers beside the pins and has over 5 ns to spare, to the read
-side. It also widens the write paths' hold window, while the read paths'
-hold, behind the memory's long clock to output, loses a third of a
-nanosecond of well over 1 ns. The BIST drives the memories through the same
-wrapper registers, so the mbist mode gives the same figures. The figures
-below are the worst of each kind in the flat timing record, in the func
-mode (ns).
+side. It also widens the hold window of the write paths, while the hold of
+the read paths, behind the long clock to output of the memory, loses a
+third of a nanosecond of well over 1 ns. Because the BIST drives the
+memories through the same wrapper registers, the mbist mode gives the same
+figures. The figures below are the worst of each kind in the flat timing
+record, in the func mode (ns).
 
 .. list-table::
    :header-rows: 1
@@ -725,25 +728,25 @@ mode (ns).
      - +0.387
      - +0.106
 
-Every memory clock pin stays within the insertion caps, since the lead only
-makes its branch shorter.
+All memory clock pins stay within the insertion caps, since the lead only
+makes their branches shorter.
 
 Power grid
 ----------
 
 Partitions route signals on Metal1 to Metal5. Their grid is Metal1 rails,
 Metal5 straps over the macros, crossing their Metal4 supply bars, and
-TopMetal1 straps, which are the partition's supply pins. Metal5 runs the same
-way as the Metal1 rails, so over the cells a Metal5 strap would cross none of
-them. There the TopMetal1 straps feed every rail through a via stack at each
-crossing. The top routes
-signals up to TopMetal1. Its grid is TopMetal1 straps in the spine and
-channels, and TopMetal2 straps over the whole die that land on the
-partitions' TopMetal1 pins. TopMetal2 carries only power. Supply enters
+TopMetal1 straps, which are the supply pins of the partition. Metal5 runs
+the same way as the Metal1 rails, and over the cells a Metal5 strap would
+cross none of them. There the TopMetal1 straps feed each rail through a via
+stack at each crossing. The top routes signals up to TopMetal1. Its grid is
+TopMetal1 straps in the spine and channels, and TopMetal2 straps over the
+whole die that land on the TopMetal1 pins of the partitions. TopMetal2
+carries only power. Supply enters
 through five TopMetal2 taps per rail, one near each die corner and one at the
 centre. Each tap is a landing of about 50 um, given to sign-off as the strap
 points under it. Hot spots are cleared with straps, vias and spread clock
-buffers, never by slowing the design.
+buffers, not by slowing the design.
 
 Budgets
 =======
@@ -751,10 +754,10 @@ Budgets
 Throughput and lane duty
 ------------------------
 
-A lane's work for each sample of one of its channels is summed over the five
-SFs. We count nine cycles for every loop that the sequencer waits out, which
-is one after the dechirp pass and one after each of the s stages, so s + 1
-per job.
+The work of a lane for each sample of one of its channels is summed over the
+five SFs. We count nine cycles for each loop that the sequencer waits out,
+which is one after the dechirp pass and one after each of the s stages, or
+s + 1 per job.
 
 .. list-table::
    :header-rows: 1
@@ -784,9 +787,9 @@ A lane serves two channels, so it is busy for 62.5 of every 78 cycles, an
 channelizer sends them, which is 256 samples per 1,000 cycles for the block
 against the 205.1 (16 x 1000 / 78) that the specification requires. Job
 lengths range from 198 cycles at SF5 to 3,418 at SF9. The ``+test=workload``
-bench run measures the throughput (``FIGURE samples_per_kcycle``) and each
-lane's busy share. These figures are derived from the schedule and have not
-been run yet.
+testbench run measures the throughput (``FIGURE samples_per_kcycle``) and
+the busy share of each lane. These figures are derived from the schedule and
+have not been run yet.
 
 Memory read paths
 -----------------
@@ -794,7 +797,7 @@ Memory read paths
 Read data is registered at the macro pins with no logic in between, because
 a ring read leaves little of the period. The figures are estimates from the
 Liberty tables and a scan flop's setup (``sg13g2_sdfrbpq_1``, slow corner).
-They leave out the memories' clock lead over their registers (section
+They leave out the clock lead of the memories over their registers (section
 "Clock tree"), which adds about 0.8 ns to each read path at the slow corner
 in the routed design.
 
@@ -837,14 +840,15 @@ Clock insertion
    * - Segment
      - Budget
    * - ``clk`` pin to any flop or SRAM clock pin of the block
-     - 5.1 ns (specification's limit)
+     - 5.1 ns (required limit)
    * - Partition ``clk`` pin to any sink inside it
-     - 2.7 ns (specification's limit)
+     - 2.7 ns (required limit)
    * - Top trunk, ``clk`` pin to partition ``clk`` pin
      - 2.4 ns (5.1 - 2.7)
 
-The top's registers on partition paths sit on a branch balanced to the trunk
-plus the partitions' insertion, so they also stay within 5.1 ns.
+The registers of the top on partition paths sit on a branch balanced to the
+trunk plus the insertion of the partitions, and they also stay within
+5.1 ns.
 
 IR drop
 -------
@@ -855,30 +859,31 @@ IR drop
 
    * - Item
      - Static drop per rail
-   * - Specification's limit, at 1.25 x virus power
+   * - Required limit, at 1.25 x virus power
      - 2% (24 mV)
    * - At virus power (drop scales with current)
      - 1.6% (19.2 mV)
-   * - Each level, since the partition's and the top's drops add
+   * - Each level, since the drops of the partition and the top add
      - 0.8% (9.6 mV)
 
-Both levels take their power from the ``+test=virus`` run. The top's run
-loads each partition's supply pins with that partition's own virus power, so
-the top's figure covers the current of the whole block.
+Both levels take their power from the ``+test=virus`` run. The run at the
+top loads the supply pins of each partition with the virus power of that
+partition, and the figure of the top therefore covers the current of the
+whole block.
 
 Area and utilization
 --------------------
 
 Utilization counts placed standard cells over the core area less the macros
-and their halos. It is 63% in a partition and 60% for the top's logic. The
-top's logic is far smaller than the spine that the partitions leave, so it
-gets three areas of its own, placed after its data flow: the input area
-(steering, configuration decoding) on the spine's west side at the height of
+and their halos. It is 63% in a partition and 60% for the logic of the top.
+That logic is far smaller than the spine that the partitions leave, so it
+gets three areas, placed after its data flow. The input area (steering,
+configuration decoding) is on the west side of the spine at the height of
 the west channel, the report area (merger and queue) beside the queue
 memories, and the test area (BIST controller and TAP) at the south end by the
 test pins. Only these areas and repeater lanes along the channels and the
-spine's edges get rows, and the top's utilization counts the cells in the
-three areas over their rows.
+edges of the spine get rows, and the utilization of the top counts the cells
+in the three areas over their rows.
 
 The plan first gave the top 18,000 cells. Synthesis gives about 3,100, so
 the table now plans the top by its units at their synthesized counts
@@ -946,7 +951,7 @@ cell). The drawn outline adds 2.84 mm2 of macros and about 0.5 mm2 of halos,
 channels and edge margin to that, so the die is about
 3.3 mm2 + 0.18 mm2 x (average cell area in um2). The 7 mm2 limit allows an
 average of 21 um2. A scan flop is 64 um2, and if the other cells average
-about 12 um2, every point of flop share moves the die by about 0.09 mm2, so
+about 12 um2, each point of flop share moves the die by about 0.09 mm2, so
 the limit is reached at a flop share of about 17%. The tracker keeps only
 the state named above, and pipeline registers stand only where timing needs
 them. The outline record gives the die that the measured cells imply.
@@ -965,11 +970,11 @@ Test
 
 Scan flops replace plain ones after the floorplan. Each partition has eight
 chains and the top four, 36 in all, stitched by location after global
-placement and balanced to within one flop. Partition p owns chains 8p to
-8p+7 and the top owns 32 to 35. The TAP is not on a scan chain, and neither
+placement and balanced to within one flop. Partition p has chains 8p to
+8p+7 and the top has 32 to 35. The TAP is not on a scan chain, and neither
 is any other flop clocked by ``tck``. A project script shifts a pattern
-through every chain of the final netlist.
+through all chains of the final netlist.
 
 The memory BIST runs March C- on all 26 memories at the functional clock and
 is started and read through the TAP (see the interface specification). The
-``+test=mbist`` bench run does that on the final netlist too.
+``+test=mbist`` testbench run does that on the final netlist too.

@@ -1,9 +1,9 @@
 Placed-design check on bad layouts
 ==================================
 
-``flow/check_placed.tcl`` holds a placed DEF and the flow's settings to the
-floorplan and scan targets. To see it fail, we edited copies of the placed
-partition's DEF from commit 32d3f27 by hand, one fault each, and ran the
+``flow/check_placed.tcl`` holds a placed DEF and the settings of the flow to
+the floorplan and scan targets. To see it fail, we edited copies of the
+placed partition DEF from commit 32d3f27 by hand, one fault each, and ran the
 check on them (``FLOW_DESIGN=gifhorn_partition CHECK_DEF=...``). The clean
 DEF passes all ten items.
 
@@ -28,7 +28,7 @@ DEF passes all ten items.
 Each run ended with ``9 passed, 1 failed``.
 
 Once the top had logic areas, two edited copies of its placed DEF tried the
-items that read them:
+items that read them.
 
 .. list-table::
    :header-rows: 1
@@ -41,13 +41,14 @@ items that read them:
        outside test}"
      - 1
    * - Regions removed from the DEF
-     - ``utilization``: "0.0% of the logic areas' rows"; ``logic_areas``:
-       "no area report in the layout" and the same for input and test
+     - ``utilization`` with "0.0% of the logic areas' rows", and
+       ``logic_areas`` with "no area report in the layout" and the same for
+       input and test
      - 1
 
-On a real layout the check caught the top's queue memories turned to R90
-before we did (``u_report_queue.u_memory_high.u_macro pins face right``),
-which the top's placement record describes.
+On a real layout the check caught the queue memories of the top turned to
+R90 before we did (``u_report_queue.u_memory_high.u_macro pins face right``),
+as the record "Top placement" describes.
 
-The check reads no routing yet, so signal wires above the top layer are not
-looked at, only the settings and the pins' layers.
+The check reads no routing yet. Signal wires above the top layer are not
+looked at, only the settings and the layers of the pins.

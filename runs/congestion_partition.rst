@@ -1,27 +1,28 @@
 Routing margin in the partition's pin channels
 ==============================================
 
-The partition's six memories stand in a column on its west edge, in facing
-pairs around three pin channels. The memories block Metal1 to Metal4, so no
-vertical layer crosses the column, and every net with a pin in a channel
-must leave it through the channel's east mouth or round the column's west
-end, where the core margin was 3.84 um wide. Global routing of the layouts
-of ``8a4caa0`` left 26 gcell edges with more wires than free tracks, and a
-logically equal netlist with the tracker's and ring writer's arrays packed
-did not route at all.
+The six memories of the partition stand in a column on its west edge, in
+facing pairs around three pin channels. The memories block Metal1 to Metal4,
+so no vertical layer crosses the column, and any net with a pin in a channel
+must leave it through the east mouth of the channel or round the west end of
+the column, where the core margin was 3.84 um wide. Global routing of the
+layouts of ``8a4caa0`` left 26 gcell edges with more wires than free tracks,
+and a logically equal netlist with the arrays of the tracker and ring writer
+packed did not route at all.
 
 Cause
 -----
 
-We counted, from the global route's DEF, the nets that have pins both inside
-a channel and outside it. Lane 1's bank channel had 337 such nets against
-about 340 free tracks across its 72 um mouth (Metal3 and Metal5). The
-placer had filled the channels' spare rows with lane, crossbar and ring
+We counted, from the DEF of the global route, the nets that have pins both
+inside a channel and outside it. The bank channel of lane 1 had 337 such nets
+against about 340 free tracks across its 72 um mouth (Metal3 and Metal5). The
+placer had filled the spare rows of the channels with lane, crossbar and ring
 writer logic and with the muxes next to the wrappers. Those cells pull
 their other nets out through the mouth, and a lane cell in a bank channel
 that reads the rings wired the ring channel to the bank channel round the
-column's west end. 23 of the edges have no capacity at all. They lie at the
-banks' pin edges in lane 1's channel, in gcells that a memory covers.
+west end of the column. 23 of the edges have no capacity at all. They lie at
+the pin edges of the banks in the channel of lane 1, in gcells that a memory
+covers.
 
 .. list-table::
    :header-rows: 1
@@ -42,20 +43,19 @@ banks' pin edges in lane 1's channel, in gcells that a memory covers.
 Fix
 ---
 
-- Each channel is fenced for the cells of its two memories' wrappers during
-  global placement (``flow/channel_fences.tcl``). A wrapper cell without a
-  name of its own stays in the channel only while all its neighbours are
-  there, so a mux between a wrapper and the lanes waits at the mouth and
+- Each channel is fenced for the wrapper cells of its two memories during
+  global placement (``flow/channel_fences.tcl``). A wrapper cell that
+  synthesis left unnamed stays in the channel only while all its neighbours
+  are there, so a mux between a wrapper and the lanes waits at the mouth and
   only its output crosses. The fences go once the cells are placed, since
   the ties, the clock tree and repair add cells by their nets, and a fence
   pushed those out of the channel in a first trial (976 nets through the
-  rings' mouth).
-- The rings' channel takes the column's spare height (78.4 um in place of
-  64.26), because with the fence every ring pin but the ties crosses its
-  mouth.
-- The column stands 4.8 um further in from the core's west edge. Without
+  mouth of the ring channel).
+- The ring channel takes the spare height of the column (78.4 um in place of
+  64.26), because with the fence all ring pins but the ties cross its mouth.
+- The column stands 4.8 um further in from the west edge of the core. Without
   that the packed netlist still left 4 edges over their free tracks there,
-  from nets that leave the rings' channel at its west end.
+  from nets that leave the ring channel at its west end.
 
 Results
 -------
@@ -92,9 +92,9 @@ Metal4 and Metal5 0.15), after the route-stage repair.
      - 121%, rings' mouth
      - +0.54, +0.07
 
-The pictures show each gcell edge that the router's congestion report lists,
-yellow at its adjusted capacity and red at twice that or with no capacity,
-over the memories (``flow/congestion_picture.py``).
+The pictures show each gcell edge that the congestion report of the router
+lists, yellow at its adjusted capacity and red at twice that or with no
+capacity, over the memories (``flow/congestion_picture.py``).
 
 .. list-table::
 
@@ -108,10 +108,10 @@ over the memories (``flow/congestion_picture.py``).
      - Before, packed (failed)
      - After, packed
 
-Since the packed netlist routes, the tracker's and ring writer's arrays are
-packed in the RTL, and sign-off's rtl check pairs every register by name
-without a ``[[retimed]]`` entry. The unpacked netlist with the new
+Since the packed netlist routes, the arrays of the tracker and ring writer
+are packed in the RTL, and the rtl check of sign-off pairs all registers by
+name without a ``[[retimed]]`` entry. The unpacked netlist with the new
 floorplan is kept as a trial only (no detailed route). The trials ran from
 copies of the flow in a scratch folder, each from floorplan to global route
 with four threads. The mouth counts come from a scratch script that reads
-the DEF's nets and is not part of the flow.
+the nets of the DEF and is not part of the flow.

@@ -1,7 +1,7 @@
 ECO stage on the routed databases
 =================================
 
-``flow/eco.tcl`` runs on each level's routed database, between detailed
+``flow/eco.tcl`` runs on the routed database of each level, between detailed
 routing and the final stage. It extracts the wires, times the slow and fast
 corners together, and repairs only what fails: slew, capacitance and fanout
 with ``repair_design``, setup with ``repair_timing -setup`` and hold with
@@ -10,7 +10,7 @@ the wires of every touched net are removed, and an incremental global route
 and a detailed route connect them again. Antennas are checked and repaired,
 and the figures before and after go to ``build/DESIGN/eco/figures.txt``.
 
-We first let hold repair run on every database. On a clean partition it
+We first let hold repair run on all databases. On a clean partition it
 padded endpoints that met narrowly and added 33 buffers to the
 ``report_data`` outputs, so each repair now runs only where something
 misses, and a clean database keeps its routing.
@@ -18,8 +18,8 @@ misses, and a clean database keeps its routing.
 In the flow
 -----------
 
-The layouts of commit ``5c7af1b``, four threads (ns, from the stage's
-figures, which come from the router's own extraction and timer).
+The layouts of commit ``5c7af1b`` were run with four threads. Figures are in
+ns as the stage writes them, from the extraction and timer of the router.
 
 .. list-table::
    :header-rows: 1
@@ -70,8 +70,8 @@ figures, which come from the router's own extraction and timer).
      - 2.9 s
      -
 
-The partition had nothing to fix and leaves the stage as it came. The top's
-routed database missed hold at the fast corner at one of its inputs, and
+The partition had nothing to fix and leaves the stage as it came. The routed
+database of the top missed hold at the fast corner at one of its inputs, and
 the ECO padded it.
 
 A damaged database
@@ -109,6 +109,6 @@ and routed the copy clean. Two runs of the stage on it gave the same DEF.
      - 0
 
 The router also rewired about a hundred nets that it was not asked to touch,
-without a violation. The antenna repair round never ran, since no run had
+without a violation. The antenna repair round did not run, since no run had
 an antenna violation after routing. No sign-off check ran on the damaged
 copy.

@@ -12,7 +12,7 @@ are ``make equiv-partition`` and ``make equiv-top`` (both under
 ``make equiv``), and ``make equiv-fault`` runs the failing case below. The
 placed netlists were proven at commit ``18dd7c1`` and the final ones at
 ``acf5d8c``, each time on the layouts and synthesized netlists then in the
-build folder. The checker's own lines are kept in
+build folder. The output of the checker is kept in
 ``tools/logs/equivalence.txt``.
 
 Set-up
@@ -25,15 +25,16 @@ memory BIST modes. The memories, and at the top the four partitions, are
 compared at their pins. The partition lists ``clk`` as its clock and the top
 lists ``clk`` and ``tck``.
 
-The check for glitches on clocks and resets stays on for the partition's
-first step only. The top has two clocks, and in the second step every
-stitched flop gets the next flop's scan input as an added reader, which the
-check counts even with ``scan_en`` at 0. Each proof has 600 s of wall time,
+The check for glitches on clocks and resets stays on for the first step of
+the partition only. The top has two clocks, and in the second step each
+stitched flop gets the scan input of the next flop as an added reader, which
+the check counts even with ``scan_en`` at 0. Each proof has 600 s of wall time,
 and a proof that is undecided, refused or crashes fails its target.
 
 By default the proof reads the netlist that the final stage writes. For an
-earlier stage (``EQUIV_STAGE=place``) the rules write the netlist from that
-stage's DEF, because the other stages hand over only a database and a DEF.
+earlier stage (``EQUIV_STAGE=place``) the rules write the netlist from the
+DEF of that stage, because the other stages hand over only a database and a
+DEF.
 In the final netlists the fill cells (29,068 in the partition and 19,924 at
 the top) have no pins and are dropped, and the antenna diodes (327 and 418)
 only load their nets and are let off.
@@ -74,14 +75,14 @@ Why two steps
 
 We first proved the RTL against the placed partition netlist in one step.
 Register by register, the proof stopped at once on ``bist_pass``, whose
-register has no partner. Synthesis keeps every register that resets to 1 as
-its complement in a flop with a clear, because the kit's only flop with a set
-is a scan cell that synthesis may not use. The partition has nine such
-registers (``sf_enable_q``, ``threshold_q[6]``, both sequencers'
-``stage_q[0]`` and the BIST ``pass_q``) and the top nine more. The checker
-takes a complemented register only where every clear comes straight from a
-port or a synchronizer, and ours pass through the ``test_mode`` bypass of the
-reset synchronizers, so that setting was refused. With registers matched
+register has no partner. Synthesis keeps each register that resets to 1 as
+its complement in a flop with a clear, because the only flop with a set in
+the PDK is a scan cell that synthesis may not use. The partition has nine
+such registers (``sf_enable_q``, ``threshold_q[6]``, ``stage_q[0]`` of both
+sequencers and the BIST ``pass_q``) and the top nine more. The checker takes
+a complemented register only where all clears come straight from a port or a
+synchronizer. Ours pass through the ``test_mode`` bypass of the reset
+synchronizers, and that setting was refused. With registers matched
 freely, the one-step proof was still undecided after 15 minutes, with or
 without the stages as a guide. Against the netlist that synthesis wrote, the
 stages settle the same proof in 15 s, so we split the proof there.
@@ -132,7 +133,7 @@ What is not checked
   shift simulation covers these.
 * Glitches on clocks and resets, and the crossing between ``tck`` and
   ``clk``. The crossing check of sign-off covers these.
-* The inside of the partitions at the top, which the partition's own proof
+* The inside of the partitions at the top, which the proof of the partition
   covers.
 * That the netlist matches the routed layout. The final stage writes both
   from one database, and layout versus schematic in sign-off compares them.

@@ -34,8 +34,8 @@ Result
    * - Run time, three timing views and the abstract
      - 3 s
 
-The worst path is the ring read, as the specification's Memory read paths
-section expects (0.43 to 0.60 ns estimated)::
+The worst path is the ring read, as the section "Memory read paths" of the
+Gifhorn-PDB specification expects (0.43 to 0.60 ns estimated)::
 
     ^ g_ring[0].u_ring.u_macro/A_CLK (RM_IHPSG13_1P_512x64_c2_bm_bist)
     ^ g_ring[0].u_ring.u_macro/A_DOUT[47]          6.772    6.772
@@ -43,8 +43,8 @@ section expects (0.43 to 0.60 ns estimated)::
       library setup time                          -0.337    7.322
                                                             0.549   slack (MET)
 
-The worst paths between registers are the lanes' multipliers, at +0.667 ns
-(``g_lane[1].u_lane.u_reference.weight_imag_q[1]`` to
+The worst paths between registers are the multipliers of the lanes, at +0.667
+ns (``g_lane[1].u_lane.u_reference.weight_imag_q[1]`` to
 ``g_lane[1].u_lane.u_multiplier.product_ii_q[30]``).
 
 .. image:: placed_partition.png
@@ -59,19 +59,20 @@ What decided the flow
 register stood 350 um from its pin, pulled by its enable, its output and its
 clock towards the lanes. After a fix below one register was still 260 um
 along the channel from its pin and missed by 0.69 ns. The read path has no
-time for wire, so after global placement every register and the cells between
-it and a memory output are moved to the pin, just outside the memory's edge,
-and detailed placement settles them.
+time for wire. After global placement each read register and the cells
+between it and a memory output are therefore moved to the pin, just outside
+the edge of the memory, and detailed placement settles them.
 
-**Fences in the pin channels.** We first held each pair's wrapper cells in
-its channel with a region. Synthesis keeps the wrappers' names on registers
-only, and the legalizer evicted the wrappers' unnamed BIST and write logic
-from the fenced channel: 148 cells moved over 100 um, up to 925 um, wire
-length rose 47%, and bank inputs missed their 0.595 ns slew limit. The fences
-were removed. The pin move alone keeps the read registers at their pins.
+**Fences in the pin channels.** We first held the wrapper cells of each pair
+in its channel with a region. Synthesis keeps the wrapper names on registers
+only, and the legalizer evicted the unnamed BIST and write logic of the
+wrappers from the fenced channel. 148 cells moved over 100 um (up to 925 um),
+wire length rose 47%, and bank inputs missed their 0.595 ns slew limit. The
+fences were removed. The pin move alone keeps the read registers at their
+pins.
 
-**Inverter chains in global placement.** With the fences, the placer's own
-buffering strung 30 inverters on a BIST select net (-7.48 ns). Global
+**Inverter chains in global placement.** With the fences, the buffering in
+the placer strung 30 inverters on a BIST select net (-7.48 ns). Global
 placement now only places, and repair follows after stitching.
 
 **Scan enable chain.** Repair strung the 3,600 scan enable loads into chains
@@ -116,11 +117,11 @@ buffers).
      - +0.55
      - 158 um max, wire +3%
 
-The runs before the last two used the kit's own Liberty and LEF. The flow
-now reads the views that sign-off reads (the flow platform's technology and
-cell views), except the memories' Liberty, which comes from the kit because
-the platform's copy of the ring's gives its outputs a capacitance limit of
-6.4e-14 pF.
+The runs before the last two used the Liberty and LEF of the PDK. The flow
+now reads the views that sign-off reads (the technology and cell views of
+the flow platform), except the Liberty of the memories, which comes from the
+PDK because the copy in the platform gives the ring outputs a capacitance
+limit of 6.4e-14 pF.
 
 Checks
 ------
@@ -139,17 +140,17 @@ Metal5 over the cells
 ---------------------
 
 The grid puts Metal5 straps over the memories only, where they cross the
-memories' upright Metal4 supply bars and carry them up to TopMetal1. In
-IHP's stack Metal5 runs horizontally, like the Metal1 rails, so over the cells
-a Metal5 strap is parallel to the rails and crosses none of them. The rails
-already take their supply from the upright TopMetal1 straps through a via
-stack at every crossing (1,998 stacks on VDD and 2,026 on VSS in this
-partition), so straps along them add no path that the grid lacks, and they
-take horizontal tracks where the pin channels' mouths are already the
+upright Metal4 supply bars of the memories and carry them up to TopMetal1. In
+the IHP stack Metal5 runs horizontally, like the Metal1 rails, so over the
+cells a Metal5 strap is parallel to the rails and crosses none of them. The
+rails already take their supply from the upright TopMetal1 straps through a
+via stack at every crossing (1,998 stacks on VDD and 2,026 on VSS in this
+partition). Straps along them add no path that the grid lacks, and they take
+horizontal tracks where the mouths of the pin channels are already the
 busiest.
 
-We tried it on the scanned database of this run, with the memory grid's
-Metal5 straps (2 um on a 20 um pitch) repeated in the core grid:
+We tried it on the scanned database of this run, with the Metal5 straps of
+the memory grid (2 um on a 20 um pitch) repeated in the core grid.
 
 .. list-table::
    :header-rows: 1
@@ -167,6 +168,6 @@ Metal5 straps (2 um on a 20 um pitch) repeated in the core grid:
 pdngen joins two layers only where their shapes cross, so a strap along the
 rails reaches a rail only where it lies right on top of it, and the tool
 then finds rows between the straps that the Metal5 layer leaves unjoined.
-The straps therefore stay over the memories, and the specification's Power
-grid section, which puts them "over the macros too", should say that they
-stand over the macros only.
+The straps therefore stay over the memories. The section "Power grid" of
+the Gifhorn-PDB specification, which put them "over the macros too" at the
+time of this run, should say that they stand over the macros only.

@@ -4,8 +4,8 @@ Partition clock tree, routing and GDS
 The partition went from its placement through ``make final-partition`` to a
 routed, filled layout, its GDS and its views, from a clean copy of commit
 407e3af (netlist synthesized from the RTL of that commit), with four threads
-on four pinned cores. The stages time the slow and fast corners in one
-session. Slack is at the slow corner for setup and the fast corner for hold,
+on four pinned cores. The stages time the slow and fast corners together.
+Slack is at the slow corner for setup and the fast corner for hold,
 5% derates, 0.23 and 0.05 ns of uncertainty, in the functional mode, on
 extracted wires with the capacitance scaled per corner as sign-off scales it.
 
@@ -22,8 +22,8 @@ Result
    * - Clock tree
      - 627 buffers, 6 to 11 levels, 261 hold buffers after it
    * - Insertion delay, ``clk`` pin to flops (slow, late derate)
-     - 2.11 ns at most (the specification's limit is 2.7 ns)
-   * - Insertion delay to the memories' clock pins
+     - 2.11 ns at most (the limit is 2.7 ns)
+   * - Insertion delay to the clock pins of the memories
      - 0.83 to 0.84 ns
    * - Skew between flops, sign-off's figure
      - 0.553 ns (clock_skew_ns), 0.148 ns at the port registers
@@ -67,28 +67,28 @@ Result
 
 The picture is the final GDS drawn by ``make picture-final-partition``: the
 memory column on the west edge with its three pin channels, and the logic
-east of it, where the partition's pins are.
+east of it, where the pins of the partition are.
 
-The same copy, run through sign-off's slack, electrical and clocks groups
-(``signoff run signoff/gifhorn_partition.toml --only slack,electrical,clocks``),
-passes all three: 78, 37 and 20 items, setup +0.401 ns and hold +0.087 ns,
-clock latency 1.69 ns at the mean, clock slew 57 ps. A second run on the same
-copy passed placement, grid, macros, LVS and DRC (3, 7, 11, 11 and 3 items;
-LVS in 13 min and DRC in 23 min on three cores, the memories as the kit's
-black boxes and density not checked). An earlier run of the routing and
-antenna groups, on the first routed partition, passed too (6 and 1 items).
+The same copy passes the slack, electrical and clocks groups of sign-off
+(``signoff run signoff/gifhorn_partition.toml --only slack,electrical,clocks``)
+with 78, 37 and 20 items. Setup is +0.401 ns and hold +0.087 ns, with a clock
+latency of 1.69 ns at the mean and a clock slew of 57 ps. A second run on the
+same copy passed placement, grid, macros, LVS and DRC (3, 7, 11, 11 and 3
+items). LVS took 13 min and DRC 23 min on three cores, with the memories as
+black boxes of the PDK and density not checked. An earlier run of the routing
+and antenna groups, on the first routed partition, passed too (6 and 1 items).
 
 What decided the flow
 ---------------------
 
 **Depth of the tree.** The first tree, with ``sg13g2_buf_2`` among its cells
 and buffers at most 150 um apart, was 21 levels deep and reached the flops at
-2.89 ns with the late derate, over the 2.7 ns limit. The path to a lane's
-flop ran through 13 buffers of fanout one or two to the lane's clock gate
+2.89 ns with the late derate, over the 2.7 ns limit. The path to a flop of a
+lane ran through 13 buffers of fanout one or two to the clock gate of the lane
 (0.22 ns), then six more under it. A 1,300 um wire on Metal5 costs only about
 50 ps, so the spacing, not the wire, made the depth. With ``sg13g2_buf_4`` to
 ``_16``, buffers up to 400 um apart and clusters of eight within 120 um, the
-tree has 10 levels. The latencies below are the tree builder's own, at the
+tree has 10 levels. The latencies below come from the tree builder, at the
 slow corner without derates and before any routing.
 
 .. list-table::
@@ -113,19 +113,20 @@ slow corner without derates and before any routing.
 
 The tree builder clocks the six memories about 0.9 ns before the flops. That
 adds the same to the ring read path, the tightest path of the placement,
-and takes it from the memories' input paths, which had 5 ns to spare.
+and takes it from the input paths of the memories, which had 5 ns to spare.
 
 **Wire capacitance at the corners.** The first routed partition read
-+0.528 ns in the flow, and sign-off found -0.078 ns on a lane's operand path
-and two pins over the 2.507 ns slew limit. Sign-off reads the slow corner
-with 12% more wire capacitance than the extraction rules' nominal and the
++0.528 ns in the flow, and sign-off found -0.078 ns on an operand path of a
+lane and two pins over the 2.507 ns slew limit. Sign-off reads the slow corner
+with 12% more wire capacitance than the nominal of the extraction rules and the
 fast corner with 12% less. On that path weak gates drive 170 fF at 1.4 ns of
 slew, so the 12% cost 0.6 ns. The estimates before routing and the extracted
-parasitics are now scaled per corner the same way, so repair buffers those
-nets, and the flow's +0.438 ns sits within 0.04 ns of sign-off's +0.401.
+parasitics are now scaled per corner the same way. Repair now buffers those
+nets, and the +0.438 ns of the flow sits within 0.04 ns of the +0.401 ns of
+sign-off.
 
-**Port buffers.** Sign-off wants a buffer at every port that switches, and
-45 of the partition's ports (``report_data`` among them) met a flop directly.
+**Port buffers.** Sign-off wants a buffer at each port that switches, and
+45 ports of the partition (``report_data`` among them) met a flop directly.
 The stitching stage now runs ``buffer_ports`` before repair (61 input and 76
 output buffers).
 
@@ -151,8 +152,8 @@ output buffers).
 **Congestion in the pin channels.** Global routing keeps back 65% of Metal2,
 50% of Metal3 and 15% of the layers above. Against that derated capacity it
 leaves about 3% of the partition over, and 26 gcell edges with more wires
-than free tracks. All of it lies in the three pin channels: a ring pair's
-channel carries 128 bits of read data out and 128 bits of write data in
+than free tracks. All of it lies in the three pin channels. The channel of a
+ring pair carries 128 bits of read data out and 128 bits of write data in
 through 64 um, which is about as many wires as Metal3 and Metal5 hold there
 at full capacity. The tightest spot is the 3.84 um core margin west of the
 memories, where wires climb to Metal5 to pass over the memories. Detailed

@@ -18,7 +18,7 @@ Gate-level simulation could not read the final netlist::
 The placement stage builds buffer trees for ``scan_en`` and the widest reset
 net by script, and it gave each tree buffer and its output net the same
 name. A DEF allows that, but a Verilog netlist keeps cells and nets in one
-name space. The branch nets now take the buffer's name with ``_out``
+name space. The branch nets now take the name of the buffer with ``_out``
 (commit 41f01b6).
 
 Before it stopped, the grid (7 items) and routing (6 items) groups had passed.
@@ -26,9 +26,9 @@ Before it stopped, the grid (7 items) and routing (6 items) groups had passed.
 After the fix
 -------------
 
-Both levels were rebuilt to GDS from a clean copy of the fix. Sign-off's
-placement, macros, grid, routing, antenna, slack, clocks, electrical, sdc,
-constrained and exceptions groups pass at both levels (setup +0.401 ns and
+Both levels were rebuilt to GDS from a clean copy of the fix. The placement,
+macros, grid, routing, antenna, slack, clocks, electrical, sdc, constrained
+and exceptions groups of sign-off pass at both levels (setup +0.401 ns and
 hold +0.087 ns in the partition, as before), and so do the equivalence proofs
 and both scan shifts.
 
@@ -39,9 +39,9 @@ the testbench in the first cycle::
    ERROR at cycle 0 (3944): s_axis_tready is not low while rst_n is low
    ERROR at cycle 0 (3944): m_axis_tvalid is not low while rst_n is low
 
-The bench pulls both resets low at time 0, and from a random start state the
-netlist has not seen that edge when the bench first looks, in cycle 0. The
+The testbench pulls both resets low at time 0, and from a random start state
+the netlist has not seen that edge when the bench first looks, in cycle 0. The
 specification asks only that no port accepts a transfer while in reset, and
-sign-off asks that no output be judged before reset has acted, so the bench
-should start these two checks one cycle into the reset. That change is open.
-No other check failed in the gate-level runs.
+sign-off asks that no output be judged before reset has acted. The testbench
+should therefore start these two checks one cycle into the reset. That change
+is open. No other check failed in the gate-level runs.

@@ -1,17 +1,17 @@
 Virus activity
 ==============
 
-Both levels take their power from the virus (``+test=virus``), so with the
-exercise bit set every memory port, every lane datapath and every clock gate
-must be busy in each cycle of the virus's power window. ``tests/virus/run.sh``
-checks this on the RTL. It binds a probe into every instance of the three SRAM
-macro models, of ``gifhorn_lane`` and of ``gifhorn_clock_gate``, runs the
-bench's virus once as it stands and once with the case's ``CONTROL`` write
-changed to 0, and counts cycle by cycle inside the window that the bench
-prints.
+Both levels take their power from the virus (``+test=virus``). With the
+exercise bit set, all memory ports, lane datapaths and clock gates must
+therefore be busy in each cycle of the power window of the virus.
+``tests/virus/run.sh`` checks this on the RTL. It binds a probe into each
+instance of the three SRAM macro models, of ``gifhorn_lane`` and of
+``gifhorn_clock_gate``, runs the virus of the testbench once as it stands and
+once with the ``CONTROL`` write of the case changed to 0, and counts cycle by
+cycle inside the window that the testbench prints.
 
-The check now passes: all 26 memories on every port, all 8 lanes and all 17
-clock gates are busy in each of the 40,960 cycles of the window. The first
+The check now passes. All 26 memories on all their ports, all 8 lanes and all
+17 clock gates are busy in each of the 40,960 cycles of the window. The first
 run failed on the lanes, and the fix was in the virus itself.
 
 First run and fix
@@ -20,24 +20,24 @@ First run and fix
 The first run (commit ``52d97db``) used a window of 24,576 cycles that opened
 2,048 cycles after the start, with each channel alternating between
 (127, 127) and (-128, -128). The memories and gates passed, but each lane
-missed about 1,380 cycles, all of them on real butterflies: in those cycles
+missed about 1,380 cycles, all of them on real butterflies. In those cycles
 the multiplier got the same inputs again or the butterfly register kept its
 value.
 
-Two things caused it. The period-two pattern cancels against the reference's
-``512n`` term, so every window dechirps to the same pure chirp and about a
-quarter of the first-stage butterflies take a zero operand (the reference
-model shows 564 of 2,304 at SF9 with no RTL involved). And the window closed
-before any channel reached its first 512-sample boundary, so no SF8 or SF9
-job ran in it, although an SF9 burst on every lane at once is the load that
-the design review's row R13 names.
+Two things caused it. The period-two pattern cancels against the ``512n``
+term of the reference, so each window dechirps to the same pure chirp and
+about a quarter of the first-stage butterflies take a zero operand (the
+reference model shows 564 of 2,304 at SF9 with no RTL involved). And the
+window closed before any channel reached its first 512-sample boundary. No
+SF8 or SF9 job ran in it, although an SF9 burst on all lanes at once is the
+load that row R13 of the design review names.
 
-We changed the virus case and the bench's continuation of it to step through
-(127, 127), (-128, -128) and (-128, 127), with neighbouring channels one step
-apart, which is still full scale and changes every sample. The window now
-opens once every channel has passed three 512-sample boundaries (16 x 1,600
-samples accepted), when the rings are full and every lane runs SF9 jobs, and
-lasts 40,960 cycles, longer than one 512-sample period at saturation. The
+We changed the virus case and its continuation in the testbench to step
+through (127, 127), (-128, -128) and (-128, 127), with neighbouring channels
+one step apart, which is still full scale and changes with each sample. The
+window now opens once all channels have passed three 512-sample boundaries (16
+x 1,600 samples accepted), when the rings are full and all lanes run SF9 jobs,
+and lasts 40,960 cycles, longer than one 512-sample period at saturation. The
 model still expects no report from the virus.
 
 .. list-table::
@@ -62,25 +62,26 @@ model still expects no report from the virus.
 Run
 ---
 
-``tests/virus/run.sh BUILD`` on the committed RTL and bench, with Verilator
-5.046, the kit's functional SRAM models and its standard-cell model for the
-clock gate cell, in about 40 s including the build. Both runs printed::
+``tests/virus/run.sh BUILD`` ran on the committed RTL and testbench, with
+Verilator 5.046, the functional SRAM models of the PDK and its standard-cell
+model of the clock gate cell, in about 40 s including the build. Both runs
+printed::
 
    FIGURE virus_start_ns 684662.6
    FIGURE virus_end_ns 1007796.1
    virus window: 350.4 samples per 1,000 cycles, longest input stall 15790 cycles, 0 reports
 
-The input rate over a window this short is not the block's throughput, which
-the workload run measures: the rings let the input run up to 1,024 samples
-per channel ahead of the lanes, so it comes in bursts.
+The input rate over a window this short is not the throughput of the block,
+which the workload run measures. The rings let the input run up to 1,024
+samples per channel ahead of the lanes, and it comes in bursts.
 
 What is counted
 ---------------
 
-The probes sample at every falling edge of clk, where the registers of the
-cycle have settled, and the script maps the bench's window onto those
-samples. A probe is bound to the module, so every instance gets one without
-a list of paths. The script expects 26 memory, 8 lane and 17 clock gate
+The probes sample at each falling edge of clk, where the registers of the
+cycle have settled, and the script maps the window of the testbench onto
+those samples. A probe is bound to the module, and each instance gets one
+without a list of paths. The script expects 26 memory, 8 lane and 17 clock gate
 probes and fails on any other count. It also fails when a window figure or a
 probe line is missing or unreadable, when a simulation ends with a non-zero
 status or runs past 300 s, or when the run without the bit shows no idle
@@ -106,14 +107,15 @@ cycle at all, because then the probes cannot be seeing anything.
      - ``enable`` is high at the falling edge before the rising edge, and the
        gated clock rises once in the cycle
 
-The lane criterion needs some explanation. We take the multiplier's inputs
-as a whole rather than the operand alone, because every butterfly of stage
-one uses the same twiddle (32767, 0), so there only the operand can change.
+The lane criterion needs some explanation. We take the inputs of the
+multiplier as a whole rather than the operand alone, because all butterflies
+of stage one use the same twiddle (32767, 0), and there only the operand can
+change.
 Operand a is left out because a dechirp does not use it. The product and sum
 registers inside the multiplier are left out too. With the exercise pattern
 the two cross products (``b_real * w_imag`` and ``b_imag * w_real``) are
 equal in both phases, so ``product_ri_q``, ``product_ir_q`` and the imaginary
-sum hold still although every input bit of their arrays toggles. The
+sum hold still although all input bits of their arrays toggle. The
 butterfly register counts as new when either of its two words changes. The
 mean number of changed bits is given for comparison and is not judged.
 
@@ -121,8 +123,8 @@ Results
 -------
 
 Cycles of the window in which each unit was busy, with the bit set and with
-it clear. The figures are the same in every partition to within a few
-cycles, so one partition is shown:
+it clear. The figures are the same in all partitions to within a few
+cycles, and one partition is shown.
 
 .. list-table::
    :header-rows: 1
@@ -149,29 +151,30 @@ cycles, so one partition is shown:
      - 40,960 (100%)
      - 95 (0.2%)
 
-At the top, both report queue memories are enabled in every cycle with the
-bit and in none without it (the virus makes no report), and the BIST
-controller's gate is open in every cycle with the bit and closed without it.
-So the bit takes the bank ports from 63% of the cycles to all of them, the
+At the top, both report queue memories are enabled in each cycle with the
+bit and in none without it (the virus makes no report), and the gate of the
+BIST controller is open in each cycle with the bit and closed without it.
+The bit thus takes the bank ports from 63% of the cycles to all of them, the
 rings from 5%, and the lanes from 83% to all of them.
 
 Failing cases
 -------------
 
-The check was run on broken copies in a build folder, and each failed:
+The check was run on broken copies in a build folder, and each failed.
 
-- an RTL copy with the report queue's ``u_memory_high`` exercise input tied
-  to 0: "port_a idle in 24576 cycles";
-- an RTL copy with exercise taken out of the tracker's clock-gate enable: all
-  8 tracker gates reported closed in about 24,494 cycles;
-- hand-edited logs (one bank probe's lines removed, the log cut short, the
-  FIGURE lines removed, the bit-clear log given for both runs).
+- An RTL copy with the ``u_memory_high`` exercise input of the report queue
+  tied to 0 gave "port_a idle in 24576 cycles".
+- An RTL copy with exercise taken out of the clock-gate enable of the
+  tracker reported all 8 tracker gates closed in about 24,494 cycles.
+- Hand-edited logs failed too (the lines of one bank probe removed, the log
+  cut short, the FIGURE lines removed, the bit-clear log given for both
+  runs).
 
 Not checked
 -----------
 
-Power with and without the bit, which the design review's row R2 asks for,
+Power with and without the bit, which row R2 of the design review asks for,
 needs the layout and is not computed here. A memory counts as busy when it is
 enabled, whatever its address and data do. Register groups other than the
-lanes' multiplier inputs and butterfly register are not judged. The runs use
-one seed.
+multiplier inputs and butterfly register of the lanes are not judged. The runs
+use one seed.
