@@ -161,7 +161,8 @@ from the testbench runs and the records in the runs folder at the trial netlist.
        partition) lost one preamble for good, because the dropped report's
        context then held off the rest of that preamble.
      - One pending report per lane until it is sent, and a two-entry buffer
-       per partition in the merger, with ``report_ready`` meaning room.
+       per partition in the merger (one entry since row R18), with
+       ``report_ready`` meaning room.
        Reports are dropped only when those are full.
      - ``+test=collide``
      - passes on the RTL

@@ -413,7 +413,7 @@ Report handshake
 ``report_valid`` is a one-cycle pulse, and ``report_data`` is valid in that
 cycle. The partition may start a report only when its registered copy of
 ``report_ready`` is high and it sent no report in the previous 7 cycles. The
-top has a two-entry buffer for each partition and drives ``report_ready``
+top has a one-report buffer for each partition and drives ``report_ready``
 high only while that buffer is empty, and it accepts all pulses. The
 7-cycle gap covers the loop from a report through the buffer at the top and
 ``report_ready`` back to the partition. A report is therefore only started

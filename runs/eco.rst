@@ -78,7 +78,7 @@ A damaged database
 ------------------
 
 To see the stage repair real misses, a copy of the routed partition of the
-layouts of 03:30 (before the floorplan change) was damaged by a throwaway
+layouts of commit ``8a4caa0`` (before the floorplan change) was damaged by a throwaway
 script kept outside the repository. It downsized 40 cells on the 60 worst
 setup paths and 37 drivers of the 40 longest nets, removed 150 hold cells,
 and routed the copy clean. Two runs of the stage on it gave the same DEF.
