@@ -59,7 +59,7 @@ views_check_session = mkdir -p $(VIEWS_CHECK_DIR)/$(1)/$(2)-$(3) && VIEWS_DESIGN
 	|| { tail -n 20 $(VIEWS_CHECK_DIR)/$(1)/$(2)-$(3)/session.log; exit 1; }
 
 define views_check_rule
-views-check-$(1):
+views-check-$(1): $(VIEWS_ROOT)/$(1)/manifest.csv $(3)
 	rm -rf $(VIEWS_CHECK_DIR)/$(1)
 	$(foreach mode,$(VIEWS_MODES),$(call views_check_session,$(1),views,$(mode),$(VIEWS_ROOT)/$(1)/$(1)_$(mode).sdc) && ) true
 	$(foreach mode,$(VIEWS_MODES) layout,$(call views_check_session,$(1),final,$(mode),flow/sdc/$(1).sdc flow/sdc/$(1)_scan.sdc) && ) true
@@ -67,7 +67,8 @@ views-check-$(1):
 endef
 
 $(eval $(call views_check_rule,$(PARTITION),))
-$(eval $(call views_check_rule,$(TOP),--flat build/$(TOP)/flat))
+# The top's read-back also compares with flat timing's latest clock sink
+$(eval $(call views_check_rule,$(TOP),--flat build/$(TOP)/flat,build/$(TOP)/flat/figures.txt))
 
 .PHONY: views views-partition views-top views-check views-check-$(PARTITION) views-check-$(TOP)
 
