@@ -9,17 +9,15 @@ Every figure below comes from one of these runs unless its row says
 otherwise:
 
 * the whole sign-off run of the partition in ``build/signoff/gifhorn_partition``,
-  on the routed partition built at commit ``8a4caa0`` (the layout first
-  signed off at ``6d4f03c``, every shape unchanged) with the bench of
-  ``a9c1861``;
-* the whole sign-off run of the top in ``build/signoff/gifhorn``, on the
-  routed top of commit ``8a4caa0`` (14 um TopMetal2 straps) with the same
-  bench;
+  in the first release run, on the routed partition of the release 1.0
+  layouts;
+* the whole sign-off run of the top in ``build/signoff/gifhorn`` of the same
+  release run;
 * for the power without the exercise bit, ``make power-exercise-off`` in
-  ``build/signoff/gifhorn_partition.exercise_off``, the partition's power and
-  IR checks on the same DEF with a copy of the design description whose
-  bench clears ``CONTROL[0]`` after the case's stimulus, before the window
-  opens.
+  ``build/signoff/gifhorn_partition.exercise_off`` of the same release run,
+  the partition's power and IR checks on the same DEF with a copy of the
+  design description whose testbench clears ``CONTROL[0]`` after the case's
+  stimulus, before the window opens.
 
 That every memory is enabled and every lane and clock gate busy in every
 cycle of this window is shown by the RTL simulation in the record "Virus
@@ -30,7 +28,7 @@ Corner of the power
 
 Neither configuration names a corner under ``[power]``, so sign-off takes its
 default, the typical corner (``typ_1p20V_25C``, nominal RC), for the power and
-for the IR solve. Its report says so on each level's total (``89.21 mW on the
+for the IR solve. Its report says so on each level's total (``89.12 mW on the
 run test=virus, mode func, corner typ_1p20V_25C``). We keep that default on
 purpose. The specification asks for the drop at 1.25 times the virus's
 power, and it gives that factor as the chip budget's allowance for process
@@ -39,7 +37,7 @@ spread is covered by the factor, not by a second corner. The 2% limit is
 also counted against the typical supply of 1.2 V, which gives the 24 mV.
 For scale, the fast corner's supply of 1.32 V would raise dynamic power by
 about (1.32 / 1.2)^2 = 1.21 times, inside the factor. Leakage, the part that
-grows fastest with temperature, is 0.008 mW of the partition's 89.21 mW.
+grows fastest with temperature, is 0.008 mW of the partition's 89.12 mW.
 Power at the slow and fast corners was not run.
 
 Maps
@@ -61,7 +59,7 @@ configuration). In the partition the whole of every TopMetal1 supply pin is
 an ideal source, so its 26 straps of each rail are marked by ticks above and
 below the map. The numbered circles are the three worst spots (fill cells
 left out, no two closer than 8% of the die's width). Both rails of a level
-share one scale of eight equal bins, 0 to 1.6 mV in the partition and 0 to
+share one scale of eight equal bins, 0 to 0.8 mV in the partition and 0 to
 8 mV at the top.
 
 The script writes full-size pictures into ``build/pictures/``, reduced ones
@@ -76,11 +74,11 @@ one in the build.
    :widths: 50 50
 
    * - .. image:: ir_partition_VDD.png
-          :alt: partition VDD drop: 1.16 mV at one spot east of ring 0, under 0.5 mV elsewhere
+          :alt: partition VDD drop: at most 0.48 mV, highest at a clock buffer in lane 0's logic
      - .. image:: ir_partition_VSS.png
-          :alt: partition VSS drop: at most 0.50 mV, highest in the pin channel of lane 0's banks
+          :alt: partition VSS drop: at most 0.61 mV, highest east of lane 1's bank channel
    * - .. image:: ir_top_VDD.png
-          :alt: top VDD drop: about 2 mV at the centre tap, 5 to 5.5 mV at the spine's ends
+          :alt: top VDD drop: about 2 mV at the centre tap, 5 to 5.5 mV at the spine's ends and the partitions
      - .. image:: ir_top_VSS.png
           :alt: top VSS drop: about 4 mV in the north half, 7 to 8 mV in the south half
 
@@ -98,28 +96,28 @@ Figures per level and rail
      - Power
    * - gifhorn_partition
      - VDD
-     - 0.097% (1.16 mV), pass
-     - ``_43354_`` (800, 438)
-     - 0.13 mV
-     - 89.2 mW
+     - 0.040% (0.48 mV), pass
+     - ``clkbuf_8_11__f_clk`` (517, 960)
+     - 0.12 mV
+     - 89.1 mW
    * - gifhorn_partition
      - VSS
-     - 0.041% (0.496 mV), pass
-     - ``_29895_`` (690, 956)
-     - 0.12 mV
-     - 89.2 mW
+     - 0.051% (0.609 mV), pass
+     - ``g_lane[1].u_lane.result_a_q[22]$_DFF_P_`` (725, 692)
+     - 0.13 mV
+     - 89.1 mW
    * - gifhorn
      - VDD
-     - 0.461% (5.53 mV), pass
-     - ``clkbuf_leaf_3_clk`` (1609, 1776)
-     - 4.53 mV
-     - 371.3 mW
+     - 0.459% (5.5 mV), pass
+     - ``u_partition2`` (2276, 1775)
+     - 4.49 mV
+     - 369.1 mW
    * - gifhorn
      - VSS
-     - 0.658% (7.89 mV), pass
+     - 0.654% (7.85 mV), pass
      - ``u_partition1`` (649, 585)
-     - 4.95 mV
-     - 371.3 mW
+     - 4.91 mV
+     - 369.1 mW
 
 .. list-table:: Worst spots marked on the maps (no two closer than 8% of the die's width)
    :header-rows: 1
@@ -133,89 +131,87 @@ Figures per level and rail
    * - gifhorn_partition
      - VDD
      - 1
-     - ``_43354_``
-     - 800, 438
-     - 1.16 mV
-   * - gifhorn_partition
-     - VDD
-     - 2
-     - ``_23333__tree_0_15``
-     - 794, 106
+     - ``clkbuf_8_11__f_clk``
+     - 517, 960
      - 0.48 mV
    * - gifhorn_partition
      - VDD
+     - 2
+     - ``_23461__tree_2_5_14281``
+     - 717, 1043
+     - 0.45 mV
+   * - gifhorn_partition
+     - VDD
      - 3
-     - ``_46083_``
-     - 575, 960
-     - 0.40 mV
+     - ``fanout15778``
+     - 902, 945
+     - 0.38 mV
    * - gifhorn_partition
      - VSS
      - 1
-     - ``_29895_``
-     - 690, 956
-     - 0.50 mV
+     - ``g_lane[1].u_lane.result_a_q[22]$_DFF_P_``
+     - 725, 692
+     - 0.61 mV
    * - gifhorn_partition
      - VSS
      - 2
-     - ``_29816_``
-     - 545, 964
-     - 0.43 mV
+     - ``_31025_``
+     - 719, 1032
+     - 0.52 mV
    * - gifhorn_partition
      - VSS
      - 3
-     - ``_46111_``
-     - 439, 972
-     - 0.41 mV
+     - ``_37377_``
+     - 934, 487
+     - 0.47 mV
    * - gifhorn
      - VDD
      - 1
-     - ``clkbuf_leaf_3_clk``
-     - 1609, 1776
-     - 5.53 mV
-   * - gifhorn
-     - VDD
-     - 2
      - ``u_partition2``
      - 2276, 1775
-     - 5.53 mV
+     - 5.50 mV
+   * - gifhorn
+     - VDD
+     - 2
+     - ``clkbuf_leaf_0_clk``
+     - 1320, 1776
+     - 5.47 mV
    * - gifhorn
      - VDD
      - 3
-     - ``clkbuf_13_0_0_clk``
-     - 1324, 53
-     - 5.49 mV
+     - ``u_partition0``
+     - 674, 1775
+     - 5.45 mV
    * - gifhorn
      - VSS
      - 1
      - ``u_partition1``
      - 649, 585
-     - 7.89 mV
+     - 7.85 mV
    * - gifhorn
      - VSS
      - 2
      - ``u_partition3``
      - 2301, 585
-     - 7.83 mV
+     - 7.78 mV
    * - gifhorn
      - VSS
      - 3
-     - ``u_report_merger.second_q[234]$_DFFE_PP_``
-     - 1495, 790
-     - 7.36 mV
+     - ``clkbuf_5_1__f_clk``
+     - 1612, 601
+     - 7.39 mV
 
-The partition's VDD peak stands alone. A short piece of rail east of ring
-0's north-east corner, at y = 438.5 um between x = 793 and 807 um, reads
-1.16 mV at every pin on it. It holds a third-level clock buffer
-(``clkbuf_3_3_0_clk``, ``sg13g2_buf_16``) beside the two gates that sign-off
-names. The same rail east of 828 um reads 0.28 mV, and no other spot in the
-partition passes 0.5 mV. On VSS the worst pins lie in the pin channel of
-lane 0's bank pair, where the read and write registers of both banks stand.
+In the partition no spot passes 0.61 mV. The VDD peak is a fourth-level
+clock buffer (``clkbuf_8_11__f_clk``) in lane 0's logic, and the VSS peak a
+register of lane 1 just east of its bank channel's mouth. The peak of the
+layouts of ``8a4caa0``, 1.16 mV on a short piece of rail east of ring 0, is
+gone with the new floorplan.
 
 At the top, VDD reads about 2 mV by the centre tap, 5 to 5.5 mV at both ends
 of the spine and 5.1 to 5.5 mV at the four partitions' nodes, so the drop
 there comes from the length of TopMetal2 between the taps and the loads and
 from no single cluster. VSS is
-uneven between north and south. The north partitions' nodes read 3.8 mV and
+uneven between north and south. The north partitions' nodes read 3.7 mV and
 the south ones 7.8 to 7.9 mV, and the south end of the spine reads up to
 8 mV against about 4 mV at its north end, although taps and partitions are
 placed symmetrically. We have not traced the cause. The remaining margin
@@ -236,8 +232,8 @@ drop at any partition's node to the partition's own worst drop, and compare
 that with the top's own cells, which see the top's drop alone. The larger of
 the two is the block's drop. We do not add the top's worst anywhere to the
 partition's worst, because on VSS the top's worst is at a partition but on
-VDD it is at a top cell (``clkbuf_leaf_3_clk``), which no current of a
-partition passes through. All four partitions are the same layout and get
+VDD it may be at a top cell (``clkbuf_leaf_3_clk`` in the layouts of
+``8a4caa0``), which no current of a partition passes through. All four partitions are the same layout and get
 the same virus power, so the partition's worst holds for each copy.
 
 Static drop is linear in the current. At a fixed supply the current is
@@ -256,24 +252,24 @@ proportional to the power, so the drop at 1.25 times the virus's power is
      - Block at 1.25 x virus power
      - Limit
    * - VDD
-     - 5.48, 5.09, 5.53, 5.19
-     - 1.16
-     - 6.69
-     - 5.53
-     - 6.69 (0.558%)
-     - 8.37 (0.697%)
+     - 5.45, 5.06, 5.50, 5.16
+     - 0.48
+     - 5.98
+     - 5.47
+     - 5.98 (0.499%)
+     - 7.48 (0.623%)
      - 24.0 (2%), met
    * - VSS
-     - 3.76, 7.89, 3.75, 7.83
-     - 0.50
-     - 8.39
-     - 7.36
-     - 8.39 (0.699%)
-     - 10.48 (0.874%)
+     - 3.74, 7.85, 3.73, 7.78
+     - 0.61
+     - 8.46
+     - 7.39
+     - 8.46 (0.705%)
+     - 10.57 (0.881%)
      - 24.0 (2%), met
 
 The block meets the limit with more than half of it left on either rail
-(1.13% of the 2% on VSS). One thing is not covered by this sum. The top's
+(1.12% of the 2% on VSS). One thing is not covered by this sum. The top's
 run gives one voltage for each partition, at the node where sign-off hangs
 its load, while its TopMetal2 straps meet the partition's 26 TopMetal1
 straps of each rail at many places, and the partition's run holds all of

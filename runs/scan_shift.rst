@@ -19,11 +19,11 @@ Run
    SCAN_STAGE=final taskset -c 14 tests/scan/run.sh gifhorn_partition build/docs_scan/partition
    SCAN_STAGE=final taskset -c 14 tests/scan/run.sh gifhorn build/docs_scan/top
 
-These ran with ``tests/scan`` as the commit of this record leaves it (on
-``6f96478``), on the final DEFs in ``build/``, which are
-the routed layouts of ``8a4caa0`` that both whole sign-off runs read. The
-partition's DEF holds 31,574 components besides fill cells, and the top's
-6,128, among them the four partitions and the two queue memories. The
+These ran on the final DEFs of the release 1.0 layouts, the ones that both
+whole sign-off runs of the release read, and CI runs the same commands on
+them. The partition's DEF holds 31,589 components besides fill cells, and
+the top's 4,958, among them the four partitions and the two queue
+memories. The
 netlists therefore carry the clock trees, the hold buffers and the port
 buffers. The script takes a copy of its inputs first, because the layout may
 be rebuilt while it runs. Then it:
@@ -71,21 +71,22 @@ Results
      - 6 to 16 s
    * - ``gifhorn``
      - 36
-     - chains 0 to 31 as in the partition (452 or 451), chain 32: 241,
-       chains 33 to 35: 240 (15,413 in all)
+     - chains 0 to 31 as in the partition (452 or 451), chain 32: 179,
+       chains 33 to 35: 178 (15,165 in all)
      - pass
      - 13 to 33 s
 
-Wall times varied with the load of the shared machine. Chain 32 has one flop more than in the placed run before this one, which
-found 240 on each of the top's chains: the top now has 961 flops on chains
-(1,014 registers less the 53 of the ``tck`` domain), and the stitch balances
-them to within one flop. Excerpt of the top's run::
+Wall times varied with the load of the shared machine. The top has 713
+flops on chains (766 registers less the 53 of the ``tck`` domain) since the
+report merger lost its second buffer slot, 961 before, and the stitch
+balances them to within one flop. Excerpt of the top's run in the release's
+CI::
 
    chain 31: length 451, 513 bits compared, all match
-   chain 32: length 241, 723 bits compared, all match
-   chain 33: length 240, 724 bits compared, all match
+   chain 32: length 179, 785 bits compared, all match
+   chain 33: length 178, 786 bits compared, all match
    SCAN PASS: 36 chains
-   scan shift gifhorn: PASS in 13 s
+   scan shift gifhorn: PASS in 16 s
 
 Failing cases
 -------------
@@ -108,14 +109,15 @@ runs below exit with status 1.
    * - Change in the final netlist
      - Bench line
    * - Partition: ``SCD`` of chain 3's flop 200
-       (``g_lane[1].u_tracker.sum_q[3]``) moved from flop 199's output to
+       (``g_lane[1].u_tracker.peak_q[6]``) moved from flop 199's output to
        flop 198's
      - ``chain 3: length 452, 512 bits compared, 248 wrong, 0 unknown,
        output matches the input delayed by 451``
-   * - Top: ``SCD`` of chain 33's flop 100 (``u_steering.unserved_q[8]``)
-       moved from flop 99's output to flop 98's
-     - ``chain 33: length 240, 724 bits compared, 362 wrong, 0 unknown,
-       output matches the input delayed by 239``
+   * - Top: ``SCD`` of chain 33's flop 100
+       (``u_report_queue.u_memory_high.read_data_q[15]``) moved from flop
+       99's output to flop 98's
+     - ``chain 33: length 178, 786 bits compared, 400 wrong, 0 unknown,
+       output matches the input delayed by 177``
 
 Every other chain matched in both runs, and each ended with
 ``SCAN FAIL: 1 of 8 chains`` and ``1 of 36 chains``. The mode itself fails,
