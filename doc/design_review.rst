@@ -49,7 +49,7 @@ from the testbench runs and the records in the runs folder at the trial netlist.
        memory is enabled in every cycle of the power window, with the power
        with and without the bit.
      - passes: activity in every cycle (record "Virus activity"); partition
-       power 89.21 mW with the bit and 47.62 mW without it (record "Power
+       power 89.12 mW with the bit and 47.56 mW without it (record "Power
        and IR drop under the virus")
    * - R3
      - serious
@@ -120,8 +120,8 @@ from the testbench runs and the records in the runs folder at the trial netlist.
        minimum delay of 0.
      - Flat timing across the hierarchy at the fast corner, from the first
        full pass
-     - passes: flat timing in every mode at both corners, hold +0.075 ns at
-       the fast corner and +0.155 ns across the partitions' edges, after the
+     - passes: flat timing in every mode at both corners, hold +0.063 ns at
+       the fast corner and +0.227 ns across the partitions' edges, after the
        top's inputs were padded for the flat port budget (record "Flat timing
        across both levels")
    * - R9
@@ -132,8 +132,8 @@ from the testbench runs and the records in the runs folder at the trial netlist.
      - The top's run loads each partition's supply pins with that
        partition's virus power.
      - The top's IR record states the partition power it included
-     - passes: the top's 371.3 mW include 4 x 89.21 mW of the partitions'
-       own runs; drop 0.461% (VDD) and 0.658% (VSS) at the top (record
+     - passes: the top's 369.1 mW include 4 x 89.12 mW of the partitions'
+       own runs; drop 0.459% (VDD) and 0.654% (VSS) at the top (record
        "Power and IR drop under the virus")
    * - R10
      - moderate
@@ -307,11 +307,11 @@ preamble, and each is listed until it is fixed or accepted.
 
 - At most 255 status requests can wait for a full report queue. A further
   request is lost, as the interface specification now states.
-- The top's VSS drop under the virus is 0.658% against its share of 0.8%,
+- The top's VSS drop under the virus is 0.654% against its share of 0.8%,
   after the TopMetal2 straps were widened from 10 to 14 um (it was 0.788%).
-- Utilization after the clock tree, repair and antenna diodes is 66.1% in
-  the partition and 63.4% in the top's logic areas; at 63% and 60% of those
-  final cells the outline would be a 7.115 mm2 die (record "Outline at the
+- Utilization after the clock tree, repair and antenna diodes is 65.3% in
+  the partition and 63.9% in the top's logic areas; at 63% and 60% of those
+  final cells the outline would be a 7.078 mm2 die (record "Outline at the
   utilization targets"). The targets hold for the placed cells.
 - Mutants that survive. The bench's extra runs catch the CONTROL write
   condition, the sequencer's idle-read case items and, from some random

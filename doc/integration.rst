@@ -181,7 +181,7 @@ and test registers.
      - 0.310 to 0.751
      - 2.7
    * - Mean arrival at the top's own registers (top sign-off)
-     - 3.375
+     - 2.790
      -
      -
 
@@ -192,7 +192,8 @@ at fast, for the smallest input slew of their tables.
 The block was signed off with each port budget counted from the mean clock
 arrival at its registers. The chip must therefore clock the channelizer's
 and the allocator's registers that face the block at about that arrival,
-(3.375 ns at the slow corner), which the 5.1 ns insertion cap was set for. The neighbours must then meet
+(2.790 ns at the slow corner), well inside the 5.1 ns insertion cap. The
+neighbours must then meet
 these budgets at the pins (``[[timing.port]]`` entries of the top's locked
 limits, as written in the block's SDC):
 
@@ -235,10 +236,10 @@ limits, as written in the block's SDC):
        7.889 ns.
      -
 
-At the slow corner the tightest port path has 1.235 ns of setup slack
-(``m_axis_tready`` to the report queue, top sign-off), and flat timing
-across both levels leaves +0.438 ns of setup and +0.075 ns of hold inside
-the block.
+At the slow corner the top's sign-off leaves +1.372 ns of setup slack on
+its worst path, and flat timing across both levels leaves +1.023 ns of setup
+and +0.063 ns of hold inside the block (record "Flat timing across both
+levels").
 
 Power
 =====
@@ -315,9 +316,9 @@ alone was not signed off.
 The block was signed off at a static drop of at most 2% (24 mV) per rail at
 1.25 times its virus power, counted from the landings. The drop at the
 landings themselves belongs to the chip's grid and is not in that figure.
-At the virus's power the block's worst is 6.69 mV on VDD and 8.39 mV on VSS,
-so 8.37 and 10.48 mV at 1.25 times (record "Power and IR drop under the
-virus", typical corner, 371.3 mW for the block). The corner landings sit
+At the virus's power the block's worst is 5.98 mV on VDD and 8.46 mV on VSS,
+so 7.48 and 10.57 mV at 1.25 times (record "Power and IR drop under the
+virus", typical corner, 369.1 mW for the block). The corner landings sit
 beside the partitions' bank sides, where the block draws its peak current.
 
 Left to the chip
@@ -501,19 +502,15 @@ Weaknesses
 
 These remain open, from the design review and the run records.
 
-* The top's VSS drop at virus power is 0.658% of its 0.8% share, and it is
-  uneven, about 3.8 mV at the north partitions and up to 7.9 mV in the
+* The top's VSS drop at virus power is 0.654% of its 0.8% share, and it is
+  uneven, about 3.7 mV at the north partitions and up to 7.9 mV in the
   south half, for a cause not yet traced. Dynamic drop and current density
   were not checked.
-* Hold margin is small: +0.075 ns inside the block at the fast corner in
-  flat timing, and +0.078 ns in the top's own sign-off.
-* Lane 1's bank channel in the partition has no routing margin. A logically
-  equal netlist placed differently failed global routing there.
-* Utilization after the clock tree, repair and antenna diodes is 66.1% in
-  the partitions and 63.4% in the top's logic areas, above the 63% and 60%
+* Hold margin is small: +0.063 ns inside the block at the fast corner in
+  flat timing, and +0.083 ns in the partition's own sign-off.
+* Utilization after the clock tree, repair and antenna diodes is 65.3% in
+  the partitions and 63.9% in the top's logic areas, above the 63% and 60%
   targets. The die stays 6.962 mm2.
-* The report merger's second buffer slot of each partition never fills,
-  which leaves 60 bits a partition of logic without function.
 * At most 255 status requests can wait for a full report queue. A further
   one is lost, as the interface specification states.
 * A few mutants of the RTL survive the bench, each with a stated reason why

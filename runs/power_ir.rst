@@ -287,26 +287,26 @@ Partition, with and without the exercise bit (design review R2)
      - Exercise set (the virus)
      - Exercise cleared
    * - Total power
-     - 89.21 mW
-     - 47.62 mW
+     - 89.12 mW
+     - 47.56 mW
    * - Memories
      - 48.41 mW
      - 13.01 mW
    * - Clock
-     - 8.02 mW
-     - 6.85 mW
+     - 8.23 mW
+     - 7.11 mW
    * - Sequential
-     - 24.60 mW
-     - 20.23 mW
+     - 24.27 mW
+     - 19.93 mW
    * - Combinational
-     - 8.18 mW
-     - 7.52 mW
+     - 8.21 mW
+     - 7.51 mW
    * - Leakage
      - 0.008 mW
      - 0.008 mW
    * - IR drop VDD, VSS (limit 0.8%)
-     - 0.097%, 0.041%
-     - 0.088%, 0.037%
+     - 0.040% (0.48 mV), 0.051% (0.609 mV)
+     - 0.039% (0.467 mV), 0.046% (0.550 mV)
 
 The bit adds 41.6 mW, 35.4 mW of it in the six memories, whose idle port
 cycles it turns into reads and masked writes. The partition's own drop is
@@ -316,17 +316,17 @@ supplies. The top carries the rest.
 Top, with the partitions' power (design review R9)
 --------------------------------------------------
 
-The top's power is 371.3 mW. Each of the four partitions counts with the
-89.21 mW of its own virus run (sign-off's default for a hardened block, so
-356.8 mW in all), and the top's own cells and the report queue's memories
-add 14.5 mW. The supply enters at the 15 strap points under each rail's five
+The top's power is 369.1 mW. Each of the four partitions counts with the
+89.12 mW of its own virus run (sign-off's default for a hardened block, so
+356.5 mW in all), and the top's own cells and the report queue's memories
+add 12.6 mW. The supply enters at the 15 strap points under each rail's five
 TopMetal2 landings (``[power]`` sources of the top's configuration, checked
 against the layout by ``tests/supply_taps.py``). Sign-off's lines::
 
-   power total    371.3 mW on the run test=virus, mode func, corner typ_1p20V_25C
-   power note     each gifhorn_partition counts with the 89.21 mW of its own run
-   ir drop/VDD    0.46092 % (at most 0.8), 5.53 mV at clkbuf_leaf_3_clk (1609.4, 1776.15)
-   ir drop/VSS    0.65767 % (at most 0.8), 7.89 mV at u_partition1 (648.84, 585)
+   power total    369.1 mW on the run test=virus, mode func, corner typ_1p20V_25C
+   power note     each gifhorn_partition counts with the 89.12 mW of its own run
+   ir drop/VDD    0.459 % (at most 0.8), 5.50 mV at u_partition2 (2276, 1775)
+   ir drop/VSS    0.654 % (at most 0.8), 7.85 mV at u_partition1 (649, 585)
 
 What the grid changes cleared and what they cost
 ------------------------------------------------
@@ -380,10 +380,15 @@ partition was not changed.
 
 The top's figures in the first column come from that first whole run (record
 "Whole sign-off of the top") and the flat ones from the flat timing run at
-``b81a3a9`` on the same top layout. The second column is the runs above and
-the record "Flat timing across both levels". No timing was lost. The
-insertion rose by 0.29 ns at the top's last sinks, which still leaves
-1.39 ns under the 5.1 ns cap.
+``b81a3a9`` on the same top layout. The second column comes from the whole
+runs and the flat timing run on the layout of ``8a4caa0``. No timing was
+lost. The insertion rose by 0.29 ns at the top's last sinks, which still
+left 1.39 ns under the 5.1 ns cap. The release layouts changed the
+partition's floorplan and the clock at the memories after this (design
+review R16 and R22), so their figures, in the sections above and in the
+record "Flat timing across both levels", are not part of this comparison.
+With the same 14 um straps, the top there reads 0.459% on VDD and 0.654% on
+VSS.
 
 The other grid work was done before there was an IR run to judge it, so it
 has no before-and-after figure:
@@ -400,11 +405,11 @@ has no before-and-after figure:
   (PDN-0179), because Metal5 runs along the Metal1 rails and crosses none of
   them (record "Partition placement"). The TopMetal1 straps feed every rail
   through a via stack at each crossing instead.
-* Clock buffers were not spread at either level. The partition's peak is one
-  ``sg13g2_buf_16`` on a short rail at 1.16 mV, an eighth of its share, and
-  the top's VDD peak at ``clkbuf_leaf_3_clk`` sits at the north end of a
-  spine whose ends both read 5 to 5.5 mV, so moving buffers would not lower
-  it.
+* Clock buffers were not spread at either level. The partition's worst
+  spot is a clock buffer (``clkbuf_8_11__f_clk``) at 0.48 mV, a twentieth of
+  its share, and at the top the VDD drop at the clock buffers on the spine
+  (5.47 mV at ``clkbuf_leaf_0_clk``) equals that at the partitions' nodes
+  beside them, so moving buffers would not lower it.
 
 Not run or not checked
 ----------------------
