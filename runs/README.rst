@@ -187,3 +187,111 @@ file. Slack is in ns at the slow corner, area in mm2.
      - n/a
      - n/a
      - die 6.970 implied (placed cells), 7.115 (final cells)
+   * - ``congestion_partition.rst``: pin channels fenced, rings' channel 78.4 um, column 4.8 um in; packed arrays route too
+     - b39c939
+     - global route (partition)
+     - n/a
+     - n/a
+     - n/a
+     - 0 edges over free tracks (26 before), unpacked and packed
+     - n/a
+     - n/a
+   * - ``eco.rst``: post-route ECO stage at both levels, and on a damaged partition database
+     - 65f5aed
+     - routed (both)
+     - -0.888 to +0.069 (damaged copy)
+     - n/a
+     - top fast -0.037 to +0.015 (flow)
+     - n/a
+     - n/a
+     - n/a
+   * - ``signoff_partition.rst``: whole sign-off of the partition with the release bars, SIGNOFF PASS
+     - 07d2c0e
+     - GDS, sign-off (partition)
+     - +1.097
+     - 0
+     - +0.083
+     - 0 edges over free tracks
+     - 0
+     - partition 1.495, cells 0.4924
+   * - ``signoff_top.rst``: whole sign-off of the top with the release bars, SIGNOFF PASS
+     - 07d2c0e
+     - GDS, sign-off (top)
+     - +1.372 (partition views)
+     - 0
+     - +0.102
+     - n/a
+     - 0
+     - die 6.962, top cells 0.0859
+   * - ``flat_timing.rst``: flat timing of the release layouts in every mode at both corners, memory lead and slacks
+     - 9684c99
+     - GDS (both), flat
+     - +1.023 (func, slow)
+     - 0
+     - +0.063 (fast)
+     - n/a
+     - n/a
+     - die 6.962
+   * - ``power_ir.rst``: virus power and IR maps of the release layouts, the block's drop at 1.25 times
+     - 9684c99
+     - sign-off (both)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 89.12 mW a partition, 369.1 mW the block
+   * - ``outline.rst``: outline at the targets on the release layouts
+     - 9684c99
+     - GDS (both)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - die 6.931 implied (placed cells), 7.078 (final cells)
+   * - ``scan_shift.rst``: all chains of the final netlists, and a broken chain at each level
+     - 9684c99
+     - final (both)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``mbist_gate.rst``: memory BIST on the final netlists, clean and with a stuck bit in each kind of macro
+     - 9684c99
+     - final (both)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``views.rst``: hand-off views of both levels and their read-back
+     - 07d2c0e
+     - final (both)
+     - +1.373 (block, views)
+     - 0
+     - +0.104 (block, views)
+     - n/a
+     - n/a
+     - n/a
+   * - ``mutants_coverage.rst``: extra bench; main bench alone 27/30 and 29/30
+     - 07d2c0e
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``release.rst``: release 1.0, clean clone, both levels SIGNOFF PASS with the release bars, views, CI
+     - 07d2c0e
+     - GDS, sign-off (both)
+     - +1.097, +1.372
+     - 0
+     - +0.083, +0.102
+     - 0 edges over free tracks
+     - 0
+     - die 6.962

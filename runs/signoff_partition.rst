@@ -1,47 +1,24 @@
 Whole sign-off of the partition
 ===============================
 
-``signoff run signoff/gifhorn_partition.toml -j 8 --record`` on the routed
-partition built from commit ``8a4caa0`` (RTL as of ``3b052be``) with the
-bench of ``a9c1861``, 25 minutes on 8 cores. The layout is the one first
-signed off at ``6d4f03c``. The run was repeated twice: once because the GDS
-merge no longer writes timestamps, so the file changed while every shape
-stayed, and once for the bench's new checks, which catch one more control
-mutant here. The layout figures did not move. Verdict::
+The release run of release 1.0 (record "Release 1.0"): on a clean clone of
+commit ``07d2c0e`` with an empty ``build/``, ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` built the partition from synthesis to GDS and then
+ran ``signoff run signoff/gifhorn_partition.toml -j 8 --release``. The RTL is
+that of ``5c7af1b``. With ``--release`` nothing may stand open, the extra
+bench does not count for coverage and mutants, and the kit's extra DRC rules
+are left out, as sign-off does for a release of over 10,000 cells. The clone
+stood beside the locked limits, so the lock check compared them. Verdict::
 
-   SIGNOFF PASS gifhorn_partition: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS gifhorn_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-``record`` wrote the main figures to ``runs/signoff.csv`` for the next runs
-to compare against. The layout picture is ``layout_partition.png`` beside
-this file.
+The record check compared every main figure with ``runs/signoff.csv``,
+written by the first release run of ``9684c99`` on the same layouts, and
+found each equal. The layout picture is ``layout_partition.png`` beside this
+file, drawn from the GDS of that first release run.
 
 .. image:: layout_partition.png
    :alt: routed partition: the six memories in a column on the west edge, logic to the east
-
-The run before it
------------------
-
-The first whole run, on the same layout, failed two checks, and both were
-mended in the configuration and the bench before this one:
-
-- ``structure``: 8 unread inputs, ``cfg_data[8]`` to ``cfg_data[15]``. The
-  configuration bus carries 16-bit values as the interface specification
-  gives them, and the partition's registers take the low byte; the bits are
-  now allowed with that reason.
-- ``rtl``: 433 of 2,941 registers' next states unproved, all behind 648
-  registers with no partner by name. Five unpacked arrays of words (the
-  tracker's ``last_bin_q``, ``noise_q`` and ``run_count_q``, the ring
-  writer's ``count_q`` and ``pending_q``) are named by flattened bit by the
-  RTL reader and by word and bit by synthesis. Packing the arrays made the
-  names agree, but the new netlist placed so that 387 nets had to leave lane
-  1's bank channel over 251 tracks and global routing failed; the RTL keeps
-  its arrays and the configuration lists them under ``[[retimed]]``. The
-  equivalence proof of the routed netlist against the RTL (``make equiv``)
-  pairs these registers and passes.
-
-Gate-level simulation, which had failed on the bench's first-cycle reset
-checks from random starts, passes: the bench now judges the ports from the
-second clock edge of a reset.
 
 Figures
 -------
@@ -51,51 +28,73 @@ Figures
 
    * - Figure
      - Value
-   * - Setup WNS, slow corner (every mode but shift)
-     - +0.401 ns, ``g_lane[0].u_lane.kind_q[5]`` to ``operand_b_q[26]``
-   * - Setup, scan shift at 40 ns
-     - +5.200 ns
+   * - Setup WNS, slow corner, func
+     - +1.097 ns, ``g_lane[1].u_lane.operand_b_q[17]`` to
+       ``u_multiplier.product_rr_q[30]``
    * - Hold WNS, fast corner
-     - +0.087 ns
+     - +0.083 ns, ``g_bank[2].u_bank.write_data_q[9]`` to the bank memory's
+       ``B_DIN[9]``
+   * - Recovery and removal, slow corner
+     - +4.828 ns and +1.151 ns, from the reset synchronizer
    * - TNS
      - 0
-   * - Clock latency, skew (sign-off's, slow corner)
-     - 1.690 ns mean arrival, 0.553 ns skew; port skew 0.148 ns
-   * - Router violations, DRC markers (862 KLayout rules), LVS faults
-     - 0, 0, 0
+   * - Clock (sign-off's, slow corner)
+     - 1.650 ns mean arrival, 0.158 ns skew; port skew 0.086 ns (limit
+       0.5 ns); clock slew 54.4 ps at typical
+   * - Router violations, DRC markers (590 KLayout rules), LVS faults
+     - 0, 0, 0; LVS compared 61,886 instances and 31,713 nets
    * - Antenna (check_antennas)
      - 0 nets
    * - Power, virus window (typical corner)
-     - 89.21 mW: internal 77.03, switching 12.17, leakage 0.008; memories
-       48.41, clock 8.02, sequential 24.60, combinational 8.18
+     - 89.12 mW: internal 77.38, switching 11.74, leakage 0.008; memories
+       48.41, clock 8.23, sequential 24.27, combinational 8.21
    * - Static IR drop (limit 0.8%)
-     - VDD 0.097% (1.16 mV), VSS 0.041% (0.50 mV), fed over the 78
+     - VDD 0.040% (0.48 mV), VSS 0.051% (0.609 mV), fed over the 78
        TopMetal1 pin shapes of each rail
    * - Area
-     - die 1300 x 1150 um (1.495 mm2), standard cells 0.4905 mm2,
-       memories 0.6853 mm2
+     - die 1300 x 1150 um (1,495,000 um2 against the goal of at most
+       1,497,100), standard cells 0.4924 mm2, memories 0.6853 mm2
    * - Cells
-     - 26,563 synthesized, 31,568 placed (tree, repair, antenna diodes)
-   * - Coverage
-     - 100% of lines and branches after the listed exclusions
-   * - Mutants
+     - 26,691 synthesized (25,980 without buffers and ties), 31,583 placed
+       (tree, repair, antenna diodes); 3,613 registers
+   * - Coverage, main bench
+     - 99.5% of lines, 99.5% of branches after the listed exclusions
+   * - Mutants, main bench
      - 27 of 30 caught (90%), control 17 of 20 (85%)
    * - Wire length
-     - 1.624 m, on Metal2 to Metal5 only
+     - 1.553 m on Metal2 to Metal5, 242,730 vias
 
 Excerpts
 --------
 
 From the checks' items::
 
-   power total       89.21 mW on the run test=virus, mode func, corner typ_1p20V_25C
-   power annotated   100 % (at least 95), of 111320 pins
-   ir drop/VDD       0.097 % (at most 0.8), 1.16 mV at _43354_ (800.01, 438.2)
-   ir drop/VSS       0.041333 % (at most 0.8), 0.496 mV at _29895_ (690.015, 956.076)
-   drc deck          ran 862 KLayout rules
-   lvs opens         0 opens
-   rtl registers     2290 of 2941 registers' next states proved equal to the RTL
-   rtl note          not a full proof: 651 of 10691 compare points rest on 20000 random cycles
+   slack     setup/func/slow_1p08V_125C  1.0966 ns (at least 0), g_lane[1].u_lane.operand_b_q[17]$_DFF_P_/Q to g_lane[1].u_lane.u_multiplier.product_rr_q[30]$_DFF_P_/D
+   slack     hold/func/fast_1p32V_m40C   0.082939 ns (at least 0), g_bank[2].u_bank.write_data_q[9]$_DFF_P_/Q to g_bank[2].u_bank.u_macro/B_DIN[9]
+   power     total        89.12 mW on the run test=virus, mode func, corner typ_1p20V_25C
+   power     annotated    100 % (at least 95), of 111137 pins
+   ir        drop/VDD     0.04 % (at most 0.8), 0.48 mV at clkbuf_8_11__f_clk (517.2, 959.612)
+   ir        drop/VSS     0.05075 % (at most 0.8), 0.609 mV at g_lane[1].u_lane.result_a_q[22]$_DFF_P_ (725.223, 692.042)
+   drc       deck         ran 590 KLayout rules
+   drc       note         the kit's extra rules were not run: this is a release of over 10,000 cells
+   lvs       top          compared 61886 instances, 31713 nets and 149 ports
+   rtl       registers    3041 of 3613 registers' next states proved equal to the RTL
+   rtl       random       0 differences from the RTL in 64 random runs of 20000 cycles
+   rtl       note         not a full proof: 572 of 12707 compare points rest on 20000 random cycles
+   goals     die_area_um2 1.495e+06 (at most 1.4971e+06)
+   lock      files        0 of 2 locked files are missing or changed
+
+Earlier runs
+------------
+
+The layouts of ``8a4caa0`` were the first to pass (setup +0.401 ns, hold
++0.087 ns, 89.21 mW, VDD 0.097%). Their rtl check could pair 648 array
+registers by name with none in the RTL, so the configuration listed them
+under ``[[retimed]]``. The new floorplan of design review R17 gave the
+routing margin to take the packed arrays into the RTL. The entry is gone,
+and every register now has a partner by name. The first whole run of all
+stopped in gate-level simulation (record "First whole sign-off run of the
+partition").
 
 What this run does not show
 ---------------------------
@@ -103,8 +102,10 @@ What this run does not show
 - The partition's IR figure has ideal supplies at its own TopMetal1 pins;
   the drop in the top's grid above them is the top's run.
 - The memories are the kit's black boxes in DRC and LVS.
-- The kit's density rules were not run (sign-off's default).
-- The ``rtl`` check proves 2,290 of 2,941 registers; the rest, behind the
-  listed arrays and the multipliers' products, rest on random cycles.
-- Mutant survivors (6, within the bars) are listed in the design review's
-  weaknesses.
+- The kit's density rules and, at this release, its extra DRC rules were
+  not run.
+- The ``rtl`` check proves 3,041 of 3,613 registers. The other 572 compare
+  points, behind the multipliers' products, rest on random cycles.
+- Gate-level simulation runs the main bench only. The BIST fault runs on
+  the final netlists are the record "Memory BIST on the final netlists".
+- Mutant survivors are listed in the design review's weaknesses.

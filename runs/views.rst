@@ -109,11 +109,12 @@ reading the block with the partitions' Liberty views will not.
 Results
 -------
 
-The figures below come from the final stages rebuilt on 23 December at 07:16
-(partition) and 07:17 (block), with flat timing of 07:23 on the same
-layouts. The views were made at commit ``1d61a32``. They will be refreshed
-when the final stages are rebuilt. Slack and latency are in ns, and TNS was
-0 everywhere.
+The figures below come from ``make views views-check`` in the release run
+of release 1.0 (record "Release 1.0"), on the clean clone of commit
+``07d2c0e``, after its whole sign-off runs and flat timing on the same
+layouts. The manifests name that commit. An earlier run at ``1d61a32`` on
+the same layouts gave the same figures to the printed digit. Slack and
+latency are in ns, and TNS was 0 everywhere.
 
 Warnings while the constraints were read: 0 in every session of both levels.
 Unexplained ``check_setup`` items: 0. The views matched the final stage to
