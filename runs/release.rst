@@ -59,8 +59,9 @@ What the release run did not do
 -------------------------------
 
 - The CI steps ran on the release run's build and not on a clean checkout.
-  The clean-checkout CI time that the README gives comes from a separate
-  run, named there.
+  A separate clean-checkout run of ``07d2c0e`` (``.ci/run`` in a fresh
+  clone, empty ``HOME``) gave ``ci: 27 passed, 0 failed`` in 1,817 s, the
+  figure that the README gives.
 - The kit's density rules and its extra DRC rules were not run. Metal fill
   and density are left to the chip (integration notes).
 - Dynamic IR drop and current density were not checked.
