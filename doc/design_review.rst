@@ -9,7 +9,9 @@ show with a failing case. Rows R1 to R11 are that review. Rows R12 to R15
 were found in a later reading of the plan. Rows R16 to R24 come from a
 review of the first signed-off layouts (``8a4caa0``), which read the
 records, constraints, floorplan scripts, layout pictures and this table
-without running a flow. Every fix below is in the
+without running a flow. Rows R25 to R33 come from a review of the plan of
+the channel enable ECO (release 1.1), given with the requirements and the
+two specifications only. Every fix below is in the
 Gifhorn-PDB specification and the interface specification. The status of a
 row stays planned until its test or run has passed. The statuses below come
 from the testbench runs and the records in the runs folder at the trial netlist.
@@ -298,6 +300,100 @@ from the testbench runs and the records in the runs folder at the trial netlist.
        after the partition's views, and the routed checks side by side.
      - a clean-checkout CI run, whose time the README gives
      - done
+   * - R25
+     - moderate
+     - The 33 new flops of the channel enable ECO need five leaf buffers.
+       On the parent net of the nearest leaf, which has four loads, that
+       makes nine, over the fanout limit of eight. The reset and scan enable
+       nets near the decoder already have eight loads each.
+     - The ECO script hangs each new leaf buffer on the parent of the
+       nearest leaf whose parent still has room, and each new flop on the
+       nearest reset and scan enable net of the top's reset domain with room.
+     - the ECO stage's log and sign-off's electrical check on the ECO
+     - planned
+   * - R26
+     - moderate
+     - If "the value of a pop" for ``tready_q`` dropped the BIST stop, or the
+       head were judged with the buffer empty, a BIST command behind a
+       stream of disabled beats would never stop the input, and an empty
+       buffer would count idle cycles as drops.
+     - The correction is the released function with only the pop widened:
+       a pop also happens when the buffer holds a beat, the head is a sample
+       and its channel is disabled. The stop term stays in ``tready_q``.
+     - equivalence of the ECO netlist with the patched RTL, and a BIST
+       command during disabled traffic in the patched bench
+     - planned
+   * - R27
+     - moderate
+     - ORing the disabled count into ``push_data_q[15:0]`` while any
+       status request waits would corrupt preamble reports pushed meanwhile.
+     - Nothing to change, but the plan now says why it holds. While
+       ``status_waiting_q`` is set the push register takes the status
+       report and no preamble report, so the released value of those bits
+       is 0 in every such cycle, and the next-state function is equal for
+       every state.
+     - equivalence of the ECO netlist with the patched RTL
+     - planned
+   * - R28
+     - moderate
+     - The plan did not say when ``channel_select_q`` clears or what resets
+       it. Cleared by the BIST hand-back between an address beat 0x04 and
+       its data beat, the write would reach the partitions as address 0.
+     - ``channel_select_q`` is packet state. It is loaded by every address
+       beat, reset by ``rst_n`` only, and kept by the hand-back, as the rest
+       of the decoder is. All 33 new flops are on the top's ``rst_n`` tree.
+     - the patched bench's BIST run with a half-accepted 0x04 write
+     - planned
+   * - R29
+     - moderate
+     - The interface said that a re-enabled channel has clean windows after
+       512 samples at SF9. The window spanning the gap completes after up to
+       511 new samples, and the first whole new window after up to 1,023.
+       Since the tracker state is kept, a report rests only on new samples
+       after up to 2,559.
+     - The interface now gives these figures, and says that a memory BIST
+       during the disable restarts the counts at 0.
+     - the patched bench's disable and enable run against the model
+     - planned
+   * - R30
+     - moderate
+     - The new cells (about 5,300 um2) go beside steering and the decoder,
+       which are already dense, and the top's utilization rises by about
+       four points.
+     - Legalization spreads the new cells to the nearest free sites, and
+       the record gives the utilization after the ECO and the largest
+       displacement.
+     - the ECO record and the placed-design check on the ECO database
+     - planned
+   * - R31
+     - moderate
+     - The flow's post-route ECO stage may resize or move released cells
+       while it repairs, and the plan gave no setup estimate for the
+       corrections in front of about 44 released D pins.
+     - The ECO stage keeps every released cell and net untouched while it
+       repairs, and checks that none moved or changed. The post-route stage
+       returns moved cells to their places. The correction logic is
+       synthesized at 5.0 ns, so that it leaves the release's setup margin.
+       Sign-off's frozen check compares the placement with the release.
+     - sign-off of the ECO (frozen, slack and goals)
+     - planned
+   * - R32
+     - minor
+     - The plan did not say what happens to a drop in the cycle in which the
+       status report takes the count.
+     - The drop is counted in the next report, as for the other two counts.
+       The interface states it among the requests that meet.
+     - the patched bench
+     - planned
+   * - R33
+     - minor
+     - One top chain grows by 33 flops to 211, against the rule that chains
+       balance within one flop.
+     - Accepted for the ECO. The new flops join the chain that passes
+       nearest, as asked, and the scan shift of the ECO takes 211 cycles in
+       place of 179. The record gives the lengths.
+     - the scan shift simulation of the ECO netlist
+     - planned
 
 Weaknesses found since
 ======================

@@ -137,6 +137,12 @@ partition serves is accepted, dropped and counted in the next status report,
 and it does not hold the stream. At ``LANES = 2`` all 16 channel numbers are
 served.
 
+From release 1.1 a channel can also be disabled in ``CHANNEL_ENABLE`` (see
+"Channel enable" below). A sample of a disabled channel is accepted, dropped
+and counted in the next status report, it never waits for a partition and
+it does not hold the stream. Release 1.0 has no such register and passes
+every served channel to its partition.
+
 ``s_axis_tready`` is low:
 
 * during ``rst_n`` and until all partitions are ready for samples,
@@ -187,6 +193,11 @@ decoder keeps its place in a packet across them. For example, the packet
      -
      -
      - A write of any value queues one status report
+   * - 0x04
+     - ``CHANNEL_ENABLE``
+     - 15:0
+     - 0xFFFF
+     - Bit c enables channel c (release 1.1 only)
 
 Bits of the data beat beyond those listed are ignored. The registers are
 write-only. They are reset by ``rst_n`` only, and a memory BIST leaves them
@@ -202,7 +213,7 @@ as they were. The decoder counts the following errors in the status report.
      - The next configuration beat is taken as its data and discarded
    * - Address beat with ``s_axis_tlast`` high
      - No write, the packet ends and the next beat is an address beat
-   * - Write to an address above 0x03
+   * - Write to an address above 0x04 (above 0x03 in release 1.0)
      - Ignored
 
 A write reaches the partitions before any sample beat that was accepted
@@ -218,6 +229,48 @@ after its data beat. Settings then take effect as follows:
   and last bin are kept.
 * Windows that completed before a write may be processed with either the old
   or the new setting.
+
+Channel enable
+--------------
+
+``CHANNEL_ENABLE`` is added in release 1.1 and is not in release 1.0, which
+counts a write to 0x04 as a configuration error. Its write does not go out
+on the ``cfg_`` bus, so the partitions are not told.
+
+A sample beat is judged when it reaches the head of the two-entry steering
+buffer, which keeps the beats in their order of acceptance. A sample beat
+accepted after the data beat of a ``CHANNEL_ENABLE`` write is judged by the
+new value, and one accepted before it by the old value. A beat of a disabled
+channel leaves the buffer in the cycle in which it reaches the head, whether
+or not its partition is ready, and is counted in bits 15:0 of the next status
+report. ``s_axis_tready`` is never held low for such a beat, so the beat is
+accepted in the cycle in which it is offered unless the stream is already
+held for one of the reasons listed under "Sample stream". A beat for a
+channel that no partition serves is counted as unserved, whether or not its
+bit is set.
+
+While a channel is disabled its partition receives no samples, so the
+channel's ring, sample count and window counts stand still. Windows that
+completed before the disable are processed and can report as usual. When the
+channel is enabled again, its next sample is written after the last one that
+the partition received, and the sample count and the window numbers continue
+from there. Window k of SF s still holds received samples kN to kN+N-1 of
+the channel, counted without the gap, so a window that spans the gap holds
+the samples received before the disable followed by those after it, with
+nothing to mark the gap. Such a window is processed like any other window,
+it updates the noise mean, it counts towards the four qualifying windows and
+it can report. The tracker state of the channel (count, hold-off, noise mean and
+last bin) is also kept across the gap, so a report can rest on windows from
+both sides of it. At SF s (N = 2^s) the window that spans the gap completes
+after at most N - 1 new samples, and the first window of new samples alone
+after at most 2N - 1. A report rests on new samples alone once its four
+qualifying windows are whole new windows, which takes at most 5N - 1 new
+samples (2,559 at SF9). A gateway that needs reports from new samples alone
+ignores the reports of a channel for that long after enabling it again.
+
+A memory BIST while a channel is disabled restarts its sample and window
+counts at 0 in the hand-back reset, as for every channel, so the channel
+then starts afresh when it is enabled again.
 
 Reports
 =======
@@ -278,10 +331,11 @@ Status report (kind 1), one for each write to ``STATUS_REQUEST``, with up to
      - Configuration errors since the last status report, saturating at
        65,535
    * - 15:0
-     - 0
+     - Sample beats of disabled channels dropped since the last status report,
+       saturating at 65,535 (release 1.1; 0 in release 1.0)
 
-Both status counts are taken and cleared when the status report enters the
-queue.
+All three status counts are taken and cleared when the status report enters
+the queue. A memory BIST leaves them as they were.
 
 Reports of one channel and SF leave in window order. The order between
 reports of different channels or SFs is free, and so is the place of a status
@@ -579,6 +633,18 @@ Requests that meet
    * - Beat for an unserved channel
      - Accepted, dropped and counted in the status report. It does not stall
        the stream.
+   * - Sample beat of a disabled channel (release 1.1)
+     - Accepted, dropped and counted in bits 15:0 of the status report. It
+       leaves the steering buffer when it reaches the head and does not stall
+       the stream.
+   * - ``CHANNEL_ENABLE`` write with sample beats before and after its data
+       beat (release 1.1)
+     - Beats accepted before the data beat are judged by the old value, and
+       beats accepted after it by the new value.
+   * - Disabled beat dropped in the cycle in which the status report takes
+       the count (release 1.1)
+     - The beat counts in the next status report, which starts at 1. The
+       other two counts behave the same way.
    * - Sample beat for a partition with ``sample_ready`` low, with beats
        behind it
      - The beat waits, and all beats behind it wait too, configuration

@@ -978,3 +978,133 @@ through all chains of the final netlist.
 The memory BIST runs March C- on all 26 memories at the functional clock and
 is started and read through the TAP (see the interface specification). The
 ``+test=mbist`` testbench run does that on the final netlist too.
+
+Channel enable ECO (release 1.1)
+================================
+
+Release 1.1 adds the ``CHANNEL_ENABLE`` register (address 0x04), so that the
+gateway can run with fewer than 16 channels while the channelizer keeps
+sending all of them. The interface specification gives the function. Release
+1.0 lacks it. The change is made as an ECO on the routed top of release 1.0.
+The partition, its netlist, layout and views stay those of release 1.0, and
+the RTL, model, testbench and scripts of release 1.0 stay as they are, so
+that make still rebuilds the release 1.0 databases. The RTL, model and
+testbench changes are patches in ``eco/``, which make applies to a copy under
+``build/eco/``.
+
+Logic change
+------------
+
+Three units of the top change, and only in the ways below.
+
+* The configuration decoder takes address 0x04 as known. A new register
+  ``channel_select_q`` is loaded by every address beat, and set by one of
+  exactly 0x04 in ``tdata[7:0]``. Like the rest of the packet state it is
+  reset by ``rst_n`` only and kept by the BIST hand-back. A write with it set
+  loads ``channel_disable_q``. That register holds the complement
+  of ``CHANNEL_ENABLE``, so that its 16 flops reset to 0 like every other
+  scan flop of the kit, which has only a reset pin. The write does not set
+  ``cfg_valid``.
+* Steering judges the head beat of its buffer by ``channel_disable_q``. A
+  disabled head sample pops as an unserved one does, sets no
+  ``sample_valid`` and counts in a new 16-bit saturating
+  ``disabled_q``, which is cleared when the status report is taken. The
+  sample registers load as in release 1.0, since only ``sample_valid``
+  makes them visible.
+* The report merger writes ``disabled_q`` into bits 15:0 of the status
+  report.
+
+ECO netlist
+-----------
+
+The patched RTL is the reference, and the ECO netlist must be equal to it,
+register by register. Every released register keeps its name and its cell.
+Where the next state of a released register changes, its D pin is moved from
+the released net to new logic that passes the released value through except
+where the function has changed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Registers
+     - New next state
+   * - ``u_config_decoder.unknown_q``
+     - Released value, cleared by an address beat of 0x04
+   * - ``u_config_decoder.cfg_valid_q``
+     - Released value, cleared while ``channel_select_q`` is set
+   * - ``u_steering.count_q``, ``tready_q``, ``head_q``
+     - Released value, or, when the buffer holds a beat and the head is a
+       sample of a disabled channel, the released function with its pop
+       forced (the BIST stop still holds ``tready_q`` low)
+   * - ``u_steering.sample_valid_q``
+     - Released value, cleared when the head is a sample of a disabled channel
+   * - ``u_report_merger.push_data_q[15:0]``
+     - Released value ORed with ``disabled_q`` while ``status_waiting_q`` is
+       set. The push register then takes the status report and no preamble
+       report, so the released value of these bits is 0.
+
+No released cell loses a load, so the released logic keeps its function.
+This correction logic is written as one Verilog module in ``eco/`` from the
+patched RTL and synthesized alone with the library and settings of the top,
+at a 4.0 ns clock, so that its own paths keep the setup margin of release
+1.0 after layout. Its cells are what the ECO adds. The first estimate from
+the list above was 33 scan flops and about 170 gates (16 four-to-one and 44
+two-to-one multiplexers for the head, a 16-bit saturating counter, and 16
+AND-OR gates for the status report). Synthesis gives about 280 cells,
+because each multiplexer became an AND-OR gate and an inverter. With five
+clock leaves, five reset buffers and repair buffers the ECO adds at most 360
+cells. About 300 nets are new, and about 200 released nets get a new pin
+(register outputs read by the new logic, the moved D pins, scan and clock).
+The ECO's sign-off bounds cells added to 360 and nets rerouted to 700.
+
+Placement, scan and clock
+-------------------------
+
+Fill is removed, and each new cell is placed at the centre of the released
+pins that it connects, in the free sites of the top's logic area beside
+steering and the configuration decoder (around x = 1,350 um,
+y = 1,180 um) or, for the status report gates, beside the merger. Every
+released cell is locked while the new cells are legalized, so no released
+cell moves. Fill goes back in the final stage.
+
+The 33 new flops are scan flops (``sg13g2_sdfrbpq_1``, as every flop of the
+block). They are stitched as one segment into the top chain (32 to 35) whose
+flops lie nearest to them, between two flops that are neighbours on that
+chain, so that chain grows from 178 or 179 flops to 211 or 212. The chain
+list of the ECO is written again for the scan shift simulation.
+
+The leaves of the clock tree beside the decoder and steering already drive
+eight flops each, which is the fanout limit of the kit's Liberty. The new
+flops therefore hang on new leaf buffers of the same cell as the nearest
+leaf, driven by that leaf's parent net, with at most six loads on a parent
+(four now), so that its own leaves keep their insertion delay. They sit at
+the same depth as every other leaf. Each cluster of eight new flops also
+gets one reset buffer, on the nearest net of the top's reset tree that has
+room, because the recovery paths from ``test_mode`` through that tree are
+among the tightest of the top.
+
+Repair, routing and finishing
+-----------------------------
+
+New and changed nets are routed incrementally on the routed database of
+release 1.0. The ECO then goes through the post-route ECO stage of the flow
+(repair at both corners, incremental routing and antenna repair), the final
+stage (fill, extraction and figures) and the GDS merge, as the release does.
+The setup and hold slack of the top at sign-off must not fall below that of
+release 1.0 (+1.372 ns and +0.102 ns), so hold on the new register inputs is
+repaired with margin before routing.
+
+Checks
+------
+
+* The patched testbench on the patched RTL and on the ECO netlist, in the
+  ECO's own sign-off (``signoff/gifhorn_channel_enable.toml``), with the
+  locked top limits, a ``[frozen]`` table against the routed top of release
+  1.0 and goals on cells added, nets rerouted and slack.
+* Mutants and coverage of the patched RTL.
+* Equivalence of the ECO netlist with the patched RTL.
+* Flat timing with the four release 1.0 partitions, scan shift through every
+  chain with the new lengths, memory BIST on the ECO netlist, the placed-
+  design check, the block's IR drop at 1.25 times virus power and the hand-
+  off views of the ECO top with their read-back.
