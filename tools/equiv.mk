@@ -91,3 +91,62 @@ equiv: equiv-partition equiv-top
 equiv-partition: build/equiv/$(PARTITION)/synthesis.pass build/equiv/$(PARTITION)/layout.pass
 equiv-top: build/equiv/$(TOP)/synthesis.pass build/equiv/$(TOP)/layout.pass
 equiv-fault: build/equiv/$(PARTITION)_fault/layout.fail build/equiv/$(TOP)_fault/layout.fail
+
+# Channel enable ECO of release 1.1: the patched RTL against the patched top
+# synthesized whole, with its stages as hints, then that netlist against the
+# ECO netlist register by register. The released and the new registers keep
+# their RTL names in both netlists.
+EQUIV_ECO_CPUS ?= 8-11
+EQUIV_ECO_FAULT ?= $(EQUIV_FAULT)
+equiv_eco := build/equiv/$(TOP)_eco
+equiv_eco_build := build/$(TOP)_eco
+
+# The ECO stage names each cell that it adds with this prefix
+equiv_eco_added := eco_channel_enable_cell_
+
+equiv_eco_proofs := $(equiv_eco)/synthesis.pass $(equiv_eco)/layout.pass $(equiv_eco)_fault/layout.fail
+$(equiv_eco_proofs): EQUIV_CPUS = $(EQUIV_ECO_CPUS)
+
+$(equiv_eco)/in/reference.v: build/eco/design.json tools/equiv.mk
+	mkdir -p $(@D)
+	taskset -c $(EQUIV_ECO_CPUS) gatesyn ref --top $(TOP) \
+		$(foreach lib,$(call equiv_liberty,$(TOP_MACROS)),--lib $(lib)) \
+		--blackbox $(PARTITION) --remove-port scan_out --threads 4 \
+		--findings $(@D)/findings.txt -o $@ $(call design_files,$<) > $(@D)/reference.log 2>&1 \
+		|| { tail -n 20 $(@D)/reference.log; exit 1; }
+
+$(equiv_eco)/in/synthesized.v: $(equiv_eco_build)/synth/$(TOP).v tools/equiv/remove_outputs.py
+	mkdir -p $(@D)
+	python3 tools/equiv/remove_outputs.py $< $@ scan_out
+
+$(equiv_eco)/in/stages/hints.lec: $(equiv_eco_build)/synth/$(TOP).v
+	rm -rf $(@D)
+	mkdir -p $(dir $(@D))
+	cp -r $(equiv_eco_build)/synth/stages $(@D)
+
+$(equiv_eco)/in/layout.v: $(equiv_eco_build)/final/$(TOP).odb tools/equiv/remove_outputs.py
+	mkdir -p $(@D)
+	python3 tools/equiv/remove_outputs.py $(equiv_eco_build)/final/$(TOP).v $@ scan_out
+
+$(equiv_eco)/synthesis.yaml $(equiv_eco)/layout.yaml: $(equiv_eco)/%.yaml: tools/equiv/%.yaml tools/equiv.mk
+	mkdir -p $(@D)
+	sed -e "s|@TOP@|$(TOP)|" -e "s|@LIBERTY@|$(call equiv_list,$(call equiv_liberty,$(TOP_MACROS)))|" \
+		-e "s|@CLOCKS@|$(call equiv_list,clk tck)|" -e "s|@CONTROL_RULE@|off|" \
+		-e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" $< > $@
+
+# The fault run changes a gate of the correction logic and passes only when
+# the second proof finds a difference (exit 1)
+$(equiv_eco)_fault/layout.fail: $(equiv_eco)/layout.yaml $(equiv_eco)/in/synthesized.v \
+		$(equiv_eco)/in/reference.v $(equiv_eco)/in/layout.v tools/equiv/change_added_gate.py
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	cp $(equiv_eco)/layout.yaml $(@D)
+	cp $(equiv_eco)/in/synthesized.v $(equiv_eco)/in/reference.v.boxes $(@D)/in
+	python3 tools/equiv/change_added_gate.py $(equiv_eco)/in/layout.v $(@D)/in/layout.v \
+		$(EQUIV_ECO_FAULT) $(equiv_eco_added) > $(@D)/fault.txt
+	cd "$$(realpath $(@D))" && { taskset -c $(EQUIV_CPUS) $(EQUIV) layout.yaml > layout.out 2>&1 ; \
+		status=$$? ; grep -h 'Verdict' layout.out ; test $$status -eq 1 ; } && touch layout.fail
+
+.PHONY: equiv-eco equiv-eco-fault
+equiv-eco: $(equiv_eco)/synthesis.pass $(equiv_eco)/layout.pass
+equiv-eco-fault: $(equiv_eco)_fault/layout.fail
