@@ -81,7 +81,8 @@ proc microns {value} {
 
 # Utilization: cells over the rows, which leave out the macros and their
 # halos. A level with logic areas counts only their rows and the cells in
-# them, and leaves the repeater lanes out.
+# them, and leaves the repeater lanes out. Fill cells of a final layout do
+# not count, as in the flow's own utilization.
 set areas [dict create]
 foreach region [$block getRegions] {
   foreach box [$region getBoundaries] {
@@ -110,7 +111,7 @@ set cell_area 0.0
 set unplaced 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
+  if {[$master isBlock] || [$master getName] in $fill_cells} {
     continue
   }
   if {![$inst isPlaced]} {
@@ -363,7 +364,8 @@ proc clock_port {iterm} {
   return ""
 }
 
-# Scan pins and ports reached from a net through buffers and inverters
+# Scan pins and ports reached from a net through buffers, inverters and
+# the hold repair's delay cells
 proc scan_loads {net} {
   set found {}
   set nets [list $net]
@@ -383,7 +385,7 @@ proc scan_loads {net} {
         set master [$inst getMaster]
         if {[[$iterm getMTerm] getName] eq "SCD"} {
           lappend found $iterm
-        } elseif {![$master isSequential] && ![$master isBlock] && [regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+        } elseif {![$master isSequential] && ![$master isBlock] && [regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend next [$output getNet]
@@ -402,6 +404,7 @@ set first_chain [dict get $target first_chain]
 set lengths {}
 set faults {}
 set on_chain [dict create]
+set traced [dict create]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set port [expr {$first_chain + $chain}]
   set scan_in [$block findBTerm "scan_in\[$port\]"]
@@ -432,6 +435,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         break
       }
       dict set on_chain [$flop getName] $chain
+      dict lappend traced $chain [$flop getName]
       set clock [clock_port [$flop findITerm CLK]]
       if {$clock ni $scan_clock_ports} {
         lappend faults "[$flop getName] on chain $chain is clocked by '$clock'"
@@ -465,9 +469,35 @@ foreach inst [$block getInsts] {
     incr scan_flops
   }
 }
-set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
-if {$spread > 1} {
-  lappend faults "chain lengths differ by $spread"
+
+# CHECK_CHAINS names the stitch's order file, whose chains the traced ones
+# must follow flop by flop. An ECO that lengthens one chain is held to its
+# own file this way, and not to the stitch's balance within one flop.
+if {[info exists ::env(CHECK_CHAINS)] && $::env(CHECK_CHAINS) ne ""} {
+  set listed [dict create]
+  set handle [open $::env(CHECK_CHAINS)]
+  foreach line [lrange [split [string trimright [read $handle] "\n"] "\n"] 1 end] {
+    lassign [split $line "\t"] chain position instance
+    dict lappend listed $chain $instance
+  }
+  close $handle
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set expected [expr {[dict exists $listed $chain] ? [dict get $listed $chain] : {}}]
+    set found [expr {[dict exists $traced $chain] ? [dict get $traced $chain] : {}}]
+    if {$found ne $expected} {
+      set position 0
+      while {$position < [llength $expected] && [lindex $found $position] eq [lindex $expected $position]} {
+        incr position
+      }
+      lappend faults "chain $chain has [llength $found] flops, the order file [llength $expected],\
+        first difference at position $position"
+    }
+  }
+} else {
+  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+  if {$spread > 1} {
+    lappend faults "chain lengths differ by $spread"
+  }
 }
 if {[dict size $on_chain] != $scan_flops} {
   lappend faults "[expr {$scan_flops - [dict size $on_chain]}] of $scan_flops scan flops on no chain"

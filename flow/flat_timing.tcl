@@ -2,6 +2,8 @@
 # copy, for one mode (SDC_MODE) and one corner (FLAT_CORNER) a session, since
 # with several corners loaded a clock's latency mixes them. Writes the slack,
 # the clock insertion delays and skew, and reports, into FLAT_OUT.
+# FLAT_TOP_BUILD takes the top's final netlist and parasitics from another
+# build folder than build/gifhorn, such as an ECO's.
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/views.tcl
@@ -28,8 +30,9 @@ foreach master [concat $partition_masters $sram_masters] {
 
 # Both levels' netlists; a partition's parasitics attach below its instance
 # only in a hierarchical link
+set top_build [expr {[info exists ::env(FLAT_TOP_BUILD)] ? $::env(FLAT_TOP_BUILD) : "build/gifhorn"}]
 read_verilog build/$partition/final/$partition.v
-read_verilog build/gifhorn/final/gifhorn.v
+read_verilog $top_build/final/gifhorn.v
 link_design -hier gifhorn
 
 # The hierarchical link names each further copy of a module after its instance
@@ -38,7 +41,7 @@ if {[llength $copies] != 4} {
   error "found [llength $copies] partition copies, not 4"
 }
 
-read_spef build/gifhorn/final/gifhorn_$corner.spef
+read_spef $top_build/final/gifhorn_$corner.spef
 foreach copy $copies {
   read_spef -path [get_full_name $copy] build/$partition/final/${partition}_$corner.spef
 }

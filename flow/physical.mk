@@ -53,8 +53,9 @@ build/$(PARTITION)/abstract/$(PARTITION).lef: build/$(PARTITION)/place/$(PARTITI
 	grep -v '^ *set_driving_cell' flow/sdc/$(PARTITION).sdc > $(@D)/$(PARTITION)_view.sdc
 	$(foreach corner,fast typical slow,$(call stage_run,$(PARTITION),abstract,func,_$(corner),FLOW_CORNER=$(corner)) && ) true
 
-# Placed-design check, against the floorplan and scan targets
-check_placed_run = FLOW_DESIGN=$(1) CHECK_DEF=$(2) \
+# Placed-design check, against the floorplan and scan targets: design, DEF,
+# and the stitch's order file where the chains must follow it
+check_placed_run = FLOW_DESIGN=$(1) CHECK_DEF=$(2)$(if $(3), CHECK_CHAINS=$(3)) \
 	CHECK_BLOCK_LEFS="$(if $(filter $(TOP),$(1)),build/$(PARTITION)/abstract/$(PARTITION).lef)" \
 	openroad -no_init -no_splash -exit flow/check_placed.tcl
 
@@ -130,15 +131,21 @@ FLAT_MODES := func scan_shift scan_capture mbist
 FLAT_CORNERS := slow fast
 FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)-$(corner)))
 
-build/$(TOP)/flat/%/figures.txt: build/$(TOP)/final/$(TOP).lef build/$(PARTITION)/final/$(PARTITION).lef \
+# Runs folder, the top's final files that the runs read, and the settings
+# that point the sessions at another top or other cores
+define flat_rule
+$(1)/%/figures.txt: $(2) build/$(PARTITION)/final/$(PARTITION).lef \
 		flow/flat_timing.tcl flow/sdc/$(TOP).sdc flow/sdc/$(TOP)_scan.sdc
-	mkdir -p $(@D) && FLOW_SDC=flow/sdc/$(TOP).sdc FLOW_SCAN_SDC=flow/sdc/$(TOP)_scan.sdc \
-	SDC_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) FLAT_OUT=$(@D) \
-	$(PNR_SIDE) flow/flat_timing.tcl > $(@D)/flat_timing.log 2>&1 \
-	|| { tail -n 30 $(@D)/flat_timing.log; exit 1; }
+	mkdir -p $$(@D) && FLOW_SDC=flow/sdc/$(TOP).sdc FLOW_SCAN_SDC=flow/sdc/$(TOP)_scan.sdc \
+	SDC_MODE=$$(word 1,$$(subst -, ,$$*)) FLAT_CORNER=$$(word 2,$$(subst -, ,$$*)) FLAT_OUT=$$(@D) \
+	$(3)$$(PNR_SIDE) flow/flat_timing.tcl > $$(@D)/flat_timing.log 2>&1 \
+	|| { tail -n 30 $$(@D)/flat_timing.log; exit 1; }
 
-build/$(TOP)/flat/figures.txt: $(foreach run,$(FLAT_RUNS),build/$(TOP)/flat/$(run)/figures.txt) flow/flat_summary.py
-	python3 flow/flat_summary.py --out $@ $(foreach run,$(FLAT_RUNS),build/$(TOP)/flat/$(run))
+$(1)/figures.txt: $(foreach run,$(FLAT_RUNS),$(1)/$(run)/figures.txt) flow/flat_summary.py
+	python3 flow/flat_summary.py --out $$@ $(foreach run,$(FLAT_RUNS),$(1)/$(run))
+endef
+
+$(eval $(call flat_rule,build/$(TOP)/flat,build/$(TOP)/final/$(TOP).lef,))
 
 # Utilization of each final layout, and the outline that the targets imply
 define outline_rule

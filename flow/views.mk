@@ -6,41 +6,46 @@ VIEWS_MODES := func scan_shift scan_capture mbist
 VIEWS_CORNERS := slow typical fast
 VIEWS_LOGS := build/views/logs
 
-views_files = $(addprefix build/views/$(1)/,$(1).gds $(1).lef $(1).v $(1)_pg.v \
+views_files = $(addprefix $(or $(2),build/views/$(1))/,$(1).gds $(1).lef $(1).v $(1)_pg.v \
 	$(foreach corner,$(VIEWS_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
 	$(foreach mode,$(VIEWS_MODES),$(1)_$(mode).sdc))
 
-# Views of a level: design, the hard blocks' final abstract that its timing reads
+# Views of a level: design, the hard blocks' final abstract that its timing
+# reads, and where the level is built and its views go when not in
+# build/DESIGN and build/views/DESIGN, such as an ECO's
 define views_rule
-build/views/$(1)/$(1).gds: build/$(1)/final/$(1).gds
+$(eval views_build := $(or $(3),build/$(1)))
+$(eval views_out := $(or $(4),build/views/$(1)))
+$(eval views_logs := $(if $(4),$(dir $(4))logs,$(VIEWS_LOGS)))
+$(views_out)/$(1).gds: $(views_build)/final/$(1).gds
 	mkdir -p $$(@D) && cp $$< $$@
 
-build/views/$(1)/$(1).lef: build/$(1)/final/$(1).lef
+$(views_out)/$(1).lef: $(views_build)/final/$(1).lef
 	mkdir -p $$(@D) && cp $$< $$@
 
 # The final stage writes the netlist and the slow and fast parasitics, and the
 # abstract rule each corner's Liberty and the typical parasitics
-build/views/$(1)/$(1).v: build/$(1)/final/$(1).odb
-	mkdir -p $$(@D) && cp build/$(1)/final/$(1).v $$@
+$(views_out)/$(1).v: $(views_build)/final/$(1).odb
+	mkdir -p $$(@D) && cp $(views_build)/final/$(1).v $$@
 
-build/views/$(1)/$(1)_%.spef: build/$(1)/final/$(1).odb build/$(1)/final/$(1).lef
-	mkdir -p $$(@D) && cp build/$(1)/final/$(1)_$$*.spef $$@
+$(views_out)/$(1)_%.spef: $(views_build)/final/$(1).odb $(views_build)/final/$(1).lef
+	mkdir -p $$(@D) && cp $(views_build)/final/$(1)_$$*.spef $$@
 
-build/views/$(1)/$(1)_%.lib: build/$(1)/final/$(1).lef
-	mkdir -p $$(@D) && cp build/$(1)/final/$(1)_$$*.lib $$@
+$(views_out)/$(1)_%.lib: $(views_build)/final/$(1).lef
+	mkdir -p $$(@D) && cp $(views_build)/final/$(1)_$$*.lib $$@
 
-build/views/$(1)/$(1)_pg.v: build/$(1)/final/$(1).odb $(2) flow/views_netlist.tcl
-	mkdir -p $$(@D) $(VIEWS_LOGS)/$(1) && FLOW_DESIGN=$(1) FLOW_BUILD=build/$(1) FLOW_BLOCK_VIEWS=final \
+$(views_out)/$(1)_pg.v: $(views_build)/final/$(1).odb $(2) flow/views_netlist.tcl
+	mkdir -p $$(@D) $(views_logs)/$(1) && FLOW_DESIGN=$(1) FLOW_BUILD=$(views_build) FLOW_BLOCK_VIEWS=final \
 	VIEWS_NETLIST_OUT=$$@ taskset -c $(VIEWS_CPUS) $(PNR_SIDE) flow/views_netlist.tcl \
-	> $(VIEWS_LOGS)/$(1)/netlist.log 2>&1 || { tail -n 20 $(VIEWS_LOGS)/$(1)/netlist.log; exit 1; }
+	> $(views_logs)/$(1)/netlist.log 2>&1 || { tail -n 20 $(views_logs)/$(1)/netlist.log; exit 1; }
 
-build/views/$(1)/$(1)_%.sdc: build/$(1)/final/$(1).odb build/$(1)/final/$(1).lef $(2) \
+$(views_out)/$(1)_%.sdc: $(views_build)/final/$(1).odb $(views_build)/final/$(1).lef $(2) \
 		flow/sdc/$(1).sdc flow/sdc/$(1)_scan.sdc flow/views_sdc.tcl flow/views_read.tcl
-	mkdir -p $$(@D) $(VIEWS_LOGS)/$(1) && VIEWS_DESIGN=$(1) SDC_MODE=$$* VIEWS_SDC_OUT=$$@ \
-	$(VIEWS_TIMER) flow/views_sdc.tcl > $(VIEWS_LOGS)/$(1)/sdc_$$*.log 2>&1 \
-	|| { tail -n 20 $(VIEWS_LOGS)/$(1)/sdc_$$*.log; exit 1; }
+	mkdir -p $$(@D) $(views_logs)/$(1) && VIEWS_DESIGN=$(1) $(if $(3),VIEWS_BUILD=$(3) )SDC_MODE=$$* VIEWS_SDC_OUT=$$@ \
+	$(VIEWS_TIMER) flow/views_sdc.tcl > $(views_logs)/$(1)/sdc_$$*.log 2>&1 \
+	|| { tail -n 20 $(views_logs)/$(1)/sdc_$$*.log; exit 1; }
 
-build/views/$(1)/manifest.csv: $(call views_files,$(1)) flow/views_manifest.py
+$(views_out)/manifest.csv: $(call views_files,$(1),$(4)) flow/views_manifest.py
 	python3 flow/views_manifest.py $$(@D) $(1)
 endef
 
@@ -53,17 +58,23 @@ $(eval $(call views_rule,$(TOP),build/$(PARTITION)/final/$(PARTITION).lef))
 VIEWS_ROOT ?= build/views
 VIEWS_CHECK_DIR ?= build/views_check
 
-views_check_session = mkdir -p $(VIEWS_CHECK_DIR)/$(1)/$(2)-$(3) && VIEWS_DESIGN=$(1) VIEWS_SOURCE=$(2) \
-	VIEWS_ROOT=$(VIEWS_ROOT) SDC_MODE=$(3) VIEWS_SDC="$(4)" VIEWS_CHECK_OUT=$(VIEWS_CHECK_DIR)/$(1)/$(2)-$(3) \
-	$(VIEWS_TIMER) flow/views_check.tcl > $(VIEWS_CHECK_DIR)/$(1)/$(2)-$(3)/session.log 2>&1 \
-	|| { tail -n 20 $(VIEWS_CHECK_DIR)/$(1)/$(2)-$(3)/session.log; exit 1; }
+views_check_session = mkdir -p $(6)/$(1)/$(2)-$(3) && VIEWS_DESIGN=$(1) VIEWS_SOURCE=$(2) \
+	VIEWS_ROOT=$(5) $(if $(7),VIEWS_BUILD=$(7) )SDC_MODE=$(3) VIEWS_SDC="$(4)" VIEWS_CHECK_OUT=$(6)/$(1)/$(2)-$(3) \
+	$(VIEWS_TIMER) flow/views_check.tcl > $(6)/$(1)/$(2)-$(3)/session.log 2>&1 \
+	|| { tail -n 20 $(6)/$(1)/$(2)-$(3)/session.log; exit 1; }
 
+# Read-back of a level: design, further options of the comparison, further
+# prerequisites, and for a level built elsewhere, such as an ECO's, the
+# target, views folder, read-back folder and build folder
 define views_check_rule
-views-check-$(1): $(VIEWS_ROOT)/$(1)/manifest.csv $(3)
-	rm -rf $(VIEWS_CHECK_DIR)/$(1)
-	$(foreach mode,$(VIEWS_MODES),$(call views_check_session,$(1),views,$(mode),$(VIEWS_ROOT)/$(1)/$(1)_$(mode).sdc) && ) true
-	$(foreach mode,$(VIEWS_MODES) layout,$(call views_check_session,$(1),final,$(mode),flow/sdc/$(1).sdc flow/sdc/$(1)_scan.sdc) && ) true
-	python3 flow/views_check.py --design $(1) --runs $(VIEWS_CHECK_DIR)/$(1) $(2) --out $(VIEWS_CHECK_DIR)/$(1)/summary.txt
+$(eval views_target := $(or $(4),views-check-$(1)))
+$(eval views_root := $(or $(5),$(VIEWS_ROOT)))
+$(eval views_check_dir := $(or $(6),$(VIEWS_CHECK_DIR)))
+$(views_target): $(views_root)/$(1)/manifest.csv $(3)
+	rm -rf $(views_check_dir)/$(1)
+	$(foreach mode,$(VIEWS_MODES),$(call views_check_session,$(1),views,$(mode),$(views_root)/$(1)/$(1)_$(mode).sdc,$(views_root),$(views_check_dir),$(7)) && ) true
+	$(foreach mode,$(VIEWS_MODES) layout,$(call views_check_session,$(1),final,$(mode),flow/sdc/$(1).sdc flow/sdc/$(1)_scan.sdc,$(views_root),$(views_check_dir),$(7)) && ) true
+	python3 flow/views_check.py --design $(1) $(if $(7),--build $(7) )--runs $(views_check_dir)/$(1) $(2) --out $(views_check_dir)/$(1)/summary.txt
 endef
 
 $(eval $(call views_check_rule,$(PARTITION),))

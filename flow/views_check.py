@@ -1,14 +1,15 @@
 #!/usr/bin/env python3
 """Read-back of a level's hand-off views against its final stage and routed figures.
 
-  views_check.py --design NAME --runs DIR [--flat DIR] --out FILE
+  views_check.py --design NAME [--build DIR] --runs DIR [--flat DIR] --out FILE
 
 DIR holds one folder a session: views-MODE (the hand-off files and each mode's
 standalone constraints) and final-MODE (the final stage's files and the
 committed constraints, layout mode included), each with figures.txt and
 session.log. The check fails on a missing file or figure, on any warning while
 the constraints are read or from check_setup, and on a difference beyond the
-tolerances below.
+tolerances below. The routed figures come from the final stage in
+build/NAME, or in --build DIR for a level built elsewhere, such as an ECO's.
 """
 
 import argparse
@@ -91,12 +92,13 @@ def routed_latency(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True)
+    parser.add_argument("--build")
     parser.add_argument("--runs", required=True)
     parser.add_argument("--flat")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
     runs_dir = pathlib.Path(options.runs)
-    final_dir = pathlib.Path("build") / options.design / "final"
+    final_dir = pathlib.Path(options.build or pathlib.Path("build") / options.design) / "final"
     rows = []
     failures = []
 

@@ -7,9 +7,14 @@ source $flow_dir/views.tcl
 source $flow_dir/$design.settings.tcl
 set_thread_count 2
 
-# Files of a level, from its final stage or from its hand-off folder
+# Files of a level, from its final stage or from its hand-off folder.
+# VIEWS_BUILD holds the final stage of the level itself when it is not built
+# in build/DESIGN, such as an ECO's.
 proc view_file {level name} {
   if {$::views_source eq "final"} {
+    if {$level eq $::design && [info exists ::env(VIEWS_BUILD)]} {
+      return $::env(VIEWS_BUILD)/final/$name
+    }
     return build/$level/final/$name
   }
   return $::env(VIEWS_ROOT)/$level/$name

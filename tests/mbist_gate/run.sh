@@ -3,6 +3,9 @@
 # Usage: tests/mbist_gate/run.sh BUILD_FOLDER
 # MBIST_GATE_PLUSARGS is added to every fault run. With +fault_expect=passed or
 # +fault_release=never (bad inputs) the fault runs, and so the script, must fail.
+# MBIST_GATE_TOP_NETLIST takes another top netlist, such as an ECO's, with the
+# partition's as built. MBIST_GATE_SOURCES names a folder that holds the
+# design.json, rtl/ and tb/ to run it with, such as the ECO's patched copy.
 set -euo pipefail
 
 usage="usage: tests/mbist_gate/run.sh BUILD_FOLDER"
@@ -25,9 +28,10 @@ take() {
   [ -s "$1" ] || fail "missing $1"
   cp "$1" "$build/inputs/"
 }
+top_netlist=${MBIST_GATE_TOP_NETLIST:-build/gifhorn/final/gifhorn.v}
 take build/gifhorn_partition/final/gifhorn_partition.v
-take build/gifhorn/final/gifhorn.v
-netlists="$build/inputs/gifhorn_partition.v $build/inputs/gifhorn.v"
+take "$top_netlist"
+netlists="$build/inputs/gifhorn_partition.v $build/inputs/$(basename "$top_netlist")"
 
 # Cell models from the Liberty, with zero delay, and our own model of the clock gate cell
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
@@ -37,7 +41,10 @@ TMPDIR=/tmp yosys -q -l "$build/cells.log" -p "read_liberty -ignore_miss_func $c
   > /dev/null 2>&1 || fail "cell models not written, see $build/cells.log"
 
 # Memories from the kit's functional models
-macros=$(python3 -c 'import json; print(" ".join(m for m in json.load(open("design.json"))["macros"] if m.startswith("RM_")))')
+sources=${MBIST_GATE_SOURCES:+$MBIST_GATE_SOURCES/}
+[ -s "${sources}design.json" ] || fail "missing ${sources}design.json"
+macros=$(python3 -c 'import json, sys; print(" ".join(m for m in json.load(open(sys.argv[1]))["macros"] if m.startswith("RM_")))' \
+  "${sources}design.json")
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 models="$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 for macro in $macros; do
@@ -45,7 +52,7 @@ for macro in $macros; do
   models="$models $sram/$macro.v"
 done
 
-bench="rtl/gifhorn_pkg.sv tb/gifhorn_tap_driver.sv tb/gifhorn_tb.sv tb/gifhorn_internal_checks.sv"
+bench="${sources}rtl/gifhorn_pkg.sv ${sources}tb/gifhorn_tap_driver.sv ${sources}tb/gifhorn_tb.sv ${sources}tb/gifhorn_internal_checks.sv"
 
 # The clean test, then one stuck bit in a ring of partition 1, a bank of
 # partition 0 and the report queue's upper macro. The bench checks the status

@@ -3,6 +3,8 @@
 # Usage: tests/scan/run.sh gifhorn_partition|gifhorn BUILD_FOLDER
 # SCAN_STAGE names another layout stage than place. SCAN_NETLIST, and for the
 # top SCAN_PARTITION_NETLIST, take a netlist in place of the one written from the DEF.
+# SCAN_TOP_BUILD takes the top's DEF and chain order file from another build
+# folder than build/gifhorn, such as an ECO's, with the partition's as built.
 # SCAN_BREAK=PORT:POSITION runs a copy of the level's own netlist in which that
 # flop of the chain on scan_in[PORT] skips the flop before it; the run must fail.
 set -euo pipefail
@@ -15,6 +17,7 @@ cd "$root"
 
 partition=gifhorn_partition
 stage=${SCAN_STAGE:-place}
+top_build=${SCAN_TOP_BUILD:-build/gifhorn}
 case $level in
   gifhorn_partition|gifhorn) ;;
   *) echo "$usage"; exit 2 ;;
@@ -39,8 +42,8 @@ take build/$partition/$stage/$partition.def
 take build/$partition/place/scan_chains.tsv
 mv "$build/inputs/scan_chains.tsv" "$build/inputs/${partition}_chains.tsv"
 if [ "$level" = gifhorn ]; then
-  take build/gifhorn/$stage/gifhorn.def
-  take build/gifhorn/place/scan_chains.tsv
+  take $top_build/$stage/gifhorn.def
+  take $top_build/place/scan_chains.tsv
   mv "$build/inputs/scan_chains.tsv" "$build/inputs/gifhorn_chains.tsv"
   take build/$partition/abstract/$partition.lef
   take build/$partition/abstract/${partition}_typical.lib
