@@ -66,6 +66,9 @@ clean-synth:
 # Hand-off views of both routed levels, and their read-back
 -include flow/views.mk
 
+# Release 1.1 channel enable ECO on the routed top of release 1.0
+-include eco/eco.mk
+
 # Equivalence of the laid-out netlists with the RTL
 include tools/equiv.mk
 
