@@ -88,10 +88,10 @@ early-top: synth-top
 	signoff run signoff/$(TOP).toml --early $(call early_input,$(TOP))
 
 # The partition signs off first, since the top reads its views and its
-# verdict. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that
-# moves the main figures.
+# verdict, and the release 1.1 ECO of the top last. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
-signoff: signoff-partition signoff-top
+signoff: signoff-partition signoff-top signoff-eco
 signoff-partition: final-partition
 	signoff run signoff/$(PARTITION).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 signoff-top: final-top

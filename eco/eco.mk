@@ -61,3 +61,27 @@ eco-final: $(ECO_BUILD)/final/$(TOP).gds
 
 # The project's own checks on the ECO top
 -include eco/checks.mk
+
+# Sign-off of the ECO: its sources, its routed groups, and the whole run
+ECO_SIGNOFF := signoff/gifhorn_channel_enable.toml
+.PHONY: check-eco routed-eco mutants-eco coverage-eco signoff-eco
+check-eco: build/eco/design.json
+	signoff run $(ECO_SIGNOFF) --only lock,design,bench --out build/signoff/gifhorn_channel_enable.check
+routed-eco: $(ECO_BUILD)/final/$(TOP).gds build/eco/design.json
+	signoff run $(ECO_SIGNOFF) --only $(ROUTED_CHECKS),frozen -j 4 --out build/signoff/gifhorn_channel_enable.routed
+mutants-eco: build/eco/design.json
+	signoff run $(ECO_SIGNOFF) --only mutants -j 4 --out build/signoff/gifhorn_channel_enable.mutants
+coverage-eco: build/eco/design.json
+	signoff run $(ECO_SIGNOFF) --only coverage -j 4 --out build/signoff/gifhorn_channel_enable.coverage
+signoff-eco: $(ECO_BUILD)/final/$(TOP).gds $(ECO_BUILD)/synth/$(TOP).v build/eco/design.json signoff-top
+	signoff run $(ECO_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# Picture of the changed area, the added cells highlighted
+$(ECO_BUILD)/final/changed_area.png: $(ECO_BUILD)/final/$(TOP).odb flow/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_BUILD)/final/$(TOP).def PICTURE_PNG=$(CURDIR)/$@ PICTURE_PIXELS=600 \
+	PICTURE_BLOCK_LEFS=build/$(PARTITION)/final/$(PARTITION).lef PICTURE_MASTERS="$(TOP_MACROS)" \
+	openroad -no_init -no_splash -exit flow/eco_picture.tcl > $(ECO_BUILD)/final/picture.log 2>&1 \
+	|| { tail -n 20 $(ECO_BUILD)/final/picture.log; exit 1; }
+
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/final/changed_area.png

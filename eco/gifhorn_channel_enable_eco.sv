@@ -10,12 +10,11 @@ module gifhorn_channel_enable_eco (
   input  logic        rst_n,
 
   // steering and its inputs
-  input  logic        s_axis_tvalid,
   input  logic [21:0] incoming,
   input  logic [1:0]  count_q,
   input  logic [21:0] head_q,
   input  logic [21:0] second_q,
-  input  logic        tready_q,
+  input  logic [3:0]  ready_q,
   input  logic        started_q,
   input  logic [2:0]  bist_state_q,
 
@@ -64,7 +63,7 @@ module gifhorn_channel_enable_eco (
   logic        channel_address;
   logic        head_disabled;
   logic        drop_disabled;
-  logic        push;
+  logic        ready_popped;
   logic [1:0]  count_popped;
   logic        status_taken;
 
@@ -97,9 +96,11 @@ module gifhorn_channel_enable_eco (
   assign unknown_next = unknown_released && !(address_beat && channel_address);
   assign cfg_valid_next = cfg_valid_released && !channel_select_q;
 
-  // A disabled head sample pops whether or not its partition is ready
-  assign push = s_axis_tvalid && tready_q;
-  assign count_popped = count_q + {1'b0, push} - 2'd1;
+  // A disabled head sample pops whether or not its partition is ready. The
+  // released count already holds the push and, when the partition is ready,
+  // the pop, so the valid input need not be read again.
+  assign ready_popped = ready_q[head_q[19:18]];
+  assign count_popped = ready_popped ? count_released : count_released - 2'd1;
 
   assign count_next = drop_disabled ? count_popped : count_released;
   assign tready_next = drop_disabled ? started_q && bist_state_q == BIST_IDLE && count_popped != 2'd2

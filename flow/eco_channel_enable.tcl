@@ -89,7 +89,6 @@ proc port_signal {name} {
 
 # Released nets for the ports of the correction logic
 set port_nets [dict create]
-dict set port_nets s_axis_tvalid [port_signal s_axis_tvalid]
 for {set bit 0} {$bit < 16} {incr bit} {
   dict set port_nets "incoming\[$bit\]" [port_signal "s_axis_tdata\[$bit\]"]
 }
@@ -116,7 +115,9 @@ for {set bit 0} {$bit < 4} {incr bit} {
 for {set bit 0} {$bit < 16} {incr bit} {
   dict set port_nets "push_data_released\[$bit\]" [register_input "u_report_merger.push_data_q\[$bit\]"]
 }
-dict set port_nets tready_q [register_output u_steering.tready_q]
+for {set bit 0} {$bit < 4} {incr bit} {
+  dict set port_nets "ready_q\[$bit\]" [register_output "u_steering.ready_q\[$bit\]"]
+}
 dict set port_nets tready_released [register_input u_steering.tready_q]
 dict set port_nets started_q [register_output u_steering.started_q]
 dict set port_nets expect_data_q [register_output u_config_decoder.expect_data_q]
@@ -232,11 +233,8 @@ dict for {port register_name} $moved_inputs {
 
 # A released register output that the new logic reads at three pins or more
 # feeds them through one buffer of its own, placed at the register, so that
-# the released net takes one pin and keeps its drive. So does the valid
-# input, whose released path crosses the die from the west lane and is among
-# the tightest of the top.
+# the released net takes one pin and keeps its drive
 set isolated 0
-set lane_cells [dict create]
 dict for {port net} $port_nets {
   if {[regexp {_released|^incoming} $port]} {
     continue
@@ -247,7 +245,7 @@ dict for {port net} $port_nets {
       lappend loads $iterm
     }
   }
-  if {[llength $loads] < 3 && $port ne "s_axis_tvalid"} {
+  if {[llength $loads] < 3} {
     continue
   }
   set driver ""
@@ -267,9 +265,6 @@ dict for {port net} $port_nets {
   $buffer setLocation {*}[$driver getLocation]
   $buffer setPlacementStatus PLACED
   lappend new_cells $buffer
-  if {[$driver getGroup] eq "NULL"} {
-    dict set lane_cells $buffer 1
-  }
   incr isolated
 }
 puts "eco: $isolated released register outputs read through a buffer"
@@ -751,7 +746,6 @@ global_connect
 # areas are fenced. Each new cell joins the nearest logic area that stays
 # under 80% of its rows with it, and moves inside it, because a cell left
 # outside them all would be legalized into a repeater lane far from its logic.
-# The buffer of the valid input stays by its driver in the west lane.
 # The input area is 63% full, and the report area beside it takes the rest.
 proc cell_area {inst} {
   set master [$inst getMaster]
@@ -771,7 +765,7 @@ foreach region [$block getRegions] {
 set logic_area_limit 0.8
 proc join_nearest_logic_area {insts} {
   foreach inst $insts {
-    if {[$inst getGroup] ne "NULL" || [dict exists $::lane_cells $inst]} {
+    if {[$inst getGroup] ne "NULL"} {
       continue
     }
     lassign [$inst getLocation] x y
@@ -821,13 +815,7 @@ foreach inst $released_insts {
   $inst setPlacementStatus LOCKED
 }
 join_nearest_logic_area $new_cells_all
-foreach inst [dict keys $lane_cells] {
-  $inst setPlacementStatus LOCKED
-}
 global_placement -incremental -density 0.9 -skip_io
-foreach inst [dict keys $lane_cells] {
-  $inst setPlacementStatus PLACED
-}
 detailed_placement
 foreach inst $released_insts {
   $inst setPlacementStatus PLACED

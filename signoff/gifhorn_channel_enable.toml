@@ -5,20 +5,21 @@ design = "$eco_design"
 # Timing views of the hardened partition, one for each corner role
 [vars]
 eco_design = "build/eco/design.json"
+eco_build = "build/gifhorn_eco"
 partition_slow_lib = "build/gifhorn_partition/final/gifhorn_partition_slow.lib"
 partition_typical_lib = "build/gifhorn_partition/final/gifhorn_partition_typical.lib"
 partition_fast_lib = "build/gifhorn_partition/final/gifhorn_partition_fast.lib"
 
 [files]
-synth = "build/gifhorn_eco/synth/gifhorn.v"
-def = "build/gifhorn_eco/final/gifhorn.def"
-gds = "build/gifhorn_eco/final/gifhorn.gds"
+synth = "$eco_build/synth/gifhorn.v"
+def = "$eco_build/final/gifhorn.def"
+gds = "$eco_build/final/gifhorn.gds"
 
 # The routed top of release 1.0, as make rebuilds it, is the start. Its
 # pins, outline and placement stay, and so does its clock tree but for the
 # new flops and their leaf buffers.
 [frozen]
-start = "build/gifhorn_eco/start/gifhorn.def"
+start = "$eco_build/start/gifhorn.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["clkbuf_eco_channel_enable_*", "u_config_decoder.channel_select_q*", "u_config_decoder.channel_disable_q*",
           "u_steering.disabled_q*"]
