@@ -1047,26 +1047,36 @@ where the function has changed:
 No released cell loses a load, so the released logic keeps its function.
 This correction logic is written as one Verilog module in ``eco/`` from the
 patched RTL and synthesized alone with the library and settings of the top,
-at a 4.0 ns clock, so that its own paths keep the setup margin of release
-1.0 after layout. Its cells are what the ECO adds. The first estimate from
-the list above was 33 scan flops and about 170 gates (16 four-to-one and 44
-two-to-one multiplexers for the head, a 16-bit saturating counter, and 16
-AND-OR gates for the status report). Synthesis gives about 280 cells,
-because each multiplexer became an AND-OR gate and an inverter. With five
-clock leaves, five reset buffers and repair buffers the ECO adds at most 360
-cells. About 300 nets are new, and about 200 released nets get a new pin
-(register outputs read by the new logic, the moved D pins, scan and clock).
-The ECO's sign-off bounds cells added to 360 and nets rerouted to 700.
+at a 3.0 ns clock, so that its own paths keep the setup margin of release
+1.0 with the wires of a crowded placement. It reads no input port but the
+sample bits: the released count already holds the push of the valid input,
+so the count after a disabled pop is the released count, less one unless the
+head's partition was ready. Its cells are what the ECO adds. The first
+estimate from the list above was 33 scan flops and about 170 gates (16
+four-to-one and 44 two-to-one multiplexers for the head, a 16-bit saturating
+counter, and 16 AND-OR gates for the status report). Synthesis gives about
+300 cells, because most multiplexers became an AND-OR gate and an inverter.
+With the clock branch and leaves, five reset buffers, buffers in front of
+the released register outputs that the new logic reads at three pins or
+more, and repair buffers, the ECO adds at most 360 cells. About 300 nets are
+new, and about 350 released nets get a new pin or are routed again (register
+outputs read by the new logic, the moved D pins, scan, clock, and nets that
+the router moves out of the way). The ECO's sign-off bounds cells added to
+360 and nets rerouted to 700.
 
 Placement, scan and clock
 -------------------------
 
-Fill is removed, and each new cell is placed at the centre of the released
-pins that it connects, in the free sites of the top's logic area beside
-steering and the configuration decoder (around x = 1,350 um,
-y = 1,180 um) or, for the status report gates, beside the merger. Every
-released cell is locked while the new cells are legalized, so no released
-cell moves. Fill goes back in the final stage.
+Fill is removed, and each new cell gets a first place. A cell that drives a
+moved D pin, or reads a released next state, goes on that register, so that
+the released path takes one short pin. The others go to the centre of the
+placed cells that share their nets. Each cell then joins the nearest logic
+area that stays under 80% full with it: the input area beside steering and
+the configuration decoder (around x = 1,350 um, y = 1,180 um) takes most of
+them, up to 80%, and the report area next to it the rest and the status
+report gates. Every released cell is locked while the new cells are placed
+and legalized, so no released cell moves. Fill goes back in the final
+stage.
 
 The 33 new flops are scan flops (``sg13g2_sdfrbpq_1``, as every flop of the
 block). They are stitched as one segment into the top chain (32 to 35) whose
@@ -1074,15 +1084,24 @@ flops lie nearest to them, between two flops that are neighbours on that
 chain, so that chain grows from 178 or 179 flops to 211 or 212. The chain
 list of the ECO is written again for the scan shift simulation.
 
+The TopMetal2 supply straps move 12.22 um north in the ECO, so that their
+pattern is mirror-symmetric about the die's middle row like the partitions
+and the supply taps (see the record of the top's VSS drop). Only supply
+metal changes, and the sign-off configuration of the ECO takes the new tap
+points.
+
 The leaves of the clock tree beside the decoder and steering already drive
 eight flops each, which is the fanout limit of the kit's Liberty. The new
-flops therefore hang on new leaf buffers of the same cell as the nearest
-leaf, driven by that leaf's parent net, with at most six loads on a parent
-(four now), so that its own leaves keep their insertion delay. They sit at
-the same depth as every other leaf. Each cluster of eight new flops also
-gets one reset buffer, on the nearest net of the top's reset tree that has
-room, because the recovery paths from ``test_mode`` through that tree are
-among the tightest of the top.
+flops therefore hang on five new leaf buffers of the same cell as the
+nearest leaf, in clusters of eight by place. The leaves hang on one new
+branch buffer, of the cell of that leaf's parent, which takes the parent's
+own input net next to its driver. The released tree thus takes one pin and
+no wire, and the new leaves sit at the depth of every other leaf. The branch
+goes on no net whose leaves clock a port register or a memory, whose timing
+has the least margin. Each cluster of eight new flops also gets one reset
+buffer, on the net of the top's reset tree nearest the root that has room,
+because the recovery paths from ``test_mode`` through that tree are among
+the tightest of the top.
 
 Repair, routing and finishing
 -----------------------------

@@ -65,9 +65,8 @@ eco-flat-timing: $(ECO_CHECKS)/flat/figures.txt
 	python3 flow/flat_summary.py --check $<
 
 # The block's static drop at 1.25 times virus power, from the ECO's sign-off
-# run and the release partition's, as the IR pictures compute it. The maps
-# read the supply sources and memories from signoff/gifhorn.toml, so those
-# must equal the ECO's configuration.
+# run and the release partition's, as the IR pictures compute them, with the
+# ECO's own supply sources
 ECO_IR := $(ECO_CHECKS)/ir
 ECO_IR_RAILS := VDD VSS
 
@@ -80,11 +79,8 @@ eco-ir-block:
 	cp -p $(ECO_IR_SIGNOFF)/report.json $(ECO_IR)/signoff/$(TOP)/
 	cp -p $(foreach rail,$(ECO_IR_RAILS),$(ECO_IR_SIGNOFF)/ir/$(rail).log $(ECO_IR_SIGNOFF)/ir/$(rail).voltage.csv) \
 		$(ECO_IR)/signoff/$(TOP)/ir/
-	python3 -c 'import sys, tomllib; release, eco = (tomllib.load(open(name, "rb")) for name in sys.argv[1:]); \
-	sys.exit(0 if release["power"] == eco["power"] and release["macro"] == eco["macro"] else \
-	"eco ir block: power or macros of the ECO configuration differ from signoff/gifhorn.toml")' \
-	signoff/$(TOP).toml signoff/$(TOP)_channel_enable.toml
 	taskset -c $(ECO_CHECK_CPUS) $(IR_PYTHON) flow/ir_picture.py --signoff $(ECO_IR)/signoff --out $(ECO_IR) \
+	--top-config signoff/$(TOP)_channel_enable.toml \
 	> $(ECO_IR)/ir_picture.log 2>&1 || { tail -n 20 $(ECO_IR)/ir_picture.log; exit 1; }
 	awk "$$ECO_IR_VERDICT" $(ECO_IR)/ir_figures.rst
 

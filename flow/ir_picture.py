@@ -487,6 +487,7 @@ def main():
     parser.add_argument("--out", default="build/pictures", help="folder for the pictures and figures")
     parser.add_argument("--runs", help="copy the reduced pictures into this folder")
     parser.add_argument("--spots", type=int, default=3, help="worst spots marked on each map")
+    parser.add_argument("--top-config", default=LEVELS[1][2], help="sign-off configuration of the top's run")
     arguments = parser.parse_args()
     root = os.getcwd()
     if not os.path.isfile(CONVERT):
@@ -494,6 +495,8 @@ def main():
 
     levels = {}
     for level, design, config in LEVELS:
+        if level == "top":
+            config = arguments.top_config
         levels[level] = load_level(root, arguments.signoff, level, design, config)
 
     small_folder = os.path.join(arguments.out, "small")

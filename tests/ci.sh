@@ -147,6 +147,7 @@ layout=$!
 top_sources() {
   sources top
   step bench_eco make check-eco
+  step eco_lanes1 bash build/eco/src/tests/lanes1/run.sh build/ci/eco_lanes1
 }
 
 lane $top_cores top_sources
