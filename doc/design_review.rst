@@ -306,11 +306,14 @@ from the testbench runs and the records in the runs folder at the trial netlist.
        On the parent net of the nearest leaf, which has four loads, that
        makes nine, over the fanout limit of eight. The reset and scan enable
        nets near the decoder already have eight loads each.
-     - The ECO script hangs each new leaf buffer on the parent of the
-       nearest leaf whose parent still has room, and each new flop on the
-       nearest reset and scan enable net of the top's reset domain with room.
-     - the ECO stage's log and sign-off's electrical check on the ECO
-     - planned
+     - The five new leaves hang on one new branch buffer, next to the driver
+       of a trunk net with room that clocks no port register or memory, so
+       the released tree takes one pin. Each cluster of eight new flops gets
+       its own reset buffer on the reset net nearest the root with room, and
+       each flop the nearest scan enable net with room.
+     - sign-off of the ECO (electrical, clocks and slack pass; record
+       "Channel enable ECO on the routed top")
+     - done
    * - R26
      - moderate
      - If "the value of a pop" for ``tready_q`` dropped the BIST stop, or the
@@ -322,7 +325,7 @@ from the testbench runs and the records in the runs folder at the trial netlist.
        and its channel is disabled. The stop term stays in ``tready_q``.
      - equivalence of the ECO netlist with the patched RTL, and a BIST
        command during disabled traffic in the patched bench
-     - planned
+     - done
    * - R27
      - moderate
      - ORing the disabled count into ``push_data_q[15:0]`` while any
@@ -333,7 +336,7 @@ from the testbench runs and the records in the runs folder at the trial netlist.
        is 0 in every such cycle, and the next-state function is equal for
        every state.
      - equivalence of the ECO netlist with the patched RTL
-     - planned
+     - done
    * - R28
      - moderate
      - The plan did not say when ``channel_select_q`` clears or what resets
@@ -342,8 +345,10 @@ from the testbench runs and the records in the runs folder at the trial netlist.
      - ``channel_select_q`` is packet state. It is loaded by every address
        beat, reset by ``rst_n`` only, and kept by the hand-back, as the rest
        of the decoder is. All 33 new flops are on the top's ``rst_n`` tree.
-     - the patched bench's BIST run with a half-accepted 0x04 write
-     - planned
+     - the patched bench's BIST run with a half-accepted 0x04 write, and
+       the mutant of ``channel_select_q`` without its reset, proved
+       equivalent
+     - done
    * - R29
      - moderate
      - The interface said that a re-enabled channel has clean windows after
@@ -354,17 +359,21 @@ from the testbench runs and the records in the runs folder at the trial netlist.
      - The interface now gives these figures, and says that a memory BIST
        during the disable restarts the counts at 0.
      - the patched bench's disable and enable run against the model
-     - planned
+       (``+test=config``, at SF5 only)
+     - done
    * - R30
      - moderate
      - The new cells (about 5,300 um2) go beside steering and the decoder,
        which are already dense, and the top's utilization rises by about
        four points.
-     - Legalization spreads the new cells to the nearest free sites, and
-       the record gives the utilization after the ECO and the largest
-       displacement.
-     - the ECO record and the placed-design check on the ECO database
-     - planned
+     - Each new cell joins the nearest logic area that stays under 80% with
+       it, and the placer spreads them there with every released cell
+       locked. The input area ends at 80% and the report area next to it
+       takes the rest.
+     - the ECO record and the placed-design check on the ECO database,
+       which fails on the final utilization (67.8%) and on 7 new flops in
+       the report area, listed in the pending list
+     - open
    * - R31
      - moderate
      - The flow's post-route ECO stage may resize or move released cells
@@ -373,18 +382,20 @@ from the testbench runs and the records in the runs folder at the trial netlist.
      - The ECO stage keeps every released cell and net untouched while it
        repairs, and checks that none moved or changed. The post-route stage
        returns moved cells to their places. The correction logic is
-       synthesized at 5.0 ns, so that it leaves the release's setup margin.
+       synthesized at 3.0 ns, so that it leaves the release's setup margin.
        Sign-off's frozen check compares the placement with the release.
-     - sign-off of the ECO (frozen, slack and goals)
-     - planned
+     - sign-off of the ECO (frozen, slack and goals pass at +1.3726 ns; two
+       released delay cells were sized down by the post-route stage)
+     - done
    * - R32
      - minor
      - The plan did not say what happens to a drop in the cycle in which the
        status report takes the count.
      - The drop is counted in the next report, as for the other two counts.
        The interface states it among the requests that meet.
-     - the patched bench
-     - planned
+     - the patched bench (``+test=config`` and ``+test=backpressure``, which
+       bound the two reports' sum)
+     - done
    * - R33
      - minor
      - One top chain grows by 33 flops to 211, against the rule that chains
@@ -392,8 +403,8 @@ from the testbench runs and the records in the runs folder at the trial netlist.
      - Accepted for the ECO. The new flops join the chain that passes
        nearest, as asked, and the scan shift of the ECO takes 211 cycles in
        place of 179. The record gives the lengths.
-     - the scan shift simulation of the ECO netlist
-     - planned
+     - the scan shift simulation of the ECO netlist (211 flops on chain 33)
+     - done
 
 Weaknesses found since
 ======================
@@ -409,6 +420,26 @@ preamble, and each is listed until it is fixed or accepted.
   the partition and 63.9% in the top's logic areas; at 63% and 60% of those
   final cells the outline would be a 7.078 mm2 die (record "Outline at the
   utilization targets"). The targets hold for the placed cells.
+- The channel enable ECO (release 1.1) meets the release's setup and hold
+  slack at the top with 0.6 ps and 0.2 ps to spare, and its largest clock
+  insertion grows from 3.011 to 3.041 ns, since the 22 sample nets that it
+  routes again couple onto the clock's root wire (record "Channel enable ECO
+  on the routed top").
+- The ECO's mirror-symmetric TopMetal2 evens VSS (2.52 mV worst) but raises
+  the top's worst VDD drop from 5.50 to 5.75 mV (record "The top's uneven
+  VSS drop").
+- The IR analysis ties a hardened partition's load to the centres of its pin
+  shapes. With the load at the pins' middles instead, release 1.0's top
+  reads up to 10.7 mV on VDD, above its 9.6 mV share at virus power, and
+  the ECO's straps bring that to 8.65 mV. Sign-off's model is the one that
+  the figures use, and no other model was run on the ECO.
+- The patched bench checks the count split around a status report only as
+  the sum of two reports with bounds, checks that a 0x04 write never reaches
+  the partitions only through its effect on ``SF_ENABLE``, checks the window
+  that spans a disable at SF5 only, and two of its checks need a lane that
+  falls behind (the bench fails if neither case happens). The case of a
+  channel both unserved and disabled runs only at ``LANES = 1``, in the
+  patched copy's own simulation, which CI runs and sign-off does not.
 - Mutants that survive. The bench's extra runs catch the CONTROL write
   condition, the sequencer's idle-read case items and, from some random
   starts, the reset synchronizer's second flop without its reset. The

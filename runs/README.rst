@@ -295,3 +295,21 @@ file. Slack is in ns at the slow corner, area in mm2.
      - 0 edges over free tracks
      - 0
      - die 6.962
+   * - ``eco_channel_enable.rst``: channel enable ECO on the routed top, SIGNOFF PASS of its own configuration
+     - 3d64663
+     - GDS, sign-off (ECO top)
+     - +1.3726
+     - 0
+     - +0.1022
+     - n/a (incremental)
+     - 0
+     - die 6.962
+   * - ``ir_vss_split.rst``: cause of the top's uneven VSS drop, mirror-symmetric TopMetal2 in the ECO
+     - 3d64663
+     - sign-off IR (ECO top)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - die 6.962
