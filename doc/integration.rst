@@ -321,6 +321,26 @@ so 7.48 and 10.57 mV at 1.25 times (record "Power and IR drop under the
 virus", typical corner, 369.1 mW for the block). The corner landings sit
 beside the partitions' bank sides, where the block draws its peak current.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the top only, through the channel enable ECO, and its
+hand-off views come from ``make eco-views`` (``build/gifhorn_eco/checks/views``),
+beside release 1.0's. The outline, the signal pins and the partitions stay
+as in release 1.0. The TopMetal2 straps and pins move 12.22 um north, so VSS
+is centred at y = 20 + 40k um and VDD at y = 40 + 40k um, mirror-symmetric
+about the middle row, and the top VDD strap of release 1.0 at y = 2347.78 um
+goes. The landings stay where they are. Sign-off's feed points then lie at
+y = 40 and 2320 um for the corner VDD landings, at y = 20 and 60 um and
+2300 and 2340 um for the corner VSS landings (two straps each), and at
+y = 1160 and 1200 um for the centre VDD landing and 1180 um for the centre
+VSS one, x as above (``[power]`` of ``signoff/gifhorn_channel_enable.toml``).
+At virus power the ECO top's worst drop is 5.75 mV on VDD and 2.52 mV on
+VSS, and the block's at 1.25 times its power 7.79 and 3.69 mV (record "The
+top's uneven VSS drop"). Timing at the ports is that of release 1.0 within
+a picosecond, and the clock's insertion to the last sink grows from 3.011 to
+3.041 ns (record "Channel enable ECO on the routed top").
+
 Left to the chip
 ================
 
