@@ -1,3 +1,62 @@
+Release 1.1
+===========
+
+Release 1.1 is commit ``d88e8e3``. It adds the channel enable ECO to the
+top (record "Channel enable ECO on the routed top") and keeps the partition
+and release 1.0's top as they were. Its release run cloned that commit into
+a fresh folder beside the locked limits, linked an empty ``build/`` and ran,
+with an empty ``HOME`` and only ``PATH``, ``PDK_ROOT``, ``FLOW_HOME`` and
+``PYTHON_EXE`` set, these commands one after another on 15 cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+     - Wall time
+   * - ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``: synthesis and
+       layout of both levels to GDS, the ECO on the routed top to GDS, then
+       the whole sign-off of the partition, the top and the ECO top with the
+       release bars
+     - SIGNOFF PASS gifhorn_partition (30 passed), SIGNOFF PASS gifhorn
+       (31 passed), SIGNOFF PASS gifhorn_channel_enable (32 passed)
+     - 3,663 s
+   * - ``make views views-check``
+     - views of both levels, read-back PASS at both
+     - 1,014 s
+   * - ``make flat-timing equiv-eco equiv-eco-fault eco-checks eco-views
+       eco-picture``: flat timing, the ECO's equivalence proof and its
+       failing case, then the ECO top's checks
+     - flat timing and both proofs pass; the placed-design check fails as
+       listed in ``signoff/pending``, which stopped the make
+     - 107 s
+   * - ``make -k eco-scan eco-mbist-gate eco-flat-timing eco-ir-block
+       eco-views eco-views-check eco-picture``, the ECO top's remaining checks
+     - scan shift through 36 chains, memory BIST, flat timing, block IR
+       (7.79 mV on VDD and 3.69 mV on VSS at 1.25 times virus power) and the
+       views read-back pass
+     - 499 s
+
+Verdicts::
+
+   SIGNOFF PASS gifhorn_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS gifhorn: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS gifhorn_channel_enable: 32 passed; not applicable: rebuilt, faults
+
+The record check passed at all three levels, with the ECO's figures equal to
+the rows that its ``--record`` run of the same layout wrote into
+``runs/signoff.csv``. With the release bars only the main bench counts: the
+ECO top's mutants are 29 of 30 and 17 of 20 caught (96.7% and 85.0%), and
+its coverage is 99.5% of lines and 99.4% of branches. The partition and the
+top gave the figures of release 1.0 (setup +1.097 and +1.372 ns, hold +0.083
+and +0.102 ns), and the ECO top setup +1.3726 ns, hold +0.1022 ns, 334 cells
+added and 671 nets rerouted. ``signoff/pending`` lists one project check,
+the placed-design check of the ECO's final layout, which sign-off does not
+read. The clean-checkout CI of ``f1a09d9``, whose layouts and sources equal
+``d88e8e3``'s, gave 35 passed, 0 failed and that one open in 1,874 s.
+
+Commits after ``d88e8e3`` change only records and documents.
+
 Release 1.0
 ===========
 
