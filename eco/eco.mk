@@ -26,7 +26,7 @@ $(ECO_BUILD)/synth/gifhorn.v: build/eco/design.json flow/sdc/gifhorn.sdc flow/sd
 
 # Start: the routed top of release 1.0 as make builds it
 $(ECO_BUILD)/start/gifhorn.odb: build/$(TOP)/final/$(TOP).odb
-	mkdir -p $(@D) && cp build/$(TOP)/final/$(TOP).odb build/$(TOP)/final/$(TOP).def $(@D)/
+	mkdir -p $(@D) && cp build/$(TOP)/final/$(TOP).odb build/$(TOP)/final/$(TOP).def build/$(TOP)/final/$(TOP).spef $(@D)/
 
 # ECO stages on the start: the change, then the flow's own post-route ECO and final stages
 eco_stage_env = FLOW_DESIGN=$(TOP) FLOW_BUILD=$(ECO_BUILD) FLOW_SDC=flow/sdc/$(TOP).sdc \
@@ -38,11 +38,14 @@ eco_stage_run = mkdir -p $(@D) && TIMEFORMAT='wall %R s' && \
 	2> $(@D)/$(1).time || { tail -n 30 $(@D)/$(1).log; exit 1; }
 
 $(ECO_BUILD)/route/$(TOP).odb: $(ECO_BUILD)/start/$(TOP).odb $(ECO_DELTA) build/$(TOP)/place/scan_chains.tsv \
-		flow/eco_channel_enable.tcl flow/eco_supply_straps.tcl $(ECO_REPAIR) $(flow_common) flow/$(TOP).settings.tcl flow/sdc/$(TOP).sdc flow/sdc/$(TOP)_scan.sdc
+		flow/eco_channel_enable.tcl flow/eco_supply_straps.tcl flow/eco_clock_keepout.tcl $(ECO_REPAIR) $(flow_common) flow/$(TOP).settings.tcl flow/sdc/$(TOP).sdc flow/sdc/$(TOP)_scan.sdc
 	$(call eco_stage_run,eco_channel_enable)
 
-$(ECO_BUILD)/eco/$(TOP).odb: $(ECO_BUILD)/route/$(TOP).odb flow/eco.tcl
+# The flow's post-route ECO stage routes with the clock keep-out in place, and
+# the keep-out goes before the final stage
+$(ECO_BUILD)/eco/$(TOP).odb: $(ECO_BUILD)/route/$(TOP).odb flow/eco.tcl flow/eco_clock_keepout_remove.tcl
 	$(call eco_stage_run,eco)
+	$(call eco_stage_run,eco_clock_keepout_remove)
 
 $(ECO_BUILD)/final/$(TOP).odb: $(ECO_BUILD)/eco/$(TOP).odb flow/finish.tcl
 	$(call eco_stage_run,finish)

@@ -32,6 +32,29 @@ foreach net [$block getNets] {
   }
 }
 
+# Latest clock arrival at each released register, memory and block, from the
+# start's extracted wires, so that the new clock branch keeps off the subtree
+# of the latest sinks, which set the block's largest insertion
+read_corner_spef $build_dir/start/$design.spef
+set clock_arrivals [dict create]
+foreach pin [all_registers -clock_pins -clock clk] {
+  set latest ""
+  foreach vertex [$pin vertices] {
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+    if {$path ne "NULL" && $path ne ""} {
+      set arrival [sta::time_sta_ui [$path arrival]]
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+  }
+  if {$latest ne ""} {
+    dict set clock_arrivals [file dirname [get_full_name $pin]] $latest
+  }
+}
+set latest_arrival [tcl::mathfunc::max {*}[dict values $clock_arrivals]]
+puts [format "eco: %d clock sinks timed, the latest at %.3f ns" [dict size $clock_arrivals] $latest_arrival]
+
 # Registers by their RTL name, without the escapes and the cell suffix
 set registers [dict create]
 foreach inst [$block getInsts] {
@@ -570,10 +593,16 @@ proc clocks_port_register {net} {
 puts "eco: [dict size $port_registers] port registers"
 set clock_order [serpentine_flops $new_flops]
 
-# One new branch buffer, of the cell of the nearest leaf's parent, hangs on
-# that parent's own input net next to its driver, so that the released tree
-# takes one pin and no wire. The new leaves hang on the branch, which keeps
-# them at the depth of every other leaf.
+# One new branch buffer hangs on the nearest leaf's parent's own input net,
+# beside that parent, which the net's wire already reaches, so that the
+# released tree takes one pin and a short stub and the branch stands near the
+# new leaves. The new leaves hang on the branch, which keeps them at the
+# depth of every other leaf. The branch and the leaves are of the tree's
+# stronger buffer, since the new flops stand farther apart than a released
+# leaf's. The parent's input net is passed over where its subtree holds a
+# sink within 50 ps of the tree's latest, since the branch's pin and stub
+# delay every sink below it: on the trunk that release 1.1 first took, they
+# raised the block's largest insertion by 19 ps.
 set sum_x 0
 set sum_y 0
 foreach inst $new_flops {
@@ -591,6 +620,34 @@ proc net_driver {net} {
   }
   return ""
 }
+# Latest arrival among the registers that a clock net reaches through the
+# tree's buffers, or "block" if it reaches a hardened block or a memory,
+# whose insertion inside is not seen here
+proc subtree_latest {net} {
+  set latest -1e9
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return block
+    }
+    set output [$inst findITerm X]
+    if {[$inst findITerm CLK] eq "NULL" && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      set below [subtree_latest [$output getNet]]
+      if {$below eq "block"} {
+        return block
+      }
+      set latest [expr {max($latest, $below)}]
+    } elseif {[dict exists $::clock_arrivals [$inst getName]]} {
+      set latest [expr {max($latest, [dict get $::clock_arrivals [$inst getName]])}]
+    }
+  }
+  return $latest
+}
+set branch_arrival_margin 0.05
+set new_clock_cell sg13g2_buf_8
 set nearest ""
 foreach leaf $leaves {
   lassign $leaf buffer leaf_x leaf_y
@@ -600,6 +657,10 @@ foreach leaf $leaves {
   }
   set trunk [[$parent findITerm A] getNet]
   if {[llength [$trunk getITerms]] - 1 >= $fanout_limit || [clocks_port_register [[$parent findITerm X] getNet]]} {
+    continue
+  }
+  set trunk_latest [subtree_latest $trunk]
+  if {$trunk_latest eq "block" || $trunk_latest > $latest_arrival - $branch_arrival_margin} {
     continue
   }
   set distance [expr {abs($leaf_x - $flops_x) + abs($leaf_y - $flops_y)}]
@@ -613,15 +674,16 @@ if {$nearest eq ""} {
   error "eco: no clock leaf whose parent's input net has room"
 }
 set trunk [[$nearest_parent findITerm A] getNet]
-set branch_buffer [odb::dbInst_create $block [$nearest_parent getMaster] clkbuf_eco_channel_enable_branch]
+set branch_buffer [odb::dbInst_create $block [$db findMaster $new_clock_cell] clkbuf_eco_channel_enable_branch]
 set branch_net [odb::dbNet_create $block clknet_eco_channel_enable_branch_clk]
 $branch_net setSigType CLOCK
 [$branch_buffer findITerm A] connect $trunk
 [$branch_buffer findITerm X] connect $branch_net
-$branch_buffer setLocation {*}[[net_driver $trunk] getLocation]
+$branch_buffer setLocation {*}[$nearest_parent getLocation]
 $branch_buffer setPlacementStatus PLACED
 lappend new_cells $branch_buffer
-puts "eco: clkbuf_eco_channel_enable_branch on [$trunk getName], beside [$nearest_parent getName]"
+puts [format "eco: clkbuf_eco_channel_enable_branch on %s, beside %s, whose sinks arrive by %.3f ns" \
+  [$trunk getName] [$nearest_parent getName] [subtree_latest $trunk]]
 
 set leaf_index 0
 for {set start 0} {$start < [llength $clock_order]} {incr start 8} {
@@ -636,7 +698,7 @@ for {set start 0} {$start < [llength $clock_order]} {incr start 8} {
   set x [expr {$sum_x / [llength $cluster]}]
   set y [expr {$sum_y / [llength $cluster]}]
   set name "clkbuf_eco_channel_enable_$leaf_index"
-  set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
+  set buffer [odb::dbInst_create $block [$db findMaster $new_clock_cell] $name]
   set leaf_net [odb::dbNet_create $block "clknet_eco_channel_enable_${leaf_index}_clk"]
   $leaf_net setSigType CLOCK
   [$buffer findITerm A] connect $branch_net
@@ -817,6 +879,40 @@ foreach inst $released_insts {
 join_nearest_logic_area $new_cells_all
 global_placement -incremental -density 0.9 -skip_io
 detailed_placement
+
+# Legalization moves some new flops from where the clusters were drawn, so
+# the clusters are drawn again from the flops' legal places: each leaf
+# buffer and its reset buffer take the next eight flops in serpentine order,
+# and the leaf buffer goes to their centre and is legalized there.
+proc recluster_new_flops {} {
+  set order [serpentine_flops $::new_flops]
+  set index 0
+  for {set start 0} {$start < [llength $order]} {incr start 8} {
+    set cluster [lrange $order $start [expr {$start + 7}]]
+    set buffer [$::block findInst "clkbuf_eco_channel_enable_$index"]
+    set leaf_net [$::block findNet "clknet_eco_channel_enable_${index}_clk"]
+    set reset_net [$::block findNet "eco_channel_enable_reset_${index}_out"]
+    if {$buffer eq "NULL" || $leaf_net eq "NULL" || $reset_net eq "NULL"} {
+      error "eco: no clock leaf or reset net $index to draw the clusters again"
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach inst $cluster {
+      [$inst findITerm CLK] connect $leaf_net
+      [$inst findITerm RESET_B] connect $reset_net
+      lassign [centre $inst] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
+    incr index
+  }
+  if {$index != $::leaf_index} {
+    error "eco: $index clusters drawn again, $::leaf_index leaves made"
+  }
+}
+recluster_new_flops
+detailed_placement
 foreach inst $released_insts {
   $inst setPlacementStatus PLACED
 }
@@ -827,8 +923,11 @@ foreach net [$block getNets] {
     lappend released_signal_nets $net
   }
 }
+# The repairs legalize what they insert, so the released cells stay locked
+# as well as untouchable through them
 foreach inst $released_insts {
   $inst setDoNotTouch 1
+  $inst setPlacementStatus LOCKED
 }
 foreach net $released_signal_nets {
   $net setDoNotTouch 1
@@ -840,6 +939,7 @@ set hold_margin 0.12
 repair_timing -hold -hold_margin $hold_margin
 foreach inst $released_insts {
   $inst setDoNotTouch 0
+  $inst setPlacementStatus PLACED
 }
 foreach net $released_signal_nets {
   $net setDoNotTouch 0
@@ -860,7 +960,39 @@ foreach inst $released_insts {
 }
 check_placement -verbose
 
-# No released cell may have moved or gone
+# The sample nets that the correction logic reads cross the west channel
+# for about 1 mm and are routed again, and a new wire on the next track but
+# one adds some 40 fF of coupling to such a run. Where the released driver of
+# one is a delay cell, which the release's hold repair left there, it becomes
+# a buffer of drive 2 in the same place, inside the delay cell's footprint,
+# so that the net's delay does not hang on its new neighbours; its input net
+# is routed again with it. A buffer of drive 4 took so much from the input
+# paths' hold that the post-route stage added hold buffers at the west edge
+# and moved a released input buffer; with drive 2 that stage finds no hold
+# miss.
+set resized_drivers [dict create]
+set driver_buffer [$db findMaster sg13g2_buf_2]
+for {set bit 0} {$bit < 22} {incr bit} {
+  set net [dict get $port_nets "incoming\[$bit\]"]
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match sg13g2_dlygate* [[$driver getMaster] getName]]} {
+    continue
+  }
+  if {[[$driver getMaster] getWidth] < [$driver_buffer getWidth]} {
+    error "eco: [$driver getName] is narrower than [$driver_buffer getName]"
+  }
+  set input_net [[$driver findITerm A] getNet]
+  set was [[$driver getMaster] getName]
+  set location [$driver getLocation]
+  if {![$driver swapMaster $driver_buffer]} {
+    error "eco: [$driver getName] could not become [$driver_buffer getName]"
+  }
+  $driver setLocation {*}$location
+  dict set resized_drivers [$driver getName] $input_net
+  puts "eco: [$driver getName] on [$net getName], $was, becomes [$driver_buffer getName]"
+}
+
+# No released cell may have moved or gone, and only those drivers change cell
 set moved 0
 dict for {name record} $released_cells {
   set inst [$block findInst $name]
@@ -870,8 +1002,9 @@ dict for {name record} $released_cells {
     }
     continue
   }
-  if {[$inst getLocation] ne [lindex $record 1] || [[$inst getMaster] getName] ne [lindex $record 0]} {
-    puts "eco: released cell $name moved or resized"
+  if {[$inst getLocation] ne [lindex $record 1] ||
+      ([[$inst getMaster] getName] ne [lindex $record 0] && ![dict exists $resized_drivers $name])} {
+    puts "eco: released cell $name moved or resized: [[$inst getMaster] getName] at [$inst getLocation], released as $record"
     incr moved
   }
 }
@@ -903,6 +1036,9 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+dict for {name input_net} $resized_drivers {
+  dict set touched [$input_net getName] $input_net
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -910,6 +1046,9 @@ dict for {name net} $touched {
   }
 }
 puts "eco: $added cells added, [dict size $touched] nets to route"
+source [file join [file dirname [info script]] eco_clock_keepout.tcl]
+file mkdir $build_dir/route
+clock_keepout_create $build_dir/route/clock_keepout.tsv
 global_route -end_incremental
 detailed_route -output_drc $build_dir/route/drc.rpt -droute_end_iter 64 -verbose 1
 

@@ -75,12 +75,15 @@ if {[$die yMin] + [$die yMax] != 2 * $middle} {
   error "supply straps: the die's middle row is not at [expr {$die_height / 2.0}] um"
 }
 set centres {}
+set centre_nets [dict create]
 dict for {net_name shapes} $straps {
   foreach strap $shapes {
     if {[$strap yMax] - [$strap yMin] != $width} {
       error "supply straps: $net_name strap at [box_of $strap] is not $strap_width um wide"
     }
-    lappend centres [expr {([$strap yMin] + [$strap yMax]) / 2}]
+    set centre [expr {([$strap yMin] + [$strap yMax]) / 2}]
+    lappend centres $centre
+    dict set centre_nets $centre $net_name
   }
 }
 set first [tcl::mathfunc::min {*}$centres]
@@ -89,8 +92,26 @@ foreach centre $centres {
     error "supply straps: the strap at [ord::dbu_to_microns $centre] um is off the $strap_pitch um pattern"
   }
 }
+
+# Two steps, half a pair apart, lay the pattern mirror-symmetric, one with a
+# VSS strap on the middle row and one with a VDD strap there. Sign-off ties a
+# partition's load to the centre of each shape of its supply pins, the 1.64 um
+# end pieces too, and reads the rail whose strap is on the middle row even
+# across the halves and the other rail higher at the south partitions. With
+# VSS there (release 1.1) VSS read 2.0 to 2.3 mV at the partitions, but VDD
+# rose from release 1.0's 5.50 to 5.75 mV. With VDD there both rails stay
+# below release 1.0's, VDD at 3.48 and VSS at 6.08 mV, and with the end pieces
+# taken off the partition's abstract both rails fall too (record "The top's
+# uneven VSS drop").
+set middle_row_net VDD
 set shift [expr {($middle - $first) % $half_pitch}]
-puts "supply straps: pattern moves [ord::dbu_to_microns $shift] um north"
+if {[dict get $centre_nets [expr {$middle - $shift}]] ne $middle_row_net} {
+  set shift [expr {$shift - $half_pitch}]
+}
+if {[dict get $centre_nets [expr {$middle - $shift}]] ne $middle_row_net} {
+  error "supply straps: no $middle_row_net strap comes onto the middle row"
+}
+puts "supply straps: pattern moves [ord::dbu_to_microns $shift] um north, a $middle_row_net strap on the middle row"
 
 # New straps. One that would stick out of the die is left out, as the grid
 # stage leaves it out.

@@ -67,58 +67,59 @@ from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
 # Supply taps: five TopMetal2 landings a rail, one near each die corner and one
 # at the centre, each given as the strap points under it. The ECO lays the
-# TopMetal2 straps mirror-symmetric about the middle row, so each corner VSS
-# landing and the centre VDD landing cover two straps. Generated: written by
-# flow/eco_supply_straps.tcl into build/gifhorn_eco/power/supply_taps.toml
-# and copied here; tests/supply_taps.py checks that the two agree.
+# TopMetal2 straps mirror-symmetric about the middle row with a VDD strap on
+# it, so each corner VDD landing and the centre VSS landing cover two straps.
+# Generated: written by flow/eco_supply_straps.tcl into
+# build/gifhorn_eco/power/supply_taps.toml and copied here;
+# tests/supply_taps.py checks that the two agree.
 sources.VDD = [
-  ["TopMetal2", 15.00, 40.00],
-  ["TopMetal2", 40.00, 40.00],
-  ["TopMetal2", 65.00, 40.00],
-  ["TopMetal2", 2885.00, 40.00],
-  ["TopMetal2", 2910.00, 40.00],
-  ["TopMetal2", 2935.00, 40.00],
-  ["TopMetal2", 15.00, 2320.00],
-  ["TopMetal2", 40.00, 2320.00],
-  ["TopMetal2", 65.00, 2320.00],
-  ["TopMetal2", 2885.00, 2320.00],
-  ["TopMetal2", 2910.00, 2320.00],
-  ["TopMetal2", 2935.00, 2320.00],
-  ["TopMetal2", 1420.00, 1200.00],
-  ["TopMetal2", 1445.00, 1200.00],
-  ["TopMetal2", 1470.00, 1200.00],
-  ["TopMetal2", 1420.00, 1160.00],
-  ["TopMetal2", 1445.00, 1160.00],
-  ["TopMetal2", 1470.00, 1160.00],
+  ["TopMetal2", 15.00, 60.00],
+  ["TopMetal2", 40.00, 60.00],
+  ["TopMetal2", 65.00, 60.00],
+  ["TopMetal2", 15.00, 20.00],
+  ["TopMetal2", 40.00, 20.00],
+  ["TopMetal2", 65.00, 20.00],
+  ["TopMetal2", 2885.00, 60.00],
+  ["TopMetal2", 2910.00, 60.00],
+  ["TopMetal2", 2935.00, 60.00],
+  ["TopMetal2", 2885.00, 20.00],
+  ["TopMetal2", 2910.00, 20.00],
+  ["TopMetal2", 2935.00, 20.00],
+  ["TopMetal2", 15.00, 2340.00],
+  ["TopMetal2", 40.00, 2340.00],
+  ["TopMetal2", 65.00, 2340.00],
+  ["TopMetal2", 15.00, 2300.00],
+  ["TopMetal2", 40.00, 2300.00],
+  ["TopMetal2", 65.00, 2300.00],
+  ["TopMetal2", 2885.00, 2340.00],
+  ["TopMetal2", 2910.00, 2340.00],
+  ["TopMetal2", 2935.00, 2340.00],
+  ["TopMetal2", 2885.00, 2300.00],
+  ["TopMetal2", 2910.00, 2300.00],
+  ["TopMetal2", 2935.00, 2300.00],
+  ["TopMetal2", 1420.00, 1180.00],
+  ["TopMetal2", 1445.00, 1180.00],
+  ["TopMetal2", 1470.00, 1180.00],
 ]
 sources.VSS = [
-  ["TopMetal2", 75.00, 60.00],
-  ["TopMetal2", 100.00, 60.00],
-  ["TopMetal2", 125.00, 60.00],
-  ["TopMetal2", 75.00, 20.00],
-  ["TopMetal2", 100.00, 20.00],
-  ["TopMetal2", 125.00, 20.00],
-  ["TopMetal2", 2825.00, 60.00],
-  ["TopMetal2", 2850.00, 60.00],
-  ["TopMetal2", 2875.00, 60.00],
-  ["TopMetal2", 2825.00, 20.00],
-  ["TopMetal2", 2850.00, 20.00],
-  ["TopMetal2", 2875.00, 20.00],
-  ["TopMetal2", 75.00, 2340.00],
-  ["TopMetal2", 100.00, 2340.00],
-  ["TopMetal2", 125.00, 2340.00],
-  ["TopMetal2", 75.00, 2300.00],
-  ["TopMetal2", 100.00, 2300.00],
-  ["TopMetal2", 125.00, 2300.00],
-  ["TopMetal2", 2825.00, 2340.00],
-  ["TopMetal2", 2850.00, 2340.00],
-  ["TopMetal2", 2875.00, 2340.00],
-  ["TopMetal2", 2825.00, 2300.00],
-  ["TopMetal2", 2850.00, 2300.00],
-  ["TopMetal2", 2875.00, 2300.00],
-  ["TopMetal2", 1480.00, 1180.00],
-  ["TopMetal2", 1505.00, 1180.00],
-  ["TopMetal2", 1530.00, 1180.00],
+  ["TopMetal2", 75.00, 40.00],
+  ["TopMetal2", 100.00, 40.00],
+  ["TopMetal2", 125.00, 40.00],
+  ["TopMetal2", 2825.00, 40.00],
+  ["TopMetal2", 2850.00, 40.00],
+  ["TopMetal2", 2875.00, 40.00],
+  ["TopMetal2", 75.00, 2320.00],
+  ["TopMetal2", 100.00, 2320.00],
+  ["TopMetal2", 125.00, 2320.00],
+  ["TopMetal2", 2825.00, 2320.00],
+  ["TopMetal2", 2850.00, 2320.00],
+  ["TopMetal2", 2875.00, 2320.00],
+  ["TopMetal2", 1480.00, 1200.00],
+  ["TopMetal2", 1505.00, 1200.00],
+  ["TopMetal2", 1530.00, 1200.00],
+  ["TopMetal2", 1480.00, 1160.00],
+  ["TopMetal2", 1505.00, 1160.00],
+  ["TopMetal2", 1530.00, 1160.00],
 ]
 
 [[mode]]
