@@ -20,7 +20,7 @@ gifhorn_channel_enable,bench_cycles,127747
 gifhorn_channel_enable,bench_samples_per_kcycle,259.1
 gifhorn_channel_enable,bench_virus_end_ns,1.0078e+06
 gifhorn_channel_enable,bench_virus_start_ns,684663
-gifhorn_channel_enable,cell_area_um2,90707.3
+gifhorn_channel_enable,cell_area_um2,90727.3
 gifhorn_channel_enable,core_area_um2,6.91692e+06
 gifhorn_channel_enable,die_area_um2,6.962e+06
 gifhorn_channel_enable,excepted_endpoints,1292
@@ -28,11 +28,11 @@ gifhorn_channel_enable,exceptions,12
 gifhorn_channel_enable,hold_slack_ns,0.102166
 gifhorn_channel_enable,max_delays_ns,7.889
 gifhorn_channel_enable,period_ns,7.889
-gifhorn_channel_enable,power_mw,369.392
-gifhorn_channel_enable,setup_slack_ns,1.37259
+gifhorn_channel_enable,power_mw,369.432
+gifhorn_channel_enable,setup_slack_ns,1.37632
 gifhorn_channel_enable,synth_cells,3246
 gifhorn_channel_enable,timed_endpoints,8816
-gifhorn_channel_enable,wire_length_um,833764
+gifhorn_channel_enable,wire_length_um,834637
 gifhorn_partition,bench_cycles,127747
 gifhorn_partition,bench_samples_per_kcycle,259.1
 gifhorn_partition,bench_virus_end_ns,1.0078e+06
