@@ -306,13 +306,17 @@ from the testbench runs and the records in the runs folder at the trial netlist.
        On the parent net of the nearest leaf, which has four loads, that
        makes nine, over the fanout limit of eight. The reset and scan enable
        nets near the decoder already have eight loads each.
-     - The five new leaves hang on one new branch buffer, next to the driver
-       of a trunk net with room that clocks no port register or memory, so
-       the released tree takes one pin. Each cluster of eight new flops gets
-       its own reset buffer on the reset net nearest the root with room, and
-       each flop the nearest scan enable net with room.
-     - sign-off of the ECO (electrical, clocks and slack pass; record
-       "Channel enable ECO on the routed top")
+     - The five new leaves hang on one new branch buffer, beside the
+       nearest leaf parent on a trunk net with room that clocks no port
+       register or memory and whose sinks arrive at least 50 ps before the
+       latest sink of the tree, so the released tree takes one pin and a
+       short stub and the largest insertion stays release 1.0's. Each
+       cluster of eight new flops gets its own reset buffer on the reset
+       net nearest the root with room, and each flop the nearest scan
+       enable net with room.
+     - sign-off of the ECO (electrical, clocks and slack pass) and its flat
+       timing (largest insertion 3.007 against 3.011 ns; record "Channel
+       enable ECO on the routed top")
      - done
    * - R26
      - moderate
@@ -372,7 +376,9 @@ from the testbench runs and the records in the runs folder at the trial netlist.
        takes the rest.
      - the ECO record and the placed-design check on the ECO database,
        which fails on the final utilization (67.8%) and on 7 new flops in
-       the report area, listed in the pending list
+       the report area, listed in the pending list. Forcing those flops into
+       the input area, grown by free lane rows next to it, spread the new
+       flops over 250 um and cost setup (+1.329 ns) and insertion (3.021 ns)
      - open
    * - R31
      - moderate
@@ -384,8 +390,10 @@ from the testbench runs and the records in the runs folder at the trial netlist.
        returns moved cells to their places. The correction logic is
        synthesized at 3.0 ns, so that it leaves the release's setup margin.
        Sign-off's frozen check compares the placement with the release.
-     - sign-off of the ECO (frozen, slack and goals pass at +1.3726 ns; two
-       released delay cells were sized down by the post-route stage)
+     - sign-off of the ECO (frozen, slack and goals pass at +1.3763 ns;
+       two released delay cells were sized down by the post-route stage,
+       and the ECO stage makes the five released delay cells that drive the
+       sample nets it routes again drive-2 buffers in their places)
      - done
    * - R32
      - minor
@@ -420,19 +428,24 @@ preamble, and each is listed until it is fixed or accepted.
   the partition and 63.9% in the top's logic areas; at 63% and 60% of those
   final cells the outline would be a 7.078 mm2 die (record "Outline at the
   utilization targets"). The targets hold for the placed cells.
-- The channel enable ECO (release 1.1) meets the release's setup and hold
-  slack at the top with 0.6 ps and 0.2 ps to spare, and its largest clock
-  insertion grows from 3.011 to 3.041 ns, since the 22 sample nets that it
-  routes again couple onto the clock's root wire (record "Channel enable ECO
-  on the routed top").
-- The ECO's mirror-symmetric TopMetal2 evens VSS (2.52 mV worst) but raises
-  the top's worst VDD drop from 5.50 to 5.75 mV (record "The top's uneven
-  VSS drop").
+- The channel enable ECO (release 1.1.1) meets release 1.0's setup and
+  hold slack at the top with 4.1 ps and 0.01 ps to spare, and its largest
+  clock insertion with 4 ps (3.007 against 3.011 ns). The insertion rests on
+  obstructions beside the clock's wires that only the ECO's own routing
+  sees, so a later change routed without them can add coupling to the tree
+  again. Release 1.1's first ECO layout gave 3.041 ns (record "Channel
+  enable ECO on the routed top").
+- With a VDD strap on the middle row, the ECO's TopMetal2 keeps both rails
+  below release 1.0's (VDD 3.48, VSS 6.08 against 5.50 and 7.85 mV), but
+  sign-off still reads VSS at the south partitions 1.8 times the north's
+  (record "The top's uneven VSS drop").
 - The IR analysis ties a hardened partition's load to the centres of its pin
-  shapes. With the load at the pins' middles instead, release 1.0's top
-  reads up to 10.7 mV on VDD, above its 9.6 mV share at virus power, and
-  the ECO's straps bring that to 8.65 mV. Sign-off's model is the one that
-  the figures use, and no other model was run on the ECO.
+  shapes, the 1.64 um end pieces too. With the load at the pins' middles
+  instead (sign-off's power and IR checks on a copy of the configuration
+  and of the partition's abstract), release 1.0's top reads up to 10.7 mV
+  on VDD, above its 9.6 mV share at virus power, and the ECO's straps bring
+  that to 9.35 mV on VDD and 7.91 mV on VSS. Sign-off's model is the one
+  that the figures use.
 - The patched bench checks the count split around a status report only as
   the sum of two reports with bounds, checks that a 0x04 write never reaches
   the partitions only through its effect on ``SF_ENABLE``, checks the window

@@ -321,25 +321,30 @@ so 7.48 and 10.57 mV at 1.25 times (record "Power and IR drop under the
 virus", typical corner, 369.1 mW for the block). The corner landings sit
 beside the partitions' bank sides, where the block draws its peak current.
 
-Release 1.1
------------
+Release 1.1.1
+-------------
 
-Release 1.1 changes the top only, through the channel enable ECO, and its
+Release 1.1.1 changes the top only, through the channel enable ECO, and its
 hand-off views come from ``make eco-views`` (``build/gifhorn_eco/checks/views``),
-beside release 1.0's. The outline, the signal pins and the partitions stay
-as in release 1.0. The TopMetal2 straps and pins move 12.22 um north, so VSS
-is centred at y = 20 + 40k um and VDD at y = 40 + 40k um, mirror-symmetric
-about the middle row, and the top VDD strap of release 1.0 at y = 2347.78 um
-goes. The landings stay where they are. Sign-off's feed points then lie at
-y = 40 and 2320 um for the corner VDD landings, at y = 20 and 60 um and
-2300 and 2340 um for the corner VSS landings (two straps each), and at
-y = 1160 and 1200 um for the centre VDD landing and 1180 um for the centre
-VSS one, x as above (``[power]`` of ``signoff/gifhorn_channel_enable.toml``).
-At virus power the ECO top's worst drop is 5.75 mV on VDD and 2.52 mV on
-VSS, and the block's at 1.25 times its power 7.79 and 3.69 mV (record "The
-top's uneven VSS drop"). Timing at the ports is that of release 1.0 within
-a picosecond, and the clock's insertion to the last sink grows from 3.011 to
-3.041 ns (record "Channel enable ECO on the routed top").
+beside release 1.0's. It replaces release 1.1, whose ECO layout gave away
+30 ps of clock insertion and 0.25 mV of VDD drop. The outline, the signal
+pins and the partitions stay as in release 1.0. The TopMetal2 straps and
+pins move 7.78 um south, so VDD is centred at y = 20 + 40k um and VSS at
+y = 40 + 40k um, mirror-symmetric about the middle row with a VDD strap on
+it, and the bottom VSS strap of release 1.0 at y = 7.78 um goes. The
+landings stay where they are. Sign-off's feed points then lie at y = 20 and
+60 um and 2300 and 2340 um for the corner VDD landings (two straps each),
+at y = 40 and 2320 um for the corner VSS landings, and at y = 1180 um for
+the centre VDD landing and 1160 and 1200 um for the centre VSS one, x as
+above (``[power]`` of ``signoff/gifhorn_channel_enable.toml``). At virus
+power the ECO top's worst drop is 3.48 mV on VDD and 6.08 mV on VSS, and the
+block's at 1.25 times its power 4.76 and 8.24 mV, each below release 1.0's
+(record "The top's uneven VSS drop"). The worst port path is release
+1.0's, ``m_axis_tdata[43]``, with +1.3763 against +1.3724 ns; paths from
+the sample inputs through the correction logic lose up to 0.35 ns and keep
++1.447 ns or more. The clock's insertion to the last sink is 3.007 ns
+against 3.011, and the mean clock arrival at the top's registers is
+2.790 ns as in release 1.0 (record "Channel enable ECO on the routed top").
 
 Left to the chip
 ================
@@ -522,9 +527,11 @@ Weaknesses
 
 These remain open, from the design review and the run records.
 
-* The top's VSS drop at virus power is 0.654% of its 0.8% share, and it is
-  uneven, about 3.7 mV at the north partitions and up to 7.9 mV in the
-  south half, for a cause not yet traced. Dynamic drop and current density
+* The top's VSS drop at virus power is 0.654% of its 0.8% share in release
+  1.0, and it is uneven, about 3.7 mV at the north partitions and up to
+  7.9 mV in the south half; the cause is the TopMetal2 phase against the
+  mirrored partitions as sign-off models their pins. Release 1.1.1's top
+  reads 0.507% and 3.3 against 6.0 mV. Dynamic drop and current density
   were not checked.
 * Hold margin is small: +0.063 ns inside the block at the fast corner in
   flat timing, and +0.083 ns in the partition's own sign-off.

@@ -1075,8 +1075,8 @@ area that stays under 80% full with it: the input area beside steering and
 the configuration decoder (around x = 1,350 um, y = 1,180 um) takes most of
 them, up to 80%, and the report area next to it the rest and the status
 report gates. Every released cell is locked while the new cells are placed
-and legalized, so no released cell moves. Fill goes back in the final
-stage.
+and legalized, and through the repairs, which legalize what they insert, so
+no released cell moves. Fill goes back in the final stage.
 
 The 33 new flops are scan flops (``sg13g2_sdfrbpq_1``, as every flop of the
 block). They are stitched as one segment into the top chain (32 to 35) whose
@@ -1084,35 +1084,48 @@ flops lie nearest to them, between two flops that are neighbours on that
 chain, so that chain grows from 178 or 179 flops to 211 or 212. The chain
 list of the ECO is written again for the scan shift simulation.
 
-The TopMetal2 supply straps move 12.22 um north in the ECO, so that their
+The TopMetal2 supply straps move 7.78 um south in the ECO, so that their
 pattern is mirror-symmetric about the die's middle row like the partitions
-and the supply taps (see the record of the top's VSS drop). Only supply
-metal changes, and the sign-off configuration of the ECO takes the new tap
-points.
+and the supply taps, with a VDD strap on the middle row (see the record of
+the top's VSS drop). Only supply metal changes, and the sign-off
+configuration of the ECO takes the new tap points.
 
 The leaves of the clock tree beside the decoder and steering already drive
 eight flops each, which is the fanout limit of the kit's Liberty. The new
-flops therefore hang on five new leaf buffers of the same cell as the
-nearest leaf, in clusters of eight by place. The leaves hang on one new
-branch buffer, of the cell of that leaf's parent, which takes the parent's
-own input net next to its driver. The released tree thus takes one pin and
-no wire, and the new leaves sit at the depth of every other leaf. The branch
+flops therefore hang on five new leaf buffers (``sg13g2_buf_8``), in
+clusters of eight by place, drawn again from the flops' legal places once
+they are legalized. The leaves hang on one new branch buffer
+(``sg13g2_buf_8``), which takes the input net of the nearest leaf's parent,
+beside that parent, so that the released tree takes one pin and a short
+stub and the new leaves sit at the depth of every other leaf. The branch
 goes on no net whose leaves clock a port register or a memory, whose timing
-has the least margin. Each cluster of eight new flops also gets one reset
-buffer, on the net of the top's reset tree nearest the root that has room,
-because the recovery paths from ``test_mode`` through that tree are among
-the tightest of the top.
+has the least margin, nor on a trunk whose sinks arrive within 50 ps of the
+latest sink of the tree, since the branch's pin delays every sink below its
+trunk and the latest sinks set the block's largest insertion. Each cluster
+of eight new flops also gets one reset buffer, on the net of the top's reset
+tree nearest the root that has room, because the recovery paths from
+``test_mode`` through that tree are among the tightest of the top.
 
 Repair, routing and finishing
 -----------------------------
 
 New and changed nets are routed incrementally on the routed database of
-release 1.0. The ECO then goes through the post-route ECO stage of the flow
-(repair at both corners, incremental routing and antenna repair), the final
-stage (fill, extraction and figures) and the GDS merge, as the release does.
-The setup and hold slack of the top at sign-off must not fall below that of
-release 1.0 (+1.372 ns and +0.102 ns), so hold on the new register inputs is
-repaired with margin before routing.
+release 1.0. While the ECO's nets are routed, and through the post-route
+ECO stage, each free stretch of the tracks from two to eight pitches either
+side of every clock wire segment 20 um or longer carries a routing
+obstruction on that segment's layer, so that no new wire runs beside the
+tree and adds to its load; the obstructions go before the final stage. The
+22 sample nets that the correction logic reads cross the west channel for
+about 1 mm and are routed again; the five of them whose released driver is a
+delay cell from the release's hold repair get a buffer of drive 2 in the
+delay cell's place, so that their delay does not hang on new neighbours.
+The ECO then goes through the post-route ECO stage of the flow (repair at
+both corners, incremental routing and antenna repair), the final stage
+(fill, extraction and figures) and the GDS merge, as the release does. The
+setup and hold slack of the top at sign-off must not fall below that of
+release 1.0 (+1.372 ns and +0.102 ns), nor the clock's largest insertion
+rise above release 1.0's (3.011 ns in flat timing), so hold on the new
+register inputs is repaired with margin before routing.
 
 Checks
 ------

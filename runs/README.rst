@@ -322,3 +322,21 @@ file. Slack is in ns at the slow corner, area in mm2.
      - 0 edges over free tracks (both levels)
      - 0
      - die 6.962
+   * - ``eco_channel_enable.rst``, section "Keeping the clock's insertion": keep-out beside the clock's wires, branch off the latest sinks' trunk, sample drivers as buffers; insertion 3.007 against 3.011, SIGNOFF PASS
+     - 62320d5
+     - GDS, sign-off (ECO top)
+     - +1.3763
+     - 0
+     - +0.1022
+     - n/a (incremental)
+     - 0
+     - die 6.962
+   * - ``ir_vss_split.rst``: the other mirror-symmetric phase, VDD on the middle row; both rails below release 1.0's
+     - 62320d5
+     - sign-off IR (ECO top)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - die 6.962
