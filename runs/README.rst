@@ -340,3 +340,12 @@ file. Slack is in ns at the slow corner, area in mm2.
      - n/a
      - n/a
      - die 6.962
+   * - ``release.rst``, section "Release 1.1.1": clean clone, the partition, the top and the ECO top SIGNOFF PASS with the release bars, views, the ECO's checks
+     - 1a4f513
+     - GDS, sign-off (three levels)
+     - +1.097, +1.372, +1.3763
+     - 0
+     - +0.083, +0.102, +0.1022
+     - 0 edges over free tracks (both levels)
+     - 0
+     - die 6.962

@@ -1,3 +1,69 @@
+Release 1.1.1
+=============
+
+Release 1.1.1 is commit ``1a4f513``. It has release 1.1's function and
+replaces it: its channel enable ECO keeps release 1.0's setup and hold
+slack, clock insertion and IR drop on both rails (records "Channel enable
+ECO on the routed top" and "The top's uneven VSS drop"), and the partition
+and release 1.0's top are as they were. Its release run cloned that commit
+into a fresh folder beside the locked limits, linked an empty ``build/`` and
+ran, with an empty ``HOME`` and only ``PATH``, ``PDK_ROOT``, ``FLOW_HOME``
+and ``PYTHON_EXE`` set, these commands one after another on 15 cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+     - Wall time
+   * - ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``: synthesis and
+       layout of both levels to GDS, the ECO on the routed top to GDS, then
+       the whole sign-off of the partition, the top and the ECO top with the
+       release bars
+     - SIGNOFF PASS gifhorn_partition (30 passed), SIGNOFF PASS gifhorn
+       (31 passed), SIGNOFF PASS gifhorn_channel_enable (32 passed)
+     - 1,474 s
+   * - ``make views views-check``
+     - views of both levels, read-back PASS at both
+     - 305 s
+   * - ``make equiv-eco equiv-eco-fault``
+     - the ECO netlist equal to the patched RTL in both steps, and the
+       changed added gate not equal
+     - 2 s (the build's synthesis came from the sign-off step)
+   * - ``make -k eco-scan eco-mbist-gate eco-flat-timing eco-ir-block
+       eco-views-check``
+     - scan shift through 36 chains, memory BIST, flat timing in every mode
+       at both corners (8 runs, 0 misses), block IR (4.76 mV on VDD and
+       8.24 mV on VSS at 1.25 times virus power) and the ECO top's views
+       read-back pass
+     - 192 s
+   * - ``make eco-check-placed``
+     - FAIL as listed in ``signoff/pending``: 67.8% utilization of the
+       logic areas against 60% within 3 points, and 7 new flops in the
+       report area; every other item passes
+     - 2 s
+
+Verdicts::
+
+   SIGNOFF PASS gifhorn_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS gifhorn: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS gifhorn_channel_enable: 32 passed; not applicable: rebuilt, faults
+   views-check gifhorn_partition: PASS
+   views-check gifhorn: PASS
+
+The lock check compared the limits with the locked ones at every level, and
+the record check found the ECO's figures within its bounds of the rows that
+its ``--record`` run of the same layout wrote into ``runs/signoff.csv``.
+The ECO top gave setup +1.3763 ns, hold +0.1022 ns, 334 cells added, 7
+resized and 679 nets rerouted, with the layout's DEF equal (sha256
+``715117d0e8cb``) to the one of the records. The partition and the top gave
+release 1.0's figures. A first run of the same commit, cloned into a folder
+that had no locked limits beside it, gave the same verdicts without the
+lock check (29, 30 and 31 passed, lock not applicable) and was stopped; this
+run replaced it.
+
+Commits after ``1a4f513`` change only records and documents.
+
 Release 1.1
 ===========
 
