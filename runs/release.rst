@@ -62,6 +62,10 @@ that had no locked limits beside it, gave the same verdicts without the
 lock check (29, 30 and 31 passed, lock not applicable) and was stopped; this
 run replaced it.
 
+The clean-checkout CI of ``a708313``, whose sources and layouts equal
+``1a4f513``'s (``.ci/run`` in a fresh clone, empty ``HOME``), gave 35
+passed, 0 failed and the placed-design check open as listed, in 755 s.
+
 Commits after ``1a4f513`` change only records and documents.
 
 Release 1.1
