@@ -66,9 +66,6 @@ clean-synth:
 # Hand-off views of both routed levels, and their read-back
 -include flow/views.mk
 
-# Release 1.1 channel enable ECO on the routed top of release 1.0
--include eco/eco.mk
-
 # Equivalence of the laid-out netlists with the RTL
 include tools/equiv.mk
 
@@ -88,10 +85,10 @@ early-top: synth-top
 	signoff run signoff/$(TOP).toml --early $(call early_input,$(TOP))
 
 # The partition signs off first, since the top reads its views and its
-# verdict, and the release 1.1 ECO of the top last. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv after a change that moves the main figures.
+# verdict. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that
+# moves the main figures.
 SIGNOFF_FLAGS ?=
-signoff: signoff-partition signoff-top signoff-eco
+signoff: signoff-partition signoff-top
 signoff-partition: final-partition
 	signoff run signoff/$(PARTITION).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 signoff-top: final-top

@@ -92,6 +92,9 @@ $(foreach design,$(PARTITION) $(TOP), \
   $(eval $(call tree_stage_rule,$(design),eco,eco,build/$(design)/route/$(design).odb,$(if $(filter $(TOP),$(design)),final,abstract))) \
   $(eval $(call tree_stage_rule,$(design),final,finish,build/$(design)/eco/$(design).odb,$(if $(filter $(TOP),$(design)),final,abstract))))
 
+# The post-route stage keeps its new wires off the tracks beside long clock wires
+build/$(PARTITION)/eco/$(PARTITION).odb build/$(TOP)/eco/$(TOP).odb: flow/clock_keepout.tcl
+
 # The top's tree and routes time the routed partition
 build/$(TOP)/cts/$(TOP).odb: build/$(PARTITION)/final/$(PARTITION).lef
 

@@ -17,9 +17,11 @@ REG_SF_ENABLE = 0x00
 REG_THRESHOLD = 0x01
 REG_CONTROL = 0x02
 REG_STATUS_REQUEST = 0x03
+REG_CHANNEL_ENABLE = 0x04
 
 SF_ENABLE_RESET = 0x1F
 THRESHOLD_RESET = 0x40
+CHANNEL_ENABLE_RESET = 0xFFFF
 
 REPORT_PREAMBLE = 0
 REPORT_STATUS = 1
@@ -251,16 +253,18 @@ def preamble_report(partition, local_channel, sf, peak_bin, peak, noise, window,
             | ((window & 0xFF) << 5) | drops)
 
 
-def status_report(unserved, errors):
+def status_report(unserved, errors, disabled=0):
     _check_unsigned(unserved, 16, "unserved count")
     _check_unsigned(errors, 16, "error count")
-    return (REPORT_STATUS << 62) | (unserved << 32) | (errors << 16)
+    _check_unsigned(disabled, 16, "disabled count")
+    return (REPORT_STATUS << 62) | (unserved << 32) | (errors << 16) | disabled
 
 
 def decode_report(word):
     kind = word >> 62
     if kind == REPORT_STATUS:
-        return {"kind": "status", "unserved": (word >> 32) & 0xFFFF, "errors": (word >> 16) & 0xFFFF}
+        return {"kind": "status", "unserved": (word >> 32) & 0xFFFF, "errors": (word >> 16) & 0xFFFF,
+                "disabled": word & 0xFFFF}
     if kind != REPORT_PREAMBLE:
         return {"kind": f"unknown {kind}"}
     return {
@@ -279,7 +283,8 @@ def decode_report(word):
 def format_report(word, channels_per_partition=4):
     fields = decode_report(word)
     if fields["kind"] == "status":
-        return f"{word:016x} status unserved={fields['unserved']} errors={fields['errors']}"
+        return (f"{word:016x} status unserved={fields['unserved']} errors={fields['errors']} "
+                f"disabled={fields['disabled']}")
     if fields["kind"] != "preamble":
         return f"{word:016x} {fields['kind']}"
     channel = fields["partition"] * channels_per_partition + fields["local_channel"]
@@ -377,9 +382,11 @@ class Detector:
     sf_enable: int = SF_ENABLE_RESET
     threshold: int = THRESHOLD_RESET
     control: int = 0
+    channel_enable: int = CHANNEL_ENABLE_RESET
     job_filter: object = None
     unserved_beats: int = 0
     config_errors: int = 0
+    disabled_beats: int = 0
     reports: list = field(default_factory=list)
     jobs: list = field(default_factory=list)
     windows: list = field(default_factory=list)
@@ -417,6 +424,9 @@ class Detector:
             self._configuration_beat(beat)
         elif beat.tid >= self.served_channels:
             self.unserved_beats = min(self.unserved_beats + 1, COUNTER_LIMIT)
+        # The partition never sees the beat, so the channel's ring and window counts stand still
+        elif not self.channel_enable >> beat.tid & 1:
+            self.disabled_beats = min(self.disabled_beats + 1, COUNTER_LIMIT)
         else:
             self._sample(beat.tid, beat.tdata)
         self.position += 1
@@ -471,9 +481,14 @@ class Detector:
             self.control = value & 1
         elif address == REG_STATUS_REQUEST:
             old_value = None
-            self.reports.append((STATUS_KEY, status_report(self.unserved_beats, self.config_errors)))
+            self.reports.append((STATUS_KEY, status_report(self.unserved_beats, self.config_errors,
+                                                           self.disabled_beats)))
             self.unserved_beats = 0
             self.config_errors = 0
+            self.disabled_beats = 0
+        elif address == REG_CHANNEL_ENABLE:
+            old_value = self.channel_enable
+            self.channel_enable = value & 0xFFFF
         else:
             self._error()
             return
@@ -546,6 +561,8 @@ def _detector_from_arguments(arguments):
         detector.sf_enable = arguments.sf_enable
     if arguments.threshold is not None:
         detector.threshold = arguments.threshold
+    if arguments.channel_enable is not None:
+        detector.channel_enable = arguments.channel_enable
     return detector
 
 
@@ -554,8 +571,9 @@ def _command_run(arguments):
     detector.run(read_stimulus(arguments.stimulus))
     for word in detector.report_words():
         print(format_report(word, detector.channels_per_partition))
-    print(f"# {len(detector.reports)} reports, {detector.unserved_beats} unserved beats and "
-          f"{detector.config_errors} configuration errors not yet reported")
+    print(f"# {len(detector.reports)} reports, {detector.unserved_beats} unserved beats, "
+          f"{detector.config_errors} configuration errors and {detector.disabled_beats} beats of "
+          f"disabled channels not yet reported")
     return 0
 
 
@@ -618,6 +636,8 @@ def main(argv=None):
                              help="SF_ENABLE in force at the start (reset value otherwise)")
         command.add_argument("--threshold", type=lambda text: int(text, 0),
                              help="THRESHOLD in force at the start (reset value otherwise)")
+        command.add_argument("--channel-enable", type=lambda text: int(text, 0),
+                             help="CHANNEL_ENABLE in force at the start (reset value otherwise)")
     run.set_defaults(handler=_command_run)
     job.add_argument("--channel", type=int, required=True)
     job.add_argument("--sf", type=int, required=True, choices=SPREADING_FACTORS)

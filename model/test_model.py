@@ -202,7 +202,7 @@ class Block(unittest.TestCase):
         words = detector.run(stream)
         fields = [model.decode_report(word) for word in words]
         self.assertEqual((fields[0]["partition"], fields[0]["local_channel"]), (3, 0))
-        self.assertEqual(fields[1], {"kind": "status", "unserved": 7 * 32, "errors": 0})
+        self.assertEqual(fields[1], {"kind": "status", "unserved": 7 * 32, "errors": 0, "disabled": 0})
 
         detector = model.Detector(lanes=3, sf_enable=0x01)
         fields = [model.decode_report(word) for word in detector.run(stream)]
@@ -257,6 +257,83 @@ class Block(unittest.TestCase):
         self.assertEqual(model.encode_beat(beat), 0x3DBEEF)
         self.assertEqual(model.decode_beat(0x3DBEEF), beat)
         self.assertEqual(model.encode_beat(model.sample_beat(2, -1, 5)), 0x02FF05)
+
+
+class ChannelEnable(unittest.TestCase):
+
+    def preamble(self, sf, peak_bin):
+        generator = random.Random(11)
+        windows = [noise(sf, 6, generator) for _ in range(2)]
+        windows += [upchirp(sf, peak_bin, 30) for _ in range(4)]
+        return [sample for window in windows for sample in window]
+
+    def status(self, word):
+        fields = model.decode_report(word)
+        return fields["unserved"], fields["errors"], fields["disabled"]
+
+    def test_disabled_samples_are_counted_and_cleared(self):
+        stream = model.write_beats([(model.REG_CHANNEL_ENABLE, 0xFFFF & ~(1 << 3))])
+        stream += [model.sample_beat(channel, 1, -1) for channel in (3, 4, 3, 3)]
+        stream += model.write_beats([(model.REG_STATUS_REQUEST, 0)])
+        stream += [model.sample_beat(3, 2, 2)]
+        stream += model.write_beats([(model.REG_STATUS_REQUEST, 0)])
+        detector = model.Detector()
+        words = detector.run(stream)
+        self.assertEqual([self.status(word) for word in words], [(0, 0, 3), (0, 0, 1)])
+        self.assertEqual(len(detector.histories[3]), 0)
+        self.assertEqual(len(detector.histories[4]), 1)
+
+    def test_write_takes_effect_at_its_data_beat(self):
+        address, data = model.write_beats([(model.REG_CHANNEL_ENABLE, 0xFFFE)])
+        stream = [model.sample_beat(0, 1, 1), address, model.sample_beat(0, 2, 2), data, model.sample_beat(0, 3, 3)]
+        address, data = model.write_beats([(model.REG_CHANNEL_ENABLE, 0xFFFF)])
+        stream += [model.sample_beat(0, 4, 4), address, model.sample_beat(0, 5, 5), data, model.sample_beat(0, 6, 6)]
+        detector = model.Detector()
+        detector.run(stream)
+        self.assertEqual(detector.histories[0], [(1, 1), (2, 2), (6, 6)])
+        self.assertEqual(detector.disabled_beats, 3)
+
+    def test_windows_continue_across_the_gap(self):
+        received = self.preamble(5, 21)
+        stream = channel_beats(6, [received[:5 * 32 + 16]])
+        stream += model.write_beats([(model.REG_CHANNEL_ENABLE, 0xFFBF)])
+        stream += [model.sample_beat(6, 127, -128)] * 40
+        stream += model.write_beats([(model.REG_CHANNEL_ENABLE, 0xFFFF)])
+        stream += channel_beats(6, [received[5 * 32 + 16:]])
+        gap = model.Detector(sf_enable=0x01)
+        words = gap.run(stream)
+        plain = model.Detector(sf_enable=0x01)
+        self.assertEqual(words[:1], plain.run(channel_beats(6, [received])))
+        self.assertEqual(model.decode_report(words[0])["window"], 5)
+
+    def test_count_saturates(self):
+        detector = model.Detector(channel_enable=0)
+        stream = [model.sample_beat(channel % 16, 0, 0) for channel in range(model.COUNTER_LIMIT + 5)]
+        stream += model.write_beats([(model.REG_STATUS_REQUEST, 0)] * 2)
+        self.assertEqual([self.status(word) for word in detector.run(stream)],
+                         [(0, 0, model.COUNTER_LIMIT), (0, 0, 0)])
+
+    def test_addresses_above_the_register_are_errors(self):
+        stream = model.write_beats([(0x05, 0), (0x80, 0), (0xFF, 0)])
+        stream += [model.Beat(1, 0, 0, 0x0104), model.Beat(1, 0, 0, 0x0000)]
+        stream += [model.Beat(1, 1, 0, 0x0004)]
+        stream += model.write_beats([(model.REG_STATUS_REQUEST, 0)])
+        detector = model.Detector()
+        words = detector.run(stream)
+        self.assertEqual(detector.channel_enable, model.CHANNEL_ENABLE_RESET)
+        self.assertEqual([self.status(word) for word in words], [(0, 5, 0)])
+
+    def test_unserved_channel_stays_unserved(self):
+        detector = model.Detector(lanes=1, channel_enable=0x7FFE)
+        stream = [model.sample_beat(channel, 0, 0) for channel in (0, 15, 15, 1)]
+        stream += model.write_beats([(model.REG_STATUS_REQUEST, 0)])
+        self.assertEqual([self.status(word) for word in detector.run(stream)], [(2, 0, 1)])
+
+    def test_hand_back_keeps_the_register_and_counts(self):
+        detector = model.Detector(channel_enable=0xFFFD)
+        detector.run([model.sample_beat(1, 0, 0)] * 3)
+        detector.hand_back()
+        self.assertEqual((detector.channel_enable, detector.disabled_beats), (0xFFFD, 3))
 
 
 class GeneratedCases(unittest.TestCase):

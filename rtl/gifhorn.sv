@@ -45,6 +45,8 @@ module gifhorn
   logic                        status_taken;
   logic [15:0]                 unserved_count;
   logic [15:0]                 error_count;
+  logic [15:0]                 channel_disable;
+  logic [15:0]                 disabled_count;
 
   logic [PARTITIONS-1:0]       sample_valid;
   logic [2:0]                  sample_channel;
@@ -107,23 +109,26 @@ module gifhorn
     .partition_ready (partition_ready),
     .stop            (stop_input),
     .empty           (input_empty),
+    .channel_disable (channel_disable),
     .status_taken    (status_taken),
-    .unserved_count  (unserved_count)
+    .unserved_count  (unserved_count),
+    .disabled_count  (disabled_count)
   );
 
   gifhorn_config_decoder u_config_decoder (
-    .clk            (clk),
-    .rst_n          (reset_n),
-    .beat_valid     (config_valid),
-    .beat_data      (config_data),
-    .beat_last      (config_last),
-    .cfg_valid      (cfg_valid),
-    .cfg_address    (cfg_address),
-    .cfg_data       (cfg_data),
-    .exercise       (exercise),
-    .status_request (status_request),
-    .status_taken   (status_taken),
-    .error_count    (error_count)
+    .clk             (clk),
+    .rst_n           (reset_n),
+    .beat_valid      (config_valid),
+    .beat_data       (config_data),
+    .beat_last       (config_last),
+    .cfg_valid       (cfg_valid),
+    .cfg_address     (cfg_address),
+    .cfg_data        (cfg_data),
+    .exercise        (exercise),
+    .channel_disable (channel_disable),
+    .status_request  (status_request),
+    .status_taken    (status_taken),
+    .error_count     (error_count)
   );
 
   // partitions
@@ -244,6 +249,7 @@ module gifhorn
     .status_request (status_request),
     .unserved_count (unserved_count),
     .error_count    (error_count),
+    .disabled_count (disabled_count),
     .status_taken   (status_taken),
     .queue_room     (queue_room),
     .push_valid     (push_valid),

@@ -22,6 +22,7 @@ package gifhorn_pkg;
   localparam logic [7:0] REG_THRESHOLD = 8'h01;
   localparam logic [7:0] REG_CONTROL = 8'h02;
   localparam logic [7:0] REG_STATUS_REQUEST = 8'h03;
+  localparam logic [7:0] REG_CHANNEL_ENABLE = 8'h04;
 
   localparam logic [4:0] SF_ENABLE_RESET = 5'h1f;
   localparam logic [7:0] THRESHOLD_RESET = 8'h40;

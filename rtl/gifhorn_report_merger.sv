@@ -21,6 +21,7 @@ module gifhorn_report_merger
   input  logic                        status_request,
   input  logic [15:0]                 unserved_count,
   input  logic [15:0]                 error_count,
+  input  logic [15:0]                 disabled_count,
   output logic                        status_taken,
 
   input  logic                        queue_room,
@@ -142,7 +143,7 @@ module gifhorn_report_merger
   // whether the queue takes it.
   always_ff @(posedge clk) begin
     if (status_waiting_q) begin
-      push_data_q <= {REPORT_STATUS, 14'd0, unserved_count, error_count, 16'd0};
+      push_data_q <= {REPORT_STATUS, 14'd0, unserved_count, error_count, disabled_count};
     end else begin
       push_data_q <= {REPORT_PREAMBLE, selected_partition, selected_report};
     end

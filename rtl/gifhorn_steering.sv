@@ -2,7 +2,8 @@
 // s_axis_tready comes from a register that looks at the buffer's next state.
 // The head beat goes to the configuration decoder if it is a configuration
 // beat, to its partition once that partition's registered sample_ready is
-// high, or is dropped and counted if no partition serves its channel.
+// high, or is dropped and counted if no partition serves its channel or its
+// channel is disabled.
 
 module gifhorn_steering
   import gifhorn_pkg::*;
@@ -30,8 +31,11 @@ module gifhorn_steering
   input  logic                  stop,
   output logic                  empty,
 
+  input  logic [15:0]           channel_disable,
+
   input  logic                  status_taken,
-  output logic [15:0]           unserved_count
+  output logic [15:0]           unserved_count,
+  output logic [15:0]           disabled_count
 );
 
   typedef struct packed {
@@ -53,13 +57,16 @@ module gifhorn_steering
   logic                   pop;
   logic                   send;
   logic                   drop;
+  logic                   drop_disabled;
   logic                   head_served;
+  logic                   head_disabled;
   logic [3:0]             head_partition;
   logic [2:0]             head_channel;
   logic [PARTITIONS-1:0]  sample_valid_q;
   logic [2:0]             sample_channel_q;
   logic [15:0]            sample_data_q;
   logic [15:0]            unserved_q;
+  logic [15:0]            disabled_q;
 
   assign incoming = '{user: s_axis_tuser, last: s_axis_tlast, id: s_axis_tid, data: s_axis_tdata};
   assign push = s_axis_tvalid && tready_q;
@@ -68,17 +75,22 @@ module gifhorn_steering
   assign head_served = {1'b0, head_q.id} < 5'(SERVED_CHANNELS);
   assign head_partition = head_q.id / 4'(CHANNELS_PER_PARTITION);
   assign head_channel = 3'(head_q.id % 4'(CHANNELS_PER_PARTITION));
+  assign head_disabled = channel_disable[head_q.id];
 
   always_comb begin
     pop = 1'b0;
     send = 1'b0;
     drop = 1'b0;
+    drop_disabled = 1'b0;
     if (count_q != 2'd0) begin
       if (head_q.user) begin
         pop = 1'b1;
       end else if (!head_served) begin
         pop = 1'b1;
         drop = 1'b1;
+      end else if (head_disabled) begin
+        pop = 1'b1;
+        drop_disabled = 1'b1;
       end else if (ready_q[head_partition[1:0]]) begin
         pop = 1'b1;
         send = 1'b1;
@@ -152,6 +164,17 @@ module gifhorn_steering
     end
   end
 
+  // beats of disabled channels
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      disabled_q <= 16'd0;
+    end else if (status_taken) begin
+      disabled_q <= {15'd0, drop_disabled};
+    end else if (drop_disabled && disabled_q != 16'hffff) begin
+      disabled_q <= disabled_q + 16'd1;
+    end
+  end
+
   assign s_axis_tready = tready_q;
   assign config_valid = pop && head_q.user;
   assign config_data = head_q.data;
@@ -162,5 +185,6 @@ module gifhorn_steering
   assign partition_ready = ready_q;
   assign empty = count_q == 2'd0 && !tready_q;
   assign unserved_count = unserved_q;
+  assign disabled_count = disabled_q;
 
 endmodule

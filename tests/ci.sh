@@ -129,28 +129,13 @@ layout_and_checks() {
   step equivalence make equiv EQUIV_STAGE=$(make -s print-CI_EQUIV_STAGE)
   step views make views views-check VIEWS_CPUS=$layout_cores
 
-  # The release 1.1 channel enable ECO on the routed top, then its checks
-  step eco_layout make eco-final
-  step eco_equivalence make equiv-eco equiv-eco-fault EQUIV_ECO_CPUS=$layout_cores
-  step eco_routed make routed-eco
-  step eco_supply_taps python3 tests/supply_taps.py signoff/gifhorn_channel_enable.toml build/gifhorn_eco/power/supply_taps.toml
-  step eco_scan make eco-scan ECO_CHECK_CPUS=$layout_cores
-  step eco_mbist_gate make eco-mbist-gate ECO_CHECK_CPUS=$layout_cores
-  step eco_check_placed make eco-check-placed ECO_CHECK_CPUS=$layout_cores
-
   finish $antenna antenna
   finish $short short_checks
 }
 
 lane $layout_cores layout_and_checks
 layout=$!
-top_sources() {
-  sources top
-  step bench_eco make check-eco
-  step eco_lanes1 bash build/eco/src/tests/lanes1/run.sh build/ci/eco_lanes1
-}
-
-lane $top_cores top_sources
+lane $top_cores sources top
 top=$!
 lane $partition_cores sources partition
 partition=$!

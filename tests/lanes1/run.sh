@@ -30,7 +30,7 @@ make -s -C "$build/obj" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 > "$build/
   || { tail -20 "$build/compile.log"; echo "lanes1: the bench does not compile"; exit 1; }
 
 status=0
-"$build/obj/bench" +verilator+seed+1 +test=lanes1 +period_ns=7.889 > "$build/run.log" 2>&1 || status=$?
+"$build/obj/bench" +verilator+seed+1 +test=lanes1 +period_ns=7.889 +cases="$root/tests/cases" > "$build/run.log" 2>&1 || status=$?
 grep -v '^- ' "$build/run.log"
 
 # the verdict is the last line before the simulator's own report

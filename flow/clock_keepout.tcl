@@ -1,14 +1,12 @@
-# Keep-out beside the top's long clock wires while an ECO routes
+# Keep-out beside the long clock wires while the post-route stage routes
 #
-# The clock's root wire runs about 1.3 mm on Metal5 through the channel
-# between the west partitions, beside the sample inputs that also cross to
-# the spine there. A net that the ECO routes again may take a track next to
-# it and add coupling that delays every sink of the tree. Before the ECO
-# routes, each free stretch of the tracks within a few pitches of a long
-# clock segment gets a routing obstruction on that layer, so that only the
-# released wires that stay in place lie there. The obstructions are written
-# to a file and taken out again once the flow's post-route ECO stage has
-# routed too, before the final stage.
+# At the top the clock's root wire runs about 1.3 mm on Metal5 through the
+# channel between the west partitions, beside the sample inputs. A net that
+# the post-route stage routes again may take a track next to it and add
+# coupling that delays every sink below it. Each free stretch of the tracks
+# within a few pitches of a long clock segment therefore gets a routing
+# obstruction on that layer while the stage routes, and the obstructions are
+# taken out again before the database is saved.
 
 # Segments of at least this length count as long, and the tracks within this
 # many pitches of one on either side are kept free
