@@ -12,8 +12,6 @@ SYNTH = gatesyn tools/synth.tcl
 
 # Placement and routing: OpenROAD's command line and Tcl
 PNR = laypnr -no_init -no_splash -exit -threads $(LAYOUT_THREADS)
-# Repair of the channel enable ECO's new logic alone
-ECO_REPAIR = tools/eco_repair.tcl
 # Two threads, for the short sessions that run eight side by side
 PNR_SIDE = laypnr -no_init -no_splash -exit -threads 2
 
