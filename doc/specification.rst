@@ -30,9 +30,14 @@ holds the last 1,024 samples of each channel, which is two SF9 windows.
 
 Configuration arrives in-band on the same stream (beats with
 ``s_axis_tuser`` high). It sets which SFs are searched, the detection
-threshold and an exercise bit used for power sign-off. The reset values
-enable all SFs with a threshold of 4.0, and the block works without
-configuration.
+threshold, which channels are enabled and an exercise bit used for power
+sign-off. The reset values enable all SFs and all channels with a threshold
+of 4.0, and the block works without configuration. The samples of a
+disabled channel are dropped at the top and counted for the status report,
+so the gateway can run with fewer than 16 channels while the channelizer
+keeps sending all of them. The channel enable register came with release
+1.1 as an ECO on the routed top, and it is part of the RTL from release 2.0
+(see "Releases" below).
 
 Units
 =====
@@ -57,12 +62,13 @@ counts. At 3 the macros alone take 4.2 mm2, and that size cannot meet the
      - 1
      - Skid buffer behind ``s_axis``, sends sample beats to partition
        ``tid / (2*LANES)`` as local channel ``tid % (2*LANES)`` and
-       configuration beats to the decoder
+       configuration beats to the decoder, drops and counts the beats of
+       unserved and disabled channels
    * - ``gifhorn_config_decoder``
      - ``u_config_decoder``
      - 1
      - Turns configuration packets into register writes and broadcasts them
-       to the partitions
+       to the partitions, keeps the channel enables for steering
    * - ``gifhorn_report_merger``
      - ``u_report_merger``
      - 1
@@ -621,8 +627,8 @@ is drawn, lies in a die corner beside a corner supply tap.
 Top
 ---
 
-Steering and configuration decoding sit near mid-height on the west side of
-the spine, and the merger and the two report queue macros near mid-height on
+Steering and configuration decoding, with the channel enable register and
+the disabled-beat count, sit near mid-height on the west side of the spine, and the merger and the two report queue macros near mid-height on
 the east side with their pins facing inward. The BIST controller and the TAP
 go at the south end beside the test pins. Samples and ``clk`` enter at the
 height of the west channel and run through it to the spine. Reports leave
@@ -747,6 +753,25 @@ through five TopMetal2 taps per rail, one near each die corner and one at the
 centre. Each tap is a landing of about 50 um, given to sign-off as the strap
 points under it. Hot spots are cleared with straps, vias and spread clock
 buffers, not by slowing the design.
+
+The TopMetal2 pairs are laid mirror-symmetric about the die's middle row,
+with a VDD strap centred on it, as the partitions and the taps are. The
+north partitions stand in R0 and MY and the south ones in MX and R180, so
+every partition then meets the same straps at the same heights of its own
+frame (a VSS strap centred on its channel-side edge, and VDD 20 um in from
+it). The grid stage sets the pattern's offset from the die's height and
+stops if a strap has no mirror image. Release 1.0 counted the pairs from
+the south edge, and release 1.1.1 moved them in its ECO.
+
+The top joins a partition where its TopMetal2 straps cross the partition's
+TopMetal1 straps, with a TopVia2 stack on every crossing, 754 a rail and
+partition. The partition's abstract gives exactly these crossings
+(5 x 14 um each) as its supply pins, and keeps the rest of its TopMetal1 as
+an obstruction. Sign-off's IR analysis ties a hardened block's load to the
+centres of its pin shapes, so the load is now spread over the points where
+current enters. With the full straps as pins, as before, it hung on the
+straps' middles and on 1.64 um end pieces where no current enters
+(record "The top's uneven VSS drop").
 
 Budgets
 =======
@@ -885,6 +910,10 @@ test pins. Only these areas and repeater lanes along the channels and the
 edges of the spine get rows, and the utilization of the top counts the cells
 in the three areas over their rows.
 
+From release 2.0 the spare cells count as cells and toward utilization
+(section "Spare cells"), and the top's logic areas are sized with their
+islands.
+
 The plan first gave the top 18,000 cells. Synthesis gives about 3,100, so
 the table now plans the top by its units at their synthesized counts
 (``make unit-counts``, which gives each cell to the unit whose registers it
@@ -979,164 +1008,226 @@ The memory BIST runs March C- on all 26 memories at the functional clock and
 is started and read through the TAP (see the interface specification). The
 ``+test=mbist`` testbench run does that on the final netlist too.
 
-Channel enable ECO (release 1.1)
-================================
+Spare cells
+===========
 
-Release 1.1 adds the ``CHANNEL_ENABLE`` register (address 0x04), so that the
-gateway can run with fewer than 16 channels while the channelizer keeps
-sending all of them. The interface specification gives the function. Release
-1.0 lacks it. The change is made as an ECO on the routed top of release 1.0.
-The partition, its netlist, layout and views stay those of release 1.0, and
-the RTL, model, testbench and scripts of release 1.0 stay as they are, so
-that make still rebuilds the release 1.0 databases. The RTL, model and
-testbench changes are patches in ``eco/``, which make applies to a copy under
-``build/eco/``.
+From release 2.0 both levels carry spare cells, so that a later fix of the
+logic can be made in metal alone. We sized them from the channel enable
+ECO of release 1.1, the largest change the block has seen so far. It needed
+33 scan flops and about 300 gates, and all of them stood within 150 um of
+the decoder and steering registers that it changed. A fix of that size in
+any unit where fixes are likely should find as many spares within 150 um of
+that unit's registers.
 
-Logic change
-------------
+Islands
+-------
 
-Three units of the top change, and only in the ways below.
-
-* The configuration decoder takes address 0x04 as known. A new register
-  ``channel_select_q`` is loaded by every address beat, and set by one of
-  exactly 0x04 in ``tdata[7:0]``. Like the rest of the packet state it is
-  reset by ``rst_n`` only and kept by the BIST hand-back. A write with it set
-  loads ``channel_disable_q``. That register holds the complement
-  of ``CHANNEL_ENABLE``, so that its 16 flops reset to 0 like every other
-  scan flop of the kit, which has only a reset pin. The write does not set
-  ``cfg_valid``.
-* Steering judges the head beat of its buffer by ``channel_disable_q``. A
-  disabled head sample pops as an unserved one does, sets no
-  ``sample_valid`` and counts in a new 16-bit saturating
-  ``disabled_q``, which is cleared when the status report is taken. The
-  sample registers load as in release 1.0, since only ``sample_valid``
-  makes them visible.
-* The report merger writes ``disabled_q`` into bits 15:0 of the status
-  report.
-
-ECO netlist
------------
-
-The patched RTL is the reference, and the ECO netlist must be equal to it,
-register by register. Every released register keeps its name and its cell.
-Where the next state of a released register changes, its D pin is moved from
-the released net to new logic that passes the released value through except
-where the function has changed:
+Spares stand in islands of two kinds. A logic island holds flops and the
+gates that a small state machine or a changed condition needs. A buffer
+island holds drivers and delay cells for a timing or electrical repair,
+which is the other usual metal fix.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 30 10 60
 
-   * - Registers
-     - New next state
-   * - ``u_config_decoder.unknown_q``
-     - Released value, cleared by an address beat of 0x04
-   * - ``u_config_decoder.cfg_valid_q``
-     - Released value, cleared while ``channel_select_q`` is set
-   * - ``u_steering.count_q``, ``tready_q``, ``head_q``
-     - Released value, or, when the buffer holds a beat and the head is a
-       sample of a disabled channel, the released function with its pop
-       forced (the BIST stop still holds ``tready_q`` low)
-   * - ``u_steering.sample_valid_q``
-     - Released value, cleared when the head is a sample of a disabled channel
-   * - ``u_report_merger.push_data_q[15:0]``
-     - Released value ORed with ``disabled_q`` while ``status_waiting_q`` is
-       set. The push register then takes the status report and no preamble
-       report, so the released value of these bits is 0.
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_sdfrbpq_1``
+     - 9
+     - Logic island. The block's only flop, so a spare can take any
+       register's place
+   * - ``sg13g2_inv_1``, ``sg13g2_inv_4``
+     - 6, 2
+     - Logic island
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 10, 10
+     - Logic island
+   * - ``sg13g2_nand3_1``, ``sg13g2_nor3_1``, ``sg13g2_and2_1``,
+       ``sg13g2_or2_1``
+     - 4 each
+     - Logic island
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_a22oi_1``
+     - 6, 6, 4
+     - Logic island. The ECO's multiplexers became AND-OR gates
+   * - ``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 4, 3, 3
+     - Logic island. Selects, counters and compares
+   * - ``sg13g2_buf_2``, ``sg13g2_buf_4``, ``sg13g2_buf_8``
+     - 4, 2, 2
+     - Buffer island. ``buf_8`` is the clock tree's leaf and branch cell
+   * - ``sg13g2_dlygate4sd3_1``
+     - 2
+     - Buffer island. Hold repair's delay cell
 
-No released cell loses a load, so the released logic keeps its function.
-This correction logic is written as one Verilog module in ``eco/`` from the
-patched RTL and synthesized alone with the library and settings of the top,
-at a 3.0 ns clock, so that its own paths keep the setup margin of release
-1.0 with the wires of a crowded placement. It reads no input port but the
-sample bits: the released count already holds the push of the valid input,
-so the count after a disabled pop is the released count, less one unless the
-head's partition was ready. Its cells are what the ECO adds. The first
-estimate from the list above was 33 scan flops and about 170 gates (16
-four-to-one and 44 two-to-one multiplexers for the head, a 16-bit saturating
-counter, and 16 AND-OR gates for the status report). Synthesis gives about
-300 cells, because most multiplexers became an AND-OR gate and an inverter.
-With the clock branch and leaves, five reset buffers, buffers in front of
-the released register outputs that the new logic reads at three pins or
-more, and repair buffers, the ECO adds at most 360 cells. About 300 nets are
-new, and about 350 released nets get a new pin or are routed again (register
-outputs read by the new logic, the moved D pins, scan, clock, and nets that
-the router moves out of the way). The ECO's sign-off bounds cells added to
-360 and nets rerouted to 700.
+A logic island thus holds 9 flops and 70 gates, and four of them hold 36
+flops and 280 gates, which with two buffer islands is the channel enable
+ECO's size. Every input of a spare is tied through a tie cell
+(``sg13g2_tielo`` or ``sg13g2_tiehi``) of its own island, at most eight
+inputs to a tie cell, which is the kit's fanout limit. That takes 26 tie
+cells in a logic island and two in a buffer island. Outputs are left open.
+A logic island is 105 cells and 1,417 um2, a buffer island 12 cells and
+160 um2.
 
-Placement, scan and clock
--------------------------
+The spare flops' pins connect as follows.
 
-Fill is removed, and each new cell gets a first place. A cell that drives a
-moved D pin, or reads a released next state, goes on that register, so that
-the released path takes one short pin. The others go to the centre of the
-placed cells that share their nets. Each cell then joins the nearest logic
-area that stays under 80% full with it: the input area beside steering and
-the configuration decoder (around x = 1,350 um, y = 1,180 um) takes most of
-them, up to 80%, and the report area next to it the rest and the status
-report gates. Every released cell is locked while the new cells are placed
-and legalized, and through the repairs, which legalize what they insert, so
-no released cell moves. Fill goes back in the final stage.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
 
-The 33 new flops are scan flops (``sg13g2_sdfrbpq_1``, as every flop of the
-block). They are stitched as one segment into the top chain (32 to 35) whose
-flops lie nearest to them, between two flops that are neighbours on that
-chain, so that chain grows from 178 or 179 flops to 211 or 212. The chain
-list of the ECO is written again for the scan shift simulation.
+   * - Pin
+     - Connection
+     - Reason
+   * - ``CLK``
+     - the level's clock, so the tree builder hangs the flop on a leaf
+     - A flop with a tied clock is an unclocked register, which sign-off
+       counts as unconstrained. A clock added later in metal would land on
+       a leaf that already drives eight flops and move the tree's balance.
+       The cost is the clock power of the spare flops, which the virus
+       power includes.
+   * - ``RESET_B``
+     - tied high
+     - The reset trees' recovery paths from ``test_mode`` are among the
+       tightest of the top, and spares would load them. A fix that needs a
+       reset takes the nearest net of the reset tree in metal.
+   * - ``D``, ``SCD``, ``SCE``
+     - tied low
+     - The flop holds 0 after its first clock edge, so no unknown value
+       leaves it in the four-state reset simulation.
+   * - ``Q``
+     - open
+     -
 
-The TopMetal2 supply straps move 7.78 um south in the ECO, so that their
-pattern is mirror-symmetric about the die's middle row like the partitions
-and the supply taps, with a VDD strap on the middle row (see the record of
-the top's VSS drop). Only supply metal changes, and the sign-off
-configuration of the ECO takes the new tap points.
+Spare flops join no scan chain, so the chains keep the lengths and balance
+that the stitch gives them, and the scan shift test needs no change. A fix
+that uses a spare flop splices it into the nearest chain in metal, between
+two neighbours on that chain (``SCD`` from the first one's ``Q``, ``SCE`` on
+the scan enable tree), or records it as a flop outside the chains.
 
-The leaves of the clock tree beside the decoder and steering already drive
-eight flops each, which is the fanout limit of the kit's Liberty. The new
-flops therefore hang on five new leaf buffers (``sg13g2_buf_8``), in
-clusters of eight by place, drawn again from the flops' legal places once
-they are legalized. The leaves hang on one new branch buffer
-(``sg13g2_buf_8``), which takes the input net of the nearest leaf's parent,
-beside that parent, so that the released tree takes one pin and a short
-stub and the new leaves sit at the depth of every other leaf. The branch
-goes on no net whose leaves clock a port register or a memory, whose timing
-has the least margin, nor on a trunk whose sinks arrive within 50 ps of the
-latest sink of the tree, since the branch's pin delays every sink below its
-trunk and the latest sinks set the block's largest insertion. Each cluster
-of eight new flops also gets one reset buffer, on the net of the top's reset
-tree nearest the root that has room, because the recovery paths from
-``test_mode`` through that tree are among the tightest of the top.
-
-Repair, routing and finishing
------------------------------
-
-New and changed nets are routed incrementally on the routed database of
-release 1.0. While the ECO's nets are routed, and through the post-route
-ECO stage, each free stretch of the tracks from two to eight pitches either
-side of every clock wire segment 20 um or longer carries a routing
-obstruction on that segment's layer, so that no new wire runs beside the
-tree and adds to its load; the obstructions go before the final stage. The
-22 sample nets that the correction logic reads cross the west channel for
-about 1 mm and are routed again; the five of them whose released driver is a
-delay cell from the release's hold repair get a buffer of drive 2 in the
-delay cell's place, so that their delay does not hang on new neighbours.
-The ECO then goes through the post-route ECO stage of the flow (repair at
-both corners, incremental routing and antenna repair), the final stage
-(fill, extraction and figures) and the GDS merge, as the release does. The
-setup and hold slack of the top at sign-off must not fall below that of
-release 1.0 (+1.372 ns and +0.102 ns), nor the clock's largest insertion
-rise above release 1.0's (3.011 ns in flat timing), so hold on the new
-register inputs is repaired with margin before routing.
-
-Checks
+Places
 ------
 
-* The patched testbench on the patched RTL and on the ECO netlist, in the
-  ECO's own sign-off (``signoff/gifhorn_channel_enable.toml``), with the
-  locked top limits, a ``[frozen]`` table against the routed top of release
-  1.0 and goals on cells added, nets rerouted and slack.
-* Mutants and coverage of the patched RTL.
-* Equivalence of the ECO netlist with the patched RTL.
-* Flat timing with the four release 1.0 partitions, scan shift through every
-  chain with the new lengths, memory BIST on the ECO netlist, the placed-
-  design check, the block's IR drop at 1.25 times virus power and the hand-
-  off views of the ECO top with their read-back.
+The islands are laid out from the data flow. In a partition the likely-fix
+units are the sequencers, the trackers, the crossbar control, the ring
+writer and the lanes' control, which fill the logic column east of the
+memories from the ring writer in the south to the lane 0 control in the
+north, about 500 x 1,120 um. The logic islands stand on a grid of two
+columns and five rows over the box of those units' registers, at a quarter
+and three quarters of its width and at the middle of each fifth of its
+height, about 250 um apart across and 225 um up. The five buffer islands
+stand on the box's middle column at the same heights. Each likely-fix unit
+spans at least 200 um, so at least four logic islands lie within 150 um
+of its registers.
+
+At the top the likely-fix units are the configuration decoder and steering
+in the input area, the report merger in the report area, and the BIST
+controller and TAP in the test area. Each of them gets a logic island and
+a buffer island at the centre of its registers, and the merger, with 1,337
+cells the largest unit, gets two of each, one in each half of its
+registers. The input and report areas stand side by side, so the decoder
+and steering have their own islands and the merger's within 150 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 18 18
+
+   * - Level
+     - Logic islands
+     - Buffer islands
+     - Cells
+     - Area (um2)
+   * - Partition
+     - 10
+     - 5
+     - 1,110
+     - 14,970
+   * - Top
+     - 6
+     - 6
+     - 702
+     - 9,460
+   * - Block (four partitions and the top)
+     - 46
+     - 26
+     - 5,142
+     - 69,340
+
+``flow/spare_cells.tcl`` places them in the stitch stage, after the scan
+chains and before repair. It finds each unit's registers by their instance
+names, makes each island's cells under the name prefix ``spare_``, puts
+them at the island's centre and lets detailed placement legalize them
+among the logic. From then on they are locked in place, and the gates and
+tie cells are also marked don't-touch, so that repair, the clock tree and
+the post-route stage neither move, resize nor remove them. The flops are
+not marked, because the tree builder must connect their clock pins, and
+``flow/spare_inventory.tcl`` checks on the final layout that every spare
+keeps its cell, its place and its tie connections. It also writes the
+inventory of each level into ``runs/`` (each island's cells and place, and
+for each likely-fix unit the distance from its registers to the nearest
+island of each kind).
+
+Spares count as cells and toward utilization. A partition keeps its
+outline goal of 1,497,100 um2, so its placed utilization rises by about 1.8
+points over release 1.1.1's 62.4%, within the placed-design check's 3
+points of the 63% target. The top's logic areas are sized from the cells
+of the netlist and of their islands, so they grow by the islands' area and
+stay at 60%. The die keeps its goal of 6,970,000 um2.
+
+Spares have no loads, so each level's equivalence proof and sign-off's
+comparison with the RTL see no new logic. They are a small part of the
+virus power (the flops' clock pins).
+
+Using a spare
+-------------
+
+A metal-only fix changes the metal and via layers that carry signals and
+leaves every base layer (active, poly, implants, wells and contacts) as
+released. In a partition that is Metal1 to Metal5 and Via1 to Via4, since
+TopMetal1 is the partition's supply and its pins. At the top it is Metal1
+to TopMetal1 and Via1 to TopVia1. TopMetal2 and TopVia2 carry supply only
+and stay.
+
+To use a spare, take the nearest island of the kind needed from the
+inventory, disconnect the inputs that the fix uses from their tie cell
+(the tie cell stays), connect the spare to the logic's nets and route the
+touched nets incrementally, as the flow's post-route stage does, with the
+keep-out beside the long clock wires in place. The changed RTL is the
+reference, and the equivalence proof, the sign-off run and the project's
+checks must pass on the fixed database. A fixed register's name follows
+the RTL, so the spare is renamed to it.
+
+Releases
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Release
+     - Commit
+     - Content
+   * - 1.0
+     - ``07d2c0e``
+     - Both levels signed off
+   * - 1.1.1
+     - ``1a4f513``
+     - The channel enable register as an ECO on the routed top of release
+       1.0, whose RTL, scripts and databases stayed as released. The ECO's
+       patches, stage and sign-off configuration stand in ``eco/`` and
+       ``flow/eco_*.tcl`` of that commit, which builds release 1.1.1 and its
+       views (``make signoff`` there). It replaces release 1.1
+       (``d88e8e3``).
+   * - 2.0
+     - this branch
+     - Full-mask respin: the channel enable in the RTL, spare cells at both
+       levels, the partition's supply pins written where the top's straps
+       land, and the top's TopMetal2 pattern mirror-symmetric from the grid
+       stage on
+
+The channel enable's function is unchanged from release 1.1 (interface
+specification, section "Channel enable"). The RTL now drops a disabled
+channel's sample at steering without loading the sample registers, which
+the ECO still loaded so that it changed fewer registers. The keep-out
+beside long clock wires, which the ECO introduced, is part of the flow's
+post-route stage.
