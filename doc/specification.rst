@@ -1113,9 +1113,9 @@ units are the sequencers, the trackers, the crossbar control, the ring
 writer and the lanes' control, which fill the logic column east of the
 memories from the ring writer in the south to the lane 0 control in the
 north, about 500 x 1,120 um. The logic islands stand on a grid of two
-columns and five rows over the box of those units' registers, at a quarter
-and three quarters of its width and at the middle of each fifth of its
-height, about 250 um apart across and 225 um up. The five buffer islands
+columns and five rows over the box of those units' registers, at a third
+and two thirds of its width and at the middle of each fifth of its height,
+about 190 um apart across and 220 um up. The five buffer islands
 stand on the box's middle column at the same heights. Each likely-fix unit
 spans at least 200 um, so at least four logic islands lie within 150 um
 of its registers.

@@ -114,7 +114,9 @@ set pin_spreads [list [list bottom "[expr {$spine_x0 + 5}]-[expr {$spine_x1 - 5}
 set rail_width 0.44
 set metal5_strap {2.0 20.0 5.0}
 set topmetal1_strap {5.0 50.0 10.0}
-set topmetal2_strap {14.0 40.0 4.0}
+# The TopMetal2 offset puts a VDD strap's centre on the die's middle row, so
+# that the pairs are mirror-symmetric about it like the partitions and taps
+set topmetal2_strap {14.0 40.0 -3.78}
 set grid_pin_layers {TopMetal2}
 
 # Supply taps: a 50 um landing for each rail near every die corner and at
@@ -140,6 +142,16 @@ set scan_out_port scan_out
 set scan_enable_port scan_en
 set tree_buffer sg13g2_buf_4
 set synchronizer_first_stage {*synchronizer*stage1_q*}
+
+# Spare cells: the likely-fix units by their registers' names, and their
+# islands of each kind. The merger, the largest unit, has two.
+set spare_units {
+  config_decoder {u_config_decoder.* 1}
+  steering {u_steering.* 1}
+  report_merger {u_report_merger.* 2}
+  bist_controller {u_mbist_controller.* 1}
+  tap {{u_tap.* u_tap_crossing.*} 1}
+}
 
 # Placement
 set dont_use_cells [$partition eval {set dont_use_cells}]

@@ -84,6 +84,14 @@ set metal5_strap {2.0 20.0 5.0}
 set topmetal1_strap {5.0 50.0 10.0}
 set grid_pin_layers {TopMetal1}
 
+# Where the top's TopMetal2 straps land on the TopMetal1 pins, in this
+# partition's own frame: strap width, pitch of a VDD and VSS pair, and the
+# height of a VDD strap's centre, with VSS half a pitch off. The top lays its
+# pairs mirror-symmetric about the die's middle row, so all four partitions
+# see the same heights, and its grid stage checks that every crossing lands
+# on one of these pin pieces.
+set supply_landing {14.0 40.0 20.0}
+
 # Scan
 set scan_chain_count 8
 set scan_chain_first 0
@@ -93,6 +101,17 @@ set scan_out_port scan_out
 set scan_enable_port scan_en
 set tree_buffer sg13g2_buf_4
 set synchronizer_first_stage {*synchronizer*stage1_q*}
+
+# Spare cells: the likely-fix units by their registers' names, and the grid
+# of logic islands, columns by rows, over the box of those registers
+set spare_units {
+  ring_writer {u_ring_writer.*}
+  sequencers {g_lane*.u_sequencer.*}
+  trackers {g_lane*.u_tracker.*}
+  crossbar {u_crossbar.*}
+  lane_control {g_lane*.u_lane.*}
+}
+set spare_grid {2 5}
 
 # Placement
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}

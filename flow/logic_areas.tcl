@@ -38,8 +38,20 @@ dict for {inst area} $members {
   set sum [expr {[dict exists $cell_areas $area] ? [dict get $cell_areas $area] : 0.0}]
   dict set cell_areas $area [expr {$sum + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
+# Spare islands of each area's units, which repair does not grow
+set spare_areas [dict map {area cell_area} $cell_areas {expr 0.0}]
+if {[info exists spare_units]} {
+  source $flow_dir/spare_islands.tcl
+  set island_area [expr {[spare_island_area logic] + [spare_island_area buffer]}]
+  dict for {unit setting} $spare_units {
+    lassign $setting patterns count
+    set area [dict get $area_of_unit [lindex [split [lindex $patterns 0] .] 0]]
+    dict set spare_areas $area [expr {[dict get $spare_areas $area] + $count * $island_area}]
+  }
+  puts "logic areas: spare islands [dict map {area spare} $spare_areas {format %.0f $spare}] um2"
+}
 set row_areas [dict map {area cell_area} $cell_areas {
-  expr {$cell_area * $logic_growth * 100.0 / $utilization_target}
+  expr {($cell_area * $logic_growth + [dict get $spare_areas $area]) * 100.0 / $utilization_target}
 }]
 
 # Boxes snapped outwards to the rows and sites

@@ -27,6 +27,11 @@ $(foreach design,$(PARTITION) $(TOP), \
   $(eval $(call stage_rule,$(design),global,place,build/$(design)/power/$(design).odb,layout)) \
   $(eval $(call stage_rule,$(design),place,scan_stitch,build/$(design)/global/$(design).odb,layout)))
 
+# Spare-cell islands are made in the stitch stage, and the top's logic areas
+# are sized with them
+$(foreach design,$(PARTITION) $(TOP),build/$(design)/place/$(design).odb): flow/spare_cells.tcl flow/spare_islands.tcl
+build/$(TOP)/floorplan/$(TOP).odb: flow/spare_islands.tcl
+
 # The top reads the placed partition as a hardened block, and sizes its logic areas
 build/$(TOP)/floorplan/$(TOP).odb: build/$(PARTITION)/abstract/$(PARTITION).lef flow/logic_areas.tcl
 
@@ -194,3 +199,18 @@ build/$(TOP)/synth/units.txt: build/$(TOP)/synth/$(TOP).v build/$(PARTITION)/abs
 
 .PHONY: unit-counts
 unit-counts: build/$(TOP)/synth/units.txt
+
+# Spare-cell inventory of each final layout, which also checks that every
+# spare is as the stitch stage made it, and the copies kept in runs/
+define spare_inventory_rule
+build/$(1)/final/spare_inventory.rst: build/$(1)/final/$(1).odb flow/spare_inventory.tcl flow/spare_islands.tcl flow/$(1).settings.tcl
+	SPARE_REPORT=$$@ FLOW_DESIGN=$(1) FLOW_BUILD=build/$(1) $(PNR_SIDE) flow/spare_inventory.tcl \
+	> build/$(1)/final/spare_inventory.log 2>&1 || { tail -n 30 build/$(1)/final/spare_inventory.log; rm -f $$@; exit 1; }
+endef
+$(foreach design,$(PARTITION) $(TOP),$(eval $(call spare_inventory_rule,$(design))))
+
+.PHONY: spare-inventory spare-inventory-runs
+spare-inventory: $(foreach design,$(PARTITION) $(TOP),build/$(design)/final/spare_inventory.rst)
+spare-inventory-runs: spare-inventory
+	cp build/$(PARTITION)/final/spare_inventory.rst runs/spares_partition.rst
+	cp build/$(TOP)/final/spare_inventory.rst runs/spares_top.rst

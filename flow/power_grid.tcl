@@ -50,6 +50,75 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# TopMetal2 pairs mirror-symmetric about the die's middle row, with a VDD
+# strap on it, and every supply pin piece of a hardened block under a strap
+# of its own net, which is where its abstract says that the top lands
+if {[info exists topmetal2_strap]} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set strap_boxes [dict create VDD {} VSS {}]
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach strap [$swire getWires] {
+        if {![$strap isVia] && [[$strap getTechLayer] getName] eq "TopMetal2"} {
+          dict lappend strap_boxes $net_name [list [$strap xMin] [$strap yMin] [$strap xMax] [$strap yMax]]
+        }
+      }
+    }
+  }
+  set middle_twice [expr {[$die yMin] + [$die yMax]}]
+  set middle_found 0
+  dict for {net_name boxes} $strap_boxes {
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[list $x0 [expr {$middle_twice - $y1}] $x1 [expr {$middle_twice - $y0}]] ni $boxes} {
+        error "supply straps: $net_name TopMetal2 strap at $box has no mirror image about the middle row"
+      }
+      if {$net_name eq "VDD" && $y0 + $y1 == $middle_twice} {
+        set middle_found 1
+      }
+    }
+  }
+  if {!$middle_found} {
+    error "supply straps: no VDD strap on the die's middle row"
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $hard_blocks} {
+      continue
+    }
+    set transform [$inst getTransform]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getName] ni {VDD VSS}} {
+        continue
+      }
+      set pieces 0
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          if {[[$geometry getTechLayer] getName] ne "TopMetal1"} {
+            continue
+          }
+          set rect [odb::Rect]
+          $rect init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
+          $transform apply $rect
+          set covered 0
+          foreach box [dict get $strap_boxes [$net getName]] {
+            lassign $box x0 y0 x1 y1
+            if {[$rect xMin] >= $x0 && [$rect xMax] <= $x1 && [$rect yMin] >= $y0 && [$rect yMax] <= $y1} {
+              set covered 1
+            }
+          }
+          if {!$covered} {
+            error "supply straps: [$inst getName] [$net getName] pin piece at [$rect xMin] [$rect yMin] lies under no strap of its net"
+          }
+          incr pieces
+        }
+      }
+      puts "supply straps: [$inst getName] [$net getName], $pieces pin pieces, each under a strap of its net"
+    }
+  }
+}
+
 # Supply taps: the TopMetal2 strap points under each landing, for sign-off's sources
 if {[info exists tap_centres]} {
   set block [ord::get_db_block]

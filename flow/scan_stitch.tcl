@@ -212,6 +212,11 @@ if {$reset_net ne ""} {
   fanout_tree $reset_net $tree_buffer 8
 }
 
+# Spare-cell islands of a level that plans them
+if {[info exists spare_units]} {
+  source $flow_dir/spare_cells.tcl
+}
+
 # A buffer at every port that switches, so that the port's load and drive are
 # the buffer's own. Then repair and legalize.
 read_sdc $::env(FLOW_SCAN_SDC)
@@ -226,6 +231,15 @@ join_logic_areas
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Spares stay where they were legalized through every later stage
+if {[info exists spare_units]} {
+  foreach inst [$block getInsts] {
+    if {[string match "${spare_prefix}*" [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -1,0 +1,204 @@
+# Spare-cell inventory of a level's final layout, and the check that every
+# spare is still as the stitch stage made it
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/spare_islands.tcl
+read_db $build_dir/final/$design.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report_file $::env(SPARE_REPORT)
+set faults {}
+
+proc um {value} {
+  return [format %.1f [expr {double($value) / $::dbu}]]
+}
+
+# Spares by island, from their names: spare_<island>_<cell>_<index>
+set islands [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match "${spare_prefix}*" $name]} {
+    continue
+  }
+  if {![regexp "^${spare_prefix}(.+?)_(tielow|tiehigh|\[a-z0-9\]+_\[0-9\]+)_\[0-9\]+\$" $name -> island]} {
+    lappend faults "$name: name not in the form of a spare"
+    continue
+  }
+  dict lappend islands $island $inst
+}
+
+# Each spare: locked, its inputs on its own ties or the clock, its outputs open
+set tie_masters [list $spare_tie_low $spare_tie_high]
+dict for {island cells} $islands {
+  foreach inst $cells {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {LOCKED FIRM}} {
+      lappend faults "$name: placement [$inst getPlacementStatus], not locked"
+    }
+    set master_name [[$inst getMaster] getName]
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set pin [$mterm getName]
+      if {[$mterm getIoType] eq "OUTPUT"} {
+        if {$master_name in $tie_masters} {
+          foreach load [$net getITerms] {
+            if {$load ne $iterm && ![string match "${spare_prefix}${island}_*" [[$load getInst] getName]]} {
+              lappend faults "$name: drives [[$load getInst] getName], which is not a spare of its island"
+            }
+          }
+        } elseif {$net ne "NULL"} {
+          lappend faults "$name/$pin: output connected to [$net getName]"
+        }
+        continue
+      }
+      if {$net eq "NULL"} {
+        lappend faults "$name/$pin: input open"
+      } elseif {$pin in $spare_clock_pins} {
+        if {[$net getSigType] ne "CLOCK"} {
+          lappend faults "$name/$pin: on [$net getName], which is not a clock net"
+        }
+      } else {
+        set tie [expr {$pin in $spare_high_pins ? $spare_tie_high : $spare_tie_low}]
+        set driven 0
+        foreach driver [$net getITerms] {
+          set driver_inst [$driver getInst]
+          if {[$driver isOutputSignal] && [[$driver_inst getMaster] getName] eq $tie &&
+              [string match "${spare_prefix}${island}_*" [$driver_inst getName]]} {
+            set driven 1
+          }
+        }
+        if {!$driven} {
+          lappend faults "$name/$pin: not held by a $tie of its island"
+        }
+      }
+    }
+  }
+}
+
+# Islands against the plan: kinds, cells and ties
+set planned [spare_island_places]
+if {[llength $planned] != [dict size $islands]} {
+  lappend faults "[dict size $islands] islands, [llength $planned] planned"
+}
+set island_rows {}
+set island_centres [dict create logic {} buffer {}]
+set totals [dict create]
+foreach place $planned {
+  lassign $place island kind
+  if {![dict exists $islands $island]} {
+    lappend faults "island $island is missing"
+    continue
+  }
+  set counts [dict create]
+  set sum_x 0
+  set sum_y 0
+  set area 0.0
+  foreach inst [dict get $islands $island] {
+    set master [$inst getMaster]
+    dict incr counts [$master getName]
+    dict incr totals [$master getName]
+    lassign [spare_centre $inst] x y
+    incr sum_x $x
+    incr sum_y $y
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  set expected [dict get $spare_island_kinds $kind]
+  lassign [spare_island_ties $kind] low high
+  lappend expected $spare_tie_low $low $spare_tie_high $high
+  foreach {master_name count} $expected {
+    set found [expr {[dict exists $counts $master_name] ? [dict get $counts $master_name] : 0}]
+    if {$found != $count} {
+      lappend faults "island $island: $found $master_name, $count planned"
+    }
+  }
+  set cell_count [llength [dict get $islands $island]]
+  set x [expr {$sum_x / $cell_count}]
+  set y [expr {$sum_y / $cell_count}]
+  dict lappend island_centres $kind [list $island $x $y]
+  set flops [expr {[dict exists $counts sg13g2_sdfrbpq_1] ? [dict get $counts sg13g2_sdfrbpq_1] : 0}]
+  set ties [expr {$low + $high}]
+  lappend island_rows [list $island $kind [um $x] [um $y] $cell_count $flops [expr {$cell_count - $flops - $ties}] $ties [format %.0f $area]]
+}
+
+# Likely-fix units: distance from their nearest register to each kind's
+# nearest island, and what the logic islands within 150 um of their
+# registers hold
+set reach [expr {150 * $dbu}]
+set unit_rows {}
+dict for {unit setting} $spare_units {
+  set registers [spare_unit_registers [lindex $setting 0]]
+  if {[llength $registers] == 0} {
+    lappend faults "unit $unit has no registers"
+    continue
+  }
+  set points [lmap inst $registers {spare_centre $inst}]
+  set row [list $unit [llength $registers]]
+  foreach kind {logic buffer} {
+    set nearest ""
+    set within 0
+    foreach centre [dict get $island_centres $kind] {
+      lassign $centre island x y
+      set distance ""
+      foreach point $points {
+        set d [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}]
+        if {$distance eq "" || $d < $distance} {
+          set distance $d
+        }
+      }
+      if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+        set nearest [list $island $distance]
+      }
+      if {$distance <= $reach} {
+        incr within
+      }
+    }
+    lappend row "[lindex $nearest 0], [um [lindex $nearest 1]]" $within
+  }
+  lappend unit_rows $row
+}
+
+# Report
+proc table {handle title header rows} {
+  puts $handle ".. list-table:: $title"
+  puts $handle "   :header-rows: 1\n"
+  foreach row [concat [list $header] $rows] {
+    set first 1
+    foreach cell $row {
+      puts $handle [expr {$first ? "   * - $cell" : "     - $cell"}]
+      set first 0
+    }
+  }
+  puts $handle ""
+}
+set cells_total 0
+foreach {master_name count} $totals {
+  incr cells_total $count
+}
+set handle [open $report_file w]
+set title "Spare cells of $design"
+puts $handle "$title\n[string repeat = [string length $title]]\n"
+puts $handle "Generated by ``flow/spare_inventory.tcl`` (``make spare-inventory``) from the final layout"
+puts $handle "``$build_dir/final/$design.odb``. Places are island centres in um, in the level's own frame.\n"
+puts $handle "[dict size $islands] islands, $cells_total cells, [llength $faults] faults.\n"
+table $handle "Islands" {Island Kind x y Cells Flops Gates Ties "Area (um2)"} $island_rows
+table $handle "Cells" {Cell Count} [lmap {master_name count} [lsort -stride 2 $totals] {list "``$master_name``" $count}]
+table $handle "Likely-fix units: nearest island of each kind from the unit's nearest register (um), and islands within 150 um" \
+  {Unit Registers "Nearest logic island" "Logic islands within 150 um" "Nearest buffer island" "Buffer islands within 150 um"} $unit_rows
+if {[llength $faults]} {
+  puts $handle "Faults:\n"
+  foreach fault $faults {
+    puts $handle "- $fault"
+  }
+}
+close $handle
+foreach fault $faults {
+  puts "spare inventory: $fault"
+}
+puts "spare inventory: [dict size $islands] islands, $cells_total cells, [llength $faults] faults, written to $report_file"
+if {[llength $faults]} {
+  exit 1
+}
