@@ -11,7 +11,10 @@ review of the first signed-off layouts (``8a4caa0``), which read the
 records, constraints, floorplan scripts, layout pictures and this table
 without running a flow. Rows R25 to R33 come from a review of the plan of
 the channel enable ECO (release 1.1), given with the requirements and the
-two specifications only. Every fix below is in the
+two specifications only. Rows R34 to R43 come from a review of the release
+2.0 plan (spare cells, supply pins, grid and floorplan changes), given with
+the requirements and the two specifications only, before any layout of the
+respin. Every fix below is in the
 Gifhorn-PDB specification and the interface specification. The status of a
 row stays planned until its test or run has passed. The statuses below come
 from the testbench runs and the records in the runs folder at the trial netlist.
@@ -413,6 +416,123 @@ from the testbench runs and the records in the runs folder at the trial netlist.
        place of 179. The record gives the lengths.
      - the scan shift simulation of the ECO netlist (211 flops on chain 33)
      - done
+   * - R34
+     - moderate
+     - On a grid of islands 250 x 224 um apart, a point of the logic column
+       can be 168 um from every island, so a unit 200 um tall at the east
+       edge (port registers) would find two logic islands (18 flops) within
+       150 um, against the 33 that the channel enable ECO needed.
+     - The columns now stand at a third and two thirds of the box's width
+       (about 190 um apart). Every likely-fix unit's reach is counted by the
+       inventory, which fails when a partition unit has fewer than four
+       logic islands within 150 um of its registers. The port registers are
+       no likely-fix unit.
+     - the spare inventory of the partition (``make spare-inventory``)
+     - planned
+   * - R35
+     - moderate
+     - The test area's units get one logic island each, 9 spare flops within
+       reach of a BIST fix, and the TAP runs on ``tck`` while every spare
+       flop was to be clocked by ``clk``.
+     - A spare flop takes the clock port and the reset net that most of its
+       unit's registers use, so the TAP's island is on ``tck``. The test
+       area is sized for smaller fixes than the channel enable, because its
+       units are 248 and 206 cells; the plan says so.
+     - the spare inventory of the top
+     - planned
+   * - R36
+     - moderate
+     - The plan did not say which branch of the top's tree a spare flop
+       hangs on. A spare used as a steering register feeding the partitions
+       must launch with the branch balanced to the partitions' insertion, or
+       it breaks hold at their inputs.
+     - The tree builder balances every register sink of the top, spares
+       included, to the partitions' insertion, which their timing views
+       carry. The inventory gives each spare flop's depth in the tree
+       against the depth of the registers of its unit.
+     - the spare inventory of the top, flat timing (insertion of every sink)
+     - planned
+   * - R37
+     - moderate
+     - A fix that uses spare flops had to join each to the reset tree and the
+       scan enable tree in metal, whose leaves already drive eight loads,
+       the fanout limit. Splicing 33 flops into one chain unbalances it.
+     - Spare flops join their unit's reset net and the scan enable before
+       those trees are built, so their pins are leaves of the trees as
+       released and a fix wires none of them. ``D`` and ``SCD`` are tied.
+       A fix that puts spares on a chain spreads them over the nearest
+       chains and gives the new lengths, as the channel enable ECO did.
+     - the spare inventory (every spare flop's reset and scan enable on its
+       unit's nets), scan shift on the final netlists
+     - planned
+   * - R38
+     - moderate
+     - With the partition's outline goal kept, the spares (about 14,750 um2)
+       raise its placed utilization from 62.4% to about 64.3%, away from the
+       63% target. Growing the partition back to 63% would break the
+       partition's outline goal.
+     - None within the locked outline goals. The placed-design check holds
+       the partition within 3 points of its target, and the records give
+       the measured figure.
+     - the placed-design check of the partition
+     - planned
+   * - R39
+     - moderate
+     - A VSS strap centred on the partition's channel-side edge hangs half
+       over the channel. If the partition's TopMetal1 began 4.22 um inside
+       the edge, the piece there would be too small for a via.
+     - Not a fault. The partition's TopMetal1 straps run to its edge, so the
+       piece there is 5 x 7 um, holds a TopVia2 stack as in release 1.1.1,
+       and is a pin piece of the abstract. The grid stage checks that every
+       pin piece lies under a strap of its net.
+     - the grid stage's check at the top
+     - planned
+   * - R40
+     - moderate
+     - A TopMetal2 strap added over a partition for a hot spot would cross
+       pins that the abstract hides behind its obstruction, so it would get
+       no via, or the abstract would be wrong.
+     - The top takes the TopMetal2 width and pitch from the partition's
+       landing setting, so both levels change together, and the grid stage
+       fails when a strap that crosses a partition does not land on every
+       one of its pins of that net.
+     - the grid stage's check at the top
+     - planned
+   * - R41
+     - minor
+     - The top spreads a partition's load evenly over its pins, and the
+       drop in the partition's TopMetal1 between the landings fell in
+       neither level's analysis, since the partition's own was fed over its
+       whole straps.
+     - The partition's own IR analysis is fed at the landing points, which
+       the abstract stage writes and the partition's configuration takes.
+       The even spread at the top remains, since sign-off's model of a
+       hardened block has no current map; the block figure adds the
+       partition's worst drop, so the sum covers the bank side.
+     - whole sign-off of both levels, the block's IR at 1.25 times virus
+       power
+     - planned
+   * - R42
+     - minor
+     - The plan's procedure for using a spare left out the form that the
+       requirements give an ECO: a script on the frozen database, changes
+       of RTL and tests as patches in ``eco/``, and a sign-off
+       configuration with a ``[frozen]`` table.
+     - The procedure now gives that form, as release 1.1.1 had it.
+     - none (procedure)
+     - done
+   * - R43
+     - minor
+     - The cell table leaves out the spares and the channel enable logic,
+       the interface specification still called ``CHANNEL_ENABLE`` a release
+       1.1 register, and islands dropped at one point after global placement
+       would push about 2,250 um2 of placed logic aside with no bound.
+     - The counts come from the release 2.0 synthesis and the inventory,
+       the interface describes the register as the block's, and each island
+       is made after a first global placement, legalized, locked, and the
+       logic is placed again round it.
+     - the stitch stage's log, the inventory
+     - planned
 
 Weaknesses found since
 ======================

@@ -766,7 +766,7 @@ the south edge, and release 1.1.1 moved them in its ECO.
 The top joins a partition where its TopMetal2 straps cross the partition's
 TopMetal1 straps, with a TopVia2 stack on every crossing, 754 a rail and
 partition. The partition's abstract gives exactly these crossings
-(5 x 14 um each) as its supply pins, and keeps the rest of its TopMetal1 as
+(5 x 14 um each, 5 x 7 um under the strap on its channel-side edge) as its supply pins, and keeps the rest of its TopMetal1 as
 an obstruction. Sign-off's IR analysis ties a hardened block's load to the
 centres of its pin shapes, so the load is now spread over the points where
 current enters. With the full straps as pins, as before, it hung on the
@@ -1063,12 +1063,12 @@ which is the other usual metal fix.
 
 A logic island thus holds 9 flops and 70 gates, and four of them hold 36
 flops and 280 gates, which with two buffer islands is the channel enable
-ECO's size. Every input of a spare is tied through a tie cell
-(``sg13g2_tielo`` or ``sg13g2_tiehi``) of its own island, at most eight
-inputs to a tie cell, which is the kit's fanout limit. That takes 26 tie
-cells in a logic island and two in a buffer island. Outputs are left open.
-A logic island is 105 cells and 1,417 um2, a buffer island 12 cells and
-160 um2.
+ECO's size. Every input of a spare gate, and the data and scan data inputs
+of a spare flop, is tied low through a tie cell (``sg13g2_tielo``) of its own
+island, at most eight inputs to a tie cell, which is the kit's fanout limit.
+That takes 23 tie cells in a logic island and two in a buffer island.
+Outputs are left open. A logic island is 102 cells and 1,395 um2, a buffer
+island 12 cells and 160 um2.
 
 The spare flops' pins connect as follows.
 
@@ -1080,30 +1080,38 @@ The spare flops' pins connect as follows.
      - Connection
      - Reason
    * - ``CLK``
-     - the level's clock, so the tree builder hangs the flop on a leaf
+     - the clock port that most of its unit's registers use (``clk``, and
+       ``tck`` for the TAP's island), joined before the tree is built
      - A flop with a tied clock is an unclocked register, which sign-off
        counts as unconstrained. A clock added later in metal would land on
        a leaf that already drives eight flops and move the tree's balance.
-       The cost is the clock power of the spare flops, which the virus
-       power includes.
+       The tree builder balances the spares with every other register sink
+       of the level. The cost is the clock power of the spare flops, which
+       the virus power includes.
    * - ``RESET_B``
-     - tied high
-     - The reset trees' recovery paths from ``test_mode`` are among the
-       tightest of the top, and spares would load them. A fix that needs a
-       reset takes the nearest net of the reset tree in metal.
-   * - ``D``, ``SCD``, ``SCE``
+     - the reset net that most of its unit's registers use, joined before
+       the reset tree is built
+     - Every register of the block has a reset, so a used spare needs one,
+       and a leaf of the reset tree drives eight loads already. Built with
+       the spares, the tree takes them as leaves and its recovery paths are
+       timed with them.
+   * - ``SCE``
+     - the scan enable, joined before its tree is built
+     - For the same reason. A spliced spare then needs only its scan data.
+   * - ``D``, ``SCD``
      - tied low
-     - The flop holds 0 after its first clock edge, so no unknown value
-       leaves it in the four-state reset simulation.
+     - The flop holds 0 in reset and after its first clock edge, so no
+       unknown value leaves it in the four-state reset simulation.
    * - ``Q``
      - open
      -
 
 Spare flops join no scan chain, so the chains keep the lengths and balance
 that the stitch gives them, and the scan shift test needs no change. A fix
-that uses a spare flop splices it into the nearest chain in metal, between
-two neighbours on that chain (``SCD`` from the first one's ``Q``, ``SCE`` on
-the scan enable tree), or records it as a flop outside the chains.
+that uses spare flops splices each into a chain near it in metal, between
+two neighbours on that chain (``SCD`` from the first one's ``Q``), spread
+over the nearest chains, and gives the new chain lengths, as the channel
+enable ECO did.
 
 Places
 ------
@@ -1118,7 +1126,7 @@ and two thirds of its width and at the middle of each fifth of its height,
 about 190 um apart across and 220 um up. The five buffer islands
 stand on the box's middle column at the same heights. Each likely-fix unit
 spans at least 200 um, so at least four logic islands lie within 150 um
-of its registers.
+of its registers, which the inventory checks.
 
 At the top the likely-fix units are the configuration decoder and steering
 in the input area, the report merger in the report area, and the BIST
@@ -1126,7 +1134,9 @@ controller and TAP in the test area. Each of them gets a logic island and
 a buffer island at the centre of its registers, and the merger, with 1,337
 cells the largest unit, gets two of each, one in each half of its
 registers. The input and report areas stand side by side, so the decoder
-and steering have their own islands and the merger's within 150 um.
+and steering have their own islands and the merger's within 150 um. The
+test area is sized for smaller fixes than the channel enable, since its
+units are 248 and 206 cells and lie about 1,100 um from the other areas.
 
 .. list-table::
    :header-rows: 1
@@ -1140,37 +1150,38 @@ and steering have their own islands and the merger's within 150 um.
    * - Partition
      - 10
      - 5
-     - 1,110
-     - 14,970
+     - 1,080
+     - 14,750
    * - Top
      - 6
      - 6
-     - 702
-     - 9,460
+     - 684
+     - 9,330
    * - Block (four partitions and the top)
      - 46
      - 26
-     - 5,142
-     - 69,340
+     - 5,004
+     - 68,330
 
-``flow/spare_cells.tcl`` places them in the stitch stage, after the scan
-chains and before repair. It finds each unit's registers by their instance
-names, makes each island's cells under the name prefix ``spare_``, puts
-them at the island's centre and lets detailed placement legalize them
-among the logic. From then on they are locked in place, and the gates and
-tie cells are also marked don't-touch, so that repair, the clock tree and
-the post-route stage neither move, resize nor remove them. The flops are
-not marked, because the tree builder must connect their clock pins, and
+``flow/spare_cells.tcl`` places them in the global placement stage, after
+a first placement. It finds each unit's registers by their instance names,
+makes each island's cells under the name prefix ``spare_`` at the island's
+centre, legalizes them among the logic and locks them, and the logic is
+then placed again round them. The scan stitch leaves the spare flops out.
+The gates and tie cells are also marked don't-touch, so that repair, the
+clock tree and the post-route stage neither move, resize nor remove them.
+The flops are not marked, because the tree builder and the reset and scan
+enable trees must connect their pins, and
 ``flow/spare_inventory.tcl`` checks on the final layout that every spare
 keeps its cell, its place and its tie connections. It also writes the
 inventory of each level into ``runs/`` (each island's cells and place, and
 for each likely-fix unit the distance from its registers to the nearest
-island of each kind).
+island of each kind and the islands within 150 um).
 
 Spares count as cells and toward utilization. A partition keeps its
 outline goal of 1,497,100 um2, so its placed utilization rises by about 1.8
 points over release 1.1.1's 62.4%, within the placed-design check's 3
-points of the 63% target. The top's logic areas are sized from the cells
+points of the 63% target (design review R38). The top's logic areas are sized from the cells
 of the netlist and of their islands, so they grow by the islands' area and
 stay at 60%. The die keeps its goal of 6,970,000 um2.
 
@@ -1188,14 +1199,19 @@ TopMetal1 is the partition's supply and its pins. At the top it is Metal1
 to TopMetal1 and Via1 to TopVia1. TopMetal2 and TopVia2 carry supply only
 and stay.
 
-To use a spare, take the nearest island of the kind needed from the
-inventory, disconnect the inputs that the fix uses from their tie cell
-(the tie cell stays), connect the spare to the logic's nets and route the
-touched nets incrementally, as the flow's post-route stage does, with the
-keep-out beside the long clock wires in place. The changed RTL is the
-reference, and the equivalence proof, the sign-off run and the project's
-checks must pass on the fixed database. A fixed register's name follows
-the RTL, so the spare is renamed to it.
+A fix is an ECO in the sense of the requirements. The released RTL and
+scripts stay, the change of RTL and tests is a patch in ``eco/`` that make
+applies to a copy, the fix is a script on the released database, and it has
+a sign-off configuration of its own with a ``[frozen]`` table against the
+released layout, as release 1.1.1 had. To use a spare, the script takes the
+nearest island of the kind needed from the inventory, disconnects the
+inputs that the fix uses from their tie cell (the tie cell stays), connects
+the spare to the logic's nets and routes the touched nets incrementally, as
+the flow's post-route stage does, with the keep-out beside the long clock
+wires in place. The patched RTL is the reference, and the equivalence
+proof, the sign-off run and the project's checks must pass on the fixed
+database. A fixed register's name follows the RTL, so the spare is renamed
+to it.
 
 Releases
 ========

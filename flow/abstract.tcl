@@ -20,6 +20,7 @@ proc write_supply_landings {lef_file} {
   set phases [dict create VDD [ord::microns_to_dbu $vdd_centre] \
     VSS [ord::microns_to_dbu [expr {$vdd_centre + $landing_pitch / 2.0}]]]
   set pieces [dict create]
+  set sources [dict create]
   dict for {net_name phase} $phases {
     set straps {}
     foreach bterm [[$block findNet $net_name] getBTerms] {
@@ -32,6 +33,7 @@ proc write_supply_landings {lef_file} {
       }
     }
     set rects {}
+    set points {}
     foreach strap $straps {
       lassign $strap x0 y0 x1 y1
       set held 0
@@ -51,6 +53,8 @@ proc write_supply_landings {lef_file} {
         if {$low < $high} {
           lappend rects [format "        RECT  %.3f %.3f %.3f %.3f ;" [ord::dbu_to_microns $x0] \
             [ord::dbu_to_microns $low] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $high]]
+          lappend points [format {["TopMetal1", %.3f, %.3f]} [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]] \
+            [ord::dbu_to_microns [expr {($low + $high) / 2}]]]
         }
       }
     }
@@ -58,8 +62,18 @@ proc write_supply_landings {lef_file} {
       error "supply landings: no TopMetal1 piece of $net_name under the top's straps"
     }
     dict set pieces $net_name $rects
+    dict set sources $net_name $points
     puts "supply landings: $net_name, [llength $straps] pin shapes, [llength $rects] landing pieces"
   }
+
+  # The partition's own IR analysis is fed at the same points
+  set handle [open [file dirname $lef_file]/supply_landings.toml w]
+  puts $handle "# Supply landings of the partition: centres of the TopMetal1 pieces under the top's straps, written by flow/abstract.tcl"
+  puts $handle "\[power\]"
+  dict for {net_name net_points} $sources {
+    puts $handle "sources.$net_name = \[\n  [join $net_points ",\n  "],\n\]"
+  }
+  close $handle
 
   # The TopMetal1 rectangles of each supply pin's port give way to its pieces
   set handle [open $lef_file]

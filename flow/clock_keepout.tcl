@@ -85,6 +85,42 @@ proc clock_keepout_layer_boxes {layer_name skip_net} {
   return $boxes
 }
 
+# Boxes of a layer near a segment, from buckets of the layer's boxes made
+# once, so that a block with many clock segments is not scanned for each
+set clock_keepout_bucket [ord::microns_to_dbu 50.0]
+proc clock_keepout_near {layer_name horizontal centre start end reach} {
+  global clock_keepout_buckets clock_keepout_bucket
+  if {![info exists clock_keepout_buckets] || ![dict exists $clock_keepout_buckets $layer_name]} {
+    set buckets [dict create]
+    foreach box [clock_keepout_layer_boxes $layer_name ""] {
+      lassign $box x0 y0 x1 y1
+      for {set column [expr {$x0 / $clock_keepout_bucket}]} {$column <= $x1 / $clock_keepout_bucket} {incr column} {
+        for {set row [expr {$y0 / $clock_keepout_bucket}]} {$row <= $y1 / $clock_keepout_bucket} {incr row} {
+          dict lappend buckets "$column $row" $box
+        }
+      }
+    }
+    dict set clock_keepout_buckets $layer_name $buckets
+  }
+  set buckets [dict get $clock_keepout_buckets $layer_name]
+  if {$horizontal} {
+    lassign [list $start [expr {$centre - $reach}] $end [expr {$centre + $reach}]] x0 y0 x1 y1
+  } else {
+    lassign [list [expr {$centre - $reach}] $start [expr {$centre + $reach}] $end] x0 y0 x1 y1
+  }
+  set near [dict create]
+  for {set column [expr {$x0 / $clock_keepout_bucket}]} {$column <= $x1 / $clock_keepout_bucket} {incr column} {
+    for {set row [expr {$y0 / $clock_keepout_bucket}]} {$row <= $y1 / $clock_keepout_bucket} {incr row} {
+      if {[dict exists $buckets "$column $row"]} {
+        foreach box [dict get $buckets "$column $row"] {
+          dict set near $box 1
+        }
+      }
+    }
+  }
+  return [dict keys $near]
+}
+
 # Free stretches of [low, high] once the given intervals are taken out
 proc clock_keepout_free {low high taken} {
   set free {}
@@ -162,7 +198,8 @@ proc clock_keepout_create {file} {
       }
       set spacing $rule_spacing
       set first_track [expr {int(ceil(double($rule_spacing + $width) / $pitch))}]
-      set others [clock_keepout_layer_boxes $layer_name ""]
+      set others [clock_keepout_near $layer_name $horizontal $centre $start $end \
+        [expr {($::clock_keepout_tracks + 1) * $pitch + $spacing}]]
       for {set track $first_track} {$track <= $::clock_keepout_tracks} {incr track} {
         foreach side {-1 1} {
           set line [expr {$centre + $side * $track * $pitch}]

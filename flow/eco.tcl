@@ -151,7 +151,9 @@ puts "eco: $added cells added, $resized resized, $removed removed, [dict size $t
 # Incremental routing, kept off the tracks beside the long clock wires. With
 # nothing touched the routing stays as it was.
 source [file join [file dirname [info script]] clock_keepout.tcl]
-clock_keepout_create $build_dir/eco/clock_keepout.tsv
+if {[dict size $touched] > 0} {
+  clock_keepout_create $build_dir/eco/clock_keepout.tsv
+}
 global_route -end_incremental
 if {[dict size $touched] > 0} {
   detailed_route -output_drc $build_dir/eco/drc.rpt -droute_end_iter 64 -verbose 1
@@ -164,7 +166,9 @@ if {$antenna_violations > 0} {
   detailed_route -output_drc $build_dir/eco/drc.rpt -droute_end_iter 64 -verbose 1
   set antenna_violations [check_antennas -report_file $build_dir/eco/antennas.rpt]
 }
-clock_keepout_remove $build_dir/eco/clock_keepout.tsv
+if {[dict size $touched] > 0} {
+  clock_keepout_remove $build_dir/eco/clock_keepout.tsv
+}
 
 # Figures after, on the new extraction
 extract_and_read eco

@@ -13,6 +13,7 @@ set partition_edge_gap 10.0
 set partition_channel 40.0
 set spine_width 330.0
 set partition_width [$partition eval {set die_width}]
+set partition_landing [$partition eval {set supply_landing}]
 set partition_height [$partition eval {set die_height}]
 set die_width [expr {2 * ($partition_edge_gap + $partition_width) + $spine_width}]
 set die_height [expr {2 * ($partition_edge_gap + $partition_height) + $partition_channel}]
@@ -114,9 +115,10 @@ set pin_spreads [list [list bottom "[expr {$spine_x0 + 5}]-[expr {$spine_x1 - 5}
 set rail_width 0.44
 set metal5_strap {2.0 20.0 5.0}
 set topmetal1_strap {5.0 50.0 10.0}
-# The TopMetal2 offset puts a VDD strap's centre on the die's middle row, so
-# that the pairs are mirror-symmetric about it like the partitions and taps
-set topmetal2_strap {14.0 40.0 -3.78}
+# TopMetal2 straps of the width and pair pitch where the partitions' pins
+# take them. The offset puts a VDD strap's centre on the die's middle row, so
+# that the pairs are mirror-symmetric about it like the partitions and taps.
+set topmetal2_strap [concat [lrange $partition_landing 0 1] -3.78]
 set grid_pin_layers {TopMetal2}
 
 # Supply taps: a 50 um landing for each rail near every die corner and at
@@ -152,6 +154,8 @@ set spare_units {
   bist_controller {u_mbist_controller.* 1}
   tap {{u_tap.* u_tap_crossing.*} 1}
 }
+# Logic islands that each unit must find within 150 um of its registers
+set spare_reach_islands 1
 
 # Placement
 set dont_use_cells [$partition eval {set dont_use_cells}]

@@ -112,6 +112,8 @@ set spare_units {
   lane_control {g_lane*.u_lane.*}
 }
 set spare_grid {2 5}
+# Logic islands that each unit must find within 150 um of its registers
+set spare_reach_islands 4
 
 # Placement
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}

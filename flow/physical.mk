@@ -27,9 +27,9 @@ $(foreach design,$(PARTITION) $(TOP), \
   $(eval $(call stage_rule,$(design),global,place,build/$(design)/power/$(design).odb,layout)) \
   $(eval $(call stage_rule,$(design),place,scan_stitch,build/$(design)/global/$(design).odb,layout)))
 
-# Spare-cell islands are made in the stitch stage, and the top's logic areas
+# Spare-cell islands are made in the global placement stage, and the top's logic areas
 # are sized with them
-$(foreach design,$(PARTITION) $(TOP),build/$(design)/place/$(design).odb): flow/spare_cells.tcl flow/spare_islands.tcl
+$(foreach design,$(PARTITION) $(TOP),build/$(design)/global/$(design).odb): flow/spare_cells.tcl flow/spare_islands.tcl
 build/$(TOP)/floorplan/$(TOP).odb: flow/spare_islands.tcl
 
 # The top reads the placed partition as a hardened block, and sizes its logic areas

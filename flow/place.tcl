@@ -9,6 +9,14 @@ set_dont_use $dont_use_cells
 global_placement -timing_driven -routability_driven -density $place_density \
   -keep_resize_below_overflow 0
 
+# Spare-cell islands beside the likely-fix units of the first placement,
+# and the placement again round them
+if {[info exists spare_units]} {
+  source $flow_dir/spare_cells.tcl
+  global_placement -timing_driven -routability_driven -density $place_density \
+    -keep_resize_below_overflow 0
+}
+
 # Read registers to their pins. A read register's other nets (enable, output,
 # clock) pull it towards the lanes, up to 260 um from its pin along the
 # channel, which the read path's half nanosecond cannot pay for. Each register

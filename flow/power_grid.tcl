@@ -93,6 +93,8 @@ if {[info exists topmetal2_strap]} {
         continue
       }
       set pieces 0
+      set columns [dict create]
+      set landed [dict create]
       foreach mpin [[$iterm getMTerm] getMPins] {
         foreach geometry [$mpin getGeometry] {
           if {[[$geometry getTechLayer] getName] ne "TopMetal1"} {
@@ -106,15 +108,29 @@ if {[info exists topmetal2_strap]} {
             lassign $box x0 y0 x1 y1
             if {[$rect xMin] >= $x0 && [$rect xMax] <= $x1 && [$rect yMin] >= $y0 && [$rect yMax] <= $y1} {
               set covered 1
+              dict incr landed $box
             }
           }
+          dict set columns [$rect xMin] 1
           if {!$covered} {
             error "supply straps: [$inst getName] [$net getName] pin piece at [$rect xMin] [$rect yMin] lies under no strap of its net"
           }
           incr pieces
         }
       }
-      puts "supply straps: [$inst getName] [$net getName], $pieces pin pieces, each under a strap of its net"
+      # Every strap of the net that crosses the block lands on each of its pins
+      set inst_box [$inst getBBox]
+      foreach box [dict get $strap_boxes [$net getName]] {
+        lassign $box x0 y0 x1 y1
+        if {$y1 <= [$inst_box yMin] || $y0 >= [$inst_box yMax] || $x1 <= [$inst_box xMin] || $x0 >= [$inst_box xMax]} {
+          continue
+        }
+        set count [expr {[dict exists $landed $box] ? [dict get $landed $box] : 0}]
+        if {$count != [dict size $columns]} {
+          error "supply straps: [$net getName] strap at $box lands on $count of [$inst getName]'s [dict size $columns] pins"
+        }
+      }
+      puts "supply straps: [$inst getName] [$net getName], $pieces pin pieces on [dict size $columns] pins, each under a strap of its net"
     }
   }
 }

@@ -34,11 +34,11 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Swapped flops, not yet on a chain
+# Swapped flops, not yet on a chain. Spare flops join no chain.
 set flops {}
 foreach inst [$block getInsts] {
   set scan_data [$inst findITerm SCD]
-  if {$scan_data eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+  if {$scan_data eq "NULL" || [$inst findITerm CLK] eq "NULL" || [string match spare_* [$inst getName]]} {
     continue
   }
   if {[$scan_data getNet] ne "NULL"} {
@@ -212,11 +212,6 @@ if {$reset_net ne ""} {
   fanout_tree $reset_net $tree_buffer 8
 }
 
-# Spare-cell islands of a level that plans them
-if {[info exists spare_units]} {
-  source $flow_dir/spare_cells.tcl
-}
-
 # A buffer at every port that switches, so that the port's load and drive are
 # the buffer's own. Then repair and legalize.
 read_sdc $::env(FLOW_SCAN_SDC)
@@ -232,14 +227,6 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# Spares stay where they were legalized through every later stage
-if {[info exists spare_units]} {
-  foreach inst [$block getInsts] {
-    if {[string match "${spare_prefix}*" [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-}
 
 estimate_parasitics -placement
 report_worst_slack -max

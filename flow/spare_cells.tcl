@@ -1,17 +1,35 @@
-# Spare-cell islands, made after the scan chains are stitched and placed
-# beside the likely-fix units that the level's settings name
+# Spare-cell islands, made after a first global placement beside the
+# likely-fix units that the level's settings name
 
 source $flow_dir/spare_islands.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set row_dbu [ord::microns_to_dbu $row_height]
 
-# The level's clock before the tree: the net of its clock port
-set clock_bterm [$block findBTerm [lindex $scan_clock_ports 0]]
-if {$clock_bterm eq "NULL" || [$clock_bterm getNet] eq "NULL"} {
-  error "spare cells: no net on the clock port [lindex $scan_clock_ports 0]"
+# A spare flop takes the clock port and the reset net that most of its
+# unit's registers use, and the scan enable, so that the clock, reset and
+# scan enable trees are built with it and a fix needs none of them in metal
+proc spare_flop_nets {patterns} {
+  set clocks [dict create]
+  set resets [dict create]
+  foreach inst [spare_unit_registers $patterns] {
+    set clock_pin [$inst findITerm CLK]
+    set reset_pin [$inst findITerm RESET_B]
+    if {$clock_pin ne "NULL"} {
+      dict incr clocks [clock_port $clock_pin]
+    }
+    if {$reset_pin ne "NULL" && [$reset_pin getNet] ne "NULL"} {
+      dict incr resets [$reset_pin getNet]
+    }
+  }
+  set clock [lindex [lsort -stride 2 -index 1 -integer -decreasing $clocks] 0]
+  set reset [lindex [lsort -stride 2 -index 1 -integer -decreasing $resets] 0]
+  set bterm [$::block findBTerm $clock]
+  if {$clock eq "" || $bterm eq "NULL" || $reset eq ""} {
+    error "spare cells: no clock port or reset net among the registers of $patterns"
+  }
+  return [dict create CLK [$bterm getNet] RESET_B $reset SCE [[$::block findBTerm $::scan_enable_port] getNet]]
 }
-set clock_net [$clock_bterm getNet]
 
 # Tie cells of one island, each driving at most the tie fanout, made as they fill
 proc spare_tie_pin {island master_name kind} {
@@ -36,8 +54,7 @@ proc spare_tie_pin {island master_name kind} {
   return [list $net $tie]
 }
 
-# Island cells in rows around the island's centre, about half full, so that
-# legalization moves them and their neighbours little
+# Island cells in rows around the island's centre, about half full
 proc spare_layout {cells x y} {
   global row_dbu
   set width 0
@@ -66,6 +83,7 @@ set made 0
 set island_count 0
 foreach island [spare_island_places] {
   lassign $island name kind x y unit
+  set flop_nets [spare_flop_nets [expr {$unit eq "grid" ? [concat {*}[dict values $spare_units]] : [lindex [dict get $spare_units $unit] 0]}]]
   set cells {}
   set spare_new_ties {}
   foreach {master_name count} [dict get $spare_island_kinds $kind] {
@@ -81,8 +99,8 @@ foreach island [spare_island_places] {
           continue
         }
         set pin [$mterm getName]
-        if {$pin in $spare_clock_pins} {
-          $iterm connect $clock_net
+        if {[dict exists $flop_nets $pin]} {
+          $iterm connect [dict get $flop_nets $pin]
         } elseif {$pin in $spare_high_pins} {
           lassign [spare_tie_pin $name $spare_tie_high high] net tie
           $iterm connect $net
@@ -107,8 +125,9 @@ foreach island [spare_island_places] {
     }
   }
 
-  # Gates and ties may not be changed by repair. The flops stay free, since
-  # the tree builder must connect their clock pins.
+  # Gates and ties may not be changed by repair. The flops stay free of
+  # don't-touch, since the tree builder and the reset and scan enable trees
+  # must connect their pins.
   foreach inst $cells {
     if {![[$inst getMaster] isSequential]} {
       $inst setDoNotTouch 1
@@ -119,3 +138,12 @@ foreach island [spare_island_places] {
   puts "spare cells: island $name ($kind) at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] um, [llength $cells] cells"
 }
 puts "spare cells: $made cells in $island_count islands"
+
+# Islands legalized among the first placement, then locked, so that the
+# second placement moves the logic round them and no later stage moves them
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match "${spare_prefix}*" [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}

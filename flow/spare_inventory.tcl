@@ -57,9 +57,14 @@ dict for {island cells} $islands {
       }
       if {$net eq "NULL"} {
         lappend faults "$name/$pin: input open"
-      } elseif {$pin in $spare_clock_pins} {
-        if {[$net getSigType] ne "CLOCK"} {
+      } elseif {$pin in $spare_net_pins} {
+        if {$pin eq "CLK" && [$net getSigType] ne "CLOCK"} {
           lappend faults "$name/$pin: on [$net getName], which is not a clock net"
+        }
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal] && [string match "${spare_prefix}*" [[$driver getInst] getName]]} {
+            lappend faults "$name/$pin: held by a spare tie, not on its unit's net"
+          }
         }
       } else {
         set tie [expr {$pin in $spare_high_pins ? $spare_tie_high : $spare_tie_low}]
@@ -161,6 +166,68 @@ dict for {unit setting} $spare_units {
   lappend unit_rows $row
 }
 
+# Clock tree depth of each spare flop against its unit's registers: the
+# cells between the clock port and the clock pin
+proc clock_depth {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return $depth
+    }
+    set next "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set inst [$candidate getInst]
+        set next [$inst findITerm CLK]
+        if {$next eq "NULL"} {
+          set next [$inst findITerm A]
+        }
+      }
+    }
+    if {$next eq "NULL"} {
+      return -1
+    }
+    set net [$next getNet]
+  }
+  return -1
+}
+set depth_rows {}
+foreach place $planned {
+  lassign $place island kind x y unit
+  if {$kind ne "logic" || ![dict exists $islands $island]} {
+    continue
+  }
+  set patterns [expr {$unit eq "grid" ? [concat {*}[dict values $spare_units]] : [lindex [dict get $spare_units $unit] 0]}]
+  set unit_depths {}
+  foreach inst [spare_unit_registers $patterns] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL"} {
+      lappend unit_depths [clock_depth $clock_pin]
+    }
+  }
+  set spare_depths {}
+  foreach inst [dict get $islands $island] {
+    if {[[$inst getMaster] isSequential]} {
+      lappend spare_depths [clock_depth [$inst findITerm CLK]]
+    }
+  }
+  set low [tcl::mathfunc::min {*}$unit_depths]
+  set high [tcl::mathfunc::max {*}$unit_depths]
+  foreach depth $spare_depths {
+    if {$depth < $low || $depth > $high} {
+      lappend faults "island $island: a spare flop $depth cells below its clock port, its unit's registers $low to $high"
+    }
+  }
+  lappend depth_rows [list $island $unit "[tcl::mathfunc::min {*}$spare_depths] to [tcl::mathfunc::max {*}$spare_depths]" "$low to $high"]
+}
+
+# Reach: each likely-fix unit has the level's least number of logic islands within 150 um
+foreach row $unit_rows {
+  if {[lindex $row 3] < $spare_reach_islands} {
+    lappend faults "unit [lindex $row 0]: [lindex $row 3] logic islands within 150 um, at least $spare_reach_islands planned"
+  }
+}
+
 # Report
 proc table {handle title header rows} {
   puts $handle ".. list-table:: $title"
@@ -188,6 +255,8 @@ table $handle "Islands" {Island Kind x y Cells Flops Gates Ties "Area (um2)"} $i
 table $handle "Cells" {Cell Count} [lmap {master_name count} [lsort -stride 2 $totals] {list "``$master_name``" $count}]
 table $handle "Likely-fix units: nearest island of each kind from the unit's nearest register (um), and islands within 150 um" \
   {Unit Registers "Nearest logic island" "Logic islands within 150 um" "Nearest buffer island" "Buffer islands within 150 um"} $unit_rows
+table $handle "Clock tree depth of the spare flops against their units' registers (cells from the clock port)" \
+  {Island Unit "Spare flops" "Unit's registers"} $depth_rows
 if {[llength $faults]} {
   puts $handle "Faults:\n"
   foreach fault $faults {

@@ -31,10 +31,10 @@ set spare_tie_low sg13g2_tielo
 set spare_tie_high sg13g2_tiehi
 set spare_tie_fanout 8
 
-# Inputs that a spare's tie holds high; its clock pin goes to the level's
-# clock and every other input is held low
-set spare_high_pins {RESET_B}
-set spare_clock_pins {CLK}
+# A spare flop's clock, reset and scan enable join its unit's nets, and every
+# other input is held low by a tie
+set spare_high_pins {}
+set spare_net_pins {CLK RESET_B SCE}
 
 # Tie cells that an island needs: {low high}
 proc spare_island_ties {kind} {
@@ -47,7 +47,7 @@ proc spare_island_ties {kind} {
         continue
       }
       set pin [$mterm getName]
-      if {$pin in $::spare_clock_pins} {
+      if {$pin in $::spare_net_pins} {
         continue
       }
       if {$pin in $::spare_high_pins} {
