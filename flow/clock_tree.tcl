@@ -23,8 +23,8 @@ detailed_placement
 
 # Repair
 estimate_parasitics -placement
-repair_design
-repair_timing -setup
+repair_design -max_wire_length $max_wire_length
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 join_logic_areas
 detailed_placement

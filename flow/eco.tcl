@@ -68,8 +68,8 @@ global_route -start_incremental
 if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] > 0} {
   repair_design
 }
-if {[sta::worst_slack -max] < 0} {
-  repair_timing -setup
+if {[sta::worst_slack -max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin
 }
 if {[sta::worst_slack -min] < 0} {
   repair_timing -hold

@@ -172,6 +172,15 @@ foreach name {clock_root_buffer clock_buffers clock_cluster_size clock_cluster_d
 # capacitance in hand, because the routed wire to a report queue memory's
 # address pin came out 0.011 ns over the Liberty limit without it.
 set routed_slew_margin 10
+
+# The top's ports sit at the die edge and their registers in the spine, up
+# to 1.5 mm away, and their paths carry the ports' budgets. Repair left them
+# with drive-1 buffers and delay cells on those wires, so the port buffers
+# are strong and kept, long wires get repeaters, and setup repair aims above
+# the slack that the top must keep.
+set setup_margin 1.6
+set max_wire_length 500
+set port_buffer sg13g2_buf_8
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_cell [$partition eval {set antenna_cell}]
 set fill_cells [$partition eval {set fill_cells}]

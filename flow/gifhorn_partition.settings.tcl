@@ -106,10 +106,13 @@ set synchronizer_first_stage {*synchronizer*stage1_q*}
 # of logic islands, columns by rows, over the box of those registers
 set spare_units {
   ring_writer {u_ring_writer.*}
-  sequencers {g_lane*.u_sequencer.*}
-  trackers {g_lane*.u_tracker.*}
   crossbar {u_crossbar.*}
-  lane_control {g_lane*.u_lane.*}
+  lane0_sequencer {{g_lane*\[0*\].u_sequencer.*}}
+  lane1_sequencer {{g_lane*\[1*\].u_sequencer.*}}
+  lane0_tracker {{g_lane*\[0*\].u_tracker.*}}
+  lane1_tracker {{g_lane*\[1*\].u_tracker.*}}
+  lane0_control {{g_lane*\[0*\].u_lane.*}}
+  lane1_control {{g_lane*\[1*\].u_lane.*}}
 }
 set spare_grid {2 5}
 # Logic islands that each unit must find within 150 um of its registers
@@ -130,6 +133,12 @@ set hold_margin 0.1
 
 # Routing
 set routed_slew_margin 0
+
+# Repair aims at zero slack and cuts no wire for its length alone, and the
+# port buffers are the repair's own choice
+set setup_margin 0.0
+set max_wire_length 0
+set port_buffer ""
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

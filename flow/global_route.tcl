@@ -60,8 +60,8 @@ global_route -guide_file $build_dir/groute/$design.guide \
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-repair_design -slew_margin $routed_slew_margin -cap_margin $routed_slew_margin
-repair_timing -setup
+repair_design -slew_margin $routed_slew_margin -cap_margin $routed_slew_margin -max_wire_length $max_wire_length
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 join_logic_areas
 detailed_placement

@@ -215,13 +215,26 @@ if {$reset_net ne ""} {
 # A buffer at every port that switches, so that the port's load and drive are
 # the buffer's own. Then repair and legalize.
 read_sdc $::env(FLOW_SCAN_SDC)
-buffer_ports -inputs -outputs
+buffer_ports -inputs -outputs {*}[expr {$port_buffer ne "" ? [list -buffer_cell $port_buffer] : {}}]
+if {$port_buffer ne ""} {
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $port_buffer} {
+        [$iterm getInst] setDoNotTouch 1
+      }
+    }
+  }
+}
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 join_logic_areas
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 join_logic_areas
 detailed_placement
 optimize_mirroring

@@ -6,29 +6,63 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set row_dbu [ord::microns_to_dbu $row_height]
 
-# A spare flop takes the clock port and the reset net that most of its
-# unit's registers use, and the scan enable, so that the clock, reset and
-# scan enable trees are built with it and a fix needs none of them in metal
+# A spare flop takes the clock port, the reset net and the scan enable that
+# most of its unit's registers use, so that the clock, reset and scan enable
+# trees are built with it and a fix needs none of them in metal. Where the
+# unit's registers hold a pin at a constant (the TAP's scan enable), the
+# spare's pin is tied the same way by its own island.
 proc spare_flop_nets {patterns} {
-  set clocks [dict create]
-  set resets [dict create]
+  set counts [dict create CLK {} RESET_B {} SCE {}]
   foreach inst [spare_unit_registers $patterns] {
-    set clock_pin [$inst findITerm CLK]
-    set reset_pin [$inst findITerm RESET_B]
-    if {$clock_pin ne "NULL"} {
-      dict incr clocks [clock_port $clock_pin]
-    }
-    if {$reset_pin ne "NULL" && [$reset_pin getNet] ne "NULL"} {
-      dict incr resets [$reset_pin getNet]
+    foreach pin {CLK RESET_B SCE} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set key [expr {$pin eq "CLK" ? [clock_port $iterm] : [$iterm getNet]}]
+      set pin_counts [dict get $counts $pin]
+      dict incr pin_counts $key
+      dict set counts $pin $pin_counts
     }
   }
-  set clock [lindex [lsort -stride 2 -index 1 -integer -decreasing $clocks] 0]
-  set reset [lindex [lsort -stride 2 -index 1 -integer -decreasing $resets] 0]
-  set bterm [$::block findBTerm $clock]
-  if {$clock eq "" || $bterm eq "NULL" || $reset eq ""} {
-    error "spare cells: no clock port or reset net among the registers of $patterns"
+  set nets [dict create]
+  dict for {pin pin_counts} $counts {
+    if {[dict size $pin_counts] == 0} {
+      error "spare cells: no $pin connection among the registers of $patterns"
+    }
+    set chosen ""
+    foreach {key count} [lsort -stride 2 -index 1 -integer -decreasing $pin_counts] {
+      set net [expr {$pin eq "CLK" ? [[$::block findBTerm $key] getNet] : $key}]
+      set held ""
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+          switch [[[$driver getInst] getMaster] getName] \
+            $::spare_tie_low {set held low} \
+            $::spare_tie_high {set held high}
+        }
+      }
+      # Most registers of the datapath have no reset, so the reset is the
+      # most common driven net, and a tie only where the unit has none
+      if {$held eq ""} {
+        set chosen $net
+        break
+      }
+      if {$chosen eq ""} {
+        set chosen $held
+      }
+      if {$pin ne "RESET_B"} {
+        break
+      }
+    }
+    dict set nets $pin $chosen
   }
-  return [dict create CLK [$bterm getNet] RESET_B $reset SCE [[$::block findBTerm $::scan_enable_port] getNet]]
+
+  # Flops on another clock than the scan clocks are no scan flops of the
+  # block (the TAP's), so their spares' scan enable is tied too
+  if {[[dict get $nets CLK] getName] ni [lmap port $::scan_clock_ports {[[$::block findBTerm $port] getNet] getName}]} {
+    dict set nets SCE low
+  }
+  return $nets
 }
 
 # Tie cells of one island, each driving at most the tie fanout, made as they fill
@@ -95,13 +129,14 @@ foreach island [spare_island_places] {
       set inst [odb::dbInst_create $block $master "${spare_prefix}${name}_[string map {sg13g2_ {}} $master_name]_$index"]
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
           continue
         }
         set pin [$mterm getName]
-        if {[dict exists $flop_nets $pin]} {
-          $iterm connect [dict get $flop_nets $pin]
-        } elseif {$pin in $spare_high_pins} {
+        set joined [expr {[dict exists $flop_nets $pin] ? [dict get $flop_nets $pin] : "low"}]
+        if {$joined ni {low high}} {
+          $iterm connect $joined
+        } elseif {$joined eq "high"} {
           lassign [spare_tie_pin $name $spare_tie_high high] net tie
           $iterm connect $net
         } else {

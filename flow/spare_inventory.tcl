@@ -38,7 +38,7 @@ dict for {island cells} $islands {
     set master_name [[$inst getMaster] getName]
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] ne "SIGNAL"} {
+      if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
         continue
       }
       set net [$iterm getNet]
@@ -61,10 +61,17 @@ dict for {island cells} $islands {
         if {$pin eq "CLK" && [$net getSigType] ne "CLOCK"} {
           lappend faults "$name/$pin: on [$net getName], which is not a clock net"
         }
+        set driven [llength [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "INPUT" ? 1 : [continue]}}]]
         foreach driver [$net getITerms] {
-          if {[$driver isOutputSignal] && [string match "${spare_prefix}*" [[$driver getInst] getName]]} {
-            lappend faults "$name/$pin: held by a spare tie, not on its unit's net"
+          if {[$driver isOutputSignal]} {
+            incr driven
+            if {[string match "${spare_prefix}*" [[$driver getInst] getName]]} {
+              lappend faults "$name/$pin: held by a spare tie, not on its unit's net"
+            }
           }
+        }
+        if {!$driven} {
+          lappend faults "$name/$pin: on [$net getName], which nothing drives"
         }
       } else {
         set tie [expr {$pin in $spare_high_pins ? $spare_tie_high : $spare_tie_low}]
@@ -111,8 +118,25 @@ foreach place $planned {
     incr sum_y $y
     set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   }
+  # Ties: as many as the island's held inputs need at the tie fanout
+  set held [dict create $spare_tie_low 0 $spare_tie_high 0]
+  foreach inst [dict get $islands $island] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm isOutputSignal]} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set tie_master [[[$driver getInst] getMaster] getName]
+        if {[$driver isOutputSignal] && [dict exists $held $tie_master]} {
+          dict incr held $tie_master
+        }
+      }
+    }
+  }
+  set low [expr {([dict get $held $spare_tie_low] + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+  set high [expr {([dict get $held $spare_tie_high] + $spare_tie_fanout - 1) / $spare_tie_fanout}]
   set expected [dict get $spare_island_kinds $kind]
-  lassign [spare_island_ties $kind] low high
   lappend expected $spare_tie_low $low $spare_tie_high $high
   foreach {master_name count} $expected {
     set found [expr {[dict exists $counts $master_name] ? [dict get $counts $master_name] : 0}]
@@ -129,31 +153,30 @@ foreach place $planned {
   lappend island_rows [list $island $kind [um $x] [um $y] $cell_count $flops [expr {$cell_count - $flops - $ties}] $ties [format %.0f $area]]
 }
 
-# Likely-fix units: distance from their nearest register to each kind's
-# nearest island, and what the logic islands within 150 um of their
-# registers hold
+# Likely-fix units: distance from the box of their registers to each kind's
+# nearest island, and the islands within 150 um of that box
 set reach [expr {150 * $dbu}]
 set unit_rows {}
 dict for {unit setting} $spare_units {
-  set registers [spare_unit_registers [lindex $setting 0]]
+  set registers [spare_unit_registers [expr {[info exists spare_grid] ? $setting : [lindex $setting 0]}]]
   if {[llength $registers] == 0} {
     lappend faults "unit $unit has no registers"
     continue
   }
   set points [lmap inst $registers {spare_centre $inst}]
+  set box_x0 [tcl::mathfunc::min {*}[lmap point $points {lindex $point 0}]]
+  set box_x1 [tcl::mathfunc::max {*}[lmap point $points {lindex $point 0}]]
+  set box_y0 [tcl::mathfunc::min {*}[lmap point $points {lindex $point 1}]]
+  set box_y1 [tcl::mathfunc::max {*}[lmap point $points {lindex $point 1}]]
   set row [list $unit [llength $registers]]
   foreach kind {logic buffer} {
     set nearest ""
     set within 0
     foreach centre [dict get $island_centres $kind] {
       lassign $centre island x y
-      set distance ""
-      foreach point $points {
-        set d [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}]
-        if {$distance eq "" || $d < $distance} {
-          set distance $d
-        }
-      }
+      set dx [expr {max(0, $box_x0 - $x, $x - $box_x1)}]
+      set dy [expr {max(0, $box_y0 - $y, $y - $box_y1)}]
+      set distance [expr {hypot($dx, $dy)}]
       if {$nearest eq "" || $distance < [lindex $nearest 1]} {
         set nearest [list $island $distance]
       }
@@ -253,7 +276,7 @@ puts $handle "``$build_dir/final/$design.odb``. Places are island centres in um,
 puts $handle "[dict size $islands] islands, $cells_total cells, [llength $faults] faults.\n"
 table $handle "Islands" {Island Kind x y Cells Flops Gates Ties "Area (um2)"} $island_rows
 table $handle "Cells" {Cell Count} [lmap {master_name count} [lsort -stride 2 $totals] {list "``$master_name``" $count}]
-table $handle "Likely-fix units: nearest island of each kind from the unit's nearest register (um), and islands within 150 um" \
+table $handle "Likely-fix units: nearest island of each kind from the box of the unit's registers (um), and islands within 150 um" \
   {Unit Registers "Nearest logic island" "Logic islands within 150 um" "Nearest buffer island" "Buffer islands within 150 um"} $unit_rows
 table $handle "Clock tree depth of the spare flops against their units' registers (cells from the clock port)" \
   {Island Unit "Spare flops" "Unit's registers"} $depth_rows

@@ -43,7 +43,7 @@ proc spare_island_ties {kind} {
   set high 0
   foreach {master_name count} [dict get $::spare_island_kinds $kind] {
     foreach mterm [[$db findMaster $master_name] getMTerms] {
-      if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
+      if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
         continue
       }
       set pin [$mterm getName]
