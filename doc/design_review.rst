@@ -449,7 +449,10 @@ from the testbench runs and the records in the runs folder at the trial netlist.
      - The tree builder balances every register sink of the top, spares
        included, to the partitions' insertion, which their timing views
        carry. The inventory gives each spare flop's depth in the tree
-       against the depth of the registers of its unit.
+       against the registers of its unit and of the level. It balances
+       arrival, not depth (the BIST controller's spares stand 20 cells
+       below ``clk``, every other register 16 to 19), so flat timing holds
+       every sink, the spares included, to the insertion caps.
      - the spare inventory of the top, flat timing (insertion of every sink)
      - planned
    * - R37

@@ -463,10 +463,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
 }
+# Spare flops (specification, "Spare cells") join no chain, and a spare
+# on a chain is a fault too
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm CLK] ne "NULL"} {
-    incr scan_flops
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+      if {[dict exists $on_chain [$inst getName]]} {
+        lappend faults "spare flop [$inst getName] is on a chain"
+      }
+    } else {
+      incr scan_flops
+    }
   }
 }
 
@@ -503,7 +513,7 @@ if {[dict size $on_chain] != $scan_flops} {
   lappend faults "[expr {$scan_flops - [dict size $on_chain]}] of $scan_flops scan flops on no chain"
 }
 result scan_chains [expr {[llength $faults] == 0}] \
-  "$chain_count chains of [join $lengths { }] flops; [join [lrange $faults 0 5] {; }]"
+  "$chain_count chains of [join $lengths { }] flops, $spare_flops spare flops off the chains; [join [lrange $faults 0 5] {; }]"
 result scan_setting [expr {$scan_chain_count == $chain_count && $scan_chain_first == $first_chain}] \
   "settings stitch $scan_chain_count chains from $scan_chain_first"
 

@@ -57,6 +57,16 @@ dict for {island cells} $islands {
       }
       if {$net eq "NULL"} {
         lappend faults "$name/$pin: input open"
+      } elseif {$pin eq "SCE" && [clock_port [$inst findITerm CLK]] ni $scan_clock_ports} {
+        set driven 0
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq $spare_tie_low} {
+            set driven 1
+          }
+        }
+        if {!$driven} {
+          lappend faults "$name/$pin: a spare flop off the scan clocks must have its scan enable tied low"
+        }
       } elseif {$pin in $spare_net_pins} {
         if {$pin eq "CLK" && [$net getSigType] ne "CLOCK"} {
           lappend faults "$name/$pin: on [$net getName], which is not a clock net"
@@ -190,7 +200,9 @@ dict for {unit setting} $spare_units {
 }
 
 # Clock tree depth of each spare flop against its unit's registers: the
-# cells between the clock port and the clock pin
+# cells between the clock port and the clock pin. The tree builder balances
+# arrival, not depth, so this is shown only; flat timing holds every sink,
+# the spares too, to the insertion caps.
 proc clock_depth {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
@@ -214,6 +226,15 @@ proc clock_depth {iterm} {
   }
   return -1
 }
+# Depths of every register of the level, by clock port
+set level_depths [dict create]
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {![[$inst getMaster] isSequential] || $clock_pin eq "NULL" || [string match "${spare_prefix}*" [$inst getName]]} {
+    continue
+  }
+  dict lappend level_depths [clock_port $clock_pin] [clock_depth $clock_pin]
+}
 set depth_rows {}
 foreach place $planned {
   lassign $place island kind x y unit
@@ -236,12 +257,16 @@ foreach place $planned {
   }
   set low [tcl::mathfunc::min {*}$unit_depths]
   set high [tcl::mathfunc::max {*}$unit_depths]
-  foreach depth $spare_depths {
-    if {$depth < $low || $depth > $high} {
-      lappend faults "island $island: a spare flop $depth cells below its clock port, its unit's registers $low to $high"
+  set port ""
+  foreach inst [dict get $islands $island] {
+    if {[[$inst getMaster] isSequential]} {
+      set port [clock_port [$inst findITerm CLK]]
     }
   }
-  lappend depth_rows [list $island $unit "[tcl::mathfunc::min {*}$spare_depths] to [tcl::mathfunc::max {*}$spare_depths]" "$low to $high"]
+  set level_low [tcl::mathfunc::min {*}[dict get $level_depths $port]]
+  set level_high [tcl::mathfunc::max {*}[dict get $level_depths $port]]
+  lappend depth_rows [list $island $unit $port "[tcl::mathfunc::min {*}$spare_depths] to [tcl::mathfunc::max {*}$spare_depths]" \
+    "$low to $high" "$level_low to $level_high"]
 }
 
 # Reach: each likely-fix unit has the level's least number of logic islands within 150 um
@@ -278,8 +303,8 @@ table $handle "Islands" {Island Kind x y Cells Flops Gates Ties "Area (um2)"} $i
 table $handle "Cells" {Cell Count} [lmap {master_name count} [lsort -stride 2 $totals] {list "``$master_name``" $count}]
 table $handle "Likely-fix units: nearest island of each kind from the box of the unit's registers (um), and islands within 150 um" \
   {Unit Registers "Nearest logic island" "Logic islands within 150 um" "Nearest buffer island" "Buffer islands within 150 um"} $unit_rows
-table $handle "Clock tree depth of the spare flops against their units' registers (cells from the clock port)" \
-  {Island Unit "Spare flops" "Unit's registers"} $depth_rows
+table $handle "Clock tree depth of the spare flops against the registers of their unit and of the level on the same clock (cells from the clock port)" \
+  {Island Unit Clock "Spare flops" "Unit's registers" "Level's registers"} $depth_rows
 if {[llength $faults]} {
   puts $handle "Faults:\n"
   foreach fault $faults {
