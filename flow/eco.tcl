@@ -61,8 +61,8 @@ foreach net [$block getNets] {
 }
 
 # Repair, with the same layer capacities as global routing. Each repair runs
-# only where something misses, because hold repair would otherwise pad ends
-# that meet it narrowly, and a clean database is to keep its routing.
+# only where something falls under the level's margin, so that a clean
+# database keeps its routing.
 set_routing_adjustments
 global_route -start_incremental
 if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] > 0} {
@@ -71,8 +71,14 @@ if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [
 if {[sta::worst_slack -max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
-if {[sta::worst_slack -min] < 0} {
-  repair_timing -hold
+if {[sta::worst_slack -min] < $routed_hold_margin} {
+  if {$routed_hold_skip_ports} {
+    set_false_path -hold -from [all_inputs]
+  }
+  repair_timing -hold -hold_margin $routed_hold_margin
+  if {$routed_hold_skip_ports} {
+    unset_path_exceptions -hold -from [all_inputs]
+  }
 }
 
 # Only new and resized cells are legalized. Repair may also have moved cells
@@ -151,7 +157,8 @@ puts "eco: $added cells added, $resized resized, $removed removed, [dict size $t
 # Incremental routing, kept off the tracks beside the long clock wires. With
 # nothing touched the routing stays as it was.
 source [file join [file dirname [info script]] clock_keepout.tcl]
-if {[dict size $touched] > 0} {
+set keepout [expr {$clock_keepout && [dict size $touched] > 0}]
+if {$keepout} {
   clock_keepout_create $build_dir/eco/clock_keepout.tsv
 }
 global_route -end_incremental
@@ -166,7 +173,7 @@ if {$antenna_violations > 0} {
   detailed_route -output_drc $build_dir/eco/drc.rpt -droute_end_iter 64 -verbose 1
   set antenna_violations [check_antennas -report_file $build_dir/eco/antennas.rpt]
 }
-if {[dict size $touched] > 0} {
+if {$keepout} {
   clock_keepout_remove $build_dir/eco/clock_keepout.tsv
 }
 

@@ -181,6 +181,19 @@ set routed_slew_margin 10
 set setup_margin 1.6
 set max_wire_length 500
 set port_buffer sg13g2_buf_8
+
+# Hold on extracted wires in the post-route stage, where the queue memories'
+# write data read +0.099 ns in sign-off. The stage's session, with both
+# corners loaded, reads the input ports' hold over 0.1 ns below sign-off
+# (s_axis at 0.00 ns where sign-off finds more than 0.13), and padding them
+# cost m_axis_tready 0.4 ns of setup, so the margin applies to paths that
+# start at registers only.
+set routed_hold_margin 0.13
+set routed_hold_skip_ports 1
+
+# Keep-out beside the long clock wires while the post-route stage routes, so
+# that no new wire adds coupling to the root wire across the west channel
+set clock_keepout 1
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_cell [$partition eval {set antenna_cell}]
 set fill_cells [$partition eval {set fill_cells}]

@@ -139,6 +139,17 @@ set routed_slew_margin 0
 set setup_margin 0.0
 set max_wire_length 0
 set port_buffer ""
+
+# Hold on extracted wires in the post-route stage. The ring memories' write
+# data lost up to 70 ps of hold between global and detailed routing (sign-off
+# read +0.015 ns), so the stage pads what falls under the margin.
+set routed_hold_margin 0.1
+set routed_hold_skip_ports 0
+
+# No keep-out beside the clock wires while the post-route stage routes: the
+# tree's many segments would block the pin channels, where 22 new wires
+# were left shorted against it
+set clock_keepout 0
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -14,6 +14,17 @@ def = "build/gifhorn/final/gifhorn.def"
 gds = "build/gifhorn/final/gifhorn.gds"
 
 # Memories inside the partitions, and the report queue
+
+# Release 2.0 keeps the margins of release 1.1.1 at this level (its top
+# signed off at +1.376 ns setup and +0.102 ns hold)
+[[goal]]
+figure = "setup_slack_ns"
+min = 1.376
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.102
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
