@@ -337,6 +337,23 @@ Status report (kind 1), one for each write to ``STATUS_REQUEST``, with up to
 All three status counts are taken and cleared when the status report enters
 the queue. A memory BIST leaves them as they were.
 
+While the report queue holds at most 254 reports, a status report counts
+exactly the beats accepted before the data beat of its ``STATUS_REQUEST``
+write, and every beat accepted after that data beat counts in the next status
+report. This holds whatever the steering buffer holds, because beats leave it
+in their order of acceptance and the count is taken in the cycle after the
+data beat leaves. For example, 40 beats of disabled channels, a
+``STATUS_REQUEST`` write and 64 more such beats at one beat a cycle give status
+reports with 40 and then 64 in bits 15:0, although the 41st beat is dropped in
+the very cycle in which the first report takes the count. A request that meets
+a fuller queue waits, and its counts then include later beats (see "Requests
+that meet").
+
+With the steering buffer, the report queue and the output register empty and
+``m_axis_tready`` high, a status report is on ``m_axis`` 7 cycles after the
+transfer of its data beat: for a transfer in cycle c, ``m_axis_tvalid`` is
+first high in cycle c + 7.
+
 Reports of one channel and SF leave in window order. The order between
 reports of different channels or SFs is free, and so is the place of a status
 report among preamble reports.

@@ -8,14 +8,17 @@
 // bit of a ring word, a bank word and a queue word carries data in
 // operation, so the bit is released before samples come in again. Each
 // faulty macro lies on the path of a report that the mbist case expects
-// after the test, so a bit left stuck changes that report. +check=busy
+// after the test, so a bit left stuck changes that report. +check=config
+// checks the register writes that reach the partitions. +check=busy
 // judges the virus's power window, and +check=accesses the ring and bank
 // accesses of the workload run, which leaves the exercise bit clear.
 //
 // Nothing here names a place inside the design, whose names differ between
 // the RTL, the netlists and sign-off's flattened mutants. The probes are bound
 // into the macros and the clock gate cell instead, and find their place in
-// their own path.
+// their own path. The config check is bound to the partition's ports, which
+// the top's flattened mutants do not keep, so only the partition's
+// configuration runs it.
 module gifhorn_internal_checks;
 
   import gifhorn_pkg::*;
@@ -28,6 +31,10 @@ module gifhorn_internal_checks;
   int faulty_queue = -1;
   int tests_faulted = 0;
   int faults_placed = 0;
+
+  // partitions whose register writes are checked
+  bit config_check = 1'b0;
+  int config_probes = 0;
 
   // busy check totals, filled in by the probes
   int memory_ports = 0;
@@ -52,6 +59,12 @@ module gifhorn_internal_checks;
     int commands;
     busy_check = $test$plusargs("check=busy");
     access_check = $test$plusargs("check=accesses");
+    config_check = $test$plusargs("check=config");
+
+    // +config_expect=leak is a bad input, under which a config check must fail: the
+    // bench then expects each CHANNEL_ENABLE write at the partitions as a
+    // decoder that ignored its address would send it
+    gifhorn_tb.enable_writes_sent = $test$plusargs("config_expect=leak");
     if (access_check && gifhorn_tb.test_name != "workload")
       gifhorn_tb.fail("the access check counts for every SF enabled and the exercise bit clear, as in the workload run");
     if ($value$plusargs("fault=%s", fault)) begin
@@ -103,6 +116,8 @@ module gifhorn_internal_checks;
                                 port_checks, gate_checks, window_cycles));
 
   final begin
+    if (config_check && config_probes != PARTITIONS)
+      $error("the config check found %0d partitions, not %0d", config_probes, PARTITIONS);
     if (fault != "" && tests_faulted == 0)
       $error("fault %s was never applied, since no BIST ran", fault);
     if (fault != "" && faults_placed != 1)
@@ -234,6 +249,45 @@ module gifhorn_access_check #(
 
 endmodule
 
+// Every register write that a partition takes must be one of the SF_ENABLE,
+// THRESHOLD and CONTROL writes that the bench sent, in their order. A
+// CHANNEL_ENABLE or STATUS_REQUEST write never goes out, so one that did would
+// stand where the bench expects none or a different write. The partition is
+// found through its module's ports alone, which every view of it keeps.
+module gifhorn_config_check (
+  input logic        clk,
+  input logic        rst_n,
+  input logic        cfg_valid,
+  input logic [7:0]  cfg_address,
+  input logic [15:0] cfg_data
+);
+
+  int taken = 0;
+
+  initial gifhorn_tb.u_internal_checks.config_probes++;
+
+  always @(negedge rst_n) taken = 0;
+
+  always @(posedge clk)
+    if (gifhorn_tb.u_internal_checks.config_check && rst_n && cfg_valid === 1'b1) begin
+      if (taken >= gifhorn_tb.partition_writes.size())
+        gifhorn_tb.fail($sformatf("%m: register write %02h = %04h, where the bench sent no further write to the partitions",
+                                  cfg_address, cfg_data));
+      else if ({cfg_address, cfg_data} !== gifhorn_tb.partition_writes[taken])
+        gifhorn_tb.fail($sformatf("%m: register write %02h = %04h, where the bench sent %02h = %04h",
+                                  cfg_address, cfg_data, gifhorn_tb.partition_writes[taken][23:16],
+                                  gifhorn_tb.partition_writes[taken][15:0]));
+      taken++;
+    end
+
+  final
+    if (gifhorn_tb.u_internal_checks.config_check && gifhorn_tb.error_count == 0
+        && taken != gifhorn_tb.partition_writes.size())
+      $error("%m: %0d register writes arrived since the last reset, where the bench sent %0d", taken,
+             gifhorn_tb.partition_writes.size());
+
+endmodule
+
 // The faulty macro of each fault run, found by its place in the path. Each
 // kind of macro has a probe of its own, whose force reaches the macro above it.
 package gifhorn_fault_pkg;
@@ -313,6 +367,14 @@ module gifhorn_queue_fault;
 endmodule
 
 bind gifhorn_tb gifhorn_internal_checks u_internal_checks ();
+
+bind gifhorn_partition gifhorn_config_check u_config_check (
+  .clk         (clk),
+  .rst_n       (rst_n),
+  .cfg_valid   (cfg_valid),
+  .cfg_address (cfg_address),
+  .cfg_data    (cfg_data)
+);
 
 bind RM_IHPSG13_1P_512x64_c2_bm_bist gifhorn_ring_fault u_ring_fault ();
 bind RM_IHPSG13_2P_256x32_c2_bm_bist gifhorn_bank_fault u_bank_fault ();

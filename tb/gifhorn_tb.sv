@@ -299,10 +299,14 @@ module gifhorn_tb;
   longint mark_cycle = -1;
   longint first_transfer_after_mark = -1;
 
-  // CHANNEL_ENABLE as the block must hold it, followed on the accepted beats
+  // CHANNEL_ENABLE as the block must hold it, and the writes that must go out
+  // to the partitions ({address, data}, in order), followed on the accepted beats
   logic [15:0] channel_enable = ALL_CHANNELS;
-  bit enable_expect_data = 1'b0;
-  bit enable_address = 1'b0;
+  bit expect_data = 1'b0;
+  bit address_clean = 1'b0;
+  logic [7:0] write_address = '0;
+  logic [23:0] partition_writes[$];
+  bit enable_writes_sent = 1'b0;
 
   // the last two accepted beats, which are the buffer's contents when it is full
   bit last_disabled = 1'b0;
@@ -311,24 +315,39 @@ module gifhorn_tb;
   bit previous_sample = 1'b0;
   bit last_sample = 1'b0;
 
+  // status requests whose next beat came in the following cycle and was
+  // dropped, so that the drop met the take of the count
+  longint request_cycle = -1;
+  int requests_met = 0;
+
   function automatic void follow_configuration(input logic [21:0] beat);
-    if (enable_expect_data) begin
-      enable_expect_data = 1'b0;
-      last_enable_write = enable_address;
-      if (enable_address)
+    if (expect_data) begin
+      expect_data = 1'b0;
+      if (!address_clean)
+        return;
+      last_enable_write = write_address == CHANNEL_ENABLE_ADDRESS;
+      if (write_address == CHANNEL_ENABLE_ADDRESS && enable_writes_sent)
+        partition_writes.push_back({8'h00, beat[15:0]});
+      if (write_address == CHANNEL_ENABLE_ADDRESS)
         channel_enable = beat[15:0];
+      else if (write_address == REG_STATUS_REQUEST)
+        request_cycle = cycle;
+      else if (write_address < REG_STATUS_REQUEST)
+        partition_writes.push_back({write_address, beat[15:0]});
     end else if (!beat[20]) begin
-      enable_expect_data = 1'b1;
-      enable_address = beat[15:0] == {8'h00, CHANNEL_ENABLE_ADDRESS};
-      last_enable_write = enable_address;
+      expect_data = 1'b1;
+      address_clean = beat[15:8] == 8'h00;
+      write_address = beat[7:0];
+      last_enable_write = beat[15:0] == {8'h00, CHANNEL_ENABLE_ADDRESS};
     end
   endfunction
 
   always @(negedge rst_n) begin
     channel_enable = ALL_CHANNELS;
-    enable_expect_data = 1'b0;
+    expect_data = 1'b0;
     last_disabled = 1'b0;
     previous_disabled = 1'b0;
+    partition_writes.delete();
   end
 
   function automatic void note_accepted(input logic [21:0] beat);
@@ -348,6 +367,8 @@ module gifhorn_tb;
       unserved_accepted++;
     end else if (!channel_enable[beat[19:16]]) begin
       last_disabled = 1'b1;
+      if (request_cycle == cycle - 1)
+        requests_met++;
     end else begin
       last_sample = 1'b1;
       samples_accepted++;
@@ -513,11 +534,6 @@ module gifhorn_tb;
   // pair instead.
   logic [63:0] expected_queue[$];
 
-  // Status reports whose split between two requests the specification leaves
-  // free are set aside here and judged by their sum.
-  bit capture_status = 1'b0;
-  logic [63:0] captured_status[$];
-
   // dropped-report accounting per partition
   int largest_drop_count [4];
   int drop_sum [4];
@@ -550,10 +566,6 @@ module gifhorn_tb;
     received_reports++;
     last_report_cycle = cycle;
     check_fields(word);
-    if (capture_status && word[63:62] == REPORT_STATUS) begin
-      captured_status.push_back(word);
-      return;
-    end
     if (word[63:62] == REPORT_PREAMBLE && int'(word[4:0]) > largest_drop_count[word[61:60]])
       largest_drop_count[word[61:60]] = int'(word[4:0]);
     if (first_word_due) begin
@@ -755,18 +767,6 @@ module gifhorn_tb;
       @(negedge clk);
     if (status_due() > 0)
       fail($sformatf("%0d status reports did not arrive", status_due()));
-  endtask
-
-  task automatic wait_captured(input int count);
-    wait_source_idle();
-    while (captured_status.size() < count && cycle - last_accept_cycle < 1024)
-      @(negedge clk);
-    if (captured_status.size() < count)
-      fail($sformatf("%0d of %0d status reports arrived", captured_status.size(), count));
-
-    // words that no block sends stand in for the missing ones
-    while (captured_status.size() < count)
-      captured_status.push_back(status_word(16'hffff, 16'hffff, 16'hffff));
   endtask
 
   // ---------------------------------------------------------------------
@@ -1637,16 +1637,15 @@ module gifhorn_tb;
     finish_case();
   endtask
 
-  // Release 1.1. The channels case first, then floods of disabled beats, which
-  // must pass at one a cycle while the lanes finish the case's windows.
-  localparam int TAKE_BEFORE = 40;
-  localparam int TAKE_AFTER = 64;
+  // Release 1.1. The channels case first, whose last status requests sit
+  // inside a flood of disabled beats, then a flood that saturates the count.
+  // The queue has room at each request, so every report splits the count at
+  // the data beat of its request, as the model does.
   localparam int SATURATING_FLOOD = 65536 + 16;
+  localparam int TAKE_AFTER = 64;
   localparam int AFTER_CLEAR = 100;
 
   task automatic check_channel_enable();
-    logic [15:0] first;
-    logic [15:0] second;
     longint start_cycle;
     int flood;
 
@@ -1654,51 +1653,35 @@ module gifhorn_tb;
     wait_status_reports();
     pulse_rst(4);
     load_case("channels");
-    queue_stimulus(0, stimulus_length);
-    expect_case_reports();
     holds_with_channels_disabled = 0;
     enable_writes_held = 0;
+    requests_met = 0;
+    queue_stimulus(0, stimulus_length);
+    expect_case_reports();
     wait_status_reports();
-    $display("channels case: the stream was held %0d times while channels were disabled, %0d times with a CHANNEL_ENABLE beat in the buffer",
-             holds_with_channels_disabled, enable_writes_held);
+    $display("channels case: the stream was held %0d times while channels were disabled, %0d times with a CHANNEL_ENABLE beat in the buffer, %0d status requests with a disabled beat right behind",
+             holds_with_channels_disabled, enable_writes_held, requests_met);
+
+    // Channel 4 alone at one beat a cycle must stall partition 1, since an SF5
+    // job takes well over 32 cycles and a lane owes at most three windows.
     if (holds_with_channels_disabled == 0)
       fail("the channels case never held the stream behind a partition, so no disabled beat met a stalled partition");
     if (enable_writes_held == 0)
       fail("the channels case never held the stream with a CHANNEL_ENABLE beat behind a waiting sample");
-
-    // a status request inside a flood, so that a drop meets the take
-    capture_status = 1'b1;
-    captured_status.delete();
-    queue_write(CHANNEL_ENABLE_ADDRESS, 16'h0000, 1'b1);
-    queue_rounds(TAKE_BEFORE);
-    queue_write(REG_STATUS_REQUEST, 16'h0000, 1'b1);
-    queue_rounds(TAKE_AFTER);
-    queue_write(REG_STATUS_REQUEST, 16'h0000, 1'b1);
-    wait_captured(2);
-    first = captured_status[0][15:0];
-    second = captured_status[1][15:0];
-    $display("status request inside %0d disabled beats: %0d counted before the take, %0d after",
-             TAKE_BEFORE + TAKE_AFTER, first, second);
-    foreach (captured_status[i])
-      if (captured_status[i][47:16] != '0)
-        fail({"status report with counts other than disabled beats: ", describe(captured_status[i])});
-    if (int'(first) + int'(second) != TAKE_BEFORE + TAKE_AFTER)
-      fail($sformatf("the two status reports count %0d and %0d disabled beats, not %0d together",
-                     first, second, TAKE_BEFORE + TAKE_AFTER));
-    if (first < TAKE_BEFORE)
-      fail($sformatf("the status report counts %0d disabled beats, fewer than the %0d before its request", first, TAKE_BEFORE));
-    if (second == 0)
-      fail("the status report was taken after the flood had ended, so no drop met the take");
+    if (requests_met == 0)
+      fail("no status request of the channels case had a disabled beat right behind it, so no drop met the take");
 
     // saturation, the clear with drops around the take, and a clean count after it
-    captured_status.delete();
     @(negedge clk);
     start_cycle = cycle;
+    queue_write(CHANNEL_ENABLE_ADDRESS, 16'h0000, 1'b1);
     queue_rounds(SATURATING_FLOOD);
     queue_write(REG_STATUS_REQUEST, 16'h0000, 1'b1);
     queue_rounds(TAKE_AFTER);
     queue_write(REG_STATUS_REQUEST, 16'h0000, 1'b1);
-    flood = SATURATING_FLOOD + TAKE_AFTER + 4;
+    expect_report(status_word(16'd0, 16'd0, 16'hffff));
+    expect_report(status_word(16'd0, 16'd0, 16'(TAKE_AFTER)));
+    flood = SATURATING_FLOOD + TAKE_AFTER + 6;
     wait_source_idle();
     $display("%0d disabled and configuration beats taken in %0d cycles", flood, cycle - start_cycle);
     if (cycle - start_cycle > flood + 8)
@@ -1707,18 +1690,8 @@ module gifhorn_tb;
     queue_rounds(AFTER_CLEAR);
     queue_write(REG_STATUS_REQUEST, 16'h0000, 1'b1);
     queue_write(CHANNEL_ENABLE_ADDRESS, ALL_CHANNELS, 1'b1);
-    wait_captured(3);
-    $display("saturating flood: %s, then %s and %s", describe(captured_status[0]), describe(captured_status[1]),
-             describe(captured_status[2]));
-    if (captured_status[0] !== status_word(16'd0, 16'd0, 16'hffff))
-      fail({"status report after the saturating flood is ", describe(captured_status[0])});
-    if (captured_status[1][47:16] != '0 || captured_status[1][15:0] == 16'd0
-        || captured_status[1][15:0] > 16'(TAKE_AFTER))
-      fail($sformatf("status report after the saturated one is %s, not a count of 1 to %0d",
-                     describe(captured_status[1]), TAKE_AFTER));
-    if (captured_status[2] !== status_word(16'd0, 16'd0, 16'(AFTER_CLEAR)))
-      fail({"status report after the clear is ", describe(captured_status[2])});
-    capture_status = 1'b0;
+    expect_report(status_word(16'd0, 16'd0, 16'(AFTER_CLEAR)));
+    wait_status_reports();
   endtask
 
   // LANES = 1: beats for channels beyond the served ones are taken at full

@@ -760,6 +760,9 @@ class ChannelTraffic:
 # Writes that switch channel 4 while its lane is behind
 TOGGLES = 64
 
+# Disabled beats around two status requests at the end of the channels case
+FLOOD_SPLIT = (40, 64)
+
 
 def channels():
     case = Case("channels", 15, sf_enable=0x01)
@@ -777,6 +780,9 @@ def channels():
         f"disabled and enabled again {TOGGLES} times in a row, with a sample of its own inside and after each",
         "write, so that the writes wait in the steering buffer behind the partition. At last the",
         "beats of all four disabled channels of the partition must pass while it is stalled.",
+        f"The case ends with every channel disabled and {FLOOD_SPLIT[0]} and {FLOOD_SPLIT[1]} beats, each run followed by",
+        "a STATUS_REQUEST. The stream does not pause at the first request, so the beat right after its",
+        "data beat is dropped in the cycle in which the report takes the count and belongs to the second.",
     ]
     case.start([(model.REG_SF_ENABLE, 0x01), (model.REG_THRESHOLD, 0x40)])
     plans = {}
@@ -867,6 +873,15 @@ def channels():
     traffic.set_enable(everything, 4, "every channel enabled")
     traffic.round()
     traffic.status("after the stall", intended=(0, 0, traffic.dropped))
+
+    # status requests inside a flood of disabled beats
+    traffic.stream.configure([(model.REG_CHANNEL_ENABLE, 0x0000)], "CHANNEL_ENABLE = 0x0000")
+    traffic.enable = 0x0000
+    for count in FLOOD_SPLIT:
+        traffic.dropped = 0
+        traffic.round([index % 16 for index in range(count)])
+        traffic.status(f"after {count} disabled beats", intended=(0, 0, count))
+    traffic.stream.configure([(model.REG_CHANNEL_ENABLE, everything)], "CHANNEL_ENABLE = 0xffff")
 
     case.channel(0, "disabled for most of the case, full-scale samples while disabled")
     case.channel(1, "bin 4 in windows 2-5, report with window 5, while its lane neighbour 0 is disabled")
