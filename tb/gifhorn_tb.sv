@@ -905,6 +905,13 @@ module gifhorn_tb;
     end
   endtask
 
+  // Release 1.1. The gaps case follows from reset, with one channel at each SF
+  // disabled in the middle of a window that counts towards its preamble.
+  task automatic run_preamble_all();
+    run_case("preamble_all");
+    run_case("gaps");
+  endtask
+
   // The case's 640 samples a channel fit in the rings, so we carry on with
   // random samples and measure one 512-sample period of every channel after
   // three periods have filled the rings. The rate then repeats from period
@@ -1769,7 +1776,8 @@ module gifhorn_tb;
       "config": run_config();
       "toggles": run_toggles();
       "preamble_sf9": run_preamble_sf9();
-      "preamble_sf5", "preamble_all", "collide", "contexts": run_case(test_name);
+      "preamble_all": run_preamble_all();
+      "preamble_sf5", "collide", "contexts": run_case(test_name);
       default: fail({"unknown test ", test_name});
     endcase
 

@@ -895,8 +895,58 @@ def channels():
     return case
 
 
+# Channel, bin and the window in whose middle the channel is disabled, for each SF
+GAPS = {5: (2, 6, 2), 6: (12, 40, 2), 7: (8, 100, 3), 8: (4, 17, 2), 9: (0, 300, 3)}
+GAP_ROUNDS = 6
+
+
+def gaps():
+    case = Case("gaps", 16)
+    case.summary = [
+        "Release 1.1 channel enable at every SF, with every SF enabled and THRESHOLD 4.0. Five",
+        "channels in five lanes each carry one preamble at one SF: a noise window and then four",
+        "windows of one bin. Each is disabled in the middle of one of its tone windows for "
+        f"{GAP_ROUNDS} rounds",
+        "of full-scale beats, which are dropped, and is then enabled again. The window that spans the",
+        "gap holds the samples before the disable followed by those after it, and the preamble must",
+        "report with its fourth tone window as if there had been no gap. The tone of one SF gives no",
+        "report at the other SFs.",
+    ]
+    case.start([(model.REG_SF_ENABLE, 0x1F), (model.REG_THRESHOLD, 0x40)])
+    plans = {}
+    for sf, (channel, peak_bin, _) in GAPS.items():
+        plans[channel] = case.source(channel).windows(sf, [None] + [peak_bin] * 4)
+        case.expect(channel, sf, 4, peak_bin)
+    traffic = ChannelTraffic(case, plans)
+    order = sorted(plans)
+    disable_at = {channel: (window << sf) + (1 << (sf - 1)) for sf, (channel, _, window) in GAPS.items()}
+    enable_at = {}
+    everything = 0xFFFF
+    rounds = 0
+    while any(traffic.received[channel] < len(plans[channel]) for channel in order):
+        for channel in order:
+            if traffic.enable >> channel & 1 and traffic.received[channel] == disable_at[channel] - 1:
+                traffic.set_enable(traffic.enable & ~(1 << channel), channel,
+                                   f"channel {channel} disabled in the middle of a window")
+                enable_at[channel] = rounds + GAP_ROUNDS
+            elif channel in enable_at and enable_at[channel] == rounds:
+                del enable_at[channel]
+                traffic.set_enable(traffic.enable | 1 << channel, channel, f"channel {channel} enabled again")
+            else:
+                traffic.sample(channel)
+        rounds += 1
+    if traffic.enable != everything:
+        raise AssertionError("a channel of the gaps case is still disabled at its end")
+    traffic.status("at the end", intended=(0, 0, traffic.dropped))
+
+    for sf, (channel, peak_bin, window) in GAPS.items():
+        case.channel(channel, f"SF{sf} noise in window 0 and bin {peak_bin} in windows 1-4, disabled in the "
+                              f"middle of window {window} for {GAP_ROUNDS} rounds, report with window 4")
+    return case
+
+
 CASES = (preamble_sf5, preamble_sf9, preamble_all, collide, config, workload, virus, backpressure,
-         mbist, lanes1, contexts, toggles, channels)
+         mbist, lanes1, contexts, toggles, channels, gaps)
 
 
 # Output
