@@ -565,10 +565,27 @@ loads 0001, and Test-Logic-Reset selects IDCODE.
 
 To test the memories, load ``BIST_CONTROL``, shift in 1 and pass through
 Update-DR. Then load ``BIST_STATUS`` and capture it until running is 0 and
-done is 1. The pass bits are valid while done is 1. A test of an idle
-block holds ``s_axis_tready`` low for 5,160 cycles, 40.7 us at 126.75 MHz
-(the 5,120 operations of the March, plus the drain and the hand-back).
-Selecting an instruction alone does not start a test.
+done is 1. The pass bits are valid while done is 1. Selecting an instruction
+alone does not start a test.
+
+The command reaches the ``clk`` side through a synchronizer, so the test
+starts a few ``clk`` cycles after Update-DR, depending on the phase of the two
+clocks. From there on a test of an idle block (no beat waiting on
+``s_axis`` and no job in any lane) has a fixed length. ``s_axis_tready`` is
+low for exactly 5,160 consecutive cycles (40.7 us at 126.75 MHz), counted from
+the first cycle in which it is low after the command to the last one before
+it rises again. They hold the 5,120 operations of the March, the drain of the
+steering buffer and the lanes, 16 settle cycles and the hand-back reset.
+Done is set and running is cleared on the ``clk`` side in the last of those
+cycles, and ``BIST_STATUS`` captures show them once they have passed a
+two-flop synchronizer on ``tck``. In
+mid-traffic only the drain gets longer.
+
+A status report that waits at the merger through the test (the queue was full
+when the command came) enters the emptied queue at the end of the hand-back
+and is on ``m_axis`` 5 cycles after ``s_axis_tready`` rises, if the output
+register is free. For a rise in cycle c, ``m_axis_tvalid`` is first high in
+cycle c + 5.
 
 Reset behaviour at the ports
 ============================

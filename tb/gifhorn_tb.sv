@@ -1125,6 +1125,7 @@ module gifhorn_tb;
     bit seen_running;
 
     power_up(8, 1'b0);
+    check_status_delay();
     check_identity();
     load_instruction(IR_BIST_STATUS);
     read_bist_status(status);
@@ -1245,6 +1246,20 @@ module gifhorn_tb;
 
     check_identity();
     idle_bist();
+  endtask
+
+  // A status report on an idle block, from its request's data beat to m_axis
+  localparam int STATUS_DELAY = 7;
+
+  task automatic check_status_delay();
+    ready_mode = READY_HIGH;
+    queue_write(REG_STATUS_REQUEST, 16'h0000, 1'b1);
+    expect_report(status_word(16'd0, 16'd0, 16'd0));
+    wait_status_reports();
+    $display("status report on m_axis %0d cycles after its request", last_report_cycle - request_cycle);
+    if (last_report_cycle - request_cycle != STATUS_DELAY)
+      fail($sformatf("a status report on an idle block reached m_axis %0d cycles after the data beat of its request, not %0d",
+                     last_report_cycle - request_cycle, STATUS_DELAY));
   endtask
 
   // A second test, on an idle block, with a full queue and two status
