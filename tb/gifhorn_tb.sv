@@ -846,17 +846,19 @@ module gifhorn_tb;
     finish_case();
   endtask
 
-  // Channel 0 of the SF9 case alone, once for each gap of a short sweep,
-  // each time from reset. After its noise window the tone windows go in
-  // pairs. The first window of a pair ends with the lane idle, so its job
-  // starts at once, and the second ends one gap after its other samples (-1
-  // is none), in the cycles in which the dechirp pass of the first finishes
-  // reading. Gap 0 makes it complete in the very cycle in which the pass
-  // releases the first, and the pending count must then stay as it was, or
-  // the lane runs the first window twice and the channel reports a window
-  // early. A pause lets the jobs finish after the noise window and each pair.
+  // Channel 0 of the SF9 case alone, once for each gap of a sweep, each time
+  // from reset. After its noise window the tone windows go in pairs. The first
+  // window of a pair ends with the lane idle, so its job starts at once, and
+  // the second ends one gap after its other samples (-1 is none), in the
+  // cycles in which the dechirp pass of the first finishes reading. On the
+  // RTL gap 0 makes it complete in the very cycle in which the pass releases
+  // the first, and the pending count must then stay as it was, or the lane
+  // runs the first window twice and the channel reports a window early. At
+  // one beat a cycle the second window cannot end earlier than at gap -1, so
+  // the sweep runs from there to 8 cycles past the release. A pause lets the
+  // jobs finish after the noise window and each pair.
   localparam int RELEASE_GAP_FIRST = -1;
-  localparam int RELEASE_GAPS = 3;
+  localparam int RELEASE_GAPS = 9;
   localparam int RELEASE_PAUSE = 8192;
 
   task automatic run_preamble_sf9();
