@@ -313,6 +313,17 @@ class ChannelEnable(unittest.TestCase):
         self.assertEqual([self.status(word) for word in detector.run(stream)],
                          [(0, 0, model.COUNTER_LIMIT), (0, 0, 0)])
 
+    def test_saturated_count_then_split_at_the_request(self):
+        # the config run's flood after the channels case, whose words the bench checks
+        rounds = [model.sample_beat(index % 16, 0, 0) for index in range(model.COUNTER_LIMIT + 17)]
+        stream = model.write_beats([(model.REG_CHANNEL_ENABLE, 0)]) + rounds
+        stream += model.write_beats([(model.REG_STATUS_REQUEST, 0)]) + rounds[:64]
+        stream += model.write_beats([(model.REG_STATUS_REQUEST, 0)]) + rounds[:100]
+        stream += model.write_beats([(model.REG_STATUS_REQUEST, 0), (model.REG_CHANNEL_ENABLE, 0xFFFF)])
+        detector = model.Detector()
+        self.assertEqual([self.status(word) for word in detector.run(stream)],
+                         [(0, 0, model.COUNTER_LIMIT), (0, 0, 64), (0, 0, 100)])
+
     def test_addresses_above_the_register_are_errors(self):
         stream = model.write_beats([(0x05, 0), (0x80, 0), (0xFF, 0)])
         stream += [model.Beat(1, 0, 0, 0x0104), model.Beat(1, 0, 0, 0x0000)]
