@@ -1687,7 +1687,8 @@ module gifhorn_tb;
              holds_with_channels_disabled, enable_writes_held, requests_met);
 
     // Channel 4 alone at one beat a cycle must stall partition 1, since an SF5
-    // job takes well over 32 cycles and a lane owes at most three windows.
+    // job takes well over 32 cycles and a lane owes at most three windows, and
+    // the toggles after it bring more work than the lane can do meanwhile.
     if (holds_with_channels_disabled == 0)
       fail("the channels case never held the stream behind a partition, so no disabled beat met a stalled partition");
     if (enable_writes_held == 0)

@@ -760,6 +760,10 @@ class ChannelTraffic:
 # Writes that switch channel 4 while its lane is behind
 TOGGLES = 64
 
+# Samples of channel 4 in a row before disabled beats of its partition, one more than the
+# partition's credit, so that a disabled beat reaches the head while sample_ready is low
+CREDIT_RUN = 5
+
 # Disabled beats around two status requests at the end of the channels case
 FLOOD_SPLIT = (40, 64)
 
@@ -776,7 +780,8 @@ def channels():
         "Disabled beats also go between the address and data beats of other writes, and the status",
         "reports count them. Then come writes to addresses above 0x04 and malformed 0x04 address",
         "beats, which are errors and leave CHANNEL_ENABLE as it is. Last, channel 4 alone at full",
-        "rate makes its lane fall behind, so partition 1 stops taking samples. Channel 4 is then",
+        "rate makes its lane fall behind, so partition 1 stops taking samples. Runs of five of its",
+        "samples with disabled beats of channels 5, 6 and 7 behind them follow. Channel 4 is then",
         f"disabled and enabled again {TOGGLES} times in a row, with a sample of its own inside and after each",
         "write, so that the writes wait in the steering buffer behind the partition. At last the",
         "beats of all four disabled channels of the partition must pass while it is stalled.",
@@ -867,6 +872,7 @@ def channels():
     # disabled beats against a stalled partition
     traffic.set_enable(everything & ~0x00E1, 4, "channels 0, 5, 6 and 7 disabled")
     traffic.round([4] * 320)
+    traffic.round(([4] * CREDIT_RUN + [5, 6, 7]) * 16)
     traffic.toggle(4, (everything & ~0x00F1, everything & ~0x00E1), TOGGLES)
     traffic.set_enable(everything & ~0x00F1, 4, "channel 4 disabled as well while partition 1 is stalled")
     traffic.round([4, 5, 6, 7, 0] * 40)
