@@ -197,7 +197,7 @@ decoder keeps its place in a packet across them. For example, the packet
      - ``CHANNEL_ENABLE``
      - 15:0
      - 0xFFFF
-     - Bit c enables channel c (release 1.1 only)
+     - Bit c enables channel c (from release 1.1)
 
 Bits of the data beat beyond those listed are ignored. The registers are
 write-only. They are reset by ``rst_n`` only, and a memory BIST leaves them
@@ -332,7 +332,7 @@ Status report (kind 1), one for each write to ``STATUS_REQUEST``, with up to
        65,535
    * - 15:0
      - Sample beats of disabled channels dropped since the last status report,
-       saturating at 65,535 (release 1.1; 0 in release 1.0)
+       saturating at 65,535 (from release 1.1; 0 in release 1.0)
 
 All three status counts are taken and cleared when the status report enters
 the queue. A memory BIST leaves them as they were.
@@ -667,16 +667,16 @@ Requests that meet
    * - Beat for an unserved channel
      - Accepted, dropped and counted in the status report. It does not stall
        the stream.
-   * - Sample beat of a disabled channel (release 1.1)
+   * - Sample beat of a disabled channel (from release 1.1)
      - Accepted, dropped and counted in bits 15:0 of the status report. It
        leaves the steering buffer when it reaches the head and does not stall
        the stream.
    * - ``CHANNEL_ENABLE`` write with sample beats before and after its data
-       beat (release 1.1)
+       beat (from release 1.1)
      - Beats accepted before the data beat are judged by the old value, and
        beats accepted after it by the new value.
    * - Disabled beat dropped in the cycle in which the status report takes
-       the count (release 1.1)
+       the count (from release 1.1)
      - The beat counts in the next status report, which starts at 1. The
        other two counts behave the same way.
    * - Sample beat for a partition with ``sample_ready`` low, with beats
