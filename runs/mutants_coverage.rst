@@ -160,3 +160,113 @@ slot until it was removed (design review R18 and R19).
 
 A probe outside the bench found that at most 255 status requests wait for a
 full queue. The interface specification now says so.
+
+Release 2.0
+-----------
+
+Release 2.0 takes release 1.1's RTL with the channel enable as it stands in
+main, and the bench the ECO brought with it. We made that bench check the
+channel enable as the interface specification states it. The channels case
+now ends with two status requests inside a flood of disabled beats, and the
+model's words (40 and 64) are scored exactly. The saturating flood after it is
+checked word for word (65,535, 64 and 100), and a model test gives the same
+words. A new gaps case disables one channel at each of SF5 to SF9 in the
+middle of a tone window and must still report (run ``preamble_all``). The
+channels case also sends runs of five samples of a stalled partition's channel
+ahead of disabled beats of that partition, so that a disabled beat meets a low
+``sample_ready``. The mbist run checks the status report's 7 cycles from its
+request to ``m_axis``, and the SF9 release sweep has nine gaps instead of three.
+In the extra bench, ``+test=config +check=config`` holds the register writes at
+the partitions' ports to the SF_ENABLE, THRESHOLD and CONTROL writes that the
+bench sent. It runs in the partition's configuration only, because the top's
+mutants are flat and keep no partition ports. With ``+config_expect=leak`` as a
+bad input it fails.
+
+All runs are ``--only coverage,mutants`` on four cores. "Before" is commit
+``e3e88d7`` (output folders ``build/signoff/top.base`` and
+``partition.base``), "after" is the bench of commit ``d276d1c`` (folders
+``top.mutants`` and ``partition.mutants``). The main bench alone was run on
+copies of both configurations without their ``[[extra_bench]]`` entry
+(``build/release_count/*.toml``, folders ``top.release_count`` and
+``partition.release_count``), since ``--release`` does not combine with
+``--only``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before, both benches
+     - After, both benches
+     - After, main bench alone
+     - Bar
+   * - Mutants, partition, all
+     - 28 of 30 (93.3%)
+     - 28 of 30 (93.3%)
+     - 27 of 30 (90%)
+     - 85%
+   * - Mutants, partition, control
+     - 18 of 20 (90%)
+     - 18 of 20 (90%)
+     - 17 of 20 (85%)
+     - 70%
+   * - Mutants, top, all
+     - 29 of 30 (96.7%)
+     - 29 of 30 (96.7%)
+     - 29 of 30 (96.7%)
+     - 85%
+   * - Mutants, top, control
+     - 19 of 20 (95%)
+     - 19 of 20 (95%)
+     - 17 of 20 (85%)
+     - 70%
+   * - Coverage, partition (lines / branches)
+     - 100% / 100%
+     - 100% / 100%
+     - 99.5% / 99.5%
+     - 90% / 90%
+   * - Coverage, top (lines / branches)
+     - 100% / 99.8%
+     - 100% / 99.8%
+     - 99.5% / 99.4%
+     - 90% / 90%
+
+The draw did not move, and the survivors are those of release 1.0: at the
+partition the CONTROL address compare with bit 4 stuck at 0 (5), a tracker's
+``clear`` for the window flag (29), and ``buffer_valid_q`` and
+``operand_valid_q`` without reset (93, 104), and at the top a BIST drain count
+bit (3) and a tracker's ``clear`` for the hold-off (108). The main bench alone
+also leaves the reset synchronizer's second flop (partition 13), the
+sequencer's BUTTERFLY read of port B (partition 108), a sequencer read
+constant (top 102) and the CONTROL write condition (top 107), which change
+only idle memory reads or power and which the extra bench's access and busy
+checks catch. The top's one uncovered branch is the merger's saturation of
+waiting status requests at 255 (``gifhorn_report_merger.sv`` line 90), which
+no run reaches. The main bench alone also leaves the BIST mismatch branches
+of the ring, bank and queue memory wrappers, which only the extra bench's
+stuck bits reach.
+
+The draw holds two mutants of the channel enable logic, a lost reset of the
+decoder's channel select (16, proved equivalent) and its address compare stuck
+at 1 (98, caught). The mutants that the release 2.0 work order names are all
+caught by the main bench: the ring writer's pending count (4 by the workload
+run, 104 by ``preamble_sf5``), the BIST settle count (92 by mbist) and the
+report queue's clear (94 and 106 by mbist).
+
+To see the rest of the new logic we also ran 16 mutants of our own, changed
+copies of the decoder, steering and merger built with the bench in the
+simulator, not through sign-off. With the bench of ``cd9b447`` the config run
+caught 15: the channel address and select, the disable register's write,
+value and bits, the disabled count's clear, hold, saturation, bits and mix-up
+with the unserved count, the drop, and the status word's fields. A disabled
+beat that waited for its partition's ``sample_ready`` survived, since every
+disabled beat of the channels case came right after a sample had gone out and
+the registered credit was still high. The runs of five samples in ``d276d1c``
+catch it, and with that bench the config run catches all 16. The gaps case
+alone also fails when disabled beats reach the partitions.
+
+The twelve runs take 10.9 s of processor time on the RTL in sign-off's bench
+check (``make check-top`` at ``f38ccfc``, which passes at both levels), the
+longest being ``preamble_sf9`` at 315,419 cycles. The LANES = 1 run
+(``tests/lanes1/run.sh``) passes with the same bench.
+
+Not run: gatesim, other seeds of the draw and a whole ``--release`` run.
