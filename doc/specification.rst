@@ -929,31 +929,31 @@ reaches first in the netlist). Nothing is added to reach a count.
      - Utilization
    * - Partition
      - 27,000
-     - 26,691
+     - 26,691, and 1,080 spares
      - 63%
    * - Top: steering
      -
-     - 322
+     - 408
      -
    * - Top: configuration decoder
      -
-     - 178
+     - 258
      -
    * - Top: report merger
      -
-     - 1,337
+     - 1,342
      -
    * - Top: report queue and its memories' wrappers
      -
-     - 755
+     - 763
      -
    * - Top: BIST controller
      -
-     - 248
+     - 237
      -
    * - Top: TAP
      -
-     - 206
+     - 211
      -
    * - Top: TAP crossing
      -
@@ -965,16 +965,21 @@ reaches first in the netlist). Nothing is added to reach a count.
      -
    * - Top
      - 3,100
-     - 3,077
+     - 3,250, and 685 spares
      - 60%
    * - Block (four partitions and the top)
      - 111,100
-     - 109,841
+     - 110,014, and 5,005 spares
      -
 
+The counts are those of release 2.0's synthesis (``make unit-counts``),
+with the spares that the inventory counts on the final layouts. The channel
+enable takes the decoder from 178 to 258 cells and steering from 322 to 408,
+against about 330 cells as the release 1.1 ECO.
+
 The block is about 13% below the 126,000 cells that the requirements
-estimate, all of it in the top. At the utilizations above, the cell area of
-the block in mm2 is 0.18 times the average placed cell area in um2
+estimate, all of it in the top, and about 9% below with the spares. At the
+utilizations above, the cell area of the block in mm2 is 0.18 times the average placed cell area in um2
 (4 x 27,000 / 0.63 + 3,100 / 0.6 = 176,600 um2 of rows per um2 of average
 cell). The drawn outline adds 2.84 mm2 of macros and about 0.5 mm2 of halos,
 channels and edge margin to that, so the die is about
