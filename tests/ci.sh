@@ -5,63 +5,9 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
+label=ci
 logs=build/ci
-mkdir -p "$logs"
-results=$logs/results.txt
-: > "$results"
-
-# Set when the inputs of the steps that follow failed, so that those fail unrun
-blocked=
-
-listed() {
-  grep -q "^$1[[:space:]]" signoff/pending 2>/dev/null
-}
-
-# A step's line and log tail go out in one write, so that lines of steps side by side do not mix
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS verdict text
-  if [ -n "$blocked" ]; then
-    echo "not run: $blocked" > "$logs/$name.log"
-    verdict=FAIL
-    text=$(printf 'FAIL  %-28s %5d s  not run: %s' "$name" 0 "$blocked")
-  elif "$@" > "$logs/$name.log" 2>&1; then
-    verdict=PASS
-    text=$(printf 'PASS  %-28s %5d s' "$name" $((SECONDS - start)))
-  elif listed "$name"; then
-    verdict=OPEN
-    text=$(printf 'OPEN  %-28s %5d s  (listed in signoff/pending)' "$name" $((SECONDS - start)))
-  else
-    verdict=FAIL
-    text=$(printf 'FAIL  %-28s %5d s  see %s\n' "$name" $((SECONDS - start)) "$logs/$name.log"
-      tail -n 15 "$logs/$name.log" | sed 's/^/      /')
-  fi
-  echo "$verdict $name" >> "$results"
-  printf '%s\n' "$text"
-  [ "$verdict" = PASS ]
-}
-
-# A lane runs its steps one after another in the background, on its own cores
-lane() {
-  local cores=$1
-  shift
-  (
-    taskset -p -c "$cores" $BASHPID > /dev/null || { echo "ci: cores $cores cannot be taken"; exit 1; }
-    "$@"
-    exit 0
-  ) &
-}
-
-# A lane that ends early, killed or without its cores, fails the run
-finish() {
-  local pid=$1 name=$2 status=0
-  wait "$pid" || status=$?
-  if [ "$status" -ne 0 ]; then
-    echo "FAIL lane_$name" >> "$results"
-    printf 'FAIL  %-28s        ended with status %d, its later steps did not run\n' "lane_$name" "$status"
-  fi
-}
+source tests/steps.sh
 
 # Cores. The layout stages keep PLACE_CPUS (0-3) at four threads, because their
 # results depend on the thread count, and side work stays off those cores. A
@@ -147,11 +93,4 @@ finish $top sources_top
 finish $partition sources_partition
 finish $own own_checks
 
-passed=$(grep -c '^PASS ' "$results")
-failed=$(grep -c '^FAIL ' "$results")
-open=$(grep -c '^OPEN ' "$results")
-echo
-echo "ci: $passed passed, $failed failed"
-[ "$open" -eq 0 ] || echo "ci: $open open, listed in signoff/pending"
-echo "ci: $SECONDS s in all"
-[ "$failed" -eq 0 ]
+count_steps
