@@ -84,11 +84,17 @@ early-partition: synth-partition
 early-top: synth-top
 	signoff run signoff/$(TOP).toml --early $(call early_input,$(TOP))
 
-# The partition signs off first, since the top reads its views and its
-# verdict. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that
-# moves the main figures.
+# Whole sign-off: both levels built to GDS, the sign-off command on the
+# partition and then on the top, since the top reads the partition's views and
+# verdict, and the project's own checks on the same layouts, with a line a
+# check. SIGNOFF_FLAGS=--release sets the release bars, and --record renews
+# runs/signoff.csv after a change that moves the main figures. PLACE_CPUS,
+# SIGNOFF_CPUS and CHECK_CPUS take taskset lists and default to every core.
 SIGNOFF_FLAGS ?=
-signoff: signoff-partition signoff-top
+signoff:
+	THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash tests/signoff.sh
+
+# The sign-off command alone, on one level
 signoff-partition: final-partition
 	signoff run signoff/$(PARTITION).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 signoff-top: final-top
