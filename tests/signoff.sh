@@ -1,6 +1,6 @@
 #!/bin/bash
 # Sign-off of both levels from synthesis to GDS, then the project's own checks on the same builds.
-# A failing check whose key stands in signoff/pending is shown as open; a level's sign-off passes only on SIGNOFF PASS.
+# A failing check that signoff/pending lists is shown as open. A level passes only on SIGNOFF PASS.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -72,7 +72,7 @@ step layout taskset -c "$place_cores" make PLACE_CPUS="$place_cores" final-parti
   || blocked="the layout failed"
 
 # The lanes below start make side by side, so none of them may find a layout target to remake
-if [ -z "$blocked" ] && ! make -q final-partition final-top; then
+if [ -z "$blocked" ] && ! make -q --no-print-directory final-partition final-top; then
   blocked="the layout targets are not up to date after the layout step"
 fi
 
@@ -83,7 +83,8 @@ project=$!
 finish $signoff signoff_runs
 finish $project project_checks
 
-# One line a check, in a fixed order; a check with no verdict did not run and fails
+# One line a check, in a fixed order, then any other step or lane; a check
+# with no verdict did not run and fails
 echo
 echo "signoff: checks of $(git rev-parse --short HEAD)$(git diff --quiet HEAD || echo ' with local changes')"
 for name in $checks; do
@@ -94,5 +95,5 @@ for name in $checks; do
   fi
   echo "$line"
 done
-grep -E '^[A-Z]+ +lane_' "$results"
+grep -vE "^[A-Z]+ +($(echo $checks | tr ' ' '|'))( |$)" "$results"
 count_steps
