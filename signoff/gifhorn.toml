@@ -47,42 +47,59 @@ lib = { slow = "$partition_slow_lib", typical = "$partition_typical_lib", fast =
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
 # Supply taps: five TopMetal2 landings a rail, one near each die corner and one
-# at the centre, each given as the strap points under it. Generated: written by
-# flow/power_grid.tcl into build/gifhorn/power/supply_taps.toml and copied
+# at the centre, each given as the strap points under it. The straps are
+# mirror-symmetric about the middle row with a VDD strap on it, so each corner
+# VDD landing and the centre VSS landing cover two straps. Generated: written
+# by flow/power_grid.tcl into build/gifhorn/power/supply_taps.toml and copied
 # here; tests/supply_taps.py checks that the two agree.
 sources.VDD = [
-  ["TopMetal2", 15.00, 27.78],
-  ["TopMetal2", 40.00, 27.78],
-  ["TopMetal2", 65.00, 27.78],
-  ["TopMetal2", 2885.00, 27.78],
-  ["TopMetal2", 2910.00, 27.78],
-  ["TopMetal2", 2935.00, 27.78],
-  ["TopMetal2", 15.00, 2307.78],
-  ["TopMetal2", 40.00, 2307.78],
-  ["TopMetal2", 65.00, 2307.78],
-  ["TopMetal2", 2885.00, 2307.78],
-  ["TopMetal2", 2910.00, 2307.78],
-  ["TopMetal2", 2935.00, 2307.78],
-  ["TopMetal2", 1420.00, 1187.78],
-  ["TopMetal2", 1445.00, 1187.78],
-  ["TopMetal2", 1470.00, 1187.78],
+  ["TopMetal2", 15.00, 60.00],
+  ["TopMetal2", 40.00, 60.00],
+  ["TopMetal2", 65.00, 60.00],
+  ["TopMetal2", 15.00, 20.00],
+  ["TopMetal2", 40.00, 20.00],
+  ["TopMetal2", 65.00, 20.00],
+  ["TopMetal2", 2885.00, 60.00],
+  ["TopMetal2", 2910.00, 60.00],
+  ["TopMetal2", 2935.00, 60.00],
+  ["TopMetal2", 2885.00, 20.00],
+  ["TopMetal2", 2910.00, 20.00],
+  ["TopMetal2", 2935.00, 20.00],
+  ["TopMetal2", 15.00, 2340.00],
+  ["TopMetal2", 40.00, 2340.00],
+  ["TopMetal2", 65.00, 2340.00],
+  ["TopMetal2", 15.00, 2300.00],
+  ["TopMetal2", 40.00, 2300.00],
+  ["TopMetal2", 65.00, 2300.00],
+  ["TopMetal2", 2885.00, 2340.00],
+  ["TopMetal2", 2910.00, 2340.00],
+  ["TopMetal2", 2935.00, 2340.00],
+  ["TopMetal2", 2885.00, 2300.00],
+  ["TopMetal2", 2910.00, 2300.00],
+  ["TopMetal2", 2935.00, 2300.00],
+  ["TopMetal2", 1420.00, 1180.00],
+  ["TopMetal2", 1445.00, 1180.00],
+  ["TopMetal2", 1470.00, 1180.00],
 ]
 sources.VSS = [
-  ["TopMetal2", 75.00, 47.78],
-  ["TopMetal2", 100.00, 47.78],
-  ["TopMetal2", 125.00, 47.78],
-  ["TopMetal2", 2825.00, 47.78],
-  ["TopMetal2", 2850.00, 47.78],
-  ["TopMetal2", 2875.00, 47.78],
-  ["TopMetal2", 75.00, 2327.78],
-  ["TopMetal2", 100.00, 2327.78],
-  ["TopMetal2", 125.00, 2327.78],
-  ["TopMetal2", 2825.00, 2327.78],
-  ["TopMetal2", 2850.00, 2327.78],
-  ["TopMetal2", 2875.00, 2327.78],
-  ["TopMetal2", 1480.00, 1167.78],
-  ["TopMetal2", 1505.00, 1167.78],
-  ["TopMetal2", 1530.00, 1167.78],
+  ["TopMetal2", 75.00, 40.00],
+  ["TopMetal2", 100.00, 40.00],
+  ["TopMetal2", 125.00, 40.00],
+  ["TopMetal2", 2825.00, 40.00],
+  ["TopMetal2", 2850.00, 40.00],
+  ["TopMetal2", 2875.00, 40.00],
+  ["TopMetal2", 75.00, 2320.00],
+  ["TopMetal2", 100.00, 2320.00],
+  ["TopMetal2", 125.00, 2320.00],
+  ["TopMetal2", 2825.00, 2320.00],
+  ["TopMetal2", 2850.00, 2320.00],
+  ["TopMetal2", 2875.00, 2320.00],
+  ["TopMetal2", 1480.00, 1200.00],
+  ["TopMetal2", 1505.00, 1200.00],
+  ["TopMetal2", 1530.00, 1200.00],
+  ["TopMetal2", 1480.00, 1160.00],
+  ["TopMetal2", 1505.00, 1160.00],
+  ["TopMetal2", 1530.00, 1160.00],
 ]
 
 [[mode]]

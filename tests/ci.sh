@@ -41,6 +41,9 @@ own_checks() {
 # Short checks of the routed levels
 short_checks() {
   step supply_taps python3 tests/supply_taps.py signoff/gifhorn.toml build/gifhorn/power/supply_taps.toml
+  step supply_landings python3 tests/supply_taps.py signoff/gifhorn_partition.toml \
+    build/gifhorn_partition/final/supply_landings.toml
+  step spare_inventory make spare-inventory
   step early_partition make early-partition
   step early_top make early-top
   step scan_partition env SCAN_STAGE=final tests/scan/run.sh gifhorn_partition build/ci/scan_partition

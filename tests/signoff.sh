@@ -22,8 +22,8 @@ threads=${THREADS:-4}
 flags=${SIGNOFF_FLAGS:-}
 
 # Every check, in the order of the closing lines
-checks="layout signoff_partition signoff_top ir_block supply_taps scan_partition scan_top reset_x
-  mbist_gate flat_timing outline check_placed equiv equiv_fault views"
+checks="layout signoff_partition signoff_top ir_block supply_taps supply_landings spare_inventory scan_partition
+  scan_top reset_x mbist_gate flat_timing outline check_placed equiv equiv_fault views"
 
 # Make on a lane's cores, with the tasksets inside the rules held to them too
 make_on() {
@@ -55,6 +55,9 @@ flat_timing() {
 
 project_checks() {
   step supply_taps python3 tests/supply_taps.py signoff/gifhorn.toml build/gifhorn/power/supply_taps.toml
+  step supply_landings python3 tests/supply_taps.py signoff/gifhorn_partition.toml \
+    build/gifhorn_partition/final/supply_landings.toml
+  step spare_inventory make_on "$check_cores" spare-inventory
   step scan_partition env SCAN_STAGE=final tests/scan/run.sh gifhorn_partition "$logs/scan_partition"
   step scan_top env SCAN_STAGE=final tests/scan/run.sh gifhorn "$logs/scan_top"
   step reset_x tests/reset_x/run.sh "$logs/reset_x"

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Checks that the supply taps given to sign-off are the ones that the flow drew.
+"""Checks that the supply points given to sign-off are the ones that the flow drew.
 
   supply_taps.py CONFIG TAPS
 
-CONFIG is the top's sign-off configuration, whose [power] sources are copied
-from TAPS, the file that the power-grid stage writes. Exits 1 when a rail or a
+CONFIG is a level's sign-off configuration, whose [power] sources are copied
+from TAPS, the file that the flow writes: the top's taps from its power-grid
+stage, the partition's landings from its abstract stage. Exits 1 when a rail or a
 point differs, or when either file or its [power] sources are missing.
 """
 
