@@ -1,0 +1,219 @@
+Release 2.0 layout and closure
+==============================
+
+Release 2.0 lays both levels out again from release 1.0's floorplan and
+scripts, with the channel enable in the RTL, the spare-cell islands, the
+partition's supply pins written as the pieces where the top's straps land,
+and the top's TopMetal2 pairs mirror-symmetric from the grid stage on
+(specification, sections "Spare cells" and "Power grid"). The layout flow
+runs at four threads, so a rerun of the same sources gives the same DEF. The
+release layout below is that of commit ``3982d7e`` (flow) as rebuilt for the
+record run; the figures come from the whole sign-off runs of both levels and
+from ``make flat-timing`` and ``make ir-block`` on that layout.
+
+Against release 1.1.1
+---------------------
+
+Release 1.1.1's figures are those of its release run (1a4f513). Its rail
+figures are measured as release 2.0's are: release 1.1.1's top (the channel
+enable ECO) run through sign-off's power and IR checks against release 1.0's
+partition abstract written the new way, with the partition's own analysis fed
+at the landing points, outside the repository (``signoff run --only
+power,ir`` on copies of both configurations).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.1.1
+     - Release 2.0
+     - Kept
+   * - Partition setup, hold (sign-off, ns)
+     - +1.097, +0.083
+     - +1.127, +0.119
+     - yes
+   * - Top setup, hold (sign-off, ns)
+     - +1.376, +0.102
+     - +1.642, +0.110
+     - yes
+   * - Flat setup, hold (ns)
+     - +1.023, +0.063
+     - +1.036, +0.111
+     - yes
+   * - Largest clock insertion in the block (flat, ns)
+     - 3.007
+     - 3.000
+     - yes
+   * - Largest clock insertion inside a partition (flat, ns)
+     - 1.832
+     - 1.930
+     - no, 98 ps given away
+   * - Top's worst drop, VDD and VSS (mV)
+     - 2.52, 2.64
+     - 2.46, 2.64
+     - yes
+   * - Partition's own worst drop, VDD and VSS (mV)
+     - 0.48, 0.61
+     - 0.41, 0.65
+     - VDD yes, VSS no (+0.04 mV)
+   * - Block at 1.25 times virus power, VDD and VSS (mV)
+     - 3.34, 3.67
+     - 3.28, 3.76
+     - VDD yes, VSS no (+0.09 mV)
+   * - Partition power under the virus (mW)
+     - 89.12
+     - 90.05
+     - (spares' clock pins, hold cells)
+   * - Placed utilization, partition and top logic areas
+     - 62.4%, 60.9%
+     - 64.3%, 61.4%
+     - within 3 points of 63% and 60%
+
+The top's nodes at the partitions read 2.15 to 2.21 mV on VDD and 2.31 to
+2.35 mV on VSS, against 2.12 to 2.19 and 2.29 to 2.33 mV, about 1% more,
+as the partition's power is.
+
+Runs that decided the flow
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 38 30
+
+   * - Seen
+     - Cause and fix
+     - After
+   * - The post-route stage was killed for memory in the partition
+     - The keep-out beside clock wires scanned every shape of the layer for
+       each of the tree's segments. It now buckets the shapes once, is made
+       only when nets are routed again, and only at the top
+     - 22 new wires shorted against the keep-out in the partition's pin
+       channels before it was limited to the top; none after
+   * - Sign-off's structure check: 90 spare flops' ``CLK`` undriven
+     - The spare script skipped pins of signal type CLOCK, so the flops
+       never joined the clock. Fixed, and the inventory checks every spare
+       input for a driver
+     - structure passes, the inventory has 0 faults
+   * - Spare flops' ``RESET_B`` on a tie
+     - Most datapath registers have no reset, so the most common net was a
+       tie. The spare takes the most common driven reset net
+     - on the reset tree
+   * - A clk-to-tck path to the TAP's spares (+0.23 ns in the flow)
+     - The TAP's spares took ``scan_en``. A spare off the scan clocks now has
+       its scan enable tied, as the TAP's registers are no scan flops
+     - path gone
+   * - The crossbar reached 3 logic islands within 150 um
+     - Columns moved to a third and two thirds of the box, the units were
+       split by lane, and reach counts from the box of a unit's registers
+     - every unit 4 or more
+   * - Top: ``m_axis_tready`` at +0.75 ns, ``s_axis_tvalid`` at +1.23 ns
+       (flow)
+     - Repair left drive-1 buffers and a delay cell on the 1.5 mm port
+       wires. The top's port buffers are ``sg13g2_buf_8`` and kept, wires
+       over 500 um get repeaters, and setup repair aims at 1.6 ns
+     - sign-off +1.642 ns
+   * - Partition hold +0.015 ns in sign-off (ring 0 write data)
+     - The write data lost up to 70 ps between global and detailed routing.
+       The post-route stage repairs hold under 0.1 ns on extracted wires
+     - +0.119 ns
+   * - Top hold +0.099 ns in sign-off (queue memory write data)
+     - The same at 0.13 ns at the top, on paths from registers only: with
+       both corners loaded the stage reads the input ports' hold over
+       0.1 ns below sign-off, and padding them cost ``m_axis_tready``
+       0.4 ns of setup
+     - +0.110 ns
+
+Clock insertion inside a partition
+----------------------------------
+
+The partition's tree has 3,713 sinks, the 90 spare flops among them. The
+tree builder made it one level deeper than release 1.1.1's (path depth 7 to
+13 against 6 to 11) and every sink about 150 ps later (latency 1,003 to
+1,851 ps against 851 to 1,705). Without spares the same flow gives release
+1.1.1's tree exactly. Three attempts kept the spares out of the builder's
+hands or repaired what that cost, each in a copy of the checkout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Attempt
+     - Insertion in a partition
+     - Block insertion
+     - Flat setup
+   * - Release layout: spares given to the tree builder
+     - 1.930
+     - 3.000
+     - +1.036
+   * - Spares hung on the nearest leaf with room after the tree is built
+     - 1.805
+     - 2.889
+     - +0.943 (a lane's operand to its tracker)
+   * - The same, with setup repair aiming at 1.2 ns in every stage
+     - 2.121
+     - 3.572
+     - +0.880
+   * - The same, with setup repair at 1.15 ns in the post-route stage only,
+       without cell moves
+     - 1.847
+     - 3.109
+     - +1.145
+
+None keeps every margin, so the release keeps the first, which holds every
+slack goal, and the insertion inside a partition is listed as given away:
+1.930 ns, within the 2.7 ns limit.
+
+The partition's VSS hot spot
+----------------------------
+
+The partition's worst VSS drop stands in the strip between a bank memory's
+east edge (x = 711.5 um) and the logic: the VSS TopMetal1 strap at
+x = 711.3 to 716.3 um straddles the memory's edge and halo, so the strip's
+rails are fed only from the next VSS strap, 50 um away. Release 1.1.1 had
+its worst spot in the same strip (0.612 mV at y = 669 um). Two attempts
+moved the TopMetal1 pattern, each in a copy of the checkout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - TopMetal1 offset
+     - Partition VDD, VSS (mV)
+     - Flat setup (ns)
+     - Insertion in a partition, block (ns)
+   * - 10 um (release)
+     - 0.41, 0.65
+     - +1.036
+     - 1.930, 3.000
+   * - 15 um: the VSS strap lands in the strip
+     - 1.23, 0.39
+     - +1.021
+     - 1.924, 3.149
+   * - 2 um: clear of both the banks' and the rings' edges
+     - not run
+     - +1.071
+     - 2.262, 3.596
+
+At 15 um the VDD strap straddles the ring memories' east edge (x = 793.1 um)
+instead, and the worst VDD spot moves there. At 2 um no strap straddles
+either edge, but the new via stacks moved the clock tree's routes and the
+insertion rose by 0.3 ns. The release keeps the pattern, and the VSS figure
+is listed as given away (0.654 against 0.612 mV, 0.05% of the supply).
+
+Routing margin
+--------------
+
+The partition's global route lists 971 gcell edges in its congestion
+report, 701 of them over their adjusted capacity and none without capacity
+(``flow/congestion_picture.py``), against 552 and 445 in release 1.1.1's
+layout. Detailed routing of both levels is clean (0 router violations, DRC
+and LVS pass). Edges over their free tracks, the measure of record "Routing
+margin in the partition's pin channels", were not counted for this layout.
+
+Not run
+-------
+
+- Flat IR across both levels, dynamic drop and current density.
+- The kit's density and extra DRC rules on the top (the release leaves the
+  extra ones out for a design of over 10,000 cells).
