@@ -427,8 +427,10 @@ from the testbench runs and the records in the runs folder at the trial netlist.
        inventory, which fails when a partition unit has fewer than four
        logic islands within 150 um of its registers. The port registers are
        no likely-fix unit.
-     - the spare inventory of the partition (``make spare-inventory``)
-     - planned
+     - the spare inventory of the partition (``make spare-inventory``):
+       every unit 4 to 10 logic islands within 150 um; it failed on the
+       crossbar's 3 before the columns moved
+     - done
    * - R35
      - moderate
      - The test area's units get one logic island each, 9 spare flops within
@@ -438,8 +440,9 @@ from the testbench runs and the records in the runs folder at the trial netlist.
        unit's registers use, so the TAP's island is on ``tck``. The test
        area is sized for smaller fixes than the channel enable, because its
        units are 248 and 206 cells; the plan says so.
-     - the spare inventory of the top
-     - planned
+     - the spare inventory of the top (the TAP's island on ``tck``, its
+       scan enable tied)
+     - done
    * - R36
      - moderate
      - The plan did not say which branch of the top's tree a spare flop
@@ -453,8 +456,9 @@ from the testbench runs and the records in the runs folder at the trial netlist.
        arrival, not depth (the BIST controller's spares stand 20 cells
        below ``clk``, every other register 16 to 19), so flat timing holds
        every sink, the spares included, to the insertion caps.
-     - the spare inventory of the top, flat timing (insertion of every sink)
-     - planned
+     - the spare inventory of the top, flat timing (insertion of every sink,
+       3.000 ns at most in the block)
+     - done
    * - R37
      - moderate
      - A fix that uses spare flops had to join each to the reset tree and the
@@ -467,7 +471,7 @@ from the testbench runs and the records in the runs folder at the trial netlist.
        chains and gives the new lengths, as the channel enable ECO did.
      - the spare inventory (every spare flop's reset and scan enable on its
        unit's nets), scan shift on the final netlists
-     - planned
+     - done
    * - R38
      - moderate
      - With the partition's outline goal kept, the spares (about 14,750 um2)
@@ -477,8 +481,8 @@ from the testbench runs and the records in the runs folder at the trial netlist.
      - None within the locked outline goals. The placed-design check holds
        the partition within 3 points of its target, and the records give
        the measured figure.
-     - the placed-design check of the partition
-     - planned
+     - the placed-design check of the partition (64.3%, passes)
+     - open
    * - R39
      - moderate
      - A VSS strap centred on the partition's channel-side edge hangs half
@@ -488,8 +492,9 @@ from the testbench runs and the records in the runs folder at the trial netlist.
        piece there is 5 x 7 um, holds a TopVia2 stack as in release 1.1.1,
        and is a pin piece of the abstract. The grid stage checks that every
        pin piece lies under a strap of its net.
-     - the grid stage's check at the top
-     - planned
+     - the grid stage's check at the top (754 pieces a rail and partition,
+       each under a strap of its net)
+     - done
    * - R40
      - moderate
      - A TopMetal2 strap added over a partition for a hot spot would cross
@@ -500,7 +505,7 @@ from the testbench runs and the records in the runs folder at the trial netlist.
        fails when a strap that crosses a partition does not land on every
        one of its pins of that net.
      - the grid stage's check at the top
-     - planned
+     - done
    * - R41
      - minor
      - The top spreads a partition's load evenly over its pins, and the
@@ -512,9 +517,9 @@ from the testbench runs and the records in the runs folder at the trial netlist.
        The even spread at the top remains, since sign-off's model of a
        hardened block has no current map; the block figure adds the
        partition's worst drop, so the sum covers the bank side.
-     - whole sign-off of both levels, the block's IR at 1.25 times virus
-       power
-     - planned
+     - whole sign-off of both levels (the partition fed at 754 points a
+       rail), the block's IR at 1.25 times virus power
+     - done
    * - R42
      - minor
      - The plan's procedure for using a spare left out the form that the
@@ -534,63 +539,63 @@ from the testbench runs and the records in the runs folder at the trial netlist.
        the interface describes the register as the block's, and each island
        is made after a first global placement, legalized, locked, and the
        logic is placed again round it.
-     - the stitch stage's log, the inventory
-     - planned
+     - the global placement stage's log, the inventory
+     - done
 
 Weaknesses found since
 ======================
 
-These were found while testing the trial netlist. None of them loses a
-preamble, and each is listed until it is fixed or accepted.
+These were found while testing the trial netlist and the releases since.
+None of them loses a preamble, and each is listed until it is fixed or
+accepted.
 
 - At most 255 status requests can wait for a full report queue. A further
   request is lost, as the interface specification now states.
-- The top's VSS drop under the virus is 0.654% against its share of 0.8%,
-  after the TopMetal2 straps were widened from 10 to 14 um (it was 0.788%).
-- Utilization after the clock tree, repair and antenna diodes is 65.3% in
-  the partition and 63.9% in the top's logic areas; at 63% and 60% of those
-  final cells the outline would be a 7.078 mm2 die (record "Outline at the
-  utilization targets"). The targets hold for the placed cells.
-- The channel enable ECO (release 1.1.1) meets release 1.0's setup and
-  hold slack at the top with 4.1 ps and 0.01 ps to spare, and its largest
-  clock insertion with 4 ps (3.007 against 3.011 ns). The insertion rests on
-  obstructions beside the clock's wires that only the ECO's own routing
-  sees, so a later change routed without them can add coupling to the tree
-  again. Release 1.1's first ECO layout gave 3.041 ns (record "Channel
-  enable ECO on the routed top").
-- With a VDD strap on the middle row, the ECO's TopMetal2 keeps both rails
-  below release 1.0's (VDD 3.48, VSS 6.08 against 5.50 and 7.85 mV), but
-  sign-off still reads VSS at the south partitions 1.8 times the north's
-  (record "The top's uneven VSS drop").
-- The IR analysis ties a hardened partition's load to the centres of its pin
-  shapes, the 1.64 um end pieces too. With the load at the pins' middles
-  instead (sign-off's power and IR checks on a copy of the configuration
-  and of the partition's abstract), release 1.0's top reads up to 10.7 mV
-  on VDD, above its 9.6 mV share at virus power, and the ECO's straps bring
-  that to 9.35 mV on VDD and 7.91 mV on VSS. Sign-off's model is the one
-  that the figures use.
-- The patched bench checks the count split around a status report only as
-  the sum of two reports with bounds, checks that a 0x04 write never reaches
-  the partitions only through its effect on ``SF_ENABLE``, checks the window
-  that spans a disable at SF5 only, and two of its checks need a lane that
-  falls behind (the bench fails if neither case happens). The case of a
-  channel both unserved and disabled runs only at ``LANES = 1``, in the
-  patched copy's own simulation, which CI runs and sign-off does not.
-- Mutants that survive. The bench's extra runs catch the CONTROL write
-  condition, the sequencer's idle-read case items and, from some random
-  starts, the reset synchronizer's second flop without its reset. The
-  others remain, each with what we believe keeps it from the block's ports,
-  which no proof has settled.
+- Release 2.0 gives two figures of release 1.1.1 away (record "Release 2.0
+  layout and closure"). The largest clock insertion inside a partition is
+  1.930 against 1.832 ns: with the 90 spare flops as sinks the tree builder
+  makes the partition's tree a level deeper. Hanging the spares on the built
+  tree's leaves gave 1.805 ns but cost 0.08 ns of flat setup, and two
+  repairs of that cost gave 2.121 and 1.847 ns. The partition's own VSS drop
+  is 0.654 against 0.612 mV, and the block's at 1.25 times virus power 3.76
+  against 3.67 mV, at a spot beside a bank memory's edge, where the VSS
+  TopMetal1 strap straddles the memory's halo. Moving the pattern 5 um east
+  gave 0.389 mV on VSS but 1.23 mV on VDD beside the rings; moving it clear
+  of both memory edges raised the partition's insertion by 0.3 ns.
+- Utilization: the partition's placed utilization is 64.3% with the spares,
+  against the 63% target (review R38). After the clock tree and repair the
+  final layouts are denser still.
+- The testbench checks the disabled-beat split at a status request exactly
+  against the model, under the interface specification's rule for a queue
+  with room. It checks the window that spans a disable at every SF and keeps
+  the unserved and disabled channel in the LANES = 1 run, which only CI
+  runs. The extra bench's configuration check keeps CHANNEL_ENABLE writes
+  off the partitions' ports at the partition level only, because the top's
+  flat mutants keep no partition ports. The SF9 release sweep covers the
+  release cycle and 8 cycles after it, since at one beat a cycle the next
+  window cannot end earlier. The 7-cycle status report delay check has not
+  been seen failing on a bad input, and the merger's saturation at 255
+  waiting requests is not covered.
+- Mutants that survive, each with what we believe keeps it from the block's
+  ports, which no proof has settled (record "Mutants and coverage of the
+  testbench", section "Release 2.0"):
 
-  - The CONTROL address compare with bit 4 stuck at 0: the top ignores
-    writes above address 0x03, so that bit is never 1 at the partition.
+  - The CONTROL address compare with bit 4 stuck at 0: the top drives only
+    address bits 1:0, so that bit is never 1 at the partition.
   - The ring writer's ``buffer_valid_q`` and a lane's ``operand_valid_q``
     without their reset: each follows a register that is itself held in
     reset, so it clears at the first edge of a reset, which lasts at least
     4 cycles.
-  - A tracker's ``clear`` stuck at 0: it needs a spectrum arriving at the
-    hand-back, BIST drains the lanes first, and the hold-off bit is read
-    only at a run count of 3, which always passes a count of 1 that clears
-    it.
+  - A tracker's ``clear`` stuck at 0 (partition and top): BIST drains the
+    lanes first, a new run clears the flag and hold-off anyway, and the
+    hold-off is read only at a run count of 3.
   - A BIST drain count bit in one partition: the drain gets shorter, and the
     March waits for every partition anyway.
+  - With the main bench alone, also the reset synchronizer's second flop
+    without reset and the sequencer's BUTTERFLY read of port B (partition),
+    and a sequencer read constant and the CONTROL write condition (top).
+    They change only idle memory reads, power or the state from a random
+    start, and the extra bench's access and busy checks catch them.
+- The spare cells are untested by function: no run uses one, and the
+  procedure for a metal-only fix (specification, "Using a spare") has not
+  been carried out on this layout.

@@ -321,6 +321,41 @@ so 7.48 and 10.57 mV at 1.25 times (record "Power and IR drop under the
 virus", typical corner, 369.1 mW for the block). The corner landings sit
 beside the partitions' bank sides, where the block draws its peak current.
 
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of both levels, so every hand-off view changes:
+the partition's GDS, netlist, abstract and timing views, and the top's GDS,
+netlist, SPEF, LEF, Liberty and SDC (``make views``, checked by ``make
+views-check``). The outline, the signal pins of both levels, the partitions'
+places and orientations and the supply taps stay as in release 1.1.1.
+
+* The channel enable register is part of the block's function, as in
+  release 1.1 (interface specification, section "Channel enable").
+* The partition's abstract gives VDD and VSS as the 754 pieces of TopMetal1
+  a rail (5 x 14 um, and 5 x 7 um at the channel-side edge) where the top's
+  TopMetal2 straps cross its TopMetal1 straps; the rest of its TopMetal1 is
+  an obstruction. A top that lays other TopMetal2 straps must take their
+  width, pitch and heights from the partition's landing setting, or the
+  partition's pins will not be under them (the top's grid stage checks it).
+* The top's TopMetal2 pairs are mirror-symmetric about the die's middle row
+  with a VDD strap on it: VDD is centred at y = 20 + 40k um and VSS at
+  y = 40 + 40k um, as in release 1.1.1's ECO. The feed points of the five
+  landings a rail are those of ``[power]`` in ``signoff/gifhorn.toml``.
+* Both levels hold spare-cell islands (1,080 cells in each partition, 685 at
+  the top), listed island by island in ``runs/spares_partition.rst`` and
+  ``runs/spares_top.rst`` with their distance from each likely-fix unit. A
+  later fix uses them in metal only (specification, section "Using a
+  spare").
+* At virus power the top's worst drop is 2.46 mV on VDD and 2.64 mV on VSS,
+  with the partitions' load at their landings, and the block's at 1.25
+  times its power 3.28 and 3.76 mV. A partition draws 90.05 mW under the
+  virus, the block 373.6 mW.
+* The top's port paths keep +1.64 ns of setup at the slow corner; the
+  largest clock insertion to the block's last sink is 3.000 ns, and 1.930 ns
+  inside a partition, which release 1.1.1 had at 1.832 ns (record "Release
+  2.0 layout and closure").
+
 Release 1.1.1
 -------------
 
@@ -527,20 +562,18 @@ Weaknesses
 
 These remain open, from the design review and the run records.
 
-* The top's VSS drop at virus power is 0.654% of its 0.8% share in release
-  1.0, and it is uneven, about 3.7 mV at the north partitions and up to
-  7.9 mV in the south half; the cause is the TopMetal2 phase against the
-  mirrored partitions as sign-off models their pins. Release 1.1.1's top
-  reads 0.507% and 3.3 against 6.0 mV. Dynamic drop and current density
-  were not checked.
-* Hold margin is small: +0.063 ns inside the block at the fast corner in
-  flat timing, and +0.083 ns in the partition's own sign-off.
-* Utilization after the clock tree, repair and antenna diodes is 65.3% in
-  the partitions and 63.9% in the top's logic areas, above the 63% and 60%
-  targets. The die stays 6.962 mm2.
+* Release 2.0 gives away two figures of release 1.1.1: the largest clock
+  insertion inside a partition (1.930 against 1.832 ns, within the 2.7 ns
+  limit) and the partition's own VSS drop (0.654 against 0.612 mV, with the
+  block's at 1.25 times virus power 3.76 against 3.67 mV, within 24 mV).
+  Dynamic drop and current density were not checked.
+* Utilization is 64.3% placed in the partitions with the spares, and 61.4%
+  in the top's logic areas, against the 63% and 60% targets. The die stays
+  6.962 mm2.
 * At most 255 status requests can wait for a full report queue. A further
   one is lost, as the interface specification states.
 * A few mutants of the RTL survive the bench, each with a stated reason why
   it cannot reach the ports, which no proof has settled (design review).
 * The scan runs are zero-delay shift only. Capture was not simulated, and
   shift and capture timing rest on sign-off's scan modes.
+* The spare cells have not been used in a metal-only fix on this layout.
