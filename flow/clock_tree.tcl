@@ -6,12 +6,22 @@ set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
 # Tree. Liberty's fanout limit of 8 binds clock nets too, so no cluster of
-# sinks is larger than that. The memories get short branches of their own,
+# sinks is larger than that. A level may hang its spare flops on the built
+# tree's leaves instead of giving them to the tree builder. The memories get short branches of their own,
 # which clock them ahead of their pin registers. That lead is kept, since
 # the rings' read paths need it (specification, "Clock tree").
+set spare_leaves [expr {[info exists spare_clock_after_tree] && $spare_clock_after_tree}]
+if {$spare_leaves} {
+  source $flow_dir/spare_islands.tcl
+  source $flow_dir/spare_clock.tcl
+  set released [spare_clock_release]
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance
+if {$spare_leaves} {
+  spare_clock_attach $released
+}
 
 # Port budgets follow the tree, so the constraints are read again
 set ::clock_tree_built 1

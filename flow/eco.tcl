@@ -68,8 +68,16 @@ global_route -start_incremental
 if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] > 0} {
   repair_design
 }
-if {[sta::worst_slack -max] < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin
+# Registers keep their cells, so that no clock net is routed again
+set registers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend registers $inst
+  }
+}
+if {[sta::worst_slack -max] < $routed_setup_margin} {
+  repair_timing -setup -setup_margin $routed_setup_margin
 }
 if {[sta::worst_slack -min] < $routed_hold_margin} {
   if {$routed_hold_skip_ports} {
@@ -79,6 +87,9 @@ if {[sta::worst_slack -min] < $routed_hold_margin} {
   if {$routed_hold_skip_ports} {
     unset_path_exceptions -hold -from [all_inputs]
   }
+}
+foreach inst $registers {
+  $inst setDoNotTouch 0
 }
 
 # Only new and resized cells are legalized. Repair may also have moved cells

@@ -189,6 +189,7 @@ set port_buffer sg13g2_buf_8
 # cost m_axis_tready 0.4 ns of setup, so the margin applies to paths that
 # start at registers only.
 set routed_hold_margin 0.13
+set routed_setup_margin $setup_margin
 set routed_hold_skip_ports 1
 
 # Keep-out beside the long clock wires while the post-route stage routes, so

@@ -118,6 +118,11 @@ set spare_grid {2 5}
 # Logic islands that each unit must find within 150 um of its registers
 set spare_reach_islands 4
 
+# Spare flops join the nearest leaf with room once the tree is built. Given
+# to the tree builder, the 90 spare sinks made the tree one level deeper and
+# every sink about 150 ps later (1,851 against 1,705 ps at the latest).
+set spare_clock_after_tree 1
+
 # Placement
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set place_density 0.70
@@ -144,6 +149,12 @@ set port_buffer ""
 # data lost up to 70 ps of hold between global and detailed routing (sign-off
 # read +0.015 ns), so the stage pads what falls under the margin.
 set routed_hold_margin 0.1
+
+# Setup on extracted wires in the post-route stage aims at 1.15 ns: with the
+# spares off the tree builder's hands, a lane's operand-to-tracker path read
+# +0.94 ns in flat timing. Registers keep their cells there, since a resized
+# register's clock net is routed again and that had raised the insertion.
+set routed_setup_margin 1.15
 set routed_hold_skip_ports 0
 
 # No keep-out beside the clock wires while the post-route stage routes: the
