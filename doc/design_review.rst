@@ -451,11 +451,13 @@ from the testbench runs and the records in the runs folder at the trial netlist.
        it breaks hold at their inputs.
      - The tree builder balances every register sink of the top, spares
        included, to the partitions' insertion, which their timing views
-       carry. The inventory gives each spare flop's depth in the tree
-       against the registers of its unit and of the level. It balances
-       arrival, not depth (the BIST controller's spares stand 20 cells
-       below ``clk``, every other register 16 to 19), so flat timing holds
-       every sink, the spares included, to the insertion caps.
+       carry. (In a partition the spares join the built tree's leaves
+       instead, record "Release 2.0 layout and closure".) The inventory gives each spare flop's
+       depth in the tree against the registers of its unit and of the
+       level. The builder balances arrival, not depth (the BIST
+       controller's spares stand 20 cells below ``clk``, every other
+       register 16 to 19), so flat timing holds every sink, the spares
+       included, to the insertion caps.
      - the spare inventory of the top, flat timing (insertion of every sink,
        3.000 ns at most in the block)
      - done
@@ -489,7 +491,7 @@ from the testbench runs and the records in the runs folder at the trial netlist.
        over the channel. If the partition's TopMetal1 began 4.22 um inside
        the edge, the piece there would be too small for a via.
      - Not a fault. The partition's TopMetal1 straps run to its edge, so the
-       piece there is 5 x 7 um, holds a TopVia2 stack as in release 1.1.1,
+       piece there is 5 x 8 um, holds a TopVia2 stack as in release 1.1.1,
        and is a pin piece of the abstract. The grid stage checks that every
        pin piece lies under a strap of its net.
      - the grid stage's check at the top (754 pieces a rail and partition,
@@ -551,17 +553,21 @@ accepted.
 
 - At most 255 status requests can wait for a full report queue. A further
   request is lost, as the interface specification now states.
-- Release 2.0 gives two figures of release 1.1.1 away (record "Release 2.0
-  layout and closure"). The largest clock insertion inside a partition is
-  1.930 against 1.832 ns: with the 90 spare flops as sinks the tree builder
-  makes the partition's tree a level deeper. Hanging the spares on the built
-  tree's leaves gave 1.805 ns but cost 0.08 ns of flat setup, and two
-  repairs of that cost gave 2.121 and 1.847 ns. The partition's own VSS drop
-  is 0.654 against 0.612 mV, and the block's at 1.25 times virus power 3.76
-  against 3.67 mV, at a spot beside a bank memory's edge, where the VSS
-  TopMetal1 strap straddles the memory's halo. Moving the pattern 5 um east
-  gave 0.389 mV on VSS but 1.23 mV on VDD beside the rings; moving it clear
-  of both memory edges raised the partition's insertion by 0.3 ns.
+- Release 2.0 keeps every slack, insertion and rail figure of release
+  1.1.1 (record "Release 2.0 layout and closure"), some narrowly: the
+  partition's clock insertion 1.805 against 1.832 ns, and its VSS drop
+  0.585 against 0.612 mV, at the strip beside a bank memory's edge, where the
+  VSS TopMetal1 strap straddles the memory's halo and feeds none of the
+  strip's rails. Moving the pattern to clear that edge made the rings' edge
+  the weak spot or moved the clock tree's routes, and the grid stage would
+  not draw an extra strap there.
+- The top's hand-off views read the latest clock sink of the top's logic
+  49 ps earlier at the fast corner than flat timing does (the BIST
+  controller's ``write_q``), over the read-back's 5 ps; the slow corner
+  agrees. Listed in ``signoff/pending``; the cause was not run down.
+- The partition's spare flops hang on the nearest leaf of the built tree
+  with room, up to 266 um from its leaf buffer, so a used spare's clock
+  arrives with that leaf's, not balanced to its neighbours.
 - Utilization: the partition's placed utilization is 64.3% with the spares,
   against the 63% target (review R38). After the clock tree and repair the
   final layouts are denser still.

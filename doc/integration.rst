@@ -263,48 +263,49 @@ ten landings.
    * - VDD
      - south-west
      - 40, 40
-     - 15, 40, 65; 27.78
+     - 15, 40, 65; 20 and 60
    * - VDD
      - south-east
      - 2910, 40
-     - 2885, 2910, 2935; 27.78
+     - 2885, 2910, 2935; 20 and 60
    * - VDD
      - north-west
      - 40, 2320
-     - 15, 40, 65; 2307.78
+     - 15, 40, 65; 2300 and 2340
    * - VDD
      - north-east
      - 2910, 2320
-     - 2885, 2910, 2935; 2307.78
+     - 2885, 2910, 2935; 2300 and 2340
    * - VDD
      - centre
      - 1445, 1180
-     - 1420, 1445, 1470; 1187.78
+     - 1420, 1445, 1470; 1180
    * - VSS
      - south-west
      - 100, 40
-     - 75, 100, 125; 47.78
+     - 75, 100, 125; 40
    * - VSS
      - south-east
      - 2850, 40
-     - 2825, 2850, 2875; 47.78
+     - 2825, 2850, 2875; 40
    * - VSS
      - north-west
      - 100, 2320
-     - 75, 100, 125; 2327.78
+     - 75, 100, 125; 2320
    * - VSS
      - north-east
      - 2850, 2320
-     - 2825, 2850, 2875; 2327.78
+     - 2825, 2850, 2875; 2320
    * - VSS
      - centre
      - 1505, 1180
-     - 1480, 1505, 1530; 1167.78
+     - 1480, 1505, 1530; 1160 and 1200
 
 The landings sit on the block's TopMetal2 grid (``flow/power_grid.tcl``,
-TopMetal2 settings of the top). Its straps are 14 um wide and run east to
-west across the whole die, VSS centred at y = 7.78 + 40k um and VDD at
-y = 27.78 + 40k um (k = 0 to 58), which leaves 6 um between neighbours.
+TopMetal2 settings of the top, width and pitch from the partition's landing
+setting). Its straps are 16 um wide and run east to west across the whole
+die, mirror-symmetric about the middle row, VDD centred at y = 20 + 40k um
+and VSS at y = 40 + 40k um, which leaves 4 um between neighbours.
 They land on the partitions' TopMetal1 supply pins and on the top's
 TopMetal1 straps (5 um wide, 50 um pair pitch) in the spine and channels.
 Every strap is a pin of the LEF, and each also reaches the west and east
@@ -316,9 +317,9 @@ alone was not signed off.
 The block was signed off at a static drop of at most 2% (24 mV) per rail at
 1.25 times its virus power, counted from the landings. The drop at the
 landings themselves belongs to the chip's grid and is not in that figure.
-At the virus's power the block's worst is 5.98 mV on VDD and 8.46 mV on VSS,
-so 7.48 and 10.57 mV at 1.25 times (record "Power and IR drop under the
-virus", typical corner, 369.1 mW for the block). The corner landings sit
+At the virus's power the block's worst is 2.47 mV on VDD and 2.64 mV on VSS, so 3.09 mV (VDD), 3.30 mV (VSS) at
+1.25 times (release 2.0, typical corner, 372.3 mW for the block, with
+the partitions' load at their landings). The corner landings sit
 beside the partitions' bank sides, where the block draws its peak current.
 
 Release 2.0
@@ -333,28 +334,31 @@ places and orientations and the supply taps stay as in release 1.1.1.
 * The channel enable register is part of the block's function, as in
   release 1.1 (interface specification, section "Channel enable").
 * The partition's abstract gives VDD and VSS as the 754 pieces of TopMetal1
-  a rail (5 x 14 um, and 5 x 7 um at the channel-side edge) where the top's
+  a rail (5 x 16 um, and 5 x 8 um at the channel-side edge) where the top's
   TopMetal2 straps cross its TopMetal1 straps; the rest of its TopMetal1 is
   an obstruction. A top that lays other TopMetal2 straps must take their
   width, pitch and heights from the partition's landing setting, or the
   partition's pins will not be under them (the top's grid stage checks it).
 * The top's TopMetal2 pairs are mirror-symmetric about the die's middle row
   with a VDD strap on it: VDD is centred at y = 20 + 40k um and VSS at
-  y = 40 + 40k um, as in release 1.1.1's ECO. The feed points of the five
+  y = 40 + 40k um, as in release 1.1.1's ECO, and the straps are 16 um wide
+  (14 um before). The feed points of the five
   landings a rail are those of ``[power]`` in ``signoff/gifhorn.toml``.
 * Both levels hold spare-cell islands (1,080 cells in each partition, 685 at
   the top), listed island by island in ``runs/spares_partition.rst`` and
   ``runs/spares_top.rst`` with their distance from each likely-fix unit. A
   later fix uses them in metal only (specification, section "Using a
   spare").
-* At virus power the top's worst drop is 2.46 mV on VDD and 2.64 mV on VSS,
-  with the partitions' load at their landings, and the block's at 1.25
-  times its power 3.28 and 3.76 mV. A partition draws 90.05 mW under the
-  virus, the block 373.6 mW.
-* The top's port paths keep +1.64 ns of setup at the slow corner; the
-  largest clock insertion to the block's last sink is 3.000 ns, and 1.930 ns
-  inside a partition, which release 1.1.1 had at 1.832 ns (record "Release
-  2.0 layout and closure").
+* At virus power the top's worst drop is 2.47 mV (VDD), 2.39 mV (VSS), with the partitions'
+  load at their landings, and the block's at 1.25 times its power
+  3.09 mV (VDD), 3.30 mV (VSS). A partition draws 89.75 mW under the virus, the block
+  372.3 mW.
+* The top keeps +1.734 ns of setup and +0.112 ns of hold; the largest clock
+  insertion to the block's last sink is 2.934 ns, and 1.805 ns inside a
+  partition (record "Release 2.0 layout and closure").
+* The top's Liberty views give the latest clock arrival at the top's own
+  registers as 1.144 ns at the fast corner, 49 ps earlier than flat timing
+  finds it; the chip's own hold analysis should take the flat figure.
 
 Release 1.1.1
 -------------
@@ -562,11 +566,9 @@ Weaknesses
 
 These remain open, from the design review and the run records.
 
-* Release 2.0 gives away two figures of release 1.1.1: the largest clock
-  insertion inside a partition (1.930 against 1.832 ns, within the 2.7 ns
-  limit) and the partition's own VSS drop (0.654 against 0.612 mV, with the
-  block's at 1.25 times virus power 3.76 against 3.67 mV, within 24 mV).
-  Dynamic drop and current density were not checked.
+* The top's views read its latest clock arrival 49 ps early at the fast
+  corner against flat timing (``signoff/pending``). Dynamic drop and current
+  density were not checked.
 * Utilization is 64.3% placed in the partitions with the spares, and 61.4%
   in the top's logic areas, against the 63% and 60% targets. The die stays
   6.962 mm2.

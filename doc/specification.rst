@@ -756,6 +756,8 @@ buffers, not by slowing the design.
 
 The TopMetal2 pairs are laid mirror-symmetric about the die's middle row,
 with a VDD strap centred on it, as the partitions and the taps are. The
+straps are 16 um wide at a pair pitch of 40 um, a setting of the partition
+that the top takes, since the partition's pins must lie under them. The
 north partitions stand in R0 and MY and the south ones in MX and R180, so
 every partition then meets the same straps at the same heights of its own
 frame (a VSS strap centred on its channel-side edge, and VDD 20 um in from
@@ -766,7 +768,7 @@ the south edge, and release 1.1.1 moved them in its ECO.
 The top joins a partition where its TopMetal2 straps cross the partition's
 TopMetal1 straps, with a TopVia2 stack on every crossing, 754 a rail and
 partition. The partition's abstract gives exactly these crossings
-(5 x 14 um each, 5 x 7 um under the strap on its channel-side edge) as its supply pins, and keeps the rest of its TopMetal1 as
+(5 x 16 um each, 5 x 8 um under the strap on its channel-side edge) as its supply pins, and keeps the rest of its TopMetal1 as
 an obstruction. Sign-off's IR analysis ties a hardened block's load to the
 centres of its pin shapes, so the load is now spread over the points where
 current enters. With the full straps as pins, as before, it hung on the
@@ -1086,13 +1088,16 @@ The spare flops' pins connect as follows.
      - Reason
    * - ``CLK``
      - the clock port that most of its unit's registers use (``clk``, and
-       ``tck`` for the TAP's island), joined before the tree is built
+       ``tck`` for the TAP's island). At the top the tree builder takes the
+       spares as sinks. In a partition they join the built tree, each on the
+       nearest leaf of the ungated clock that drives fewer than eight loads
      - A flop with a tied clock is an unclocked register, which sign-off
        counts as unconstrained. A clock added later in metal would land on
        a leaf that already drives eight flops and move the tree's balance.
-       The tree builder balances the spares with every other register sink
-       of the level. The cost is the clock power of the spare flops, which
-       the virus power includes.
+       As sinks of the tree builder, the partition's 90 spares made its tree
+       a level deeper and every sink 150 ps later, so there they hang on
+       leaves with room. The cost is the clock power of the spare flops,
+       which the virus power includes.
    * - ``RESET_B``
      - the reset net that most of its unit's registers use, joined before
        the reset tree is built
@@ -1175,8 +1180,8 @@ centre, legalizes them among the logic and locks them, and the logic is
 then placed again round them. The scan stitch leaves the spare flops out.
 The gates and tie cells are also marked don't-touch, so that repair, the
 clock tree and the post-route stage neither move, resize nor remove them.
-The flops are not marked, because the tree builder and the reset and scan
-enable trees must connect their pins, and
+The flops are not marked, because the clock, reset and scan enable trees
+must connect their pins, and
 ``flow/spare_inventory.tcl`` checks on the final layout that every spare
 keeps its cell, its place and its tie connections. It also writes the
 inventory of each level into ``runs/`` (each island's cells and place, and

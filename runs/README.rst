@@ -349,25 +349,34 @@ file. Slack is in ns at the slow corner, area in mm2.
      - 0 edges over free tracks (both levels)
      - 0
      - die 6.962
-   * - ``respin.rst``: release 2.0 laid out again with the channel enable, spares and landing pins; top port buffers, post-route hold margins; every slack goal of release 1.1.1 kept, partition insertion 1.930 against 1.832
+   * - ``respin.rst``: release 2.0's first layout, with the channel enable, spares and landing pins; top port buffers, post-route hold margins; every slack goal kept, partition insertion 1.930 against 1.832
      - 3982d7e
      - GDS, sign-off (both levels)
      - +1.127 (partition), +1.642 (top); flat +1.036
      - 0
      - +0.119, +0.110; flat +0.111
-     - 0 overflow at global route (both levels)
+     - partition 701 gcell edges over adjusted capacity, none without capacity
      - 0
      - die 6.962, partition cells 0.513 (64.3% placed), top cells 0.109
-   * - ``respin.rst``, section "Clock insertion inside a partition": spares hung on leaves after the tree, and two repairs of its setup cost; none keeps every margin
+   * - ``respin.rst``: release layout, spares on the built tree's leaves and post-route setup repair with registers kept; every figure of release 1.1.1 kept
+     - 1a20500
+     - GDS, sign-off (both levels)
+     - +1.215 (partition), +1.735 (top); flat +1.137
+     - 0
+     - +0.131, +0.112; flat +0.111
+     - partition 457 gcell edges over adjusted capacity, none without capacity
+     - 0
+     - die 6.962, partition cells 0.513 (64.3% placed), top cells 0.108
+   * - ``respin.rst``, section "Clock insertion inside a partition": spares hung on leaves after the tree, and three repairs of its setup cost; the last one keeps every margin
      - 3982d7e with the changes in the record, in a copy
      - GDS, flat timing
-     - flat +0.943, +0.880, +1.145
+     - flat +0.943, +0.880, +1.145, +1.137
      - 0
      - flat +0.110 to +0.113
      - 0
      - 0
      - die 6.962
-   * - ``respin.rst``, section "The partition's VSS hot spot": TopMetal1 pattern at 15 and 2 um; VSS 0.39 mV but VDD 1.23 mV, or insertion +0.3 ns
+   * - ``respin.rst``, section "The partition's VSS hot spot": TopMetal1 pattern at 15 and 2 um and an extra strap on the first layout; VSS 0.39 mV but VDD 1.23 mV, or insertion +0.3 ns, or no strap drawn
      - 3982d7e with the changes in the record, in a copy
      - GDS, sign-off power and IR (partition), flat timing
      - flat +1.021, +1.071

@@ -3,19 +3,19 @@ gifhorn,bench_cycles,127747
 gifhorn,bench_samples_per_kcycle,259.1
 gifhorn,bench_virus_end_ns,1.0078e+06
 gifhorn,bench_virus_start_ns,684663
-gifhorn,cell_area_um2,108693
+gifhorn,cell_area_um2,107980
 gifhorn,core_area_um2,6.91692e+06
 gifhorn,die_area_um2,6.962e+06
 gifhorn,excepted_endpoints,1544
 gifhorn,exceptions,12
-gifhorn,hold_slack_ns,0.109817
+gifhorn,hold_slack_ns,0.112014
 gifhorn,max_delays_ns,7.889
 gifhorn,period_ns,7.889
-gifhorn,power_mw,373.6
-gifhorn,setup_slack_ns,1.64187
+gifhorn,power_mw,372.35
+gifhorn,setup_slack_ns,1.73403
 gifhorn,synth_cells,3250
 gifhorn,timed_endpoints,9032
-gifhorn,wire_length_um,844834
+gifhorn,wire_length_um,858796
 gifhorn_channel_enable,bench_cycles,127747
 gifhorn_channel_enable,bench_samples_per_kcycle,259.1
 gifhorn_channel_enable,bench_virus_end_ns,1.0078e+06
@@ -37,16 +37,16 @@ gifhorn_partition,bench_cycles,127747
 gifhorn_partition,bench_samples_per_kcycle,259.1
 gifhorn_partition,bench_virus_end_ns,1.0078e+06
 gifhorn_partition,bench_virus_start_ns,684663
-gifhorn_partition,cell_area_um2,512896
+gifhorn_partition,cell_area_um2,513403
 gifhorn_partition,core_area_um2,1.47508e+06
 gifhorn_partition,die_area_um2,1.495e+06
 gifhorn_partition,excepted_endpoints,3844
 gifhorn_partition,exceptions,8
-gifhorn_partition,hold_slack_ns,0.119474
+gifhorn_partition,hold_slack_ns,0.131423
 gifhorn_partition,max_delays_ns,7.889
 gifhorn_partition,period_ns,7.889
-gifhorn_partition,power_mw,90.0535
-gifhorn_partition,setup_slack_ns,1.12698
+gifhorn_partition,power_mw,89.7459
+gifhorn_partition,setup_slack_ns,1.21534
 gifhorn_partition,synth_cells,26691
 gifhorn_partition,timed_endpoints,35002
-gifhorn_partition,wire_length_um,1.61841e+06
+gifhorn_partition,wire_length_um,1.63312e+06
