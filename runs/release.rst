@@ -1,3 +1,58 @@
+Release 2.0
+===========
+
+Release 2.0 is commit ``bc0c545``, a full-mask respin of both levels with
+the channel enable in the RTL, spare-cell islands, the partition's supply
+pins at the top's landings and the top's TopMetal2 pattern from the grid
+stage (record "Release 2.0 layout and closure"). Its release run cloned that
+commit into a fresh folder beside the locked limits, linked an empty
+``build/`` and ran, with an empty ``HOME`` and only ``PATH``, ``PDK_ROOT``,
+``FLOW_HOME`` and ``PYTHON_EXE`` set, one command on 15 cores::
+
+   make signoff THREADS=8 SIGNOFF_FLAGS=--release
+
+It built both levels from synthesis to GDS (the DEFs equal those of the
+records, sha256 ``159ed505e6db`` and ``563a79fdb211``) and ran the sign-off
+command on the partition and then the top, beside the project's checks on
+the same layouts, in 1,162 s:
+
+.. code-block:: text
+
+   PASS  layout                         115 s
+   PASS  supply_taps                      0 s
+   PASS  supply_landings                  0 s
+   PASS  spare_inventory                  9 s
+   PASS  scan_partition                   2 s
+   PASS  scan_top                         3 s
+   PASS  reset_x                          1 s
+   PASS  mbist_gate                     162 s
+   PASS  flat_timing                     48 s
+   PASS  outline                          1 s
+   PASS  check_placed                     3 s
+   PASS  equiv                           11 s
+   PASS  equiv_fault                      2 s
+   OPEN  views                          290 s  (listed in signoff/pending)
+   PASS  signoff_partition              541 s
+   PASS  signoff_top                    502 s
+   PASS  ir_block                         4 s
+
+   signoff: 16 passed, 0 failed
+   signoff: 1 open, listed in signoff/pending
+
+   SIGNOFF PASS gifhorn_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS gifhorn: 31 passed; not applicable: frozen, rebuilt, faults
+
+The figures: partition setup +1.2153 ns, hold +0.1314 ns, 89.75 mW; top
++1.734 ns, +0.1120 ns, 372.35 mW; flat setup +1.137 ns, hold +0.111 ns,
+largest insertion 1.805 ns in a partition and 2.934 ns in the block; top's
+worst drop 2.47 mV on VDD and 2.39 mV on VSS, the partition's 0.37 and
+0.59 mV, the block's at 1.25 times virus power 3.09 and 3.30 mV. The goals
+on slack (release 1.1.1's) passed at both levels, and the record check
+found every figure within its bound of ``runs/signoff.csv``. The views'
+read-back failed at the top's fast corner as ``signoff/pending`` lists
+(1.144 against 1.193 ns for the latest clock sink of the top's logic); the
+partition's passed.
+
 Release 1.1.1
 =============
 

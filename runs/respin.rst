@@ -7,10 +7,11 @@ partition's supply pins written as the pieces where the top's straps land,
 and the top's TopMetal2 pairs mirror-symmetric from the grid stage on
 (specification, sections "Spare cells" and "Power grid"). The layout flow
 runs at four threads, so a rerun of the same sources gives the same DEF. The
-release layout is that of the flow at commit ``1a20500`` with the top's
-TopMetal2 straps 16 um wide; the figures come from
-the sign-off runs of both levels and from ``make flat-timing`` and ``make
-ir-block`` on that layout. An earlier layout of the same respin, commit
+release layout is that of commit ``bc0c545`` (release 2.0), and its
+figures come from the release run of that commit (``make signoff
+THREADS=8 SIGNOFF_FLAGS=--release`` from a clean clone, section "Release
+2.0" of ``runs/release.rst``), whose sign-off, flat timing and block IR ran
+on that layout. An earlier layout of the same respin, commit
 ``3982d7e``, kept every slack goal but gave away the clock insertion inside
 a partition and the partition's VSS drop; it is named "first layout" below.
 
@@ -86,6 +87,52 @@ power,ir`` on copies of both configurations).
 
 The top's nodes at the partitions read 1.83 to 1.84 mV on VDD and 2.02 to
 2.06 mV on VSS, against 2.12 to 2.19 and 2.29 to 2.33 mV in release 1.1.1.
+
+Every partition's node in the top's analysis, per rail (mV at virus power,
+release run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - u_partition0 (north-west)
+     - u_partition1 (south-west)
+     - u_partition2 (north-east)
+     - u_partition3 (south-east)
+   * - VDD
+     - 1.83
+     - 1.84
+     - 1.83
+     - 1.83
+   * - VSS
+     - 2.05
+     - 2.06
+     - 2.02
+     - 2.03
+
+North and south now read within 0.04 mV of each other on both rails, where
+sign-off's model of the full straps as pins split VSS by 1.8 to 2.1 times
+(record "The top's uneven VSS drop").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Top
+     - Partition
+   * - VDD
+     - .. image:: ir_top_VDD_release2.png
+          :alt: release 2.0 top VDD drop, worst 2.47 mV in the report area
+     - .. image:: ir_partition_VDD_release2.png
+          :alt: release 2.0 partition VDD drop, worst 0.37 mV
+   * - VSS
+     - .. image:: ir_top_VSS_release2.png
+          :alt: release 2.0 top VSS drop, worst 2.39 mV at the test area
+     - .. image:: ir_partition_VSS_release2.png
+          :alt: release 2.0 partition VSS drop, worst 0.59 mV beside a bank memory
+
+The maps come from ``flow/ir_picture.py`` on the release run's sign-off
+(``make ir-pictures-runs``, copied under these names).
 
 Runs that decided the flow
 --------------------------
