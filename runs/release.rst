@@ -53,6 +53,12 @@ read-back failed at the top's fast corner as ``signoff/pending`` lists
 (1.144 against 1.193 ns for the latest clock sink of the top's logic); the
 partition's passed.
 
+The clean-checkout CI of ``bc0c545`` (``.ci/run`` in a fresh clone, empty
+``HOME``) gave 28 passed, 0 failed and the views' read-back open as listed,
+in 745 s.
+
+Commits after ``bc0c545`` change only records and documents.
+
 Release 1.1.1
 =============
 
