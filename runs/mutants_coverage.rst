@@ -247,8 +247,8 @@ stuck bits reach.
 
 The draw holds two mutants of the channel enable logic, a lost reset of the
 decoder's channel select (16, proved equivalent) and its address compare stuck
-at 1 (98, caught). The mutants that the release 2.0 work order names are all
-caught by the main bench: the ring writer's pending count (4 by the workload
+at 1 (98, caught). Three kinds of mutant that earlier draws left or that the release 2.0
+bench aims at are all caught by the main bench: the ring writer's pending count (4 by the workload
 run, 104 by ``preamble_sf5``), the BIST settle count (92 by mbist) and the
 report queue's clear (94 and 106 by mbist).
 
