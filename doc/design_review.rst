@@ -561,10 +561,12 @@ accepted.
   strip's rails. Moving the pattern to clear that edge made the rings' edge
   the weak spot or moved the clock tree's routes, and the grid stage would
   not draw an extra strap there.
-- The top's hand-off views read the latest clock sink of the top's logic
-  49 ps earlier at the fast corner than flat timing does (the BIST
-  controller's ``write_q``), over the read-back's 5 ps; the slow corner
-  agrees. Listed in ``signoff/pending``; the cause was not run down.
+- The views' read-back compared the top's latest clock sink from a session
+  with both corners loaded, which read the fast corner 49 ps early (the
+  BIST controller's ``write_q``, 1.144 against flat timing's 1.193 ns). In
+  a session with the fast corner alone the views give 1.193 ns, so the
+  check now takes that figure from one-corner sessions. The other figures
+  of the read-back still come from two-corner sessions.
 - The partition's spare flops hang on the nearest leaf of the built tree
   with room, up to 266 um from its leaf buffer, so a used spare's clock
   arrives with that leaf's, not balanced to its neighbours.

@@ -356,9 +356,10 @@ places and orientations and the supply taps stay as in release 1.1.1.
 * The top keeps +1.734 ns of setup and +0.112 ns of hold; the largest clock
   insertion to the block's last sink is 2.934 ns, and 1.805 ns inside a
   partition (record "Release 2.0 layout and closure").
-* The top's Liberty views give the latest clock arrival at the top's own
-  registers as 1.144 ns at the fast corner, 49 ps earlier than flat timing
-  finds it; the chip's own hold analysis should take the flat figure.
+* Time the top's Liberty views one corner a session: with the slow and fast
+  corners loaded together the latest clock arrival at the top's own
+  registers read 1.144 ns at the fast corner, where one corner alone and
+  flat timing give 1.193 ns.
 
 Release 1.1.1
 -------------
@@ -566,9 +567,7 @@ Weaknesses
 
 These remain open, from the design review and the run records.
 
-* The top's views read its latest clock arrival 49 ps early at the fast
-  corner against flat timing (``signoff/pending``). Dynamic drop and current
-  density were not checked.
+* Dynamic drop and current density were not checked.
 * Utilization is 64.3% placed in the partitions with the spares, and 61.4%
   in the top's logic areas, against the 63% and 60% targets. The die stays
   6.962 mm2.

@@ -6,7 +6,8 @@
 DIR holds one folder a session: views-MODE (the hand-off files and each mode's
 standalone constraints) and final-MODE (the final stage's files and the
 committed constraints, layout mode included), each with figures.txt and
-session.log. The check fails on a missing file or figure, on any warning while
+session.log, and with --flat also views-MODE-CORNER, the views with one
+corner loaded. The check fails on a missing file or figure, on any warning while
 the constraints are read or from check_setup, and on a difference beyond the
 tolerances below. The routed figures come from the final stage in
 build/NAME, or in --build DIR for a level built elsewhere, such as an ECO's.
@@ -155,12 +156,12 @@ def main():
             # Latest sink of the block's own logic, which the partitions' Liberty
             # views leave in sight; sinks inside a partition are the partition's
             # own read-back
-            rows.append("# views' latest clk sink against flat timing's latest top-level sink "
-                        "(flat/MODE-CORNER/clock_pins.tsv)")
+            rows.append("# views' latest clk sink, one corner a session, against flat timing's latest "
+                        "top-level sink (flat/MODE-CORNER/clock_pins.tsv)")
             flat_dir = pathlib.Path(options.flat)
             for mode in MODES:
-                views = runs["views", mode]["figures"]
                 for corner in CORNERS:
+                    views = read_figures(runs_dir / f"views-{mode}-{corner}" / "figures.txt")
                     latest = max(float(row.split("\t")[2]) for row in
                                  (flat_dir / f"{mode}-{corner}" / "clock_pins.tsv").read_text().splitlines()[1:]
                                  if row.split("\t")[1] == "top")

@@ -29,7 +29,7 @@ foreach block $hard_blocks {
   read_lef [view_file $block $block.lef]
 }
 
-set corners {slow fast}
+set corners [expr {[info exists ::env(VIEWS_CORNERS)] ? $::env(VIEWS_CORNERS) : {slow fast}}]
 define_corners {*}$corners
 foreach corner $corners {
   read_liberty -corner $corner [cell_liberty [dict get $cell_corners $corner]]
