@@ -1245,7 +1245,7 @@ Releases
        views (``make signoff`` there). It replaces release 1.1
        (``d88e8e3``).
    * - 2.0
-     - ``bc0c545``
+     - ``78750db``
      - Full-mask respin: the channel enable in the RTL, spare cells at both
        levels, the partition's supply pins written where the top's straps
        land, and the top's TopMetal2 pattern mirror-symmetric from the grid

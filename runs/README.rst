@@ -385,8 +385,17 @@ file. Slack is in ns at the slow corner, area in mm2.
      - 0
      - 0
      - die 6.962
-   * - ``release.rst``, section "Release 2.0": clean clone, make signoff with the release bars, SIGNOFF PASS at both levels, the project's checks pass but the views' read-back (listed)
+   * - ``release.rst``, section "Release 2.0": clean clone of bc0c545, make signoff with the release bars, SIGNOFF PASS at both levels, the views' read-back failing on its two-corner session (listed then)
      - bc0c545
+     - GDS, sign-off (both levels), project checks
+     - +1.2153 (partition), +1.734 (top); flat +1.137
+     - 0
+     - +0.1314, +0.1120; flat +0.111
+     - partition 457 gcell edges over adjusted capacity, none without capacity
+     - 0
+     - die 6.962
+   * - ``release.rst``, section "Release 2.0": clean clone, make signoff with the release bars, SIGNOFF PASS at both levels and every project check (17 passed, 0 failed)
+     - 78750db
      - GDS, sign-off (both levels), project checks
      - +1.2153 (partition), +1.734 (top); flat +1.137
      - 0

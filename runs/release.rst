@@ -1,7 +1,7 @@
 Release 2.0
 ===========
 
-Release 2.0 is commit ``bc0c545``, a full-mask respin of both levels with
+Release 2.0 is commit ``78750db``, a full-mask respin of both levels with
 the channel enable in the RTL, spare-cell islands, the partition's supply
 pins at the top's landings and the top's TopMetal2 pattern from the grid
 stage (record "Release 2.0 layout and closure"). Its release run cloned that
@@ -14,30 +14,29 @@ commit into a fresh folder beside the locked limits, linked an empty
 It built both levels from synthesis to GDS (the DEFs equal those of the
 records, sha256 ``159ed505e6db`` and ``563a79fdb211``) and ran the sign-off
 command on the partition and then the top, beside the project's checks on
-the same layouts, in 1,162 s:
+the same layouts, in 1,139 s:
 
 .. code-block:: text
 
-   PASS  layout                         115 s
+   PASS  layout                         114 s
    PASS  supply_taps                      0 s
    PASS  supply_landings                  0 s
    PASS  spare_inventory                  9 s
    PASS  scan_partition                   2 s
-   PASS  scan_top                         3 s
-   PASS  reset_x                          1 s
-   PASS  mbist_gate                     162 s
-   PASS  flat_timing                     48 s
+   PASS  scan_top                         4 s
+   PASS  reset_x                          0 s
+   PASS  mbist_gate                     167 s
+   PASS  flat_timing                     45 s
    PASS  outline                          1 s
    PASS  check_placed                     3 s
    PASS  equiv                           11 s
-   PASS  equiv_fault                      2 s
-   OPEN  views                          290 s  (listed in signoff/pending)
-   PASS  signoff_partition              541 s
-   PASS  signoff_top                    502 s
+   PASS  equiv_fault                      1 s
+   PASS  signoff_partition              521 s
+   PASS  views                          297 s
+   PASS  signoff_top                    500 s
    PASS  ir_block                         4 s
 
-   signoff: 16 passed, 0 failed
-   signoff: 1 open, listed in signoff/pending
+   signoff: 17 passed, 0 failed
 
    SIGNOFF PASS gifhorn_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS gifhorn: 31 passed; not applicable: frozen, rebuilt, faults
@@ -48,16 +47,22 @@ largest insertion 1.805 ns in a partition and 2.934 ns in the block; top's
 worst drop 2.47 mV on VDD and 2.39 mV on VSS, the partition's 0.37 and
 0.59 mV, the block's at 1.25 times virus power 3.09 and 3.30 mV. The goals
 on slack (release 1.1.1's) passed at both levels, and the record check
-found every figure within its bound of ``runs/signoff.csv``. The views'
-read-back failed at the top's fast corner as ``signoff/pending`` lists
-(1.144 against 1.193 ns for the latest clock sink of the top's logic); the
-partition's passed.
+found every figure within its bound of ``runs/signoff.csv``.
+``signoff/pending`` was empty.
 
-The clean-checkout CI of ``bc0c545`` (``.ci/run`` in a fresh clone, empty
-``HOME``) gave 28 passed, 0 failed and the views' read-back open as listed,
-in 745 s.
+A first release run, of ``bc0c545``, built the same layouts and gave the
+same verdicts and figures in 1,162 s, but the views' read-back of the top
+failed at the fast corner (1.144 against flat timing's 1.193 ns for the
+latest clock sink of the top's logic), listed then. The check read that
+figure from a session with both corners loaded; with the fast corner alone
+the views give 1.193 ns. ``78750db`` takes the figure from one-corner
+sessions and changes nothing else.
 
-Commits after ``bc0c545`` change only records and documents.
+The clean-checkout CI of ``78750db`` (``.ci/run`` in a fresh clone, empty
+``HOME``) gave 29 passed and 0 failed in 705 s. That of ``bc0c545`` gave 28
+passed, 0 failed and the views' read-back open, in 745 s.
+
+Commits after ``78750db`` change only records and documents.
 
 Release 1.1.1
 =============
