@@ -343,7 +343,7 @@ places and orientations and the supply taps stay as in release 1.1.1.
   with a VDD strap on it: VDD is centred at y = 20 + 40k um and VSS at
   y = 40 + 40k um, as in release 1.1.1's ECO, and the straps are 16 um wide
   (14 um before). The feed points of the five
-  landings a rail are those of ``[power]`` in ``signoff/gifhorn.toml``.
+  landings a rail are those of ``[power]`` in ``signoff/gifhorn.common.toml``.
 * Both levels hold spare-cell islands (1,080 cells in each partition, 685 at
   the top), listed island by island in ``runs/spares_partition.rst`` and
   ``runs/spares_top.rst`` with their distance from each likely-fix unit. A

@@ -224,8 +224,9 @@ after its data beat. Settings then take effect as follows:
   a job whose SF has been disabled by then is dropped without a report.
 * ``THRESHOLD`` is sampled once at the start of each job and used for that
   window.
-* Disabling an SF (its bit going from 1 to 0) clears the count and hold-off
-  of that SF in all channels and drops its queued windows. The noise mean
+* Disabling an SF (its bit going from 1 to 0) clears the count, hold-off
+  and miss flag (release 2.1) of that SF in all channels and drops its
+  queued windows. The noise mean
   and last bin are kept.
 * Windows that completed before a write may be processed with either the old
   or the new setting.
@@ -357,6 +358,20 @@ first high in cycle c + 7.
 Reports of one channel and SF leave in window order. The order between
 reports of different channels or SFs is free, and so is the place of a status
 report among preamble reports.
+
+A preamble gives one report, with its fourth qualifying window
+(specification, section "Tracker rule"). From release 2.1 one window that
+fails to qualify, or qualifies at a bin that does not agree, inside a
+preamble that has already reported does not end it: the next window that
+qualifies and agrees continues the preamble without a report. Two such
+windows in a row end it, and the next report of that channel and SF comes
+with the fourth qualifying window after them. For example, a tone at bin 100
+of SF7 in windows 10 to 21 with window 16 faded gives one report, with
+window 13, where release 2.0 gave a second one with window 20. With windows
+16 and 17 faded it gives a second report with window 21 in both releases. A
+failing window before the first report, an SF disable and a memory BIST
+behave as in release 2.0: the disable and the hand-back also end a bridged
+preamble, so the next report again needs four qualifying windows.
 
 The report queue holds 256 reports, and one more can wait in the output
 register. While the queue is full the partitions hold their reports, and

@@ -315,22 +315,27 @@ Tracker rule
 ------------
 
 Each context holds ``last`` (9 bits), ``count`` (2 bits), ``holdoff``
-(1 bit) and ``noise`` (16 bits). All fields are zero after reset and after a
-BIST hand-back. ``count`` and ``holdoff`` of all contexts of an SF are also
-cleared when that SF is disabled. ``thr`` is the ``THRESHOLD`` snapshot of
+(1 bit), ``miss`` (1 bit, from release 2.1) and ``noise`` (16 bits). All
+fields are zero after reset and after a BIST hand-back. ``count``,
+``holdoff`` and ``miss`` of all contexts of an SF are also cleared when that
+SF is disabled. ``thr`` is the ``THRESHOLD`` snapshot of
 the job, unsigned Q4.4. At the end of each window::
 
    qualify = (noise != 0) and ({peak, 4'b0} > noise * thr)
              (20-bit against 24-bit, unsigned)
    agree   = ((bin - last) mod N) is 0, 1 or N-1
 
-   if not qualify:                    count = 0, holdoff = 0
+   bridge = holdoff and not miss and (not qualify or not agree)
+   miss = bridge
+
+   if bridge:                         (count, holdoff and last stay)
+   else if not qualify:               count = 0, holdoff = 0
    else if count = 0 or not agree:    count = 1, holdoff = 0
    else if count < 3:                 count = count + 1
    else:                              (count = 3 and agree)
        if not holdoff:                send a report, holdoff = 1
 
-   if qualify:                        last = bin
+   if qualify and not bridge:         last = bin
 
    if noise = 0:   noise = wmean
    else:           noise = noise + ((wmean - noise) >>> 3)
@@ -343,8 +348,52 @@ long preamble.
 For example, a tone at bin 100 that fills SF7 windows 10 to 13 of a channel,
 after windows of noise alone, gives count 1, 2, 3 in windows 10, 11 and 12,
 and one report with window 13. If the tone goes on for 12 windows, windows 14
-to 21 find ``holdoff`` set and send nothing. A window that fails to qualify,
-or qualifies at a bin that does not agree, clears the hold-off.
+to 21 find ``holdoff`` set and send nothing.
+
+A run that holds off bridges one window that fails to qualify, or qualifies
+at a bin that does not agree (release 2.1). That window sets ``miss`` and
+leaves ``count``, ``holdoff`` and ``last`` as they are, and the next window
+of the context clears ``miss`` again. A second such window in a row finds
+``miss`` set and clears the hold-off as in release 2.0. The rule changes
+nothing before the first report, because ``holdoff`` is clear until then, and
+``noise`` and the report fields are updated as before. In the example above,
+let window 16 fade below the threshold:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 18 18 18
+
+   * - Window
+     - Input
+     - count, holdoff, miss after it
+     - last after it
+     - Report
+   * - 13
+     - tone at bin 100
+     - 3, 1, 0
+     - 100
+     - yes
+   * - 14, 15
+     - tone at bin 100
+     - 3, 1, 0
+     - 100
+     - no
+   * - 16
+     - noise alone (fails)
+     - 3, 1, 1
+     - 100
+     - no
+   * - 17 to 21
+     - tone at bin 100
+     - 3, 1, 0
+     - 100
+     - no
+
+Release 2.0 cleared the hold-off in window 16 and reported the same
+preamble again with window 20. Had windows 16 and 17 both failed, window 17
+would leave count 0 and holdoff 0, and windows 18 to 21 would count 1, 2, 3
+and report with window 21, as in release 2.0. A window that qualifies at bin
+140 in place of window 16 is bridged in the same way, and ``last`` stays 100.
 
 Memories
 ========

@@ -18,8 +18,8 @@ import numpy as np
 
 RAILS = ("VDD", "VSS")
 LEVELS = (
-    ("partition", "gifhorn_partition", "signoff/gifhorn_partition.toml"),
-    ("top", "gifhorn", "signoff/gifhorn.toml"),
+    ("partition", "gifhorn_partition", "signoff/gifhorn_partition.common.toml"),
+    ("top", "gifhorn", "signoff/gifhorn.common.toml"),
 )
 PARTITION_LEF = "build/gifhorn_partition/abstract/gifhorn_partition.lef"
 

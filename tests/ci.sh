@@ -40,8 +40,8 @@ own_checks() {
 
 # Short checks of the routed levels
 short_checks() {
-  step supply_taps python3 tests/supply_taps.py signoff/gifhorn.toml build/gifhorn/power/supply_taps.toml
-  step supply_landings python3 tests/supply_taps.py signoff/gifhorn_partition.toml \
+  step supply_taps python3 tests/supply_taps.py signoff/gifhorn.common.toml build/gifhorn/power/supply_taps.toml
+  step supply_landings python3 tests/supply_taps.py signoff/gifhorn_partition.common.toml \
     build/gifhorn_partition/final/supply_landings.toml
   step spare_inventory make spare-inventory
   step early_partition make early-partition

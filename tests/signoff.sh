@@ -54,8 +54,8 @@ flat_timing() {
 }
 
 project_checks() {
-  step supply_taps python3 tests/supply_taps.py signoff/gifhorn.toml build/gifhorn/power/supply_taps.toml
-  step supply_landings python3 tests/supply_taps.py signoff/gifhorn_partition.toml \
+  step supply_taps python3 tests/supply_taps.py signoff/gifhorn.common.toml build/gifhorn/power/supply_taps.toml
+  step supply_landings python3 tests/supply_taps.py signoff/gifhorn_partition.common.toml \
     build/gifhorn_partition/final/supply_landings.toml
   step spare_inventory make_on "$check_cores" spare-inventory
   step scan_partition env SCAN_STAGE=final tests/scan/run.sh gifhorn_partition "$logs/scan_partition"

@@ -1,0 +1,35 @@
+# Partition sign-off of release 2.1: the miss flag as a metal-only ECO of the
+# routed release 2.0 partition
+include = "signoff/gifhorn_partition.common.toml"
+design = "$partition_design"
+
+[vars]
+partition_design = "build/eco/gifhorn_partition.json"
+eco_build = "build/gifhorn_partition_eco"
+
+[files]
+synth = "$eco_build/synth/gifhorn_partition.v"
+def = "$eco_build/final/gifhorn_partition.def"
+gds = "$eco_build/final/gifhorn_partition.gds"
+
+# The routed release 2.0 partition, as make rebuilds it, is the start. Every
+# base layer stays, and so do its pins, outline and clock tree, and the
+# supply and pin wiring on TopMetal1 and TopVia1.
+[frozen]
+start = "$eco_build/start/gifhorn_partition.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["TopMetal1", "TopVia1"]
+except = ["g_lane*.u_tracker.miss_q*"]
+reason = "the 20 spare flops that carry the miss flags take the names of their RTL registers, so that the RTL check pairs them; they stay in their places"
+
+[[extra_bench]]
+top = "gifhorn_tb"
+files = ["build/eco/src/rtl/gifhorn_synchronizer.sv", "build/eco/src/rtl/gifhorn_steering.sv",
+         "build/eco/src/rtl/gifhorn_config_decoder.sv", "build/eco/src/rtl/gifhorn_report_merger.sv",
+         "build/eco/src/rtl/gifhorn_queue_memory.sv", "build/eco/src/rtl/gifhorn_report_queue.sv",
+         "build/eco/src/rtl/gifhorn_mbist_controller.sv", "build/eco/src/rtl/gifhorn_tap.sv",
+         "build/eco/src/rtl/gifhorn_tap_crossing.sv", "build/eco/src/rtl/gifhorn.sv",
+         "build/eco/src/tb/gifhorn_tap_driver.sv", "build/eco/src/tb/gifhorn_tb.sv",
+         "build/eco/src/tb/gifhorn_internal_checks.sv"]
+plusargs = ["+test=mbist +fault=ring", "+test=mbist +fault=bank", "+test=mbist +fault=queue", "+test=virus +check=busy",
+            "+test=workload +check=accesses", "+test=config +check=config"]
