@@ -69,6 +69,9 @@ clean-synth:
 # Equivalence of the laid-out netlists with the RTL
 include tools/equiv.mk
 
+# Release 2.1: the miss flag as a metal-only ECO of the partition
+include eco/eco.mk
+
 # Sign-off on the sources alone
 check: check-partition check-top
 check-partition:

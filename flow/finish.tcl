@@ -1,10 +1,13 @@
 # Fill, final figures at both corners from extracted wires, and the netlist
 
 source [file join [file dirname [info script]] setup.tcl]
-load_stage eco
+load_stage [expr {[info exists ::env(FLOW_FINISH_FROM)] ? $::env(FLOW_FINISH_FROM) : "eco"}]
 
-# Fill cells only: decap cells placed next to routed wires break rule M1.b
-filler_placement $fill_cells
+# Fill cells only: decap cells placed next to routed wires break rule M1.b.
+# A metal-only ECO keeps the released fill.
+if {![info exists ::env(FLOW_KEEP_FILL)]} {
+  filler_placement $fill_cells
+}
 global_connect
 check_placement -verbose
 save_stage final

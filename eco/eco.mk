@@ -1,0 +1,53 @@
+# Release 2.1 miss flag ECO: the patched sources, the ECO stage on the routed
+# release 2.0 partition, and the top of release 2.0 with the ECO partition
+
+ECO_SRC := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_BASE_FILES := $(shell git ls-files rtl model tb tests designs design.json 2>/dev/null)
+
+.PHONY: eco-sources
+eco-sources: build/eco/design.json
+
+build/eco/design.json build/eco/gifhorn_partition.json &: $(ECO_PATCHES) $(ECO_BASE_FILES) eco/apply.py
+	mkdir -p build/eco
+	python3 eco/apply.py --out $(ECO_SRC) > build/eco/apply.log 2>&1 || { tail -n 20 build/eco/apply.log; exit 1; }
+
+ECO_PARTITION := build/$(PARTITION)_eco
+ECO_TOP := build/$(TOP)_eco
+eco_design_files = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+# The patched partition synthesized whole, the reference of the equivalence checks
+$(ECO_PARTITION)/synth/$(PARTITION).v: build/eco/gifhorn_partition.json $(partition_inputs)
+	$(call synth_run,$(PARTITION),$(LANES),$(call eco_design_files,build/eco/gifhorn_partition.json),$(PARTITION_MACROS),)
+
+.PHONY: eco-synth
+eco-synth: $(ECO_PARTITION)/synth/$(PARTITION).v
+
+# Start: the routed release 2.0 partition as make rebuilds it, and the tap
+# nets of the patch in its netlist
+$(ECO_PARTITION)/start/$(PARTITION).odb: build/$(PARTITION)/final/$(PARTITION).odb
+	mkdir -p $(@D) && cp $(addprefix build/$(PARTITION)/final/$(PARTITION),.odb .def .v) $(@D)/
+
+$(ECO_PARTITION)/start/taps.tcl: $(ECO_PARTITION)/start/$(PARTITION).odb flow/eco_taps.py
+	python3 flow/eco_taps.py $(ECO_PARTITION)/start/$(PARTITION).v \
+	$(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --lanes $(LANES) --out $@ > $(@D)/taps.log 2>&1 \
+	|| { tail -n 20 $(@D)/taps.log; exit 1; }
+
+# The ECO stage: spares reconnected and the changed nets routed again
+eco_partition_env = FLOW_DESIGN=$(PARTITION) FLOW_BUILD=$(ECO_PARTITION) FLOW_SDC=flow/sdc/$(PARTITION).sdc \
+	FLOW_SCAN_SDC=flow/sdc/$(PARTITION)_scan.sdc FLOW_THREADS=$(LAYOUT_THREADS) FLOW_CORNERS="slow fast" \
+	ECO_TAPS=$(ECO_PARTITION)/start/taps.tcl
+eco_partition_run = mkdir -p $(@D) && TIMEFORMAT='wall %R s' && \
+	{ time $(eco_partition_env) SDC_MODE=layout $(2) taskset -c $(PLACE_CPUS) $(PNR) flow/$(1).tcl \
+	> $(@D)/$(1)$(3).log 2>&1 ; } 2> $(@D)/$(1)$(3).time || { tail -n 30 $(@D)/$(1)$(3).log; exit 1; }
+
+$(ECO_PARTITION)/route/$(PARTITION).odb: $(ECO_PARTITION)/start/taps.tcl flow/eco_miss_flag.tcl flow/clock_keepout.tcl \
+		$(flow_common) flow/$(PARTITION).settings.tcl flow/sdc/$(PARTITION).sdc flow/sdc/$(PARTITION)_scan.sdc
+	$(call eco_partition_run,eco_miss_flag)
+
+.PHONY: eco-route
+eco-route: $(ECO_PARTITION)/route/$(PARTITION).odb
+
+# Final stage: the released fill kept, the netlist, parasitics and figures
+$(ECO_PARTITION)/final/$(PARTITION).odb: $(ECO_PARTITION)/route/$(PARTITION).odb flow/finish.tcl
+	$(call eco_partition_run,finish,FLOW_FINISH_FROM=route FLOW_KEEP_FILL=1)
