@@ -20,3 +20,6 @@ SIM = poppy sim
 
 # Equivalence: one job file
 EQUIV = eqcheck --config
+
+# Gcell edges over their free tracks, as the router counts them in its log
+ROUTING_MARGIN = python3 tools/routing_margin.py
