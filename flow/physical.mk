@@ -215,3 +215,12 @@ spare-inventory: $(foreach design,$(PARTITION) $(TOP),build/$(design)/final/spar
 spare-inventory-runs: spare-inventory
 	cp build/$(PARTITION)/final/spare_inventory.rst runs/spares_partition.rst
 	cp build/$(TOP)/final/spare_inventory.rst runs/spares_top.rst
+
+# Gcell edges over their free tracks in each level's global route. MARGIN_LOG
+# names another route's log, such as an ECO's.
+.PHONY: routing-margin routing-margin-partition routing-margin-top
+routing-margin: routing-margin-partition routing-margin-top
+routing-margin-partition: build/$(PARTITION)/groute/$(PARTITION).odb
+	$(ROUTING_MARGIN) $(or $(MARGIN_LOG),build/$(PARTITION)/groute/global_route.log)
+routing-margin-top: build/$(TOP)/groute/$(TOP).odb
+	$(ROUTING_MARGIN) $(or $(MARGIN_LOG),build/$(TOP)/groute/global_route.log)
