@@ -3,6 +3,13 @@
 source [file join [file dirname [info script]] setup.tcl]
 load_stage scan
 
+# Every grid and strap request is kept, so that the straps can be counted
+# after pdngen, which skips a strap that it cannot draw without a word
+set pdn_requests {}
+foreach command {define_pdn_grid add_pdn_stripe} {
+  trace add execution $command enter {apply {{call operation} {lappend ::pdn_requests $call}}}
+}
+
 # Supply nets, the memories' array supply included
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VDD -pin_pattern {^VDD!$}
@@ -49,6 +56,132 @@ foreach hard_block $hard_blocks {
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# Straps of each request: one at the grid's corner plus the offset and then
+# every width and spacing along its area, for each place where the strap fits
+# in whole. A place counts as drawn where a strap of a requested net, of the
+# requested width, is centred on it.
+set block [ord::get_db_block]
+set drawn {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} {
+        lappend drawn [list $net_name [[$wire getTechLayer] getName] [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      }
+    }
+  }
+}
+set grids [dict create]
+set strap_faults 0
+foreach request $pdn_requests {
+  set options [dict create]
+  set words [lrange $request 1 end]
+  for {set index 0} {$index < [llength $words]} {incr index} {
+    set word [lindex $words $index]
+    if {$word in {-macro -grid_over_boundary -extend_to_boundary -followpins -snap_to_grid}} {
+      dict set options $word 1
+    } elseif {[string match -* $word] && $index + 1 < [llength $words]} {
+      dict set options $word [lindex $words [incr index]]
+    } else {
+      error "supply straps: cannot read [lindex $request 0] option $word in: $request"
+    }
+  }
+  if {[lindex $request 0] eq "define_pdn_grid"} {
+    dict set grids [dict get $options -name] $options
+    continue
+  }
+  if {[dict exists $options -followpins]} {
+    continue
+  }
+  foreach option {-grid -layer -width -pitch -spacing} {
+    if {![dict exists $options $option]} {
+      error "supply straps: no $option in: $request"
+    }
+  }
+  foreach option [dict keys $options] {
+    if {$option ni {-grid -layer -width -pitch -spacing -offset -nets -number_of_straps -starts_with -extend_to_boundary}} {
+      error "supply straps: cannot check option $option of: $request"
+    }
+  }
+  set grid [dict get $grids [dict get $options -grid]]
+  set layer [[ord::get_db_tech] findLayer [dict get $options -layer]]
+  set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+  set nets [expr {[dict exists $options -nets] ? [dict get $options -nets] : {VDD VSS}}]
+  set width [ord::microns_to_dbu [dict get $options -width]]
+  set pitch [ord::microns_to_dbu [dict get $options -pitch]]
+  set step [expr {$width + [ord::microns_to_dbu [dict get $options -spacing]]}]
+  set offset [ord::microns_to_dbu [expr {[dict exists $options -offset] ? [dict get $options -offset] : 0}]]
+  set limit [expr {[dict exists $options -number_of_straps] ? [dict get $options -number_of_straps] : -1}]
+
+  # Areas: the core, or each instance of the grid's cells
+  set areas {}
+  if {[dict exists $grid -macro]} {
+    foreach inst [$block getInsts] {
+      if {[regexp "^([dict get $grid -cells])\$" [[$inst getMaster] getName]] &&
+          (![dict exists $grid -orient] || [$inst getOrient] in [dict get $grid -orient])} {
+        set box [$inst getBBox]
+        lappend areas [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  } else {
+    set box [$block getCoreArea]
+    lappend areas [list core [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+
+  set wanted 0
+  set missing {}
+  foreach area $areas {
+    lassign $area name x0 y0 x1 y1
+    set low [expr {$vertical ? $x0 : $y0}]
+    set high [expr {$vertical ? $x1 : $y1}]
+    set count 0
+    for {set repeat 0} {$limit < 0 || $repeat < $limit} {incr repeat} {
+      set first [expr {$low + $offset + $repeat * $pitch}]
+      if {$first - $width / 2 > $high} {
+        break
+      }
+      for {set slot 0} {$slot < [llength $nets]} {incr slot} {
+        set centre [expr {$first + $slot * $step}]
+        if {$centre - $width / 2 < $low || $centre + $width / 2 > $high} {
+          continue
+        }
+        incr wanted
+        set found 0
+        foreach shape $drawn {
+          lassign $shape net_name layer_name sx0 sy0 sx1 sy1
+          if {$net_name ni $nets || $layer_name ne [$layer getName]} {
+            continue
+          }
+          set shape_width [expr {$vertical ? $sx1 - $sx0 : $sy1 - $sy0}]
+          set shape_centre [expr {$vertical ? ($sx0 + $sx1) / 2 : ($sy0 + $sy1) / 2}]
+          set along [expr {$vertical ? [list $sy0 $sy1 $y0 $y1] : [list $sx0 $sx1 $x0 $x1]}]
+          if {$shape_width == $width && abs($shape_centre - $centre) <= 1 &&
+              [lindex $along 0] < [lindex $along 3] && [lindex $along 1] > [lindex $along 2]} {
+            set found 1
+            break
+          }
+        }
+        if {!$found} {
+          lappend missing "$name at [ord::dbu_to_microns $centre]"
+        }
+      }
+    }
+  }
+  # A macro grid without instances asks for nothing here (pdngen warns of it)
+  if {[llength $areas] == 0} {
+    puts "supply straps: [dict get $options -grid] [$layer getName] [dict get $options -width] um, no instances"
+    continue
+  }
+  puts "supply straps: [dict get $options -grid] [$layer getName] [dict get $options -width] um, [expr {$wanted - [llength $missing]}] of $wanted straps drawn"
+  if {$wanted == 0 || [llength $missing]} {
+    puts "supply straps: not drawn for: [lrange $request 1 end]: [lrange $missing 0 9]"
+    incr strap_faults
+  }
+}
+if {$strap_faults} {
+  error "supply straps: $strap_faults strap requests are not drawn in full"
+}
 
 # TopMetal2 pairs mirror-symmetric about the die's middle row, with a VDD
 # strap on it, and every supply pin piece of a hardened block under a strap
