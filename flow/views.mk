@@ -52,14 +52,15 @@ endef
 $(eval $(call views_rule,$(PARTITION),))
 $(eval $(call views_rule,$(TOP),build/$(PARTITION)/final/$(PARTITION).lef))
 
-# Read-back: each mode in a session of its own, from the views with their own
-# constraints and from the final stage with the committed ones (layout mode
-# too), then the comparison. The comparison with flat timing's latest clock
-# sink takes sessions with one corner each, since with both loaded the fast
-# corner's clock arrival mixes in the slow one's (49 ps at the top's farthest
-# register). VIEWS_ROOT and VIEWS_CHECK_DIR point it elsewhere.
+# Read-back: each mode and corner in a session of its own, from the views with
+# their own constraints and from the final stage with the committed ones
+# (layout mode too), then the comparison. A session never loads both corners,
+# since with both loaded the fast corner's clock arrival mixes in the slow
+# one's (49 ps at the top's farthest register). VIEWS_ROOT and VIEWS_CHECK_DIR
+# point it elsewhere.
 VIEWS_ROOT ?= build/views
 VIEWS_CHECK_DIR ?= build/views_check
+VIEWS_CHECK_CORNERS := slow fast
 
 views_check_session = mkdir -p $(6)/$(1)/$(2)-$(3)$(8) && VIEWS_DESIGN=$(1) VIEWS_SOURCE=$(2) \
 	VIEWS_ROOT=$(5) $(if $(7),VIEWS_BUILD=$(7) )$(if $(8),VIEWS_CORNERS=$(patsubst -%,%,$(8)) )SDC_MODE=$(3) \
@@ -76,9 +77,8 @@ $(eval views_root := $(or $(5),$(VIEWS_ROOT)))
 $(eval views_check_dir := $(or $(6),$(VIEWS_CHECK_DIR)))
 $(views_target): $(views_root)/$(1)/manifest.csv $(3)
 	rm -rf $(views_check_dir)/$(1)
-	$(foreach mode,$(VIEWS_MODES),$(call views_check_session,$(1),views,$(mode),$(views_root)/$(1)/$(1)_$(mode).sdc,$(views_root),$(views_check_dir),$(7)) && ) true
-	$(foreach mode,$(VIEWS_MODES) layout,$(call views_check_session,$(1),final,$(mode),flow/sdc/$(1).sdc flow/sdc/$(1)_scan.sdc,$(views_root),$(views_check_dir),$(7)) && ) true
-	$(if $(2),$(foreach mode,$(VIEWS_MODES),$(foreach corner,slow fast,$(call views_check_session,$(1),views,$(mode),$(views_root)/$(1)/$(1)_$(mode).sdc,$(views_root),$(views_check_dir),$(7),-$(corner)) && )) true)
+	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CHECK_CORNERS),$(call views_check_session,$(1),views,$(mode),$(views_root)/$(1)/$(1)_$(mode).sdc,$(views_root),$(views_check_dir),$(7),-$(corner)) && )) true
+	$(foreach mode,$(VIEWS_MODES) layout,$(foreach corner,$(VIEWS_CHECK_CORNERS),$(call views_check_session,$(1),final,$(mode),flow/sdc/$(1).sdc flow/sdc/$(1)_scan.sdc,$(views_root),$(views_check_dir),$(7),-$(corner)) && )) true
 	python3 flow/views_check.py --design $(1) $(if $(7),--build $(7) )--runs $(views_check_dir)/$(1) $(2) --out $(views_check_dir)/$(1)/summary.txt
 endef
 

@@ -3,11 +3,12 @@
 
   views_check.py --design NAME [--build DIR] --runs DIR [--flat DIR] --out FILE
 
-DIR holds one folder a session: views-MODE (the hand-off files and each mode's
-standalone constraints) and final-MODE (the final stage's files and the
-committed constraints, layout mode included), each with figures.txt and
-session.log, and with --flat also views-MODE-CORNER, the views with one
-corner loaded. The check fails on a missing file or figure, on any warning while
+DIR holds one folder a session, each with one corner loaded: views-MODE-CORNER
+(the hand-off files and each mode's standalone constraints) and
+final-MODE-CORNER (the final stage's files and the committed constraints,
+layout mode included), each with figures.txt and session.log. With both
+corners in one session the fast corner's clock arrival mixed in the slow
+one's, so no figure comes from such a session. The check fails on a missing file or figure, on any warning while
 the constraints are read or from check_setup, and on a difference beyond the
 tolerances below. The routed figures come from the final stage in
 build/NAME, or in --build DIR for a level built elsewhere, such as an ECO's.
@@ -29,8 +30,7 @@ SAME_NS = 0.001
 ROUTED_NS = None
 # The views' latest clk sink against flat timing's, both in the open timer
 FLAT_NS = 0.005
-SLACKS = [f"{kind}_{corner}_ns" for corner in CORNERS
-          for kind in ("setup_wns", "setup_tns", "hold_wns", "hold_tns")]
+SLACK_KINDS = ("setup_wns", "setup_tns", "hold_wns", "hold_tns")
 # What check_setup is expected to list, and why. The asynchronous resets take
 # no input delay, since the constraints bound them with set_max_delay instead.
 # A partition's timing view has no check on its rst_n pin, since the partition
@@ -39,7 +39,7 @@ KNOWN_SETUP = (
     ("missing set_input_delay", re.compile(r"^(rst_n|trst_n)$")),
     ("unconstrained endpoint", re.compile(r"^u_partition\d+/rst_n$")),
 )
-LATENCIES = [f"latency_{end}_{corner}_ns" for corner in CORNERS for end in ("min", "max")]
+LATENCY_KINDS = ("latency_min", "latency_max")
 
 
 def read_figures(path):
@@ -50,9 +50,16 @@ def read_figures(path):
     return figures
 
 
-def read_run(folder):
+def names(corner):
+    return [f"{kind}_{corner}_ns" for kind in SLACK_KINDS + LATENCY_KINDS]
+
+
+def read_run(folder, corner):
     figures = read_figures(folder / "figures.txt")
-    missing = [name for name in SLACKS + LATENCIES if name not in figures]
+    missing = [name for name in names(corner) if name not in figures]
+    others = [name for name in figures if not name.endswith(f"_{corner}_ns")]
+    if others:
+        raise ValueError(f"{folder}/figures.txt: figures of another corner: {', '.join(others)}")
     if missing:
         raise ValueError(f"{folder}/figures.txt: missing {', '.join(missing)}")
     log = (folder / "session.log").read_text()
@@ -117,38 +124,42 @@ def main():
         runs = {}
         for source in ("views", "final"):
             for mode in MODES + (("layout",) if source == "final" else ()):
-                runs[source, mode] = read_run(runs_dir / f"{source}-{mode}")
+                for corner in CORNERS:
+                    runs[source, mode, corner] = read_run(runs_dir / f"{source}-{mode}-{corner}", corner)
 
         rows.append("# warnings while the constraints are read, check_setup items unexplained and "
                     "known, unannotated drivers")
-        for (source, mode), run in runs.items():
-            rows.append(f"{source}-{mode:<38} {len(run['warnings']):3d} {len(run['check_setup']):3d} "
+        for (source, mode, corner), run in runs.items():
+            session = f"{source}-{mode}-{corner}"
+            reference = runs["final", "layout", corner]["unannotated"]
+            rows.append(f"{session:<45} {len(run['warnings']):3d} {len(run['check_setup']):3d} "
                         f"{len(run['known']):3d} {run['unannotated']:5d}")
             if source == "views":
                 for line in run["warnings"] + run["check_setup"]:
-                    failures.append(f"views-{mode}: {line.strip()}")
-            if run["unannotated"] != runs["final", "layout"]["unannotated"]:
-                failures.append(f"{source}-{mode}: {run['unannotated']} unannotated drivers, not "
-                                f"{runs['final', 'layout']['unannotated']} as the final stage")
+                    failures.append(f"{session}: {line.strip()}")
+            if run["unannotated"] != reference:
+                failures.append(f"{session}: {run['unannotated']} unannotated drivers, not "
+                                f"{reference} as the final stage")
 
         rows.append("# views against the final stage with the committed constraints: value, reference, difference")
         for mode in MODES:
-            views = runs["views", mode]["figures"]
-            final = runs["final", mode]["figures"]
-            for name in SLACKS + LATENCIES:
-                compare(f"{mode} {name}", views[name][0], final[name][0], SAME_NS)
+            for corner in CORNERS:
+                views = runs["views", mode, corner]["figures"]
+                final = runs["final", mode, corner]["figures"]
+                for name in names(corner):
+                    compare(f"{mode} {name}", views[name][0], final[name][0], SAME_NS)
 
         rows.append("# final stage in layout mode against the routed run (final/figures.txt)")
         routed = read_figures(final_dir / "figures.txt")
-        layout = runs["final", "layout"]["figures"]
         for corner in CORNERS:
+            layout = runs["final", "layout", corner]["figures"]
             for kind in ("setup_wns", "setup_tns", "hold_wns"):
                 compare(f"layout {kind}_{corner}_ns", layout[f"{kind}_{corner}_ns"][0],
                         routed[f"{kind}_{corner}_ns"][0], ROUTED_NS)
 
         rows.append("# views' clock latency against the routed run (final/clock_latency.rpt, slow)")
         earliest, latest = routed_latency(final_dir / "clock_latency.rpt")
-        views = runs["views", "func"]["figures"]
+        views = runs["views", "func", "slow"]["figures"]
         compare("func latency_min_slow_ns", views["latency_min_slow_ns"][0], earliest, ROUTED_NS)
         compare("func latency_max_slow_ns", views["latency_max_slow_ns"][0], latest, ROUTED_NS)
 
@@ -156,12 +167,12 @@ def main():
             # Latest sink of the block's own logic, which the partitions' Liberty
             # views leave in sight; sinks inside a partition are the partition's
             # own read-back
-            rows.append("# views' latest clk sink, one corner a session, against flat timing's latest "
-                        "top-level sink (flat/MODE-CORNER/clock_pins.tsv)")
+            rows.append("# views' latest clk sink against flat timing's latest top-level sink "
+                        "(flat/MODE-CORNER/clock_pins.tsv)")
             flat_dir = pathlib.Path(options.flat)
             for mode in MODES:
                 for corner in CORNERS:
-                    views = read_figures(runs_dir / f"views-{mode}-{corner}" / "figures.txt")
+                    views = runs["views", mode, corner]["figures"]
                     latest = max(float(row.split("\t")[2]) for row in
                                  (flat_dir / f"{mode}-{corner}" / "clock_pins.tsv").read_text().splitlines()[1:]
                                  if row.split("\t")[1] == "top")
