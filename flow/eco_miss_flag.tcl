@@ -229,35 +229,67 @@ proc buffered {net name} {
   error "eco: no spare buffer left for [$net getName]"
 }
 
-# Context functions by the way the last-bin registers are reached, with the
-# inverted strobe entries where the logic takes the strobe's complement
-proc context_needs {mode inverted_run inverted_last} {
+# Context functions by the way the last-bin registers are reached, and the
+# kinds of strobe entries (flags: complement, gated by the clear)
+proc context_needs {mode run_flags last_flags} {
   set needs {FLOP INV NOR2 NOR2 NAND2 INV NOR2 NOR3 A21OI INV}
   if {$mode eq "entry"} {
     lappend needs NOR2 NOR2
-    if {$inverted_last} {
-      lappend needs OR2
-    }
+    set needs [concat $needs [strobe_needs $last_flags]]
   } else {
     lappend needs OR2 AND2
   }
-  if {$inverted_run} {
+  return [concat $needs [strobe_needs $run_flags]]
+}
+
+proc strobe_needs {flags} {
+  set needs {}
+  if {[lsearch -regexp $flags {^(10|01|11)$}] >= 0} {
+    lappend needs OR2
+  }
+  if {"01" in $flags} {
+    lappend needs NOR2
+  }
+  if {"11" in $flags} {
     lappend needs OR2
   }
   return $needs
 }
 
-proc split_loads {loads} {
-  set true {}
-  set inverted {}
+# Loads by flag
+proc group_loads {loads} {
+  set groups [dict create]
   foreach {pin flag} $loads {
-    if {$flag} {
-      lappend inverted $pin
-    } else {
-      lappend true $pin
-    }
+    dict lappend groups $flag $pin
   }
-  return [list $true $inverted]
+  return $groups
+}
+
+# The strobe's copies that its entries take: true, complement, and both
+# gated by the clear
+proc drive_entries {island prefix groups strobe strobe_n_inputs clear} {
+  set flags [dict keys $groups]
+  if {"00" in $flags} {
+    move_pins [dict get $groups 00] $strobe
+  }
+  if {[lsearch -regexp $flags {^(10|01|11)$}] < 0} {
+    return
+  }
+  set strobe_n [new_net ${prefix}_n]
+  gate $island OR2 $strobe_n {*}$strobe_n_inputs
+  if {"10" in $flags} {
+    move_pins [dict get $groups 10] $strobe_n
+  }
+  if {"01" in $flags} {
+    set gated [new_net ${prefix}_gated]
+    gate $island NOR2 $gated $strobe_n $clear
+    move_pins [dict get $groups 01] $gated
+  }
+  if {"11" in $flags} {
+    set gated_n [new_net ${prefix}_gated_n]
+    gate $island OR2 $gated_n $strobe_n $clear
+    move_pins [dict get $groups 11] $gated_n
+  }
 }
 
 set mapping {}
@@ -274,9 +306,9 @@ foreach context [lsort -dictionary [dict keys $eco_taps]] {
     error "eco: lane $lane: qualify and agree are taken in true polarity only"
   }
   set mode [expr {[dict get $taps select] eq "" ? "entry" : "select"}]
-  lassign [split_loads [dict get $taps run_loads]] run_pins run_pins_inverted
-  lassign [split_loads [dict get $taps last_loads]] last_pins last_pins_inverted
-  set needs [context_needs $mode [expr {[llength $run_pins_inverted] > 0}] [expr {[llength $last_pins_inverted] > 0}]]
+  set run_groups [group_loads [dict get $taps run_loads]]
+  set last_groups [group_loads [dict get $taps last_loads]]
+  set needs [context_needs $mode [dict keys $run_groups] [dict keys $last_groups]]
 
   # Nearest island that holds the context's cells, and the lane's fail gate if it has none yet
   set holdoff [find_inst [dict get $taps holdoff]]
@@ -332,17 +364,18 @@ foreach context [lsort -dictionary [dict keys $eco_taps]] {
   set used {}
 
   # Nets of the context
-  set tracker "g_lane\[$lane\].u_tracker"
+  # Names keep the escaped brackets that the database gives the netlist's names
+  set tracker "g_lane\\\[$lane\\\].u_tracker"
   set prefix "eco_miss_${lane}_${index}"
   set h [[$holdoff findITerm Q] getNet]
   set update [find_net [dict get $taps update]]
 
   # The flag register takes the RTL register's name, so that the checks pair it
-  set miss [new_net "$tracker.miss_q\[$index\]"]
+  set miss [new_net "$tracker.miss_q\\\[$index\\\]"]
   set miss_d [new_net ${prefix}_miss_d]
   set flop [gate $island FLOP $miss $miss_d]
   set spare_name [$flop getName]
-  $flop rename "$tracker.miss_q\[$index\]\$_DFFE_PP0P_"
+  $flop rename "$tracker.miss_q\\\[$index\\\]\$_DFFE_PP0P_"
 
   # P, the strobe's complement and the context's idle cycles
   foreach name {update_n idle quiet held_n held run_update bridge miss_d_n} {
@@ -356,12 +389,7 @@ foreach context [lsort -dictionary [dict keys $eco_taps]] {
 
   # count and hold-off update only outside P
   gate $island NOR2 $run_update $update_n $held
-  move_pins $run_pins $run_update
-  if {[llength $run_pins_inverted] > 0} {
-    set run_update_n [new_net ${prefix}_run_update_n]
-    gate $island OR2 $run_update_n $update_n $held
-    move_pins $run_pins_inverted $run_update_n
-  }
+  drive_entries $island ${prefix}_run_update $run_groups $run_update [list $update_n $held] $clear
 
   # last bin loads only outside P or on agree
   if {$mode eq "entry"} {
@@ -369,12 +397,7 @@ foreach context [lsort -dictionary [dict keys $eco_taps]] {
     set last_update [new_net ${prefix}_last_update]
     gate $island NOR2 $blocked $held_n $agree
     gate $island NOR2 $last_update $update_n $blocked
-    move_pins $last_pins $last_update
-    if {[llength $last_pins_inverted] > 0} {
-      set last_update_n [new_net ${prefix}_last_update_n]
-      gate $island OR2 $last_update_n $update_n $blocked
-      move_pins $last_pins_inverted $last_update_n
-    }
+    drive_entries $island ${prefix}_last_update $last_groups $last_update [list $update_n $blocked] $clear
   } else {
     set select [find_net [dict get $taps select]]
     set loads {}

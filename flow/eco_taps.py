@@ -332,9 +332,12 @@ def main():
             # Every net that carries the update strobe or its complement, and
             # the pins where it enters other logic: each such pin feeds the run
             # registers, the last-bin registers or neither, never a mix
-            family = {net: inverted for net, inverted in netlist.find(update)}
+            # The strobe enters the logic as itself or gated by the clear
+            strobe = (update & ~(clear | sf_clear)) & netlist.mask
+            family = {net: (inverted, 0) for net, inverted in netlist.find(update)}
+            family.update({net: (inverted, 1) for net, inverted in netlist.find(strobe) if net not in family})
             run_loads, last_loads, last_mixed = [], [], False
-            for net, inverted in family.items():
+            for net, (inverted, gated) in family.items():
                 for name, pin in netlist.loads[net]:
                     master, pins = netlist.instances[name]
                     outputs = [pins[out] for out in netlist.library.get(master, {}) if pins.get(out)]
@@ -346,7 +349,7 @@ def main():
                         reached = set()
                         for out in outputs:
                             reached |= {flop for flop, _ in netlist.fanout_cone(out)}
-                    load = f"{{{plain(name)}/{pin}}} {int(inverted)}"
+                    load = f"{{{plain(name)}/{pin}}} {int(inverted)}{gated}"
                     if reached and reached <= runs:
                         run_loads.append(load)
                     elif reached and reached <= lasts:

@@ -19,8 +19,8 @@ gds = "$eco_build/final/gifhorn_partition.gds"
 start = "$eco_build/start/gifhorn_partition.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopMetal1", "TopVia1"]
-except = ["g_lane*.u_tracker.miss_q*"]
-reason = "the 20 spare flops that carry the miss flags take the names of their RTL registers, so that the RTL check pairs them; they stay in their places"
+except = ["g_lane*.u_tracker.miss_q*", "spare_logic*_sdfrbpq_1_*"]
+reason = "the 20 spare flops that carry the miss flags take the names of their RTL registers (miss_q), so that the RTL check pairs them; each stays in its place, on its clock leaf"
 
 [[extra_bench]]
 top = "gifhorn_tb"
