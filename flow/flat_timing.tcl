@@ -2,8 +2,9 @@
 # copy, for one mode (SDC_MODE) and one corner (FLAT_CORNER) a session, since
 # with several corners loaded a clock's latency mixes them. Writes the slack,
 # the clock insertion delays and skew, and reports, into FLAT_OUT.
-# FLAT_TOP_BUILD takes the top's final netlist and parasitics from another
-# build folder than build/gifhorn, such as an ECO's.
+# FLAT_TOP_BUILD and FLAT_PARTITION_BUILD take a level's final netlist and
+# parasitics from another build folder than build/gifhorn and
+# build/gifhorn_partition, such as an ECO's.
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/views.tcl
@@ -31,7 +32,8 @@ foreach master [concat $partition_masters $sram_masters] {
 # Both levels' netlists; a partition's parasitics attach below its instance
 # only in a hierarchical link
 set top_build [expr {[info exists ::env(FLAT_TOP_BUILD)] ? $::env(FLAT_TOP_BUILD) : "build/gifhorn"}]
-read_verilog build/$partition/final/$partition.v
+set partition_build [expr {[info exists ::env(FLAT_PARTITION_BUILD)] ? $::env(FLAT_PARTITION_BUILD) : "build/$partition"}]
+read_verilog $partition_build/final/$partition.v
 read_verilog $top_build/final/gifhorn.v
 link_design -hier gifhorn
 
@@ -43,7 +45,7 @@ if {[llength $copies] != 4} {
 
 read_spef $top_build/final/gifhorn_$corner.spef
 foreach copy $copies {
-  read_spef -path [get_full_name $copy] build/$partition/final/${partition}_$corner.spef
+  read_spef -path [get_full_name $copy] $partition_build/final/${partition}_$corner.spef
 }
 
 # The port budgets count from the mean clock arrival, which needs the wires

@@ -4,7 +4,8 @@
 # MBIST_GATE_PLUSARGS is added to every fault run. With +fault_expect=passed or
 # +fault_release=never (bad inputs) the fault runs, and so the script, must fail.
 # MBIST_GATE_TOP_NETLIST takes another top netlist, such as an ECO's, with the
-# partition's as built. MBIST_GATE_SOURCES names a folder that holds the
+# partition's as built, and MBIST_GATE_PARTITION_NETLIST another partition
+# netlist. MBIST_GATE_SOURCES names a folder that holds the
 # design.json, rtl/ and tb/ to run it with, such as the ECO's patched copy.
 set -euo pipefail
 
@@ -29,7 +30,7 @@ take() {
   cp "$1" "$build/inputs/"
 }
 top_netlist=${MBIST_GATE_TOP_NETLIST:-build/gifhorn/final/gifhorn.v}
-take build/gifhorn_partition/final/gifhorn_partition.v
+take "${MBIST_GATE_PARTITION_NETLIST:-build/gifhorn_partition/final/gifhorn_partition.v}"
 take "$top_netlist"
 netlists="$build/inputs/gifhorn_partition.v $build/inputs/$(basename "$top_netlist")"
 

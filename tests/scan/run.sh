@@ -5,6 +5,8 @@
 # top SCAN_PARTITION_NETLIST, take a netlist in place of the one written from the DEF.
 # SCAN_TOP_BUILD takes the top's DEF and chain order file from another build
 # folder than build/gifhorn, such as an ECO's, with the partition's as built.
+# SCAN_PARTITION_BUILD and SCAN_PARTITION_VIEWS take the partition's DEF and
+# its abstract from another build, such as an ECO's; its chains stay as stitched.
 # SCAN_BREAK=PORT:POSITION runs a copy of the level's own netlist in which that
 # flop of the chain on scan_in[PORT] skips the flop before it; the run must fail.
 set -euo pipefail
@@ -18,6 +20,8 @@ cd "$root"
 partition=gifhorn_partition
 stage=${SCAN_STAGE:-place}
 top_build=${SCAN_TOP_BUILD:-build/gifhorn}
+partition_build=${SCAN_PARTITION_BUILD:-build/gifhorn_partition}
+partition_views=${SCAN_PARTITION_VIEWS:-build/gifhorn_partition/abstract}
 case $level in
   gifhorn_partition|gifhorn) ;;
   *) echo "$usage"; exit 2 ;;
@@ -38,15 +42,15 @@ take() {
   [ -s "$1" ] || fail "missing $1"
   cp "$1" "$build/inputs/"
 }
-take build/$partition/$stage/$partition.def
+take $partition_build/$stage/$partition.def
 take build/$partition/place/scan_chains.tsv
 mv "$build/inputs/scan_chains.tsv" "$build/inputs/${partition}_chains.tsv"
 if [ "$level" = gifhorn ]; then
   take $top_build/$stage/gifhorn.def
   take $top_build/place/scan_chains.tsv
   mv "$build/inputs/scan_chains.tsv" "$build/inputs/gifhorn_chains.tsv"
-  take build/$partition/abstract/$partition.lef
-  take build/$partition/abstract/${partition}_typical.lib
+  take $partition_views/$partition.lef
+  take $partition_views/${partition}_typical.lib
 fi
 
 # Chain lengths, in port order
