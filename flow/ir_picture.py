@@ -367,8 +367,9 @@ def load_level(root, signoff_dir, level, design, config_path):
             lefs.append(next((os.path.join(folder_name, macro["name"] + ".lef") for folder_name in sram_dirs
                               if os.path.isfile(os.path.join(folder_name, macro["name"] + ".lef"))),
                              os.path.join(sram_dirs[-1], macro["name"] + ".lef")))
-        elif "lef" in macro:
+        elif "lef" in macro and macro["name"] != "gifhorn_partition":
             lefs.append(os.path.join(root, macro["lef"]))
+    # The partition's abstract, whose size and supply pins every release shares
     partition_lef = os.path.join(root, PARTITION_LEF)
     sizes = lef_sizes(lefs + [partition_lef])
     die, components = read_def(def_path, set(sizes))

@@ -22,6 +22,16 @@ layers = ["TopMetal1", "TopVia1"]
 except = ["g_lane*.u_tracker.miss_q*", "spare_logic*_sdfrbpq_1_*"]
 reason = "the 20 spare flops that carry the miss flags take the names of their RTL registers (miss_q), so that the RTL check pairs them; each stays in its place, on its clock leaf"
 
+# Bounds from the ECO's plan (record "Release 2.1 miss flag ECO"): the 20
+# flag registers are renamed spares, and the patch reroutes about 500 nets
+[[goal]]
+figure = "cells_added"
+max = 20
+
+[[goal]]
+figure = "nets_rerouted"
+max = 600
+
 [[extra_bench]]
 top = "gifhorn_tb"
 files = ["build/eco/src/rtl/gifhorn_synchronizer.sv", "build/eco/src/rtl/gifhorn_steering.sv",

@@ -78,6 +78,12 @@ layout_and_checks() {
   step equivalence make equiv EQUIV_STAGE=$(make -s print-CI_EQUIV_STAGE)
   step views make views views-check VIEWS_CPUS=$layout_cores
 
+  # Release 2.1: the miss flag ECO on the routed partition through detailed
+  # routing, and the sign-off's equivalence and frozen checks on it
+  step eco_route make eco-partition eco-synth PLACE_CPUS=$layout_cores
+  step eco_equiv signoff run signoff/gifhorn_partition_miss_flag.toml --only equiv,frozen -j 4 \
+    --out build/signoff/gifhorn_partition_miss_flag.ci
+
   finish $antenna antenna
   finish $short short_checks
 }

@@ -23,7 +23,8 @@ flags=${SIGNOFF_FLAGS:-}
 
 # Every check, in the order of the closing lines
 checks="layout signoff_partition signoff_top ir_block supply_taps supply_landings spare_inventory scan_partition
-  scan_top reset_x mbist_gate flat_timing outline check_placed equiv equiv_fault views"
+  scan_top reset_x mbist_gate flat_timing outline check_placed equiv equiv_fault views
+  signoff_partition_eco signoff_top_eco ir_block_eco frozen_top_eco scan_eco mbist_gate_eco reset_x_eco flat_timing_eco"
 
 # Make on a lane's cores, with the tasksets inside the rules held to them too
 make_on() {
@@ -47,6 +48,9 @@ signoff_runs() {
   step signoff_partition level_signoff partition gifhorn_partition
   step signoff_top level_signoff top gifhorn
   step ir_block make_on "$signoff_cores" ir-block
+  step signoff_partition_eco level_signoff partition-eco gifhorn_partition_miss_flag
+  step signoff_top_eco level_signoff top-eco gifhorn_miss_flag
+  step ir_block_eco make_on "$signoff_cores" eco-ir-block
 }
 
 flat_timing() {
@@ -68,14 +72,19 @@ project_checks() {
   step equiv make_on "$check_cores" equiv EQUIV_STAGE=final
   step equiv_fault make_on "$check_cores" equiv-fault EQUIV_STAGE=final
   step views make_on "$check_cores" views views-check
+  step frozen_top_eco cmp build/gifhorn/final/gifhorn.def build/gifhorn_eco/final/gifhorn.def
+  step scan_eco make_on "$check_cores" eco-scan
+  step mbist_gate_eco make_on "$check_cores" eco-mbist-gate
+  step reset_x_eco make_on "$check_cores" eco-reset-x
+  step flat_timing_eco make_on "$check_cores" eco-flat-timing
 }
 
 # Synthesis and both layouts to GDS in one make, before anything reads them
-step layout taskset -c "$place_cores" make PLACE_CPUS="$place_cores" final-partition final-top \
+step layout taskset -c "$place_cores" make PLACE_CPUS="$place_cores" final-partition final-top eco-layouts \
   || blocked="the layout failed"
 
 # The lanes below start make side by side, so none of them may find a layout target to remake
-if [ -z "$blocked" ] && ! make -q --no-print-directory final-partition final-top; then
+if [ -z "$blocked" ] && ! make -q --no-print-directory final-partition final-top eco-layouts; then
   blocked="the layout targets are not up to date after the layout step"
 fi
 
