@@ -53,8 +53,11 @@ set die [$block getDieArea]
 set pending {}
 if {[file exists signoff/pending]} {
   set handle [open signoff/pending]
+  # The key is the first word of a row; the reason is free text
   foreach line [split [read $handle] "\n"] {
-    lappend pending [lindex $line 0]
+    if {[regexp {^\S+} $line key]} {
+      lappend pending $key
+    }
   }
   close $handle
 }
