@@ -403,3 +403,30 @@ file. Slack is in ns at the slow corner, area in mm2.
      - partition 457 gcell edges over adjusted capacity, none without capacity
      - 0
      - die 6.962
+   * - ``routing_margin.rst``: gcell edges over their free tracks counted again on release 2.0's layouts, as in release 1.1.1
+     - 78750db
+     - global route (both levels)
+     - n/a
+     - n/a
+     - n/a
+     - 0 over free tracks at both levels; partition 804 and top 85 edges over adjusted capacity after repair
+     - n/a
+     - die 6.962
+   * - ``findings21.rst``: the grid stage's strap check, the status delay test and the one-corner views read-back
+     - 78750db with the changes in the record
+     - grid (both levels), bench, views
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``eco_miss_flag.rst``: release 2.1's miss flag as a metal-only ECO of the partition from 274 spares; three mappings, the last one meets timing with +0.187 ns against the goal of +1.097
+     - 12f6165
+     - ECO route, GDS, sign-off of both ECO configurations (bench open), project checks on the ECO's builds
+     - +0.187 (partition), +1.734 (top); flat +0.134
+     - 0
+     - +0.105, +0.112; flat +0.111
+     - n/a
+     - 0
+     - die 6.962
