@@ -581,9 +581,10 @@ accepted.
   off the partitions' ports at the partition level only, because the top's
   flat mutants keep no partition ports. The SF9 release sweep covers the
   release cycle and 8 cycles after it, since at one beat a cycle the next
-  window cannot end earlier. The 7-cycle status report delay check has not
-  been seen failing on a bad input, and the merger's saturation at 255
-  waiting requests is not covered.
+  window cannot end earlier. The 7-cycle status report delay check was seen
+  failing on a copy of the RTL whose status report comes one cycle late
+  (``tests/status_delay``), but it runs only in the ``mbist`` run on an idle
+  block; the merger's saturation at 255 waiting requests is not covered.
 - Mutants that survive, each with what we believe keeps it from the block's
   ports, which no proof has settled (record "Mutants and coverage of the
   testbench", section "Release 2.0"):
@@ -604,6 +605,14 @@ accepted.
     and a sequencer read constant and the CONTROL write condition (top).
     They change only idle memory reads, power or the state from a random
     start, and the extra bench's access and busy checks catch them.
-- The spare cells are untested by function: no run uses one, and the
-  procedure for a metal-only fix (specification, "Using a spare") has not
-  been carried out on this layout.
+- Release 2.1's miss flag ECO uses 274 of the partition's spares (record
+  "Release 2.1 miss flag ECO"). Its setup slack is +0.187 ns in the
+  partition and +0.134 ns flat, against goals of +1.097 and +1.023 ns: the
+  spares stand 70 to 290 um from the trackers, and the spare flops' clock
+  leaves arrive 0.7 ns before the trackers'. The flag registers stay off the
+  scan chains with their scan inputs tied low, so scan can neither set nor
+  read them directly. The patched model and bench have not landed, and the
+  top's spares are still unused.
+- The tap nets of an ECO are found by comparing nets with the RTL's
+  functions on 2,048 random register states; the equivalence proof, not the
+  comparison, is what shows a mapping right.
