@@ -543,6 +543,61 @@ from the testbench runs and the records in the runs folder at the trial netlist.
        logic is placed again round it.
      - the global placement stage's log, the inventory
      - done
+   * - R44
+     - major
+     - The miss flag's behaviour rests on the bench alone: sign-off's equivalence check leaves the tracker's registers to random runs, which almost never set a flag, and the backpressure case may no longer fill the queue once preambles are bridged, so drop counting and saturation may go untested.
+     - Directed cases of the specification's example (one fade, two fades, a far bin, a failing window before the first report, SF disable and BIST with the flag set or clear, an SF disable in the window's cycle, a drop then a fade), a backpressure case that still overloads, and a proof with a cut at the qualify net.
+     - sign-off bench, gate-level simulation, coverage and mutants of both ECO configurations; the project's own equivalence run on the ECO netlist
+     - open
+   * - R45
+     - major
+     - The flags are off the scan chains with their scan inputs tied low, so every shift loads 0 and about 110 cells of the flag logic are never observed: a flag's D stuck at 0 passes scan and BIST, and in the field the context then bridges every failing window and stops reporting.
+     - Stitch the 20 flags onto the chain tails in metal (chains of 454 or 455 flops), or at least add a two-capture or gate-level production test and state the lost coverage.
+     - scan shift on the ECO netlist with the new lengths; a gate-level run with each flag's D stuck at 0 and 1
+     - open
+   * - R46
+     - major
+     - The spare flops' clock leaves arrive about 0.86 ns before the trackers', which costs the flag endpoints their setup (+0.134 ns flow, +0.187 ns sign-off, against the goal of +1.097 ns) and makes the flag-to-run paths among the partition's thinnest for hold (+0.168 ns at the fast corner without derates).
+     - Move the flags' clock pins in metal to an ungated leaf with the trackers' latency, such as the leaf of the lane's window_done_q, and update R37 and the frozen check's reason.
+     - sign-off slack; hold report from the flags in every mode
+     - open
+   * - R47
+     - minor
+     - Tapped released nets gain load: the SF4 clear goes from 6 to 8 loads (the limit), lane 0's agree from 3 to 6, the SF3 clear from 5 to 7, and the qualify net's slew rises to 0.472 ns against 0.595, which also slows released last-bin paths.
+     - One buffer near each tap's driver with the copies fanned out from it, and a stop in the ECO stage at 8 loads or a slew ceiling.
+     - electrical check; a listing of the ECO's touched nets in the record
+     - open
+   * - R48
+     - minor
+     - The frozen check's exception spare_logic*_sdfrbpq_1_* covers all 90 spare flops, not the 20 used, and the ECO stage skips the renamed flags in its own check, so a moved unused spare or a moved flag pin would pass.
+     - List only the 20 used spares, and have the stage record each spare's master, place, orientation and clock, reset and scan nets before the rename and stop on any difference.
+     - the stage run once on a deliberately moved spare, then the normal run
+     - open
+   * - R49
+     - minor
+     - A held run survives a channel disable: the window spanning the gap is bridged, and a new preamble within one bin of the old last bin continues the old run and is never reported, where release 2.0 reported it.
+     - State it in the interface specification (section "Channel enable"), with the flag among the kept state, and what the gateway should do.
+     - a bench case with a channel disable between a held run and a new preamble at bin plus or minus 1
+     - open
+   * - R50
+     - minor
+     - The specification does not say what wins when an SF disable meets a context's window in the same cycle; the RTL clears count, hold-off and flag and loads last, which cannot be seen because count is 0 afterwards.
+     - One sentence in the specification's "Tracker rule".
+     - the same-cycle case of R44
+     - open
+   * - R51
+     - minor
+     - The ECO's scan, memory BIST and reset checks in build/eco_checks ran on an earlier ECO layout than the final one.
+     - Run make eco-scan, eco-mbist-gate and eco-reset-x on the final ECO netlist and record them.
+     - make signoff's ECO checks
+     - open
+   * - R52
+     - minor
+     - The ECO record said 2,048 random states (the script's default is 4,096), 494 rerouted nets (the frozen check counts 561, 39 under the goal of 600), fanout under 8, flags observed through the registers they steer, and the spare inventory not done.
+     - Correct the record.
+     - this record
+     - done
+
 
 Weaknesses found since
 ======================
