@@ -91,3 +91,71 @@ equiv: equiv-partition equiv-top
 equiv-partition: build/equiv/$(PARTITION)/synthesis.pass build/equiv/$(PARTITION)/layout.pass
 equiv-top: build/equiv/$(TOP)/synthesis.pass build/equiv/$(TOP)/layout.pass
 equiv-fault: build/equiv/$(PARTITION)_fault/layout.fail build/equiv/$(TOP)_fault/layout.fail
+
+# Release 2.1: the ECO partition against the patched RTL. The ECO netlist is
+# release 2.0's routed netlist with spares reconnected, so the middle of the
+# two steps is the patched partition's own synthesis, whose registers carry
+# the same names as the ECO's flops.
+equiv_eco := $(PARTITION)_eco
+equiv_eco_build := build/$(PARTITION)_eco
+equiv_eco_design := build/eco/$(PARTITION).json
+equiv_threads = $$(taskset -c $(EQUIV_CPUS) nproc)
+
+# Gate of the fault run: the driver of a net of the flag logic, which must be a spare used by the ECO
+EQUIV_ECO_FAULT ?= eco_miss_0_0_miss_d_n sg13g2_a21oi_1 sg13g2_o21ai_1
+
+build/equiv/$(equiv_eco)/in/reference.v: $(equiv_eco_design) tools/equiv.mk
+	mkdir -p $(@D)
+	gatesyn ref --top $(PARTITION) $(foreach lib,$(call equiv_liberty,$(PARTITION_MACROS)),--lib $(lib)) \
+		--remove-port scan_out --threads $(equiv_threads) --findings $(@D)/findings.txt -o $@ \
+		$(call design_files,$(equiv_eco_design)) > $(@D)/reference.log 2>&1 \
+		|| { tail -n 20 $(@D)/reference.log; exit 1; }
+
+build/equiv/$(equiv_eco)/in/synthesized.v: $(equiv_eco_build)/synth/$(PARTITION).v tools/equiv/remove_outputs.py
+	mkdir -p $(@D)
+	python3 tools/equiv/remove_outputs.py $< $@ scan_out
+
+build/equiv/$(equiv_eco)/in/stages/hints.lec: $(equiv_eco_build)/synth/$(PARTITION).v
+	rm -rf $(@D)
+	mkdir -p $(dir $(@D))
+	cp -r $(equiv_eco_build)/synth/stages $(@D)
+
+build/equiv/$(equiv_eco)/in/layout.v: $(equiv_eco_build)/final/$(PARTITION).odb tools/equiv/remove_outputs.py
+	mkdir -p $(@D)
+	python3 tools/equiv/remove_outputs.py $(equiv_eco_build)/final/$(PARTITION).v $@ scan_out
+
+build/equiv/$(equiv_eco)/synthesis.yaml build/equiv/$(equiv_eco)/layout.yaml: build/equiv/$(equiv_eco)/%.yaml: \
+		tools/equiv/%.yaml tools/equiv.mk
+	mkdir -p $(@D)
+	sed -e "s|@TOP@|$(PARTITION)|" -e "s|@LIBERTY@|$(call equiv_list,$(call equiv_liberty,$(PARTITION_MACROS)))|" \
+		-e "s|@CLOCKS@|'clk'|" -e "s|@CONTROL_RULE@|on|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" \
+		-e "s|^threads: .*|threads: $(equiv_threads)|" $< > $@
+
+build/equiv/$(equiv_eco)_fault/layout.fail: build/equiv/$(equiv_eco)/layout.yaml build/equiv/$(equiv_eco)/in/synthesized.v \
+		build/equiv/$(equiv_eco)/in/reference.v build/equiv/$(equiv_eco)/in/layout.v tools/equiv/change_driver.py
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	cp build/equiv/$(equiv_eco)/layout.yaml $(@D)
+	cp build/equiv/$(equiv_eco)/in/synthesized.v build/equiv/$(equiv_eco)/in/reference.v.boxes $(@D)/in
+	python3 tools/equiv/change_driver.py build/equiv/$(equiv_eco)/in/layout.v $(@D)/in/layout.v $(EQUIV_ECO_FAULT) \
+		--spares $(equiv_eco_build)/route/mapping.tsv > $(@D)/fault.txt
+	cd "$$(realpath $(@D))" && { taskset -c $(EQUIV_CPUS) $(EQUIV) layout.yaml > layout.out 2>&1 ; \
+		status=$$? ; grep -h 'Verdict' layout.out ; test $$status -eq 1 ; } && touch layout.fail
+
+# The checker's exit alone passes a proof above; here its report must also
+# show every point compared and, register by register, every register of the
+# patched synthesis paired
+build/equiv/$(equiv_eco)/synthesis.pass: build/equiv/$(equiv_eco)/synthesis.yaml build/equiv/$(equiv_eco)/in/reference.v \
+		build/equiv/$(equiv_eco)/in/synthesized.v build/equiv/$(equiv_eco)/in/stages/hints.lec tools/equiv/report_check.py
+	$(call equiv_run,synthesis)
+	python3 tools/equiv/report_check.py $(@D)/synthesis.json --name "ECO synthesis proof"
+
+build/equiv/$(equiv_eco)/layout.pass: build/equiv/$(equiv_eco)/layout.yaml build/equiv/$(equiv_eco)/in/reference.v \
+		build/equiv/$(equiv_eco)/in/synthesized.v build/equiv/$(equiv_eco)/in/layout.v tools/equiv/report_check.py
+	$(call equiv_run,layout)
+	python3 tools/equiv/report_check.py $(@D)/layout.json --name "ECO layout proof"
+
+.PHONY: eco-equiv eco-equiv-fault
+
+eco-equiv: build/equiv/$(equiv_eco)/synthesis.pass build/equiv/$(equiv_eco)/layout.pass
+eco-equiv-fault: build/equiv/$(equiv_eco)_fault/layout.fail
