@@ -552,27 +552,27 @@ from the testbench runs and the records in the runs folder at the trial netlist.
    * - R45
      - major
      - The flags are off the scan chains with their scan inputs tied low, so every shift loads 0 and about 110 cells of the flag logic are never observed: a flag's D stuck at 0 passes scan and BIST, and in the field the context then bridges every failing window and stops reporting.
-     - Stitch the 20 flags onto the chain tails in metal (chains of 454 or 455 flops), or at least add a two-capture or gate-level production test and state the lost coverage.
-     - scan shift on the ECO netlist with the new lengths; a gate-level run with each flag's D stuck at 0 and 1
-     - open
+     - The ECO stage stitches each flag into a chain in metal, between two registers near it whose clock arrives within 0.15 ns of the flag's, on the chain that has grown least. The chains now hold 453 to 455 flops, and the stage writes their order for the scan shift. No ATPG was run, so the capture coverage of the flag logic is not measured.
+     - scan shift on the ECO netlists with the new order (make eco-scan), which fails with the release order, every chain then delayed by its new length
+     - done, capture coverage not measured
    * - R46
      - major
      - The spare flops' clock leaves arrive about 0.86 ns before the trackers', which costs the flag endpoints their setup (+0.134 ns flow, +0.187 ns sign-off, against the goal of +1.097 ns) and makes the flag-to-run paths among the partition's thinnest for hold (+0.168 ns at the fast corner without derates).
-     - Move the flags' clock pins in metal to an ungated leaf with the trackers' latency, such as the leaf of the lane's window_done_q, and update R37 and the frozen check's reason.
-     - sign-off slack; hold report from the flags in every mode
-     - open
+     - The flag clock pins stay on the leaves of their spares, since the tracker's gated leaves have no sink to spare, and the stage takes only spare flops whose clock arrives within 0.15 ns of the trackers' registers. Where a context's island has none, its flag comes from the nearest island that has one.
+     - sign-off slack, whose worst paths no longer end at the flags; in the final stage's timing the flag endpoints have +0.85 ns or more at the slow corner
+     - done
    * - R47
      - minor
      - Tapped released nets gain load: the SF4 clear goes from 6 to 8 loads (the limit), lane 0's agree from 3 to 6, the SF3 clear from 5 to 7, and the qualify net's slew rises to 0.472 ns against 0.595, which also slows released last-bin paths.
-     - One buffer near each tap's driver with the copies fanned out from it, and a stop in the ECO stage at 8 loads or a slew ceiling.
-     - electrical check; a listing of the ECO's touched nets in the record
-     - open
+     - Qualify and agree are tapped at the strongest driver of their function within four levels of the first, agree through one strong buffer beside its driver with each island's copy on that buffer, and the stage stops when a changed net drives more than 8 loads. Released nets now gain one load each for qualify and agree and two for each SF's clear (the SF4 clear has 8), and agree's released driver, a nand2b_1, still gains the wire to its buffer, about 0.25 ns.
+     - electrical check; the stage run once with six more loads on a copy, which stopped it; the touched nets in the record
+     - done
    * - R48
      - minor
      - The frozen check's exception spare_logic*_sdfrbpq_1_* covers all 90 spare flops, not the 20 used, and the ECO stage skips the renamed flags in its own check, so a moved unused spare or a moved flag pin would pass.
-     - List only the 20 used spares, and have the stage record each spare's master, place, orientation and clock, reset and scan nets before the rename and stop on any difference.
-     - the stage run once on a deliberately moved spare, then the normal run
-     - open
+     - The frozen check's exception names the 20 spares used. Before the rename, the stage records each spare flop's master, place, orientation and clock, reset and scan enable nets, and stops if a flag differs from its spare.
+     - the stage run once with a flag and a free spare moved by one site, which stopped it; the normal run
+     - done
    * - R49
      - minor
      - A held run survives a channel disable: the window spanning the gap is bridged, and a new preamble within one bin of the old last bin continues the old run and is never reported, where release 2.0 reported it.
@@ -589,8 +589,8 @@ from the testbench runs and the records in the runs folder at the trial netlist.
      - minor
      - The ECO's scan, memory BIST and reset checks in build/eco_checks ran on an earlier ECO layout than the final one.
      - Run make eco-scan, eco-mbist-gate and eco-reset-x on the final ECO netlist and record them.
-     - make signoff's ECO checks
-     - open
+     - make eco-scan, eco-mbist-gate, eco-reset-x, eco-flat-timing and eco-spare-inventory, run on the layout of the fourth mapping (record "Release 2.1 miss flag ECO")
+     - done
    * - R52
      - minor
      - The ECO record said 2,048 random states (the script's default is 4,096), 494 rerouted nets (the frozen check counts 561, 39 under the goal of 600), fanout under 8, flags observed through the registers they steer, and the spare inventory not done.

@@ -46,7 +46,8 @@ eco-ir-block: export IR_BLOCK_VERDICT = $(ir_block_verdict)
 # Scan shift through every chain, memory BIST through the TAP and the
 # four-state reset check, on the ECO's netlists and the patched RTL
 ECO_CHECKS := build/eco_checks
-eco_scan_env = SCAN_STAGE=final SCAN_PARTITION_BUILD=$(ECO_PARTITION) SCAN_PARTITION_VIEWS=$(ECO_PARTITION)/final
+eco_scan_env = SCAN_STAGE=final SCAN_PARTITION_BUILD=$(ECO_PARTITION) SCAN_PARTITION_VIEWS=$(ECO_PARTITION)/final \
+	SCAN_PARTITION_CHAINS=$(ECO_PARTITION)/route/scan_chains.tsv
 
 .PHONY: eco-scan eco-mbist-gate eco-reset-x
 eco-scan: $(eco_layouts)
@@ -67,3 +68,11 @@ $(ECO_PARTITION)/final/spare_inventory.rst: $(ECO_PARTITION)/final/$(PARTITION).
 
 .PHONY: eco-spare-inventory
 eco-spare-inventory: $(ECO_PARTITION)/final/spare_inventory.rst
+
+# Picture of the spare column and the trackers with the spares that the ECO used
+.PHONY: eco-picture
+eco-picture: build/pictures/eco_miss_flag.png
+build/pictures/eco_miss_flag.png: $(ECO_PARTITION)/final/$(PARTITION).gds flow/eco_picture.py
+	mkdir -p $(@D) && PICTURE_ROUTE=$(ECO_PARTITION)/route PICTURE_DEF=$(ECO_PARTITION)/final/$(PARTITION).def \
+	PICTURE_GDS=$< PICTURE_LYP=$(PLATFORM_DIR)/sg13g2.lyp PICTURE_BOX="840 100 1320 1080" PICTURE_PIXELS=600 \
+	PICTURE_PNG=$(CURDIR)/$@ $(KLAYOUT_PYTHON) flow/eco_picture.py

@@ -27,6 +27,7 @@ eco-synth: $(ECO_PARTITION)/synth/$(PARTITION).v
 # nets of the patch in its netlist
 $(ECO_PARTITION)/start/$(PARTITION).odb: build/$(PARTITION)/final/$(PARTITION).odb
 	mkdir -p $(@D) && cp $(addprefix build/$(PARTITION)/final/$(PARTITION),.odb .def .v) $(@D)/
+	cp build/$(PARTITION)/place/scan_chains.tsv $(@D)/
 
 $(ECO_PARTITION)/start/taps.tcl: $(ECO_PARTITION)/start/$(PARTITION).odb flow/eco_taps.py
 	python3 flow/eco_taps.py $(ECO_PARTITION)/start/$(PARTITION).v \
@@ -36,7 +37,7 @@ $(ECO_PARTITION)/start/taps.tcl: $(ECO_PARTITION)/start/$(PARTITION).odb flow/ec
 # The ECO stage: spares reconnected and the changed nets routed again
 eco_partition_env = FLOW_DESIGN=$(PARTITION) FLOW_BUILD=$(ECO_PARTITION) FLOW_SDC=flow/sdc/$(PARTITION).sdc \
 	FLOW_SCAN_SDC=flow/sdc/$(PARTITION)_scan.sdc FLOW_THREADS=$(LAYOUT_THREADS) FLOW_CORNERS="slow fast" \
-	ECO_TAPS=$(ECO_PARTITION)/start/taps.tcl
+	ECO_TAPS=$(ECO_PARTITION)/start/taps.tcl ECO_SCAN_CHAINS=$(ECO_PARTITION)/start/scan_chains.tsv
 eco_partition_run = mkdir -p $(@D) && TIMEFORMAT='wall %R s' && \
 	{ time $(eco_partition_env) SDC_MODE=layout $(2) taskset -c $(PLACE_CPUS) $(PNR) flow/$(1).tcl \
 	> $(@D)/$(1)$(3).log 2>&1 ; } 2> $(@D)/$(1)$(3).time || { tail -n 30 $(@D)/$(1)$(3).log; exit 1; }

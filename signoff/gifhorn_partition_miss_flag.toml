@@ -19,8 +19,15 @@ gds = "$eco_build/final/gifhorn_partition.gds"
 start = "$eco_build/start/gifhorn_partition.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopMetal1", "TopVia1"]
-except = ["g_lane*.u_tracker.miss_q*", "spare_logic*_sdfrbpq_1_*"]
-reason = "the 20 spare flops that carry the miss flags take the names of their RTL registers (miss_q), so that the RTL check pairs them; each stays in its place, on its clock leaf"
+except = ["g_lane*.u_tracker.miss_q*",
+          "spare_logic2_sdfrbpq_1_0", "spare_logic3_sdfrbpq_1_1", "spare_logic3_sdfrbpq_1_2",
+          "spare_logic3_sdfrbpq_1_4", "spare_logic4_sdfrbpq_1_0", "spare_logic4_sdfrbpq_1_3",
+          "spare_logic5_sdfrbpq_1_0", "spare_logic6_sdfrbpq_1_0", "spare_logic6_sdfrbpq_1_1",
+          "spare_logic6_sdfrbpq_1_2", "spare_logic7_sdfrbpq_1_0", "spare_logic7_sdfrbpq_1_1",
+          "spare_logic7_sdfrbpq_1_2", "spare_logic8_sdfrbpq_1_0", "spare_logic8_sdfrbpq_1_1",
+          "spare_logic9_sdfrbpq_1_0", "spare_logic9_sdfrbpq_1_1", "spare_logic9_sdfrbpq_1_2",
+          "spare_logic9_sdfrbpq_1_3", "spare_logic10_sdfrbpq_1_7"]
+reason = "the 20 spare flops that carry the miss flags, listed by the names they had, take the names of their RTL registers (miss_q), so that the RTL check pairs them; each stays in its place, on its clock leaf, reset and scan enable (the ECO stage checks these against the spare)"
 
 # Bounds from the ECO's plan (record "Release 2.1 miss flag ECO"): the 20
 # flag registers are renamed spares, and the patch reroutes about 500 nets

@@ -79,10 +79,12 @@ layout_and_checks() {
   step views make views views-check VIEWS_CPUS=$layout_cores
 
   # Release 2.1: the miss flag ECO on the routed partition through detailed
-  # routing, and the sign-off's equivalence and frozen checks on it
+  # routing, the sign-off's equivalence and frozen checks on it, and the
+  # project's own proof of it with its failing case
   step eco_route make eco-partition eco-synth PLACE_CPUS=$layout_cores
   step eco_equiv signoff run signoff/gifhorn_partition_miss_flag.toml --only equiv,frozen -j 4 \
     --out build/signoff/gifhorn_partition_miss_flag.ci
+  step eco_equiv_own make eco-equiv eco-equiv-fault EQUIV_CPUS=$layout_cores
 
   finish $antenna antenna
   finish $short short_checks

@@ -6,7 +6,8 @@
 # SCAN_TOP_BUILD takes the top's DEF and chain order file from another build
 # folder than build/gifhorn, such as an ECO's, with the partition's as built.
 # SCAN_PARTITION_BUILD and SCAN_PARTITION_VIEWS take the partition's DEF and
-# its abstract from another build, such as an ECO's; its chains stay as stitched.
+# its abstract from another build, such as an ECO's, and SCAN_PARTITION_CHAINS
+# the chain order file that build wrote, where it changed the chains.
 # SCAN_BREAK=PORT:POSITION runs a copy of the level's own netlist in which that
 # flop of the chain on scan_in[PORT] skips the flop before it; the run must fail.
 set -euo pipefail
@@ -22,6 +23,7 @@ stage=${SCAN_STAGE:-place}
 top_build=${SCAN_TOP_BUILD:-build/gifhorn}
 partition_build=${SCAN_PARTITION_BUILD:-build/gifhorn_partition}
 partition_views=${SCAN_PARTITION_VIEWS:-build/gifhorn_partition/abstract}
+partition_chains=${SCAN_PARTITION_CHAINS:-build/gifhorn_partition/place/scan_chains.tsv}
 case $level in
   gifhorn_partition|gifhorn) ;;
   *) echo "$usage"; exit 2 ;;
@@ -43,8 +45,8 @@ take() {
   cp "$1" "$build/inputs/"
 }
 take $partition_build/$stage/$partition.def
-take build/$partition/place/scan_chains.tsv
-mv "$build/inputs/scan_chains.tsv" "$build/inputs/${partition}_chains.tsv"
+take $partition_chains
+mv "$build/inputs/$(basename $partition_chains)" "$build/inputs/${partition}_chains.tsv"
 if [ "$level" = gifhorn ]; then
   take $top_build/$stage/gifhorn.def
   take $top_build/place/scan_chains.tsv
