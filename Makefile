@@ -72,6 +72,7 @@ include tools/equiv.mk
 # Release 2.1: the miss flag as a metal-only ECO of the partition
 include eco/eco.mk
 include eco/checks.mk
+include eco/views.mk
 
 # Sign-off on the sources alone
 check: check-partition check-top

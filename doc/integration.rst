@@ -138,10 +138,13 @@ its corner or mode. Take the file names from the manifest. The partitions' own v
    * - SPEF, one per corner
      - Extracted parasitics of the top's nets
      - Timing of the block in the chip's own run, with the netlist
-   * - SDC, one per mode
+   * - SDC, one per mode and corner
      - The block's own constraints for ``func``, ``scan_shift``,
-       ``scan_capture`` and ``mbist``
-     - Shows the budgets below as the block was signed off against them
+       ``scan_capture`` and ``mbist``, each written at one corner
+     - Shows the budgets below as the block was signed off against them.
+       Read each corner's file with that corner's Liberty and SPEF: the
+       port budgets count from the register nearest the mean clock arrival
+       at that corner, which differs between corners.
 
 A flat timing run through the block, like the one in the record "Flat
 timing across both levels", also needs the partition's netlist and

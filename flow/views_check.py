@@ -1,17 +1,20 @@
 #!/usr/bin/env python3
 """Read-back of a level's hand-off views against its final stage and routed figures.
 
-  views_check.py --design NAME [--build DIR] --runs DIR [--flat DIR] --out FILE
+  views_check.py --design NAME [--build DIR] [--routed DIR] --runs DIR [--flat DIR] --out FILE
 
 DIR holds one folder a session, each with one corner loaded: views-MODE-CORNER
-(the hand-off files and each mode's standalone constraints) and
-final-MODE-CORNER (the final stage's files and the committed constraints,
-layout mode included), each with figures.txt and session.log. With both
-corners in one session the fast corner's clock arrival mixed in the slow
-one's, so no figure comes from such a session. The check fails on a missing file or figure, on any warning while
-the constraints are read or from check_setup, and on a difference beyond the
-tolerances below. The routed figures come from the final stage in
-build/NAME, or in --build DIR for a level built elsewhere, such as an ECO's.
+(the hand-off files and the standalone constraints of that mode and corner)
+and final-MODE-CORNER (the final stage's files and the committed constraints,
+layout mode included), each with figures.txt, constraints.txt and
+session.log. With both corners in one session the fast corner's clock
+arrival mixed in the slow one's, so no figure comes from such a session. The
+check fails on a missing file or figure, on constraints of another mode or
+corner, on any warning while the constraints are read or from check_setup,
+and on a difference beyond the tolerances below. The routed figures come
+from the final stage in build/NAME, or in --build DIR for a level built
+elsewhere, such as an ECO's. --routed DIR names another routed run for a
+level whose final stage is a copy without its figures, such as the ECO top.
 """
 
 import argparse
@@ -54,7 +57,10 @@ def names(corner):
     return [f"{kind}_{corner}_ns" for kind in SLACK_KINDS + LATENCY_KINDS]
 
 
-def read_run(folder, corner):
+def read_run(folder, corner, constraints):
+    read = (folder / "constraints.txt").read_text().split()
+    if [pathlib.Path(name).name for name in read] != constraints:
+        raise ValueError(f"{folder}: read {' '.join(read) or 'no constraints'}, not {' '.join(constraints)}")
     figures = read_figures(folder / "figures.txt")
     missing = [name for name in names(corner) if name not in figures]
     others = [name for name in figures if not name.endswith(f"_{corner}_ns")]
@@ -101,12 +107,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True)
     parser.add_argument("--build")
+    parser.add_argument("--routed")
     parser.add_argument("--runs", required=True)
     parser.add_argument("--flat")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
     runs_dir = pathlib.Path(options.runs)
     final_dir = pathlib.Path(options.build or pathlib.Path("build") / options.design) / "final"
+    routed_dir = pathlib.Path(options.routed) if options.routed else final_dir
     rows = []
     failures = []
 
@@ -122,10 +130,13 @@ def main():
 
     try:
         runs = {}
+        committed = [f"{options.design}.sdc", f"{options.design}_scan.sdc"]
         for source in ("views", "final"):
             for mode in MODES + (("layout",) if source == "final" else ()):
                 for corner in CORNERS:
-                    runs[source, mode, corner] = read_run(runs_dir / f"{source}-{mode}-{corner}", corner)
+                    constraints = [f"{options.design}_{mode}_{corner}.sdc"] if source == "views" else committed
+                    runs[source, mode, corner] = read_run(runs_dir / f"{source}-{mode}-{corner}", corner,
+                                                          constraints)
 
         rows.append("# warnings while the constraints are read, check_setup items unexplained and "
                     "known, unannotated drivers")
@@ -149,16 +160,16 @@ def main():
                 for name in names(corner):
                     compare(f"{mode} {name}", views[name][0], final[name][0], SAME_NS)
 
-        rows.append("# final stage in layout mode against the routed run (final/figures.txt)")
-        routed = read_figures(final_dir / "figures.txt")
+        rows.append(f"# final stage in layout mode against the routed run ({routed_dir}/figures.txt)")
+        routed = read_figures(routed_dir / "figures.txt")
         for corner in CORNERS:
             layout = runs["final", "layout", corner]["figures"]
             for kind in ("setup_wns", "setup_tns", "hold_wns"):
                 compare(f"layout {kind}_{corner}_ns", layout[f"{kind}_{corner}_ns"][0],
                         routed[f"{kind}_{corner}_ns"][0], ROUTED_NS)
 
-        rows.append("# views' clock latency against the routed run (final/clock_latency.rpt, slow)")
-        earliest, latest = routed_latency(final_dir / "clock_latency.rpt")
+        rows.append(f"# views' clock latency against the routed run ({routed_dir}/clock_latency.rpt, slow)")
+        earliest, latest = routed_latency(routed_dir / "clock_latency.rpt")
         views = runs["views", "func", "slow"]["figures"]
         compare("func latency_min_slow_ns", views["latency_min_slow_ns"][0], earliest, ROUTED_NS)
         compare("func latency_max_slow_ns", views["latency_max_slow_ns"][0], latest, ROUTED_NS)

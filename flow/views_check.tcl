@@ -15,6 +15,9 @@ foreach file $::env(VIEWS_SDC) {
 }
 puts "views-check: constraints end"
 flush stdout
+set stream [open $out/constraints.txt w]
+puts $stream [join $::env(VIEWS_SDC) \n]
+close $stream
 set_propagated_clock [all_clocks]
 
 set figures [open $out/figures.txt w]

@@ -14,21 +14,21 @@ MODES = ("func", "scan_shift", "scan_capture", "mbist")
 def describe(name, design):
     stem = name[len(design):]
     if stem == ".gds":
-        return "gds", ""
+        return "gds", "", ""
     if stem == ".lef":
-        return "lef", ""
+        return "lef", "", ""
     if stem == ".v":
-        return "verilog", ""
+        return "verilog", "", ""
     if stem == "_pg.v":
-        return "verilog_supply", ""
+        return "verilog_supply", "", ""
     for corner in CORNERS:
         if stem == f"_{corner}.lib":
-            return "liberty", corner
+            return "liberty", "", corner
         if stem == f"_{corner}.spef":
-            return "spef", corner
-    for mode in MODES:
-        if stem == f"_{mode}.sdc":
-            return "sdc", mode
+            return "spef", "", corner
+        for mode in MODES:
+            if stem == f"_{mode}_{corner}.sdc":
+                return "sdc", mode, corner
     raise ValueError(f"{name} is no view of {design}")
 
 
@@ -38,8 +38,8 @@ def main():
     commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True,
                             check=True).stdout.strip()
     # The scripts and constraints that the views are made from, as they stand in the work tree
-    sources = ["flow/sdc", "flow/views.mk", "flow/views.tcl", "flow/setup.tcl", "flow/gifhorn.settings.tcl",
-               "flow/gifhorn_partition.settings.tcl", "tools/tools.mk"]
+    sources = ["flow/sdc", "flow/views.mk", "eco/views.mk", "flow/views.tcl", "flow/setup.tcl",
+               "flow/gifhorn.settings.tcl", "flow/gifhorn_partition.settings.tcl", "tools/tools.mk"]
     sources += [str(path) for path in pathlib.Path("flow").glob("views_*")]
     changed = subprocess.run(["git", "status", "--porcelain", "--", *sources],
                              capture_output=True, text=True, check=True).stdout.strip()
@@ -48,15 +48,15 @@ def main():
     for path in sorted(folder.iterdir()):
         if path.name == "manifest.csv":
             continue
-        kind, corner_or_mode = describe(path.name, design)
+        kind, mode, corner = describe(path.name, design)
         digest = hashlib.sha256()
         with path.open("rb") as stream:
             for block in iter(lambda: stream.read(1 << 20), b""):
                 digest.update(block)
-        rows.append([path.name, kind, corner_or_mode, path.stat().st_size, digest.hexdigest(), source])
+        rows.append([path.name, kind, mode, corner, path.stat().st_size, digest.hexdigest(), source])
     with (folder / "manifest.csv").open("w", newline="") as stream:
         writer = csv.writer(stream)
-        writer.writerow(["file", "kind", "corner_or_mode", "bytes", "sha256", "commit"])
+        writer.writerow(["file", "kind", "mode", "corner", "bytes", "sha256", "commit"])
         writer.writerows(rows)
 
 

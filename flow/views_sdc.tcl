@@ -1,16 +1,24 @@
-# Standalone constraints of one mode for a routed level's hand-off views
+# Standalone constraints of one mode at one corner for a routed level's hand-off views
 
 # The committed constraints are read on the routed level as sign-off reads
-# them, and every constraint command they run is written out with its numbers
-# and objects resolved, under the comments that stand above it in the source.
-# A branch that the mode does not take, such as the layout mode's, leaves
-# nothing behind.
+# them, one corner a session, and every constraint command they run is
+# written out with its numbers and objects resolved, under the comments that
+# stand above it in the source. A branch that the mode does not take, such as
+# the layout mode's, leaves nothing behind.
 set mode $::env(SDC_MODE)
 if {$mode ni {func scan_shift scan_capture mbist}} {
   error "SDC_MODE $mode is not a hand-off mode"
 }
 set output $::env(VIEWS_SDC_OUT)
 set ::env(VIEWS_SOURCE) final
+
+# The port budgets' reference register is the one nearest the mean clock
+# arrival at the corners loaded. Sign-off loads one corner a session, so a
+# file written with two would name a register that sign-off does not take.
+if {![info exists ::env(VIEWS_CORNERS)] || [llength $::env(VIEWS_CORNERS)] != 1} {
+  error "VIEWS_CORNERS must name the one corner that the constraints are written for"
+}
+
 source [file join [file dirname [file normalize [info script]]] views_read.tcl]
 set sdc_files [list [file normalize flow/sdc/$design.sdc] [file normalize flow/sdc/${design}_scan.sdc]]
 
@@ -148,10 +156,10 @@ foreach file $sdc_files {
 
 set clock_commands {create_clock create_generated_clock set_clock_uncertainty set_clock_latency set_clock_transition}
 set text {}
-lappend text "# $design constraints in the $mode mode, for the routed level's hand-off views"
+lappend text "# $design constraints in the $mode mode at the $corners corner, for the routed level's hand-off views"
 lappend text "# Read from [join [lmap file $sdc_files { file tail $file }] { and }] on the final layout."
 lappend text "# Port budgets count from the clock's arrival at the -reference_pin register, the one"
-lappend text "# nearest the mean arrival of the level's own registers at the slow and fast corners."
+lappend text "# nearest the mean arrival of the level's own registers at the $corners corner."
 set printed {}
 set clocks_propagated 0
 foreach entry $record::commands {

@@ -7,8 +7,9 @@ in ``flow/views.mk``). The GDS, the LEF abstract, the netlist, each corner's
 Liberty and each corner's parasitics are copies of the final stage's files.
 The Liberty views were written by the final stage, one corner a session, from
 a copy of the constraints without ``set_driving_cell``. The netlist with
-supply connections is written from the final database, and each mode's SDC is
-made by ``flow/views_sdc.tcl``. A ``manifest.csv`` in each folder gives every
+supply connections is written from the final database, and each mode's SDC
+at each corner is made by ``flow/views_sdc.tcl`` (one SDC a mode until
+release 2.1, record "Hand-off views of release 2.1"). A ``manifest.csv`` in each folder gives every
 file's kind, corner or mode, size, sha256 and the commit the views were made
 at.
 
@@ -30,7 +31,7 @@ at.
    * - ``LEVEL_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - parasitics
      - copy of the final stage
-   * - ``LEVEL_func.sdc``, ``_scan_shift.sdc``, ``_scan_capture.sdc``, ``_mbist.sdc``
+   * - ``LEVEL_func_slow.sdc`` and so on, each mode at each corner
      - constraints
      - ``flow/views_sdc.tcl``
 
@@ -45,7 +46,8 @@ Standalone constraints
 The SDC of each mode is the committed one (``flow/sdc/LEVEL.sdc`` and
 ``LEVEL_scan.sdc`` with ``SDC_MODE`` set) run in ``openroad`` on the routed
 level. The sign-off helper's ``at_mean_arrival`` is resolved there, with the
-slow and fast corners loaded. Every constraint command that runs is written
+one corner of the file loaded (with the slow and fast corners together
+until release 2.1). Every constraint command that runs is written
 out with its numbers and objects resolved, under the comments above it in the
 source. The port budgets then stand as numbers against a named register
 (``-reference_pin``), and nothing sources ``/opt/signoff``. A branch that the
