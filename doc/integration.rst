@@ -325,6 +325,53 @@ At the virus's power the block's worst is 2.47 mV on VDD and 2.64 mV on VSS, so 
 the partitions' load at their landings). The corner landings sit
 beside the partitions' bank sides, where the block draws its peak current.
 
+Release 2.1
+-----------
+
+Release 2.1 is a metal-only change of the partition. Each tracker context
+bridges one failed window inside a preamble that has already reported, so
+the allocator gets one report for a long preamble with one faded or
+collided window (specification, section "Tracker rule"; interface
+specification, section "Reports"). Only the partition's signal wiring on
+Metal1 to Metal5 and Via1 to Via4 changes. Every base layer of both levels
+(active, poly, implants, wells, contacts, the cells and their places, fill
+included) stays as released in 2.0, as do the partition's pins, its
+TopMetal1 and TopVia1 supply and pin wiring, and the whole layout of the
+top, so the chip keeps release 2.0's base masks. The partition's ECO
+configuration (``signoff/gifhorn_partition_miss_flag.toml``) holds this with
+sign-off's frozen check against the routed release 2.0 partition, keeping
+its base layers, placement, pins, pin order, outline, clock tree and the
+TopMetal1 and TopVia1 wires. The top's configuration
+(``signoff/gifhorn_miss_flag.toml``) would hold every one of the top's
+layers the same way, but the check refuses a start equal to the final
+layout, so ``make signoff`` compares the top's DEF with release 2.0's byte
+for byte in its place.
+
+The hand-off views come from ``make eco-views`` (``build/views_eco/``) and
+are checked by ``make eco-views-check``. The partition's GDS, netlist,
+parasitics and Liberty views change, and with them the top's merged GDS and
+the timing at the partition's pins inside the top's Liberty arcs. The top's
+netlist, parasitics, SDC and LEF, and the partition's LEF, are byte for
+byte those of release 2.0 (each written again and compared). From this release the SDC comes as one file a mode and corner
+(see Views).
+
+* The partition's scan chains hold 453 to 455 flops (451 and 452 before),
+  since each of the 20 miss flags joins a chain, so the top's chains through
+  the partitions grow by the same counts. Scan patterns need the new
+  lengths.
+* The partition keeps +0.598 ns of setup and +0.109 ns of hold at sign-off
+  (+1.215 and +0.131 in release 2.0). The setup is below the +1.097 ns that
+  releases 1.1.1 and 2.0 held (``signoff/pending``); the worst paths stay
+  inside the partition. The top keeps +1.734 and +0.112 ns, flat timing
+  gives +0.535 and +0.107 ns, and the clock insertion is 1.814 ns inside a
+  partition and 2.934 ns to the block's last sink.
+* A partition draws 89.79 mW under the virus and the block 372.5 mW; the
+  block's drop at 1.25 times its power is 3.09 mV (VDD) and 3.30 mV (VSS),
+  as in release 2.0.
+* 286 of each partition's 1,080 spare cells are used
+  (``runs/spares_partition_eco.rst`` lists each island's used and free
+  cells). A later metal fix must take its spares from the free ones.
+
 Release 2.0
 -----------
 

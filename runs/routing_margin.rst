@@ -91,6 +91,15 @@ The lines of the run::
   routing margin: build/gifhorn/groute/global_route.log route 2 (line 557): 85 gcell edges over their adjusted capacity by 185 tracks, 0 over their free tracks
   routing margin: build/gifhorn/groute/global_route.log: 0 gcell edges over their free tracks after the last route: PASS
 
+Release 2.1's ECO partition, from ``make routing-margin-partition
+MARGIN_LOG=build/gifhorn_partition_eco/route/eco_miss_flag.log`` on the
+fourth mapping's layout (record "Release 2.1 miss flag ECO"). Its
+incremental route covers only the 530 nets that lost their wires. The ECO
+top is release 2.0's top, whose count is above::
+
+  routing margin: build/gifhorn_partition_eco/route/eco_miss_flag.log route 1 (line 24): 32 gcell edges over their adjusted capacity by 33 tracks, 0 over their free tracks
+  routing margin: build/gifhorn_partition_eco/route/eco_miss_flag.log: 0 gcell edges over their free tracks after the last route: PASS
+
 The margin is kept. The partition has about a fifth more edges over the
 adjusted capacity than release 1.1.1, and the top about seven times as many
 after repair, most of them at the repeaters of its port wires. None of them

@@ -23,9 +23,9 @@ flags=${SIGNOFF_FLAGS:-}
 
 # Every check, in the order of the closing lines
 checks="layout signoff_partition signoff_top ir_block supply_taps supply_landings spare_inventory scan_partition
-  scan_top reset_x mbist_gate flat_timing outline check_placed equiv equiv_fault views
+  scan_top reset_x mbist_gate flat_timing outline check_placed equiv equiv_fault views routing_margin
   signoff_partition_eco signoff_top_eco ir_block_eco frozen_top_eco spare_inventory_eco scan_eco mbist_gate_eco reset_x_eco
-  flat_timing_eco equiv_eco equiv_fault_eco views_eco"
+  flat_timing_eco equiv_eco equiv_fault_eco views_eco routing_margin_eco"
 
 # Make on a lane's cores, with the tasksets inside the rules held to them too
 make_on() {
@@ -73,6 +73,7 @@ project_checks() {
   step equiv make_on "$check_cores" equiv EQUIV_STAGE=final
   step equiv_fault make_on "$check_cores" equiv-fault EQUIV_STAGE=final
   step views make_on "$check_cores" views views-check
+  step routing_margin make_on "$check_cores" routing-margin
   step frozen_top_eco cmp build/gifhorn/final/gifhorn.def build/gifhorn_eco/final/gifhorn.def
   step spare_inventory_eco make_on "$check_cores" eco-spare-inventory
   step scan_eco make_on "$check_cores" eco-scan
@@ -82,6 +83,8 @@ project_checks() {
   step equiv_eco make_on "$check_cores" eco-equiv
   step equiv_fault_eco make_on "$check_cores" eco-equiv-fault
   step views_eco make_on "$check_cores" eco-views eco-views-check
+  step routing_margin_eco make_on "$check_cores" routing-margin-partition \
+    MARGIN_LOG=build/gifhorn_partition_eco/route/eco_miss_flag.log
 }
 
 # Synthesis and both layouts to GDS in one make, before anything reads them
