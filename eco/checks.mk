@@ -21,9 +21,13 @@ routed-partition-eco: $(eco_layouts)
 # Flat timing of the release 2.0 top with the ECO partition in each copy
 $(eval $(call flat_rule,$(ECO_TOP)/flat,$(ECO_TOP)/final/$(TOP).lef $(ECO_PARTITION)/final/$(PARTITION).lef,FLAT_TOP_BUILD=$(ECO_TOP) FLAT_PARTITION_BUILD=$(ECO_PARTITION) ))
 
+# Goals of flat timing that release 2.0 kept from release 1.1.1: setup and
+# hold at least, insertion inside a partition and in the block at most (ns)
+ECO_FLAT_GOALS := 1.023 0.063 1.832 3.007
+
 .PHONY: eco-flat-timing
 eco-flat-timing: $(ECO_TOP)/flat/figures.txt
-	python3 flow/flat_summary.py --check $<
+	python3 flow/flat_summary.py --check $< --goals $(ECO_FLAT_GOALS)
 
 # The block's drop at 1.25 times virus power from the ECO configurations'
 # whole runs, under the level names that the figures take

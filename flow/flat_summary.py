@@ -7,6 +7,10 @@
                                           specification, section "Clock insertion":
                                           2.7 ns from a partition's clk pin and 5.1 ns
                                           from the block's clk
+  --goals SETUP HOLD PARTITION BLOCK      with --check, also the goals of a release:
+                                          setup and hold at least, insertion from a
+                                          partition's clk pin and from the block's clk
+                                          at most (ns)
 
 A run folder is named MODE-CORNER. A missing folder, file or figure, or a line
 that does not parse, fails both steps.
@@ -72,7 +76,7 @@ def collect(out, folders):
     pathlib.Path(out).write_text("\n".join(lines) + "\n")
 
 
-def check(path):
+def check(path, goals=None):
     seen = set()
     misses = []
     for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
@@ -95,6 +99,16 @@ def check(path):
         elif figure.startswith("insertion_u_partition") and figure.endswith("_max_ns") \
                 and value > PARTITION_INSERTION_NS:
             misses.append(f"{where}: above {PARTITION_INSERTION_NS} ns from the partition's clk pin")
+        if goals:
+            setup, hold, partition, block = goals
+            if figure == "setup_wns_ns" and value < setup:
+                misses.append(f"{where}: below the goal of {setup:+.3f} ns")
+            elif figure == "hold_wns_ns" and value < hold:
+                misses.append(f"{where}: below the goal of {hold:+.3f} ns")
+            elif figure.startswith("insertion_u_partition") and figure.endswith("_max_ns") and value > partition:
+                misses.append(f"{where}: above the goal of {partition:.3f} ns from the partition's clk pin")
+            elif figure == "insertion_block_max_ns" and value > block:
+                misses.append(f"{where}: above the goal of {block:.3f} ns from the block's clk")
     absent = [f"{mode} {corner} {figure}" for mode in MODES for corner in CORNERS
               for figure in FIGURES if (mode, corner, figure) not in seen]
     if absent:
@@ -111,13 +125,16 @@ def main():
     group = parser.add_mutually_exclusive_group(required=True)
     group.add_argument("--out")
     group.add_argument("--check")
+    parser.add_argument("--goals", nargs=4, type=float, metavar=("SETUP", "HOLD", "PARTITION", "BLOCK"))
     parser.add_argument("runs", nargs="*")
     arguments = parser.parse_args()
+    if arguments.goals and not arguments.check:
+        parser.error("--goals goes with --check")
     try:
         if arguments.out:
             collect(arguments.out, arguments.runs)
             return 0
-        return check(arguments.check)
+        return check(arguments.check, arguments.goals)
     except (OSError, ValueError) as error:
         print(f"flat timing: {error}", file=sys.stderr)
         return 1
