@@ -430,3 +430,30 @@ file. Slack is in ns at the slow corner, area in mm2.
      - n/a
      - 0
      - die 6.962
+   * - ``eco_miss_flag.rst``: fourth mapping, flags on late leaves and in the scan chains, strong taps, agree through one buffer, and2 and inv_4 returns; 286 spares; goal of +1.097 still missed
+     - 24e3bea
+     - ECO route, GDS, whole sign-off of both ECO configurations with the release bars, every project check on the ECO's builds
+     - +0.598 (partition), +1.734 (top); flat +0.535
+     - 0
+     - +0.109, +0.112; flat +0.107
+     - 0 over free tracks
+     - 0
+     - die 6.962
+   * - ``eco_equiv.rst``: the project's equivalence proof of the ECO partition against the patched RTL, with its failing case in the flag logic
+     - 24e3bea
+     - equivalence
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``eco_views.rst``: hand-off views of release 2.1 and one SDC a mode and corner; every read-back passes, release 2.0's too
+     - 24e3bea with the changes in the record
+     - views
+     - +0.535 (partition views), +1.733 (top views)
+     - 0
+     - +0.107, +0.111
+     - n/a
+     - n/a
+     - n/a
