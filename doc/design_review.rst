@@ -660,14 +660,14 @@ accepted.
     and a sequencer read constant and the CONTROL write condition (top).
     They change only idle memory reads, power or the state from a random
     start, and the extra bench's access and busy checks catch them.
-- Release 2.1's miss flag ECO uses 274 of the partition's spares (record
-  "Release 2.1 miss flag ECO"). Its setup slack is +0.187 ns in the
-  partition and +0.134 ns flat, against goals of +1.097 and +1.023 ns: the
-  spares stand 70 to 290 um from the trackers, and the spare flops' clock
-  leaves arrive 0.7 ns before the trackers'. The flag registers stay off the
-  scan chains with their scan inputs tied low, so scan can neither set nor
-  read them directly. The patched model and bench have not landed, and the
-  top's spares are still unused.
+- Release 2.1's miss flag ECO uses 286 of the partition's spares (record
+  "Release 2.1 miss flag ECO"). After four mappings its setup slack is
+  +0.598 ns in the partition and +0.535 ns flat, against goals of +1.097 and
+  +1.023 ns. The logic islands that the contexts use stand 134 to 341 um
+  west of the trackers' last-bin registers, and each context's last-bin
+  path now carries agree out to its island and the gated strobe back. A
+  later metal fix of the trackers has 794 free spares, none of them closer. No ATPG was run, so the capture coverage of the flags' logic
+  is not known, and the top's spares are still unused.
 - The tap nets of an ECO are found by comparing nets with the RTL's
-  functions on 2,048 random register states; the equivalence proof, not the
+  functions on 4,096 random register states; the equivalence proof, not the
   comparison, is what shows a mapping right.
