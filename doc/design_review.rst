@@ -546,9 +546,9 @@ from the testbench runs and the records in the runs folder at the trial netlist.
    * - R44
      - major
      - The miss flag's behaviour rests on the bench alone: sign-off's equivalence check leaves the tracker's registers to random runs, which almost never set a flag, and the backpressure case may no longer fill the queue once preambles are bridged, so drop counting and saturation may go untested.
-     - Directed cases of the specification's example (one fade, two fades, a far bin, a failing window before the first report, SF disable and BIST with the flag set or clear, an SF disable in the window's cycle, a drop then a fade), a backpressure case that still overloads, and a proof with a cut at the qualify net.
-     - sign-off bench, gate-level simulation, coverage and mutants of both ECO configurations; the project's own equivalence run on the ECO netlist
-     - open
+     - The patched bench adds the specification's example and eleven variants at SF7 and SF5 on every lane, a longer bridges case (400 reports), a sweep of SF disables across the window's cycle, BIST with the flag set and clear, and a backpressure case that fades after its reports and still overloads (266 of 320 received, drop counts equal to the missing reports, saturation at 31). 24 own mutants of the new rule run on the main bench (tests/eco_mutants/run.sh): 21 are caught, and the 3 that change no output survive as listed. The project's equivalence proof pairs every flag and tracker register and proves them in full, with no cut needed.
+     - sign-off bench, gate-level simulation, coverage and mutants of both ECO configurations; make eco-mutants; make eco-equiv (records "Release 2.1 bench: the miss flag" and "Equivalence of the release 2.1 ECO partition")
+     - done; the flag's clears cannot be seen at the ports
    * - R45
      - major
      - The flags are off the scan chains with their scan inputs tied low, so every shift loads 0 and about 110 cells of the flag logic are never observed: a flag's D stuck at 0 passes scan and BIST, and in the field the context then bridges every failing window and stops reporting.
@@ -576,15 +576,15 @@ from the testbench runs and the records in the runs folder at the trial netlist.
    * - R49
      - minor
      - A held run survives a channel disable: the window spanning the gap is bridged, and a new preamble within one bin of the old last bin continues the old run and is never reported, where release 2.0 reported it.
-     - State it in the interface specification (section "Channel enable"), with the flag among the kept state, and what the gateway should do.
-     - a bench case with a channel disable between a held run and a new preamble at bin plus or minus 1
-     - open
+     - The interface specification, section "Channel enable", states it with an example and what the gateway can do (turn the SFs off and on with the enable), with the flag among the kept state.
+     - bridge_examples channels 11 to 13 (bin 61 and 59 continue the run, bin 124 reports with window 20), in the model and the bench
+     - done
    * - R50
      - minor
      - The specification does not say what wins when an SF disable meets a context's window in the same cycle; the RTL clears count, hold-off and flag and loads last, which cannot be seen because count is 0 afterwards.
-     - One sentence in the specification's "Tracker rule".
-     - the same-cycle case of R44
-     - open
+     - One sentence in the specification's "Tracker rule": the disable wins, count, hold-off and flag are cleared, and noise and last bin are updated as for a window that is not bridged.
+     - clear_sweep in the toggles run, which reaches the same cycle in two contexts (flag set and clear); the last-bin load there cannot be seen
+     - done
    * - R51
      - minor
      - The ECO's scan, memory BIST and reset checks in build/eco_checks ran on an earlier ECO layout than the final one.

@@ -260,9 +260,20 @@ the channel, counted without the gap, so a window that spans the gap holds
 the samples received before the disable followed by those after it, with
 nothing to mark the gap. Such a window is processed like any other window,
 it updates the noise mean, it counts towards the four qualifying windows and
-it can report. The tracker state of the channel (count, hold-off, noise mean and
-last bin) is also kept across the gap, so a report can rest on windows from
-both sides of it. At SF s (N = 2^s) the window that spans the gap completes
+it can report. The tracker state of the channel (count, hold-off, miss flag,
+noise mean and last bin) is also kept across the gap, so a report can rest on
+windows from both sides of it. From release 2.1 a run that held off before
+the disable also survives one window that spans the gap and fails, so a new
+preamble within one bin of the old last bin continues the old run and is not
+reported, where release 2.0 reported it with its fourth window. For example,
+a run at bin 60 reports with window 13, window 16 spans the disable and
+holds noise, and a preamble at bin 61 from window 17 on gives no report; one
+at bin 124 ends the run with window 17 and reports with window 20, as in
+release 2.0. The same holds in both releases when the window that spans the
+gap qualifies and agrees. A gateway that must hear of every preamble after
+enabling a channel again can turn the SFs off and on with the enable. That
+clears count, hold-off and flag of every channel at those SFs, so runs in
+progress on the other channels report again. At SF s (N = 2^s) the window that spans the gap completes
 after at most N - 1 new samples, and the first window of new samples alone
 after at most 2N - 1. A report rests on new samples alone once its four
 qualifying windows are whole new windows, which takes at most 5N - 1 new

@@ -395,6 +395,11 @@ would leave count 0 and holdoff 0, and windows 18 to 21 would count 1, 2, 3
 and report with window 21, as in release 2.0. A window that qualifies at bin
 140 in place of window 16 is bridged in the same way, and ``last`` stays 100.
 
+An SF disable that takes effect in the cycle in which a window of one of its
+contexts is applied wins over that window: ``count``, ``holdoff`` and
+``miss`` are cleared, while ``noise`` and ``last`` are updated as for a
+window that is not bridged.
+
 Memories
 ========
 

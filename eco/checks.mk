@@ -53,7 +53,7 @@ ECO_CHECKS := build/eco_checks
 eco_scan_env = SCAN_STAGE=final SCAN_PARTITION_BUILD=$(ECO_PARTITION) SCAN_PARTITION_VIEWS=$(ECO_PARTITION)/final \
 	SCAN_PARTITION_CHAINS=$(ECO_PARTITION)/route/scan_chains.tsv
 
-.PHONY: eco-scan eco-mbist-gate eco-reset-x
+.PHONY: eco-scan eco-mbist-gate eco-reset-x eco-mutants eco-lanes1
 eco-scan: $(eco_layouts)
 	$(eco_scan_env) tests/scan/run.sh $(PARTITION) $(ECO_CHECKS)/scan_partition
 	$(eco_scan_env) tests/scan/run.sh $(TOP) $(ECO_CHECKS)/scan_top
@@ -80,3 +80,10 @@ build/pictures/eco_miss_flag.png: $(ECO_PARTITION)/final/$(PARTITION).gds flow/e
 	mkdir -p $(@D) && PICTURE_ROUTE=$(ECO_PARTITION)/route PICTURE_DEF=$(ECO_PARTITION)/final/$(PARTITION).def \
 	PICTURE_GDS=$< PICTURE_LYP=$(PLATFORM_DIR)/sg13g2.lyp PICTURE_BOX="840 100 1320 1080" PICTURE_PIXELS=600 \
 	PICTURE_PNG=$(CURDIR)/$@ $(KLAYOUT_PYTHON) flow/eco_picture.py
+
+# Own mutants of the miss flag rule against the patched main bench, and the
+# patched LANES = 1 run
+eco-mutants: build/eco/design.json
+	tests/eco_mutants/run.sh $(ECO_CHECKS)/mutants
+eco-lanes1: build/eco/design.json
+	$(ECO_SRC)/tests/lanes1/run.sh $(ECO_CHECKS)/lanes1

@@ -1,6 +1,6 @@
 diff -ruN -x __pycache__ a/model/gifhorn_model.py b/model/gifhorn_model.py
---- a/model/gifhorn_model.py	2026-12-24 08:54:39.000000000 +0000
-+++ b/model/gifhorn_model.py	2026-12-24 09:36:58.933770981 +0000
+--- a/model/gifhorn_model.py	2026-12-24 15:13:36.456189414 +0000
++++ b/model/gifhorn_model.py	2026-12-24 15:13:36.468120954 +0000
 @@ -206,6 +206,7 @@
      last: int = 0
      count: int = 0
@@ -42,8 +42,8 @@ diff -ruN -x __pycache__ a/model/gifhorn_model.py b/model/gifhorn_model.py
  
  # Reports
 diff -ruN -x __pycache__ a/model/test_model.py b/model/test_model.py
---- a/model/test_model.py	2026-12-24 08:54:39.000000000 +0000
-+++ b/model/test_model.py	2026-12-24 09:40:51.743414999 +0000
+--- a/model/test_model.py	2026-12-24 15:13:36.456233122 +0000
++++ b/model/test_model.py	2026-12-24 15:40:01.361993342 +0000
 @@ -150,9 +150,10 @@
          self.assertEqual([index for index, _, _ in reports], [7])
  
@@ -141,7 +141,7 @@ diff -ruN -x __pycache__ a/model/test_model.py b/model/test_model.py
  
  class Block(unittest.TestCase):
  
-@@ -221,6 +299,38 @@
+@@ -221,6 +299,56 @@
          kept.run(self.preamble_stream(0, 6, 40, 3)[:5 * 64] + channel_beats(0, [upchirp(6, 41, 30)]))
          self.assertEqual(len(kept.reports), 1)
  
@@ -177,15 +177,36 @@ diff -ruN -x __pycache__ a/model/test_model.py b/model/test_model.py
 +        detector.hand_back()
 +        self.assertEqual(detector.contexts[(2, 5)], model.TrackerContext())
 +
++    def test_held_run_across_a_channel_disable(self):
++        # Design review R49: the context is kept across the gap, so the noise window that spans
++        # it is bridged and a new preamble within one bin of the old one continues the run.
++        generator = random.Random(6)
++        reports = {}
++        for new_bin in (10, 11, 25):
++            detector = model.Detector(sf_enable=0x01)
++            first = channel_beats(3, [noise(5, 6, generator)] + [upchirp(5, 10, 30)] * 5)
++            gap = noise(5, 6, generator)
++            second = channel_beats(3, [gap[:16]])
++            second += model.write_beats([(model.REG_CHANNEL_ENABLE, 0xFFF7)])
++            second += channel_beats(3, [upchirp(5, 3, 30)] * 2)
++            second += model.write_beats([(model.REG_CHANNEL_ENABLE, 0xFFFF)])
++            second += channel_beats(3, [gap[16:]] + [upchirp(5, new_bin, 30)] * 5)
++            words = detector.run(first + second)
++            reports[new_bin] = [model.decode_report(word)["window"] for word in words]
++        self.assertEqual(reports, {10: [4], 11: [4], 25: [4, 10]})
++
      def test_disabled_sf_is_not_processed(self):
          detector = model.Detector(sf_enable=0x01)
          self.assertEqual(detector.run(self.preamble_stream(2, 6, 20, 6)), [])
-@@ -359,7 +469,7 @@
+@@ -359,9 +487,9 @@
          for name in names:
              with self.subTest(case=name):
                  folder = os.path.join(CASES, name)
 -                lanes = 1 if name == "lanes1" else 2
-+                lanes = 1 if name in ("lanes1", "bridges_lanes1") else 2
++                lanes = 1 if name.endswith("lanes1") else 2
                  detector = model.Detector(lanes=lanes)
-                 if name == "mbist":
+-                if name == "mbist":
++                if os.path.exists(os.path.join(folder, "before_bist.hex")):
                      detector.run(model.read_stimulus(os.path.join(folder, "before_bist.hex")))
+                     detector.hand_back()
+                     detector.reports.clear()

@@ -25,7 +25,7 @@ flags=${SIGNOFF_FLAGS:-}
 checks="layout signoff_partition signoff_top ir_block supply_taps supply_landings spare_inventory scan_partition
   scan_top reset_x mbist_gate flat_timing outline check_placed equiv equiv_fault views routing_margin
   signoff_partition_eco signoff_top_eco ir_block_eco frozen_top_eco spare_inventory_eco scan_eco mbist_gate_eco reset_x_eco
-  flat_timing_eco equiv_eco equiv_fault_eco views_eco routing_margin_eco"
+  flat_timing_eco equiv_eco equiv_fault_eco views_eco routing_margin_eco mutants_eco lanes1_eco"
 
 # Make on a lane's cores, with the tasksets inside the rules held to them too
 make_on() {
@@ -85,6 +85,8 @@ project_checks() {
   step views_eco make_on "$check_cores" eco-views eco-views-check
   step routing_margin_eco make_on "$check_cores" routing-margin-partition \
     MARGIN_LOG=build/gifhorn_partition_eco/route/eco_miss_flag.log
+  step mutants_eco taskset -c "$check_cores" make eco-mutants
+  step lanes1_eco taskset -c "$check_cores" make eco-lanes1
 }
 
 # Synthesis and both layouts to GDS in one make, before anything reads them
