@@ -448,6 +448,15 @@ file. Slack is in ns at the slow corner, area in mm2.
      - n/a
      - n/a
      - n/a
+   * - ``eco_bench.rst``: the patched bench item by item, directed cases of the new rule, overload with bridging on, 24 own mutants (21 caught, 3 change no output)
+     - 6bcfac0
+     - bench, coverage, mutants (RTL)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - ``eco_views.rst``: hand-off views of release 2.1 and one SDC a mode and corner; every read-back passes, release 2.0's too
      - 24e3bea with the changes in the record
      - views
