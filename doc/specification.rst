@@ -1304,6 +1304,12 @@ Releases
        levels, the partition's supply pins written where the top's straps
        land, and the top's TopMetal2 pattern mirror-symmetric from the grid
        stage on
+   * - 2.1
+     - ``489f455``
+     - The miss flag (section "Tracker rule") as a metal-only ECO of the
+       routed release 2.0 partition from its spares; the top's layout and
+       every base layer as release 2.0. Not signed off: the partition's
+       setup goal and the top's frozen check (a tool refusal) stay open
 
 The channel enable's function is unchanged from release 1.1 (interface
 specification, section "Channel enable"). The RTL now drops a disabled

@@ -1,3 +1,64 @@
+Release 2.1
+===========
+
+Release 2.1 is commit ``489f455``: release 2.0 with the miss flag as a
+metal-only ECO of the partition (record "Release 2.1 miss flag ECO"). It is
+not signed off. Its release run cloned that commit into a fresh folder
+beside the locked limits, linked an empty ``build/`` and ran, with an empty
+``HOME`` and only ``PATH``, ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE``
+set, one command on 15 cores::
+
+   make signoff THREADS=8 SIGNOFF_FLAGS=--release
+
+It built release 2.0's levels to GDS (DEFs sha256 ``159ed505e6db`` and
+``563a79fdb211``, as in release 2.0) and the ECO partition (``728cabee9806``)
+and top, ran the sign-off command on all four configurations with the
+release bars and the project's checks beside them, in 2,648 s:
+
+.. code-block:: text
+
+   PASS  layout                         242 s
+   PASS  signoff_partition              701 s
+   PASS  signoff_top                    493 s
+   PASS  ir_block                         4 s
+   ...
+   PASS  views                          407 s
+   PASS  routing_margin                   0 s
+   OPEN  signoff_partition_eco          668 s  (listed in signoff/pending)
+   OPEN  signoff_top_eco                536 s  (listed in signoff/pending)
+   PASS  ir_block_eco                     4 s
+   PASS  frozen_top_eco                   0 s
+   ...
+   OPEN  flat_timing_eco                 45 s  (listed in signoff/pending)
+   PASS  equiv_eco                       10 s
+   PASS  equiv_fault_eco                  2 s
+   PASS  views_eco                      392 s
+   PASS  routing_margin_eco               1 s
+   PASS  mutants_eco                    431 s
+   PASS  lanes1_eco                      42 s
+
+   signoff: 30 passed, 0 failed
+   signoff: 3 open, listed in signoff/pending
+
+   SIGNOFF PASS gifhorn_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS gifhorn: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF FAIL gifhorn_partition_miss_flag (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults
+   SIGNOFF FAIL gifhorn_miss_flag (not signed off): 30 passed; failed: frozen, levels; not applicable: rebuilt, faults
+
+The ECO partition fails only its setup goal (+0.598 ns against +1.097),
+and the ECO top fails on the partition's verdict and on its frozen check,
+which the tool refuses for a start equal to the final layout (a byte
+comparison stands in and passes). Flat timing of the ECO misses its setup
+goal (+0.535 against +1.023 ns). These three are the open rows of
+``signoff/pending``, each with its figure and cause. The ECO's figures
+equal those of its record: partition +0.598 / +0.109 ns and 89.79 mW, top
++1.734 / +0.112 ns and 372.54 mW, and the record check found every figure
+of all four configurations within its bound of ``runs/signoff.csv``.
+
+A first release run, of ``72ac8f0``, built the same layouts and gave the
+same verdicts in 2,703 s; its ECO configurations also failed on their then
+missing record rows.
+
 Release 2.0
 ===========
 
