@@ -59,6 +59,12 @@ A first release run, of ``72ac8f0``, built the same layouts and gave the
 same verdicts in 2,703 s; its ECO configurations also failed on their then
 missing record rows.
 
+The clean-checkout CI of ``489f455`` (``.ci/run`` in a fresh clone, empty
+``HOME``) gave 32 passed and 0 failed in 896 s, with the ECO's route, sign-off's
+equivalence and frozen checks on it and the project's own proof of it.
+
+Commits after ``489f455`` change only records and documents.
+
 Release 2.0
 ===========
 
