@@ -206,6 +206,7 @@ class TrackerContext:
     last: int = 0
     count: int = 0
     holdoff: int = 0
+    miss: int = 0
     noise: int = 0
 
     def update(self, peak, peak_bin, mean, threshold, sf):
@@ -216,7 +217,13 @@ class TrackerContext:
         agree = (peak_bin - self.last) % size in (0, 1, size - 1)
         report = None
 
-        if not qualify:
+        # A run that holds off bridges one window that would break it (release 2.1)
+        bridge = bool(self.holdoff and not self.miss and not (qualify and agree))
+        self.miss = int(bridge)
+
+        if bridge:
+            pass  # count, hold-off and last bin stay
+        elif not qualify:
             self.count = 0
             self.holdoff = 0
         elif self.count == 0 or not agree:
@@ -228,7 +235,7 @@ class TrackerContext:
             report = noise
             self.holdoff = 1
 
-        if qualify:
+        if qualify and not bridge:
             self.last = peak_bin
         self.noise = mean if noise == 0 else noise + ((mean - noise) >> 3)
         _check_unsigned(self.noise, 16, "noise mean")
@@ -237,6 +244,7 @@ class TrackerContext:
     def clear_run(self):
         self.count = 0
         self.holdoff = 0
+        self.miss = 0
 
 
 # Reports
