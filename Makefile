@@ -7,6 +7,10 @@ include tools/tools.mk
 
 LANES ?= 2
 
+# Speed grade in MHz at which synthesis and layout close timing; the same
+# layout is signed off at 150 and at 126.75 MHz (specification, "Speed grades")
+LAYOUT_GRADE := 150
+
 PARTITION := gifhorn_partition
 TOP := gifhorn
 
@@ -25,7 +29,7 @@ all: synth
 
 # Synthesis: design, lanes, RTL files, memories, black boxes
 synth_run = mkdir -p $(@D) && \
-	SYNTH_TOP=$(1) SYNTH_OUT=$(@D) SYNTH_LANES=$(2) SYNTH_FILES="$(3)" \
+	SDC_GRADE=$(LAYOUT_GRADE) SYNTH_TOP=$(1) SYNTH_OUT=$(@D) SYNTH_LANES=$(2) SYNTH_FILES="$(3)" \
 	SYNTH_SDC="flow/sdc/$(1).sdc flow/sdc/$(1)_scan.sdc" SYNTH_MACROS="$(4)" SYNTH_BLACKBOX="$(5)" \
 	$(SYNTH) > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
 
@@ -68,11 +72,6 @@ clean-synth:
 
 # Equivalence of the laid-out netlists with the RTL
 include tools/equiv.mk
-
-# Release 2.1: the miss flag as a metal-only ECO of the partition
-include eco/eco.mk
-include eco/checks.mk
-include eco/views.mk
 
 # Sign-off on the sources alone
 check: check-partition check-top

@@ -5,7 +5,8 @@ PARTITION_PICTURE_PIXELS ?= 520
 TOP_PICTURE_PIXELS ?= 600
 
 stage_env = FLOW_DESIGN=$(1) FLOW_BUILD=build/$(1) FLOW_NETLIST=build/$(1)/synth/$(1).v \
-	FLOW_SDC=flow/sdc/$(1).sdc FLOW_SCAN_SDC=flow/sdc/$(1)_scan.sdc FLOW_THREADS=$(LAYOUT_THREADS)
+	FLOW_SDC=flow/sdc/$(1).sdc FLOW_SCAN_SDC=flow/sdc/$(1)_scan.sdc FLOW_THREADS=$(LAYOUT_THREADS) \
+	SDC_GRADE=$(LAYOUT_GRADE)
 
 # The placer runs on fixed cores so that its threads, and results, repeat
 stage_run = mkdir -p $(@D) && TIMEFORMAT='wall %R s' && \

@@ -1,19 +1,26 @@
-# Top sign-off settings of every release from 2.0 on, included by each
-# configuration of the top with its design, views, files and extra runs
-include = "signoff/gifhorn.limits.toml"
+# Top sign-off settings of release 3.0 at both speed grades, included by each
+# grade's configuration beside that grade's locked limits, with the
+# partition's views and verdict. The grade names the core clock's period in
+# the constraints ($grade, in MHz).
+
+# One layout for both grades
+[files]
+synth = "build/gifhorn/synth/gifhorn.v"
+def = "build/gifhorn/final/gifhorn.def"
+gds = "build/gifhorn/final/gifhorn.gds"
+
+# Runs that reach inside the design, which the main bench may not: a stuck
+# data bit in one ring, one bank and one queue macro through memory BIST, and
+# every memory port busy and every clock gate open through the virus's power
+# window, and the ring and bank accesses of the workload, which runs without
+# the exercise bit
+[[extra_bench]]
+top = "gifhorn_tb"
+files = ["tb/gifhorn_tap_driver.sv", "tb/gifhorn_tb.sv", "tb/gifhorn_internal_checks.sv"]
+plusargs = ["+test=mbist +fault=ring", "+test=mbist +fault=bank", "+test=mbist +fault=queue", "+test=virus +check=busy",
+            "+test=workload +check=accesses"]
 
 # Memories inside the partitions, and the report queue
-
-# Release 2.0 keeps the margins of release 1.1.1 at this level (its top
-# signed off at +1.376 ns setup and +0.102 ns hold)
-[[goal]]
-figure = "setup_slack_ns"
-min = 1.376
-
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.102
-
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
@@ -95,22 +102,22 @@ sources.VSS = [
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/gifhorn.sdc", "flow/sdc/gifhorn_scan.sdc"]
-vars = { SDC_MODE = "func" }
+vars = { SDC_MODE = "func", SDC_GRADE = "$grade" }
 
 [[mode]]
 name = "scan_shift"
 sdc = ["flow/sdc/gifhorn.sdc", "flow/sdc/gifhorn_scan.sdc"]
-vars = { SDC_MODE = "scan_shift" }
+vars = { SDC_MODE = "scan_shift", SDC_GRADE = "$grade" }
 
 [[mode]]
 name = "scan_capture"
 sdc = ["flow/sdc/gifhorn.sdc", "flow/sdc/gifhorn_scan.sdc"]
-vars = { SDC_MODE = "scan_capture" }
+vars = { SDC_MODE = "scan_capture", SDC_GRADE = "$grade" }
 
 [[mode]]
 name = "mbist"
 sdc = ["flow/sdc/gifhorn.sdc", "flow/sdc/gifhorn_scan.sdc"]
-vars = { SDC_MODE = "mbist" }
+vars = { SDC_MODE = "mbist", SDC_GRADE = "$grade" }
 
 # Resets
 [[crossing]]

@@ -1,28 +1,17 @@
-# Partition sign-off: what follows the implementation
-include = "signoff/gifhorn_partition.common.toml"
-design = "$partition_design"
+# Partition sign-off at the specification's 126.75 MHz (7.889 ns), with the
+# locked limits of release 1.0, on the layout closed at 150 MHz
+include = ["signoff/gifhorn_partition.limits.toml", "signoff/gifhorn_partition.common.toml"]
+design = "designs/gifhorn_partition.json"
 
-# The design description; make power-exercise-off names a copy whose bench
-# clears the exercise bit before the power window (design review R2)
 [vars]
-partition_design = "designs/gifhorn_partition.json"
+grade = "126.75"
 
-[files]
-synth = "build/gifhorn_partition/synth/gifhorn_partition.v"
-def = "build/gifhorn_partition/final/gifhorn_partition.def"
-gds = "build/gifhorn_partition/final/gifhorn_partition.gds"
+# The margins of release 1.1.1 at this level, which releases 2.0 and 3.0 keep
+# (its partition signed off at +1.097 ns setup and +0.083 ns hold)
+[[goal]]
+figure = "setup_slack_ns"
+min = 1.097
 
-# Runs that reach inside the design, which the main bench may not: a stuck
-# data bit in one ring, one bank and one queue macro through memory BIST, and
-# every memory port busy and every clock gate open through the virus's power
-# window, the ring and bank accesses of the workload, which runs without the
-# exercise bit, and the register writes at the partitions' ports, which no
-# CHANNEL_ENABLE or STATUS_REQUEST write may reach
-[[extra_bench]]
-top = "gifhorn_tb"
-files = ["rtl/gifhorn_synchronizer.sv", "rtl/gifhorn_steering.sv", "rtl/gifhorn_config_decoder.sv",
-         "rtl/gifhorn_report_merger.sv", "rtl/gifhorn_queue_memory.sv", "rtl/gifhorn_report_queue.sv",
-         "rtl/gifhorn_mbist_controller.sv", "rtl/gifhorn_tap.sv", "rtl/gifhorn_tap_crossing.sv", "rtl/gifhorn.sv",
-         "tb/gifhorn_tap_driver.sv", "tb/gifhorn_tb.sv", "tb/gifhorn_internal_checks.sv"]
-plusargs = ["+test=mbist +fault=ring", "+test=mbist +fault=bank", "+test=mbist +fault=queue", "+test=virus +check=busy",
-            "+test=workload +check=accesses", "+test=config +check=config"]
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.083

@@ -1,4 +1,5 @@
-# gifhorn constraints; SDC_MODE picks func, scan_shift, scan_capture, mbist or layout
+# gifhorn constraints; SDC_MODE picks func, scan_shift, scan_capture, mbist or layout,
+# and SDC_GRADE the speed grade in MHz: 150 or 126.75
 
 set mode func
 if {[info exists ::env(SDC_MODE)]} {
@@ -8,8 +9,21 @@ if {$mode ni {func scan_shift scan_capture mbist layout}} {
   error "SDC_MODE $mode is not a mode of gifhorn"
 }
 
+# Speed grade: the core clock's period in func, scan_capture and mbist. The
+# layout is closed at 150 MHz, and the same layout is signed off at 126.75 MHz
+# (specification, "Speed grades"). Every caller names the grade.
+if {![info exists ::env(SDC_GRADE)]} {
+  error "SDC_GRADE is not set: 150 or 126.75"
+}
+set grade $::env(SDC_GRADE)
+set grade_periods {150 6.667 126.75 7.889}
+if {![dict exists $grade_periods $grade]} {
+  error "SDC_GRADE $grade is not a speed grade of gifhorn"
+}
+set func_period [dict get $grade_periods $grade]
+
 # Core clock
-set period 7.889
+set period $func_period
 if {$mode eq "scan_shift"} {
   set period 40.0
 }
@@ -97,8 +111,8 @@ set_output_delay {*}$jtag_outside -min 0.0 [get_ports tdo]
 # its pass bits held. Only the delay of one clk period is needed on these wires, and hold
 # does not apply between the two clocks. The +test=mbist run issues commands and reads
 # status across the crossing, and +test=resets resets each side during a command.
-set_max_delay 7.889 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
-set_max_delay 7.889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 
@@ -110,5 +124,5 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 # bypassed reset trees, within one functional period. Removal is not timed because release
 # is synchronous or held by TMS in functional modes and the tester holds the pins still
 # around capture (the +test=resets run covers release of each reset alone and together).
-set_max_delay 7.889 -ignore_clock_latency -from [get_ports {rst_n trst_n}]
+set_max_delay $func_period -ignore_clock_latency -from [get_ports {rst_n trst_n}]
 set_false_path -hold -from [get_ports {rst_n trst_n}]

@@ -1,4 +1,5 @@
-# gifhorn_partition constraints; SDC_MODE picks func, scan_shift, scan_capture, mbist or layout
+# gifhorn_partition constraints; SDC_MODE picks func, scan_shift, scan_capture, mbist or layout,
+# and SDC_GRADE the speed grade in MHz: 150 or 126.75
 
 set mode func
 if {[info exists ::env(SDC_MODE)]} {
@@ -8,8 +9,21 @@ if {$mode ni {func scan_shift scan_capture mbist layout}} {
   error "SDC_MODE $mode is not a mode of gifhorn_partition"
 }
 
+# Speed grade: the core clock's period in func, scan_capture and mbist. The
+# layout is closed at 150 MHz, and the same layout is signed off at 126.75 MHz
+# (specification, "Speed grades"). Every caller names the grade.
+if {![info exists ::env(SDC_GRADE)]} {
+  error "SDC_GRADE is not set: 150 or 126.75"
+}
+set grade $::env(SDC_GRADE)
+set grade_periods {150 6.667 126.75 7.889}
+if {![dict exists $grade_periods $grade]} {
+  error "SDC_GRADE $grade is not a speed grade of gifhorn_partition"
+}
+set func_period [dict get $grade_periods $grade]
+
 # Clock
-set period 7.889
+set period $func_period
 if {$mode eq "scan_shift"} {
   set period 40.0
 }
@@ -100,5 +114,5 @@ set_input_delay {*}$outside -min 0.0 $test_inputs
 # and under test_mode to every register, within one functional period. Removal is
 # not timed because release is synchronous in functional modes and the tester holds
 # the pin still around capture in test modes (the +test=resets run covers release).
-set_max_delay 7.889 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $func_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
