@@ -1277,6 +1277,159 @@ proof, the sign-off run and the project's checks must pass on the fixed
 database. A fixed register's name follows the RTL, so the spare is renamed
 to it.
 
+Speed grades
+============
+
+From release 3.0 the same layout is qualified at two grades of the core
+clock. Everything but the period of ``clk`` in the ``func``,
+``scan_capture`` and ``mbist`` modes is the same at both: a channel still
+takes a sample every 78 cycles, so the faster grade takes 1,923 kHz chips
+at full rate where the base grade takes 1,625 kHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 22 44
+
+   * - Grade
+     - Period
+     - Sign-off
+     - Limits
+   * - 126.75 MHz
+     - 7.889 ns
+     - ``gifhorn_partition``, ``gifhorn``
+     - those of release 1.0, and the margins that releases 1.1.1 to 2.1 kept
+   * - 150 MHz
+     - 6.667 ns
+     - ``gifhorn_partition_150mhz``, ``gifhorn_150mhz``
+     - the limits of the grade, the IR limit at the virus power of 150 MHz
+
+Setup is checked at the slow corner and hold at the fast one with 230 and
+50 ps of uncertainty and 5% derates, and the insertion caps (2.7 ns in a
+partition, 5.1 ns in the block), the port budgets in nanoseconds (3.1 ns on
+the west edge, 3.85 ns on the east edge, from the mean clock arrival), scan
+shift at 25 MHz and TCK at 20 MHz hold at both grades. The integrator sets
+the period of ``clk`` and picks the constraints of the grade: each hand-off
+SDC is written for one mode, corner and grade, and the project's SDCs take
+the grade from ``SDC_GRADE`` (150 or 126.75). Nothing in the RTL or the
+configuration registers depends on the grade.
+
+The layout is closed at 150 MHz only. The 126.75 MHz grade is signed off on
+the same databases, where every path has 1.222 ns more.
+
+Goals at 150 MHz
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Partition
+     - Top
+     - Flat
+   * - Setup slack, at least (ns)
+     - +0.15
+     - +0.15
+     - +0.15
+   * - Hold slack, at least (ns)
+     - +0.083
+     - +0.102
+     - +0.063
+   * - Clock insertion, at most (ns)
+     - 1.832
+     -
+     - 3.007
+
+The setup goal is about 2% of the period, and meeting it also meets the
+126.75 MHz goals (+1.097 ns in the partition, +1.376 ns at the top, +1.023
+ns flat). Each rail must stay within 0.8% at each level and the block
+within 24 mV at 1.25 times the virus power of 150 MHz. Throughput must
+stay at 205.1 samples per 1,000 cycles or more at both grades.
+
+Path classes
+------------
+
+The table gives each class of path with its slow-corner setup slack in the
+records of release 2.0 at 7.889 ns, what is left at 6.667 ns with nothing
+changed, and what release 3.0 changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 54
+
+   * - Class
+     - 7.889 ns
+     - 6.667 ns
+     - Change
+   * - Ring read to register
+     - +1.138
+     - about -0.08
+     - Memory clock lead of about 1.15 ns
+   * - Bank read
+     - +2.441
+     - about +1.2
+     - None
+   * - Queue read
+     - +2.081
+     - about +0.86
+     - None
+   * - Lane multiplier and butterfly
+     - +1.097 to +1.215
+     - about 0
+     - Synthesis and repair at 6.667 ns; the multiplier's three stages and
+       the nine-cycle loop stay
+   * - Tracker last bin with the miss flag
+     - about +1.2
+     - about 0
+     - The flag is synthesized and placed with the tracker
+   * - Flat, across the partitions' edges
+     - +1.137
+     - about -0.09
+     - The top's tree builds at the settings of the partition, and the
+       top's registers on partition paths stay on the branch balanced to
+       the partitions
+   * - Top logic and ports
+     - +1.734
+     - about +0.5
+     - None; port budgets count from the mean arrival
+
+Ring read. A ring's clock to output takes 6.45 to 6.6 ns at the slow
+corner, 6.78 ns with the late derate, so the read register needs the
+memory's clock about 1.1 ns ahead of its own. The tree builder's short
+branches gave 0.83 ns. In release 3.0 the two rings' clock pins leave the
+tree and hang on one ``sg13g2_buf_16`` between them, driven from the net of
+the partition's root buffer over about 1 mm. The lead is then about 1.15 ns
+at the slow corner. It costs the write side as much: the write paths start
+at registers beside the pins and keep over 4 ns of setup, and their hold
+widens by the same amount. The read register's hold behind the memory's
+long clock to output stays above 1 ns.
+
+Lane multiplier and butterfly. The multiplier keeps its three stages
+(products, sums, rounding) and the nine-cycle loop of section "Nine-cycle
+loop" is unchanged; no tenth stage is added. Synthesis and every layout
+stage time the 150 MHz grade, which maps the products' final adders for
+speed. Splitting each product into two 16 x 8 halves, whose sum moves into
+the second stage, is kept in reserve: the second stage's adders then take
+four operands and have less slack to give.
+
+Tracker last bin. In release 2.1 the flags stood in spare islands 134 to
+341 um from the tracker, and the agree signal travelled out and back. In
+the RTL the flag is two gates beside the last-bin logic.
+
+Flat paths. The trunk to the partitions and the top's registers on
+partition paths come from the same tree settings as the partitions' trees.
+A shorter tree inside the partitions makes their registers earlier for the
+top's registers as well, so the top's interface registers keep their branch
+balanced to the partitions' insertion. Port budgets count from the mean
+arrival at both grades, so they move with the tree.
+
+Clock insertion. The tree builder at release 2.0's settings, with 12
+levels, put the partition's latest registers 85 ps later at 150 MHz than in
+release 2.0. The trees of both levels are now built of ``sg13g2_buf_8`` and
+``sg13g2_buf_16`` only, with up to 800 um between buffers, which took the
+partition's latest sink at the tree stage from 1,704 to 1,539 ps. It costs
+some clock power at the virus.
+
 Releases
 ========
 

@@ -18,9 +18,13 @@ if {$spare_leaves} {
 }
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -distance_between_buffers $clock_buffer_distance
+  -distance_between_buffers $clock_buffer_distance {*}$clock_tree_options
 if {$spare_leaves} {
   spare_clock_attach $released
+}
+if {[info exists memory_trunk_masters]} {
+  source $flow_dir/memory_clock.tcl
+  memory_clock_trunk $memory_trunk_masters $memory_trunk_buffers
 }
 
 # Port budgets follow the tree, so the constraints are read again

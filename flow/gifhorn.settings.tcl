@@ -164,7 +164,7 @@ set utilization_target 60.0
 
 # Clock tree: the same cells and clusters as in the partition
 foreach name {clock_root_buffer clock_buffers clock_cluster_size clock_cluster_diameter
-    clock_buffer_distance hold_margin} {
+    clock_buffer_distance clock_tree_options hold_margin} {
   set $name [$partition eval [list set $name]]
 }
 

@@ -130,13 +130,23 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set place_density 0.70
 set utilization_target 63.0
 
-# Clock tree
+# Clock tree. At 150 MHz the tree of release 2.0's settings was 12 levels
+# deep, and a register's insertion reached 1.89 ns against the goal of
+# 1.832. Without buf_4 and with 800 um between buffers its latest sink at
+# the tree stage came 165 ps earlier (1,539 against 1,704 ps).
 set clock_root_buffer sg13g2_buf_16
-set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
 set clock_cluster_diameter 120
-set clock_buffer_distance 400
+set clock_buffer_distance 800
+set clock_tree_options {}
 set hold_margin 0.1
+
+# The rings' clock pins hang on a buffer of their own from the root
+# buffer's net, which sets their lead on the registers for the read path at
+# 150 MHz: 1.15 ns, where the tree's own branches gave 0.83
+set memory_trunk_masters {RM_IHPSG13_1P_512x64_c2_bm_bist}
+set memory_trunk_buffers {sg13g2_buf_16}
 
 # Routing
 set routed_slew_margin 0

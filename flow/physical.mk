@@ -32,7 +32,7 @@ $(foreach design,$(PARTITION) $(TOP), \
 # are sized with them
 $(foreach design,$(PARTITION) $(TOP),build/$(design)/global/$(design).odb): flow/spare_cells.tcl flow/spare_islands.tcl
 build/$(TOP)/floorplan/$(TOP).odb: flow/spare_islands.tcl
-$(foreach design,$(PARTITION) $(TOP),build/$(design)/cts/$(design).odb): flow/spare_clock.tcl flow/spare_islands.tcl
+$(foreach design,$(PARTITION) $(TOP),build/$(design)/cts/$(design).odb): flow/spare_clock.tcl flow/spare_islands.tcl flow/memory_clock.tcl
 
 # The top reads the placed partition as a hardened block, and sizes its logic areas
 build/$(TOP)/floorplan/$(TOP).odb: build/$(PARTITION)/abstract/$(PARTITION).lef flow/logic_areas.tcl
