@@ -176,9 +176,9 @@ set routed_slew_margin 10
 # The top's ports sit at the die edge and their registers in the spine, up
 # to 1.5 mm away, and their paths carry the ports' budgets. Repair left them
 # with drive-1 buffers and delay cells on those wires, so the port buffers
-# are strong and kept, long wires get repeaters, and setup repair aims above
-# the slack that the top must keep.
-set setup_margin 1.6
+# are strong and kept, long wires get repeaters, and setup repair aims at
+# three times the 150 MHz goal, as in the partition.
+set setup_margin 0.45
 set max_wire_length 500
 set port_buffer sg13g2_buf_8
 

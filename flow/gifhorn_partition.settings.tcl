@@ -162,11 +162,14 @@ set port_buffer ""
 # read +0.015 ns), so the stage pads what falls under the margin.
 set routed_hold_margin 0.1
 
-# Setup on extracted wires in the post-route stage aims at 1.15 ns: with the
-# spares off the tree builder's hands, a lane's operand-to-tracker path read
-# +0.94 ns in flat timing. Registers keep their cells there, since a resized
+# Setup on extracted wires in the post-route stage aims at 0.45 ns, three
+# times the 150 MHz goal, since flat timing reads a lane's paths about 0.1 ns
+# below the partition's own. Aiming at release 2.0's 1.15 ns there added
+# 1,025 cells and routed 3,777 nets again for no better worst path. The
+# partition's port paths, which gain only half of the 1.222 ns at 126.75 MHz,
+# keep over 0.9 ns. Registers keep their cells there, since a resized
 # register's clock net is routed again and that had raised the insertion.
-set routed_setup_margin 1.15
+set routed_setup_margin 0.45
 set routed_hold_skip_ports 0
 
 # No keep-out beside the clock wires while the post-route stage routes: the

@@ -87,12 +87,28 @@ proc memory_clock_trunk {masters buffer_masters} {
     $pin connect $input_net
   }
 
-  # The old branch buffers drive nothing now
-  foreach branch $branches {
-    lassign $branch driver net
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
+  # The old branch buffers drive nothing now, nor may a buffer above them
+  # that fed only them
+  set removed 0
+  while {[llength $branches]} {
+    set upstream {}
+    foreach branch $branches {
+      lassign $branch driver net
+      set input_net [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+      if {$input_net eq "NULL" || [llength [$input_net getITerms]] != 1} {
+        continue
+      }
+      set parent [[lindex [$input_net getITerms] 0] getInst]
+      if {[[$parent getMaster] getName] ni $::clock_buffers} {
+        error "memory clock: [$input_net getName] is left without loads behind [$parent getName]"
+      }
+      lappend upstream [list $parent $input_net]
+    }
+    set branches $upstream
   }
   puts "memory clock: [llength $pins] clock pins on a trunk of $count buffers from [$root getName],\
-    [ord::dbu_to_microns [expr {abs($pin_x - $root_x) + abs($pin_y - $root_y)}]] um, [llength $branches] branch buffers removed"
+    [ord::dbu_to_microns [expr {abs($pin_x - $root_x) + abs($pin_y - $root_y)}]] um, $removed branch buffers removed"
 }
