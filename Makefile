@@ -73,6 +73,9 @@ clean-synth:
 # Equivalence of the laid-out netlists with the RTL
 include tools/equiv.mk
 
+# Own simulations of the RTL: LANES = 1 at both grades, the miss flag's mutants
+include tests/rtl_checks.mk
+
 # Sign-off on the sources alone
 check: check-partition check-top
 check-partition:

@@ -1,6 +1,6 @@
-// Counts of the miss flag's cases in the tracker, for the unmutated run of the mutant runner
+// Counts of the miss flag's cases in the tracker, for the mutant runner's unmutated copy
 
-module eco_tracker_probe #(
+module miss_flag_probe #(
   parameter int CONTEXTS = 10
 ) (
   input logic                clk,
@@ -25,12 +25,12 @@ module eco_tracker_probe #(
     end
 
   final
-    $display("eco probe %m: %0d windows bridged, %0d window ends of a held run in the cycle of its SF's clear",
+    $display("miss flag probe %m: %0d windows bridged, %0d window ends of a held run in the cycle of its SF's clear",
              bridged, clear_meets_held);
 
 endmodule
 
-bind gifhorn_tracker eco_tracker_probe u_eco_probe (
+bind gifhorn_tracker miss_flag_probe u_miss_flag_probe (
   .clk           (clk),
   .window_done   (window_done_q),
   .context_index (context_index),
