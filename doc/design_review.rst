@@ -14,7 +14,11 @@ the channel enable ECO (release 1.1), given with the requirements and the
 two specifications only. Rows R34 to R43 come from a review of the release
 2.0 plan (spare cells, supply pins, grid and floorplan changes), given with
 the requirements and the two specifications only, before any layout of the
-respin. Every fix below is in the
+respin. Rows R44 to R52 come from a review of the release 2.1 ECO plan. Rows
+R53 to R67 come from a review of the release 3.0 plan (specification,
+section "Speed grades") and its first constraints, configurations and
+clock scripts, given with the requirements and the architecture only,
+before the sign-off runs of the 3.0 layout. Every fix below is in the
 Gifhorn-PDB specification and the interface specification. The status of a
 row stays planned until its test or run has passed. The statuses below come
 from the testbench runs and the records in the runs folder at the trial netlist.
@@ -598,6 +602,96 @@ from the testbench runs and the records in the runs folder at the trial netlist.
      - this record
      - done
 
+   * - R53
+     - serious
+     - The 150 MHz grade was never signed off: make signoff and CI still called the removed ECO targets (make stopped at the layout step), and every step used the 126.75 MHz configurations only, so nothing judged setup against +0.15 ns, gate simulation at 6.667 ns, power and IR at the 150 MHz virus, or levels.
+     - make signoff runs the four configurations, the partition before the top at each grade, and CI runs the bench of all four; every ECO step and name is gone.
+     - make signoff (one line a check, four sign-off lines); CI
+     - planned
+   * - R54
+     - serious
+     - Flat timing and the hand-off views never set SDC_GRADE, so their sessions stopped on the SDC's error, and the view names carried no grade; flat_summary ran without goals, so the flat goals were checked at neither grade.
+     - Flat timing runs every mode and corner at each grade and checks each grade's goals; the views hold one SDC a mode, corner and grade, and the read-back runs at each grade.
+     - make flat-timing, views, views-check; the summary seen failing on a goal above its figure
+     - planned
+   * - R55
+     - major
+     - The plan said that +0.15 ns at 150 MHz meets the 126.75 MHz goals. A top path at +0.15 reads +1.372 against +1.376, a partition port path (half the period outside) gains only 0.611 ns and the top's test pins 0.917 ns.
+     - The specification states the gain of each kind of path and that the 126.75 MHz goals are checked by that grade's own sign-off and flat timing.
+     - sign-off of gifhorn_partition and gifhorn at 7.889 ns with their goals; the partition's port paths keep over 0.9 ns at 150 MHz
+     - done in the specification
+   * - R56
+     - major
+     - The post-route repair still aimed at release 2.0's margins (1.15 ns in the partition, 1.6 ns at the top): at 6.667 ns it added 1,025 cells and routed 3,777 nets again in the partition for the same worst path.
+     - Both levels aim at 0.45 ns, three times the 150 MHz goal, with the reason in the settings.
+     - the post-route stage's figures (590 cells added, 2,506 nets routed again) and flat timing at both grades
+     - done
+   * - R57
+     - major
+     - The insertion goals were at risk and unchecked: the plan quoted the tree builder's own estimate, while flat timing of a routed 150 MHz layout read 1.92 ns in a partition and 3.18 ns in the block against 1.832 and 3.007 ns.
+     - Flat timing checks the insertion goals at both grades; the specification quotes routed flat figures.
+     - flat timing at both grades: 1.63 ns in a partition, 2.55 ns in the block
+     - done
+   * - R58
+     - major
+     - The ring lead and write-side figures in the plan came from a two-buffer trunk, not the committed one-buffer trunk, and the fast corner and the mbist and scan_capture modes were not given; the older sections still gave 0.83 ns and release 2.0's figures.
+     - The section "Clock tree" gives the flat figures of the committed layout at both corners, and the modes.
+     - flat timing of the 3.0 layout in func, mbist and scan_capture at both corners (lead 1.08 ns slow, 0.42 ns fast; ring write setup +4.0 ns; read hold +1.8 ns fast)
+     - done
+   * - R59
+     - minor
+     - The partition's timing view gives a minimum clock tree path of 0.48 ns, the rings' clock pins, where release 1.0 gave 0.74 ns; a top that balances to the view's range would clock its interface registers early and lose hold at the partition inputs.
+     - The top's tree balances to the partition's register insertion as before; flat hold at the fast corner is the check, and the integration notes give the view's figures and what they stand for.
+     - flat timing at the fast corner (hold +0.106 ns against +0.063)
+     - done
+   * - R60
+     - minor
+     - The plan's class "flat, across the partitions' edges" was the ring read counted twice, and the top's tree settings changed with no top built.
+     - The table names the flat worst path as the ring read; the top was built with the new settings, and flat timing gives the trunk and block insertion.
+     - flat timing of the 3.0 layout (block insertion 2.55 ns, edge paths over 1 ns)
+     - done
+   * - R61
+     - major
+     - The own simulations ran at 7.889 ns only, and the miss flag's own mutants no longer ran, their runner pointing at removed files.
+     - Each runner takes the period of the grade; the LANES = 1 run and the mutant runner run at 6.667 ns (LANES = 1 also at 7.889 ns), and the mutants on copies of rtl/.
+     - make lanes1, make miss-flag-mutants (21 caught, 3 listed; seen failing on a harmless mutant); the memory BIST, virus and status delay runs at 6.667 ns
+     - planned
+   * - R62
+     - minor
+     - The block's IR was computed from the 126.75 MHz runs, the lower power.
+     - make ir-block reads the 150 MHz runs, at 1.25 times their virus power.
+     - make ir-block in make signoff
+     - planned
+   * - R63
+     - minor
+     - The integration notes gave 126.75 MHz only and did not say what the integrator sets for each grade.
+     - The integration notes give each grade's period, SDC files, budgets, BIST time and chip rate, and what changed against release 2.1.
+     - the views' read-back at each grade
+     - planned
+   * - R64
+     - minor
+     - The memory clock stage left a clock buffer with no load (the rings' two leaves had one parent) and placed its buffer at the pins' centre.
+     - The stage removes every clock buffer left without loads upward and stops at anything else; the new buffer is legalized with the rest of the tree stage's cells.
+     - the stage's log (3 buffers removed) and the placement check
+     - done
+   * - R65
+     - minor
+     - Several figures of the plan named no run, and the tracker's release 2.0 figure describes a release without the flag.
+     - Figures reached by release 3.0 are taken from the record of its closure, which the specification names.
+     - record "Release 3.0 closure at 150 MHz"
+     - planned
+   * - R66
+     - minor
+     - The record check fails at both grades until runs/signoff.csv has rows of the 3.0 layout.
+     - Record rows of all four configurations from --record runs, and the ECO's rows removed.
+     - sign-off's record check at both grades
+     - planned
+   * - R67
+     - minor
+     - A scratch configuration was committed with the 150 MHz limits and the 126.75 MHz design description.
+     - Removed.
+     - signoff/ holds the four configurations, two common and four limits files
+     - done
 
 Weaknesses found since
 ======================

@@ -458,7 +458,7 @@ Clocks
      - Source
      - Modes
    * - ``clk``
-     - 7.889 ns (126.75 MHz)
+     - 7.889 ns (126.75 MHz) or 6.667 ns (150 MHz), by grade
      - ``clk`` pin
      - ``func``, ``scan_capture``, ``mbist``
    * - ``clk``
@@ -727,19 +727,20 @@ partitions take a minimum delay of 0, so that each partition pads its
 inputs itself, and flat timing at the fast corner shows what is left.
 
 The clock pins of the memories lead the registers at their pins by design.
-The tree builder gives each memory a separate short branch, so that the
-memory is clocked about 0.83 ns before its read and write registers at the
-slow corner (0.33 ns at the fast one) in the partitions and about 0.54 ns
-before them at the top. A ring's clock to output takes 6.74 to 6.89 ns of
-the 7.889 ns period at the slow corner, and without the lead its read path
-would keep about 0.3 ns. The lead moves slack from the write side, which
-starts at registers beside the pins and has over 5 ns to spare, to the read
-side. It also widens the hold window of the write paths, while the hold of
-the read paths, behind the long clock to output of the memory, loses a
-third of a nanosecond of well over 1 ns. Because the BIST drives the
-memories through the same wrapper registers, the mbist mode gives the same
-figures. The figures below are the worst of each kind in the flat timing
-record, in the func mode (ns).
+The rings' clock pins hang on one ``sg13g2_buf_16`` of their own, fed from
+the net of the partition's root buffer, and the tree builder gives each
+bank memory and the top's queue memories a short branch. A ring's clock to
+output takes 6.74 to 6.89 ns at the slow corner with the late derate, and
+at 6.667 ns its read path needs the memory clocked about 1.1 ns before the
+read register. The lead moves slack from the write side, which starts at
+registers beside the pins and has over 4 ns to spare, to the read side. It
+also widens the hold window of the write paths, while the hold of the read
+paths, behind the long clock to output of the memory, stays well over
+1 ns. Because the BIST drives the memories through the same wrapper
+registers, the mbist and scan_capture modes give the same figures. The
+figures below are the worst of each kind in flat timing of release 3.0 at
+150 MHz in the func mode (record "Release 3.0 closure at 150 MHz"), in ns.
+At 126.75 MHz each setup figure is 1.222 ns larger.
 
 .. list-table::
    :header-rows: 1
@@ -753,40 +754,43 @@ record, in the func mode (ns).
      - Queue, slow
      - Queue, fast
    * - Clock lead over the pin registers
-     - 0.82 to 0.84
-     - 0.33 to 0.34
-     - 0.83 to 0.85
-     - 0.33
-     - 0.53 to 0.55
-     - 0.21 to 0.22
+     - 1.08
+     - 0.42
+     - 0.78 to 0.80
+     - 0.32 to 0.33
+     - 0.46 to 0.51
+     - 0.19 to 0.20
    * - Read, setup
-     - +1.138
-     - +5.276
-     - +2.441
-     - +5.766
-     - +2.081
-     - +5.627
+     - +0.264
+     - +4.184
+     - +1.172
+     - +4.547
+     - +0.852
+     - +4.402
    * - Read, hold
-     - +5.281
-     - +1.883
-     - +4.213
-     - +1.477
-     - +4.445
-     - +1.597
+     - +5.083
+     - +1.807
+     - +4.171
+     - +1.455
+     - +4.569
+     - +1.634
    * - Write, setup
-     - +5.360
-     - +6.735
-     - +5.409
-     - +6.768
-     - +1.836
-     - +5.520
+     - +4.012
+     - +5.481
+     - +4.220
+     - +5.499
+     - +1.609
+     - +4.577
    * - Write, hold
-     - +0.260
-     - +0.085
-     - +0.167
-     - +0.063
-     - +0.387
-     - +0.106
+     - +0.432
+     - +0.143
+     - +0.374
+     - +0.136
+     - +0.505
+     - +0.173
+
+Release 2.0's tree builder branches gave the rings a lead of 0.83 ns (read
+setup +1.138 ns at 7.889 ns), which leaves about -0.08 ns at 6.667 ns.
 
 All memory clock pins stay within the insertion caps, since the lead only
 makes their branches shorter.
@@ -1314,7 +1318,11 @@ the grade from ``SDC_GRADE`` (150 or 126.75). Nothing in the RTL or the
 configuration registers depends on the grade.
 
 The layout is closed at 150 MHz only. The 126.75 MHz grade is signed off on
-the same databases, where every path has 1.222 ns more.
+the same databases. There a path between registers has 1.222 ns more, but a
+path whose port budget follows the period gains less: a partition's port
+paths (half the period outside) gain 0.611 ns, and the top's test pins (a
+quarter) 0.917 ns. The top's sample and report ports keep their budgets in
+nanoseconds and gain the whole 1.222 ns.
 
 Goals at 150 MHz
 ----------------
@@ -1340,18 +1348,23 @@ Goals at 150 MHz
      -
      - 3.007
 
-The setup goal is about 2% of the period, and meeting it also meets the
-126.75 MHz goals (+1.097 ns in the partition, +1.376 ns at the top, +1.023
-ns flat). Each rail must stay within 0.8% at each level and the block
-within 24 mV at 1.25 times the virus power of 150 MHz. Throughput must
-stay at 205.1 samples per 1,000 cycles or more at both grades.
+The setup goal is about 2% of the period. The 126.75 MHz goals stay as
+they were (+1.097 ns in the partition, +1.376 ns at the top, +1.023 ns
+flat, with the same hold and insertion goals) and are checked by that
+grade's own sign-off and flat timing, since meeting +0.15 ns at 150 MHz
+does not imply them for the port paths above. Each rail must stay within
+0.8% at each level and the block within 24 mV at 1.25 times the virus
+power of 150 MHz. Throughput must stay at 205.1 samples per 1,000 cycles
+or more at both grades.
 
 Path classes
 ------------
 
 The table gives each class of path with its slow-corner setup slack in the
-records of release 2.0 at 7.889 ns, what is left at 6.667 ns with nothing
-changed, and what release 3.0 changes.
+records of release 2.0 at 7.889 ns, the architecture's estimate of what is
+left at 6.667 ns with nothing changed, and what release 3.0 changes. The
+figures that release 3.0 reached are in the record "Release 3.0 closure at
+150 MHz".
 
 .. list-table::
    :header-rows: 1
@@ -1364,7 +1377,7 @@ changed, and what release 3.0 changes.
    * - Ring read to register
      - +1.138
      - about -0.08
-     - Memory clock lead of about 1.15 ns
+     - Memory clock lead of about 1.1 ns
    * - Bank read
      - +2.441
      - about +1.2
@@ -1382,27 +1395,31 @@ changed, and what release 3.0 changes.
      - about +1.2
      - about 0
      - The flag is synthesized and placed with the tracker
-   * - Flat, across the partitions' edges
+   * - Flat, worst path of the block
      - +1.137
      - about -0.09
-     - The top's tree builds at the settings of the partition, and the
-       top's registers on partition paths stay on the branch balanced to
-       the partitions
+     - The ring read above; paths across the partitions' edges keep over
+       1 ns, and the top's registers on partition paths stay on the branch
+       balanced to the partitions
    * - Top logic and ports
      - +1.734
      - about +0.5
      - None; port budgets count from the mean arrival
 
 Ring read. A ring's clock to output takes 6.45 to 6.6 ns at the slow
-corner, 6.78 ns with the late derate, so the read register needs the
-memory's clock about 1.1 ns ahead of its own. The tree builder's short
+corner, 6.74 to 6.89 ns with the late derate, so the read register needs
+the memory's clock about 1.1 ns ahead of its own. The tree builder's short
 branches gave 0.83 ns. In release 3.0 the two rings' clock pins leave the
-tree and hang on one ``sg13g2_buf_16`` between them, driven from the net of
-the partition's root buffer over about 1 mm. The lead is then about 1.15 ns
-at the slow corner. It costs the write side as much: the write paths start
-at registers beside the pins and keep over 4 ns of setup, and their hold
-widens by the same amount. The read register's hold behind the memory's
-long clock to output stays above 1 ns.
+tree after it is built and hang on one ``sg13g2_buf_16`` between them,
+driven from the net of the partition's root buffer over about 800 um, and
+the branch buffers left without loads are removed. The lead is 1.08 ns at
+the slow corner and 0.42 ns at the fast one. It costs the write side as
+much: the write paths start at registers beside the pins and keep +4.0 ns
+of setup, and their hold widens. The read register's hold behind the
+memory's long clock to output keeps +1.8 ns at the fast corner. A buffer
+beside the root driving a second one between the pins lost 0.08 to 0.23 ns
+of the lead per stage, and a ``sg13g2_buf_16`` on the root's net made every
+register about 26 ps later, which the faster tree below more than repays.
 
 Lane multiplier and butterfly. The multiplier keeps its three stages
 (products, sums, rounding) and the nine-cycle loop of section "Nine-cycle
@@ -1416,19 +1433,25 @@ Tracker last bin. In release 2.1 the flags stood in spare islands 134 to
 341 um from the tracker, and the agree signal travelled out and back. In
 the RTL the flag is two gates beside the last-bin logic.
 
-Flat paths. The trunk to the partitions and the top's registers on
-partition paths come from the same tree settings as the partitions' trees.
-A shorter tree inside the partitions makes their registers earlier for the
-top's registers as well, so the top's interface registers keep their branch
-balanced to the partitions' insertion. Port budgets count from the mean
-arrival at both grades, so they move with the tree.
+Flat paths. Release 2.0's worst flat path was the ring read; at 6.667 ns
+with nothing changed, paths across the partitions' edges keep +1.41 ns of
+setup and +0.60 ns of hold. The top's registers on partition paths keep
+their branch balanced to the partitions' insertion, and port budgets count
+from the mean arrival at both grades, so they move with the tree.
 
-Clock insertion. The tree builder at release 2.0's settings, with 12
-levels, put the partition's latest registers 85 ps later at 150 MHz than in
-release 2.0. The trees of both levels are now built of ``sg13g2_buf_8`` and
-``sg13g2_buf_16`` only, with up to 800 um between buffers, which took the
-partition's latest sink at the tree stage from 1,704 to 1,539 ps. It costs
-some clock power at the virus.
+Clock insertion. With release 2.0's tree settings the 150 MHz netlist
+got a partition tree of up to 12 levels, and flat timing read 1.92 ns of
+insertion in a partition and 3.18 ns in the block, against goals of 1.832
+and 3.007 ns. The trees of both levels are now built of ``sg13g2_buf_8``
+and ``sg13g2_buf_16`` only, with up to 800 um between buffers, and flat
+timing reads 1.63 and 2.55 ns. The stronger tree costs clock power at the
+virus, which the power figures of both grades' sign-off include.
+
+Post-route repair. Release 2.0 aimed the post-route setup repair at
+1.15 ns in the partition and 1.6 ns at the top, from the 126.75 MHz goals.
+At 6.667 ns that repair chased every path below those margins, added 1,025
+cells and routed 3,777 nets again in the partition, and left the same worst
+path. Both levels now aim at 0.45 ns.
 
 Releases
 ========
