@@ -672,7 +672,7 @@ from the testbench runs and the records in the runs folder at the trial netlist.
      - minor
      - The memory clock stage left a clock buffer with no load (the rings' two leaves had one parent) and placed its buffer at the pins' centre.
      - The stage removes every clock buffer left without loads upward and stops at anything else; the new buffer is legalized with the rest of the tree stage's cells.
-     - the stage's log (3 buffers removed) and the placement check
+     - the stage's log (2 branch buffers removed, no parent left empty in the 3.0 tree) and a look through the final layout, where no clock buffer is without a load (the two-buffer trial had left one)
      - done
    * - R65
      - minor
