@@ -116,7 +116,9 @@ set spare_units {
   lane0_control {{g_lane*\[0*\].u_lane.*}}
   lane1_control {{g_lane*\[1*\].u_lane.*}}
 }
-set spare_grid {2 5}
+# Six rows of islands: with five, the 150 MHz placement left lane 1's
+# sequencer two logic islands within reach
+set spare_grid {2 6}
 # Logic islands that each unit must find within 150 um of its registers
 set spare_reach_islands 4
 
