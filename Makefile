@@ -70,6 +70,9 @@ clean-synth:
 # Hand-off views of both routed levels, and their read-back
 -include flow/views.mk
 
+# Sign-off runs at the 150 MHz speed grade
+-include flow/grades.mk
+
 # Equivalence of the laid-out netlists with the RTL
 include tools/equiv.mk
 
@@ -126,12 +129,12 @@ routed-top: final-top
 # whole run's power with it set (design review R2): the same check on a copy
 # of the design description whose bench clears the bit before the window
 EXERCISE_OFF_DESIGN := build/variants/$(PARTITION)_exercise_off.json
-$(EXERCISE_OFF_DESIGN): designs/$(PARTITION).json
+$(EXERCISE_OFF_DESIGN): designs/$(PARTITION)_150mhz.json
 	mkdir -p $(@D) && python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
 	d["bench"]["defines"] = ["GIFHORN_VIRUS_EXERCISE_OFF"]; d["bench"]["plusargs"] = ["+test=virus"]; \
 	json.dump(d, open(sys.argv[2], "w"), indent=2)' $< $@
 power-exercise-off: $(EXERCISE_OFF_DESIGN) final-partition
-	signoff run signoff/$(PARTITION).toml -D partition_design=$(EXERCISE_OFF_DESIGN) --only power,ir -j 4 \
+	signoff run signoff/$(PARTITION)_150mhz.toml -D partition_design=$(EXERCISE_OFF_DESIGN) --only power,ir -j 4 \
 	--out build/signoff/$(PARTITION).exercise_off
 
 # Line and branch coverage of the RTL by the testbench

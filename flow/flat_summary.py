@@ -2,30 +2,33 @@
 """Flat timing summary: collects the figures of each mode and corner, and checks them.
 
   flat_summary.py --out FILE RUN_DIR...   one line a figure, "MODE CORNER FIGURE VALUE"
-  flat_summary.py --check FILE            every slack at or above zero, and the clock
-                                          insertion delays within the limits of the
-                                          specification, section "Clock insertion":
-                                          2.7 ns from a partition's clk pin and 5.1 ns
-                                          from the block's clk
-  --goals SETUP HOLD PARTITION BLOCK      with --check, also the goals of a release:
+  flat_summary.py --check FILE --limits LIMITS
+                                          clk's period in each mode as the speed grade's
+                                          locked limits give it, every slack at or above
+                                          zero, and the clock insertion delays within the
+                                          limits of the specification, section "Clock
+                                          insertion": 2.7 ns from a partition's clk pin
+                                          and 5.1 ns from the block's clk
+  --goals SETUP HOLD PARTITION BLOCK      with --check, also the goals of the grade:
                                           setup and hold at least, insertion from a
                                           partition's clk pin and from the block's clk
                                           at most (ns)
 
-A run folder is named MODE-CORNER. A missing folder, file or figure, or a line
-that does not parse, fails both steps.
+A run folder is named MODE-CORNER. A missing folder, file or figure, a line
+that does not parse, or limits without clk's period in a mode, fails both steps.
 """
 
 import argparse
 import math
 import pathlib
 import sys
+import tomllib
 
 MODES = ("func", "scan_shift", "scan_capture", "mbist")
 CORNERS = ("slow", "fast")
 PARTITIONS = tuple(f"u_partition{index}" for index in range(4))
 FIGURES = (
-    ["setup_wns_ns", "setup_tns_ns", "hold_wns_ns", "hold_tns_ns", "clock_pins",
+    ["clock_period_ns", "setup_wns_ns", "setup_tns_ns", "hold_wns_ns", "hold_tns_ns", "clock_pins",
      "clock_pins_unclocked", "insertion_block_max_ns", "insertion_block_min_ns", "skew_block_ns"]
     + [f"{kind}_{name}_{end}" for name in PARTITIONS
        for kind, end in (("insertion", "max_ns"), ("insertion", "min_ns"), ("skew", "ns"))]
@@ -76,7 +79,23 @@ def collect(out, folders):
     pathlib.Path(out).write_text("\n".join(lines) + "\n")
 
 
-def check(path, goals=None):
+def locked_periods(path):
+    """clk's period in each mode, from the first [[timing.clock]] entry that matches, as sign-off binds it."""
+    with open(path, "rb") as stream:
+        clocks = tomllib.load(stream).get("timing", {}).get("clock", [])
+    periods = {}
+    for mode in MODES:
+        for clock in clocks:
+            if clock.get("name") in ("clk", "*") and mode in clock.get("modes", MODES) and "period_ns" in clock:
+                periods[mode] = float(clock["period_ns"])
+                break
+        else:
+            raise ValueError(f"{path}: no period of clk in the {mode} mode")
+    return periods
+
+
+def check(path, limits, goals=None):
+    periods = locked_periods(limits)
     seen = set()
     misses = []
     for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
@@ -89,7 +108,9 @@ def check(path, goals=None):
         value = float(text)
         seen.add((mode, corner, figure))
         where = f"{mode} {corner} {figure} {value:.3f}"
-        if (figure in ("setup_wns_ns", "hold_wns_ns") or figure.endswith(("_setup_ns", "_hold_ns"))) \
+        if figure == "clock_period_ns" and abs(value - periods[mode]) > 0.0005:
+            misses.append(f"{where}: clk's period is {periods[mode]:.3f} ns in {limits}")
+        elif (figure in ("setup_wns_ns", "hold_wns_ns") or figure.endswith(("_setup_ns", "_hold_ns"))) \
                 and value < 0:
             misses.append(f"{where}: negative slack")
         elif figure == "clock_pins_unclocked" and value != 0:
@@ -116,7 +137,8 @@ def check(path, goals=None):
                          + (f" and {len(absent) - 5} more" if len(absent) > 5 else ""))
     for miss in misses:
         print("miss:", miss)
-    print(f"flat timing: {len(MODES) * len(CORNERS)} runs, {len(misses)} misses")
+    print(f"flat timing: {len(MODES) * len(CORNERS)} runs against {limits}"
+          f" (clk {periods['func']:.3f} ns in func), {len(misses)} misses")
     return 1 if misses else 0
 
 
@@ -125,16 +147,19 @@ def main():
     group = parser.add_mutually_exclusive_group(required=True)
     group.add_argument("--out")
     group.add_argument("--check")
+    parser.add_argument("--limits")
     parser.add_argument("--goals", nargs=4, type=float, metavar=("SETUP", "HOLD", "PARTITION", "BLOCK"))
     parser.add_argument("runs", nargs="*")
     arguments = parser.parse_args()
-    if arguments.goals and not arguments.check:
-        parser.error("--goals goes with --check")
+    if (arguments.goals or arguments.limits) and not arguments.check:
+        parser.error("--limits and --goals go with --check")
+    if arguments.check and not arguments.limits:
+        parser.error("--check needs --limits, the speed grade's locked limits")
     try:
         if arguments.out:
             collect(arguments.out, arguments.runs)
             return 0
-        return check(arguments.check, arguments.goals)
+        return check(arguments.check, arguments.limits, arguments.goals)
     except (OSError, ValueError) as error:
         print(f"flat timing: {error}", file=sys.stderr)
         return 1

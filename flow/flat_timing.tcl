@@ -1,10 +1,11 @@
 # Flat timing of the routed top with the routed partition's netlist in each
-# copy, for one mode (SDC_MODE) and one corner (FLAT_CORNER) a session, since
-# with several corners loaded a clock's latency mixes them. Writes the slack,
-# the clock insertion delays and skew, and reports, into FLAT_OUT.
+# copy, for one mode (SDC_MODE), one corner (FLAT_CORNER) and one speed grade
+# (SDC_GRADE) a session, since with several corners loaded a clock's latency
+# mixes them. Writes the clock's period, the slack, the clock insertion delays
+# and skew, and reports, into FLAT_OUT.
 # FLAT_TOP_BUILD and FLAT_PARTITION_BUILD take a level's final netlist and
 # parasitics from another build folder than build/gifhorn and
-# build/gifhorn_partition, such as an ECO's.
+# build/gifhorn_partition.
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/views.tcl
@@ -141,6 +142,7 @@ foreach pin $sinks {
 close $clock_rows
 
 set figures [open $report_dir/figures.txt w]
+puts $figures [format "clock_period_ns %.3f" [get_property [get_clocks clk] period]]
 puts $figures [format "setup_wns_ns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $figures [format "setup_tns_ns %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $figures [format "hold_wns_ns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]

@@ -337,8 +337,9 @@ def draw(rail, data, layout, scale_mv, um_per_pixel, path, small):
 
 # Figures
 
-def load_level(root, signoff_dir, level, design, config_path):
-    folder = os.path.join(signoff_dir, design)
+def load_level(root, signoff_dir, level, design, config_path, run_suffix):
+    run = design + run_suffix
+    folder = os.path.join(signoff_dir, run)
     report = read_report(os.path.join(folder, "report.json"))
     # The VSS log gives 0 V as its supply, so percentages take the VDD log's
     supply = read_log(os.path.join(folder, "ir", "VDD.log"))["supply_v"]
@@ -395,7 +396,7 @@ def load_level(root, signoff_dir, level, design, config_path):
         names, xs, ys, drops = rails[rail]["pins"]
         layout["block_nodes"][rail] = [(names[i], xs[i], ys[i], drops[i])
                                        for i in range(len(names)) if names[i] in block_names]
-    return {"report": report, "rails": rails, "layout": layout, "design": design}
+    return {"report": report, "rails": rails, "layout": layout, "design": design, "run": run}
 
 
 def percent(volts, supply):
@@ -475,7 +476,7 @@ def figures_table(levels):
     lines.append("")
     for level in ("partition", "top"):
         report = levels[level]["report"]
-        lines.append(f"* ``build/signoff/{levels[level]['design']}``: verdict {report['verdict']}, "
+        lines.append(f"* ``build/signoff/{levels[level]['run']}``: verdict {report['verdict']}, "
                      f"ir {report['ir_status']}, report written {report['time']}, {report['power_text']}. "
                      f"Its DEF, ``{report['def']}`` (sha256 {report['def_sha256'][:12]}), "
                      + ("is the one in the build now." if report["def_matches"] else "has changed in the build since."))
@@ -485,6 +486,8 @@ def figures_table(levels):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--signoff", default="build/signoff", help="folder of the whole sign-off runs")
+    parser.add_argument("--run-suffix", default="",
+                        help="after the design's name in a run's folder, such as _150mhz for a speed grade's runs")
     parser.add_argument("--out", default="build/pictures", help="folder for the pictures and figures")
     parser.add_argument("--runs", help="copy the reduced pictures into this folder")
     parser.add_argument("--spots", type=int, default=3, help="worst spots marked on each map")
@@ -498,7 +501,7 @@ def main():
     for level, design, config in LEVELS:
         if level == "top":
             config = arguments.top_config
-        levels[level] = load_level(root, arguments.signoff, level, design, config)
+        levels[level] = load_level(root, arguments.signoff, level, design, config, arguments.run_suffix)
 
     small_folder = os.path.join(arguments.out, "small")
     os.makedirs(small_folder, exist_ok=True)

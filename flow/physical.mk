@@ -135,27 +135,43 @@ $(eval $(call final_views_rule,$(PARTITION),))
 $(eval $(call final_views_rule,$(TOP),FLOW_BLOCK_VIEWS=final))
 
 # Flat timing of both routed levels, with each partition's own netlist and
-# parasitics: each mode at each corner in a session of its own, then a summary
-# that checks slack and the clock insertion delays
+# parasitics: each mode at each corner in a session of its own, at each speed
+# grade, then a summary a grade. Its check holds clk's period to the grade's
+# locked limits, and the slack and clock insertion delays to the
+# specification's limits and the grade's goals.
 FLAT_MODES := func scan_shift scan_capture mbist
 FLAT_CORNERS := slow fast
 FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)-$(corner)))
 
-# Runs folder, the top's final files that the runs read, and the settings
-# that point the sessions at another top or other cores
+# Goals of each grade in ns: setup and hold slack at least, insertion from a
+# partition's clk pin and from the block's clk at most
+FLAT_GOALS_150 := 0.15 0.063 1.832 3.007
+FLAT_GOALS_126.75 := 1.023 0.063 1.832 3.007
+
+# Runs folder, speed grade in MHz, the suffix that the grade's sign-off
+# configuration and limits carry, the top's final files that the runs read,
+# and the settings that point the sessions at another top or other cores
 define flat_rule
-$(1)/%/figures.txt: $(2) build/$(PARTITION)/final/$(PARTITION).lef \
+$(1)/%/figures.txt: $(4) build/$(PARTITION)/final/$(PARTITION).lef \
 		flow/flat_timing.tcl flow/sdc/$(TOP).sdc flow/sdc/$(TOP)_scan.sdc
-	mkdir -p $$(@D) && FLOW_SDC=flow/sdc/$(TOP).sdc FLOW_SCAN_SDC=flow/sdc/$(TOP)_scan.sdc \
+	mkdir -p $$(@D) && SDC_GRADE=$(2) FLOW_SDC=flow/sdc/$(TOP).sdc FLOW_SCAN_SDC=flow/sdc/$(TOP)_scan.sdc \
 	SDC_MODE=$$(word 1,$$(subst -, ,$$*)) FLAT_CORNER=$$(word 2,$$(subst -, ,$$*)) FLAT_OUT=$$(@D) \
-	$(3)$$(PNR_SIDE) flow/flat_timing.tcl > $$(@D)/flat_timing.log 2>&1 \
+	$(5)$$(PNR_SIDE) flow/flat_timing.tcl > $$(@D)/flat_timing.log 2>&1 \
 	|| { tail -n 30 $$(@D)/flat_timing.log; exit 1; }
 
 $(1)/figures.txt: $(foreach run,$(FLAT_RUNS),$(1)/$(run)/figures.txt) flow/flat_summary.py
 	python3 flow/flat_summary.py --out $$@ $(foreach run,$(FLAT_RUNS),$(1)/$(run))
+
+.PHONY: flat-timing-check$(subst _,-,$(3))
+flat-timing-check$(subst _,-,$(3)): $(1)/figures.txt signoff/$(TOP)$(3).limits.toml
+	python3 flow/flat_summary.py --check $$< --limits signoff/$(TOP)$(3).limits.toml --goals $(FLAT_GOALS_$(2))
 endef
 
-$(eval $(call flat_rule,build/$(TOP)/flat,build/$(TOP)/final/$(TOP).lef,))
+$(eval $(call flat_rule,build/$(TOP)/flat,126.75,,build/$(TOP)/final/$(TOP).lef,))
+$(eval $(call flat_rule,build/$(TOP)/flat_150mhz,150,_150mhz,build/$(TOP)/final/$(TOP).lef,))
+
+# make flat-timing runs both grades
+flat-timing: build/$(TOP)/flat_150mhz/figures.txt
 
 # Utilization of each final layout, and the outline that the targets imply
 define outline_rule

@@ -1,26 +1,31 @@
 #!/usr/bin/env python3
-"""Read-back of a level's hand-off views against its final stage and routed figures.
+"""Read-back of a level's hand-off views at one speed grade against its final stage and routed figures.
 
-  views_check.py --design NAME [--build DIR] [--routed DIR] --runs DIR [--flat DIR] --out FILE
+  views_check.py --design NAME --limits LIMITS [--sdc-suffix SUFFIX] [--build DIR] [--routed DIR]
+                 --runs DIR [--flat DIR] --out FILE
 
 DIR holds one folder a session, each with one corner loaded: views-MODE-CORNER
-(the hand-off files and the standalone constraints of that mode and corner)
-and final-MODE-CORNER (the final stage's files and the committed constraints,
+(the hand-off files and the standalone constraints of that mode and corner,
+such as gifhorn_150mhz_func_slow.sdc for the suffix _150mhz) and
+final-MODE-CORNER (the final stage's files and the committed constraints,
 layout mode included), each with figures.txt, constraints.txt and
 session.log. With both corners in one session the fast corner's clock
 arrival mixed in the slow one's, so no figure comes from such a session. The
-check fails on a missing file or figure, on constraints of another mode or
-corner, on any warning while the constraints are read or from check_setup,
-and on a difference beyond the tolerances below. The routed figures come
-from the final stage in build/NAME, or in --build DIR for a level built
-elsewhere, such as an ECO's. --routed DIR names another routed run for a
-level whose final stage is a copy without its figures, such as the ECO top.
+check fails on a missing file or figure, on constraints of another mode,
+corner or grade, on a clk period in any mode of either source other than
+the one in LIMITS (the grade's locked limits), on any warning while the
+constraints are read or from check_setup, and on a difference beyond the
+tolerances below. The routed figures come from the final stage in
+build/NAME, or in --build DIR for a level built elsewhere. --routed DIR
+names another routed run for a level whose final stage is a copy without
+its figures.
 """
 
 import argparse
 import pathlib
 import re
 import sys
+import tomllib
 
 MODES = ("func", "scan_shift", "scan_capture", "mbist")
 CORNERS = ("slow", "fast")
@@ -33,6 +38,8 @@ SAME_NS = 0.001
 ROUTED_NS = None
 # The views' latest clk sink against flat timing's, both in the open timer
 FLAT_NS = 0.005
+# clk's period against the grade's locked limits: equal as printed
+PERIOD_NS = 0.001
 SLACK_KINDS = ("setup_wns", "setup_tns", "hold_wns", "hold_tns")
 # What check_setup is expected to list, and why. The asynchronous resets take
 # no input delay, since the constraints bound them with set_max_delay instead.
@@ -43,6 +50,7 @@ KNOWN_SETUP = (
     ("unconstrained endpoint", re.compile(r"^u_partition\d+/rst_n$")),
 )
 LATENCY_KINDS = ("latency_min", "latency_max")
+PERIOD = "clock_period_ns"
 
 
 def read_figures(path):
@@ -51,6 +59,21 @@ def read_figures(path):
         fields = line.split()
         figures[fields[0]] = (float(fields[1]), fields[2] if len(fields) > 2 else "")
     return figures
+
+
+def locked_periods(path):
+    """clk's period in each mode, from the first [[timing.clock]] entry that matches, as sign-off binds it."""
+    with open(path, "rb") as stream:
+        clocks = tomllib.load(stream).get("timing", {}).get("clock", [])
+    periods = {}
+    for mode in MODES:
+        for clock in clocks:
+            if clock.get("name") in ("clk", "*") and mode in clock.get("modes", MODES) and "period_ns" in clock:
+                periods[mode] = float(clock["period_ns"])
+                break
+        else:
+            raise ValueError(f"{path}: no period of clk in the {mode} mode")
+    return periods
 
 
 def names(corner):
@@ -62,8 +85,8 @@ def read_run(folder, corner, constraints):
     if [pathlib.Path(name).name for name in read] != constraints:
         raise ValueError(f"{folder}: read {' '.join(read) or 'no constraints'}, not {' '.join(constraints)}")
     figures = read_figures(folder / "figures.txt")
-    missing = [name for name in names(corner) if name not in figures]
-    others = [name for name in figures if not name.endswith(f"_{corner}_ns")]
+    missing = [name for name in names(corner) + [PERIOD] if name not in figures]
+    others = [name for name in figures if not name.endswith(f"_{corner}_ns") and name != PERIOD]
     if others:
         raise ValueError(f"{folder}/figures.txt: figures of another corner: {', '.join(others)}")
     if missing:
@@ -106,6 +129,8 @@ def routed_latency(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True)
+    parser.add_argument("--limits", required=True)
+    parser.add_argument("--sdc-suffix", default="")
     parser.add_argument("--build")
     parser.add_argument("--routed")
     parser.add_argument("--runs", required=True)
@@ -134,7 +159,8 @@ def main():
         for source in ("views", "final"):
             for mode in MODES + (("layout",) if source == "final" else ()):
                 for corner in CORNERS:
-                    constraints = [f"{options.design}_{mode}_{corner}.sdc"] if source == "views" else committed
+                    constraints = [f"{options.design}{options.sdc_suffix}_{mode}_{corner}.sdc"] \
+                        if source == "views" else committed
                     runs[source, mode, corner] = read_run(runs_dir / f"{source}-{mode}-{corner}", corner,
                                                           constraints)
 
@@ -151,6 +177,14 @@ def main():
             if run["unannotated"] != reference:
                 failures.append(f"{session}: {run['unannotated']} unannotated drivers, not "
                                 f"{reference} as the final stage")
+
+        periods = locked_periods(options.limits)
+        rows.append(f"# clk's period against {options.limits}: value, reference, difference")
+        for source in ("views", "final"):
+            for mode in MODES:
+                for corner in CORNERS:
+                    compare(f"{source}-{mode}-{corner} {PERIOD}", runs[source, mode, corner]["figures"][PERIOD][0],
+                            periods[mode], PERIOD_NS)
 
         rows.append("# views against the final stage with the committed constraints: value, reference, difference")
         for mode in MODES:
@@ -193,7 +227,8 @@ def main():
         failures.append(f"cannot check: {error}")
 
     text = "\n".join(rows + [f"FAIL {line}" for line in failures]
-                     + [f"views-check {options.design}: {'FAIL' if failures else 'PASS'}"]) + "\n"
+                     + [f"views-check {options.design} against {options.limits}: "
+                        f"{'FAIL' if failures else 'PASS'}"]) + "\n"
     pathlib.Path(options.out).write_text(text)
     sys.stdout.write(text)
     return 1 if failures else 0

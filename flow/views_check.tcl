@@ -21,6 +21,7 @@ close $stream
 set_propagated_clock [all_clocks]
 
 set figures [open $out/figures.txt w]
+puts $figures [format "clock_period_ns %.3f" [get_property [get_clocks clk] period]]
 foreach corner $corners {
   puts $figures [format "setup_wns_%s_ns %.3f" $corner [sta::worst_slack -max -scene $corner]]
   puts $figures [format "setup_tns_%s_ns %.3f" $corner [sta::total_negative_slack -max -scene $corner]]

@@ -9,7 +9,7 @@ set_thread_count 2
 
 # Files of a level, from its final stage or from its hand-off folder.
 # VIEWS_BUILD holds the final stage of the level itself when it is not built
-# in build/DESIGN, such as an ECO's, and FLOW_BLOCK_VIEWS a hard block's views
+# in build/DESIGN, and FLOW_BLOCK_VIEWS a hard block's views
 # when not its own final stage, named from the block's build folder as the
 # layout stages name them.
 proc view_file {level name} {

@@ -1,4 +1,4 @@
-# Standalone constraints of one mode at one corner for a routed level's hand-off views
+# Standalone constraints of one mode at one corner and speed grade for a routed level's hand-off views
 
 # The committed constraints are read on the routed level as sign-off reads
 # them, one corner a session, and every constraint command they run is
@@ -10,6 +10,10 @@ if {$mode ni {func scan_shift scan_capture mbist}} {
   error "SDC_MODE $mode is not a hand-off mode"
 }
 set output $::env(VIEWS_SDC_OUT)
+if {![info exists ::env(SDC_GRADE)]} {
+  error "SDC_GRADE must name the speed grade that the constraints are written for"
+}
+set grade $::env(SDC_GRADE)
 set ::env(VIEWS_SOURCE) final
 
 # The port budgets' reference register is the one nearest the mean clock
@@ -156,7 +160,8 @@ foreach file $sdc_files {
 
 set clock_commands {create_clock create_generated_clock set_clock_uncertainty set_clock_latency set_clock_transition}
 set text {}
-lappend text "# $design constraints in the $mode mode at the $corners corner, for the routed level's hand-off views"
+lappend text "# $design constraints at the $grade MHz speed grade in the $mode mode at the $corners corner,"
+lappend text "# for the routed level's hand-off views."
 lappend text "# Read from [join [lmap file $sdc_files { file tail $file }] { and }] on the final layout."
 lappend text "# Port budgets count from the clock's arrival at the -reference_pin register, the one"
 lappend text "# nearest the mean arrival of the level's own registers at the $corners corner."

@@ -20,12 +20,54 @@ partition_cores=8-11
 side_cores=12-13
 antenna_cores=14
 
-# Sources: bench, mutants and coverage of one level through sign-off
+# Speed grades: a step without a grade in its name runs at 126.75 MHz, as
+# the sign-off configurations are named, and one with _150mhz at 150 MHz.
+# Mutants and coverage run once a level, at 150 MHz, since the bench runs
+# without delays.
+
+# Sources: the bench at both grades, mutants and coverage of one level through sign-off
 sources() {
   local level=$1
   step bench_$level make check-$level
-  step mutants_$level make mutants-$level
-  step coverage_$level make coverage-$level
+  step bench_${level}_150mhz make check-$level-150mhz
+  step mutants_${level}_150mhz make mutants-$level-150mhz
+  step coverage_${level}_150mhz make coverage-$level-150mhz
+}
+
+# The layout lane writes whether the layout is there to read; a lane that
+# waits for it takes the reason when it is not
+layout_state=$logs/layout.state
+rm -f "$layout_state"
+await_layout() {
+  local waited=0
+  while [ ! -s "$layout_state" ] && [ $waited -lt 3600 ]; do
+    sleep 10
+    waited=$((waited + 10))
+  done
+  if [ ! -s "$layout_state" ]; then
+    blocked="the layout lane gave no verdict within an hour"
+  elif [ "$(cat "$layout_state")" != done ]; then
+    blocked=$(cat "$layout_state")
+  fi
+}
+
+# Sign-off's layout and timing groups on one routed level at both grades
+routed() {
+  local level=$1
+  await_layout
+  step routed_${level}_150mhz make routed-$level-150mhz
+  step routed_$level make routed-$level
+}
+
+# A level's own lane: its sources, the top's own mutants of the miss flag, then
+# the routed checks once the layout is there
+level_checks() {
+  local level=$1
+  sources $level
+  if [ $level = top ]; then
+    step miss_flag_mutants make miss-flag-mutants
+  fi
+  routed $level
 }
 
 # Reference model, documents and own simulations on the RTL
@@ -33,7 +75,7 @@ own_checks() {
   step model python3 model/test_model.py
   step cases_regenerate bash -c 'rm -rf build/ci/cases && python3 tests/cases/generate.py --output build/ci/cases && diff -r -q -x __pycache__ -x generate.py build/ci/cases tests/cases'
   step documents bash -c 'for f in doc/*.rst runs/*.rst tools/README.rst; do /usr/bin/python3 -m docutils --halt=warning "$f" /dev/null || exit 1; done'
-  step lanes1 tests/lanes1/run.sh build/ci/lanes1
+  step lanes1 make lanes1
   step reset_x tests/reset_x/run.sh build/ci/reset_x
   step virus_activity tests/virus/run.sh build/ci/virus
 }
@@ -44,6 +86,8 @@ short_checks() {
   step supply_landings python3 tests/supply_taps.py signoff/gifhorn_partition.common.toml \
     build/gifhorn_partition/final/supply_landings.toml
   step spare_inventory make spare-inventory
+  step early_partition_150mhz make early-partition-150mhz
+  step early_top_150mhz make early-top-150mhz
   step early_partition make early-partition
   step early_top make early-top
   step scan_partition env SCAN_STAGE=final tests/scan/run.sh gifhorn_partition build/ci/scan_partition
@@ -63,6 +107,7 @@ layout_and_checks() {
   if [ -z "$blocked" ] && ! make -q $layout_targets; then
     blocked="the layout targets are not up to date after the layout step"
   fi
+  echo "${blocked:-done}" > "$layout_state"
 
   lane $antenna_cores step antenna_top env ANTENNA_THREADS=1 \
     tests/antenna/run.sh build/gifhorn/final/gifhorn.gds gifhorn build/ci/antenna_top
@@ -70,21 +115,15 @@ layout_and_checks() {
   lane $side_cores short_checks
   local short=$!
 
-  # Placed check, flat timing runs and outline: two sessions of two threads at a time
+  # Placed check, flat timing runs of both grades and outline: two sessions of two threads at a time
   step flow_checks make -j 2 $(make -s print-CI_FLOW_TARGETS)
-  step flat_timing python3 flow/flat_summary.py --check build/gifhorn/flat/figures.txt
-  step routed_partition make routed-partition
-  step routed_top make routed-top
+  step flat_timing_150mhz make flat-timing-check-150mhz
+  step flat_timing make flat-timing-check
   step equivalence make equiv EQUIV_STAGE=$(make -s print-CI_EQUIV_STAGE)
-  step views make views views-check VIEWS_CPUS=$layout_cores
 
-  # Release 2.1: the miss flag ECO on the routed partition through detailed
-  # routing, the sign-off's equivalence and frozen checks on it, and the
-  # project's own proof of it with its failing case
-  step eco_route make eco-partition eco-synth PLACE_CPUS=$layout_cores
-  step eco_equiv signoff run signoff/gifhorn_partition_miss_flag.toml --only equiv,frozen -j 4 \
-    --out build/signoff/gifhorn_partition_miss_flag.ci
-  step eco_equiv_own make eco-equiv eco-equiv-fault EQUIV_CPUS=$layout_cores
+  # Views of both levels, then their read-back at each grade, the two levels side by side
+  step views_150mhz make -j 2 views views-check-150mhz VIEWS_CPUS=$layout_cores
+  step views make -j 2 views-check VIEWS_CPUS=$layout_cores
 
   finish $antenna antenna
   finish $short short_checks
@@ -92,16 +131,16 @@ layout_and_checks() {
 
 lane $layout_cores layout_and_checks
 layout=$!
-lane $top_cores sources top
+lane $top_cores level_checks top
 top=$!
-lane $partition_cores sources partition
+lane $partition_cores level_checks partition
 partition=$!
 lane $side_cores own_checks
 own=$!
 
 finish $layout layout
-finish $top sources_top
-finish $partition sources_partition
+finish $top top
+finish $partition partition
 finish $own own_checks
 
 count_steps

@@ -3,10 +3,10 @@
 # Usage: tests/mbist_gate/run.sh BUILD_FOLDER
 # MBIST_GATE_PLUSARGS is added to every fault run. With +fault_expect=passed or
 # +fault_release=never (bad inputs) the fault runs, and so the script, must fail.
-# MBIST_GATE_TOP_NETLIST takes another top netlist, such as an ECO's, with the
-# partition's as built, and MBIST_GATE_PARTITION_NETLIST another partition
-# netlist. MBIST_GATE_SOURCES names a folder that holds the
-# design.json, rtl/ and tb/ to run it with, such as the ECO's patched copy.
+# MBIST_GATE_TOP_NETLIST takes another top netlist, with the partition's as
+# built, and MBIST_GATE_PARTITION_NETLIST another partition netlist.
+# MBIST_GATE_SOURCES names a folder that holds the design.json, rtl/ and tb/
+# to run it with, such as a patched copy.
 set -euo pipefail
 
 usage="usage: tests/mbist_gate/run.sh BUILD_FOLDER"
@@ -58,13 +58,19 @@ bench="${sources}rtl/gifhorn_pkg.sv ${sources}tb/gifhorn_tap_driver.sv ${sources
 # The clean test, then one stuck bit in a ring of partition 1, a bank of
 # partition 0 and the report queue's upper macro. The bench checks the status
 # and the reports after the hand-back, and we check the idle test's length.
+# Every run is at 150 MHz (6.667 ns), the grade whose timing is closed, and
+# the clean test also at 126.75 MHz. With zero delay the period only moves clk
+# against TCK, so the TAP handshake lands on other clk edges at each grade.
+# The fault runs check the same status bits at either grade, so they run once.
 idle_bist_cycles=5160
 status=0
-for run in clean ring bank queue; do
-  plusargs=(+test=mbist +period_ns=7.889)
-  if [ "$run" != clean ]; then
-    plusargs+=("+fault=$run" ${MBIST_GATE_PLUSARGS:-})
-  fi
+for run in clean clean_126.75mhz ring bank queue; do
+  plusargs=(+test=mbist +period_ns=6.667)
+  case $run in
+    clean) ;;
+    clean_126.75mhz) plusargs=(+test=mbist +period_ns=7.889) ;;
+    *) plusargs+=("+fault=$run" ${MBIST_GATE_PLUSARGS:-}) ;;
+  esac
   log=$build/$run.log
   run_start=$(date +%s)
   run_status=0

@@ -4,7 +4,6 @@
 
 module reset_x_tb;
 
-  localparam realtime CLK_PERIOD = 7.889ns;
   localparam realtime TCK_PERIOD = 50ns;
   localparam int RESET_CYCLES = 4;
   localparam int IDLE_CYCLES = 400;
@@ -26,7 +25,17 @@ module reset_x_tb;
   int          failures_by_signal [string];
   string       phase = "start";
 
-  always #(CLK_PERIOD / 2) clk = ~clk;
+  // clk at the speed grade's period, 6.667 ns unless +period_ns gives another
+  realtime     clk_period = 6.667ns;
+  real         period_ns;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      clk_period = period_ns * 1ns;
+    end
+    $display("clk period %.3f ns", clk_period / 1ns);
+    forever #(clk_period / 2) clk = ~clk;
+  end
   always #(TCK_PERIOD / 2) tck = ~tck;
 
   // device, idle: no samples, reports taken, TAP held in Test-Logic-Reset
@@ -150,7 +159,7 @@ module reset_x_tb;
         checking = 1'b1;
       end
       begin
-        #(RESET_CYCLES * CLK_PERIOD);
+        #(RESET_CYCLES * clk_period);
         rst_n = 1'b1;
         phase = "idle";
       end

@@ -44,26 +44,33 @@ for macro in $macros; do
 done
 
 # One run from an unknown state, then runs from random start states, in which
-# the design holds no unknown bit and the checks of the values still apply
+# the design holds no unknown bit and the checks of the values still apply.
+# Each runs at both speed grades: rst_n is held for a count of clk cycles and
+# trst_n for one TCK period, so the gap between their releases moves with the grade.
 status=0
-for run in unknown random1 random2 random3; do
-  start=$(date +%s)
-  options=(--top reset_x_tb --no-timing --define FUNCTIONAL)
-  case $run in
-    unknown) options+=(--seed 1) ;;
-    random*) options+=(--seed "${run#random}" --random-start gifhorn) ;;
-  esac
-  run_status=0
-  timeout 300 tools/simulate.sh "${options[@]}" $models $rtl tests/reset_x/reset_x_tb.sv \
-    > "$build/$run.log" 2>&1 || run_status=$?
-  seconds=$(( $(date +%s) - start ))
-  if [ "$run_status" -ne 0 ] || [ "$(grep -c '^RESET X PASS' "$build/$run.log")" -ne 1 ]; then
-    grep -v '^ *$' "$build/$run.log" | tail -15
-    echo "reset x: $run start state: FAIL (status $run_status, $seconds s, see $build/$run.log)"
-    status=1
-  else
-    echo "reset x: $run start state: $(grep '^falling clk edges' "$build/$run.log"), PASS in $seconds s"
-  fi
+for period in 6.667 7.889; do
+  for run in unknown random1 random2 random3; do
+    start=$(date +%s)
+    options=(--top reset_x_tb --no-timing --define FUNCTIONAL)
+    case $run in
+      unknown) options+=(--seed 1) ;;
+      random*) options+=(--seed "${run#random}" --random-start gifhorn) ;;
+    esac
+    log=$build/${run}_$period.log
+    run_status=0
+    timeout 300 tools/simulate.sh "${options[@]}" $models $rtl tests/reset_x/reset_x_tb.sv "+period_ns=$period" \
+      > "$log" 2>&1 || run_status=$?
+    seconds=$(( $(date +%s) - start ))
+    ran=$(sed -n 's/^clk period \([0-9.]*\) ns$/\1/p' "$log")
+    if [ "$run_status" -ne 0 ] || [ "$(grep -c '^RESET X PASS' "$log")" -ne 1 ] || [ "$ran" != "$period" ]; then
+      grep -v '^ *$' "$log" | tail -15
+      echo "reset x: $run start state at $period ns: FAIL (status $run_status, clk period ${ran:-not printed} ns," \
+        "$seconds s, see $log)"
+      status=1
+    else
+      echo "reset x: $run start state at $period ns: $(grep '^falling clk edges' "$log"), PASS in $seconds s"
+    fi
+  done
 done
 
 if [ "$status" -ne 0 ]; then

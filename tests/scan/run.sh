@@ -4,9 +4,9 @@
 # SCAN_STAGE names another layout stage than place. SCAN_NETLIST, and for the
 # top SCAN_PARTITION_NETLIST, take a netlist in place of the one written from the DEF.
 # SCAN_TOP_BUILD takes the top's DEF and chain order file from another build
-# folder than build/gifhorn, such as an ECO's, with the partition's as built.
+# folder than build/gifhorn, with the partition's as built.
 # SCAN_PARTITION_BUILD and SCAN_PARTITION_VIEWS take the partition's DEF and
-# its abstract from another build, such as an ECO's, and SCAN_PARTITION_CHAINS
+# its abstract from another build, and SCAN_PARTITION_CHAINS
 # the chain order file that build wrote, where it changed the chains.
 # SCAN_BREAK=PORT:POSITION runs a copy of the level's own netlist in which that
 # flop of the chain on scan_in[PORT] skips the flop before it; the run must fail.

@@ -63,15 +63,30 @@ verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -W
 make -s -C "$build/obj" -f Vbench.mk -j 2 OPT_FAST=-O1 OPT_GLOBAL=-O1 > "$build/compile.log" 2>&1 \
   || { tail -20 "$build/compile.log"; echo "status_delay: the bench does not compile"; exit 1; }
 
+# Both grades, since the request crosses from TCK at 20 MHz and so arrives
+# at another clk edge at each period. Each run takes a few seconds.
 status=0
-"$build/obj/bench" +verilator+seed+1 +test=mbist +period_ns=7.889 +cases="$root/tests/cases" > "$build/run.log" 2>&1 || status=$?
-grep -e 'status report' -e 'BENCH' "$build/run.log" | head -20
+for period in 6.667 7.889; do
+  log=$build/run_$period.log
+  run_status=0
+  "$build/obj/bench" +verilator+seed+1 +test=mbist +period_ns=$period +cases="$root/tests/cases" > "$log" 2>&1 \
+    || run_status=$?
+  echo "status_delay: clk period $period ns"
+  grep -e 'status report' -e 'BENCH' "$log" | head -20
 
-# The delay line must be there, and the verdict is the last line before the simulator's own report
-grep -q 'status report on m_axis [0-9]* cycles after its request' "$build/run.log" \
-  || { echo "status_delay: the bench printed no status report delay"; exit 1; }
-verdict=$(grep -v -e '^- ' -e '^FIGURE ' -e '^SIGNOFF ' -e '^$' "$build/run.log" | tail -1)
-if [ "$status" -ne 0 ] || [ "$verdict" != "BENCH PASS" ] || grep -q -e 'BENCH FAIL' -e '%Error' "$build/run.log"; then
+  # The delay line must be there, and the verdict is the last line before the simulator's own report
+  if ! grep -q 'status report on m_axis [0-9]* cycles after its request' "$log"; then
+    echo "status_delay: the bench printed no status report delay at $period ns"
+    status=1
+    continue
+  fi
+  verdict=$(grep -v -e '^- ' -e '^FIGURE ' -e '^SIGNOFF ' -e '^$' "$log" | tail -1)
+  if [ "$run_status" -ne 0 ] || [ "$verdict" != "BENCH PASS" ] || grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
+    echo "status_delay: FAIL at $period ns"
+    status=1
+  fi
+done
+if [ "$status" -ne 0 ]; then
   echo "status_delay: FAIL"
   exit 1
 fi

@@ -38,10 +38,12 @@ awk 'previous == "200002" && $0 == "200001" { $0 = "200000"; changed++ } { print
   || { echo "virus activity: no single CONTROL write of 1 found in the virus case"; exit 1; }
 cp tests/cases/virus/expected.hex "$build/cases_without_bit/virus/"
 
-# both runs side by side
-timeout 300 "$build/obj/bench" +verilator+seed+1 +test=virus +period_ns=7.889 > "$build/with_bit.log" 2>&1 &
+# Both runs side by side, at 150 MHz only. That grade's virus power is the
+# one that the IR limit holds at, and the activity counts cycles, which no
+# period changes.
+timeout 300 "$build/obj/bench" +verilator+seed+1 +test=virus +period_ns=6.667 > "$build/with_bit.log" 2>&1 &
 with_pid=$!
-timeout 300 "$build/obj/bench" +verilator+seed+1 +test=virus +period_ns=7.889 +cases="$build/cases_without_bit" \
+timeout 300 "$build/obj/bench" +verilator+seed+1 +test=virus +period_ns=6.667 +cases="$build/cases_without_bit" \
   > "$build/without_bit.log" 2>&1 &
 without_pid=$!
 with_status=0
