@@ -126,3 +126,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 # around capture (the +test=resets run covers release of each reset alone and together).
 set_max_delay $func_period -ignore_clock_latency -from [get_ports {rst_n trst_n}]
 set_false_path -hold -from [get_ports {rst_n trst_n}]
+
+# Under test_mode a partition's own reset tree takes up to 2.5 ns from its rst_n
+# pin to its registers at the slow corner (flat timing), so the top keeps its
+# share of that period to 3 ns. The wire ends at a block's pin, where the top's
+# repair would otherwise see no check, and it had left 4.4 ns of weak repeaters.
+set_max_delay 3.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_partition*/rst_n]
