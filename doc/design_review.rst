@@ -630,25 +630,25 @@ from the testbench runs and the records in the runs folder at the trial netlist.
      - major
      - The insertion goals were at risk and unchecked: the plan quoted the tree builder's own estimate, while flat timing of a routed 150 MHz layout read 1.92 ns in a partition and 3.18 ns in the block against 1.832 and 3.007 ns.
      - Flat timing checks the insertion goals at both grades; the specification quotes routed flat figures.
-     - flat timing at both grades: 1.63 ns in a partition, 2.55 ns in the block
+     - flat timing at both grades: 1.72 ns in a partition, 2.72 ns in the block
      - done
    * - R58
      - major
      - The ring lead and write-side figures in the plan came from a two-buffer trunk, not the committed one-buffer trunk, and the fast corner and the mbist and scan_capture modes were not given; the older sections still gave 0.83 ns and release 2.0's figures.
      - The section "Clock tree" gives the flat figures of the committed layout at both corners, and the modes.
-     - flat timing of the 3.0 layout in func, mbist and scan_capture at both corners (lead 1.08 ns slow, 0.42 ns fast; ring write setup +4.0 ns; read hold +1.8 ns fast)
+     - flat timing of the 3.0 layout in func, mbist and scan_capture at both corners (lead 1.21 ns slow, 0.51 ns fast; ring write setup +4.06 ns; read hold +1.72 ns fast)
      - done
    * - R59
      - minor
      - The partition's timing view gives a minimum clock tree path of 0.48 ns, the rings' clock pins, where release 1.0 gave 0.74 ns; a top that balances to the view's range would clock its interface registers early and lose hold at the partition inputs.
      - The top's tree balances to the partition's register insertion as before; flat hold at the fast corner is the check, and the integration notes give the view's figures and what they stand for.
-     - flat timing at the fast corner (hold +0.106 ns against +0.063)
+     - flat timing at the fast corner (hold +0.120 ns against +0.063)
      - done
    * - R60
      - minor
      - The plan's class "flat, across the partitions' edges" was the ring read counted twice, and the top's tree settings changed with no top built.
-     - The table names the flat worst path as the ring read; the top was built with the new settings, and flat timing gives the trunk and block insertion.
-     - flat timing of the 3.0 layout (block insertion 2.55 ns, edge paths over 1 ns)
+     - The top was built with the new settings, and flat timing gives the block insertion. The class is not the ring read: flat timing of every mode showed the reset path under test_mode across the partitions' edges at -0.37 ns at 6.667 ns, which the top's constraints now bound (3 ns to the partitions' rst_n pins); the specification says so.
+     - flat timing of the 3.0 layout in every mode at both grades (scan_capture +2.07 ns on that path, block insertion 2.72 ns)
      - done
    * - R61
      - major

@@ -270,3 +270,46 @@ longest being ``preamble_sf9`` at 315,419 cycles. The LANES = 1 run
 (``tests/lanes1/run.sh``) passes with the same bench.
 
 Not run: gatesim, other seeds of the draw and a whole ``--release`` run.
+
+Release 3.0
+-----------
+
+Release 3.0's RTL carries the miss flag, and the bench is release 2.1's,
+as locked. Sign-off's mutants and coverage ran on the RTL of ``ec9962e``
+(the RTL has not changed since) with ``--only mutants,coverage`` at both
+levels of the 150 MHz grade, since sign-off refuses ``--release`` beside
+``--only``; the figures are held against the release bars by hand here and
+by the whole release runs in ``runs/release.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Level
+     - Lines and branches (main bench alone)
+     - Mutants (main bench alone)
+     - Control mutants (main bench alone)
+   * - ``gifhorn_partition_150mhz``
+     - 100% and 100% (99.5% and 99.5%)
+     - 28 of 30 (27 of 30)
+     - 18 of 20 (17 of 20)
+   * - ``gifhorn_150mhz``
+     - 100% and 99.85% (99.5% and 99.4%)
+     - 29 of 30 (29 of 30)
+     - 20 of 20 (19 of 20)
+
+The bars are 90% of lines and branches, 26 of 30 mutants and 14 of 20
+control mutants. The survivors are those that release 2.0 lists (the
+CONTROL address compare's bit 4, a tracker's ``clear`` stuck at 0, the
+ring writer's ``buffer_valid_q`` and a lane's ``operand_valid_q`` without
+reset in the partition, a BIST drain count bit at the top), and the one
+uncovered branch is the merger's saturation at 255 waiting requests. The
+draw's mutant 96, the flag written 1 by a clear, was proved equivalent.
+
+The miss flag's 24 own mutants now run on copies of ``rtl/`` against the
+locked bench at 6.667 ns (``make miss-flag-mutants``, 550 s): 21 are
+caught (17 by ``preamble_all``, 3 by ``contexts``, 1 by ``toggles``) and
+the 3 listed in ``tests/miss_flag_mutants/no_output_change.txt`` survive.
+The runner failed, as it must, on the harmless reordered clear given as a
+mutant (0 caught of 1) and on a listed name without its patch. The
+LANES = 1 run passes at 7.889 and at 6.667 ns (``make lanes1``).

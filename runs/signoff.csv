@@ -3,19 +3,36 @@ gifhorn,bench_cycles,127747
 gifhorn,bench_samples_per_kcycle,259.1
 gifhorn,bench_virus_end_ns,1.0078e+06
 gifhorn,bench_virus_start_ns,684663
-gifhorn,cell_area_um2,107980
+gifhorn,cell_area_um2,109053
 gifhorn,core_area_um2,6.91692e+06
 gifhorn,die_area_um2,6.962e+06
-gifhorn,excepted_endpoints,1544
-gifhorn,exceptions,12
-gifhorn,hold_slack_ns,0.112014
-gifhorn,max_delays_ns,7.889
+gifhorn,excepted_endpoints,1560
+gifhorn,exceptions,13
+gifhorn,hold_slack_ns,0.120078
+gifhorn,max_delays_ns,10.889
 gifhorn,period_ns,7.889
-gifhorn,power_mw,372.35
-gifhorn,setup_slack_ns,1.73403
-gifhorn,synth_cells,3250
+gifhorn,power_mw,386.255
+gifhorn,setup_slack_ns,1.74528
+gifhorn,synth_cells,3255
 gifhorn,timed_endpoints,9032
-gifhorn,wire_length_um,858796
+gifhorn,wire_length_um,880627
+gifhorn_150mhz,bench_cycles,127747
+gifhorn_150mhz,bench_samples_per_kcycle,259.1
+gifhorn_150mhz,bench_virus_end_ns,851689
+gifhorn_150mhz,bench_virus_start_ns,578609
+gifhorn_150mhz,cell_area_um2,109053
+gifhorn_150mhz,core_area_um2,6.91692e+06
+gifhorn_150mhz,die_area_um2,6.962e+06
+gifhorn_150mhz,excepted_endpoints,1560
+gifhorn_150mhz,exceptions,13
+gifhorn_150mhz,hold_slack_ns,0.120078
+gifhorn_150mhz,max_delays_ns,9.667
+gifhorn_150mhz,period_ns,6.667
+gifhorn_150mhz,power_mw,457.023
+gifhorn_150mhz,setup_slack_ns,0.523285
+gifhorn_150mhz,synth_cells,3255
+gifhorn_150mhz,timed_endpoints,9032
+gifhorn_150mhz,wire_length_um,880627
 gifhorn_channel_enable,bench_cycles,127747
 gifhorn_channel_enable,bench_samples_per_kcycle,259.1
 gifhorn_channel_enable,bench_virus_end_ns,1.0078e+06
@@ -33,54 +50,37 @@ gifhorn_channel_enable,setup_slack_ns,1.37632
 gifhorn_channel_enable,synth_cells,3246
 gifhorn_channel_enable,timed_endpoints,8816
 gifhorn_channel_enable,wire_length_um,834637
-gifhorn_miss_flag,bench_cycles,127747
-gifhorn_miss_flag,bench_samples_per_kcycle,259.1
-gifhorn_miss_flag,bench_virus_end_ns,1.0078e+06
-gifhorn_miss_flag,bench_virus_start_ns,684663
-gifhorn_miss_flag,cell_area_um2,107980
-gifhorn_miss_flag,core_area_um2,6.91692e+06
-gifhorn_miss_flag,die_area_um2,6.962e+06
-gifhorn_miss_flag,excepted_endpoints,1544
-gifhorn_miss_flag,exceptions,12
-gifhorn_miss_flag,hold_slack_ns,0.112014
-gifhorn_miss_flag,max_delays_ns,7.889
-gifhorn_miss_flag,period_ns,7.889
-gifhorn_miss_flag,power_mw,372.539
-gifhorn_miss_flag,setup_slack_ns,1.73403
-gifhorn_miss_flag,synth_cells,3250
-gifhorn_miss_flag,timed_endpoints,9032
-gifhorn_miss_flag,wire_length_um,858796
 gifhorn_partition,bench_cycles,127747
 gifhorn_partition,bench_samples_per_kcycle,259.1
 gifhorn_partition,bench_virus_end_ns,1.0078e+06
 gifhorn_partition,bench_virus_start_ns,684663
-gifhorn_partition,cell_area_um2,513403
+gifhorn_partition,cell_area_um2,528498
 gifhorn_partition,core_area_um2,1.47508e+06
 gifhorn_partition,die_area_um2,1.495e+06
-gifhorn_partition,excepted_endpoints,3844
+gifhorn_partition,excepted_endpoints,3996
 gifhorn_partition,exceptions,8
-gifhorn_partition,hold_slack_ns,0.131423
+gifhorn_partition,hold_slack_ns,0.141042
 gifhorn_partition,max_delays_ns,7.889
 gifhorn_partition,period_ns,7.889
-gifhorn_partition,power_mw,89.7459
-gifhorn_partition,setup_slack_ns,1.21534
-gifhorn_partition,synth_cells,26691
-gifhorn_partition,timed_endpoints,35002
-gifhorn_partition,wire_length_um,1.63312e+06
-gifhorn_partition_miss_flag,bench_cycles,127747
-gifhorn_partition_miss_flag,bench_samples_per_kcycle,259.1
-gifhorn_partition_miss_flag,bench_virus_end_ns,1.0078e+06
-gifhorn_partition_miss_flag,bench_virus_start_ns,684663
-gifhorn_partition_miss_flag,cell_area_um2,513403
-gifhorn_partition_miss_flag,core_area_um2,1.47508e+06
-gifhorn_partition_miss_flag,die_area_um2,1.495e+06
-gifhorn_partition_miss_flag,excepted_endpoints,3844
-gifhorn_partition_miss_flag,exceptions,8
-gifhorn_partition_miss_flag,hold_slack_ns,0.108865
-gifhorn_partition_miss_flag,max_delays_ns,7.889
-gifhorn_partition_miss_flag,period_ns,7.889
-gifhorn_partition_miss_flag,power_mw,89.7931
-gifhorn_partition_miss_flag,setup_slack_ns,0.598472
-gifhorn_partition_miss_flag,synth_cells,26799
-gifhorn_partition_miss_flag,timed_endpoints,35162
-gifhorn_partition_miss_flag,wire_length_um,1.67797e+06
+gifhorn_partition,power_mw,93.0773
+gifhorn_partition,setup_slack_ns,1.51212
+gifhorn_partition,synth_cells,27304
+gifhorn_partition,timed_endpoints,35314
+gifhorn_partition,wire_length_um,1.68335e+06
+gifhorn_partition_150mhz,bench_cycles,127747
+gifhorn_partition_150mhz,bench_samples_per_kcycle,259.1
+gifhorn_partition_150mhz,bench_virus_end_ns,851689
+gifhorn_partition_150mhz,bench_virus_start_ns,578609
+gifhorn_partition_150mhz,cell_area_um2,528498
+gifhorn_partition_150mhz,core_area_um2,1.47508e+06
+gifhorn_partition_150mhz,die_area_um2,1.495e+06
+gifhorn_partition_150mhz,excepted_endpoints,3996
+gifhorn_partition_150mhz,exceptions,8
+gifhorn_partition_150mhz,hold_slack_ns,0.141042
+gifhorn_partition_150mhz,max_delays_ns,6.667
+gifhorn_partition_150mhz,period_ns,6.667
+gifhorn_partition_150mhz,power_mw,110.135
+gifhorn_partition_150mhz,setup_slack_ns,0.290121
+gifhorn_partition_150mhz,synth_cells,27304
+gifhorn_partition_150mhz,timed_endpoints,35314
+gifhorn_partition_150mhz,wire_length_um,1.68335e+06
