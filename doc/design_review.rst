@@ -601,7 +601,6 @@ from the testbench runs and the records in the runs folder at the trial netlist.
      - Correct the record.
      - this record
      - done
-
    * - R53
      - serious
      - The 150 MHz grade was never signed off: make signoff and CI still called the removed ECO targets (make stopped at the layout step), and every step used the 126.75 MHz configurations only, so nothing judged setup against +0.15 ns, gate simulation at 6.667 ns, power and IR at the 150 MHz virus, or levels.
@@ -613,7 +612,7 @@ from the testbench runs and the records in the runs folder at the trial netlist.
      - Flat timing and the hand-off views never set SDC_GRADE, so their sessions stopped on the SDC's error, and the view names carried no grade; flat_summary ran without goals, so the flat goals were checked at neither grade.
      - Flat timing runs every mode and corner at each grade and checks each grade's goals; the views hold one SDC a mode, corner and grade, and the read-back runs at each grade.
      - make flat-timing, views, views-check; the summary seen failing on a goal above its figure
-     - planned
+     - done
    * - R55
      - major
      - The plan said that +0.15 ns at 150 MHz meets the 126.75 MHz goals. A top path at +0.15 reads +1.372 against +1.376, a partition port path (half the period outside) gains only 0.611 ns and the top's test pins 0.917 ns.
@@ -655,19 +654,19 @@ from the testbench runs and the records in the runs folder at the trial netlist.
      - The own simulations ran at 7.889 ns only, and the miss flag's own mutants no longer ran, their runner pointing at removed files.
      - Each runner takes the period of the grade; the LANES = 1 run and the mutant runner run at 6.667 ns (LANES = 1 also at 7.889 ns), and the mutants on copies of rtl/.
      - make lanes1, make miss-flag-mutants (21 caught, 3 listed; seen failing on a harmless mutant); the memory BIST, virus and status delay runs at 6.667 ns
-     - planned
+     - done
    * - R62
      - minor
      - The block's IR was computed from the 126.75 MHz runs, the lower power.
      - make ir-block reads the 150 MHz runs, at 1.25 times their virus power.
      - make ir-block in make signoff
-     - planned
+     - done (3.87 and 4.69 mV)
    * - R63
      - minor
      - The integration notes gave 126.75 MHz only and did not say what the integrator sets for each grade.
      - The integration notes give each grade's period, SDC files, budgets, BIST time and chip rate, and what changed against release 2.1.
      - the views' read-back at each grade
-     - planned
+     - done
    * - R64
      - minor
      - The memory clock stage left a clock buffer with no load (the rings' two leaves had one parent) and placed its buffer at the pins' centre.
@@ -679,13 +678,13 @@ from the testbench runs and the records in the runs folder at the trial netlist.
      - Several figures of the plan named no run, and the tracker's release 2.0 figure describes a release without the flag.
      - Figures reached by release 3.0 are taken from the record of its closure, which the specification names.
      - record "Release 3.0 closure at 150 MHz"
-     - planned
+     - done
    * - R66
      - minor
      - The record check fails at both grades until runs/signoff.csv has rows of the 3.0 layout.
      - Record rows of all four configurations from --record runs, and the ECO's rows removed.
      - sign-off's record check at both grades
-     - planned
+     - done
    * - R67
      - minor
      - A scratch configuration was committed with the 150 MHz limits and the 126.75 MHz design description.
@@ -702,14 +701,17 @@ accepted.
 
 - At most 255 status requests can wait for a full report queue. A further
   request is lost, as the interface specification now states.
-- Release 2.0 keeps every slack, insertion and rail figure of release
-  1.1.1 (record "Release 2.0 layout and closure"), some narrowly: the
-  partition's clock insertion 1.805 against 1.832 ns, and its VSS drop
-  0.585 against 0.612 mV, at the strip beside a bank memory's edge, where the
-  VSS TopMetal1 strap straddles the memory's halo and feeds none of the
-  strip's rails. Moving the pattern to clear that edge made the rings' edge
-  the weak spot or moved the clock tree's routes, and the grid stage would
-  not draw an extra strap there.
+- Release 3.0 meets every goal at both grades (record "Release 3.0
+  closure at 150 MHz"), some narrowly: the top's hold +0.120 ns against
+  +0.102, and at 150 MHz the top's worst path, the output port
+  ``m_axis_tdata[42]``, keeps +0.228 ns (+1.450 ns at 126.75 MHz against
+  +1.376). The ring read keeps +0.303 ns at 150 MHz, on a lead that rests on
+  one buffer from the partition's root net.
+- The partition's Liberty view gives the rings' clock pins as its minimum
+  clock tree path (0.33 ns slow), not a register, since they hang on their
+  own buffer (review R59).
+- The multiplier keeps its structure; its worst path has +0.59 ns in flat
+  timing at 150 MHz, which rests on the post-route repair.
 - The views' read-back compared the top's latest clock sink from a session
   with both corners loaded, which read the fast corner 49 ps early (the
   BIST controller's ``write_q``, 1.144 against flat timing's 1.193 ns). In
@@ -717,10 +719,12 @@ accepted.
   check now takes that figure from one-corner sessions. The other figures
   of the read-back still come from two-corner sessions.
 - The partition's spare flops hang on the nearest leaf of the built tree
-  with room, up to 266 um from its leaf buffer, so a used spare's clock
-  arrives with that leaf's, not balanced to its neighbours.
-- Utilization: the partition's placed utilization is 64.3% with the spares,
-  against the 63% target (review R38). After the clock tree and repair the
+  with room, so a used spare's clock arrives with that leaf's, not balanced
+  to its neighbours. With the 3.0 tree's fewer, stronger leaves the
+  farthest spare stands 935 um from its leaf buffer (266 um in release 2.0),
+  and its clock would come late if it were used.
+- Utilization: the partition's placed utilization is 65.9% with the 1,296
+  spares of release 3.0, against the 63% target (review R38). After the clock tree and repair the
   final layouts are denser still.
 - The testbench checks the disabled-beat split at a status request exactly
   against the model, under the interface specification's rule for a queue
@@ -754,14 +758,8 @@ accepted.
     and a sequencer read constant and the CONTROL write condition (top).
     They change only idle memory reads, power or the state from a random
     start, and the extra bench's access and busy checks catch them.
-- Release 2.1's miss flag ECO uses 286 of the partition's spares (record
-  "Release 2.1 miss flag ECO"). After four mappings its setup slack is
-  +0.598 ns in the partition and +0.535 ns flat, against goals of +1.097 and
-  +1.023 ns. The logic islands that the contexts use stand 134 to 341 um
-  west of the trackers' last-bin registers, and each context's last-bin
-  path now carries agree out to its island and the gated strobe back. A
-  later metal fix of the trackers has 794 free spares, none of them closer. No ATPG was run, so the capture coverage of the flags' logic
-  is not known, and the top's spares are still unused.
+- No ATPG was run, so the capture coverage of the logic, the miss flags'
+  included, is not known, and the top's spares are still unused.
 - The tap nets of an ECO are found by comparing nets with the RTL's
   functions on 4,096 random register states; the equivalence proof, not the
   comparison, is what shows a mapping right.

@@ -126,7 +126,8 @@ its corner or mode. Take the file names from the manifest. The partitions' own v
      - Read after the kit's technology LEF
    * - Liberty, slow, typical, fast
      - Timing at the pins for ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
-       ``fast_1p32V_m40C``, with the clock tree inside the arcs
+       ``fast_1p32V_m40C``, with the clock tree inside the arcs; one set
+       for both grades, since it carries no period
      - Time the chip against the block's pins. Setup with slow, hold with
        fast, power with typical.
    * - Netlist
@@ -138,9 +139,11 @@ its corner or mode. Take the file names from the manifest. The partitions' own v
    * - SPEF, one per corner
      - Extracted parasitics of the top's nets
      - Timing of the block in the chip's own run, with the netlist
-   * - SDC, one per mode and corner
+   * - SDC, one per mode, corner and grade
      - The block's own constraints for ``func``, ``scan_shift``,
-       ``scan_capture`` and ``mbist``, each written at one corner
+       ``scan_capture`` and ``mbist``, each written at one corner for one
+       grade (``gifhorn_150mhz_MODE_CORNER.sdc`` at 150 MHz,
+       ``gifhorn_MODE_CORNER.sdc`` at 126.75 MHz)
      - Shows the budgets below as the block was signed off against them.
        Read each corner's file with that corner's Liberty and SPEF: the
        port budgets count from the register nearest the mean clock arrival
@@ -158,14 +161,16 @@ channel to the clock root at the centre of the spine. A balanced trunk goes
 from there to each partition's ``clk`` pin. The top's registers on paths to
 and from the partitions are clocked from a branch balanced to the
 partitions' own insertion. In ``scan_shift`` the tester drives ``clk`` at
-25 MHz. In every other mode it runs at 126.75 MHz (7.889 ns) with 0.23 ns
-of setup and 0.05 ns of hold uncertainty. ``tck`` runs at up to 20 MHz and
-is asynchronous to ``clk``.
+25 MHz. In every other mode it runs at the period of the block's speed
+grade (section "Speed grades" below) with 0.23 ns of setup and 0.05 ns of
+hold uncertainty. ``tck`` runs at up to 20 MHz and is asynchronous to
+``clk``.
 
-The insertion below is measured from the ``clk`` pin in the record "Flat
-timing across both levels" (release 1.0). The early end of the
-block's range is the memories' clock pins, and the late end the top's report
-and test registers.
+The insertion below is measured from the ``clk`` pin in flat timing of
+release 3.0 (record "Release 3.0 closure at 150 MHz"); it does not depend
+on the grade. The early end of each range is the memories' clock pins
+(inside a partition the rings', on their own buffer), and the late end the
+partitions' registers.
 
 .. list-table::
    :header-rows: 1
@@ -176,26 +181,28 @@ and test registers.
      - Fast
      - Limit
    * - To any flop, clock gate or memory clock pin of the block
-     - 1.830 to 3.011
-     - 0.752 to 1.217
+     - 1.115 to 2.723
+     - 0.477 to 1.096
      - 5.1
    * - From a partition's ``clk`` pin to its sinks
-     - 0.740 to 1.832
-     - 0.310 to 0.751
+     - 0.335 to 1.718
+     - 0.164 to 0.742
      - 2.7
-   * - Mean arrival at the top's own registers (top sign-off)
-     - 2.790
+   * - Mean arrival at the top's own registers
+     - 2.469
      -
      -
 
 The Liberty views give ``clk`` a minimum and maximum clock tree path of
-1.67 and 2.61 ns at slow, 1.06 and 1.62 ns at typical and 0.72 and 1.09 ns
-at fast, for the smallest input slew of their tables.
+1.11 and 2.53 ns at slow, 0.71 and 1.56 ns at typical and 0.48 and 1.02 ns
+at fast, for the smallest input slew of their tables. Release 2.0's tree
+was about 0.3 ns later (mean arrival 2.790 ns), so the neighbours' facing
+registers move earlier with release 3.0.
 
 The block was signed off with each port budget counted from the mean clock
 arrival at its registers. The chip must therefore clock the channelizer's
 and the allocator's registers that face the block at about that arrival,
-(2.790 ns at the slow corner), well inside the 5.1 ns insertion cap. The
+(2.469 ns at the slow corner), well inside the 5.1 ns insertion cap. The
 neighbours must then meet
 these budgets at the pins (``[[timing.port]]`` entries of the top's locked
 limits, as written in the block's SDC):
@@ -231,18 +238,61 @@ limits, as written in the block's SDC):
      - 0 ns
    * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - south
-     - a quarter of the ``clk`` period (1.97 ns, 10 ns in shift)
+     - a quarter of the ``clk`` period (1.67 ns at 150 MHz, 1.97 ns at
+       126.75 MHz, 10 ns in shift)
      - 0 ns
    * - ``rst_n``, ``trst_n``
      - west, south
      - asserted asynchronously, no budget. The block times their wires to
-       7.889 ns.
+       one period of the grade.
      -
 
-At the slow corner the top's sign-off leaves +1.372 ns of setup slack on
-its worst path, and flat timing across both levels leaves +1.023 ns of setup
-and +0.063 ns of hold inside the block (record "Flat timing across both
-levels").
+Speed grades
+------------
+
+The same layout is signed off at two grades of ``clk``. The integrator
+picks one and sets the items below. Nothing in the RTL or the registers
+depends on the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 150 MHz
+     - 126.75 MHz
+   * - ``clk`` period in ``func``, ``scan_capture``, ``mbist``
+     - 6.667 ns
+     - 7.889 ns
+   * - Chip rate of the channelizer at full rate (78 cycles a sample)
+     - 1,923 kHz
+     - 1,625 kHz
+   * - Constraints (``build/views/gifhorn/``, one file a mode and corner)
+     - ``gifhorn_150mhz_MODE_CORNER.sdc``
+     - ``gifhorn_MODE_CORNER.sdc``
+   * - ``SDC_GRADE`` for the project's own SDC
+     - ``150``
+     - ``126.75``
+   * - Sample and report budgets (from the mean arrival)
+     - 3.1 ns west, 3.85 ns east
+     - 3.1 ns west, 3.85 ns east
+   * - Memory BIST, 5,160 cycles
+     - 34.4 us
+     - 40.7 us
+   * - Sign-off (``signoff/``)
+     - ``gifhorn_partition_150mhz``, ``gifhorn_150mhz``
+     - ``gifhorn_partition``, ``gifhorn``
+   * - Virus power of the block, and its drop at 1.25 times that power
+     - 457.0 mW; 3.87 mV (VDD), 4.69 mV (VSS)
+     - 386.3 mW; below the 150 MHz figures
+
+The GDS, LEF, netlists, SPEF and Liberty views are one set for both grades.
+The Liberty views carry no period. Scan shift stays at 25 MHz and TCK at
+20 MHz at both grades.
+
+At the slow corner and 150 MHz the top's sign-off leaves +0.523 ns of
+setup, and flat timing across both levels +0.228 ns of setup and +0.120 ns
+of hold; at 126.75 MHz the setup figures are +1.745 and +1.450 ns (record "Release 3.0 closure at 150 MHz").
 
 Power
 =====
@@ -318,12 +368,46 @@ passivation (a pad or a bump). A feed from the straps' ends at the die edge
 alone was not signed off.
 
 The block was signed off at a static drop of at most 2% (24 mV) per rail at
-1.25 times its virus power, counted from the landings. The drop at the
-landings themselves belongs to the chip's grid and is not in that figure.
-At the virus's power the block's worst is 2.47 mV on VDD and 2.64 mV on VSS, so 3.09 mV (VDD), 3.30 mV (VSS) at
-1.25 times (release 2.0, typical corner, 372.3 mW for the block, with
-the partitions' load at their landings). The corner landings sit
+1.25 times its virus power at 150 MHz, counted from the landings. The drop
+at the landings themselves belongs to the chip's grid and is not in that
+figure. At 1.25 times the virus power of 150 MHz the block's worst is
+3.87 mV (VDD) and 4.69 mV (VSS) (release 3.0, typical corner, 457.0 mW for
+the block, with the partitions' load at their landings; record "Release
+3.0 closure at 150 MHz"). The corner landings sit
 beside the partitions' bank sides, where the block draws its peak current.
+
+Release 3.0
+-----------
+
+Release 3.0 is a new layout of both levels, so every mask and every
+hand-off view changes. It carries release 2.1's miss flag in the RTL, with
+the same function (specification, section "Tracker rule"), and it is signed
+off at 150 MHz as well as at 126.75 MHz (section "Speed grades" above). The
+outline, the partitions' places and orientations, the supply landings and
+the TopMetal2 pattern stay as in release 2.0. The signal pins stay on the
+same edges within the same spans, and ``clk`` and ``rst_n`` where they
+were, but the pin placer follows the new placement: 102 of the 173 pins of
+the top stand at other places or on other layers than in release 2.0, so
+take their places from the release 3.0 LEF, not from the table under Pins.
+
+* The constraints come as one file a mode, corner and grade. The
+  Liberty, LEF, GDS, netlists and SPEF serve both grades.
+* The clock tree is faster: the block's latest sink is at 2.723 ns and the
+  mean arrival at the top's registers at 2.469 ns (2.934 and 2.790 ns
+  before), so the neighbours' facing registers must be clocked about
+  0.3 ns earlier than for release 2.0 or 2.1.
+* The rings' clock pins lead their read registers by 1.21 ns at the slow
+  corner (0.83 ns before), from a buffer of their own on the partition's
+  root net. The partition's Liberty view therefore gives a smaller minimum
+  clock tree path, which is the rings' clock pins, not a register.
+* The partition's scan chains hold 454 or 455 flops, the miss flags among
+  them; the top's four chains hold 186 or 187 flops as before.
+* Each partition holds 1,296 spare cells in 18 islands (1,080 in 15
+  before), in six rows, and every spare is free: release 2.1's use of 286
+  spares was a metal change of release 2.0's layout and does not carry
+  over. The inventories in ``runs/spares_partition.rst`` and ``runs/spares_top.rst``
+  are those of the 3.0 layout.
+* Under the virus a partition draws 110.1 mW at 150 MHz (93.1 mW at 126.75 MHz) and the block 457.0 mW (386.3 mW); the block's drop at 1.25 times the 150 MHz virus power is 3.87 mV (VDD) and 4.69 mV (VSS).
 
 Release 2.1
 -----------
@@ -551,11 +635,12 @@ among them, are on no chain.
        In test mode ``trst_n`` reaches three ``clk`` flops of the TAP
        crossing on chain 32, so a low ``trst_n`` corrupts that chain.
    * - 3
-     - Set ``scan_en`` high and shift 452 cycles of ``clk`` at up to 25 MHz
-       (18.1 us at 40 ns), loading ``scan_in[35:0]``.
+     - Set ``scan_en`` high and shift 455 cycles of ``clk`` at up to 25 MHz
+       (18.2 us at 40 ns), loading ``scan_in[35:0]``.
    * - 4
      - Set ``scan_en`` low and give one capture pulse at the functional
-       period, 7.889 ns. ``scan_en`` also opens every clock gate while it is
+       period of the grade (6.667 or 7.889 ns). ``scan_en`` also opens every
+       clock gate while it is
        high.
    * - 5
      - Set ``scan_en`` high and shift again, unloading ``scan_out[35:0]``
@@ -575,14 +660,16 @@ register, IDCODE 0x16DB0001). Selecting an instruction never starts a test.
    * - Step
      - Action at the TAP
    * - 1
-     - Run ``clk`` at 7.889 ns with ``rst_n``, ``trst_n`` high and
+     - Run ``clk`` at the grade's period (6.667 or 7.889 ns) with ``rst_n``,
+       ``trst_n`` high and
        ``test_mode``, ``scan_en`` low.
    * - 2
      - Load instruction 0010 (``BIST_CONTROL``), shift a 1 into its one-bit
        register and pass Update-DR. This starts the test.
    * - 3
      - Wait. On an idle block ``s_axis_tready`` stays low for 5,160
-       ``clk`` cycles (40.7 us): the 5,120 March operations, the drain and
+       ``clk`` cycles (34.4 us at 150 MHz, 40.7 us at 126.75 MHz): the 5,120
+       March operations, the drain and
        settle steps and the hand-back. In mid-traffic the drain takes longer.
    * - 4
      - Load instruction 0011 (``BIST_STATUS``) and capture its 9 bits until

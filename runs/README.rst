@@ -466,3 +466,30 @@ file. Slack is in ns at the slow corner, area in mm2.
      - n/a
      - n/a
      - n/a
+   * - ``closure_150mhz.rst``: release 2.0's scripts on the 3.0 netlist at 6.667 ns, flat (ring read and the reset under test_mode short)
+     - ec9962e
+     - GDS, flat timing (func at the slow corner; the reset path on the layout of ea715bd)
+     - +0.032 (func); the reset path -0.372 (scan_capture)
+     - n/a
+     - fast corner not run
+     - not counted
+     - n/a
+     - partition 1.495
+   * - ``closure_150mhz.rst``: rings' clock pins on their own buffer, trees of buf_8 and buf_16 at 800 um, post-route repair at 0.45 ns, six rows of spares, the top's reset wire held to 3 ns; four whole sign-offs SIGNOFF PASS
+     - acd8281
+     - GDS, whole sign-off of all four configurations, flat timing at both grades
+     - +0.228 flat at 150 MHz, +1.450 at 126.75 MHz; sign-off +0.290 (partition), +0.523 (top) at 150 MHz
+     - 0
+     - +0.120 flat, +0.141 (partition), +0.120 (top)
+     - 0 over free tracks
+     - 0
+     - die 6.962, partition cells 0.528
+   * - ``mutants_coverage.rst``, section "Release 3.0": sign-off's mutants and coverage with the locked bench at 150 MHz, the miss flag's own mutants on the RTL, LANES = 1 at both periods
+     - ec9962e
+     - mutants, coverage (RTL)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
