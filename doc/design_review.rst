@@ -606,7 +606,7 @@ from the testbench runs and the records in the runs folder at the trial netlist.
      - The 150 MHz grade was never signed off: make signoff and CI still called the removed ECO targets (make stopped at the layout step), and every step used the 126.75 MHz configurations only, so nothing judged setup against +0.15 ns, gate simulation at 6.667 ns, power and IR at the 150 MHz virus, or levels.
      - make signoff runs the four configurations, the partition before the top at each grade, and CI runs the bench of all four; every ECO step and name is gone.
      - make signoff (one line a check, four sign-off lines); CI
-     - planned
+     - done (release run of db8022a, CI 38 passed)
    * - R54
      - serious
      - Flat timing and the hand-off views never set SDC_GRADE, so their sessions stopped on the SDC's error, and the view names carried no grade; flat_summary ran without goals, so the flat goals were checked at neither grade.

@@ -754,40 +754,40 @@ At 126.75 MHz each setup figure is 1.222 ns larger.
      - Queue, slow
      - Queue, fast
    * - Clock lead over the pin registers
-     - 1.08
-     - 0.42
-     - 0.78 to 0.80
-     - 0.32 to 0.33
-     - 0.46 to 0.51
-     - 0.19 to 0.20
+     - 1.21 to 1.22
+     - 0.51
+     - 0.79 to 0.86
+     - 0.32 to 0.35
+     - 0.54 to 0.59
+     - 0.22 to 0.23
    * - Read, setup
-     - +0.264
-     - +4.184
-     - +1.172
-     - +4.547
-     - +0.852
-     - +4.402
+     - +0.303
+     - +4.195
+     - +1.175
+     - +4.548
+     - +0.886
+     - +4.413
    * - Read, hold
-     - +5.083
-     - +1.807
-     - +4.171
-     - +1.455
-     - +4.569
-     - +1.634
+     - +4.945
+     - +1.723
+     - +4.156
+     - +1.433
+     - +4.478
+     - +1.611
    * - Write, setup
-     - +4.012
-     - +5.481
-     - +4.220
-     - +5.499
-     - +1.609
-     - +4.577
+     - +4.060
+     - +5.448
+     - +4.192
+     - +5.482
+     - +1.465
+     - +4.489
    * - Write, hold
-     - +0.432
-     - +0.143
-     - +0.374
-     - +0.136
-     - +0.505
-     - +0.173
+     - +0.392
+     - +0.157
+     - +0.348
+     - +0.141
+     - +0.465
+     - +0.157
 
 Release 2.0's tree builder branches gave the rings a lead of 0.83 ns (read
 setup +1.138 ns at 7.889 ns), which leaves about -0.08 ns at 6.667 ns.
@@ -989,7 +989,7 @@ reaches first in the netlist). Nothing is added to reach a count.
      - Utilization
    * - Partition
      - 27,000
-     - 26,691, and 1,080 spares
+     - 27,304 (release 3.0), and 1,296 spares
      - 63%
    * - Top: steering
      -
@@ -1189,10 +1189,12 @@ units are the sequencers, the trackers, the crossbar control, the ring
 writer and the lanes' control, which fill the logic column east of the
 memories from the ring writer in the south to the lane 0 control in the
 north, about 500 x 1,120 um. The logic islands stand on a grid of two
-columns and five rows over the box of those units' registers, at a third
-and two thirds of its width and at the middle of each fifth of its height,
-about 190 um apart across and 220 um up. The five buffer islands
-stand on the box's middle column at the same heights. Each likely-fix unit
+columns and six rows over the box of those units' registers, at a third
+and two thirds of its width and at the middle of each sixth of its height,
+about 190 um apart across and 185 um up. The six buffer islands
+stand on the box's middle column at the same heights. Releases 2.0 and 2.1
+had five rows; with the placement of release 3.0 five rows left lane 1's
+sequencer only two logic islands within reach. Each likely-fix unit
 spans at least 200 um, so at least four logic islands lie within 150 um
 of its registers, which the inventory checks.
 
@@ -1216,20 +1218,20 @@ units are 248 and 206 cells and lie about 1,100 um from the other areas.
      - Cells
      - Area (um2)
    * - Partition
-     - 10
-     - 5
-     - 1,080
-     - 14,750
+     - 12
+     - 6
+     - 1,296
+     - 17,700
    * - Top
      - 6
      - 6
      - 684
      - 9,330
    * - Block (four partitions and the top)
-     - 46
-     - 26
-     - 5,004
-     - 68,330
+     - 54
+     - 30
+     - 5,868
+     - 80,130
 
 ``flow/spare_cells.tcl`` places them in the global placement stage, after
 a first placement. It finds each unit's registers by their instance names,
@@ -1395,12 +1397,12 @@ figures that release 3.0 reached are in the record "Release 3.0 closure at
      - about +1.2
      - about 0
      - The flag is synthesized and placed with the tracker
-   * - Flat, worst path of the block
+   * - Flat, across the partitions' edges
      - +1.137
      - about -0.09
-     - The ring read above; paths across the partitions' edges keep over
-       1 ns, and the top's registers on partition paths stay on the branch
-       balanced to the partitions
+     - The reset under ``test_mode``: the top's wire from ``rst_n`` to the
+       partitions' pins is held to 3 ns; the top's registers on partition
+       paths stay on the branch balanced to the partitions
    * - Top logic and ports
      - +1.734
      - about +0.5
@@ -1412,11 +1414,11 @@ the memory's clock about 1.1 ns ahead of its own. The tree builder's short
 branches gave 0.83 ns. In release 3.0 the two rings' clock pins leave the
 tree after it is built and hang on one ``sg13g2_buf_16`` between them,
 driven from the net of the partition's root buffer over about 800 um, and
-the branch buffers left without loads are removed. The lead is 1.08 ns at
-the slow corner and 0.42 ns at the fast one. It costs the write side as
-much: the write paths start at registers beside the pins and keep +4.0 ns
+the branch buffers left without loads are removed. The lead is 1.21 ns at
+the slow corner and 0.51 ns at the fast one. It costs the write side as
+much: the write paths start at registers beside the pins and keep +4.06 ns
 of setup, and their hold widens. The read register's hold behind the
-memory's long clock to output keeps +1.8 ns at the fast corner. A buffer
+memory's long clock to output keeps +1.72 ns at the fast corner. A buffer
 beside the root driving a second one between the pins lost 0.08 to 0.23 ns
 of the lead per stage, and a ``sg13g2_buf_16`` on the root's net made every
 register about 26 ps later, which the faster tree below more than repays.
@@ -1433,18 +1435,26 @@ Tracker last bin. In release 2.1 the flags stood in spare islands 134 to
 341 um from the tracker, and the agree signal travelled out and back. In
 the RTL the flag is two gates beside the last-bin logic.
 
-Flat paths. Release 2.0's worst flat path was the ring read; at 6.667 ns
-with nothing changed, paths across the partitions' edges keep +1.41 ns of
-setup and +0.60 ns of hold. The top's registers on partition paths keep
-their branch balanced to the partitions' insertion, and port budgets count
-from the mean arrival at both grades, so they move with the tree.
+Flat paths. Under ``test_mode`` the ``rst_n`` pin reaches every register
+of the block through the top's reset wiring and each partition's reset
+tree, and that path is held to one period, since the tester must see the
+reset settle within a capture cycle. A partition times only its own part
+(2.45 ns at the slow corner), and at the top the wire ends at a block's pin,
+where the top's repair saw no check: it left 4.4 ns of weak repeaters, and
+flat timing read -0.37 ns in ``scan_capture`` and ``scan_shift`` at
+6.667 ns. The top's constraints now hold the wire from ``rst_n`` to the
+partitions' ``rst_n`` pins to 3 ns, and flat timing reads +2.07 ns there.
+Register paths across the partitions' edges keep over 1 ns. The top's
+registers on partition paths keep their branch balanced to the
+partitions' insertion, and port budgets count from the mean arrival at both
+grades, so they move with the tree.
 
 Clock insertion. With release 2.0's tree settings the 150 MHz netlist
 got a partition tree of up to 12 levels, and flat timing read 1.92 ns of
 insertion in a partition and 3.18 ns in the block, against goals of 1.832
 and 3.007 ns. The trees of both levels are now built of ``sg13g2_buf_8``
 and ``sg13g2_buf_16`` only, with up to 800 um between buffers, and flat
-timing reads 1.63 and 2.55 ns. The stronger tree costs clock power at the
+timing reads 1.72 and 2.72 ns. The stronger tree costs clock power at the
 virus, which the power figures of both grades' sign-off include.
 
 Post-route repair. Release 2.0 aimed the post-route setup repair at
@@ -1486,6 +1496,11 @@ Releases
        routed release 2.0 partition from its spares; the top's layout and
        every base layer as release 2.0. Not signed off: the partition's
        setup goal and the top's frozen check (a tool refusal) stay open
+   * - 3.0
+     - ``db8022a``
+     - Full-mask revision: the miss flag in the RTL, the layout closed at
+       150 MHz and signed off at 150 MHz and 126.75 MHz (section "Speed
+       grades")
 
 The channel enable's function is unchanged from release 1.1 (interface
 specification, section "Channel enable"). The RTL now drops a disabled

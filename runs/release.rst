@@ -1,3 +1,83 @@
+Release 3.0
+===========
+
+Release 3.0 is commit ``db8022a``: a full-mask revision with the miss flag
+in the RTL, the layout closed at 150 MHz and signed off at 150 MHz and at
+126.75 MHz (record "Release 3.0 closure at 150 MHz"). Its release run
+cloned that commit into a fresh folder beside the locked limits, linked an
+empty ``build/`` and ran, with an empty ``HOME`` and only ``PATH``,
+``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE`` set, one command on 15
+cores::
+
+   make signoff THREADS=8 SIGNOFF_FLAGS=--release
+
+It built both levels to GDS (DEFs sha256 ``e9f42880b71a`` and
+``73b8268e39d4``, the same as the record's), ran the sign-off command on
+all four configurations with the release bars and the project's checks
+beside them, in 3,239 s:
+
+.. code-block:: text
+
+   signoff: checks of db8022a
+   PASS  layout                         132 s
+   PASS  signoff_partition_150mhz       903 s
+   PASS  signoff_top_150mhz             724 s
+   PASS  signoff_partition              788 s
+   PASS  signoff_top                    685 s
+   PASS  ir_block                         7 s
+   PASS  supply_taps                      0 s
+   PASS  supply_landings                  1 s
+   PASS  spare_inventory                 12 s
+   PASS  scan_partition                   3 s
+   PASS  scan_top                         5 s
+   PASS  reset_x                          1 s
+   PASS  mbist_gate                     364 s
+   PASS  flat_timing_150mhz              87 s
+   PASS  flat_timing                     87 s
+   PASS  outline                          2 s
+   PASS  check_placed                     4 s
+   PASS  equiv                           20 s
+   PASS  equiv_fault                      2 s
+   PASS  views_150mhz                   481 s
+   PASS  views                          270 s
+   PASS  routing_margin                   1 s
+   PASS  lanes1                         132 s
+   PASS  miss_flag_mutants              712 s
+
+   signoff: 24 passed, 0 failed
+
+   SIGNOFF PASS gifhorn_partition_150mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS gifhorn_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS gifhorn_150mhz: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS gifhorn: 31 passed; not applicable: frozen, rebuilt, faults
+
+   ir block: VDD at 1.25 x virus power 3.87 mV (0.323%), limit 24.0 mV (2%), met
+   ir block: VSS at 1.25 x virus power 4.69 mV (0.391%), limit 24.0 mV (2%), met
+
+Its figures equal the record's: at 150 MHz the partition +0.290 / +0.141
+ns and 110.13 mW, the top +0.523 / +0.120 ns and 457.02 mW; at 126.75 MHz
++1.512 and +1.745 ns of setup, 93.08 and 386.26 mW; flat timing +0.228 /
++0.120 ns at 150 MHz and +1.450 ns of setup at 126.75 MHz. The record
+check found every figure of all four configurations within its bound of
+``runs/signoff.csv``. ``signoff/pending`` is empty.
+
+The clean-checkout CI of ``db8022a`` (``.ci/run`` in a fresh clone, empty
+``HOME``), run beside the release run on the same cores, gave 38 passed
+and 0 failed in 1,713 s.
+
+Releases 2.1 and earlier build from their commits. ``signoff lock`` in a
+clone of each beside the current lock fails on the files locked after it
+and on nothing else: the two 150 MHz limits files and
+``tb/gifhorn_tb.sv`` for ``489f455`` (2.1) and ``78750db`` (2.0), and
+also ``tb/gifhorn_internal_checks.sv`` for ``1a4f513`` (1.1.1) and
+``07d2c0e`` (1.0)::
+
+   fail files: 3 of 7 locked files are missing or changed: signoff/gifhorn_150mhz.limits.toml, signoff/gifhorn_partition_150mhz.limits.toml, tb/gifhorn_tb.sv
+   pass pending: 0 pending rows are not on the locked list
+   LOCK FAIL
+
+Commits after ``db8022a`` change only records and documents.
+
 Release 2.1
 ===========
 
