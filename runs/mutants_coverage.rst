@@ -312,4 +312,8 @@ caught (17 by ``preamble_all``, 3 by ``contexts``, 1 by ``toggles``) and
 the 3 listed in ``tests/miss_flag_mutants/no_output_change.txt`` survive.
 The runner failed, as it must, on the harmless reordered clear given as a
 mutant (0 caught of 1) and on a listed name without its patch. The
-LANES = 1 run passes at 7.889 and at 6.667 ns (``make lanes1``).
+LANES = 1 run passes at 7.889 and at 6.667 ns (``make lanes1``). Its
+check that the bench ran at the period asked for was seen failing on a copy
+of the runner whose plusarg was misspelled, so that the bench fell back to
+7.889 ns: "lanes1: the bench did not report a 6667 ps clock at LANES = 1",
+then FAIL.
