@@ -665,7 +665,8 @@ register, IDCODE 0x16DB0001). Selecting an instruction never starts a test.
        ``test_mode``, ``scan_en`` low.
    * - 2
      - Load instruction 0010 (``BIST_CONTROL``), shift a 1 into its one-bit
-       register and pass Update-DR. This starts the test.
+       register and pass Update-DR. The falling edge of ``tck`` in
+       Update-DR starts the test, and ``tck`` may stop low after it.
    * - 3
      - Wait. On an idle block ``s_axis_tready`` stays low for 5,160
        ``clk`` cycles (34.4 us at 150 MHz, 40.7 us at 126.75 MHz): the 5,120

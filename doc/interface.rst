@@ -226,8 +226,11 @@ after its data beat. Settings then take effect as follows:
   window.
 * Disabling an SF (its bit going from 1 to 0) clears the count, hold-off
   and miss flag (release 2.1) of that SF in all channels and drops its
-  queued windows. The noise mean
-  and last bin are kept.
+  queued windows. The noise mean and last bin are kept. Count, hold-off and
+  miss flag stay clear until a window whose job starts after the disable is
+  applied. A job of that SF that is running at the disable ends normally,
+  and its window updates the noise mean and last bin but sends no report,
+  even as the fourth qualifying window.
 * Windows that completed before a write may be processed with either the old
   or the new setting.
 
@@ -594,9 +597,12 @@ Update-DR. Then load ``BIST_STATUS`` and capture it until running is 0 and
 done is 1. The pass bits are valid while done is 1. Selecting an instruction
 alone does not start a test.
 
-The command reaches the ``clk`` side through a synchronizer, so the test
-starts a few ``clk`` cycles after Update-DR, depending on the phase of the two
-clocks. From there on a test of an idle block (no beat waiting on
+The instruction register and the ``BIST_CONTROL`` command are updated on the
+falling edge of ``tck`` in Update-IR and Update-DR, as IEEE 1149.1 asks, so
+``tck`` may be stopped low after either state. The command reaches the
+``clk`` side through a synchronizer, so the test starts a few ``clk`` cycles
+after the falling edge of ``tck`` in Update-DR, depending on the phase of the
+two clocks. From there on a test of an idle block (no beat waiting on
 ``s_axis`` and no job in any lane) has a fixed length. ``s_axis_tready`` is
 low for exactly 5,160 consecutive cycles (40.7 us at 126.75 MHz), counted from
 the first cycle in which it is low after the command to the last one before
@@ -606,6 +612,12 @@ Done is set and running is cleared on the ``clk`` side in the last of those
 cycles, and ``BIST_STATUS`` captures show them once they have passed a
 two-flop synchronizer on ``tck``. In
 mid-traffic only the drain gets longer.
+
+``rst_n`` alone clears running and done on the ``clk`` side and keeps the
+pass bits, which only the start of the next test clears. A capture at either
+of the first two rising edges of ``tck`` after ``rst_n`` is asserted can
+still show the flags from before it, with the pass bits of the last test
+when done is 1. Later captures show 0x000 until the next test ends.
 
 A status report that waits at the merger through the test (the queue was full
 when the command came) enters the emptied queue at the end of the hand-back

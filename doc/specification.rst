@@ -395,10 +395,12 @@ would leave count 0 and holdoff 0, and windows 18 to 21 would count 1, 2, 3
 and report with window 21, as in release 2.0. A window that qualifies at bin
 140 in place of window 16 is bridged in the same way, and ``last`` stays 100.
 
-An SF disable that takes effect in the cycle in which a window of one of its
-contexts is applied wins over that window: ``count``, ``holdoff`` and
-``miss`` are cleared, while ``noise`` and ``last`` are updated as for a
-window that is not bridged.
+``count``, ``holdoff`` and ``miss`` of an SF stay clear after its disable
+until a window whose job starts after the disable is applied. A window whose
+job started before the disable and is applied in the cycle of the disable or
+later updates ``noise`` and ``last`` as a window that is not bridged, leaves
+``count``, ``holdoff`` and ``miss`` at 0 and sends no report, even when it
+is the fourth qualifying window.
 
 Memories
 ========
@@ -480,7 +482,9 @@ The only clock crossing is between the TAP and ``clk``. A command crosses
 from ``tck`` to ``clk`` as a four-phase request and acknowledge, with the
 command data held in the ``tck`` domain until the acknowledge. Status goes
 back through two-flop synchronizers (running, done), and the pass bits are
-held data qualified by the synchronized done. All crossing paths are
+held data qualified by the synchronized done. The pass bits have no reset and
+clear when a test starts, so they hold while ``rst_n`` clears done and the
+synchronizer still shows it. All crossing paths are
 constrained with a maximum delay of at most one ``clk`` period.
 
 Resets

@@ -87,7 +87,6 @@ module gifhorn_mbist_controller
       clear_q <= 1'b0;
       done_q <= 1'b0;
       running_q <= 1'b0;
-      pass_q <= 6'd0;
     end else begin
       case (state_q)
         IDLE: begin
@@ -118,7 +117,6 @@ module gifhorn_mbist_controller
           if (&settle_q) begin
             state_q <= HAND_BACK;
             bist_enable_q <= 1'b0;
-            pass_q <= {queue_bist_pass, bist_pass_q};
           end
         end
         HAND_BACK: begin
@@ -134,6 +132,17 @@ module gifhorn_mbist_controller
           running_q <= 1'b0;
         end
       endcase
+    end
+  end
+
+  // The pass bits have no reset, because done reaches tck two edges after
+  // rst_n clears it and the bits must hold until then. They clear when a
+  // test starts, and done stays low until they are latched.
+  always_ff @(posedge clk) begin
+    if (state_q == IDLE && start) begin
+      pass_q <= 6'd0;
+    end else if (state_q == SETTLE && &settle_q) begin
+      pass_q <= {queue_bist_pass, bist_pass_q};
     end
   end
 

@@ -76,6 +76,7 @@ module gifhorn_partition #(
   logic [LANES-1:0][2:0]         job_sf;
   logic [LANES-1:0][7:0]         job_threshold;
   logic [LANES-1:0][7:0]         job_window;
+  logic [LANES-1:0]              job_stale;
   logic [LANES-1:0]              ring_write_enable;
   logic [LANES-1:0][8:0]         ring_write_address;
   logic [LANES-1:0][63:0]        ring_write_data;
@@ -230,6 +231,7 @@ module gifhorn_partition #(
       .clear             (hand_back),
       .halt              (halt),
       .sf_enable         (sf_enable_q),
+      .sf_clear          (sf_clear_q),
       .threshold         (threshold_q),
       .pending           (pending[2*lane +: 2]),
       .sample_count      (sample_count[2*lane +: 2]),
@@ -256,7 +258,8 @@ module gifhorn_partition #(
       .job_channel       (job_channel[lane]),
       .job_sf            (job_sf[lane]),
       .job_threshold     (job_threshold[lane]),
-      .job_window        (job_window[lane])
+      .job_window        (job_window[lane]),
+      .job_stale         (job_stale[lane])
     );
 
     gifhorn_lane u_lane (
@@ -300,6 +303,7 @@ module gifhorn_partition #(
       .job_sf         (job_sf[lane]),
       .job_threshold  (job_threshold[lane]),
       .job_window     (job_window[lane]),
+      .job_stale      (job_stale[lane]),
       .report_valid   (lane_report_valid[lane]),
       .report_fields  (lane_report_fields[lane]),
       .report_taken   (lane_report_taken[lane]),

@@ -12,6 +12,7 @@ module gifhorn_sequencer (
   input  logic                 clear,
   input  logic                 halt,
   input  logic [4:0]           sf_enable,
+  input  logic [4:0]           sf_clear,
   input  logic [7:0]           threshold,
   input  logic [1:0][4:0][1:0] pending,
   input  logic [1:0][16:0]     sample_count,
@@ -38,7 +39,8 @@ module gifhorn_sequencer (
   output logic                 job_channel,
   output logic [2:0]           job_sf,
   output logic [7:0]           job_threshold,
-  output logic [7:0]           job_window
+  output logic [7:0]           job_window,
+  output logic                 job_stale
 );
 
   import gifhorn_pkg::*;
@@ -58,6 +60,7 @@ module gifhorn_sequencer (
   logic [2:0]  sf_q;
   logic [7:0]  threshold_q;
   logic [7:0]  window_q;
+  logic        stale_q;
   logic [7:3]  base_q;
   logic        last_channel_q;
 
@@ -267,9 +270,22 @@ module gifhorn_sequencer (
     end
   end
 
+  // A job whose SF is disabled while it runs is marked, so that the tracker
+  // keeps that SF's runs clear when the job's window arrives.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      stale_q <= 1'b0;
+    end else if (clear || start_job) begin
+      stale_q <= 1'b0;
+    end else if (state_q != IDLE && sf_clear[sf_q]) begin
+      stale_q <= 1'b1;
+    end
+  end
+
   assign job_channel = channel_q;
   assign job_sf = sf_q;
   assign job_threshold = threshold_q;
   assign job_window = window_q;
+  assign job_stale = stale_q;
 
 endmodule

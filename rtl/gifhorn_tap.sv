@@ -1,8 +1,10 @@
 // IEEE 1149.1 test access port. The controller is the standard sixteen-state
 // machine on tck, with a 4-bit instruction register that resets to IDCODE.
 // All data registers share one 32-bit shift register, whose length follows
-// the instruction (32 for IDCODE, 9 for BIST_STATUS, 1 otherwise). An
-// Update-DR of BIST_CONTROL hands its bit to the crossing into clk.
+// the instruction (32 for IDCODE, 9 for BIST_STATUS, 1 otherwise). As the
+// standard asks, the instruction and a BIST_CONTROL command take effect on
+// the falling edge of tck in Update-IR and Update-DR, so a tester may stop
+// tck low after either state.
 
 module gifhorn_tap
   import gifhorn_pkg::*;
@@ -85,15 +87,20 @@ module gifhorn_tap
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir_shift_q <= IR_IDCODE;
+    end else if (state_q == CAPTURE_IR) begin
+      ir_shift_q <= 4'b0001;
+    end else if (state_q == SHIFT_IR) begin
+      ir_shift_q <= {tdi, ir_shift_q[3:1]};
+    end
+  end
+
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       instruction_q <= IR_IDCODE;
-    end else begin
-      case (state_q)
-        TEST_LOGIC_RESET: instruction_q <= IR_IDCODE;
-        CAPTURE_IR:       ir_shift_q <= 4'b0001;
-        SHIFT_IR:         ir_shift_q <= {tdi, ir_shift_q[3:1]};
-        UPDATE_IR:        instruction_q <= ir_shift_q;
-        default:          ;
-      endcase
+    end else if (state_q == TEST_LOGIC_RESET) begin
+      instruction_q <= IR_IDCODE;
+    end else if (state_q == UPDATE_IR) begin
+      instruction_q <= ir_shift_q;
     end
   end
 

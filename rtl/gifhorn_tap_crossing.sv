@@ -1,8 +1,10 @@
-// TAP to clk crossing. A command from the TAP raises a four-phase request
-// while its data bit stays held in the tck domain until the acknowledge
-// comes back. The clk side sees a request edge only through its synchronizer
-// and a last-seen register, both reset by trst_n alone, so that neither reset
-// can make a false edge. BIST status returns to tck through synchronizers.
+// TAP to clk crossing. A command from the TAP raises a four-phase request on
+// the falling edge of tck in Update-DR, while its data bit stays held in the
+// tck domain until the acknowledge comes back. The clk side sees a request
+// edge only through its synchronizer and a last-seen register, both reset by
+// trst_n alone, so that neither reset can make a false edge. BIST status
+// returns to tck through synchronizers, and the pass bits, which no reset
+// clears, are read only while the synchronized done flag is high.
 
 module gifhorn_tap_crossing (
   input  logic       tck,
@@ -30,7 +32,7 @@ module gifhorn_tap_crossing (
   logic [5:0] pass_tck;
 
   // request, tck side
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       request_q <= 1'b0;
     end else if (command_valid && !request_q && !acknowledge_tck) begin
@@ -42,7 +44,7 @@ module gifhorn_tap_crossing (
 
   // The held data has no reset, because trst_n may fall while the clk side
   // is still reading it. It changes only when no request is open.
-  always_ff @(posedge tck) begin
+  always_ff @(negedge tck) begin
     if (command_valid && !request_q && !acknowledge_tck) begin
       held_data_q <= command_data;
     end

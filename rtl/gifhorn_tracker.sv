@@ -7,6 +7,8 @@
 // From release 2.1 a run that holds off survives one window that fails to qualify or does
 // not agree: count and hold-off stay, the miss flag notes the failed window, and a second
 // failed window in a row breaks the run as before.
+// A window whose job was running when its SF was disabled updates noise and
+// last bin only, so the cleared run stays clear and sends nothing.
 // A report that finds the lane's report register still full is dropped and counted.
 
 module gifhorn_tracker #(
@@ -26,6 +28,7 @@ module gifhorn_tracker #(
   input  logic [2:0]  job_sf,
   input  logic [7:0]  job_threshold,
   input  logic [7:0]  job_window,
+  input  logic        job_stale,
   output logic        report_valid,
   output logic [58:0] report_fields,
   input  logic        report_taken,
@@ -40,6 +43,8 @@ module gifhorn_tracker #(
   logic [2:0]  sf_q;
   logic [7:0]  threshold_q;
   logic [7:0]  window_q;
+  logic        stale_q;
+  logic        stale;
 
   logic [15:0] real_part;
   logic [15:0] imag_part;
@@ -74,6 +79,7 @@ module gifhorn_tracker #(
   logic [1:0]  run_count_next;
   logic        holdoff_next;
   logic        send;
+  logic        report_send;
   logic        context_gate_enable;
   logic        context_clk;
 
@@ -102,6 +108,21 @@ module gifhorn_tracker #(
       window_q <= job_window;
     end
   end
+
+  // SF disabled since the job started
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      stale_q <= 1'b0;
+    end else if (clear) begin
+      stale_q <= 1'b0;
+    end else if (spectrum_valid && spectrum_first) begin
+      stale_q <= job_stale || sf_clear[job_sf];
+    end else if (sf_clear[sf_q]) begin
+      stale_q <= 1'b1;
+    end
+  end
+
+  assign stale = stale_q || sf_clear[sf_q];
 
   // magnitude max(|re|, |im|) + min(|re|, |im|) / 4
   assign real_part = spectrum_value[31:16];
@@ -216,7 +237,7 @@ module gifhorn_tracker #(
     // hold-off as they are: one that qualifies and agrees would keep them
     // anyway (count is 3 whenever hold-off is set), and one that fails is
     // bridged, so it sets the flag and keeps the last bin too
-    assign held = update && !sf_clear[SF] && holdoff_q[index] && !miss_q[index];
+    assign held = update && !stale && holdoff_q[index] && !miss_q[index];
 
     always_ff @(posedge context_clk or negedge reset_n) begin
       if (!reset_n) begin
@@ -236,8 +257,9 @@ module gifhorn_tracker #(
             last_bin_q[index] <= peak_bin_q;
           end
         end
-        // turning the SF off wins over this window's run update
-        if (sf_clear[SF]) begin
+        // turning the SF off wins over the run update of a window whose job
+        // started before it
+        if (sf_clear[SF] || (update && stale)) begin
           run_count_q[index] <= 2'd0;
           holdoff_q[index] <= 1'b0;
         end else if (update && !held) begin
@@ -262,12 +284,14 @@ module gifhorn_tracker #(
   end
 
   // report register
+  assign report_send = window_done_q && send && !stale;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       report_valid_q <= 1'b0;
     end else if (clear) begin
       report_valid_q <= 1'b0;
-    end else if (window_done_q && send && (!report_valid_q || report_taken)) begin
+    end else if (report_send && (!report_valid_q || report_taken)) begin
       report_valid_q <= 1'b1;
     end else if (report_taken) begin
       report_valid_q <= 1'b0;
@@ -275,7 +299,7 @@ module gifhorn_tracker #(
   end
 
   always_ff @(posedge clk) begin
-    if (window_done_q && send && (!report_valid_q || report_taken)) begin
+    if (report_send && (!report_valid_q || report_taken)) begin
       report_channel_q <= channel_q;
       report_sf_q <= sf_q;
       report_bin_q <= peak_bin_q;
@@ -285,7 +309,7 @@ module gifhorn_tracker #(
     end
   end
 
-  assign drop = window_done_q && send && report_valid_q && !report_taken;
+  assign drop = report_send && report_valid_q && !report_taken;
   assign report_valid = report_valid_q;
   assign report_fields = {REPORT_PREAMBLE, 2'd0, 2'(LANE), report_channel_q, report_sf_q,
                           report_bin_q, report_peak_q, report_noise_q, report_window_q};
