@@ -212,7 +212,8 @@ as they were. The decoder counts the following errors in the status report.
    * - Address beat with ``tdata[15:8]`` not zero
      - The next configuration beat is taken as its data and discarded
    * - Address beat with ``s_axis_tlast`` high
-     - No write, the packet ends and the next beat is an address beat
+     - No write, the packet ends and the next beat is an address beat. With
+       ``tdata[15:8]`` not zero as well, it counts once, as this error
    * - Write to an address above 0x04 (above 0x03 in release 1.0)
      - Ignored
 
@@ -373,8 +374,10 @@ Reports of one channel and SF leave in window order. The order between
 reports of different channels or SFs is free, and so is the place of a status
 report among preamble reports.
 
-A preamble gives one report, with its fourth qualifying window
-(specification, section "Tracker rule"). From release 2.1 one window that
+A preamble gives one report at each SF at which it meets the rule, with its
+fourth qualifying window there (specification, section "Tracker rule"). It
+can meet the rule at more than one SF: an SF5 preamble of eight upchirps
+also reports at SF6, whose windows each hold two of its upchirps. From release 2.1 one window that
 fails to qualify, or qualifies at a bin that does not agree, inside a
 preamble that has already reported does not end it: the next window that
 qualifies and agrees continues the preamble without a report. Two such
@@ -595,7 +598,8 @@ loads 0001, and Test-Logic-Reset selects IDCODE.
 To test the memories, load ``BIST_CONTROL``, shift in 1 and pass through
 Update-DR. Then load ``BIST_STATUS`` and capture it until running is 0 and
 done is 1. The pass bits are valid while done is 1. Selecting an instruction
-alone does not start a test.
+alone does not start a test, and a command that comes while a test runs is
+discarded. ``BIST_STATUS`` reads 0 until the first test starts.
 
 The instruction register and the ``BIST_CONTROL`` command are updated on the
 falling edge of ``tck`` in Update-IR and Update-DR, as IEEE 1149.1 asks, so
@@ -619,11 +623,11 @@ of the first two rising edges of ``tck`` after ``rst_n`` is asserted can
 still show the flags from before it, with the pass bits of the last test
 when done is 1. Later captures show 0x000 until the next test ends.
 
-A status report that waits at the merger through the test (the queue was full
-when the command came) enters the emptied queue at the end of the hand-back
-and is on ``m_axis`` 5 cycles after ``s_axis_tready`` rises, if the output
-register is free. For a rise in cycle c, ``m_axis_tvalid`` is first high in
-cycle c + 5.
+Status reports that wait through the test (the queue was full when the
+command came) enter the emptied queue one a cycle at the end of the
+hand-back. For a rise of ``s_axis_tready`` in cycle c and w waiting status
+reports, the first is on ``m_axis`` in cycle c + 3 + w if the output register
+is free, and the others follow.
 
 Reset behaviour at the ports
 ============================

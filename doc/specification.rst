@@ -21,8 +21,10 @@ N = 2^SF samples and take a DFT of each window after multiplying it by that
 SF's reference downchirp. An upchirp of the preamble then shows up as one
 strong bin. The tracker compares the peak of each window with a running noise
 mean and reports a preamble when four consecutive windows qualify with their
-peaks within one bin of each other. One preamble gives one report, however
-many upchirps it has.
+peaks within one bin of each other. A preamble gives one report at each SF
+at which it meets this rule, however many upchirps it has, and it can meet
+it at another SF too (an SF5 preamble in SF6 windows, which hold two of its
+upchirps).
 
 Windows of all SFs are aligned to the sample count of the channel, and at
 each 512-sample boundary all five SFs complete a window together. The block
@@ -72,7 +74,7 @@ counts. At 3 the macros alone take 4.2 mm2, and that size cannot meet the
    * - ``gifhorn_report_merger``
      - ``u_report_merger``
      - 1
-     - Two-entry buffer per partition, status report source, round robin,
+     - One-report buffer per partition, status report source, round robin,
        writes the partition number into each report
    * - ``gifhorn_report_queue``
      - ``u_report_queue``
@@ -222,7 +224,7 @@ mean 16, which is 28 bits for each of the 10 contexts of a lane). The
 tracker does not stall a lane. Each lane holds one pending report until the
 partition has sent it, and a report that finds the report register of the
 lane still full is dropped and counted. The partition sends the reports of
-its lanes round robin. The merger at the top buffers up to two reports per
+its lanes round robin. The merger at the top buffers one report per
 partition and writes them into the report queue round robin.
 
 Detector arithmetic
@@ -605,10 +607,11 @@ a cycle.
 On an idle block each step has a fixed length, and ``s_axis_tready`` stays
 low for 5,160 cycles, which cover the March, the drain and settle steps and
 the hand-back.
-A status request that waited behind a full queue through BIST enters the
-emptied queue when the hand-back ends, and its report is on ``m_axis`` 5
-cycles after ``s_axis_tready`` rises. The ``+test=mbist`` run checks both
-figures, which were measured on the RTL.
+Status requests that waited behind a full queue through BIST enter the
+emptied queue one a cycle when the hand-back ends. With w of them waiting,
+the first report is on ``m_axis`` 3 + w cycles after ``s_axis_tready`` rises.
+The ``+test=mbist`` run checks the length and this delay with two waiting (5
+cycles), figures that were measured on the RTL.
 
 The exercise bit (``CONTROL[0]``) exists for the power virus. With it set,
 each memory port cycle that the schedule leaves idle becomes a read whose
