@@ -30,6 +30,7 @@ set targets {
   }
 }
 set target [dict get $targets $design]
+# Utilization may stand below its target by this much, never above it
 set utilization_tolerance 3.0
 
 # Layout
@@ -138,8 +139,9 @@ if {$row_area > 0} {
   set utilization 0.0
 }
 set goal [dict get $target utilization]
-result utilization [expr {abs($utilization - $goal) <= $utilization_tolerance}] \
-  [format "%.1f%% of the %s, target %.1f%% within %.1f points" $utilization \
+set utilization_shown [format %.1f $utilization]
+result utilization [expr {$utilization_shown <= $goal && $utilization_shown >= $goal - $utilization_tolerance}] \
+  [format "%.1f%% of the %s, target %.1f%% (at most, and within %.1f points below)" $utilization \
     [expr {[info exists logic_units] ? "logic areas' rows" : "rows"}] $goal $utilization_tolerance]
 if {[info exists logic_units]} {
   # Every register of a unit, which keeps its instance name, lies in its own area

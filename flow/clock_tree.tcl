@@ -16,9 +16,10 @@ if {$spare_leaves} {
   source $flow_dir/spare_clock.tcl
   set released [spare_clock_release]
 }
+source [file join $flow_dir .. tools clock_tree.tcl]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -distance_between_buffers $clock_buffer_distance {*}$clock_tree_options
+  -distance_between_buffers $clock_buffer_distance {*}$clock_tree_options {*}[clock_tree_tool_options]
 if {$spare_leaves} {
   spare_clock_attach $released
 }

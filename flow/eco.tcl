@@ -80,12 +80,18 @@ if {[sta::worst_slack -max] < $routed_setup_margin} {
   repair_timing -setup -setup_margin $routed_setup_margin
 }
 if {[sta::worst_slack -min] < $routed_hold_margin} {
+  set skipped {}
   if {$routed_hold_skip_ports} {
-    set_false_path -hold -from [all_inputs]
+    foreach port [all_inputs] {
+      if {[get_full_name $port] ni $routed_hold_ports} {
+        lappend skipped $port
+      }
+    }
+    set_false_path -hold -from $skipped
   }
   repair_timing -hold -hold_margin $routed_hold_margin
-  if {$routed_hold_skip_ports} {
-    unset_path_exceptions -hold -from [all_inputs]
+  if {[llength $skipped]} {
+    unset_path_exceptions -hold -from $skipped
   }
 }
 foreach inst $registers {

@@ -68,8 +68,9 @@ set logic_units {
 }
 
 # Repair and the buffer trees grow the logic after the scan swap by this
-# factor, as measured on the last placement (89,205 um2 swapped, 96,593 placed)
-set logic_growth 1.08
+# factor, as measured on the last placement (71,510 um2 swapped, 80,518
+# placed without the spare islands)
+set logic_growth 1.13
 
 # Boxes {x0 y0 x1 y1} for the row area that each logic area needs, in um
 proc logic_area_boxes {row_areas} {
@@ -187,10 +188,13 @@ set port_buffer sg13g2_buf_8
 # corners loaded, reads the input ports' hold over 0.1 ns below sign-off
 # (s_axis at 0.00 ns where sign-off finds more than 0.13), and padding them
 # cost m_axis_tready 0.4 ns of setup, so the margin applies to paths that
-# start at registers only.
+# start at registers, and at the TAP's tdi and tms. Those two are timed
+# against tck alone, and the earlier repair left tdi at its margin of 0.1 ns
+# exactly, as sign-off reads it, under the 0.102 ns goal.
 set routed_hold_margin 0.13
 set routed_setup_margin $setup_margin
 set routed_hold_skip_ports 1
+set routed_hold_ports {tdi tms}
 
 # Keep-out beside the long clock wires while the post-route stage routes, so
 # that no new wire adds coupling to the root wire across the west channel

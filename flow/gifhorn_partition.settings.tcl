@@ -142,6 +142,14 @@ set clock_cluster_size 8
 set clock_cluster_diameter 120
 set clock_buffer_distance 800
 set clock_tree_options {}
+# The lane 0 banks' channel opens only to the east, and an unbounded tree
+# reached its pin registers through eleven levels that wander in and out of
+# it (1.656 ns at the tree stage, 1.89 ns flat against the goal of 1.832).
+# A bound on the tree's skew takes its latest sink to 1.50 ns at the tree
+# stage. A tighter bound (0.6 ns, 1.41 ns) also took the registers closer
+# to the rings' clock and left their read path +0.19 ns at 150 MHz, where
+# this one leaves +0.25.
+set clock_tree_skew_limit 0.9
 set hold_margin 0.1
 
 # The rings' clock pins hang on a buffer of their own from the root
@@ -173,6 +181,7 @@ set routed_hold_margin 0.1
 # register's clock net is routed again and that had raised the insertion.
 set routed_setup_margin 0.45
 set routed_hold_skip_ports 0
+set routed_hold_ports {}
 
 # No keep-out beside the clock wires while the post-route stage routes: the
 # tree's many segments would block the pin channels, where 22 new wires

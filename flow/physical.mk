@@ -99,6 +99,10 @@ $(foreach design,$(PARTITION) $(TOP), \
   $(eval $(call tree_stage_rule,$(design),eco,eco,build/$(design)/route/$(design).odb,$(if $(filter $(TOP),$(design)),final,abstract))) \
   $(eval $(call tree_stage_rule,$(design),final,finish,build/$(design)/eco/$(design).odb,$(if $(filter $(TOP),$(design)),final,abstract))))
 
+# The tree stage's own scripts, and the tree builder's options
+build/$(PARTITION)/cts/$(PARTITION).odb build/$(TOP)/cts/$(TOP).odb: flow/spare_clock.tcl flow/spare_islands.tcl \
+	flow/memory_clock.tcl tools/clock_tree.tcl
+
 # The post-route stage keeps its new wires off the tracks beside long clock wires
 build/$(PARTITION)/eco/$(PARTITION).odb build/$(TOP)/eco/$(TOP).odb: flow/clock_keepout.tcl
 

@@ -60,44 +60,92 @@ proc spare_clock_leaves {port_net} {
   return $leaves
 }
 
-# Each released flop joins the nearest leaf of its own clock that drives
-# fewer loads than the fanout limit
+# Each island's released flops get leaf buffers of their own, a cluster at
+# most to a buffer, placed among the flops and fed from the nearest net that
+# feeds leaves and has room. The spares are then clocked as a leaf's sinks
+# are. The tree's leaves are nearly all full, so joining the nearest leaf
+# with room had left spares up to 1,250 um from their leaf buffer, and the
+# latest of them set the partition's insertion.
 proc spare_clock_attach {released} {
   set block [ord::get_db_block]
-  set leaves_by_port [dict create]
-  set joined 0
-  set longest 0
+  set islands [dict create]
   foreach item $released {
     lassign $item inst port_net
-    set port_name [$port_net getName]
-    if {![dict exists $leaves_by_port $port_name]} {
-      dict set leaves_by_port $port_name [spare_clock_leaves $port_net]
+    if {![regexp "^${::spare_prefix}(.+?)_" [$inst getName] -> island]} {
+      error "spare clock: no island in the name [$inst getName]"
     }
-    set leaves [dict get $leaves_by_port $port_name]
-    lassign [spare_centre $inst] x y
-    set best -1
-    set best_distance 0
-    for {set index 0} {$index < [llength $leaves]} {incr index} {
-      lassign [lindex $leaves $index] net driver loads
-      if {$loads >= $::clock_cluster_size} {
-        continue
-      }
-      lassign [spare_centre $driver] driver_x driver_y
-      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-      if {$best < 0 || $distance < $best_distance} {
-        set best $index
-        set best_distance $distance
-      }
-    }
-    if {$best < 0} {
-      error "spare clock: no leaf of $port_name with room for [$inst getName]"
-    }
-    lassign [lindex $leaves $best] net driver loads
-    [$inst findITerm CLK] connect $net
-    lset leaves $best 2 [expr {$loads + 1}]
-    dict set leaves_by_port $port_name $leaves
-    set longest [expr {max($longest, $best_distance)}]
-    incr joined
+    dict lappend islands [list [$port_net getName] $island] $inst
   }
-  puts "spare clock: $joined spare flops on leaves of the tree, the farthest [ord::dbu_to_microns $longest] um from its leaf buffer"
+  set master [[ord::get_db] findMaster [lindex $::clock_buffers 0]]
+  set buffers 0
+  set longest 0
+  dict for {key flops} $islands {
+    lassign $key port_name island
+    set port_net [$block findNet $port_name]
+    set parents {}
+    foreach leaf [spare_clock_leaves $port_net] {
+      set parent [[[lindex $leaf 1] findITerm A] getNet]
+      if {$parent ni $parents} {
+        lappend parents $parent
+      }
+    }
+    set flops [lsort -command spare_clock_by_x $flops]
+    for {set first 0} {$first < [llength $flops]} {incr first $::clock_cluster_size} {
+      set group [lrange $flops $first [expr {$first + $::clock_cluster_size - 1}]]
+      set x 0
+      set y 0
+      foreach flop $group {
+        lassign [spare_centre $flop] flop_x flop_y
+        set x [expr {$x + $flop_x / [llength $group]}]
+        set y [expr {$y + $flop_y / [llength $group]}]
+      }
+      # Nearest pin of a feeding net that drives fewer loads than a cluster
+      set best ""
+      set best_distance 0
+      foreach parent $parents {
+        set loads 0
+        set distance -1
+        foreach iterm [$parent getITerms] {
+          if {![$iterm isOutputSignal]} {
+            incr loads
+          }
+          lassign [spare_centre [$iterm getInst]] pin_x pin_y
+          set pin_distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+          if {$distance < 0 || $pin_distance < $distance} {
+            set distance $pin_distance
+          }
+        }
+        if {$loads < $::clock_cluster_size && ($best eq "" || $distance < $best_distance)} {
+          set best $parent
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        error "spare clock: no net feeding leaves of $port_name has room for island $island"
+      }
+      set name clkbuf_spare_${island}_[expr {$first / $::clock_cluster_size}]
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      set rule [$best getNonDefaultRule]
+      if {$rule ne "NULL"} {
+        $net setNonDefaultRule $rule
+      }
+      [$buffer findITerm A] connect $best
+      [$buffer findITerm X] connect $net
+      foreach flop $group {
+        [$flop findITerm CLK] connect $net
+      }
+      incr buffers
+      set longest [expr {max($longest, $best_distance)}]
+    }
+  }
+  puts "spare clock: [llength $released] spare flops on $buffers leaf buffers of their own, the farthest\
+    [ord::dbu_to_microns $longest] um from the net that feeds it"
+}
+
+proc spare_clock_by_x {a b} {
+  return [expr {[lindex [spare_centre $a] 0] - [lindex [spare_centre $b] 0]}]
 }
