@@ -127,7 +127,7 @@ proc spare_clock_attach {released} {
       set buffer [odb::dbInst_create $block $master $name]
       $buffer setLocation [expr {int($x)}] [expr {int($y)}]
       $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block [string map {clkbuf_ clknet_} $name]]
       $net setSigType CLOCK
       set rule [$best getNonDefaultRule]
       if {$rule ne "NULL"} {
