@@ -77,6 +77,8 @@ own_checks() {
   step documents bash -c 'for f in doc/*.rst runs/*.rst tools/README.rst; do /usr/bin/python3 -m docutils --halt=warning "$f" /dev/null || exit 1; done'
   step lanes1 make lanes1
   step reset_x tests/reset_x/run.sh build/ci/reset_x
+  step port_cases make port-cases
+  step port_cases_mutants make port-cases-mutants
   step virus_activity tests/virus/run.sh build/ci/virus
 }
 
@@ -93,6 +95,7 @@ short_checks() {
   step scan_partition env SCAN_STAGE=final tests/scan/run.sh gifhorn_partition build/ci/scan_partition
   step scan_top env SCAN_STAGE=final tests/scan/run.sh gifhorn build/ci/scan_top
   step mbist_gate tests/mbist_gate/run.sh build/ci/mbist_gate
+  step port_cases_netlists make port-cases-netlists
 }
 
 # Synthesis and both layouts in one make, then every check that reads them

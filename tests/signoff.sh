@@ -1,5 +1,5 @@
 #!/bin/bash
-# Sign-off of release 3.0's layout at both speed grades, from synthesis to GDS, then the project's own checks on the same builds.
+# Sign-off of the layout at both speed grades, from synthesis to GDS, then the project's own checks on the same builds.
 # A failing check that signoff/pending lists is shown as open. A level passes only on SIGNOFF PASS.
 set -uo pipefail
 
@@ -26,7 +26,7 @@ flags=${SIGNOFF_FLAGS:-}
 # no period changes runs once.
 checks="layout signoff_partition_150mhz signoff_top_150mhz signoff_partition signoff_top ir_block
   supply_taps supply_landings spare_inventory scan_partition scan_top reset_x mbist_gate
-  flat_timing_150mhz flat_timing outline check_placed equiv equiv_fault views_150mhz views routing_margin
+  port_cases port_cases_mutants port_cases_netlists flat_timing_150mhz flat_timing outline check_placed equiv equiv_fault views_150mhz views routing_margin
   lanes1 miss_flag_mutants"
 
 # Make on a lane's cores, with the tasksets inside the rules held to them too
@@ -69,6 +69,9 @@ project_checks() {
   step scan_top env SCAN_STAGE=final tests/scan/run.sh gifhorn "$logs/scan_top"
   step reset_x tests/reset_x/run.sh "$logs/reset_x"
   step mbist_gate tests/mbist_gate/run.sh "$logs/mbist_gate"
+  step port_cases make_on "$check_cores" port-cases
+  step port_cases_mutants make_on "$check_cores" port-cases-mutants
+  step port_cases_netlists make_on "$check_cores" port-cases-netlists
   step flat_timing_150mhz make_on "$check_cores" flat-timing-check-150mhz
   step flat_timing make_on "$check_cores" flat-timing-check
   step outline make_on "$check_cores" outline
