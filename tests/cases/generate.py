@@ -122,11 +122,13 @@ def _write_events(detector, beats, first_sample):
     return events
 
 
-def _replay(detector, records, clears, moved=None):
+def _replay(detector, records, clears, moved=None, stale=None):
     """Tracker results of one channel and SF for a given treatment of its windows.
 
     clears holds, per window index, how many run clears come before that window, and moved maps
     a window index to (processed, threshold) where a variant overrides the nominal treatment.
+    A window in stale had its job running when its SF was disabled: it updates the noise mean and
+    last bin as a window that is not bridged, and leaves count, hold-off and miss flag at 0.
     """
     context = model.TrackerContext()
     results = []
@@ -137,6 +139,14 @@ def _replay(detector, records, clears, moved=None):
         if not processed:
             continue
         peak, peak_bin, mean = detector.statistics(record)
+        if index in (stale or ()):
+            # On a cleared run the window can start a count but never report, and the
+            # clear after it takes that count back
+            context.clear_run()
+            if context.update(peak, peak_bin, mean, threshold, record.sf) is not None:
+                raise AssertionError("a window applied to a cleared run reported")
+            context.clear_run()
+            continue
         noise = context.update(peak, peak_bin, mean, threshold, record.sf)
         if noise is not None:
             results.append((record.window, peak_bin, peak, noise))
@@ -148,8 +158,9 @@ def check_settings_freedom(detector, beats, initial_enable, initial_threshold, s
 
     Such a window may be processed with either setting. For each write and each channel and SF,
     every split of its open windows (those completed within settle beats before the write) into
-    processed-before and processed-after is replayed; for an SF disable also the job already
-    running whose tracker update lands after the clear.
+    processed-before and processed-after is replayed. For an SF disable we also replay the job
+    that is already running at the clear, whose window then updates only the noise mean and the
+    last bin (specification, section "Tracker rule").
     """
     first_sample = next((position for position, beat in enumerate(beats) if not beat.tuser), len(beats))
     pairs = {}
@@ -207,18 +218,18 @@ def check_settings_freedom(detector, beats, initial_enable, initial_threshold, s
             processed_after = bool(enable_after & bit) and not disabled
             for split, first in enumerate(open_windows):
                 suffix = open_windows[split:]
-                variants = [{index: (processed_after, threshold_after) for index in suffix}]
+                variants = [({index: (processed_after, threshold_after) for index in suffix}, set())]
                 if disabled:
                     late = {index: (False, threshold_after) for index in suffix[1:]}
-                    variants.append(late)
-                for moved in variants:
+                    variants.append((late, {first}))
+                for moved, stale in variants:
                     clears = dict(nominal_clears)
                     if disabled and after_event is not None:
                         clears[after_event] -= 1
                     if disabled:
                         clears[first] = clears.get(first, 0) + 1
                     clears = {index: count for index, count in clears.items() if count}
-                    if _replay(detector, records, clears, moved) != nominal:
+                    if _replay(detector, records, clears, moved, stale) != nominal:
                         raise AssertionError(
                             f"channel {channel} SF{sf}: the write at beat {start} can change the reports "
                             f"if window {records[first].window} is processed after it")
@@ -1218,8 +1229,9 @@ def _bridge_rounds(name, lanes):
 CLEAR_SWEEP = {
     0: ([None] + [1] * 5 + [1] * 4, 5),          # held run, flag clear at the toggle window
     5: ([None] + [1] * 4 + [None, 1] + [1] * 4, 6),   # held run, flag set at the toggle window
+    10: ([None] + [1] * 4 + [1] * 4, 4),         # fresh run, fourth qualifying window
 }
-CLEAR_SWEEP_BINS = {0: 11, 5: 23}
+CLEAR_SWEEP_BINS = {0: 11, 5: 23, 10: 6}
 
 
 def clear_sweep():
@@ -1228,14 +1240,18 @@ def clear_sweep():
     case = Case("clear_sweep", 19, sf_enable=0x01, settle=0)
     case.summary = [
         "Release 2.1: SF disable in the cycle of a context's window end, SF5 only, THRESHOLD 4.0. The bench",
-        "sends the samples of channel 0 and then those of channel 5, and SF_ENABLE = 0x00 and 0x01 after",
-        "the last sample of the toggle window, at a delay that it sweeps from reset to reset. Channel 0",
-        "reports with window 4 and holds off with the flag clear at window 5, channel 5 reports with",
-        "window 4, bridges window 5 and holds off with the flag set at window 6. The toggle window is a",
-        "tone that agrees, so a clear that lost to its update would leave the run held and give no second",
-        "report. expected.hex holds the reports of a toggle after the window's update, late.hex those of",
-        "a toggle before it (the window counts after the clear) and dropped.hex those of a toggle at the",
-        "job's start (the window is not processed).",
+        "sends the samples of channels 0, 5 and 10 in turn, and SF_ENABLE = 0x00 and 0x01 after the last",
+        "sample of each channel's toggle window, at a delay that it sweeps from reset to reset.",
+        "Channel 0 reports with window 4 and holds off with the flag clear at window 5. Channel 5 reports",
+        "with window 4, bridges window 5 and holds off with the flag set at window 6. Their toggle windows",
+        "are tones that agree, so a clear that lost to the update would leave the run held and give no",
+        "second report. Channel 10 starts a fresh run and toggles after window 4, its fourth qualifying",
+        "window, which reports only if its update comes before the clear.",
+        "expected.hex holds the reports of a toggle after the window's update. late.hex holds those of a",
+        "toggle before the update, where the window updates the noise mean and last bin only and the run",
+        "stays clear: channels 0 and 5 give the reports of expected.hex, and channel 10 loses its report",
+        "with window 4. dropped.hex holds those of a toggle before the job starts, where the window is not",
+        "processed, so each channel's report after the toggle carries another noise mean.",
     ]
     case.start([(model.REG_SF_ENABLE, 0x01), (model.REG_THRESHOLD, 0x40)])
     size = 1 << 5
@@ -1254,15 +1270,27 @@ def clear_sweep():
 
 
 def clear_sweep_variants(case, detector):
-    """Reports of the sweep's channels when the toggle window counts after the clear, or not at all."""
+    """Reports of the sweep's channels when the toggle window is applied after the clear, or dropped."""
     variants = {"late.hex": [], "dropped.hex": []}
+    expected = detector.reports_by_pair()
+    distinct = []
     for channel, (plan, toggle) in CLEAR_SWEEP.items():
         records = [record for record in detector.windows if record.channel == channel and record.sf == 5]
         partition, local_channel, _ = detector.placement(channel)
-        for name, clears, moved in (("late.hex", {toggle: 1}, None),
-                                    ("dropped.hex", {toggle + 1: 1}, {toggle: (False, case.threshold)})):
-            for window, peak_bin, peak, noise in _replay(detector, records, clears, moved):
-                variants[name].append(model.preamble_report(partition, local_channel, 5, peak_bin, peak, noise, window))
+        lists = [expected.get((channel, 5), [])]
+        for name, clears, moved, stale in (("late.hex", {toggle: 1}, None, {toggle}),
+                                           ("dropped.hex", {toggle + 1: 1}, {toggle: (False, case.threshold)}, None)):
+            words = [model.preamble_report(partition, local_channel, 5, peak_bin, peak, noise, window)
+                     for window, peak_bin, peak, noise in _replay(detector, records, clears, moved, stale)]
+            variants[name] += words
+            lists.append(words)
+        if len(set(map(tuple, lists))) == len(lists):
+            distinct.append(channel)
+
+    # The bench takes the first order that fits, so it can only see a clear first on a channel
+    # whose three orders give three different report lists.
+    if not distinct:
+        raise AssertionError("clear_sweep: no channel tells update first, clear first and job dropped apart")
     return variants
 
 
