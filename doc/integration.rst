@@ -595,8 +595,8 @@ Scan
 ----
 
 The block has 36 chains. Chains 8p to 8p+7 run through partition p and 32
-to 35 are the top's. The lengths come from the final netlists' scan runs
-(record "Scan shift").
+to 35 are the top's. The lengths are those of release 3.1's final netlists
+(scan shift in ``make signoff``, record "Scan shift").
 
 .. list-table::
    :header-rows: 1
@@ -606,20 +606,21 @@ to 35 are the top's. The lengths come from the final netlists' scan runs
      - Flops each
      - Owner
    * - 8p to 8p+4 (p = 0 to 3)
-     - 452
+     - 455
      - partition p
    * - 8p+5 to 8p+7
-     - 451
+     - 454
      - partition p
-   * - 32
-     - 241
+   * - 32 and 33
+     - 187
      - top
-   * - 33 to 35
-     - 240
+   * - 34 and 35
+     - 186
      - top
 
-That is 15,413 scan flops in all. The 53 flops clocked by ``tck``, the TAP's
-among them, are on no chain.
+That is 15,294 scan flops in all (3,637 in each partition and 746 at the
+top). The 53 flops clocked by ``tck``, the TAP's among them, and the spare
+flops are on no chain.
 
 .. list-table::
    :header-rows: 1

@@ -740,14 +740,14 @@ bank memory and the top's queue memories a short branch. A ring's clock to
 output takes 6.74 to 6.89 ns at the slow corner with the late derate, and
 at 6.667 ns its read path needs the memory clocked about 1.1 ns before the
 read register. The lead moves slack from the write side, which starts at
-registers beside the pins and has over 4 ns to spare, to the read side. It
+registers beside the pins and has almost 4 ns to spare, to the read side. It
 also widens the hold window of the write paths, while the hold of the read
 paths, behind the long clock to output of the memory, stays well over
 1 ns. Because the BIST drives the memories through the same wrapper
 registers, the mbist and scan_capture modes give the same figures. The
-figures below are the worst of each kind in flat timing of release 3.0 at
-150 MHz in the func mode (record "Release 3.0 closure at 150 MHz"), in ns.
-At 126.75 MHz each setup figure is 1.222 ns larger.
+figures below are the worst of each kind in flat timing of release 3.1 at
+150 MHz in the func mode (record "Release 3.1 layout"), in ns. At
+126.75 MHz each setup figure is 1.222 ns larger.
 
 .. list-table::
    :header-rows: 1
@@ -761,40 +761,40 @@ At 126.75 MHz each setup figure is 1.222 ns larger.
      - Queue, slow
      - Queue, fast
    * - Clock lead over the pin registers
-     - 1.21 to 1.22
-     - 0.51
-     - 0.79 to 0.86
-     - 0.32 to 0.35
-     - 0.54 to 0.59
-     - 0.22 to 0.23
+     - 1.07
+     - 0.43
+     - 0.77 to 0.79
+     - 0.31 to 0.32
+     - 0.47 to 0.57
+     - 0.19 to 0.24
    * - Read, setup
-     - +0.303
-     - +4.195
+     - +0.252
+     - +4.191
      - +1.175
-     - +4.548
-     - +0.886
-     - +4.413
+     - +4.531
+     - +0.827
+     - +4.378
    * - Read, hold
-     - +4.945
-     - +1.723
-     - +4.156
-     - +1.433
-     - +4.478
-     - +1.611
-   * - Write, setup
-     - +4.060
-     - +5.448
-     - +4.192
-     - +5.482
-     - +1.465
+     - +5.049
+     - +1.814
+     - +4.256
+     - +1.488
      - +4.489
+     - +1.603
+   * - Write, setup
+     - +3.960
+     - +5.471
+     - +4.236
+     - +5.513
+     - +1.295
+     - +4.531
    * - Write, hold
-     - +0.392
-     - +0.157
-     - +0.348
-     - +0.141
-     - +0.465
-     - +0.157
+     - +0.406
+     - +0.148
+     - +0.382
+     - +0.132
+     - +0.416
+     - +0.144
 
 Release 2.0's tree builder branches gave the rings a lead of 0.83 ns (read
 setup +1.138 ns at 7.889 ns), which leaves about -0.08 ns at 6.667 ns.
@@ -981,6 +981,18 @@ From release 2.0 the spare cells count as cells and toward utilization
 (section "Spare cells"), and the top's logic areas are sized with their
 islands.
 
+The top's logic areas are sized from their units' cells after the scan
+swap, grown by 1.13 for repair and the trees (as measured on the 3.1
+placement), and from their islands. They place at 60.0% (63.5% in the final
+layout). The partition keeps the outline of the locked limits (1,497,100 um2,
+with 753,549 um2 of rows), and its placed cells fill 65.4% of the rows
+(69.3% in the final layout), above the 63% target. Of its 493,200 um2 of
+placed cells, 231,100 are the 3,637 scan flops at 63.5 um2, 17,700 the spares
+and 9,500 the tie cells on the memories' unused pins. The target needs
+18,500 um2 less, and the miss stands in ``signoff/pending``. The figures are
+those of ``flow/check_placed.tcl`` on the placed and final layouts of
+release 3.1.
+
 The plan first gave the top 18,000 cells. Synthesis gives about 3,100, so
 the table now plans the top by its units at their synthesized counts
 (``make unit-counts``, which gives each cell to the unit whose registers it
@@ -996,8 +1008,8 @@ reaches first in the netlist). Nothing is added to reach a count.
      - Utilization
    * - Partition
      - 27,000
-     - 27,304 (release 3.0), and 1,296 spares
-     - 63%
+     - 27,267 (release 3.1), and 1,296 spares
+     - 63% (65.4% placed)
    * - Top: steering
      -
      - 408
@@ -1154,15 +1166,19 @@ The spare flops' pins connect as follows.
    * - ``CLK``
      - the clock port that most of its unit's registers use (``clk``, and
        ``tck`` for the TAP's island). At the top the tree builder takes the
-       spares as sinks. In a partition they join the built tree, each on the
-       nearest leaf of the ungated clock that drives fewer than eight loads
+       spares as sinks. In a partition each island's flops join the built
+       tree on leaf buffers of their own (``sg13g2_buf_8``, up to eight
+       flops each), fed from the nearest net of the ungated clock that feeds
+       leaves and has room
      - A flop with a tied clock is an unclocked register, which sign-off
        counts as unconstrained. A clock added later in metal would land on
        a leaf that already drives eight flops and move the tree's balance.
        As sinks of the tree builder, the partition's 90 spares made its tree
-       a level deeper and every sink 150 ps later, so there they hang on
-       leaves with room. The cost is the clock power of the spare flops,
-       which the virus power includes.
+       a level deeper and every sink 150 ps later, so there they join the
+       built tree. Its leaves are nearly all full, and the nearest leaf with
+       room lay up to 1,250 um from some spares, so each island has leaves
+       of its own. The cost is the clock power of the spare flops and their
+       buffers, which the virus power includes.
    * - ``RESET_B``
      - the reset net that most of its unit's registers use, joined before
        the reset tree is built
@@ -1256,11 +1272,11 @@ for each likely-fix unit the distance from its registers to the nearest
 island of each kind and the islands within 150 um).
 
 Spares count as cells and toward utilization. A partition keeps its
-outline goal of 1,497,100 um2, so its placed utilization rises by about 1.8
-points over release 1.1.1's 62.4%, within the placed-design check's 3
-points of the 63% target (design review R38). The top's logic areas are sized from the cells
-of the netlist and of their islands, so they grow by the islands' area and
-stay at 60%. The die keeps its goal of 6,970,000 um2.
+outline goal of 1,497,100 um2, so its 1,296 spares take 2.3 points of its
+placed utilization (section "Area and utilization", design review R38).
+The top's logic areas are sized from the cells of the netlist and of their
+islands, so they grow by the islands' area and stay at 60%. The die keeps
+its goal of 6,970,000 um2.
 
 Spares have no loads, so each level's equivalence proof and sign-off's
 comparison with the RTL see no new logic. They are a small part of the
@@ -1418,14 +1434,16 @@ figures that release 3.0 reached are in the record "Release 3.0 closure at
 Ring read. A ring's clock to output takes 6.45 to 6.6 ns at the slow
 corner, 6.74 to 6.89 ns with the late derate, so the read register needs
 the memory's clock about 1.1 ns ahead of its own. The tree builder's short
-branches gave 0.83 ns. In release 3.0 the two rings' clock pins leave the
-tree after it is built and hang on one ``sg13g2_buf_16`` between them,
-driven from the net of the partition's root buffer over about 800 um, and
-the branch buffers left without loads are removed. The lead is 1.21 ns at
-the slow corner and 0.51 ns at the fast one. It costs the write side as
-much: the write paths start at registers beside the pins and keep +4.06 ns
-of setup, and their hold widens. The read register's hold behind the
-memory's long clock to output keeps +1.72 ns at the fast corner. A buffer
+branches gave 0.83 ns. The two rings' clock pins leave the tree after it
+is built and hang on one ``sg13g2_buf_16`` between them, driven from the
+net of the partition's root buffer over about 800 to 1,200 um, and the
+branch buffers left without loads are removed. With the bounded tree of
+release 3.1 (see "Clock insertion" below) the lead is 1.07 ns at the slow
+corner and 0.43 ns at the fast one, and the read path keeps +0.252 ns. It
+costs the write side as much: the write paths start at registers beside the
+pins and keep +3.96 ns of setup, and their hold widens. The read register's
+hold behind the memory's long clock to output keeps +1.81 ns at the fast
+corner. A buffer
 beside the root driving a second one between the pins lost 0.08 to 0.23 ns
 of the lead per stage, and a ``sg13g2_buf_16`` on the root's net made every
 register about 26 ps later, which the faster tree below more than repays.
@@ -1459,10 +1477,16 @@ grades, so they move with the tree.
 Clock insertion. With release 2.0's tree settings the 150 MHz netlist
 got a partition tree of up to 12 levels, and flat timing read 1.92 ns of
 insertion in a partition and 3.18 ns in the block, against goals of 1.832
-and 3.007 ns. The trees of both levels are now built of ``sg13g2_buf_8``
-and ``sg13g2_buf_16`` only, with up to 800 um between buffers, and flat
-timing reads 1.72 and 2.72 ns. The stronger tree costs clock power at the
-virus, which the power figures of both grades' sign-off include.
+and 3.007 ns. The trees of both levels are built of ``sg13g2_buf_8`` and
+``sg13g2_buf_16`` only, with up to 800 um between buffers. The lane 0
+banks' channel opens only to the east, and on the 3.1 netlist the
+partition's tree reached its pin registers through eleven levels that
+wander in and out of the channel (1.89 ns flat). The tree builder now bounds
+the partition tree's skew at 0.9 ns, and flat timing reads 1.62 ns in a
+partition and 2.56 ns in the block. A bound of 0.6 ns gave 1.50 ns, but it
+brought the registers 0.09 ns closer to the rings' clock and left their
+read path +0.19 ns. The stronger tree costs clock power at the virus, which
+the power figures of both grades' sign-off include.
 
 Post-route repair. Release 2.0 aimed the post-route setup repair at
 1.15 ns in the partition and 1.6 ns at the top, from the 126.75 MHz goals.
