@@ -18,7 +18,9 @@ respin. Rows R44 to R52 come from a review of the release 2.1 ECO plan. Rows
 R53 to R67 come from a review of the release 3.0 plan (specification,
 section "Speed grades") and its first constraints, configurations and
 clock scripts, given with the requirements and the architecture only,
-before the sign-off runs of the 3.0 layout. Every fix below is in the
+before the sign-off runs of the 3.0 layout. Rows R68 to R70 are faults of
+release 3.0 that a test through the block's ports showed after its release.
+Every fix below is in the
 Gifhorn-PDB specification and the interface specification. The status of a
 row stays planned until its test or run has passed. The statuses below come
 from the testbench runs and the records in the runs folder at the trial netlist.
@@ -485,9 +487,11 @@ from the testbench runs and the records in the runs folder at the trial netlist.
        63% target. Growing the partition back to 63% would break the
        partition's outline goal.
      - None within the locked outline goals. The placed-design check holds
-       the partition within 3 points of its target, and the records give
-       the measured figure.
-     - the placed-design check of the partition (64.3%, passes)
+       each level at or below its target, and the partition's miss stands in
+       ``signoff/pending`` with its cause (specification, section "Area and
+       utilization").
+     - the placed-design check: partition 65.4% placed in release 3.1
+       (open), top 60.0% (passes)
      - open
    * - R39
      - moderate
@@ -691,6 +695,35 @@ from the testbench runs and the records in the runs folder at the trial netlist.
      - Removed.
      - signoff/ holds the four configurations, two common and four limits files
      - done
+   * - R68
+     - serious
+     - A BIST command took effect on the rising edge of ``tck`` that leaves
+       Update-DR. With ``tck`` stopped low after Update-DR, as IEEE 1149.1
+       allows, no test started for 20,000 cycles.
+     - The instruction register and the command are updated on the falling
+       edge of ``tck`` in Update-IR and Update-DR.
+     - port cases ``bist_command`` on the RTL and the final netlists at both
+       periods
+     - done
+   * - R69
+     - moderate
+     - ``rst_n`` alone cleared the pass bits at once, while done reached
+       ``tck`` two edges later, so a capture read done with every memory
+       failed (0x002 after a passing test).
+     - The pass bits have no reset and clear when a test starts.
+     - port cases ``status_reset`` (``rst_n`` 1 to 99 ns before Capture-DR)
+     - done
+   * - R70
+     - moderate
+     - A window whose job ran when its SF was disabled was applied to the
+       cleared context and left count 1, so a later report rested on a
+       window from before the disable.
+     - A job marks itself when its SF is disabled while it runs, and its
+       window updates noise and last only (specification, section "Tracker
+       rule").
+     - port cases ``stale_window`` and its variants, their ten mutants, and
+       the clear sweep of ``+test=toggles`` with channel 10
+     - done
 
 Weaknesses found since
 ======================
@@ -718,14 +751,14 @@ accepted.
   a session with the fast corner alone the views give 1.193 ns, so the
   check now takes that figure from one-corner sessions. The other figures
   of the read-back still come from two-corner sessions.
-- The partition's spare flops hang on the nearest leaf of the built tree
-  with room, so a used spare's clock arrives with that leaf's, not balanced
-  to its neighbours. With the 3.0 tree's fewer, stronger leaves the
-  farthest spare stands 935 um from its leaf buffer (266 um in release 2.0),
-  and its clock would come late if it were used.
-- Utilization: the partition's placed utilization is 65.9% with the 1,296
-  spares of release 3.0, against the 63% target (review R38). After the clock tree and repair the
-  final layouts are denser still.
+- The partition's spare flops hang on leaf buffers of their own, one for up
+  to eight flops of an island, fed from the nearest net that feeds leaves
+  (up to 313 um away). A used spare's clock arrives about as a leaf's does,
+  but it is not balanced to its neighbours.
+- Utilization: the partition's placed utilization is 65.4% with the 1,296
+  spares of release 3.1 (69.3% in the final layout), against the 63%
+  target (review R38, ``signoff/pending``). The top's logic areas place at
+  60.0% and reach 63.5% in the final layout.
 - The testbench checks the disabled-beat split at a status request exactly
   against the model, under the interface specification's rule for a queue
   with room. It checks the window that spans a disable at every SF and keeps

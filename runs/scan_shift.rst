@@ -19,13 +19,13 @@ Run
    SCAN_STAGE=final taskset -c 14 tests/scan/run.sh gifhorn_partition build/docs_scan/partition
    SCAN_STAGE=final taskset -c 14 tests/scan/run.sh gifhorn build/docs_scan/top
 
-These ran on the final DEFs of the release 1.0 layouts, the ones that both
-whole sign-off runs of the release read, and CI runs the same commands on
-them. The partition's DEF holds 31,589 components besides fill cells, and
-the top's 4,958, among them the four partitions and the two queue
-memories. The
-netlists therefore carry the clock trees, the hold buffers and the port
-buffers. The script takes a copy of its inputs first, because the layout may
+The results below ran on the final DEFs of the release 3.1 layouts, the
+ones that the whole sign-off runs of the release read, and ``make signoff``
+and CI run the same commands on them. The partition's DEF holds 33,921
+components besides fill cells, and the top's 6,553, among them the four
+partitions and the two queue memories. The netlists therefore carry the
+clock trees, the hold buffers and the port buffers. The failing cases
+further down ran on the release 1.0 layouts, whose chains were shorter. The script takes a copy of its inputs first, because the layout may
 be rebuilt while it runs. Then it:
 
 * reads each chain's length from the stitch's ``scan_chains.tsv`` of both
@@ -66,27 +66,29 @@ Results
      - Wall time
    * - ``gifhorn_partition``
      - 8
-     - chains 0 to 4: 452, chains 5 to 7: 451 (3,613 in all)
+     - chains 0 to 4: 455, chains 5 to 7: 454 (3,637 in all)
      - pass
-     - 6 to 16 s
+     - 7 s
    * - ``gifhorn``
      - 36
-     - chains 0 to 31 as in the partition (452 or 451), chain 32: 179,
-       chains 33 to 35: 178 (15,165 in all)
+     - chains 0 to 31 as in the partition (455 or 454), chains 32 and 33:
+       187, chains 34 and 35: 186 (15,294 in all)
      - pass
-     - 13 to 33 s
+     - 14 s
 
-Wall times varied with the load of the shared machine. The top has 713
-flops on chains (766 registers less the 53 of the ``tck`` domain) since the
-report merger lost its second buffer slot, 961 before, and the stitch
-balances them to within one flop. Excerpt of the top's run in the release's
-CI::
+The integration notes' scan table gives these lengths. The top has 746
+flops on chains, and its spare flops and the 53 of the ``tck`` domain are
+on none. The stitch balances the chains of a level to within one flop.
+Excerpt of the top's run on release 3.1::
 
-   chain 31: length 451, 513 bits compared, all match
-   chain 32: length 179, 785 bits compared, all match
-   chain 33: length 178, 786 bits compared, all match
+   chain 31: length 454, 513 bits compared, all match
+   chain 32: length 187, 780 bits compared, all match
+   chain 34: length 186, 781 bits compared, all match
    SCAN PASS: 36 chains
-   scan shift gifhorn: PASS in 16 s
+   scan shift gifhorn: PASS in 14 s
+
+Release 1.0's chains held 452 or 451 flops in a partition and 179 or 178 at
+the top (15,165 in all).
 
 Failing cases
 -------------
