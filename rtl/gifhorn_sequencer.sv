@@ -61,6 +61,7 @@ module gifhorn_sequencer (
   logic [7:0]  threshold_q;
   logic [7:0]  window_q;
   logic        stale_q;
+  logic [7:0]  sf_clear_by_code;
   logic [7:3]  base_q;
   logic        last_channel_q;
 
@@ -271,13 +272,16 @@ module gifhorn_sequencer (
   end
 
   // A job whose SF is disabled while it runs is marked, so that the tracker
-  // keeps that SF's runs clear when the job's window arrives.
+  // keeps that SF's runs clear when the job's window arrives. Codes 5 to 7
+  // name no SF and read a clear of 0.
+  assign sf_clear_by_code = {3'd0, sf_clear};
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       stale_q <= 1'b0;
     end else if (clear || start_job) begin
       stale_q <= 1'b0;
-    end else if (state_q != IDLE && sf_clear[sf_q]) begin
+    end else if (state_q != IDLE && sf_clear_by_code[sf_q]) begin
       stale_q <= 1'b1;
     end
   end

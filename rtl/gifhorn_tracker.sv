@@ -45,6 +45,7 @@ module gifhorn_tracker #(
   logic [7:0]  window_q;
   logic        stale_q;
   logic        stale;
+  logic [7:0]  sf_clear_by_code;
 
   logic [15:0] real_part;
   logic [15:0] imag_part;
@@ -109,20 +110,23 @@ module gifhorn_tracker #(
     end
   end
 
-  // SF disabled since the job started
+  // SF disabled since the job started. Codes 5 to 7 name no SF, and the
+  // wide vector gives them a clear of 0 rather than an unknown.
+  assign sf_clear_by_code = {3'd0, sf_clear};
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       stale_q <= 1'b0;
     end else if (clear) begin
       stale_q <= 1'b0;
     end else if (spectrum_valid && spectrum_first) begin
-      stale_q <= job_stale || sf_clear[job_sf];
-    end else if (sf_clear[sf_q]) begin
+      stale_q <= job_stale || sf_clear_by_code[job_sf];
+    end else if (sf_clear_by_code[sf_q]) begin
       stale_q <= 1'b1;
     end
   end
 
-  assign stale = stale_q || sf_clear[sf_q];
+  assign stale = stale_q || sf_clear_by_code[sf_q];
 
   // magnitude max(|re|, |im|) + min(|re|, |im|) / 4
   assign real_part = spectrum_value[31:16];
