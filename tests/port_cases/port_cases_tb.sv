@@ -22,7 +22,6 @@ module port_cases_tb;
   localparam logic [7:0] REG_SF_ENABLE = 8'h00;
   localparam logic [7:0] REG_THRESHOLD = 8'h01;
   localparam int SF = 9;
-  localparam int WINDOW = 1 << SF;
   localparam int SAMPLE_GAP = 12;
   localparam int CHANNEL = 9;
   localparam int CHANNELS_PER_PARTITION = 4;
@@ -45,7 +44,7 @@ module port_cases_tb;
   localparam int OTHER_SF_ENABLE_DELAY = 300;
 
   localparam int DRAIN_CYCLES = 6000;
-  localparam longint CYCLE_LIMIT = 700_000;
+  localparam longint CYCLE_LIMIT = 900_000;
 
   string  case_name = "";
   real    period_ns = 6.667;
@@ -108,7 +107,7 @@ module port_cases_tb;
     $display("ERROR at cycle %0d (%0t): %s", cycle, $realtime, message);
   endfunction
 
-  // The longest case, the same-cycle sweep, takes about 300,000 cycles
+  // The longest case, stale_window_channels, takes about 570,000 cycles
   always @(posedge clk)
     if (cycle == CYCLE_LIMIT) begin
       fail($sformatf("watchdog: still running after %0d cycles", CYCLE_LIMIT));
@@ -426,9 +425,9 @@ module port_cases_tb;
 
   // Upchirp at a bin: the negated reference phase plus the bin's rotation,
   // in units of 2*pi/1024, with small noise on top
-  task automatic send_window(input bit tone);
-    for (int n = 0; n < WINDOW; n++) begin
-      int  phase = ((n * n * (1 << (9 - SF)) - 512 * n + TONE_BIN * n * (1 << (10 - SF))) % 1024 + 1024) % 1024;
+  task automatic send_window(input bit tone, input int sf = SF, input int bin = TONE_BIN, input int channel = CHANNEL);
+    for (int n = 0; n < (1 << sf); n++) begin
+      int  phase = ((n * n * (1 << (9 - sf)) - 512 * n + bin * n * (1 << (10 - sf))) % 1024 + 1024) % 1024;
       real angle = 2.0 * 3.141592653589793 * real'(phase) / 1024.0;
       int  i = tone ? $rtoi($floor(AMPLITUDE * $cos(angle) + 0.5)) : 0;
       int  q = tone ? $rtoi($floor(AMPLITUDE * $sin(angle) + 0.5)) : 0;
@@ -436,7 +435,7 @@ module port_cases_tb;
       q += noise();
       wait_until_cycle(last_accept + sample_gap);
       send_due_writes();
-      send_beat(1'b0, 1'b0, 4'(CHANNEL), {8'(i), 8'(q)});
+      send_beat(1'b0, 1'b0, 4'(channel), {8'(i), 8'(q)});
     end
   endtask
 
@@ -581,6 +580,169 @@ module port_cases_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Case stale_window_channels: the disable of the SF9 cases at every SF and
+  // on every local channel, one at a time, each in its own run on partition 1.
+  // The disable lands in the dechirp pass of window 4's job and the enable in
+  // its butterflies, so the job releases its window between the two. Windows
+  // 5 to 8 are then the first four qualifying ones, and the stream must not
+  // stall at one sample every 12 cycles of a single channel.
+
+  localparam int PARTITION = 1;
+  localparam int LAST_WINDOW = 9;
+
+  // For N samples a window, the dechirp pass takes at least N cycles and the
+  // job N + sN/2 + N + 9(s + 1), so N/4 and 2N + 24 cycles after the last
+  // sample of window 4 fall in the pass and in the butterflies at every SF,
+  // also with the 12 cycles that a write can wait for its slot.
+  function automatic int disable_delay(input int sf);
+    return (1 << sf) / 4;
+  endfunction
+
+  function automatic int enable_delay(input int sf);
+    return 2 * (1 << sf) + 24;
+  endfunction
+
+  bit ready_watched = 1'b0;
+  int ready_low_cycles = 0;
+
+  always @(negedge clk)
+    if (ready_watched && s_axis_tready !== 1'b1)
+      ready_low_cycles++;
+
+`ifdef PORT_CASES_PROBE
+  // where the disable and the enable land in the job of the channel under test
+  int     probe_channel = 0;
+  int     probe_sf = SF;
+  longint dechirp_start = -1;
+  longint dechirp_end = -1;
+  longint job_end = -1;
+  longint disable_landed = -1;
+  longint enable_landed = -1;
+
+  logic [1:0]      lane_dechirp;
+  logic [1:0]      lane_busy;
+  logic [1:0]      lane_channel;
+  logic [1:0][2:0] lane_sf;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane_probe
+    assign lane_dechirp[lane] = dut.u_partition1.g_lane[lane].u_sequencer.dechirp_active;
+    assign lane_busy[lane] = dut.u_partition1.g_lane[lane].u_sequencer.state_q != 2'd0;
+    assign lane_channel[lane] = dut.u_partition1.g_lane[lane].u_sequencer.job_channel;
+    assign lane_sf[lane] = dut.u_partition1.g_lane[lane].u_sequencer.job_sf;
+  end
+
+  always @(posedge clk) begin
+    int lane;
+    bit job;
+    lane = probe_channel / 2;
+    job = lane_channel[lane] == 1'(probe_channel % 2) && lane_sf[lane] == 3'(probe_sf - 5);
+    if (job && lane_dechirp[lane] && dechirp_start < 0)
+      dechirp_start = cycle;
+    if (job && dechirp_start >= 0 && dechirp_end < 0 && !lane_dechirp[lane])
+      dechirp_end = cycle;
+    if (job && dechirp_end >= 0 && job_end < 0 && !lane_busy[lane])
+      job_end = cycle;
+    if (dut.u_partition1.sf_clear_q[probe_sf - 5])
+      disable_landed = cycle;
+    if (dut.u_partition1.sf_enable_write && dut.u_partition1.cfg_data_q[probe_sf - 5]
+        && !dut.u_partition1.sf_enable_q[probe_sf - 5])
+      enable_landed = cycle;
+  end
+`endif
+
+  task automatic stale_window_channels();
+    localparam int REPORT_WINDOW = 8;
+    string missed[$];
+`ifndef PORT_CASES_PROBE
+    $display("where the disable and the enable land in the job is probed on the RTL only");
+`endif
+    for (int local_channel = 0; local_channel < CHANNELS_PER_PARTITION; local_channel++) begin
+      for (int sf = 5; sf <= 9; sf++) begin
+        int channel = PARTITION * CHANNELS_PER_PARTITION + local_channel;
+        int bin = TONE_BIN % (1 << sf);
+        int errors = failures;
+        int found = 0;
+        longint window4_end = 0;
+        string run = $sformatf("channel %0d (lane %0d, channel %0d in lane), SF%0d", channel, local_channel / 2,
+                               local_channel % 2, sf);
+
+        ready_watched = 1'b0;
+        reports.delete();
+        report_cycles.delete();
+        reset_block();
+        write_register(REG_SF_ENABLE, 16'(1 << (sf - 5)));
+        write_register(REG_THRESHOLD, 16'h0040);
+        ready_low_cycles = 0;
+        ready_watched = 1'b1;
+`ifdef PORT_CASES_PROBE
+        probe_channel = local_channel;
+        probe_sf = sf;
+        disable_landed = -1;
+        enable_landed = -1;
+`endif
+
+        for (int window = 0; window <= LAST_WINDOW; window++) begin
+          send_window(window >= 2, sf, bin, channel);
+          window_end = last_accept;
+          if (window == 4) begin
+            window4_end = window_end;
+            plan_write(window, disable_delay(sf), 5'h00);
+            plan_write(window, enable_delay(sf), 5'(1 << (sf - 5)));
+`ifdef PORT_CASES_PROBE
+            dechirp_start = -1;
+            dechirp_end = -1;
+            job_end = -1;
+`endif
+          end
+        end
+        if (write_cycles.size() > 0)
+          fail($sformatf("%s: a planned write was never sent", run));
+        wait_cycles(8 * (1 << sf) + 1000);
+        ready_watched = 1'b0;
+
+`ifdef PORT_CASES_PROBE
+        $display("%s: dechirp pass %0d to %0d, disable %0d, enable %0d, job end %0d (cycles from window 4's last sample)",
+                 run, dechirp_start - window4_end, dechirp_end - window4_end, disable_landed - window4_end,
+                 enable_landed - window4_end, job_end - window4_end);
+        if (!(disable_landed >= dechirp_start && disable_landed < dechirp_end && dechirp_start >= 0))
+          fail($sformatf("%s: the disable missed the dechirp pass of window 4's job", run));
+        if (!(enable_landed >= dechirp_end && enable_landed < job_end && dechirp_end >= 0))
+          fail($sformatf("%s: the enable did not land after the dechirp pass and before the end of the job", run));
+`endif
+
+        foreach (reports[index]) begin
+          logic [63:0] word = reports[index];
+          $display("report at cycle %0d: %s", report_cycles[index], describe(word));
+          if (word[63:62] == 2'd0 && int'(word[61:60]) * CHANNELS_PER_PARTITION + int'(word[59:57]) == channel
+              && int'(word[56:54]) + 5 == sf && int'(word[53:45]) == bin && int'(word[12:5]) == REPORT_WINDOW
+              && found == 0)
+            found++;
+          else
+            fail($sformatf("%s: report not due: %s", run, describe(word)));
+        end
+        if (found != 1)
+          fail($sformatf("%s: no report at bin %0d with window %0d", run, bin, REPORT_WINDOW));
+        if (ready_low_cycles > 0)
+          fail($sformatf("%s: s_axis_tready low for %0d cycles", run, ready_low_cycles));
+        if (failures == errors)
+          $display("%s: one report, with window %0d", run, REPORT_WINDOW);
+        else
+          missed.push_back($sformatf("channel %0d SF%0d", channel, sf));
+      end
+    end
+
+    // The failed runs go on one line, so that the runner's excerpt of a failed log shows them with the count
+    if (missed.size() > 0) begin
+      string list = missed[0];
+      for (int index = 1; index < missed.size(); index++)
+        list = {list, ", ", missed[index]};
+      $display("failed: %s", list);
+    end
+    $display("%0d of %0d runs as the rule gives", CHANNELS_PER_PARTITION * 5 - missed.size(),
+             CHANNELS_PER_PARTITION * 5);
+  endtask
+
+  // ---------------------------------------------------------------------
 
   initial begin
     $display("case %s, clk period %.3f ns", case_name, period_ns);
@@ -592,6 +754,7 @@ module port_cases_tb;
       "stale_window_readout": stale_window("readout", 10);
       "stale_window_other_sf": stale_window("other_sf", 5);
       "stale_window_same_cycle": stale_window_same_cycle();
+      "stale_window_channels": stale_window_channels();
       default: fail($sformatf("unknown case '%s'", case_name));
     endcase
     if (failures == 0)

@@ -35,10 +35,13 @@ fail() {
 
 start_seconds=$SECONDS
 partition=gifhorn_partition
-cases=(bist_command status_reset stale_window stale_window_early stale_window_readout stale_window_other_sf)
-stale_cases=(stale_window stale_window_early stale_window_readout stale_window_other_sf stale_window_same_cycle)
+cases=(bist_command status_reset stale_window stale_window_early stale_window_readout stale_window_other_sf
+  stale_window_channels)
+stale_cases=(stale_window stale_window_early stale_window_readout stale_window_other_sf stale_window_same_cycle
+  stale_window_channels)
 
-# The same-cycle sweep reads the tracker's own signals, so it runs on the RTL alone
+# The same-cycle sweep reads the tracker's own signals, so it runs on the RTL alone.
+# The channel sweep probes the sequencers on the RTL only, to see where its writes land.
 defines=(--define FUNCTIONAL)
 if [ -z "$top_def" ]; then
   cases+=(stale_window_same_cycle)
@@ -148,8 +151,8 @@ for period in "${periods[@]}"; do
   done
 done
 
-# The new rule's mutants, each on a copy of the RTL, against the SF disable
-# cases at the 150 MHz grade's period. A mutant that breaks the bench fails the run.
+# Mutants of the SF disable's logic, each on a copy of the RTL, against the SF
+# disable cases at the 150 MHz grade's period. A mutant that breaks the bench fails the run.
 if [ "$mutants" = yes ]; then
   shopt -s nullglob
   patches=("$here"/mutants/*.patch)
