@@ -68,9 +68,10 @@ set logic_units {
 }
 
 # Repair and the buffer trees grow the logic after the scan swap by this
-# factor, as measured on the last placement (71,510 um2 swapped, 80,518
-# placed without the spare islands)
-set logic_growth 1.13
+# factor. One placement measured 1.126 (71,510 um2 swapped, 80,518 placed
+# without the spare islands), and the next read 60.6% at 1.13, so the
+# factor keeps about a point of room.
+set logic_growth 1.16
 
 # Boxes {x0 y0 x1 y1} for the row area that each logic area needs, in um
 proc logic_area_boxes {row_areas} {
