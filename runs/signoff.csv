@@ -20,19 +20,19 @@ gifhorn_150mhz,bench_cycles,127747
 gifhorn_150mhz,bench_samples_per_kcycle,259.1
 gifhorn_150mhz,bench_virus_end_ns,851689
 gifhorn_150mhz,bench_virus_start_ns,578609
-gifhorn_150mhz,cell_area_um2,109053
+gifhorn_150mhz,cell_area_um2,110288
 gifhorn_150mhz,core_area_um2,6.91692e+06
 gifhorn_150mhz,die_area_um2,6.962e+06
-gifhorn_150mhz,excepted_endpoints,1560
+gifhorn_150mhz,excepted_endpoints,1584
 gifhorn_150mhz,exceptions,13
-gifhorn_150mhz,hold_slack_ns,0.120078
+gifhorn_150mhz,hold_slack_ns,0.134616
 gifhorn_150mhz,max_delays_ns,9.667
 gifhorn_150mhz,period_ns,6.667
-gifhorn_150mhz,power_mw,457.023
-gifhorn_150mhz,setup_slack_ns,0.523285
-gifhorn_150mhz,synth_cells,3255
-gifhorn_150mhz,timed_endpoints,9032
-gifhorn_150mhz,wire_length_um,880627
+gifhorn_150mhz,power_mw,455.464
+gifhorn_150mhz,setup_slack_ns,0.551354
+gifhorn_150mhz,synth_cells,3271
+gifhorn_150mhz,timed_endpoints,9008
+gifhorn_150mhz,wire_length_um,864966
 gifhorn_channel_enable,bench_cycles,127747
 gifhorn_channel_enable,bench_samples_per_kcycle,259.1
 gifhorn_channel_enable,bench_virus_end_ns,1.0078e+06
@@ -71,16 +71,16 @@ gifhorn_partition_150mhz,bench_cycles,127747
 gifhorn_partition_150mhz,bench_samples_per_kcycle,259.1
 gifhorn_partition_150mhz,bench_virus_end_ns,851689
 gifhorn_partition_150mhz,bench_virus_start_ns,578609
-gifhorn_partition_150mhz,cell_area_um2,528498
+gifhorn_partition_150mhz,cell_area_um2,521885
 gifhorn_partition_150mhz,core_area_um2,1.47508e+06
 gifhorn_partition_150mhz,die_area_um2,1.495e+06
-gifhorn_partition_150mhz,excepted_endpoints,3996
+gifhorn_partition_150mhz,excepted_endpoints,4012
 gifhorn_partition_150mhz,exceptions,8
-gifhorn_partition_150mhz,hold_slack_ns,0.141042
+gifhorn_partition_150mhz,hold_slack_ns,0.124591
 gifhorn_partition_150mhz,max_delays_ns,6.667
 gifhorn_partition_150mhz,period_ns,6.667
-gifhorn_partition_150mhz,power_mw,110.135
-gifhorn_partition_150mhz,setup_slack_ns,0.290121
-gifhorn_partition_150mhz,synth_cells,27304
-gifhorn_partition_150mhz,timed_endpoints,35314
-gifhorn_partition_150mhz,wire_length_um,1.68335e+06
+gifhorn_partition_150mhz,power_mw,109.738
+gifhorn_partition_150mhz,setup_slack_ns,0.220913
+gifhorn_partition_150mhz,synth_cells,27225
+gifhorn_partition_150mhz,timed_endpoints,35362
+gifhorn_partition_150mhz,wire_length_um,1.65687e+06
