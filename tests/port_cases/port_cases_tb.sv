@@ -580,6 +580,101 @@ module port_cases_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Case stale_window_same_cycle_every_sf: the same-cycle sweep at SF5 to
+  // SF9 on channel 9, seen from the ports alone, so that it also runs on the
+  // netlists. A run without a disable gives the cycle of window 4's report,
+  // and the disable is then written a few cycles either side of the one that
+  // meets window 4's application. Neither the write's path to the tracker nor
+  // the report's path to m_axis depends on the SF, so the last disable that
+  // still lets the report out must be taken the same number of cycles before
+  // it at every SF. The RTL sweep above ties SF9 to the cycle itself.
+
+  // From the write's start, the disable's last beat is taken 3 cycles later.
+  // The leads put it 10 to 13 cycles before the report's cycle, across the
+  // last one that lets the report out (11 on the RTL).
+  localparam int LEAD_FIRST = 13;
+  localparam int LEAD_LAST = 16;
+
+  // Cycles from window 4's last sample to its report and to the disable's
+  // last beat, -1 for none
+  task automatic same_cycle_run(input int sf, input longint delay, output longint report_delay,
+                                output longint write_delay);
+    int bin = TONE_BIN % (1 << sf);
+    reports.delete();
+    report_cycles.delete();
+    reset_block();
+    write_register(REG_SF_ENABLE, 16'(1 << (sf - 5)));
+    write_register(REG_THRESHOLD, 16'h0040);
+    for (int window = 0; window < 5; window++)
+      send_window(window >= 1, sf, bin);
+    window_end = last_accept;
+    write_delay = -1;
+    if (delay >= 0) begin
+      wait_until_cycle(window_end + delay);
+      write_register(REG_SF_ENABLE, 16'h0000);
+      write_delay = last_accept - window_end;
+    end
+    wait_until_cycle(window_end + 8 * (1 << sf) + 1000);
+
+    report_delay = -1;
+    foreach (reports[index]) begin
+      logic [63:0] word = reports[index];
+      if (word[63:62] == 2'd0 && int'(word[61:60]) * CHANNELS_PER_PARTITION + int'(word[59:57]) == CHANNEL
+          && int'(word[56:54]) + 5 == sf && int'(word[53:45]) == bin && int'(word[12:5]) == 4 && report_delay < 0)
+        report_delay = report_cycles[index] - window_end;
+      else
+        fail($sformatf("SF%0d, %s: report not due: %s", sf,
+                       delay < 0 ? "no disable" : $sformatf("disable %0d cycles after window 4", delay), describe(word)));
+    end
+  endtask
+
+  task automatic stale_window_same_cycle_every_sf();
+    longint reference = -1;
+    for (int step = 0; step < 5; step++) begin
+      int     sf = step == 0 ? 9 : step + 4;
+      longint report_delay;
+      longint unused;
+      longint last_reported = -1;
+      longint first_silent = -1;
+
+      same_cycle_run(sf, -1, report_delay, unused);
+      if (report_delay < 0) begin
+        fail($sformatf("SF%0d: no report with window 4 without a disable", sf));
+        continue;
+      end
+
+      for (int lead = LEAD_FIRST; lead <= LEAD_LAST; lead++) begin
+        longint report_at;
+        longint write_at;
+        longint distance;
+        same_cycle_run(sf, report_delay - lead, report_at, write_at);
+        distance = report_delay - write_at;
+        $display("SF%0d: disable taken %0d cycles before the report's cycle: %s", sf, distance,
+                 report_at < 0 ? "no report" : "report");
+        if (report_at >= 0 && distance > last_reported)
+          last_reported = distance;
+        if (report_at < 0 && (first_silent < 0 || distance < first_silent))
+          first_silent = distance;
+      end
+
+      if (last_reported < 0 || first_silent < 0) begin
+        fail($sformatf("SF%0d: the sweep does not reach both sides of window 4's application", sf));
+        continue;
+      end
+      if (first_silent != last_reported + 1)
+        fail($sformatf("SF%0d: reports after disables up to %0d cycles before the report's cycle, none from %0d",
+                       sf, last_reported, first_silent));
+      $display("SF%0d: the last disable that lets window 4's report out is taken %0d cycles before it", sf,
+               last_reported);
+      if (sf == 9)
+        reference = last_reported;
+      else if (reference >= 0 && last_reported != reference)
+        fail($sformatf("SF%0d: the last disable that lets the report out is taken %0d cycles before it, at SF9 %0d",
+                       sf, last_reported, reference));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
   // Case stale_window_channels: the disable of the SF9 cases at every SF and
   // on every local channel, one at a time, each in its own run on partition 1.
   // The disable lands in the dechirp pass of window 4's job and the enable in
@@ -755,6 +850,7 @@ module port_cases_tb;
       "stale_window_other_sf": stale_window("other_sf", 5);
       "stale_window_same_cycle": stale_window_same_cycle();
       "stale_window_channels": stale_window_channels();
+      "stale_window_same_cycle_every_sf": stale_window_same_cycle_every_sf();
       default: fail($sformatf("unknown case '%s'", case_name));
     endcase
     if (failures == 0)

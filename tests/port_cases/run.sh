@@ -36,9 +36,9 @@ fail() {
 start_seconds=$SECONDS
 partition=gifhorn_partition
 cases=(bist_command status_reset stale_window stale_window_early stale_window_readout stale_window_other_sf
-  stale_window_channels)
+  stale_window_channels stale_window_same_cycle_every_sf)
 stale_cases=(stale_window stale_window_early stale_window_readout stale_window_other_sf stale_window_same_cycle
-  stale_window_channels)
+  stale_window_channels stale_window_same_cycle_every_sf)
 
 # The same-cycle sweep reads the tracker's own signals, so it runs on the RTL alone.
 # The channel sweep probes the sequencers on the RTL only, to see where its writes land.
