@@ -490,8 +490,8 @@ from the testbench runs and the records in the runs folder at the trial netlist.
        each level at or below its target, and the partition's miss stands in
        ``signoff/pending`` with its cause (specification, section "Area and
        utilization").
-     - the placed-design check: partition 65.4% placed in release 3.1
-       (open), top 60.0% (passes)
+     - the placed-design check: partition 65.5% placed in release 3.1
+       (open), top 59.8% (passes)
      - open
    * - R39
      - moderate
@@ -734,14 +734,16 @@ accepted.
 
 - At most 255 status requests can wait for a full report queue. A further
   request is lost, as the interface specification now states.
-- Release 3.0 meets every goal at both grades (record "Release 3.0
-  closure at 150 MHz"), some narrowly: the top's hold +0.120 ns against
-  +0.102, and at 150 MHz the top's worst path, the output port
-  ``m_axis_tdata[42]``, keeps +0.228 ns (+1.450 ns at 126.75 MHz against
-  +1.376). The ring read keeps +0.303 ns at 150 MHz, on a lead that rests on
-  one buffer from the partition's root net.
+- Release 3.1 meets every goal at both grades but the partition's
+  utilization (record "Release 3.1 layout"), some narrowly: at 150 MHz flat
+  timing's worst path, the top's output port ``m_axis_tdata[7]``, keeps
+  +0.169 ns, because the queue's output registers launch at the block's
+  latest sink (2.79 ns) while the port budget counts from the mean arrival.
+  The ring read keeps +0.216 ns, on a lead that rests on one buffer from the
+  partition's root net, and the partition tree's skew bound trades that
+  lead against the insertion.
 - The partition's Liberty view gives the rings' clock pins as its minimum
-  clock tree path (0.33 ns slow), not a register, since they hang on their
+  clock tree path (0.37 ns slow), not a register, since they hang on their
   own buffer (review R59).
 - The multiplier keeps its structure; its worst path has +0.59 ns in flat
   timing at 150 MHz, which rests on the post-route repair.
@@ -755,10 +757,10 @@ accepted.
   to eight flops of an island, fed from the nearest net that feeds leaves
   (up to 313 um away). A used spare's clock arrives about as a leaf's does,
   but it is not balanced to its neighbours.
-- Utilization: the partition's placed utilization is 65.4% with the 1,296
+- Utilization: the partition's placed utilization is 65.5% with the 1,296
   spares of release 3.1 (69.3% in the final layout), against the 63%
   target (review R38, ``signoff/pending``). The top's logic areas place at
-  60.0% and reach 63.5% in the final layout.
+  59.8% and reach 62.5% in the final layout.
 - The testbench checks the disabled-beat split at a status request exactly
   against the model, under the interface specification's rule for a queue
   with room. It checks the window that spans a disable at every SF and keeps

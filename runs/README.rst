@@ -493,3 +493,21 @@ file. Slack is in ns at the slow corner, area in mm2.
      - n/a
      - n/a
      - n/a
+   * - ``layout_31.rst``: the repaired RTL laid out with release 3.0's scripts; the top's tdi and tms padded for hold, the spare flops on leaf buffers of their own, the partition tree's skew bounded at 0.9 ns, the top's logic areas grown by 1.16
+     - 0de1fb5
+     - GDS, whole sign-off at 150 MHz with --record, flat timing at 150 MHz
+     - +0.169 flat at 150 MHz; sign-off +0.221 (partition), +0.551 (top)
+     - 0
+     - +0.135 flat, +0.125 (partition), +0.135 (top)
+     - see the release run
+     - 0
+     - die 6.962, partition cells 0.522 (65.5% of the rows placed, missed)
+   * - ``mutants_coverage.rst``, section "Release 3.1": sign-off's mutants and coverage at 150 MHz, the new rule's own mutants against the port cases, the miss flag's own mutants
+     - 0de1fb5, 4b2f7e7
+     - mutants, coverage (RTL)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -208,8 +208,8 @@ at 60.6% on the final netlist, so the factor is now 1.16, which keeps about
 a point of room: the top places at 59.8% (62.5% in the final layout).
 
 The partition's outline is the locked limit of 1,497,100 um2, with 753,549
-um2 of rows, so 63% allows 474,700 um2 of cells. The placed partition
-holds 493,200 um2:
+um2 of rows, so 63% allows 474,700 um2 of cells. The placed partition of
+release 3.1 holds 493,500 um2:
 
 .. list-table::
    :header-rows: 1
@@ -220,13 +220,13 @@ holds 493,200 um2:
      - Area (um2)
    * - Scan flops
      - 3,637
-     - 231,055
+     - 231,087
    * - Other logic
-     - 19,367
-     - 190,953
+     - 19,321
+     - 190,683
    * - Buffers and inverters
-     - 6,501
-     - 43,970
+     - 6,594
+     - 44,542
    * - Spares
      - 1,296
      - 17,701
@@ -235,6 +235,6 @@ holds 493,200 um2:
      - 9,493
 
 The halos round the memories are 4 um, and the target would need
-18,500 um2 less cell area. The miss, 65.4% placed and 69.3% in the final
+18,800 um2 less cell area. The miss, 65.5% placed and 69.3% in the final
 layout, stands in ``signoff/pending`` (``placed_gifhorn_partition_utilization``),
 where the placed-design check shows it as open.

@@ -317,3 +317,63 @@ check that the bench ran at the period asked for was seen failing on a copy
 of the runner whose plusarg was misspelled, so that the bench fell back to
 7.889 ns: "lanes1: the bench did not report a 6667 ps clock at LANES = 1",
 then FAIL.
+
+Release 3.1
+-----------
+
+Release 3.1 changes the RTL for design review R68 to R70, and the clear
+sweep's vectors follow the new rule (its ``late.hex``, and channel 10, whose
+toggle window is the fourth qualifying one, so that the sweep still sees
+both orders of clear and update). Sign-off's mutants and coverage ran in
+the whole ``--record`` runs of the 150 MHz configurations on the RTL of
+``0de1fb5``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Level
+     - Lines and branches (main bench alone)
+     - Mutants (main bench alone)
+     - Control mutants (main bench alone)
+   * - ``gifhorn_partition_150mhz``
+     - 100% and 100%
+     - 27 of 30 (26 of 30)
+     - 18 of 20 (18 of 20)
+   * - ``gifhorn_150mhz``
+     - 100% and 99.85%
+     - 27 of 30 (27 of 30)
+     - 19 of 20 (18 of 20)
+
+The partition's draw left one survivor that release 3.0's draw did not
+have: the ring writer's ``running`` term of local channel 3 at SF5 stuck at
+0, so that an SF disable during that channel's dechirp pass clears the
+pending window of the running job and its release wraps the count. The
+locked bench never disables SF5 while channel 3's job is in its dechirp
+pass. The port cases now do it for every local channel at SF5 to SF9
+(``stale_window_channels``), and the mutant, as a patch beside the new
+rule's own, is caught there (channel 7 reports with window 5 where the rule
+gives window 8). The other survivors are those that release 2.0 lists.
+
+The new rule's ten own mutants and that one run against the port cases on
+the RTL (``make port-cases-mutants``, 360 s): 11 of 11 caught.
+
+The top's draw left three mutants of the new rule alive, each in one
+partition: the tracker's mark cleared where a disable during the read-out
+must set it (survivor 24), the sequencer's mark never set (34), and the
+tracker's same-cycle clear read at the wrong code below SF9 (94, control).
+After the release run they became patches of the whole RTL file, so every
+partition and lane is mutated, which is stronger than the draw's single
+instances (the port cases drive partitions 1 and 2). The first is caught
+by ``stale_window_readout``, the second is ``sequencer_mark_never_set``,
+which ``stale_window`` catches, and the third survived until a new case,
+``stale_window_same_cycle_every_sf``, swept a disable across window 4's
+application at every SF through the ports and compared each SF's boundary
+with SF9's (11 cycles on the RTL and the netlists, 12 at SF5 to SF8 with the
+mutant). The port cases then catch 13 of 13 (320 s), the RTL passes at both
+periods, and the new case passes on the 3.1 netlists. The miss
+flag's 24 own mutants ran on the RTL of ``a202143`` against the locked bench
+at 6.667 ns (``make miss-flag-mutants``, 1,968 s): 21 caught and the 3 of
+``no_output_change.txt`` survive, as in release 3.0. Before the clear
+sweep's vectors followed the new rule, that run ended in FAIL, since the
+bench's ``toggles`` run failed on the unmutated RTL.
