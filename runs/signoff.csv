@@ -54,19 +54,19 @@ gifhorn_partition,bench_cycles,127747
 gifhorn_partition,bench_samples_per_kcycle,259.1
 gifhorn_partition,bench_virus_end_ns,1.0078e+06
 gifhorn_partition,bench_virus_start_ns,684663
-gifhorn_partition,cell_area_um2,528498
+gifhorn_partition,cell_area_um2,521885
 gifhorn_partition,core_area_um2,1.47508e+06
 gifhorn_partition,die_area_um2,1.495e+06
-gifhorn_partition,excepted_endpoints,3996
+gifhorn_partition,excepted_endpoints,4012
 gifhorn_partition,exceptions,8
-gifhorn_partition,hold_slack_ns,0.141042
+gifhorn_partition,hold_slack_ns,0.124591
 gifhorn_partition,max_delays_ns,7.889
 gifhorn_partition,period_ns,7.889
-gifhorn_partition,power_mw,93.0773
-gifhorn_partition,setup_slack_ns,1.51212
-gifhorn_partition,synth_cells,27304
-gifhorn_partition,timed_endpoints,35314
-gifhorn_partition,wire_length_um,1.68335e+06
+gifhorn_partition,power_mw,92.7419
+gifhorn_partition,setup_slack_ns,1.39842
+gifhorn_partition,synth_cells,27225
+gifhorn_partition,timed_endpoints,35362
+gifhorn_partition,wire_length_um,1.65687e+06
 gifhorn_partition_150mhz,bench_cycles,127747
 gifhorn_partition_150mhz,bench_samples_per_kcycle,259.1
 gifhorn_partition_150mhz,bench_virus_end_ns,851689
