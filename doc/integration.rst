@@ -167,8 +167,8 @@ hold uncertainty. ``tck`` runs at up to 20 MHz and is asynchronous to
 ``clk``.
 
 The insertion below is measured from the ``clk`` pin in flat timing of
-release 3.0 (record "Release 3.0 closure at 150 MHz"); it does not depend
-on the grade. The early end of each range is the memories' clock pins
+release 3.1 (record "Release 3.1 layout"); it does not depend on the
+grade. The early end of each range is the memories' clock pins
 (inside a partition the rings', on their own buffer), and the late end the
 partitions' registers.
 
@@ -181,28 +181,26 @@ partitions' registers.
      - Fast
      - Limit
    * - To any flop, clock gate or memory clock pin of the block
-     - 1.115 to 2.723
-     - 0.477 to 1.096
+     - 1.296 to 2.791
+     - 0.548 to 1.120
      - 5.1
    * - From a partition's ``clk`` pin to its sinks
-     - 0.335 to 1.718
-     - 0.164 to 0.742
+     - 0.382 to 1.660
+     - 0.181 to 0.691
      - 2.7
    * - Mean arrival at the top's own registers
-     - 2.469
+     - 2.591
      -
      -
 
 The Liberty views give ``clk`` a minimum and maximum clock tree path of
-1.11 and 2.53 ns at slow, 0.71 and 1.56 ns at typical and 0.48 and 1.02 ns
-at fast, for the smallest input slew of their tables. Release 2.0's tree
-was about 0.3 ns later (mean arrival 2.790 ns), so the neighbours' facing
-registers move earlier with release 3.0.
+1.31 and 2.60 ns at slow, 0.83 and 1.61 ns at typical and 0.56 and 1.04 ns
+at fast, for the smallest input slew of their tables.
 
 The block was signed off with each port budget counted from the mean clock
 arrival at its registers. The chip must therefore clock the channelizer's
 and the allocator's registers that face the block at about that arrival,
-(2.469 ns at the slow corner), well inside the 5.1 ns insertion cap. The
+(2.591 ns at the slow corner), well inside the 5.1 ns insertion cap. The
 neighbours must then meet
 these budgets at the pins (``[[timing.port]]`` entries of the top's locked
 limits, as written in the block's SDC):
@@ -283,16 +281,17 @@ depends on the grade.
      - ``gifhorn_partition_150mhz``, ``gifhorn_150mhz``
      - ``gifhorn_partition``, ``gifhorn``
    * - Virus power of the block, and its drop at 1.25 times that power
-     - 457.0 mW; 3.87 mV (VDD), 4.69 mV (VSS)
-     - 386.3 mW; below the 150 MHz figures
+     - 455.5 mW; 3.69 mV (VDD), 4.35 mV (VSS)
+     - 384.9 mW; below the 150 MHz figures
 
 The GDS, LEF, netlists, SPEF and Liberty views are one set for both grades.
 The Liberty views carry no period. Scan shift stays at 25 MHz and TCK at
 20 MHz at both grades.
 
-At the slow corner and 150 MHz the top's sign-off leaves +0.523 ns of
-setup, and flat timing across both levels +0.228 ns of setup and +0.120 ns
-of hold; at 126.75 MHz the setup figures are +1.745 and +1.450 ns (record "Release 3.0 closure at 150 MHz").
+At the slow corner and 150 MHz the top's sign-off leaves +0.551 ns of
+setup, and flat timing across both levels +0.169 ns of setup and +0.135 ns
+of hold; at 126.75 MHz the setup figures are +1.624 and +1.391 ns (record
+"Release 3.1 layout").
 
 Power
 =====
@@ -371,10 +370,49 @@ The block was signed off at a static drop of at most 2% (24 mV) per rail at
 1.25 times its virus power at 150 MHz, counted from the landings. The drop
 at the landings themselves belongs to the chip's grid and is not in that
 figure. At 1.25 times the virus power of 150 MHz the block's worst is
-3.87 mV (VDD) and 4.69 mV (VSS) (release 3.0, typical corner, 457.0 mW for
+3.69 mV (VDD) and 4.35 mV (VSS) (release 3.1, typical corner, 455.5 mW for
 the block, with the partitions' load at their landings; record "Release
-3.0 closure at 150 MHz"). The corner landings sit
+3.1 layout"). The corner landings sit
 beside the partitions' bank sides, where the block draws its peak current.
+
+Release 3.1
+-----------
+
+Release 3.1 is a new layout of both levels for three repairs of the RTL,
+so every mask and every hand-off view changes again. The outline, the
+partitions' places and orientations, the supply landings, the TopMetal2
+pattern and the pins' edges and spans stay as in release 3.0. The pin
+placer follows the new placement, so take the pins' places from the
+release 3.1 LEF. The speed grades, constraints and budgets are those of
+release 3.0.
+
+* The TAP updates its instruction on the falling edge of ``tck`` in
+  Update-IR, and a BIST command on the falling edge in Update-DR, as IEEE
+  1149.1 asks. A test therefore starts half a ``tck`` period earlier than
+  in release 3.0, and also when ``tck`` stops low after Update-DR.
+* ``BIST_STATUS`` keeps the pass bits of the last test through ``rst_n``
+  alone, so a capture that still shows done shows them (interface
+  specification, section "Test access port").
+* A window whose job runs when its SF is disabled updates the noise mean
+  and last bin only, and the next report of that SF needs four qualifying
+  windows after the disable (specification, section "Tracker rule").
+* The partition's clock tree has its skew bounded, and its latest sink is
+  at 1.66 ns from the partition's ``clk`` pin (1.72 ns in release 3.0). The
+  block's latest sink is at 2.79 ns and the mean arrival at the top's
+  registers at 2.591 ns (2.723 and 2.469 ns before), so the neighbours'
+  facing registers must be clocked about 0.12 ns later than for release
+  3.0.
+* The rings' clock pins lead their read registers by 1.04 ns at the slow
+  corner (1.21 ns before).
+* The partition's scan chains hold 455 or 454 flops and the top's 187 or
+  186 (section "Scan" below).
+* The partition's spare flops hang on 24 leaf buffers of their own, and
+  every spare of both levels is free. The inventories in
+  ``runs/spares_partition.rst`` and ``runs/spares_top.rst`` are those of
+  the 3.1 layout.
+* Under the virus a partition draws 109.7 mW at 150 MHz (92.7 mW at
+  126.75 MHz) and the block 455.5 mW (384.9 mW); the block's drop at 1.25
+  times the 150 MHz virus power is 3.69 mV (VDD) and 4.35 mV (VSS).
 
 Release 3.0
 -----------
@@ -707,9 +745,9 @@ Weaknesses
 These remain open, from the design review and the run records.
 
 * Dynamic drop and current density were not checked.
-* Utilization is 64.3% placed in the partitions with the spares, and 61.4%
-  in the top's logic areas, against the 63% and 60% targets. The die stays
-  6.962 mm2.
+* Utilization is 65.5% placed in the partitions with the spares (69.3% in
+  the final layout), against the 63% target, and 59.8% placed in the top's
+  logic areas (62.5% final), against 60%. The die stays 6.962 mm2.
 * At most 255 status requests can wait for a full report queue. A further
   one is lost, as the interface specification states.
 * A few mutants of the RTL survive the bench, each with a stated reason why

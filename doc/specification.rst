@@ -740,7 +740,7 @@ bank memory and the top's queue memories a short branch. A ring's clock to
 output takes 6.74 to 6.89 ns at the slow corner with the late derate, and
 at 6.667 ns its read path needs the memory clocked about 1.1 ns before the
 read register. The lead moves slack from the write side, which starts at
-registers beside the pins and has almost 4 ns to spare, to the read side. It
+registers beside the pins and has over 4 ns to spare, to the read side. It
 also widens the hold window of the write paths, while the hold of the read
 paths, behind the long clock to output of the memory, stays well over
 1 ns. Because the BIST drives the memories through the same wrapper
@@ -761,40 +761,40 @@ figures below are the worst of each kind in flat timing of release 3.1 at
      - Queue, slow
      - Queue, fast
    * - Clock lead over the pin registers
-     - 1.07
-     - 0.43
-     - 0.77 to 0.79
-     - 0.31 to 0.32
-     - 0.47 to 0.57
-     - 0.19 to 0.24
+     - 1.04
+     - 0.42
+     - 0.78 to 0.79
+     - 0.31 to 0.33
+     - 0.49 to 0.61
+     - 0.20 to 0.24
    * - Read, setup
-     - +0.252
-     - +4.191
-     - +1.175
-     - +4.531
-     - +0.827
-     - +4.378
+     - +0.216
+     - +4.176
+     - +1.178
+     - +4.551
+     - +0.899
+     - +4.415
    * - Read, hold
-     - +5.049
-     - +1.814
-     - +4.256
-     - +1.488
+     - +5.054
+     - +1.799
+     - +4.218
+     - +1.458
      - +4.489
-     - +1.603
+     - +1.615
    * - Write, setup
-     - +3.960
-     - +5.471
-     - +4.236
-     - +5.513
-     - +1.295
-     - +4.531
+     - +4.374
+     - +5.591
+     - +4.399
+     - +5.614
+     - +1.880
+     - +4.741
    * - Write, hold
-     - +0.406
-     - +0.148
-     - +0.382
-     - +0.132
      - +0.416
-     - +0.144
+     - +0.145
+     - +0.312
+     - +0.139
+     - +0.493
+     - +0.139
 
 Release 2.0's tree builder branches gave the rings a lead of 0.83 ns (read
 setup +1.138 ns at 7.889 ns), which leaves about -0.08 ns at 6.667 ns.
@@ -982,14 +982,14 @@ From release 2.0 the spare cells count as cells and toward utilization
 islands.
 
 The top's logic areas are sized from their units' cells after the scan
-swap, grown by 1.13 for repair and the trees (as measured on the 3.1
-placement), and from their islands. They place at 60.0% (63.5% in the final
-layout). The partition keeps the outline of the locked limits (1,497,100 um2,
-with 753,549 um2 of rows), and its placed cells fill 65.4% of the rows
-(69.3% in the final layout), above the 63% target. Of its 493,200 um2 of
+swap, grown by 1.16 for repair and the trees (1.13 as measured on a 3.1
+placement, with about a point of room), and from their islands. They place
+at 59.8% (62.5% in the final layout). The partition keeps the outline of the locked limits (1,497,100 um2,
+with 753,549 um2 of rows), and its placed cells fill 65.5% of the rows
+(69.3% in the final layout), above the 63% target. Of its 493,500 um2 of
 placed cells, 231,100 are the 3,637 scan flops at 63.5 um2, 17,700 the spares
 and 9,500 the tie cells on the memories' unused pins. The target needs
-18,500 um2 less, and the miss stands in ``signoff/pending``. The figures are
+18,800 um2 less, and the miss stands in ``signoff/pending``. The figures are
 those of ``flow/check_placed.tcl`` on the placed and final layouts of
 release 3.1.
 
@@ -1008,8 +1008,8 @@ reaches first in the netlist). Nothing is added to reach a count.
      - Utilization
    * - Partition
      - 27,000
-     - 27,267 (release 3.1), and 1,296 spares
-     - 63% (65.4% placed)
+     - 27,225 (release 3.1), and 1,296 spares
+     - 63% (65.5% placed)
    * - Top: steering
      -
      - 408
@@ -1389,7 +1389,7 @@ The table gives each class of path with its slow-corner setup slack in the
 records of release 2.0 at 7.889 ns, the architecture's estimate of what is
 left at 6.667 ns with nothing changed, and what release 3.0 changes. The
 figures that release 3.0 reached are in the record "Release 3.0 closure at
-150 MHz".
+150 MHz", and those of release 3.1 in the record "Release 3.1 layout".
 
 .. list-table::
    :header-rows: 1
@@ -1438,11 +1438,11 @@ branches gave 0.83 ns. The two rings' clock pins leave the tree after it
 is built and hang on one ``sg13g2_buf_16`` between them, driven from the
 net of the partition's root buffer over about 800 to 1,200 um, and the
 branch buffers left without loads are removed. With the bounded tree of
-release 3.1 (see "Clock insertion" below) the lead is 1.07 ns at the slow
-corner and 0.43 ns at the fast one, and the read path keeps +0.252 ns. It
+release 3.1 (see "Clock insertion" below) the lead is 1.04 ns at the slow
+corner and 0.42 ns at the fast one, and the read path keeps +0.216 ns. It
 costs the write side as much: the write paths start at registers beside the
-pins and keep +3.96 ns of setup, and their hold widens. The read register's
-hold behind the memory's long clock to output keeps +1.81 ns at the fast
+pins and keep +4.37 ns of setup, and their hold widens. The read register's
+hold behind the memory's long clock to output keeps +1.80 ns at the fast
 corner. A buffer
 beside the root driving a second one between the pins lost 0.08 to 0.23 ns
 of the lead per stage, and a ``sg13g2_buf_16`` on the root's net made every
@@ -1482,10 +1482,11 @@ and 3.007 ns. The trees of both levels are built of ``sg13g2_buf_8`` and
 banks' channel opens only to the east, and on the 3.1 netlist the
 partition's tree reached its pin registers through eleven levels that
 wander in and out of the channel (1.89 ns flat). The tree builder now bounds
-the partition tree's skew at 0.9 ns, and flat timing reads 1.62 ns in a
-partition and 2.56 ns in the block. A bound of 0.6 ns gave 1.50 ns, but it
-brought the registers 0.09 ns closer to the rings' clock and left their
-read path +0.19 ns. The stronger tree costs clock power at the virus, which
+the partition tree's skew at 0.9 ns, and flat timing of release 3.1 reads
+1.66 ns in a partition and 2.79 ns in the block. On a trial netlist a bound
+of 0.6 ns gave 1.50 ns, but it brought the registers 0.09 ns closer to the
+rings' clock and left their read path +0.19 ns, where 0.9 ns left
++0.25 ns. The stronger tree costs clock power at the virus, which
 the power figures of both grades' sign-off include.
 
 Post-route repair. Release 2.0 aimed the post-route setup repair at
@@ -1532,6 +1533,14 @@ Releases
      - Full-mask revision: the miss flag in the RTL, the layout closed at
        150 MHz and signed off at 150 MHz and 126.75 MHz (section "Speed
        grades")
+   * - 3.1
+     - ``417b243``
+     - Full-mask revision for three RTL repairs: the TAP's updates on the
+       falling edge of ``tck``, the BIST pass bits kept through ``rst_n``,
+       and the rule for a window whose job runs across its SF's disable
+       (section "Tracker rule"). Signed off at both grades; the partition's
+       placed utilization misses its target (section "Area and
+       utilization")
 
 The channel enable's function is unchanged from release 1.1 (interface
 specification, section "Channel enable"). The RTL now drops a disabled
