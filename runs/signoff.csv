@@ -3,19 +3,19 @@ gifhorn,bench_cycles,127747
 gifhorn,bench_samples_per_kcycle,259.1
 gifhorn,bench_virus_end_ns,1.0078e+06
 gifhorn,bench_virus_start_ns,684663
-gifhorn,cell_area_um2,109053
+gifhorn,cell_area_um2,110288
 gifhorn,core_area_um2,6.91692e+06
 gifhorn,die_area_um2,6.962e+06
-gifhorn,excepted_endpoints,1560
+gifhorn,excepted_endpoints,1584
 gifhorn,exceptions,13
-gifhorn,hold_slack_ns,0.120078
+gifhorn,hold_slack_ns,0.134616
 gifhorn,max_delays_ns,10.889
 gifhorn,period_ns,7.889
-gifhorn,power_mw,386.255
-gifhorn,setup_slack_ns,1.74528
-gifhorn,synth_cells,3255
-gifhorn,timed_endpoints,9032
-gifhorn,wire_length_um,880627
+gifhorn,power_mw,384.937
+gifhorn,setup_slack_ns,1.62412
+gifhorn,synth_cells,3271
+gifhorn,timed_endpoints,9008
+gifhorn,wire_length_um,864966
 gifhorn_150mhz,bench_cycles,127747
 gifhorn_150mhz,bench_samples_per_kcycle,259.1
 gifhorn_150mhz,bench_virus_end_ns,851689
