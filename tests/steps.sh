@@ -21,14 +21,23 @@ listed() {
 step() {
   local name=$1
   shift
-  local start=$SECONDS verdict text
+  local start=$SECONDS verdict text open_items=0
   if [ -n "$blocked" ]; then
     echo "not run: $blocked" > "$logs/$name.log"
     verdict=FAIL
     text=$(printf 'FAIL  %-28s %5d s  not run: %s' "$name" 0 "$blocked")
   elif "$@" > "$logs/$name.log" 2>&1; then
-    verdict=PASS
-    text=$(printf 'PASS  %-28s %5d s' "$name" $((SECONDS - start)))
+    # A check that passes with items of its own left open on the pending list
+    # (its log's closing line "N open on the pending list") is shown as open
+    open_items=$(sed -n 's/^\([0-9][0-9]*\) open on the pending list$/\1/p' "$logs/$name.log" | awk '{n += $1} END {print n + 0}')
+    if [ "$open_items" -gt 0 ]; then
+      verdict=OPEN
+      text=$(printf 'OPEN  %-28s %5d s  (open items listed in signoff/pending: %d, see %s)' "$name" $((SECONDS - start)) \
+        "$open_items" "$logs/$name.log")
+    else
+      verdict=PASS
+      text=$(printf 'PASS  %-28s %5d s' "$name" $((SECONDS - start)))
+    fi
   elif listed "$name"; then
     verdict=OPEN
     text=$(printf 'OPEN  %-28s %5d s  (listed in signoff/pending)' "$name" $((SECONDS - start)))
@@ -39,7 +48,7 @@ step() {
   fi
   printf '%s\n' "${text%%$'\n'*}" >> "$results"
   printf '%s\n' "$text"
-  [ "$verdict" = PASS ]
+  [ "$verdict" = PASS ] || [ "${open_items:-0}" -gt 0 ]
 }
 
 # A lane runs its steps one after another in the background, on its own cores
