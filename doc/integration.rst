@@ -375,6 +375,14 @@ the block, with the partitions' load at their landings; record "Release
 3.1 layout"). The corner landings sit
 beside the partitions' bank sides, where the block draws its peak current.
 
+Release 3.1.1
+-------------
+
+Release 3.1.1 has release 3.1's RTL, layout and hand-off views, byte for
+byte the same GDS and DEF. Only the sign-off's recorded figures at 126.75
+MHz changed, so that it is signed off at both grades. Nothing changes for
+integration.
+
 Release 3.1
 -----------
 

@@ -1538,9 +1538,15 @@ Releases
      - Full-mask revision for three RTL repairs: the TAP's updates on the
        falling edge of ``tck``, the BIST pass bits kept through ``rst_n``,
        and the rule for a window whose job runs across its SF's disable
-       (section "Tracker rule"). Signed off at both grades; the partition's
-       placed utilization misses its target (section "Area and
-       utilization")
+       (section "Tracker rule"). Signed off at 150 MHz; at 126.75 MHz both
+       levels failed their record check alone, on release 3.0's recorded
+       figures. The partition's placed utilization misses its target
+       (section "Area and utilization")
+   * - 3.1.1
+     - ``af2b6c5``
+     - Release 3.1's RTL, scripts, layout and views, with the 126.75 MHz
+       recorded figures renewed from that layout. Signed off at both
+       grades; the partition's placed utilization still misses its target
 
 The channel enable's function is unchanged from release 1.1 (interface
 specification, section "Channel enable"). The RTL now drops a disabled

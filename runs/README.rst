@@ -511,6 +511,15 @@ file. Slack is in ns at the slow corner, area in mm2.
      - n/a
      - n/a
      - n/a
+   * - ``release.rst``, section "Release 3.1.1": the --record runs at 126.75 MHz, then make signoff with the release bars from a clean clone; SIGNOFF PASS for all four configurations, every check line passed (the placed-design check leaves the partition's utilization open)
+     - af2b6c5
+     - GDS, whole sign-off of all four configurations, every project check
+     - +0.169 flat at 150 MHz, +1.391 at 126.75 MHz; sign-off +0.221 and +1.398 (partition), +0.551 and +1.624 (top)
+     - 0
+     - +0.135 flat, +0.125 (partition), +0.135 (top)
+     - 0 over free tracks
+     - 0
+     - die 6.962, partition cells 0.522
    * - ``release.rst``, section "Release 3.1": make signoff with the release bars from a clean clone; SIGNOFF PASS at 150 MHz, the 126.75 MHz runs failed on release 3.0's record rows alone (and the top's levels check on the partition's verdict)
      - 417b243
      - GDS, whole sign-off of all four configurations, every project check

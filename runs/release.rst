@@ -1,3 +1,89 @@
+Release 3.1.1
+=============
+
+Release 3.1.1 is commit ``af2b6c5``: release 3.1's RTL, scripts and
+layout, with the 126.75 MHz rows of ``runs/signoff.csv`` renewed. Before
+it, whole ``--record`` runs of the 3.1 layout at 126.75 MHz were made on
+the partition (``make signoff-partition THREADS=8
+SIGNOFF_FLAGS=--record``, SIGNOFF PASS, 29 passed, 1,986 s, rows
+unchanged from those of the earlier partial run) and then on the top
+(``make signoff-top``, 1,247 s). The top's run passed every check but
+levels and record, each of which failed only because its pending row
+(``gifhorn:levels``, ``gifhorn:record``) had nothing left under it; it
+renewed the top's rows (1,584 excepted endpoints for 1,560, +1.624 /
++0.135 ns, 384.94 mW), and both rows left ``signoff/pending``.
+
+The release run cloned ``af2b6c5`` into a fresh folder beside the locked
+limits (``git status`` clean after the copy), linked an empty ``build/``
+and ran, with an empty ``HOME``, one command on 15 cores::
+
+   make signoff THREADS=8 SIGNOFF_FLAGS=--release
+
+It built both levels to GDS, whose DEFs (md5 ``88832f0c94b9`` and
+``8eae476d43f5``) and GDS files (md5 ``54860fe3d30d`` and
+``d86d5b4add74``) are byte for byte those of release 3.1's release run,
+and ran the sign-off command on all four configurations with the release
+bars and the project's checks beside them, in 6,208 s (a clean-checkout CI
+ran beside it on the same cores):
+
+.. code-block:: text
+
+   signoff: checks of af2b6c5
+   PASS  layout                         375 s
+   PASS  signoff_partition_150mhz      1868 s
+   PASS  signoff_top_150mhz            1298 s
+   PASS  signoff_partition             1467 s
+   PASS  signoff_top                   1188 s
+   PASS  ir_block                        11 s
+   PASS  supply_taps                      0 s
+   PASS  supply_landings                  1 s
+   PASS  spare_inventory                 47 s
+   PASS  scan_partition                   9 s
+   PASS  scan_top                        13 s
+   PASS  reset_x                          5 s
+   PASS  mbist_gate                     839 s
+   PASS  port_cases                     134 s
+   PASS  port_cases_mutants             413 s
+   PASS  port_cases_netlists            611 s
+   PASS  flat_timing_150mhz             134 s
+   PASS  flat_timing                    101 s
+   PASS  outline                          2 s
+   PASS  check_placed                    10 s
+   PASS  equiv                           23 s
+   PASS  equiv_fault                      3 s
+   PASS  views_150mhz                   892 s
+   PASS  views                          456 s
+   PASS  routing_margin                   2 s
+   PASS  lanes1                         208 s
+   PASS  miss_flag_mutants             1315 s
+
+   signoff: 27 passed, 0 failed
+   signoff: 6208 s in all
+
+   SIGNOFF PASS gifhorn_partition_150mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS gifhorn_150mhz: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS gifhorn_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS gifhorn: 31 passed; not applicable: frozen, rebuilt, faults
+
+The placed-design check's line reads PASS, but its log leaves the
+partition's utilization open on the pending list::
+
+   OPEN utilization: 65.5% of the rows, target 63.0% (at most, and within 3.0 points below) (pending)
+   1 open on the pending list
+
+Since this release the closing lines of ``make signoff`` and CI show such a
+step as OPEN. The sign-off figures equal release 3.1's: at 150 / 126.75
+MHz the partition has +0.221 / +1.398 ns of setup and +0.125 ns of hold
+with 109.74 / 92.74 mW, the top +0.551 / +1.624 ns and +0.135 ns with
+455.46 / 384.94 mW, and flat timing +0.169 / +1.391 ns and +0.135 ns. The
+block's drop at 1.25 times the 150 MHz virus power is 3.69 mV (VDD) and
+4.35 mV (VSS).
+
+The clean-checkout CI of ``9155b09`` (``.ci/run`` in a fresh clone, empty
+``HOME``), which differs from the release commit in the closing lines'
+OPEN for such a step alone, gave 40 passed, 0 failed and 1 open
+(``flow_checks``, for the partition's utilization) in 3,513 s.
+
 Release 3.1
 ===========
 
