@@ -248,9 +248,9 @@ limits, as written in the block's SDC):
 Speed grades
 ------------
 
-The same layout is signed off at two grades of ``clk``. The integrator
-picks one and sets the items below. Nothing in the RTL or the registers
-depends on the grade.
+The sign-off command checks the same layout at two grades of ``clk``. The
+integrator picks one and sets the items below. Nothing in the RTL or the
+registers depends on the grade.
 
 .. list-table::
    :header-rows: 1
@@ -380,7 +380,9 @@ Release 3.1.1
 
 Release 3.1.1 has release 3.1's RTL, layout and hand-off views, byte for
 byte the same GDS and DEF. Only the sign-off's recorded figures at 126.75
-MHz changed, so that it is signed off at both grades. Nothing changes for
+MHz changed, so that the sign-off command gives SIGNOFF PASS at every level
+at both grades. The design is not signed off while the partition's
+utilization miss stands in ``signoff/pending``. Nothing changes for
 integration.
 
 Release 3.1

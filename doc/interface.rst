@@ -621,7 +621,7 @@ mid-traffic only the drain gets longer.
 pass bits, which only the start of the next test clears. A capture at either
 of the first two rising edges of ``tck`` after ``rst_n`` is asserted can
 still show the flags from before it, with the pass bits of the last test
-when done is 1. Later captures show 0x000 until the next test ends.
+when done is 1. Later captures show 0x000 until the next test starts.
 
 Status reports that wait through the test (the queue was full when the
 command came) enter the emptied queue one a cycle at the end of the

@@ -1342,8 +1342,8 @@ SDC is written for one mode, corner and grade, and the project's SDCs take
 the grade from ``SDC_GRADE`` (150 or 126.75). Nothing in the RTL or the
 configuration registers depends on the grade.
 
-The layout is closed at 150 MHz only. The 126.75 MHz grade is signed off on
-the same databases. There a path between registers has 1.222 ns more, but a
+The layout is closed at 150 MHz only. The sign-off command checks the 126.75
+MHz grade on the same databases. There a path between registers has 1.222 ns more, but a
 path whose port budget follows the period gains less: a partition's port
 paths (half the period outside) gain 0.611 ns, and the top's test pins (a
 quarter) 0.917 ns. The top's sample and report ports keep their budgets in
@@ -1538,15 +1538,17 @@ Releases
      - Full-mask revision for three RTL repairs: the TAP's updates on the
        falling edge of ``tck``, the BIST pass bits kept through ``rst_n``,
        and the rule for a window whose job runs across its SF's disable
-       (section "Tracker rule"). Signed off at 150 MHz; at 126.75 MHz both
-       levels failed their record check alone, on release 3.0's recorded
-       figures. The partition's placed utilization misses its target
-       (section "Area and utilization")
+       (section "Tracker rule"). SIGNOFF PASS at every level at 150 MHz;
+       at 126.75 MHz both levels failed their record check alone, on
+       release 3.0's recorded figures. Not signed off: the partition's
+       placed utilization misses its target (section "Area and
+       utilization")
    * - 3.1.1
      - ``af2b6c5``
      - Release 3.1's RTL, scripts, layout and views, with the 126.75 MHz
-       recorded figures renewed from that layout. Signed off at both
-       grades; the partition's placed utilization still misses its target
+       recorded figures renewed from that layout. SIGNOFF PASS at every
+       level at both grades. Not signed off while the partition's placed
+       utilization misses its target and stands in ``signoff/pending``
 
 The channel enable's function is unchanged from release 1.1 (interface
 specification, section "Channel enable"). The RTL now drops a disabled

@@ -88,8 +88,8 @@ Release 3.1
 ===========
 
 Release 3.1 is commit ``417b243``: a full-mask revision for the three RTL
-repairs of design review R68 to R70, signed off at 150 MHz and at 126.75
-MHz on one layout (record "Release 3.1 layout"). Its release run cloned
+repairs of design review R68 to R70 on one layout (record "Release 3.1
+layout"). Its release run cloned
 that commit into a fresh folder beside the locked limits, linked an empty
 ``build/`` and ran, with an empty ``HOME``, one command on 15 cores::
 
