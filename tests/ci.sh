@@ -96,6 +96,9 @@ short_checks() {
   step scan_top env SCAN_STAGE=final tests/scan/run.sh gifhorn build/ci/scan_top
   step mbist_gate tests/mbist_gate/run.sh build/ci/mbist_gate
   step port_cases_netlists make port-cases-netlists
+  step recommended_rules env RECOMMENDED_THREADS=2 \
+    tests/recommended_rules/run.sh build/gifhorn/final/gifhorn.gds gifhorn build/ci/recommended_rules
+  step recommended_rules_fault tests/recommended_rules/fault.sh build/ci/recommended_rules_fault
 }
 
 # Synthesis and both layouts in one make, then every check that reads them

@@ -25,6 +25,7 @@ flags=${SIGNOFF_FLAGS:-}
 # at 126.75 MHz, as the sign-off configurations are named, and a check that
 # no period changes runs once.
 checks="layout signoff_partition_150mhz signoff_top_150mhz signoff_partition signoff_top ir_block
+  recommended_rules recommended_rules_fault
   supply_taps supply_landings spare_inventory scan_partition scan_top reset_x mbist_gate
   port_cases port_cases_mutants port_cases_netlists flat_timing_150mhz flat_timing outline check_placed equiv equiv_fault views_150mhz views routing_margin
   lanes1 miss_flag_mutants"
@@ -61,6 +62,9 @@ signoff_runs() {
 }
 
 project_checks() {
+  step recommended_rules tests/recommended_rules/run.sh build/gifhorn/final/gifhorn.gds gifhorn \
+    "$logs/recommended_rules"
+  step recommended_rules_fault tests/recommended_rules/fault.sh "$logs/recommended_rules_fault"
   step supply_taps python3 tests/supply_taps.py signoff/gifhorn.common.toml build/gifhorn/power/supply_taps.toml
   step supply_landings python3 tests/supply_taps.py signoff/gifhorn_partition.common.toml \
     build/gifhorn_partition/final/supply_landings.toml
