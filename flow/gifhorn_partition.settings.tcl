@@ -89,10 +89,12 @@ set grid_pin_layers {TopMetal1}
 # height of a VDD strap's centre, with VSS half a pitch off. The top lays its
 # pairs mirror-symmetric about the die's middle row, so all four partitions
 # see the same heights, and its grid stage checks that every crossing lands
-# on one of these pin pieces. The straps are 16 um wide, 2 um more than in
-# release 1.1.1, which lowered the top's worst drop from 2.79 to 2.47 mV on
-# VDD and from 2.68 to 2.39 mV on VSS.
-set supply_landing {16.0 40.0 20.0}
+# on one of these pin pieces. The straps are 13 um wide, so a VDD and a VSS
+# strap stand 7 um apart, over the 5 um that the kit's rule TM2.bR asks
+# beside a TopMetal2 line wider than 5 um, and TopMetal2 covers 13 um of
+# every 20 um of the die's height, under the 70% that the kit's rule TM2.d
+# allows.
+set supply_landing {13.0 40.0 20.0}
 
 # Scan
 set scan_chain_count 8
