@@ -3,36 +3,36 @@ gifhorn,bench_cycles,127747
 gifhorn,bench_samples_per_kcycle,259.1
 gifhorn,bench_virus_end_ns,1.0078e+06
 gifhorn,bench_virus_start_ns,684663
-gifhorn,cell_area_um2,110288
+gifhorn,cell_area_um2,106511
 gifhorn,core_area_um2,6.91692e+06
 gifhorn,die_area_um2,6.962e+06
 gifhorn,excepted_endpoints,1584
 gifhorn,exceptions,13
-gifhorn,hold_slack_ns,0.134616
+gifhorn,hold_slack_ns,0.131762
 gifhorn,max_delays_ns,10.889
 gifhorn,period_ns,7.889
-gifhorn,power_mw,384.937
-gifhorn,setup_slack_ns,1.62412
+gifhorn,power_mw,384.947
+gifhorn,setup_slack_ns,1.46476
 gifhorn,synth_cells,3271
 gifhorn,timed_endpoints,9008
-gifhorn,wire_length_um,864966
+gifhorn,wire_length_um,865627
 gifhorn_150mhz,bench_cycles,127747
 gifhorn_150mhz,bench_samples_per_kcycle,259.1
 gifhorn_150mhz,bench_virus_end_ns,851689
 gifhorn_150mhz,bench_virus_start_ns,578609
-gifhorn_150mhz,cell_area_um2,110288
+gifhorn_150mhz,cell_area_um2,106511
 gifhorn_150mhz,core_area_um2,6.91692e+06
 gifhorn_150mhz,die_area_um2,6.962e+06
 gifhorn_150mhz,excepted_endpoints,1584
 gifhorn_150mhz,exceptions,13
-gifhorn_150mhz,hold_slack_ns,0.134616
+gifhorn_150mhz,hold_slack_ns,0.131762
 gifhorn_150mhz,max_delays_ns,9.667
 gifhorn_150mhz,period_ns,6.667
-gifhorn_150mhz,power_mw,455.464
-gifhorn_150mhz,setup_slack_ns,0.551354
+gifhorn_150mhz,power_mw,455.474
+gifhorn_150mhz,setup_slack_ns,0.623667
 gifhorn_150mhz,synth_cells,3271
 gifhorn_150mhz,timed_endpoints,9008
-gifhorn_150mhz,wire_length_um,864966
+gifhorn_150mhz,wire_length_um,865627
 gifhorn_channel_enable,bench_cycles,127747
 gifhorn_channel_enable,bench_samples_per_kcycle,259.1
 gifhorn_channel_enable,bench_virus_end_ns,1.0078e+06
