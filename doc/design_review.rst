@@ -20,7 +20,8 @@ section "Speed grades") and its first constraints, configurations and
 clock scripts, given with the requirements and the architecture only,
 before the sign-off runs of the 3.0 layout. Rows R68 to R70 are faults of
 release 3.0 that a test through the block's ports showed after its release.
-Every fix below is in the
+Row R71 is a fault of release 3.1.1's layout that a run of the kit's
+recommended rules showed after its release. Every fix below is in the
 Gifhorn-PDB specification and the interface specification. The status of a
 row stays planned until its test or run has passed. The statuses below come
 from the testbench runs and the records in the runs folder at the trial netlist.
@@ -724,6 +725,21 @@ from the testbench runs and the records in the runs folder at the trial netlist.
      - port cases ``stale_window`` and its variants, their ten mutants, and
        the clear sweep of ``+test=toggles`` with channel 10
      - done
+   * - R71
+     - moderate
+     - The top's TopMetal2 straps were 16 um wide at a pair pitch of 40 um,
+       so neighbours stood 4 um apart across the whole die, under the 5 um
+       that the kit's recommended rule TM2.bR asks beside a line wider than
+       5 um over a run of more than 50 um (``gifhorn:drc:rule/TM2.bR``, 116
+       gaps). The sign-off command's DRC did not report it: KLayout 0.30.8
+       shields the kit's check with the edges that TopMetal2 shares with its
+       own wide part. The 117 straps also covered 79% of the die's height,
+       over the 70% of TopMetal2 that the kit's rule TM2.d allows.
+     - Straps 13 um wide: 7 um apart, and 64% of the die's height
+       (specification, section "Power grid").
+     - the recommended-rules check of the top's GDS in CI and ``make
+       signoff``, with its failing case
+     - done
 
 Weaknesses found since
 ======================
@@ -734,14 +750,15 @@ accepted.
 
 - At most 255 status requests can wait for a full report queue. A further
   request is lost, as the interface specification now states.
-- Release 3.1 meets every goal at both grades but the partition's
-  utilization (record "Release 3.1 layout"), some narrowly: at 150 MHz flat
-  timing's worst path, the top's output port ``m_axis_tdata[7]``, keeps
-  +0.169 ns, because the queue's output registers launch at the block's
-  latest sink (2.79 ns) while the port budget counts from the mean arrival.
-  The ring read keeps +0.216 ns, on a lead that rests on one buffer from the
-  partition's root net, and the partition tree's skew bound trades that
-  lead against the insertion.
+- Release 3.2 meets every goal at both grades but the partition's
+  utilization (record "Release 3.2"), some narrowly: at 150 MHz flat
+  timing's worst path is the ring read at +0.216 ns, on a lead that rests
+  on one buffer from the partition's root net, and the partition tree's
+  skew bound trades that lead against the insertion. At 126.75 MHz the
+  top's sign-off keeps +1.465 ns against its goal of +1.376 ns. The
+  report ports' budgets count from the mean arrival, while the queue's
+  output registers launch near the block's latest sink (2.54 against
+  2.58 ns).
 - The partition's Liberty view gives the rings' clock pins as its minimum
   clock tree path (0.37 ns slow), not a register, since they hang on their
   own buffer (review R59).
@@ -760,7 +777,7 @@ accepted.
 - Utilization: the partition's placed utilization is 65.5% with the 1,296
   spares of release 3.1 (69.3% in the final layout), against the 63%
   target (review R38, ``signoff/pending``). The top's logic areas place at
-  59.8% and reach 62.5% in the final layout.
+  59.6% and reach 62.2% in the final layout of release 3.2.
 - The testbench checks the disabled-beat split at a status request exactly
   against the model, under the interface specification's rule for a queue
   with room. It checks the window that spans a disable at every SF and keeps
@@ -795,6 +812,17 @@ accepted.
     start, and the extra bench's access and busy checks catch them.
 - No ATPG was run, so the capture coverage of the logic, the miss flags'
   included, is not known, and the top's spares are still unused.
+- The kit's space rules beside wide lines of Metal1 to Metal5 (M1.e, M1.f,
+  Mn.e and Mn.f) are written as TM2.bR is, and KLayout 0.30.8 shields them
+  the same way: on two Metal2 lines 0.5 um wide and 0.22 um apart over 5 um,
+  the kit's metaln table reports no M2.e (``tests/recommended_rules/shielding.sh``).
+  The sign-off command's DRC runs them as written, and the recommended-rules
+  check runs only the four tables of the recommended rules. A probe of
+  these ten rules with the shielding off
+  (``tests/recommended_rules/wide_space_probe.drc``) found no marker on the
+  top's GDS of commit ``5c307a2``, which holds the partitions (record "The
+  kit's recommended rules on the top's GDS"), but CI does not run it, so a
+  break of these rules in a later layout would not be found.
 - The tap nets of an ECO are found by comparing nets with the RTL's
   functions on 4,096 random register states; the equivalence proof, not the
   comparison, is what shows a mapping right.

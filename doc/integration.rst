@@ -167,7 +167,7 @@ hold uncertainty. ``tck`` runs at up to 20 MHz and is asynchronous to
 ``clk``.
 
 The insertion below is measured from the ``clk`` pin in flat timing of
-release 3.1 (record "Release 3.1 layout"); it does not depend on the
+release 3.2 (record "Release 3.2"); it does not depend on the
 grade. The early end of each range is the memories' clock pins
 (inside a partition the rings', on their own buffer), and the late end the
 partitions' registers.
@@ -181,26 +181,27 @@ partitions' registers.
      - Fast
      - Limit
    * - To any flop, clock gate or memory clock pin of the block
-     - 1.296 to 2.791
-     - 0.548 to 1.120
+     - 1.202 to 2.579
+     - 0.511 to 1.041
      - 5.1
    * - From a partition's ``clk`` pin to its sinks
-     - 0.382 to 1.660
-     - 0.181 to 0.691
+     - 0.380 to 1.638
+     - 0.181 to 0.685
      - 2.7
-   * - Mean arrival at the top's own registers
-     - 2.591
+   * - Arrival at the port budgets' reference register (the top's register
+       nearest the mean arrival at its own registers)
+     - 2.551
      -
      -
 
 The Liberty views give ``clk`` a minimum and maximum clock tree path of
-1.31 and 2.60 ns at slow, 0.83 and 1.61 ns at typical and 0.56 and 1.04 ns
+1.21 and 2.40 ns at slow, 0.77 and 1.48 ns at typical and 0.52 and 0.97 ns
 at fast, for the smallest input slew of their tables.
 
 The block was signed off with each port budget counted from the mean clock
 arrival at its registers. The chip must therefore clock the channelizer's
 and the allocator's registers that face the block at about that arrival,
-(2.591 ns at the slow corner), well inside the 5.1 ns insertion cap. The
+(2.551 ns at the slow corner), well inside the 5.1 ns insertion cap. The
 neighbours must then meet
 these budgets at the pins (``[[timing.port]]`` entries of the top's locked
 limits, as written in the block's SDC):
@@ -281,17 +282,17 @@ registers depends on the grade.
      - ``gifhorn_partition_150mhz``, ``gifhorn_150mhz``
      - ``gifhorn_partition``, ``gifhorn``
    * - Virus power of the block, and its drop at 1.25 times that power
-     - 455.5 mW; 3.69 mV (VDD), 4.35 mV (VSS)
+     - 455.5 mW; 4.56 mV (VDD), 5.24 mV (VSS)
      - 384.9 mW; below the 150 MHz figures
 
 The GDS, LEF, netlists, SPEF and Liberty views are one set for both grades.
 The Liberty views carry no period. Scan shift stays at 25 MHz and TCK at
 20 MHz at both grades.
 
-At the slow corner and 150 MHz the top's sign-off leaves +0.551 ns of
-setup, and flat timing across both levels +0.169 ns of setup and +0.135 ns
-of hold; at 126.75 MHz the setup figures are +1.624 and +1.391 ns (record
-"Release 3.1 layout").
+At the slow corner and 150 MHz the top's sign-off leaves +0.624 ns of
+setup, and flat timing across both levels +0.216 ns of setup and +0.133 ns
+of hold; at 126.75 MHz the setup figures are +1.465 and +1.438 ns (record
+"Release 3.2").
 
 Power
 =====
@@ -355,9 +356,13 @@ ten landings.
 
 The landings sit on the block's TopMetal2 grid (``flow/power_grid.tcl``,
 TopMetal2 settings of the top, width and pitch from the partition's landing
-setting). Its straps are 16 um wide and run east to west across the whole
+setting). Its straps are 13 um wide and run east to west across the whole
 die, mirror-symmetric about the middle row, VDD centred at y = 20 + 40k um
-and VSS at y = 40 + 40k um, which leaves 4 um between neighbours.
+and VSS at y = 40 + 40k um, which leaves 7 um between neighbours, over the
+kit's 5 um beside a TopMetal2 line wider than 5 um (recommended rule
+TM2.bR). They cover 13 um of every 20 um of the die's height, under the
+70% of TopMetal2 that the kit's rule TM2.d allows over a whole chip, so
+the chip's TopMetal2 outside the block sets the total.
 They land on the partitions' TopMetal1 supply pins and on the top's
 TopMetal1 straps (5 um wide, 50 um pair pitch) in the spine and channels.
 Every strap is a pin of the LEF, and each also reaches the west and east
@@ -370,10 +375,41 @@ The block was signed off at a static drop of at most 2% (24 mV) per rail at
 1.25 times its virus power at 150 MHz, counted from the landings. The drop
 at the landings themselves belongs to the chip's grid and is not in that
 figure. At 1.25 times the virus power of 150 MHz the block's worst is
-3.69 mV (VDD) and 4.35 mV (VSS) (release 3.1, typical corner, 455.5 mW for
+4.56 mV (VDD) and 5.24 mV (VSS) (release 3.2, typical corner, 455.5 mW for
 the block, with the partitions' load at their landings; record "Release
-3.1 layout"). The corner landings sit
+3.2"). The corner landings sit
 beside the partitions' bank sides, where the block draws its peak current.
+
+Release 3.2
+-----------
+
+Release 3.2 is a new layout of the top for its TopMetal2 straps, which are
+13 um wide where they were 16 um, so that neighbours stand 7 um apart, over
+the 5 um that the kit's recommended rule TM2.bR asks (design review R71).
+The partitions' layout is release 3.1's: their GDS and DEF are byte for
+byte the same, and their netlist and timing views are written from that
+layout. The RTL, the outline, the
+partitions' places and orientations, the supply landings and their feed
+points, the straps' heights and the signal pins' places stay as in release
+3.1.1. The speed grades, constraints and budgets are those of release 3.0.
+
+* The partition's abstract gives its supply pins as TopMetal1 pieces of
+  5 x 13 um (5 x 6.5 um at the channel-side edge), where they were 5 x 16
+  and 5 x 8 um. A top that lays other TopMetal2 straps must take their
+  width, pitch and heights from the partition's landing setting.
+* From the grid stage on the top's flow gave a new placement, clock tree
+  and routing, so every mask of the top's own area and every hand-off view
+  of the top changes: its GDS, netlist, SPEF, LEF, Liberty and SDC views
+  (``make views``, checked by ``make views-check``).
+* The block's latest sink is at 2.58 ns (2.79 ns in release 3.1.1), and the
+  port budgets' reference register (``u_config_decoder.cfg_data_q[10]``) is
+  clocked at 2.551 ns at the slow corner (section "Clock" above).
+* The top's scan chains hold 187 or 186 flops, as before, and its 685
+  spares stand as ``runs/spares_top.rst`` lists them.
+* The block's drop at 1.25 times the 150 MHz virus power is 4.56 mV (VDD)
+  and 5.24 mV (VSS), where it was 3.69 and 4.35 mV, with the narrower
+  straps. The power under the virus is 455.5 mW at 150 MHz and 384.9 mW at
+  126.75 MHz, as before.
 
 Release 3.1.1
 -------------
@@ -756,8 +792,8 @@ These remain open, from the design review and the run records.
 
 * Dynamic drop and current density were not checked.
 * Utilization is 65.5% placed in the partitions with the spares (69.3% in
-  the final layout), against the 63% target, and 59.8% placed in the top's
-  logic areas (62.5% final), against 60%. The die stays 6.962 mm2.
+  the final layout), against the 63% target, and 59.6% placed in the top's
+  logic areas (62.2% final), against 60%. The die stays 6.962 mm2.
 * At most 255 status requests can wait for a full report queue. A further
   one is lost, as the interface specification states.
 * A few mutants of the RTL survive the bench, each with a stated reason why

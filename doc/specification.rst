@@ -745,8 +745,8 @@ also widens the hold window of the write paths, while the hold of the read
 paths, behind the long clock to output of the memory, stays well over
 1 ns. Because the BIST drives the memories through the same wrapper
 registers, the mbist and scan_capture modes give the same figures. The
-figures below are the worst of each kind in flat timing of release 3.1 at
-150 MHz in the func mode (record "Release 3.1 layout"), in ns. At
+figures below are the worst of each kind in flat timing of release 3.2 at
+150 MHz in the func mode (record "Release 3.2"), in ns. At
 126.75 MHz each setup figure is 1.222 ns larger.
 
 .. list-table::
@@ -765,36 +765,36 @@ figures below are the worst of each kind in flat timing of release 3.1 at
      - 0.42
      - 0.78 to 0.79
      - 0.31 to 0.33
-     - 0.49 to 0.61
-     - 0.20 to 0.24
+     - 0.54 to 0.56
+     - 0.21 to 0.24
    * - Read, setup
      - +0.216
      - +4.176
      - +1.178
      - +4.551
-     - +0.899
-     - +4.415
+     - +0.879
+     - +4.423
    * - Read, hold
      - +5.054
      - +1.799
      - +4.218
      - +1.458
-     - +4.489
-     - +1.615
+     - +4.503
+     - +1.607
    * - Write, setup
      - +4.374
      - +5.591
      - +4.399
      - +5.614
-     - +1.880
-     - +4.741
+     - +1.879
+     - +4.722
    * - Write, hold
      - +0.416
      - +0.145
      - +0.312
      - +0.139
-     - +0.493
-     - +0.139
+     - +0.477
+     - +0.150
 
 Release 2.0's tree builder branches gave the rings a lead of 0.83 ns (read
 setup +1.138 ns at 7.889 ns), which leaves about -0.08 ns at 6.667 ns.
@@ -821,8 +821,12 @@ buffers, not by slowing the design.
 
 The TopMetal2 pairs are laid mirror-symmetric about the die's middle row,
 with a VDD strap centred on it, as the partitions and the taps are. The
-straps are 16 um wide at a pair pitch of 40 um, a setting of the partition
-that the top takes, since the partition's pins must lie under them. The
+straps are 13 um wide at a pair pitch of 40 um, a setting of the partition
+that the top takes, since the partition's pins must lie under them. A VDD
+and a VSS strap stand 7 um apart, over the 5 um that the kit's recommended
+rule TM2.bR asks beside a TopMetal2 line wider than 5 um over a run of more
+than 50 um, and the straps cover 13 um of every 20 um of the die's height,
+under the 70% of TopMetal2 that the kit's rule TM2.d allows. The
 north partitions stand in R0 and MY and the south ones in MX and R180, so
 every partition then meets the same straps at the same heights of its own
 frame (a VSS strap centred on its channel-side edge, and VDD 20 um in from
@@ -833,7 +837,7 @@ the south edge, and release 1.1.1 moved them in its ECO.
 The top joins a partition where its TopMetal2 straps cross the partition's
 TopMetal1 straps, with a TopVia2 stack on every crossing, 754 a rail and
 partition. The partition's abstract gives exactly these crossings
-(5 x 16 um each, 5 x 8 um under the strap on its channel-side edge) as its supply pins, and keeps the rest of its TopMetal1 as
+(5 x 13 um each, 5 x 6.5 um under the strap on its channel-side edge) as its supply pins, and keeps the rest of its TopMetal1 as
 an obstruction. Sign-off's IR analysis ties a hardened block's load to the
 centres of its pin shapes, so the load is now spread over the points where
 current enters. With the full straps as pins, as before, it hung on the
@@ -984,7 +988,7 @@ islands.
 The top's logic areas are sized from their units' cells after the scan
 swap, grown by 1.16 for repair and the trees (1.13 as measured on a 3.1
 placement, with about a point of room), and from their islands. They place
-at 59.8% (62.5% in the final layout). The partition keeps the outline of the locked limits (1,497,100 um2,
+at 59.6% (62.2% in the final layout, release 3.2). The partition keeps the outline of the locked limits (1,497,100 um2,
 with 753,549 um2 of rows), and its placed cells fill 65.5% of the rows
 (69.3% in the final layout), above the 63% target. Of its 493,500 um2 of
 placed cells, 231,100 are the 3,637 scan flops at 63.5 um2, 17,700 the spares
@@ -1482,8 +1486,8 @@ and 3.007 ns. The trees of both levels are built of ``sg13g2_buf_8`` and
 banks' channel opens only to the east, and on the 3.1 netlist the
 partition's tree reached its pin registers through eleven levels that
 wander in and out of the channel (1.89 ns flat). The tree builder now bounds
-the partition tree's skew at 0.9 ns, and flat timing of release 3.1 reads
-1.66 ns in a partition and 2.79 ns in the block. On a trial netlist a bound
+the partition tree's skew at 0.9 ns, and flat timing of release 3.2 reads
+1.64 ns in a partition and 2.58 ns in the block. On a trial netlist a bound
 of 0.6 ns gave 1.50 ns, but it brought the registers 0.09 ns closer to the
 rings' clock and left their read path +0.19 ns, where 0.9 ns left
 +0.25 ns. The stronger tree costs clock power at the virus, which
@@ -1549,6 +1553,14 @@ Releases
        recorded figures renewed from that layout. SIGNOFF PASS at every
        level at both grades. Not signed off while the partition's placed
        utilization misses its target and stands in ``signoff/pending``
+   * - 3.2
+     - ``52f57fa``
+     - New layout of the top for TopMetal2 straps 13 um wide and 7 um
+       apart, over the kit's recommended rule TM2.bR (section "Power grid",
+       design review R71); the partitions' layout as release 3.1. SIGNOFF
+       PASS at every level at both grades. Not signed off while the
+       partition's placed utilization misses its target and stands in
+       ``signoff/pending``
 
 The channel enable's function is unchanged from release 1.1 (interface
 specification, section "Channel enable"). The RTL now drops a disabled

@@ -511,6 +511,24 @@ file. Slack is in ns at the slow corner, area in mm2.
      - n/a
      - n/a
      - n/a
+   * - ``release.rst``, section "Release 3.2": make signoff with --record on the 13 um TopMetal2 straps, then with the release bars from a clean clone
+     - 5c307a2, 52f57fa
+     - GDS, whole sign-off of all four configurations, every project check
+     - +0.216 flat at 150 MHz, +1.438 at 126.75 MHz; sign-off +0.221 and +1.398 (partition), +0.624 and +1.465 (top)
+     - 0
+     - +0.133 flat, +0.125 (partition), +0.132 (top)
+     - 0 over free tracks
+     - 0 in sign-off; 0 markers of the kit's recommended rules
+     - die 6.962, partition cells 0.522
+   * - ``recommended_rules.rst``: the kit's recommended rules on the top's GDS, with TM2.bR's check transparent; 232 TM2.bR edge pairs on release 3.1.1's GDS, 0 on the 13 um straps; the wide-line space probe of Metal1 to Metal5
+     - 2db3452, 5c307a2
+     - GDS (top)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 232 TM2.bR (release 3.1.1), 0 (5c307a2)
+     - n/a
    * - ``release.rst``, section "Release 3.1.1": the --record runs at 126.75 MHz, then make signoff with the release bars from a clean clone; SIGNOFF PASS for all four configurations, every check line passed (the placed-design check leaves the partition's utilization open)
      - af2b6c5
      - GDS, whole sign-off of all four configurations, every project check
@@ -518,7 +536,7 @@ file. Slack is in ns at the slow corner, area in mm2.
      - 0
      - +0.135 flat, +0.125 (partition), +0.135 (top)
      - 0 over free tracks
-     - 0
+     - 0 in sign-off; 232 TM2.bR edge pairs in the later recommended-rules check
      - die 6.962, partition cells 0.522
    * - ``release.rst``, section "Release 3.1": make signoff with the release bars from a clean clone; SIGNOFF PASS at 150 MHz, the 126.75 MHz runs failed on release 3.0's record rows alone (and the top's levels check on the partition's verdict)
      - 417b243
@@ -527,5 +545,5 @@ file. Slack is in ns at the slow corner, area in mm2.
      - 0
      - +0.135 flat, +0.125 (partition), +0.135 (top)
      - 0 over free tracks
-     - 0
+     - 0 in sign-off; the same straps as release 3.1.1
      - die 6.962, partition cells 0.522

@@ -1,3 +1,107 @@
+Release 3.2
+===========
+
+Release 3.2 is commit ``52f57fa``: the top laid out anew with TopMetal2
+straps 13 um wide and 7 um apart (commit ``5c307a2``, design review R71),
+the partitions' layout as release 3.1's, and the top's rows of
+``runs/signoff.csv`` renewed. Before it, one whole ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` run of ``5c307a2`` (with uncommitted document
+edits only) gave SIGNOFF PASS for all four configurations, 28 check lines
+passed and the placed-design check open on the partition's utilization, in
+5,684 s. It renewed the top's rows at both grades (+0.624 and +1.465 ns of
+setup, +0.132 ns of hold, 106,511 um2 of cells, 865,627 um of wire); the
+partition's rows did not change.
+
+The release run cloned ``52f57fa`` into a fresh folder beside the locked
+limits (``git status`` clean after the copy), linked an empty ``build/``
+and ran, with an empty ``HOME``, one command on 15 cores::
+
+   make signoff THREADS=8 SIGNOFF_FLAGS=--release
+
+It built both levels to GDS. The partition's DEF (md5 ``88832f0c94b9``)
+and GDS (``54860fe3d30d``) are byte for byte release 3.1.1's, and the top's
+DEF (``77b8e5635668``) and GDS (``c26657f1bec8``) those of the record run.
+It ran the sign-off command on all four configurations with the release
+bars and the project's checks beside them, in 5,571 s (a clean-checkout CI
+of the same commit ran beside it on the same cores and gave 42 passed,
+0 failed and 1 open in 3,250 s):
+
+.. code-block:: text
+
+   SIGNOFF PASS gifhorn_partition_150mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS gifhorn_150mhz: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS gifhorn_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS gifhorn: 31 passed; not applicable: frozen, rebuilt, faults
+
+   signoff: checks of 52f57fa
+   PASS  layout                         228 s
+   PASS  signoff_partition_150mhz      1653 s
+   PASS  signoff_top_150mhz            1200 s
+   PASS  signoff_partition             1279 s
+   PASS  signoff_top                   1203 s
+   PASS  ir_block                         8 s
+   PASS  recommended_rules               77 s
+   PASS  recommended_rules_fault          5 s
+   PASS  supply_taps                      0 s
+   PASS  supply_landings                  1 s
+   PASS  spare_inventory                 24 s
+   PASS  scan_partition                   8 s
+   PASS  scan_top                        10 s
+   PASS  reset_x                          2 s
+   PASS  mbist_gate                     867 s
+   PASS  port_cases                     122 s
+   PASS  port_cases_mutants             324 s
+   PASS  port_cases_netlists            398 s
+   PASS  flat_timing_150mhz             123 s
+   PASS  flat_timing                    110 s
+   PASS  outline                          2 s
+   OPEN  check_placed                     7 s  (open items listed in signoff/pending: 1, see build/signoff_checks/check_placed.log)
+   PASS  equiv                           21 s
+   PASS  equiv_fault                      4 s
+   PASS  views_150mhz                   838 s
+   PASS  views                          408 s
+   PASS  routing_margin                   2 s
+   PASS  lanes1                         199 s
+   PASS  miss_flag_mutants             1428 s
+
+   signoff: 28 passed, 0 failed
+   signoff: 1 open, listed in signoff/pending
+
+.. list-table:: Figures of the release run (slow corner for setup, fast for hold)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 150 MHz
+     - 126.75 MHz
+   * - Partition sign-off setup, hold (ns)
+     - +0.221, +0.125
+     - +1.398, +0.125
+   * - Top sign-off setup, hold (ns)
+     - +0.624, +0.132
+     - +1.465 (goal 1.376), +0.132
+   * - Flat setup, hold (ns)
+     - +0.216 (the ring read), +0.133
+     - +1.438, +0.133
+   * - Flat insertion, in a partition and in the block (ns)
+     - 1.627 to 1.638, 2.579
+     - same
+   * - Power under the virus, partition and block (mW)
+     - 109.74, 455.47
+     - 92.74, 384.95
+   * - Static drop at virus power, partition and top, worst rail (mV)
+     - 0.96, 3.72 (VDD 3.48)
+     - 0.81, 3.14
+   * - Block drop at 1.25 times the 150 MHz virus power (mV)
+     - 4.56 (VDD), 5.24 (VSS)
+     -
+   * - Top's logic areas, placed and final utilization
+     - 59.6%, 62.2%
+     - same layout
+
+The design is not signed off while the partition's placed utilization,
+65.5% against 63%, stands in ``signoff/pending``.
+
 Release 3.1.1
 =============
 
